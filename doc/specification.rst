@@ -1,0 +1,388 @@
+Design specification of the TLB invalidation hub
+================================================
+
+The hub is built as eight copies of one hardened bank partition (``bank``) under a
+top level (``hub``), in ASAP7 at 1.1 GHz. Each bank holds one eighth of the context
+table in six 128 x 64 SRAMs and performs one lookup per cycle. The top receives the
+mesh traffic on the west edge, steers each context operation to its bank, merges the
+results back into each port's order, tracks syncs and runs the register ring. What
+the hub does at its ports is specified in the interface document; this document
+describes how it is built.
+
+
+Pipeline
+--------
+
+A context operation passes these register edges. Every bank has the same count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - ingress port register
+     - top, west edge
+   * - 1
+     - decode, hash, class split
+     - top, west logic
+   * - 2
+     - bank arbitration, resource allocation, request launch
+     - top, west logic
+   * - 3
+     - request station
+     - top, spine channel
+   * - 4
+     - bank input register, set and context matches against older operations
+     - bank, spine edge
+   * - 5
+     - SRAM read, six macros in parallel
+     - bank
+   * - 6
+     - tag compare and parity, ECC syndrome
+     - bank
+   * - 7
+     - correction, bypass, merge, replacement (the decision loop)
+     - bank
+   * - 8
+     - SRAM write-back and bank output register
+     - bank
+   * - 9
+     - response station
+     - top, spine channel
+   * - 10
+     - response capture
+     - top, west logic
+   * - 11
+     - merge, message assembly, egress port register
+     - top, west edge
+
+The bound is 13 cycles from the ingress register to the egress register. The
+pipeline uses 11 and leaves two cycles of margin. Near banks have their stations
+too, so the count does not depend on the bank.
+
+
+Bank channel
+------------
+
+The top sends each bank at most one request per cycle, and the bank answers each
+request with exactly one response four cycles after the request is taken into its
+input register. There is no flow control. The top reserves the place for every
+result before it sends the request.
+
+Bank request, 48 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:45
+     - operation
+     - 0 fill, 1 invalidate by page, 2 invalidate by ASID, 3 epoch switch, 4 epoch clear, 5 flush, 6 and 7 unused
+   * - 44:39
+     - agent
+     - the reporting agent of a fill; bit 39 names the epoch of an epoch clear
+   * - 38:23
+     - VMID
+     -
+   * - 22:7
+     - ASID
+     -
+   * - 6:0
+     - set
+     - ``index[9:3]``
+
+Bank response, 96 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:93
+     - kind
+     - 1 fill done, 2 fill done with eviction, 3 targets, 4 switch done, 5 clear done, 6 flush done
+   * - 92
+     - shadow
+     - the operation added agents to the shadow vector of its epoch (eviction, or invalidation by ASID of a non-empty entry)
+   * - 91
+     - epoch
+     - the open epoch when the operation took its decision
+   * - 90
+     - error
+     - a parity error, a poisoned way or an uncorrectable bitmap made the operation a broadcast
+   * - 89
+     - hit
+     - the context was found
+   * - 88:73
+     - VMID
+     - the request's; the victim's for an eviction
+   * - 72:57
+     - ASID
+     - the request's; for an eviction, the victim's ``ASID[15:10]`` and the index ``{set, bank_id}`` in bits 9:0
+   * - 56:1
+     - bitmap
+     - targets of a lookup, or the victim's agents
+   * - 0
+     - broadcast
+     - the targets are all 56 agents
+
+An unused operation code gives no response. The top rebuilds the victim's full ASID
+from the index, since ``ASID[9:0] = index ^ VMID[9:0] ^ {4'b0, VMID[15:10]} ^ seed``.
+
+
+Bank
+----
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Word layout
+   * - tag 0 and tag 1 (``u_tag0``, ``u_tag1``)
+     - ways 0 and 1 (tag 0) or 2 and 3 (tag 1); the even way in bits 22:0, the odd way in bits 45:23, bits 63:46 zero; each way is 22 tag bits (``{VMID, ASID[15:10]}``) and an even parity bit above them
+   * - bitmap 0 to 3 (``u_bitmap0`` to ``u_bitmap3``)
+     - one way each; bits 55:0 agents, bit 56 broadcast, bits 63:57 the check bits of an extended Hamming (64,57) code
+   * - flops
+     - valid and poisoned, 4 bits each per set; pseudo-LRU, 3 bits per set; the two shadow vectors of 57 bits and the open epoch
+
+The SRAM read of edge ``n`` returns data written at edge ``n - 1`` or earlier. A
+write-back at edge 8 is therefore invisible to the reads of the three operations
+behind it.
+
+Decision loop and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every operation is a lookup followed by a write-back. The write-back of one
+operation feeds the lookup of the next operation to the same set, in the next
+cycle. Pipelining cannot remove that loop, so it is closed in one cycle at edge 7.
+
+At edge 4 each operation compares its set and its context with each of the three
+older operations that are still before their write-back. These matches travel with
+the operation. At edge 8 each operation leaves a record of its write-back (set,
+the ways whose tag and bitmap it wrote, the new tag words and bitmap words), kept
+for three cycles. At edge 7 the operation takes, for every way of its set, the
+newest of these sources:
+
+1. the write-back record of the operation one ahead, if it is in the same set and
+   wrote that way,
+2. the same of the operation two ahead, then three ahead,
+3. the SRAM word, corrected.
+
+This forwards whole tag words, including the neighbouring way that shares a word,
+and bitmap words, whatever their context. The forwarded data feed the decision, the
+write-back and the eviction payload alike. Hit and way match for a forwarded way
+come from the precomputed context match of the operation that wrote it, so the loop
+holds only multiplexers, the bitmap merge and the replacement update. Valid,
+poisoned, pseudo-LRU and shadow state are flops, written at edge 8 and read at edge
+7 by the next operation, so they need no bypass. Injected errors reach the SRAM copy
+only, never the forwarded record.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Decision at edge 7
+     - Write-back at edge 8
+   * - fill
+     - hit way, else lowest free way, else pseudo-LRU victim among ways not poisoned
+     - bitmap word of that way; tag word of that way's pair on a miss; valid; pseudo-LRU; shadow on an eviction
+   * - invalidate by page
+     - targets are the entry's agents, both shadow vectors, or all on an error
+     - the bitmap word, only when it was corrected or found uncorrectable
+   * - invalidate by ASID
+     - as by page
+     - bitmap word cleared; old agents into the open shadow vector
+   * - epoch switch
+     - the open epoch changes
+     - none
+   * - epoch clear
+     - the named epoch's vector is cleared
+     - none
+   * - flush
+     - every valid and poisoned bit is cleared
+     - none
+
+A tag parity error in a valid way read from the SRAM sets that way's poisoned bit.
+Any poisoned way in the set, old or new, makes a lookup a broadcast.
+
+Ring node
+~~~~~~~~~
+
+Each bank has a ring node with the registers of the register map. The node's
+registers are in the ring domain. INJECT requests and counter clears cross to the
+core through a toggle handshake behind synchronizer wrappers; the counters cross
+back as held values with a toggle handshake, so a read never waits.
+
+
+Top
+---
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ingress (4)
+     - port register, request buffer of 4 entries (the decode register is one of them), acknowledgment buffer of 4 entries, credit returns
+   * - steering
+     - hash, per-bank round-robin arbitration over the ports, priority for the hub's own bank operations
+   * - request and response stations
+     - one register each way per bank in the spine channel
+   * - in-flight store
+     - ``INFLIGHT_DEPTH`` entries (16): operation, context, page, and targets once known, for every invalidation request until it leaves
+   * - fill slots
+     - 10 per port: agent and tag of each fill until its acknowledgment leaves
+   * - eviction buffer
+     - ``EVICT_DEPTH`` entries (36) of victim context and agents; every fill in flight reserves one entry
+   * - order queues (4)
+     - 24 tickets per port in arrival order: invalidation, fill, sync, hub sync or restart
+   * - egress (4)
+     - message assembly, credit counters, egress port registers, accumulated targets ``T[p]``
+   * - sync tracker
+     - 16 entries with a 56-bit pending bitmap each, per-port completion order, restart bitmap
+   * - epoch control
+     - switch, hub syncs and clear of the eviction shadow
+   * - ring node and configuration
+     - top registers, core copies, flush
+
+Sizing
+~~~~~~
+
+A request takes its resources at edge 2 and gives them back when its message leaves
+at edge 11, or for an eviction buffer reservation when the bank's response is
+captured at edge 10. One invalidation per cycle therefore needs at least 10
+in-flight entries, and one fill per cycle on each port needs 10 fill slots per port.
+Four fills per cycle keep 32 eviction reservations in flight, and the eviction
+buffer holds 36.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz)
+     - southeast corner, from the die's spine
+     - every flop of the top and the banks, every SRAM
+   * - ``ring_clk``
+     - 8 ns (125 MHz), asynchronous to ``core_clk``
+     - south edge
+     - the ring nodes and the ring registers
+   * - both, scan shift
+     - 10 ns
+     -
+     - every scan flop
+
+The clocks are asynchronous. Every value that crosses between them passes a
+two-stage synchronizer or is held data qualified by one (section Ring node).
+
+``core_clk`` enters at the southeast corner, the corner farthest from the west logic
+and the sync tracker. Insertion is limited to 595 ps at SS to every flop and
+macro, and skew to 100 ps across the whole design. The budget gives 300 ps to a
+top trunk on M6 and M7, at double width and spacing, from the corner to each bank's
+clock pin and to the west logic, and 150 ps to the top's local trees and to each
+bank's own tree. Every sink then sees about 450 ps, which leaves about 145 ps of
+margin under the cap. The bank's insertion is written into its timing views, and the
+top's trunk is balanced against it.
+
+Both resets are asserted asynchronously and released through a two-stage reset
+synchronizer in the top. Every other flop is reset synchronously, because the
+ASAP7 scan flops have no asynchronous reset. The synchronized core reset reaches
+each bank through the request station, so the banks see a synchronous reset a
+few cycles after the top. The top does not send a bank request during that time,
+because its credits have not been returned yet.
+
+Test
+~~~~
+
+Every flop is on a scan chain, apart from the synchronizers' first stages. The
+chains are separate per clock, with a lockup latch where a chain crosses a
+partition. Clock gates are ASAP7 ICG cells behind a wrapper, and ``test_mode``
+forces them on. In test mode the reset synchronizers pass the reset pins through.
+Scan outputs are gated by ``scan_en``. In functional mode ``scan_en`` and
+``test_mode`` are low.
+
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - top outline
+     - about 470 x 230 um, long east-west; fixed at RTL freeze from the placed bank
+   * - banks
+     - 4 columns x 2 rows east of the west logic; bank ``k`` in column ``k % 4``
+       (column 0 next to the west logic) and row ``k / 4`` (row 0 north); north row
+       R0, south row MX, so that every bank's spine edge faces the spine channel
+   * - bank outline
+     - about 95 x 110 um at 52% utilization of the placed area
+   * - channels
+     - at most 12 um between partitions; a 12 um spine channel between the rows
+       holds the stations
+   * - west logic
+     - a strip about 40 um wide along the west edge: ingress, steering, in-flight
+       store, order queues and egress, sync tracker, ring node
+   * - bank macros
+     - six SRAMs in a row along the bank's outer edge, in pairs whose pin edges face
+       each other across one shared pin channel
+   * - bank pins
+     - bus, clock and ring pins on the spine edge
+   * - top pins
+     - mesh ports on the west edge in port order, port 0 north; ring and test pins
+       on the south edge; ``core_clk`` at the southeast corner
+   * - layers
+     - bank M1 to M5 with power pins on M5; top signals M1 to M7, M6 and M7 over the
+       banks; M8 and M9 for power
+
+Bus plan
+~~~~~~~~
+
+Each bank has one 48-bit request bus and one 96-bit response bus. Both run between
+the west logic and the bank's spine edge on M6 over the nearer banks, with one
+station register each way in the spine channel next to the bank. No bus passes
+through a bank, so no feedthrough is needed in any copy. The longest segment, from
+the west logic to the stations of column 3, is about 200 um.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - period less setup uncertainty
+     - 909 - 27 = 882 ps
+   * - longest bus segment at SS (clock to output, wire, setup, skew)
+     - about 350 ps, which leaves about 500 ps
+   * - SRAM clock to output (typical view, 10% derate)
+     - about 240 ps, which leaves about 600 ps for the compare stage
+   * - static IR drop, each rail, 3 mW per SRAM
+     - bank 1.0%, top 2.0%; the top lands on the bank's M5 straps at a pitch of 10 um or less
+   * - Vt
+     - LVT first, SLVT on at most 25% of cells
+
+The bank's port budgets are derived in the budgets document.
