@@ -1,0 +1,171 @@
+Layout flow
+===========
+
+The hub is built in two levels. The bank partition is synthesized, floorplanned
+and placed alone, and its placed views (LEF and Liberty) stand for all eight
+copies in the hub. The hub is synthesized with the bank as a black box.
+Placement and routing use OpenROAD-flow-scripts on the ASAP7 platform, with
+the team's own hooks for the floorplan, macros, pins, power grid and scan.
+Which tool runs each step is listed in ``tools/``.
+
+Running the flow
+----------------
+
+Run every target from the project's root. Each target runs the stages before
+it when their inputs have changed.
+
+.. code-block:: sh
+
+   make synth-bank synth-hub
+   make floorplan-bank place-bank
+   make place-hub
+   make check-place-bank check-floorplan-bank check-place-hub
+
+``make place-hub`` also writes the bank's views (``make abstract-bank``) and the
+hub's floorplan (``make floorplan-hub``).
+
+A stage is redone only when the content of its inputs changes. Each stage
+hashes its input files and its command into a stamp under ``build/<level>/``
+(for example ``build/bank/floorplan.hash``), and skips itself while the hash
+matches. Touching a file without changing it redoes nothing. To force a stage,
+delete its stamp.
+
+Every run leaves these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/<level>/synth/synth.v``
+     - Netlist of the level, flat, with module paths in the cell names
+   * - ``build/<level>/synth/cells.txt``, ``cells_by_module.txt``
+     - Cell counts of the level and of each module
+   * - ``build/<level>/synth/vt.txt``
+     - LVT and SLVT counts and the SLVT share
+   * - ``build/<level>/floorplan.odb``
+     - Database after floorplan, macros, taps, grid and scan swap
+   * - ``build/<level>/place.odb``, ``place.def``
+     - Database after global and detailed placement, and its DEF
+   * - ``build/<level>/place.func.rpt``
+     - Functional setup and hold at the slow corner after placement
+   * - ``build/bank/bank.lef``, ``bank.lib``
+     - Bank views for the hub, from the placed bank at the slow corner
+   * - ``build/<level>/orfs/``
+     - The stock flow's work folder, with its logs and reports
+
+The flow runs with at most 8 threads (``THREADS``).
+
+Synthesis
+---------
+
+Synthesis maps to the slow (SS) libraries at 1.1 GHz from the first run, with
+LVT cells first and SLVT allowed. The run stops if SLVT exceeds 25% of the
+cells. Every register of the RTL is kept, with its polarity, so that
+equivalence and sign-off can pair the netlist's flops with the RTL's.
+DFFHQx4 is barred because it has no scan twin. The clock gates that the RTL
+instantiates are kept as written.
+
+Bank floorplan
+--------------
+
+``flow/scripts/bank_outline.tcl`` sizes the core for 52% utilization of the
+placed design. It sums the netlist's cell area, grows it by the factor
+``BANK_GROWTH`` (1.28) for scan flops, hold buffers, the clock tree and
+repair, adds the six macros, and divides by ``BANK_UTILIZATION``. The core is
+taller than wide by ``BANK_ASPECT`` (1.15), but never narrower than the macro
+row and a 14 um strip of rows beside it, which keeps that strip tapped.
+
+For the current RTL the sum is as follows.
+
+.. list-table:: Bank outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells at synthesis
+     - 1,542 um2 (10,457 cells)
+   * - Six register files
+     - 1,685 um2
+   * - Placed estimate, cells x 1.28 plus macros
+     - 3,659 um2
+   * - Core at 52%
+     - 7,037 um2
+   * - Macro row and tapped strip, least core width
+     - 90.16 um
+   * - Core, width x height
+     - 90.18 x 78.30 um
+   * - Die, with a 1.08 um margin
+     - 92.34 x 80.46 um
+   * - Utilization after detailed placement
+     - 49.8%
+
+At this size the macro row sets the width, so the bank is wider than tall.
+Placement grew the cells by a factor of 1.19 (scan flops, port buffers and
+repair), which leaves about 9% of the growth factor for the clock tree and
+hold buffers. Set ``BANK_GROWTH`` again from the routed bank's cell area once
+it exists.
+
+``flow/scripts/bank_floorplan.tcl`` places the six register files in a row on
+the north edge, upright. They stand in pairs: the left macro of a pair is
+flipped (MY), so both pin edges face one 8 um channel, and the pairs stand back
+to back, 1 um apart. The two tag macros take the middle pair. The rows are cut
+4 um on each side of a macro and 2 um below it (``MACRO_ROWS_HALO_X`` and
+``_Y``), which leaves the pin channels free of cells.
+
+The same script puts every signal pin and the clock pin on the south (spine)
+edge, on M5, in this order from west to east: request bus, clock and reset,
+response bus, ring ports, strap and test ports. Buses go in ascending bit
+order.
+
+``flow/scripts/scan_swap.tcl`` replaces each DFFHQN flop with the SDFH flop of
+the same drive and threshold, and ties its scan enable to ``scan_en``. The
+first stages of the synchronizer wrappers (``SCAN_SKIP``) stay plain and off
+the chains. Until
+the chains are stitched, each scan input takes the flop's own data input, so
+the function is the same in every mode.
+
+``flow/scripts/bank_pdn.tcl`` builds M1 and M2 rails and M5 straps at a 5.4 um
+pitch, which are the partition's supply pins. The straps cross the M4 supply
+bars of the register files, where they are joined.
+
+Hub floorplan
+-------------
+
+``flow/scripts/hub_outline.tcl`` derives the hub's outline from the bank's
+size: a 40 um logic strip on the west edge, four bank columns parted by 10 um
+channels, a 12 um spine channel between the two rows, and 4 um edges.
+
+``flow/scripts/hub_floorplan.tcl`` places bank ``k`` in column ``k % 4``,
+counted from the west logic, and in row ``k / 4``, the north row first. The
+north row is upright (R0) and the south row mirrored (MX), so every bank's pin
+edge faces the spine, where the stations stand. The mesh ports go
+on the west edge on M4, port 0 to the north. Ring, reset and test ports go on
+the south edge below the west strip, and ``core_clk`` enters at the southeast
+corner. The rows in the channels between bank columns are cut, so that no
+untapped row segment is left there.
+
+``flow/scripts/hub_pdn.tcl`` adds M8 straps (east-west, 10 um pitch) and M9
+straps above the rails and M5 straps of the west strip and spine. The M8
+straps land on every M5 strap of each bank, so the bank is fed at points no
+more than 10 um apart. M6 and M7 carry no supply, and stay free for the bank
+buses.
+
+Checks
+------
+
+``make check-place-bank`` reads the placed bank in the flow, functional and
+shift modes, and ``make check-place-hub`` the placed hub. Each fails when a
+constraint matches nothing, when an endpoint is unconstrained or a register
+unclocked, when a macro lies outside the core, overlaps another or has the
+wrong orientation, when the placement is illegal, or when a supply pin is not
+connected.
+
+``make check-floorplan-bank`` holds the placed bank to the floorplan and scan
+targets: utilization within 6 points below and 3 above 52%, clear macro
+keep-outs, the macro row's orientation and edge, every signal pin on the south
+edge in bit order, pins and grid within M5, and no flop left without scan but
+the synchronizers' first stages.
+
+Both checks exit with a non-zero status on any failure, and also when they
+cannot run.

@@ -1,0 +1,99 @@
+# Bank floorplan: macro row and spine pins
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_llx [ord::dbu_to_microns [$core xMin]]
+set core_lly [ord::dbu_to_microns [$core yMin]]
+set core_urx [ord::dbu_to_microns [$core xMax]]
+set core_ury [ord::dbu_to_microns [$core yMax]]
+
+# Find the register files
+# The two tag macros take the middle pair, next to the compare logic, and
+# the bitmap macros the outer pairs.
+set tags {}
+set others {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match -nocase *tag* [$inst getName]]} {
+    lappend tags [$inst getName]
+  } else {
+    lappend others [$inst getName]
+  }
+}
+set tags [lsort -dictionary $tags]
+set others [lsort -dictionary $others]
+set macros [concat [lrange $others 0 1] $tags [lrange $others 2 end]]
+puts "bank floorplan: [llength $macros] macros: $macros"
+
+# Place them in facing pairs along the north edge
+# The left macro of each pair is flipped (MY), so that both pin edges face
+# one channel, and pairs stand back to back.
+set channel $::env(BANK_PIN_CHANNEL)
+set gap $::env(BANK_PAIR_GAP)
+set row_height 0.270
+set x $core_llx
+set index 0
+foreach name $macros {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set y [expr {$core_lly + floor(($core_ury - $height - $core_lly) / $row_height) * $row_height}]
+  if {$index % 2 == 0} {
+    set orientation MY
+  } else {
+    set orientation R0
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  if {$index % 2 == 0} {
+    set x [expr {$x + $width + $channel}]
+  } else {
+    set x [expr {$x + $width + $gap}]
+  }
+  incr index
+}
+
+# Order the ports along the spine edge
+# Groups follow the bus plan from west to east: request, clock and reset,
+# response, then ring, strap and test ports. Bits go in ascending order.
+set groups {req_* core_* rsp_* ring_* bank_id* scan_* test_*}
+set ranked {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set rank [llength $groups]
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    if {[string match [lindex $groups $i] $name]} {
+      set rank $i
+      break
+    }
+  }
+  set bit 0
+  set base $name
+  regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
+  lappend ranked [list $rank $base $bit $name]
+}
+set ranked [lsort -integer -index 2 $ranked]
+set ranked [lsort -dictionary -index 1 $ranked]
+set ranked [lsort -integer -index 0 $ranked]
+
+# Spread the pins over the south edge on track multiples
+set track 0.048
+set count [llength $ranked]
+set span [expr {$core_urx - $core_llx}]
+set pitch [expr {floor($span / ($count + 1) / $track) * $track}]
+set start [expr {$core_llx + ($span - $pitch * ($count - 1)) / 2.0}]
+set i 0
+foreach entry $ranked {
+  set name [lindex $entry 3]
+  place_pin -pin_name $name -layer M5 -location [list [expr {$start + $i * $pitch}] 0] \
+    -force_to_die_boundary
+  incr i
+}
+puts [format "bank floorplan: %d pins on the south edge, pitch %.3f um" $count $pitch]

@@ -1,0 +1,23 @@
+# Bank power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails and straps
+# The M5 straps are the partition's supply pins, at a pitch that lets the
+# level above land on them every 5.4 um.
+define_pdn_grid -name bank -voltage_domains CORE -pins M5
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+
+# Reach the register files
+# Their supply pins are M4 bars across the macro, which the M5 straps cross.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,225 @@
+# Floorplan and scan check of the placed bank
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "check_floorplan: FAIL $message"
+  incr failures
+}
+proc pass {message} {
+  puts "check_floorplan: ok $message"
+}
+
+# Read the flow's settings
+set settings {}
+set channel [open $::env(CHECK_CONFIG)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $channel
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Utilization of cells, taps and macros over the core
+# The outline is sized for 52% once clock tree, hold buffers and repair are
+# in, so a placed design may lie up to 6 points below that and 3 above.
+set target [expr {100.0 * [dict get $settings BANK_UTILIZATION]}]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+if {$utilization < $target - 6.0 || $utilization > $target + 3.0} {
+  fail [format "utilization %.1f%% is outside %.0f%% -6/+3" $utilization $target]
+} else {
+  pass [format "utilization %.1f%% (target %.0f%%, core %.1f x %.1f um)" \
+    $utilization $target [um [$core dx]] [um [$core dy]]]
+}
+
+# Macro row: six upright macros on the north edge, facing in pairs
+set macros [lsort -command {apply {{a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+}}} $macros]
+if {[llength $macros] != 6} {
+  fail "[llength $macros] macros, expected 6"
+}
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set index 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $expected} {
+    fail "macro [$inst getName] is [$inst getOrient], expected $expected"
+  }
+  if {[um [expr {[$core yMax] - [$box yMax]}]] > $row_height} {
+    fail "macro [$inst getName] is not on the north edge"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    fail "macro [$inst getName] is not fixed ([$inst getPlacementStatus])"
+  }
+  incr index
+}
+pass "[llength $macros] macros checked for orientation and edge"
+
+# Keep-outs: no cell within the halo of a macro
+lassign [dict get $settings MACRO_ROWS_HALO_X] halo_x
+lassign [dict get $settings MACRO_ROWS_HALO_Y] halo_y
+set halo_x [expr {[ord::microns_to_dbu $halo_x] - 1}]
+set halo_y [expr {[ord::microns_to_dbu $halo_y] - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "cell [$inst getName] lies in the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders == 0} {
+  pass "keep-outs of [dict get $settings MACRO_ROWS_HALO_X] by [dict get $settings MACRO_ROWS_HALO_Y] um are clear"
+}
+
+# Pins: signals and clocks on the south edge, buses in bit order
+set die [$block getDieArea]
+set max_layer [dict get $settings MAX_ROUTING_LAYER]
+set max_level [[$tech findLayer $max_layer] getRoutingLevel]
+set positions {}
+set misplaced 0
+set wrong_layers {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [$shape getTechLayer]
+      if {$supply && [$layer getName] ne $max_layer} {
+        lappend wrong_layers "supply pin $name on [$layer getName], expected $max_layer"
+      }
+      if {!$supply && [$layer getRoutingLevel] > $max_level} {
+        lappend wrong_layers "pin $name on [$layer getName], above $max_layer"
+      }
+    }
+  }
+  if {$supply} {
+    continue
+  }
+  incr signal_pins
+  if {[$box yMin] != [$die yMin]} {
+    incr misplaced
+    fail "pin $name is not on the south edge"
+  }
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    dict set positions $base $bit [$box xMin]
+  }
+}
+set disordered 0
+dict for {base bits} $positions {
+  set last -1
+  foreach bit [lsort -integer [dict keys $bits]] {
+    set x [dict get $bits $bit]
+    if {$x <= $last} {
+      incr disordered
+      fail "bus $base is out of bit order at bit $bit"
+      break
+    }
+    set last $x
+  }
+}
+if {$misplaced == 0 && $disordered == 0} {
+  pass "$signal_pins signal pins on the south edge, [dict size $positions] buses in bit order"
+}
+
+# Routing layers of the flow
+if {$max_layer ne "M5"} {
+  lappend wrong_layers "MAX_ROUTING_LAYER is $max_layer, expected M5"
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_level} {
+        lappend wrong_layers "supply wire of [$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
+foreach message [lsort -unique $wrong_layers] {
+  fail $message
+}
+if {[llength $wrong_layers] == 0} {
+  pass "signal pins, supply pins and grid within $max_layer"
+}
+
+# Scan flops: every plain flop swapped but the synchronizers' first stages
+set skip_patterns [string map {$$ $} [dict get $settings SCAN_SKIP]]
+set plain 0
+set skipped 0
+set scan 0
+set unwired 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match DFFHQN* $name] || [string match DFFHQx* $name]} {
+    set skip 0
+    foreach pattern $skip_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      incr skipped
+    } else {
+      incr plain
+    }
+  } elseif {[string match SDFH* $name]} {
+    incr scan
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+      incr unwired
+    }
+  }
+}
+if {$plain > 0} {
+  fail "$plain flops without scan"
+}
+if {$scan == 0} {
+  fail "no scan flops"
+}
+if {$unwired > 0} {
+  fail "$unwired scan flops without a scan enable"
+}
+if {$plain == 0 && $scan > 0 && $unwired == 0} {
+  pass "$scan scan flops, $skipped synchronizer stages off the chains, none other left plain"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: PASS"
