@@ -130,7 +130,7 @@ undefined.
    * - Ingress, acknowledgment class
      - hub
      - 4 per port
-     - the acknowledgment is processed, which is the cycle after it is buffered
+     - the acknowledgment is processed, in the cycle after the port register took it
    * - Invalidation
      - mesh stop
      - set by the mesh stop
@@ -342,8 +342,9 @@ earlier operations of that port cause:
 The two channels of a port are ordered separately, each in that port's order. A
 sync done is sent as soon as its sync completes (section Syncs).
 
-An invalidation whose target bitmap is empty is not sent; it keeps its place in
-order and leaves nothing. Operations of different ports are in no fixed order
+An invalidation, eviction or sync whose target bitmap is empty is not sent; it
+keeps its place in order and leaves nothing. It still waits for an invalidation
+credit at the head of its port's order, and keeps that credit. Operations of different ports are in no fixed order
 against each other, and neither are their messages.
 
 Operations that meet on one resource have these outcomes:
@@ -370,18 +371,20 @@ Operations that meet on one resource have these outcomes:
    * - A request when its resource is full
      - It waits in the port's request buffer, and every later request of that port waits behind it. Other ports go on.
 
-Resources that make a request wait: the in-flight store (16 entries, shared by every
-invalidation request), the sync tracker (12 entries for requesters), the fill
-acknowledgment slots (8 per port), the eviction buffer (40 entries, one reserved
-by every fill in flight), and the per-port order queue (24 entries).
+Resources that make a request wait: the in-flight store (shared by every
+invalidation request, see the design specification for its depth), the sync
+tracker (12 entries for requesters), the fill acknowledgment slots (10 per port),
+the eviction buffer (9 entries per port, one reserved by every fill in flight), and
+the per-port order queue (24 entries). At most one invalidation request and one
+sync request are taken per cycle across the four ports.
 
 
 Syncs
 -----
 
 The hub keeps a 56-bit accumulated target bitmap ``T[p]`` for each port ``p``. Every
-invalidation, eviction and sync sent on port ``p`` ORs its targets into ``T[p]``,
-in the order of sending. When a sync reaches the head of its port's order, the
+invalidation and eviction sent on port ``p`` ORs its targets into ``T[p]``, in the
+order of sending. When a sync reaches the head of its port's order, the
 hub sends it on port ``p`` with targets ``T[p]``, takes ``T[p]`` as the sync's pending
 bitmap, and clears ``T[p]``. Each sync acknowledgment clears its agent's bit. A sync
 completes when its pending bitmap is empty and every earlier sync of its port has
@@ -395,7 +398,9 @@ earlier syncs of its port have completed.
 The tracker has 16 entries. Entries 0 to 11 serve requesters; the sync identifier
 is the entry number. Entries 12 to 15 serve the hub's own syncs, one per port
 (entry ``12 + p``). An acknowledgment whose identifier names a free entry, or an
-entry whose pending bit for that agent is already clear, is discarded.
+entry whose pending bit for that agent is already clear, is discarded. So is an
+acknowledgment of either kind that names an agent above 55 or arrives on a port
+other than its agent's home port.
 
 
 Eviction shadow
@@ -485,7 +490,8 @@ and until the synchronizer releases it, no port accepts a transfer: the credit
 outputs and the valid outputs are low. The reset clears the table, the shadow, the
 tracker, the order queues and all credits, sets broadcast mode, and resets the error
 counters. The ring registers keep their values, but the core's copies of them
-return to their defaults until the next ring write of each register.
+return to their defaults until the first ring write of each register after the
+reset ends. A ring write made during the core reset is lost.
 
 Agents keep their translations, and some of their messages are lost or still in the
 mesh. After the reset the hub sends a restart message on each of the four ports,
@@ -513,7 +519,10 @@ An invalidation by page or by ASID without contention is loaded into the egress 
 register 11 core cycles after the ingress port register took the request, for every
 bank. If the request is on ``meshN_req_valid`` in the cycle ending at edge ``t``,
 ``meshN_inv_valid`` is high in the cycle after edge ``t + 11``. The requirement is
-13 cycles at most.
+13 cycles at most. A fill acknowledgment without contention leaves one cycle later,
+12 cycles after the ingress register took the fill report. Invalidations by VMID
+and all contexts and syncs need no bank, and leave as soon as their port's order
+allows.
 
 Each bank takes one lookup per cycle. The four ports together sustain four fill
 reports per cycle when their contexts lie in different banks, and one invalidation
@@ -561,9 +570,10 @@ one cycle with it low:
 A node that the frame addresses performs the write, or replaces byte 2 with the
 register's value on a read, and sets done. Other nodes pass the frame unchanged. A
 read of an unused address returns 0 with done set; a write to it or to a read-only
-register changes nothing but sets done. A frame that is shorter than three bytes
-passes every node unchanged and has no effect, and bytes after the third pass
-unchanged. The register map lists the registers of each node.
+register changes nothing but sets done. A read addressed to node 15 is answered by no
+node. Done is set as byte 0 passes, so a frame shorter than three bytes leaves its
+node with done set but has no effect. Bytes after the third pass unchanged. The
+register map lists the registers of each node.
 
 A write takes effect in the core domain a few core cycles after the frame passes
 the node, and a read returns a copy of core state that is at most a few ring

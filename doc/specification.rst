@@ -147,7 +147,7 @@ Memories
    * - Memory
      - Word layout
    * - tag 0 and tag 1 (``u_tag0``, ``u_tag1``)
-     - ways 0 and 1 (tag 0) or 2 and 3 (tag 1); the even way in bits 22:0, the odd way in bits 45:23, bits 63:46 zero; each way is 22 tag bits (``{VMID, ASID[15:10]}``) and an even parity bit above them
+     - ways 0 and 1 (tag 0) or 2 and 3 (tag 1); the even way in bits 22:0, the odd way in bits 45:23, bits 63:46 zero; each way is 22 tag bits (``{VMID, ASID[15:10]}``) and an even parity bit above them; a write is masked to the installed way and bits 63:46
    * - bitmap 0 to 3 (``u_bitmap0`` to ``u_bitmap3``)
      - one way each; bits 55:0 agents, bit 56 broadcast, bits 63:57 the check bits of an extended Hamming (64,57) code
    * - flops
@@ -156,6 +156,33 @@ Memories
 The SRAM read of edge ``n`` returns data written at edge ``n - 1`` or earlier. A
 write-back at edge 8 is therefore invisible to the reads of the three operations
 behind it.
+
+The bitmap words use an extended Hamming code. Data bit ``i`` (0 to 56) takes the
+``i``-th Hamming position from 3 to 63 that is not a power of two (3, 5, 6, 7, 9 and
+so on). Check bit ``k`` (0 to 5) is word bit ``57 + k``, the XOR of the data bits
+whose position has bit ``k`` set. Word bit 63 makes the parity of all 64 bits even,
+so the all-zero word is a codeword. On a read, an odd overall parity is a single
+error, corrected by the syndrome (a syndrome of 0 or a power of two names a check
+bit, and the data stand). An even overall parity with a syndrome other than 0 is
+uncorrectable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check bit
+     - Mask over data bits 56:0
+   * - 0
+     - 0x155555556AAAD5B
+   * - 1
+     - 0x19999999B33366D
+   * - 2
+     - 0x1E1E1E1E3C3C78E
+   * - 3
+     - 0x1FE01FE03FC07F0
+   * - 4
+     - 0x1FFFE0003FFF800
+   * - 5
+     - 0x1FFFFFFFC000000
 
 Decision loop and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,23 +194,28 @@ cycle. Pipelining cannot remove that loop, so it is closed in one cycle at edge 
 At edge 4 each operation compares its set and its context with each of the three
 older operations that are still before their write-back. These matches travel with
 the operation. At edge 8 each operation leaves a record of its write-back (set,
-the ways whose tag and bitmap it wrote, the new tag words and bitmap words), kept
-for three cycles. At edge 7 the operation takes, for every way of its set, the
+the way whose tag it installed, the way whose bitmap it wrote, the new tag and
+bitmap), kept for three cycles. For every way of its set, the operation takes the
 newest of these sources:
 
 1. the write-back record of the operation one ahead, if it is in the same set and
-   wrote that way,
-2. the same of the operation two ahead, then three ahead,
-3. the SRAM word, corrected.
+   wrote that way (merged at edge 7, inside the loop),
+2. the same of the operation two ahead, then three ahead (merged at edge 6),
+3. the SRAM word, with its syndrome computed at edge 6 and corrected at edge 7.
 
-This forwards whole tag words, including the neighbouring way that shares a word,
-and bitmap words, whatever their context. The forwarded data feed the decision, the
+Tags and bitmaps are forwarded per way, whatever their context. A tag write is
+masked to the installed way, so the neighbouring way in the same tag word is never
+written back from a stale read. The forwarded data feed the decision, the
 write-back and the eviction payload alike. Hit and way match for a forwarded way
 come from the precomputed context match of the operation that wrote it, so the loop
-holds only multiplexers, the bitmap merge and the replacement update. Valid,
-poisoned, pseudo-LRU and shadow state are flops, written at edge 8 and read at edge
-7 by the next operation, so they need no bypass. Injected errors reach the SRAM copy
-only, never the forwarded record.
+holds only multiplexers, the bitmap merge and the replacement update.
+
+Valid, poisoned and pseudo-LRU state are flops. They are read at edge 6, and the
+updates of the operations two ahead (at edge 6) and one ahead (at edge 7) are
+merged in, a flush at either distance included. The shadow vectors are read in the
+cycle before edge 8 and need no bypass. Injected errors reach the SRAM copy only,
+never the forwarded record, so a word rewritten within three cycles of the
+corrupting write loses its injected error.
 
 Operations
 ~~~~~~~~~~
@@ -213,16 +245,44 @@ Operations
      - every valid and poisoned bit is cleared
      - none
 
-A tag parity error in a valid way read from the SRAM sets that way's poisoned bit.
-Any poisoned way in the set, old or new, makes a lookup a broadcast.
+A tag parity error in a valid way read from the SRAM, not installed by one of the
+three operations ahead and not yet poisoned, sets that way's poisoned bit and counts
+once in PARITY. Bad parity in an invalid way is ignored. Any poisoned way in the set,
+old or new, makes a lookup a broadcast with the error flag. A fill sets the error flag
+only when all four ways are poisoned (it is then not recorded) or when its victim's
+bitmap is uncorrectable. CORRECTED and UNCORRECTABLE count only the way that the
+operation uses (the hit way or the victim), and only when its word came from the
+SRAM. A fill that hits an uncorrectable way writes back the broadcast bit and its
+agent's bit. A by-ASID clear of an uncorrectable way writes the cleared word and
+puts the broadcast bit into the shadow.
+
+When the broadcast bit of a response is set, its bitmap field is all ones. A fill
+without an eviction returns a bitmap of zero. Kind 2 is returned for every valid
+victim, even one with an empty bitmap, and the shadow flag only for a victim with
+agents or its broadcast bit. The epoch field of a switch response names the epoch
+that closed. A fill from an agent above 55 sets no bitmap bit.
+
+INJECT bit 0 flips the parity bit of the next installed tag. Bit 1 flips bitmap
+bit 0 of the next bitmap word written, and bit 2 flips bits 0 and 1. If bits 1 and 2
+are both pending, the single error goes to the next bitmap write and the double
+error to the one after. A write of INJECT replaces the pending bits.
+
+A core reset clears valid, poisoned and pseudo-LRU state, both shadow vectors, the
+open epoch (to 0), the counters and the core copies of INJECT and CONTROL. A flush
+keeps the pseudo-LRU state. The bank takes requests from the second edge after its
+reset input rises.
 
 Ring node
 ~~~~~~~~~
 
-Each bank has a ring node with the registers of the register map. The node's
-registers are in the ring domain. INJECT requests and counter clears cross to the
-core through a toggle handshake behind synchronizer wrappers; the counters cross
-back as held values with a toggle handshake, so a read never waits.
+Each bank has a ring node with the registers of the register map, and takes its
+node address, ``1 + bank_id``, from the strap. The node's registers are in the ring
+domain. Ring writes cross to the core as events through a toggle handshake behind
+synchronizer wrappers, one transfer per write, so a ring reset alone never changes
+the core copies. The counters and the pending INJECT bits cross back continuously
+as held values with a toggle handshake, so a read never waits. A reset of the
+source domain alone delivers no transfer, and a ring write made during a core reset
+or within a few core cycles after it is lost.
 
 
 Top
@@ -247,7 +307,7 @@ Units
    * - fill slots
      - 10 per port: agent and tag of each fill until its acknowledgment leaves
    * - eviction buffer
-     - ``EVICT_DEPTH`` entries (36) of victim context and agents; every fill in flight reserves one entry
+     - ``EVICT_DEPTH`` entries (36) of victim context and agents, in four groups of nine, one per port; every fill in flight reserves one entry of its port's group
    * - order queues (4)
      - 24 tickets per port in arrival order: invalidation, fill, sync, hub sync or restart
    * - egress (4)
@@ -262,12 +322,30 @@ Units
 Sizing
 ~~~~~~
 
-A request takes its resources at edge 2 and gives them back when its message leaves
-at edge 11, or for an eviction buffer reservation when the bank's response is
-captured at edge 10. One invalidation per cycle therefore needs at least 10
-in-flight entries, and one fill per cycle on each port needs 10 fill slots per port.
-Four fills per cycle keep 32 eviction reservations in flight, and the eviction
-buffer holds 36.
+A request takes its resources at edge 2. An in-flight entry is read for its message
+at edge 10 and is free again from then on, so one invalidation per cycle needs at
+least nine entries. A fill slot is held until the acknowledgment is loaded into the
+egress register at edge 11, so one fill per cycle on a port needs ten slots. An
+eviction reservation is given back when the bank's response is captured at edge 10
+without an eviction, and the steering counts it free in that same cycle, so nine
+entries sustain one fill per cycle on a port.
+
+The eviction buffer is split by port because each port's responses are captured
+and each port's egress reads in the same cycle. One shared buffer would need four
+write ports and four read ports. The split costs nothing in size, because a shared
+buffer must also hold 32 reservations to keep four fills per cycle in flight: a
+buffer sized from the occupancy of stored evictions alone would cap the fill rate
+at its size divided by the eight cycles of a fill's round trip.
+
+At most one invalidation request and one sync request issue per cycle across the
+four ports, which matches the required rate of one invalidation per cycle. The
+hub's own bank operations (epoch switch, epoch clear, flush) go to all eight banks
+in one cycle, and no port request goes to a bank in that cycle. A hub sync takes
+priority over its port's next request until its order queue has room.
+
+The message of an operation is chosen at edge 10 and loaded into the egress
+register at edge 11. An invalidation, eviction or sync takes an invalidation credit
+when it is chosen, and keeps it if its targets turn out empty.
 
 
 Clocks and resets

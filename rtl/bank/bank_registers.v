@@ -1,0 +1,188 @@
+// Bank ring node and registers
+
+module bank_registers (
+  input  wire       core_clk,
+  input  wire       core_rst_n,
+  input  wire       ring_clk,
+  input  wire       ring_rst_n,
+  input  wire [2:0] bank_id,
+
+  input  wire       ring_in_valid,
+  input  wire [7:0] ring_in_data,
+  output wire       ring_out_valid,
+  output wire [7:0] ring_out_data,
+
+  input  wire       corrected_event,
+  input  wire       uncorrectable_event,
+  input  wire [3:0] parity_events,
+  input  wire [2:0] inject_applied,
+  output reg  [2:0] inject_pending
+);
+
+  localparam [7:0] ADDRESS_ID            = 8'h00;
+  localparam [7:0] ADDRESS_CONTROL       = 8'h01;
+  localparam [7:0] ADDRESS_INJECT        = 8'h02;
+  localparam [7:0] ADDRESS_CORRECTED     = 8'h03;
+  localparam [7:0] ADDRESS_UNCORRECTABLE = 8'h04;
+  localparam [7:0] ADDRESS_PARITY        = 8'h05;
+
+  wire [3:0]  strap_node;
+
+  wire        reg_write;
+  wire [7:0]  reg_address;
+  wire [7:0]  reg_write_data;
+  reg  [7:0]  reg_read_data;
+  reg         count_register;
+
+  wire        write_launch;
+  wire        unused_write_busy;
+  wire        unused_mirror_valid;
+  wire        unused_write_data;
+  wire        write_arrival;
+  wire [10:0] write_event;
+
+  wire        mirror_busy;
+  wire [26:0] mirror_core;
+  wire [26:0] mirror_ring;
+
+  reg         count_enable;
+  reg  [7:0]  corrected_count;
+  reg  [7:0]  uncorrectable_count;
+  reg  [7:0]  parity_count;
+  wire [2:0]  parity_sum;
+  wire [8:0]  parity_total;
+
+  // Take the node address from the strap
+  assign strap_node = {1'b0, bank_id} + 4'd1;
+
+  ring_node u_node (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .node           (strap_node),
+    .in_valid       (ring_in_valid),
+    .in_data        (ring_in_data),
+    .out_valid      (ring_out_valid),
+    .out_data       (ring_out_data),
+    .reg_write      (reg_write),
+    .reg_address    (reg_address),
+    .reg_write_data (reg_write_data),
+    .reg_read_data  (reg_read_data)
+  );
+
+  // Ring copy of CONTROL
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      count_register <= 1'b1;
+    end else if (reg_write && reg_address == ADDRESS_CONTROL) begin
+      count_register <= reg_write_data[0];
+    end
+  end
+
+  // Read back registers and core state
+  always @* begin
+    case (reg_address)
+      ADDRESS_ID:            reg_read_data = {5'b00010, bank_id};
+      ADDRESS_CONTROL:       reg_read_data = {7'd0, count_register};
+      ADDRESS_INJECT:        reg_read_data = {5'd0, mirror_ring[26:24]};
+      ADDRESS_CORRECTED:     reg_read_data = mirror_ring[7:0];
+      ADDRESS_UNCORRECTABLE: reg_read_data = mirror_ring[15:8];
+      ADDRESS_PARITY:        reg_read_data = mirror_ring[23:16];
+      default:               reg_read_data = 8'd0;
+    endcase
+  end
+
+  // Send writable registers to the core. The busy output is not needed,
+  // because frames to one node are four ring cycles apart and the handshake
+  // returns in three.
+  assign write_launch = reg_write && reg_address >= ADDRESS_CONTROL && reg_address <= ADDRESS_PARITY;
+
+  cdc_handshake #(
+    .WIDTH (11)
+  ) u_write_crossing (
+    .src_clk   (ring_clk),
+    .src_rst_n (ring_rst_n),
+    .src_valid (write_launch),
+    .src_data  ({reg_address[2:0], reg_write_data}),
+    .src_busy  (unused_write_busy),
+    .dst_clk   (core_clk),
+    .dst_rst_n (core_rst_n),
+    .dst_valid (write_arrival),
+    .dst_data  (write_event)
+  );
+
+  // Mirror counters and pending injections to the ring
+  assign mirror_core = {inject_pending, parity_count, uncorrectable_count, corrected_count};
+
+  cdc_handshake #(
+    .WIDTH (27)
+  ) u_mirror_crossing (
+    .src_clk   (core_clk),
+    .src_rst_n (core_rst_n),
+    .src_valid (!mirror_busy),
+    .src_data  (mirror_core),
+    .src_busy  (mirror_busy),
+    .dst_clk   (ring_clk),
+    .dst_rst_n (ring_rst_n),
+    .dst_valid (unused_mirror_valid),
+    .dst_data  (mirror_ring)
+  );
+
+  // Core copy of CONTROL
+  assign unused_write_data = &{1'b0, write_event[7:3]};
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      count_enable <= 1'b1;
+    end else if (write_arrival && write_event[10:8] == ADDRESS_CONTROL[2:0]) begin
+      count_enable <= write_event[0];
+    end
+  end
+
+  // Hold injections until the write that carries them
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      inject_pending <= 3'd0;
+    end else if (write_arrival && write_event[10:8] == ADDRESS_INJECT[2:0]) begin
+      inject_pending <= write_event[2:0];
+    end else begin
+      inject_pending <= inject_pending & ~inject_applied;
+    end
+  end
+
+  // Count errors, saturating, cleared by any ring write
+  assign parity_sum = {2'd0, parity_events[0]} + {2'd0, parity_events[1]} + {2'd0, parity_events[2]} + {2'd0, parity_events[3]};
+  assign parity_total = {1'b0, parity_count} + {6'd0, parity_sum};
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      corrected_count <= 8'd0;
+    end else if (write_arrival && write_event[10:8] == ADDRESS_CORRECTED[2:0]) begin
+      corrected_count <= 8'd0;
+    end else if (count_enable && corrected_event && corrected_count != 8'hff) begin
+      corrected_count <= corrected_count + 8'd1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      uncorrectable_count <= 8'd0;
+    end else if (write_arrival && write_event[10:8] == ADDRESS_UNCORRECTABLE[2:0]) begin
+      uncorrectable_count <= 8'd0;
+    end else if (count_enable && uncorrectable_event && uncorrectable_count != 8'hff) begin
+      uncorrectable_count <= uncorrectable_count + 8'd1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      parity_count <= 8'd0;
+    end else if (write_arrival && write_event[10:8] == ADDRESS_PARITY[2:0]) begin
+      parity_count <= 8'd0;
+    end else if (count_enable && parity_total[8]) begin
+      parity_count <= 8'hff;
+    end else if (count_enable) begin
+      parity_count <= parity_total[7:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,162 @@
+// Response capture and issue records
+
+`include "hub_defines.vh"
+
+module hub_capture #(
+  parameter DEPTH = 16,
+  parameter INDEX_WIDTH = 4,
+  parameter FILL_SLOTS = 10
+) (
+  input  wire                   clk,
+  input  wire                   rst_n,
+
+  input  wire [7:0]             response_valid,
+  input  wire [767:0]           response_data,
+
+  input  wire                   inv_lane_valid,
+  input  wire [INDEX_WIDTH-1:0] inv_lane_id,
+  input  wire [2:0]             inv_lane_bank,
+  input  wire [1:0]             inv_lane_port,
+  input  wire [3:0]             fill_lane_valid,
+  input  wire [15:0]            fill_lane_slot,
+  input  wire [11:0]            fill_lane_bank,
+
+  output reg  [DEPTH-1:0]       inv_arrive_select,
+  output wire                   inv_capture_valid,
+  output wire [INDEX_WIDTH-1:0] inv_capture_id,
+  output reg  [55:0]            inv_capture_targets,
+
+  output wire [3:0]             fill_capture_valid,
+  output wire [15:0]            fill_capture_slot,
+  output reg  [4*FILL_SLOTS-1:0] fill_capture_select,
+  output reg  [3:0]             fill_capture_evict,
+  output reg  [3:0]             fill_capture_evict_empty,
+  output reg  [63:0]            fill_capture_vmid,
+  output reg  [63:0]            fill_capture_asid,
+  output reg  [223:0]           fill_capture_targets,
+
+  output reg  [3:0]             shadow_ports0,
+  output reg  [3:0]             shadow_ports1,
+  output reg  [7:0]             switch_answers,
+  output reg  [7:0]             clear_answers,
+  output reg  [7:0]             flush_answers
+);
+
+  localparam LAST = 8;
+
+  integer bank;
+  integer port;
+
+  reg [7:0]                         capture_valid;
+  reg [767:0]                       capture_data;
+  reg [LAST:0]                      inv_line_valid;
+  reg [(LAST+1)*INDEX_WIDTH-1:0]    inv_line_id;
+  reg [(LAST+1)*3-1:0]              inv_line_bank;
+  reg [(LAST+1)*2-1:0]              inv_line_port;
+  reg [(LAST+1)*4-1:0]              fill_line_valid;
+  reg [(LAST+1)*16-1:0]             fill_line_slot;
+  reg [(LAST+1)*12-1:0]             fill_line_bank;
+
+  // Capture the responses from the stations
+  // The eviction kind of each port's fill is decoded on the way in because the
+  // steering needs it early in the next cycle.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 8'd0;
+      fill_capture_evict <= 4'd0;
+    end else begin
+      capture_valid <= response_valid;
+      for (port = 0; port < 4; port = port + 1) begin
+        fill_capture_evict[port] <= response_data[fill_line_bank[(LAST-1)*12 + port * 3 +: 3] * 96 + 93 +: 3] == `RSP_EVICT;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    capture_data <= response_data;
+  end
+
+  // Delay the issue records to the capture edge
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      inv_line_valid <= {(LAST+1){1'b0}};
+      fill_line_valid <= {(LAST+1)*4{1'b0}};
+    end else begin
+      inv_line_valid <= {inv_line_valid[LAST-1:0], inv_lane_valid};
+      fill_line_valid <= {fill_line_valid[LAST*4-1:0], fill_lane_valid};
+    end
+  end
+
+  always @(posedge clk) begin
+    inv_line_id <= {inv_line_id[LAST*INDEX_WIDTH-1:0], inv_lane_id};
+    inv_line_bank <= {inv_line_bank[LAST*3-1:0], inv_lane_bank};
+    inv_line_port <= {inv_line_port[LAST*2-1:0], inv_lane_port};
+    fill_line_slot <= {fill_line_slot[LAST*16-1:0], fill_lane_slot};
+    fill_line_bank <= {fill_line_bank[LAST*12-1:0], fill_lane_bank};
+  end
+
+  // Decode the arriving entry and the captured slots one stage ahead
+  wire [INDEX_WIDTH-1:0] inv_early_id = inv_line_id[(LAST-2)*INDEX_WIDTH +: INDEX_WIDTH];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      inv_arrive_select <= {DEPTH{1'b0}};
+      fill_capture_select <= {4*FILL_SLOTS{1'b0}};
+    end else begin
+      inv_arrive_select <= inv_line_valid[LAST-2] ? ({{(DEPTH-1){1'b0}}, 1'b1} << inv_early_id) : {DEPTH{1'b0}};
+      for (port = 0; port < 4; port = port + 1) begin
+        fill_capture_select[port * FILL_SLOTS +: FILL_SLOTS] <= fill_line_valid[(LAST-1)*4 + port] ?
+          ({{(FILL_SLOTS-1){1'b0}}, 1'b1} << fill_line_slot[(LAST-1)*16 + port * 4 +: 4]) : {FILL_SLOTS{1'b0}};
+      end
+    end
+  end
+
+  assign inv_capture_valid = inv_line_valid[LAST];
+  assign inv_capture_id = inv_line_id[LAST*INDEX_WIDTH +: INDEX_WIDTH];
+  assign fill_capture_valid = fill_line_valid[LAST*4 +: 4];
+  assign fill_capture_slot = fill_line_slot[LAST*16 +: 16];
+
+  // Pick each record's response by its bank
+  wire [2:0] inv_bank = inv_line_bank[LAST*3 +: 3];
+  wire [1:0] inv_port = inv_line_port[LAST*2 +: 2];
+  wire [11:0] fill_bank = fill_line_bank[LAST*12 +: 12];
+  reg         fill_shadow;
+  reg         fill_epoch;
+  reg  [56:0] fill_bitmap;
+  wire        inv_shadow = capture_data[inv_bank * 96 + 92];
+  wire        inv_epoch = capture_data[inv_bank * 96 + 91];
+  wire [56:0] inv_bitmap = capture_data[inv_bank * 96 +: 57];
+
+  always @* begin
+    inv_capture_targets = inv_bitmap[56:1] | {56{inv_bitmap[0]}};
+    shadow_ports0 = 4'd0;
+    shadow_ports1 = 4'd0;
+    if (inv_capture_valid & inv_shadow) begin
+      shadow_ports0[inv_port] = ~inv_epoch;
+      shadow_ports1[inv_port] = inv_epoch;
+    end
+    for (port = 0; port < 4; port = port + 1) begin
+      fill_shadow = capture_data[fill_bank[port * 3 +: 3] * 96 + 92];
+      fill_epoch = capture_data[fill_bank[port * 3 +: 3] * 96 + 91];
+      fill_bitmap = capture_data[fill_bank[port * 3 +: 3] * 96 +: 57];
+      fill_capture_vmid[port * 16 +: 16] = capture_data[fill_bank[port * 3 +: 3] * 96 + 73 +: 16];
+      fill_capture_asid[port * 16 +: 16] = capture_data[fill_bank[port * 3 +: 3] * 96 + 57 +: 16];
+      fill_capture_targets[port * 56 +: 56] = fill_bitmap[56:1] | {56{fill_bitmap[0]}};
+      fill_capture_evict_empty[port] = (fill_bitmap == 57'd0);
+      if (fill_capture_valid[port] & fill_shadow) begin
+        shadow_ports0[port] = shadow_ports0[port] | ~fill_epoch;
+        shadow_ports1[port] = shadow_ports1[port] | fill_epoch;
+      end
+    end
+  end
+
+  // Collect the answers to the hub's own operations
+  always @* begin
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      switch_answers[bank] = capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_SWITCH_DONE);
+      clear_answers[bank] = capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_CLEAR_DONE);
+      flush_answers[bank] = capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_FLUSH_DONE);
+    end
+  end
+
+endmodule

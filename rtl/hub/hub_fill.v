@@ -1,0 +1,91 @@
+// Fill acknowledgment slots of one port
+
+module hub_fill #(
+  parameter SLOTS = 10
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+
+  input  wire             alloc_valid,
+  input  wire [5:0]       alloc_agent,
+  input  wire [7:0]       alloc_tag,
+  output wire             free_any,
+  output reg  [3:0]       free_index,
+
+  input  wire             capture_valid,
+  input  wire [3:0]       capture_slot,
+  input  wire             capture_evict,
+  input  wire             capture_evict_empty,
+  input  wire [3:0]       capture_evict_index,
+  output reg  [SLOTS-1:0] done,
+  output reg  [SLOTS-1:0] evict,
+
+  input  wire             release_valid,
+  input  wire [3:0]       release_slot,
+
+  input  wire [3:0]       read_slot,
+  output wire [5:0]       read_agent,
+  output wire [7:0]       read_tag,
+  output wire             read_evict,
+  output wire             read_evict_empty,
+  output wire [3:0]       read_evict_index
+);
+
+  integer slot;
+
+  reg [SLOTS-1:0] busy;
+  reg [13:0]      requester [0:SLOTS-1];
+  reg [3:0]       evict_index [0:SLOTS-1];
+  reg [SLOTS-1:0] evict_empty;
+
+  // Find the lowest free slot
+  assign free_any = ~&busy;
+
+  always @* begin
+    free_index = 4'd0;
+    for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
+      if (!busy[slot]) begin
+        free_index = slot[3:0];
+      end
+    end
+  end
+
+  // Take a slot at issue and give it back when the acknowledgment is chosen
+  wire [SLOTS-1:0] alloc_select = alloc_valid ? ({{(SLOTS-1){1'b0}}, 1'b1} << free_index) : {SLOTS{1'b0}};
+  wire [SLOTS-1:0] release_select = release_valid ? ({{(SLOTS-1){1'b0}}, 1'b1} << release_slot) : {SLOTS{1'b0}};
+  wire [SLOTS-1:0] capture_select = capture_valid ? ({{(SLOTS-1){1'b0}}, 1'b1} << capture_slot) : {SLOTS{1'b0}};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= {SLOTS{1'b0}};
+      done <= {SLOTS{1'b0}};
+    end else begin
+      busy <= (busy | alloc_select) & ~release_select;
+      done <= (done | capture_select) & ~alloc_select;
+    end
+  end
+
+  // Record the requester at issue and the outcome at capture
+  always @(posedge clk) begin
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+      if (alloc_select[slot]) begin
+        requester[slot] <= {alloc_agent, alloc_tag};
+      end
+      if (capture_select[slot]) begin
+        evict[slot] <= capture_evict;
+        evict_empty[slot] <= capture_evict_empty;
+        evict_index[slot] <= capture_evict_index;
+      end
+    end
+  end
+
+  // Read the slot chosen for the egress
+  wire [13:0] read_requester = requester[read_slot];
+
+  assign read_agent = read_requester[13:8];
+  assign read_tag = read_requester[7:0];
+  assign read_evict = evict[read_slot];
+  assign read_evict_empty = evict_empty[read_slot];
+  assign read_evict_index = evict_index[read_slot];
+
+endmodule

@@ -1,0 +1,184 @@
+// Mesh ingress port
+
+`include "hub_defines.vh"
+
+module hub_ingress (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [9:0]  seed,
+
+  input  wire        mesh_req_valid,
+  input  wire [95:0] mesh_req_data,
+  output reg         mesh_req_credit,
+  output reg         mesh_ack_credit,
+
+  output reg         head_valid,
+  output reg         head_is_fill,
+  output reg         head_is_page,
+  output reg         head_is_asid,
+  output reg         head_is_vmid,
+  output reg         head_is_all,
+  output reg         head_is_sync,
+  output reg  [2:0]  head_bank,
+  output reg  [7:0]  head_bank_select,
+  output wire [47:0] head_request,
+  output reg  [5:0]  head_agent,
+  output reg  [15:0] head_vmid,
+  output reg  [15:0] head_asid,
+  output reg  [35:0] head_page,
+  output reg  [7:0]  head_tag,
+  input  wire        issue,
+
+  output reg         ack_valid,
+  output reg         restart_valid,
+  output reg  [5:0]  ack_agent,
+  output reg  [3:0]  ack_sync_id
+);
+
+  reg        port_valid;
+  reg [95:10] port_data;
+  reg        ack_any;
+  reg [85:0] buffer_data [0:2];
+  reg [1:0]  buffer_read;
+  reg [1:0]  buffer_write;
+  reg [1:0]  buffer_count;
+  reg [2:0]  head_bank_op;
+  reg [6:0]  head_set;
+  reg [2:0]  request_owed;
+  reg [2:0]  ack_owed;
+
+  // Register the port
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= mesh_req_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    port_data <= mesh_req_data[95:10];
+  end
+
+  // Split the classes and find reserved codes
+  wire [3:0]  port_op = port_data[`REQ_OP];
+  wire        port_ack_class = port_op[3];
+  wire        port_known = (port_op >= `OP_FILL) & (port_op <= `OP_SYNC);
+  wire        port_request = port_valid & ~port_ack_class & port_known;
+  wire        port_drop = port_valid & ~port_ack_class & ~port_known;
+  wire        port_ack = port_valid & port_ack_class;
+  wire [85:0] port_raw = port_data[95:10];
+
+  // Buffer acknowledgments for one cycle
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_any <= 1'b0;
+      ack_valid <= 1'b0;
+      restart_valid <= 1'b0;
+    end else begin
+      ack_any <= port_ack;
+      ack_valid <= port_ack & (port_op == `OP_SYNC_ACK);
+      restart_valid <= port_ack & (port_op == `OP_RESTART_ACK);
+    end
+  end
+
+  always @(posedge clk) begin
+    ack_agent <= port_data[`REQ_AGENT];
+    ack_sync_id <= port_data[13:10];
+  end
+
+  // Choose where the port register goes
+  wire head_free = ~head_valid | issue;
+  wire buffer_empty = (buffer_count == 2'd0);
+  wire take_buffer = head_free & ~buffer_empty;
+  wire take_port = head_free & buffer_empty & port_request;
+  wire push_buffer = port_request & ~take_port;
+  wire [1:0] buffer_read_next = (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+  wire [1:0] buffer_write_next = (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
+
+  // Keep the buffer in arrival order
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_read <= 2'd0;
+      buffer_write <= 2'd0;
+      buffer_count <= 2'd0;
+    end else begin
+      if (take_buffer) begin
+        buffer_read <= buffer_read_next;
+      end
+      if (push_buffer) begin
+        buffer_write <= buffer_write_next;
+      end
+      buffer_count <= buffer_count + {1'b0, push_buffer} - {1'b0, take_buffer};
+    end
+  end
+
+  // Write the free entry every cycle so that the late issue only moves the pointer
+  always @(posedge clk) begin
+    if (buffer_count != 2'd3) begin
+      buffer_data[buffer_write] <= port_raw;
+    end
+  end
+
+  // Decode the next head and hash its context
+  wire [85:0] source = buffer_empty ? port_raw : buffer_data[buffer_read];
+  wire [3:0]  source_op = source[85:82];
+  wire [15:0] source_vmid = source[75:60];
+  wire [15:0] source_asid = source[59:44];
+  wire [9:0]  source_index = source_asid[9:0] ^ source_vmid[9:0] ^ {4'b0000, source_vmid[15:10]} ^ seed;
+  wire [2:0]  source_bank_op = (source_op == `OP_INV_PAGE) ? `BANK_INV_PAGE :
+                               (source_op == `OP_INV_ASID) ? `BANK_INV_ASID : `BANK_FILL;
+
+  // Load the decode register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= take_buffer | take_port;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_free) begin
+      head_is_fill <= (source_op == `OP_FILL);
+      head_is_page <= (source_op == `OP_INV_PAGE);
+      head_is_asid <= (source_op == `OP_INV_ASID);
+      head_is_vmid <= (source_op == `OP_INV_VMID);
+      head_is_all <= (source_op == `OP_INV_ALL);
+      head_is_sync <= (source_op == `OP_SYNC);
+      head_bank <= source_index[2:0];
+      head_bank_select <= 8'd1 << source_index[2:0];
+      head_set <= source_index[9:3];
+      head_bank_op <= source_bank_op;
+      head_agent <= source[81:76];
+      head_vmid <= source_vmid;
+      head_asid <= source_asid;
+      head_page <= source[43:8];
+      head_tag <= source[7:0];
+    end
+  end
+
+  assign head_request = {head_bank_op, head_agent, head_vmid, head_asid, head_set};
+
+  // Return credits, the initial ones first
+  wire [2:0] request_base = request_owed + {2'b00, port_drop};
+  wire       request_base_any = (request_base != 3'd0);
+  wire [2:0] request_left = request_base - {2'b00, request_base_any};
+  wire [2:0] ack_total = ack_owed + {2'b00, ack_any};
+  wire       ack_return = (ack_total != 3'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      request_owed <= 3'd4;
+      ack_owed <= 3'd4;
+      mesh_req_credit <= 1'b0;
+      mesh_ack_credit <= 1'b0;
+    end else begin
+      request_owed <= issue ? request_base : request_left;
+      ack_owed <= ack_total - {2'b00, ack_return};
+      mesh_req_credit <= issue | request_base_any;
+      mesh_ack_credit <= ack_return;
+    end
+  end
+
+endmodule

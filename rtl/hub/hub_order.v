@@ -1,0 +1,107 @@
+// Order queue of one port
+
+module hub_order #(
+  parameter DEPTH = 24,
+  parameter SELECT_WIDTH = 16
+) (
+  input  wire       clk,
+  input  wire       rst_n,
+
+  input  wire       push,
+  input  wire [2:0] push_kind,
+  input  wire [4:0] push_id,
+  input  wire       hub_push,
+  output reg        space,
+
+  output reg        head_valid,
+  output reg  [2:0] head_kind,
+  output reg  [4:0] head_id,
+  output reg  [SELECT_WIDTH-1:0] head_select,
+  input  wire       pop
+);
+
+  localparam STORE = DEPTH - 1;
+  localparam [2:0] KIND_RESTART = 3'd0;
+  localparam [2:0] KIND_HUB = 3'd4;
+  localparam [4:0] LAST = STORE - 1;
+  localparam [5:0] LIMIT = DEPTH;
+  localparam [4:0] FULL = STORE;
+
+  reg [7:0] store [0:STORE-1];
+  reg [4:0] read_pointer;
+  reg [4:0] write_pointer;
+  reg [4:0] stored;
+  reg [5:0] count;
+
+  // Merge the two sources of tickets
+  wire       push_any = push | hub_push;
+  wire [7:0] push_word = hub_push ? {KIND_HUB, 5'd0} : {push_kind, push_id};
+
+  // Move the oldest stored ticket into the head
+  wire head_free = ~head_valid | pop;
+  wire take = head_free & (stored != 5'd0);
+
+  // Prepare the counts so that the late push and pop only select
+  wire [5:0] count_up = count + 6'd1;
+  wire [5:0] count_down = count - 6'd1;
+  wire [4:0] stored_up = stored + 5'd1;
+  wire [4:0] stored_down = stored - 5'd1;
+  wire       space_up = (count_up < LIMIT);
+  wire       space_same = (count < LIMIT);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= 5'd0;
+      write_pointer <= 5'd0;
+      stored <= 5'd0;
+      count <= 6'd1;
+      space <= 1'b1;
+    end else begin
+      if (take) begin
+        read_pointer <= (read_pointer == LAST) ? 5'd0 : read_pointer + 5'd1;
+      end
+      if (push_any) begin
+        write_pointer <= (write_pointer == LAST) ? 5'd0 : write_pointer + 5'd1;
+      end
+      if (push_any & ~take) begin
+        stored <= stored_up;
+      end else if (take & ~push_any) begin
+        stored <= stored_down;
+      end
+      if (push_any & ~pop) begin
+        count <= count_up;
+        space <= space_up;
+      end else if (pop & ~push_any) begin
+        count <= count_down;
+        space <= 1'b1;
+      end else begin
+        space <= space_same;
+      end
+    end
+  end
+
+  // Write the free slot every cycle so that the late push only moves the pointer
+  always @(posedge clk) begin
+    if (stored != FULL) begin
+      store[write_pointer] <= push_word;
+    end
+  end
+
+  // Start with the restart ticket after reset
+  wire [7:0] next_word = store[read_pointer];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b1;
+      head_kind <= KIND_RESTART;
+      head_id <= 5'd0;
+      head_select <= {SELECT_WIDTH{1'b0}};
+    end else if (head_free) begin
+      head_valid <= take;
+      head_kind <= next_word[7:5];
+      head_id <= next_word[4:0];
+      head_select <= {{(SELECT_WIDTH-1){1'b0}}, 1'b1} << next_word[4:0];
+    end
+  end
+
+endmodule

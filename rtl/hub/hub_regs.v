@@ -1,0 +1,169 @@
+// Top ring node and registers
+
+module hub_regs (
+  input  wire       ring_clk,
+  input  wire       ring_rst_n,
+  input  wire       core_clk,
+  input  wire       core_rst_n,
+
+  input  wire       ring_in_valid,
+  input  wire [7:0] ring_in_data,
+  output wire       ring_out_valid,
+  output wire [7:0] ring_out_data,
+
+  input  wire [3:0] status,
+  input  wire [7:0] inflight_count,
+  input  wire [7:0] tracker_count,
+
+  output reg        filter,
+  output reg  [9:0] seed,
+  output reg        flush_event
+);
+
+  localparam [7:0] ADDRESS_ID = 8'h00;
+  localparam [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam [7:0] ADDRESS_SEED_LOW = 8'h02;
+  localparam [7:0] ADDRESS_SEED_HIGH = 8'h03;
+  localparam [7:0] ADDRESS_STATUS = 8'h04;
+  localparam [7:0] ADDRESS_INFLIGHT = 8'h05;
+  localparam [7:0] ADDRESS_TRACKER = 8'h06;
+  localparam [7:0] NODE_ID = 8'h48;
+
+  wire       reg_write;
+  wire [7:0] reg_address;
+  wire [7:0] reg_write_data;
+  reg  [7:0] reg_read_data;
+
+  reg        ring_filter;
+  reg  [7:0] ring_seed_low;
+  reg  [1:0] ring_seed_high;
+  reg        write_pending;
+  reg  [9:0] write_word;
+  wire       write_busy;
+  wire       core_write;
+  wire [9:0] core_word;
+  wire       status_busy;
+  wire [19:0] ring_status;
+
+  ring_node u_node (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .node           (4'd0),
+    .in_valid       (ring_in_valid),
+    .in_data        (ring_in_data),
+    .out_valid      (ring_out_valid),
+    .out_data       (ring_out_data),
+    .reg_write      (reg_write),
+    .reg_address    (reg_address),
+    .reg_write_data (reg_write_data),
+    .reg_read_data  (reg_read_data)
+  );
+
+  // Hold the ring copies of the writable registers
+  wire write_known = (reg_address == ADDRESS_CONTROL) | (reg_address == ADDRESS_SEED_LOW) | (reg_address == ADDRESS_SEED_HIGH);
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_filter <= 1'b0;
+      ring_seed_low <= 8'd0;
+      ring_seed_high <= 2'd0;
+    end else if (reg_write) begin
+      if (reg_address == ADDRESS_CONTROL) begin
+        ring_filter <= reg_write_data[0];
+      end
+      if (reg_address == ADDRESS_SEED_LOW) begin
+        ring_seed_low <= reg_write_data;
+      end
+      if (reg_address == ADDRESS_SEED_HIGH) begin
+        ring_seed_high <= reg_write_data[1:0];
+      end
+    end
+  end
+
+  // Send every write to the core as an event
+  // A write that arrives while the crossing is still busy waits in this
+  // register until the crossing is free.
+  wire write_send = write_pending & ~write_busy;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      write_pending <= 1'b0;
+    end else if (reg_write & write_known) begin
+      write_pending <= 1'b1;
+    end else if (write_send) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (reg_write & write_known) begin
+      write_word <= {reg_address[1:0], reg_write_data};
+    end
+  end
+
+  cdc_handshake #(
+    .WIDTH (10)
+  ) u_write_crossing (
+    .src_clk   (ring_clk),
+    .src_rst_n (ring_rst_n),
+    .src_valid (write_send),
+    .src_data  (write_word),
+    .src_busy  (write_busy),
+    .dst_clk   (core_clk),
+    .dst_rst_n (core_rst_n),
+    .dst_valid (core_write),
+    .dst_data  (core_word)
+  );
+
+  // Apply the writes to the core copies
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      filter <= 1'b0;
+      seed <= 10'd0;
+      flush_event <= 1'b0;
+    end else begin
+      flush_event <= core_write & (core_word[9:8] == ADDRESS_CONTROL[1:0]) & core_word[1];
+      if (core_write) begin
+        if (core_word[9:8] == ADDRESS_CONTROL[1:0]) begin
+          filter <= core_word[0];
+        end
+        if (core_word[9:8] == ADDRESS_SEED_LOW[1:0]) begin
+          seed[7:0] <= core_word[7:0];
+        end
+        if (core_word[9:8] == ADDRESS_SEED_HIGH[1:0]) begin
+          seed[9:8] <= core_word[1:0];
+        end
+      end
+    end
+  end
+
+  // Mirror the core status into the ring domain
+  cdc_handshake #(
+    .WIDTH (20)
+  ) u_status_crossing (
+    .src_clk   (core_clk),
+    .src_rst_n (core_rst_n),
+    .src_valid (~status_busy),
+    .src_data  ({status, inflight_count, tracker_count}),
+    .src_busy  (status_busy),
+    .dst_clk   (ring_clk),
+    .dst_rst_n (ring_rst_n),
+    .dst_valid (),
+    .dst_data  (ring_status)
+  );
+
+  // Answer reads
+  always @* begin
+    case (reg_address)
+      ADDRESS_ID:        reg_read_data = NODE_ID;
+      ADDRESS_CONTROL:   reg_read_data = {7'd0, ring_filter};
+      ADDRESS_SEED_LOW:  reg_read_data = ring_seed_low;
+      ADDRESS_SEED_HIGH: reg_read_data = {6'd0, ring_seed_high};
+      ADDRESS_STATUS:    reg_read_data = {4'd0, ring_status[19:16]};
+      ADDRESS_INFLIGHT:  reg_read_data = ring_status[15:8];
+      ADDRESS_TRACKER:   reg_read_data = ring_status[7:0];
+      default:           reg_read_data = 8'd0;
+    endcase
+  end
+
+endmodule

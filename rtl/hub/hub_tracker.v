@@ -1,0 +1,300 @@
+// Sync tracker
+
+module hub_tracker (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         test_mode,
+
+  input  wire         alloc_valid,
+  input  wire [5:0]   alloc_agent,
+  input  wire [7:0]   alloc_tag,
+  output wire         free_any,
+  output reg  [3:0]   free_index,
+  input  wire [3:0]   hub_busy_set,
+
+  input  wire [3:0]   sync_send_valid,
+  input  wire [15:0]  sync_send_id,
+  input  wire [223:0] sync_send_targets,
+  input  wire [3:0]   sync_send_empty,
+
+  input  wire [3:0]   ack_valid,
+  input  wire [3:0]   restart_valid,
+  input  wire [23:0]  ack_agent,
+  input  wire [15:0]  ack_sync_id,
+
+  output reg  [3:0]   syncdone_ready,
+  output reg  [23:0]  syncdone_agent,
+  output reg  [31:0]  syncdone_tag,
+  input  wire [3:0]   syncdone_taken,
+  output reg  [3:0]   hub_complete,
+
+  output wire         restart_incomplete,
+  output reg  [7:0]   count
+);
+
+  localparam ENTRIES = 16;
+  localparam REQUESTERS = 12;
+
+  integer entry;
+  integer port;
+  integer agent;
+  genvar  e;
+
+  reg [ENTRIES-1:0]    busy;
+  reg [ENTRIES*56-1:0] pending;
+  reg [55:0]           restarted;
+  reg                  write_valid;
+  reg [3:0]            write_index;
+  reg [13:0]           write_requester;
+  reg [255:0]          order_store;
+  reg [15:0]           order_read;
+  reg [15:0]           order_write;
+  reg [19:0]           order_count;
+  reg [ENTRIES-1:0]    complete_select;
+  wire [ENTRIES*14-1:0] requester_bus;
+
+  // Find the lowest free requester entry
+  assign free_any = ~&busy[REQUESTERS-1:0];
+
+  always @* begin
+    free_index = 4'd0;
+    for (entry = REQUESTERS - 1; entry >= 0; entry = entry - 1) begin
+      if (!busy[entry]) begin
+        free_index = entry[3:0];
+      end
+    end
+  end
+
+  // Stage the requester fields by one cycle
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= alloc_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_index <= free_index;
+    write_requester <= {alloc_agent, alloc_tag};
+  end
+
+  generate
+    for (e = 0; e < REQUESTERS; e = e + 1) begin : g_entry
+      wire       entry_clock;
+      reg [13:0] requester;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_valid & (write_index == e)),
+        .test_mode (test_mode),
+        .gated_clk (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        requester <= write_requester;
+      end
+
+      assign requester_bus[e * 14 +: 14] = requester;
+    end
+  endgenerate
+
+  assign requester_bus[ENTRIES*14-1:REQUESTERS*14] = {(ENTRIES-REQUESTERS)*14{1'b0}};
+
+  // Decode the acknowledgments of each port's own agents
+  reg [55:0] ack_select [0:3];
+  reg [55:0] restart_select;
+
+  always @* begin
+    restart_select = 56'd0;
+    for (port = 0; port < 4; port = port + 1) begin
+      ack_select[port] = 56'd0;
+      for (agent = port * 14; agent < port * 14 + 14; agent = agent + 1) begin
+        if (ack_agent[port * 6 +: 6] == agent[5:0]) begin
+          ack_select[port][agent] = ack_valid[port] & restarted[agent];
+          restart_select[agent] = restart_valid[port];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      restarted <= 56'd0;
+    end else begin
+      restarted <= restarted | restart_select;
+    end
+  end
+
+  assign restart_incomplete = ~&restarted;
+
+  // Write the pending bitmap of the sync being sent
+  reg        send_any;
+  reg [3:0]  send_id;
+  reg [55:0] send_targets;
+  reg        send_empty;
+
+  always @* begin
+    send_any = 1'b0;
+    send_id = 4'd0;
+    send_targets = 56'd0;
+    send_empty = 1'b0;
+    for (port = 0; port < 4; port = port + 1) begin
+      if (sync_send_valid[port]) begin
+        send_any = 1'b1;
+        send_id = sync_send_id[port * 4 +: 4];
+        send_targets = sync_send_targets[port * 56 +: 56];
+        send_empty = sync_send_empty[port];
+      end
+    end
+  end
+
+  // Clear the acknowledged agents
+  reg [ENTRIES*56-1:0] clear_bits;
+
+  always @* begin
+    clear_bits = {ENTRIES*56{1'b0}};
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+      for (port = 0; port < 4; port = port + 1) begin
+        if (ack_sync_id[port * 4 +: 4] == entry[3:0]) begin
+          clear_bits[entry * 56 +: 56] = clear_bits[entry * 56 +: 56] | ack_select[port];
+        end
+      end
+    end
+  end
+
+  reg [ENTRIES*56-1:0] pending_next;
+  reg [ENTRIES-1:0]    pending_empty;
+
+  always @* begin
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+      if (send_any & (send_id == entry[3:0])) begin
+        pending_next[entry * 56 +: 56] = send_targets;
+      end else begin
+        pending_next[entry * 56 +: 56] = pending[entry * 56 +: 56] & ~clear_bits[entry * 56 +: 56];
+      end
+    end
+  end
+
+  // Keep a flag per entry so that completion does not wait for the bitmap test
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= {ENTRIES*56{1'b0}};
+      pending_empty <= {ENTRIES{1'b1}};
+    end else begin
+      pending <= pending_next;
+      for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+        if (send_any & (send_id == entry[3:0])) begin
+          pending_empty[entry] <= send_empty;
+        end else begin
+          pending_empty[entry] <= ((pending[entry * 56 +: 56] & ~clear_bits[entry * 56 +: 56]) == 56'd0);
+        end
+      end
+    end
+  end
+
+  // Keep each port's syncs in the order they were sent, the oldest in a register
+  reg [3:0]  head_valid;
+  reg [15:0] head_id;
+  reg [3:0]  head_done;
+  reg [3:0]  pop;
+  reg [3:0]  head_free;
+  reg [3:0]  take;
+  reg [3:0]  bypass;
+
+  always @* begin
+    syncdone_ready = 4'd0;
+    syncdone_agent = 24'd0;
+    syncdone_tag = 32'd0;
+    hub_complete = 4'd0;
+    for (port = 0; port < 4; port = port + 1) begin
+      head_done[port] = head_valid[port] & pending_empty[head_id[port * 4 +: 4]];
+      hub_complete[port] = head_done[port] & (head_id[port * 4 +: 4] >= REQUESTERS);
+      syncdone_ready[port] = head_done[port] & (head_id[port * 4 +: 4] < REQUESTERS);
+      syncdone_agent[port * 6 +: 6] = requester_bus[head_id[port * 4 +: 4] * 14 + 8 +: 6];
+      syncdone_tag[port * 8 +: 8] = requester_bus[head_id[port * 4 +: 4] * 14 +: 8];
+    end
+  end
+
+  always @* begin
+    pop = hub_complete | (syncdone_ready & syncdone_taken);
+    head_free = ~head_valid | pop;
+    complete_select = {ENTRIES{1'b0}};
+    for (port = 0; port < 4; port = port + 1) begin
+      take[port] = head_free[port] & (order_count[port * 5 +: 5] != 5'd0);
+      bypass[port] = head_free[port] & (order_count[port * 5 +: 5] == 5'd0) & sync_send_valid[port];
+      if (pop[port]) begin
+        complete_select[head_id[port * 4 +: 4]] = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 4'd0;
+      order_read <= 16'd0;
+      order_write <= 16'd0;
+      order_count <= 20'd0;
+    end else begin
+      for (port = 0; port < 4; port = port + 1) begin
+        if (head_free[port]) begin
+          head_valid[port] <= take[port] | bypass[port];
+        end
+        if (take[port]) begin
+          order_read[port * 4 +: 4] <= order_read[port * 4 +: 4] + 4'd1;
+        end
+        if (sync_send_valid[port] & ~bypass[port]) begin
+          order_write[port * 4 +: 4] <= order_write[port * 4 +: 4] + 4'd1;
+        end
+        if (sync_send_valid[port] & ~bypass[port] & ~take[port]) begin
+          order_count[port * 5 +: 5] <= order_count[port * 5 +: 5] + 5'd1;
+        end else if (take[port] & ~(sync_send_valid[port] & ~bypass[port])) begin
+          order_count[port * 5 +: 5] <= order_count[port * 5 +: 5] - 5'd1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (port = 0; port < 4; port = port + 1) begin
+      if (sync_send_valid[port] & ~bypass[port]) begin
+        order_store[port * 64 + order_write[port * 4 +: 4] * 4 +: 4] <= sync_send_id[port * 4 +: 4];
+      end
+      if (take[port]) begin
+        head_id[port * 4 +: 4] <= order_store[port * 64 + order_read[port * 4 +: 4] * 4 +: 4];
+      end else if (bypass[port]) begin
+        head_id[port * 4 +: 4] <= sync_send_id[port * 4 +: 4];
+      end
+    end
+  end
+
+  // Take entries at issue and free them at completion
+  wire [ENTRIES-1:0] alloc_select = alloc_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << free_index) : {ENTRIES{1'b0}};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= {ENTRIES{1'b0}};
+    end else begin
+      busy <= (busy | alloc_select | {hub_busy_set, 12'd0}) & ~complete_select;
+    end
+  end
+
+  // Count the entries in use
+  reg [7:0] busy_total;
+
+  always @* begin
+    busy_total = 8'd0;
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+      busy_total = busy_total + {7'd0, busy[entry]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 8'd0;
+    end else begin
+      count <= busy_total;
+    end
+  end
+
+endmodule
