@@ -56,7 +56,8 @@ if {[llength $gates] > 0} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build, keeping the inner stages as hints for the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Write results
 write_netlist -flat -paths $out/synth.v

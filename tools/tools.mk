@@ -4,6 +4,7 @@ SYNTH_TOOL   ?= gatesyn
 PNR_TOOL_EXE ?= $(shell command -v laypnr)
 SIM_TOOL     ?= poppy
 EQUIV_TOOL   ?= eqcheck
+PICTURE_TOOL ?= openroad
 
 THREADS      ?= 8
 SYNTH_EFFORT ?= medium
