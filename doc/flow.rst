@@ -169,3 +169,50 @@ the synchronizers' first stages.
 
 Both checks exit with a non-zero status on any failure, and also when they
 cannot run.
+
+Equivalence
+-----------
+
+``make equiv-bank`` proves that the placed bank does what its RTL does, and
+``make equiv-hub`` proves the same of the hub's netlist from synthesis, with
+the banks as black boxes. The bank's netlist is written from
+``build/bank/place.odb`` by ``flow/scripts/write_netlist.tcl`` without the tap
+cells, so the proof covers the scan flops, the stitched chains, the scan
+enable tree and every buffer that placement added. Synthesis writes its inner
+stages to ``build/<level>/synth/stages/``, which guide the proof.
+
+.. code-block:: sh
+
+   make equiv-bank equiv-hub
+
+Each target prints the verdict and a line with PASS or FAIL. It fails on
+anything but a proof: a difference, a run that finds no answer within
+600 s, and a tool or input that is missing. Its inputs, report and log are in
+``build/<level>/equiv/``.
+
+.. list-table:: What each proof assumes
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Inputs held
+     - x in the RTL
+   * - Bank
+     - After placement and scan stitching
+     - ``scan_en`` and ``test_mode`` at 0
+     - None, so every bit must match
+   * - Hub
+     - After synthesis
+     - None
+     - May take any value
+
+In both proofs the registers are compared by the state that they hold, not
+one to one, and the register files and banks are compared at their pins. The
+scan outputs of the bank are compared too, and are low in functional mode.
+
+Note that the proofs do not check glitches or clock domain crossings. Both
+levels have two clocks (``core_clk`` and ``ring_clk``), and the rule that
+looks for pulses on clocks, resets and crossings can't be applied to them, so
+it is turned off. The crossings rest on the synchronizers of the RTL and the
+crossing bounds of the constraints, which the proof does not check. The scan
+mode of the placed bank is not proved either.

@@ -50,6 +50,7 @@ endef
 
 .PHONY: synth-bank synth-hub floorplan-bank place-bank abstract-bank floorplan-hub place-hub
 .PHONY: check-place-bank check-floorplan-bank check-place-hub
+.PHONY: cts-bank route-bank eco-bank final-bank views-bank picture-bank
 
 # Synthesis
 synth-bank:
@@ -86,7 +87,8 @@ do-floorplan-bank:
 
 # Bank placement
 place-bank: floorplan-bank
-	@$(STAGE) $(BANK_BUILD)/place.hash $(BANK_BUILD)/floorplan.odb flow/bank/config.mk tools/tools.mk \
+	@$(STAGE) $(BANK_BUILD)/place.hash $(BANK_BUILD)/floorplan.odb flow/bank/config.mk \
+	  flow/scripts/scan_stitch.tcl tools/tools.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-place-bank
 
 do-place-bank:
@@ -97,13 +99,15 @@ do-place-bank:
 	  $(call run_layout_script,flow/scripts/write_def.tcl,$(BANK_BUILD)/write_def.log)
 	$(call report_timing,$(BANK_BUILD)/place.odb,constraints/bank.sdc,$(BANK_LIBS),$(BANK_BUILD)/place)
 
-# Slow-corner views for checks of a saved database
-SLOW_LIBS = $(foreach vt,LVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+# Views of one corner for checks of a saved database
+# $(1) corner of the library names (SS, TT or FF)
+corner_libs = $(foreach vt,LVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+SLOW_LIBS = $(call corner_libs,SS)
 BANK_LIBS = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
 
 # Placed level: constraints, macros and supplies in every mode
@@ -142,6 +146,131 @@ do-abstract-bank:
 	  REPORT_LIBS="$(BANK_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) \
 	  VIEW_LIB=$(abspath $(BANK_BUILD))/bank.lib VIEW_LEF=$(abspath $(BANK_BUILD))/bank.lef \
 	  $(call run_layout_script,flow/scripts/bank_abstract.tcl,$(BANK_BUILD)/abstract.log)
+
+# Bank views at the typical and fast corners
+BANK_TYPICAL_LIBS = $(call corner_libs,TT) $(SYNTH_MACRO_LIBS)
+BANK_FAST_LIBS    = $(call corner_libs,FF) $(SYNTH_MACRO_LIBS)
+BANK_RESULTS      = $(call orfs_results,bank,$(BANK_BUILD))
+BANK_LOGS         = $(BANK_BUILD)/orfs/logs/asap7/bank/base
+BANK_REPORTS      = $(BANK_BUILD)/orfs/reports/asap7/bank/base
+BANK_FINAL        = $(BANK_BUILD)/final
+
+# Time a level after its tree: setup at the slow corner, hold at the fast one
+# $(1) database, $(2) parasitics or empty for estimates, $(3) report stem
+define report_corners
+	SIGNOFF_MODE=func REPORT_CLOCK_TREE=1 REPORT_DB=$(1) REPORT_SDC=constraints/bank.sdc \
+	  REPORT_LIBS="$(BANK_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) $(if $(2),REPORT_SPEF=$(2)) \
+	  $(call run_layout_script,flow/scripts/report_timing.tcl,$(3).slow.rpt)
+	SIGNOFF_MODE=func REPORT_CLOCK_TREE=1 REPORT_DB=$(1) REPORT_SDC=constraints/bank.sdc \
+	  REPORT_LIBS="$(BANK_FAST_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) $(if $(2),REPORT_SPEF=$(2)) \
+	  $(call run_layout_script,flow/scripts/report_timing.tcl,$(3).fast.rpt)
+	@echo "slow corner:"; grep -E "^(worst slack max|tns max|insertion|core_clk|ring_clk)" $(3).slow.rpt || true
+	@echo "fast corner:"; grep -E "^(worst slack min|tns min)" $(3).fast.rpt
+endef
+
+# Bank clock tree and its timing repair
+BANK_CTS_INPUTS = constraints/bank.sdc flow/bank/config.mk flow/scripts/bank_cts_pre.tcl \
+  flow/scripts/bank_cts_post.tcl tools/tools.mk
+
+cts-bank: place-bank
+	@$(STAGE) $(BANK_BUILD)/cts.hash $(BANK_BUILD)/place.odb $(BANK_CTS_INPUTS) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-cts-bank
+
+do-cts-bank:
+	cp $(BANK_BUILD)/place.odb $(BANK_RESULTS)/3_place.odb
+	$(call run_orfs,bank,$(BANK_BUILD),do-cts)
+	cp $(BANK_RESULTS)/4_cts.odb $(BANK_BUILD)/cts.odb
+	cp $(BANK_RESULTS)/4_cts.sdc $(BANK_BUILD)/cts.sdc
+	grep "^cts:" $(BANK_LOGS)/4_1_cts.log
+	$(call report_corners,$(BANK_BUILD)/cts.odb,,$(BANK_BUILD)/cts)
+
+# Bank global and detailed routing
+# Detailed routing starts only from a global route without overflow. A run
+# may allow a few overflowing gcell edges on the command line, for a record.
+BANK_ROUTE_INPUTS = flow/bank/config.mk tools/tools.mk
+BANK_OVERFLOW_LIMIT ?= 0
+
+route-bank: cts-bank
+	@$(STAGE) $(BANK_BUILD)/route.hash $(BANK_BUILD)/cts.odb $(BANK_ROUTE_INPUTS) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-route-bank
+
+do-route-bank:
+	cp $(BANK_BUILD)/cts.odb $(BANK_RESULTS)/4_cts.odb
+	$(call run_orfs,bank,$(BANK_BUILD),do-5_1_grt)
+	cp $(BANK_RESULTS)/5_1_grt.odb $(BANK_BUILD)/grt.odb
+	@overflow=$$(awk '/GRT-0096/ {report = 1} report && /^Total/ {print $$NF; report = 0}' \
+	  $(BANK_LOGS)/5_1_grt.log | tail -1); \
+	  echo "route-bank: global route overflow $$overflow"; \
+	  [ "$$overflow" -le $(BANK_OVERFLOW_LIMIT) ] || \
+	  (echo "route-bank: no detailed routing over an overflow above $(BANK_OVERFLOW_LIMIT)"; exit 1)
+	$(call run_orfs,bank,$(BANK_BUILD),do-5_2_route)
+	cp $(BANK_RESULTS)/5_2_route.odb $(BANK_BUILD)/route.odb
+	cp $(BANK_RESULTS)/5_1_grt.sdc $(BANK_BUILD)/route.sdc
+	@grep -E "DRT-0199|violations" $(BANK_LOGS)/5_2_route.log | tail -2
+	@grep -iE "antenna" $(BANK_LOGS)/5_2_route.log | tail -2 || true
+
+# Bank ECO round on the routed database
+eco-bank: route-bank
+	@$(STAGE) $(BANK_BUILD)/eco.hash $(BANK_BUILD)/route.odb $(BANK_BUILD)/route.sdc \
+	  flow/scripts/bank_eco.tcl flow/bank/config.mk tools/tools.mk \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-bank
+
+do-eco-bank:
+	$(call run_orfs,bank,$(BANK_BUILD),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/bank_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_DB=$(abspath $(BANK_BUILD))/route.odb \
+	  ECO_INPUT_SDC=$(abspath $(BANK_BUILD))/route.sdc ECO_OUTPUT_DB=$(abspath $(BANK_BUILD))/eco.odb) \
+	  > $(BANK_BUILD)/eco.log 2>&1 || (tail -40 $(BANK_BUILD)/eco.log; exit 1)
+	grep "^eco:" $(BANK_BUILD)/eco.log
+
+# Bank fill, final database, DEF, netlist, parasitics and GDS
+final-bank: eco-bank
+	@$(STAGE) $(BANK_BUILD)/final.hash $(BANK_BUILD)/eco.odb $(BANK_BUILD)/route.sdc \
+	  constraints/bank.sdc flow/bank/config.mk flow/scripts/report_timing.tcl tools/tools.mk \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-final-bank
+
+do-final-bank:
+	cp $(BANK_BUILD)/eco.odb $(BANK_RESULTS)/5_2_route.odb
+	cp $(BANK_BUILD)/route.sdc $(BANK_RESULTS)/5_1_grt.sdc
+	$(call run_orfs,bank,$(BANK_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	mkdir -p $(BANK_FINAL)
+	for suffix in odb def v sdc spef gds; do \
+	  cp $(BANK_RESULTS)/6_final.$$suffix $(BANK_FINAL)/bank.$$suffix || exit 1; \
+	done
+	$(call report_corners,$(BANK_FINAL)/bank.odb,$(BANK_FINAL)/bank.spef,$(BANK_FINAL)/bank)
+
+# Bank views for the hub: abstract, and timing at three corners
+# Each corner is written in a session of its own, so that no view takes
+# another corner's delays.
+views-bank: final-bank
+	@$(STAGE) $(BANK_BUILD)/views.hash $(BANK_FINAL)/bank.odb $(BANK_FINAL)/bank.spef \
+	  constraints/bank.sdc flow/scripts/bank_views.tcl tools/tools.mk \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-views-bank
+
+do-views-bank:
+	mkdir -p $(BANK_BUILD)/views
+	$(call write_view,slow,$(BANK_LIBS))
+	$(call write_view,typical,$(BANK_TYPICAL_LIBS))
+	$(call write_view,fast,$(BANK_FAST_LIBS))
+	grep -h "^views:" $(BANK_BUILD)/views/*.log
+
+# $(1) corner, $(2) libraries
+define write_view
+	LEVEL_VIEWS=1 SIGNOFF_MODE=flow VIEW_CORNER=$(1) REPORT_LIBS="$(2)" \
+	  REPORT_DB=$(BANK_FINAL)/bank.odb REPORT_SPEF=$(BANK_FINAL)/bank.spef \
+	  REPORT_SDC=constraints/bank.sdc PLATFORM_DIR=$(ASAP7_DIR) \
+	  VIEW_LIB=$(abspath $(BANK_BUILD))/views/bank_$(1).lib VIEW_LEF=$(abspath $(BANK_BUILD))/views/bank.lef \
+	  $(call run_layout_script,flow/scripts/bank_views.tcl,$(BANK_BUILD)/views/$(1).log)
+endef
+
+# Picture of the routed bank
+picture-bank: final-bank
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BANK_FINAL)/bank.def PICTURE_PNG=runs/bank_layout.png \
+	  PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef" \
+	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 || \
+	  (tail -20 $(BANK_BUILD)/picture.log; exit 1)
+	ls -l runs/bank_layout.png
 
 # Hub floorplan, banks, taps and grid
 HUB_FLOORPLAN_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_outline.tcl \

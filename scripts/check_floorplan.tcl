@@ -218,6 +218,138 @@ if {$plain == 0 && $scan > 0 && $unwired == 0} {
   pass "$scan scan flops, $skipped synchronizer stages off the chains, none other left plain"
 }
 
+# Scan chains: one a clock, each flop once, outputs gated by scan_en
+# Walks from each scan input through buffers and inverters to the next scan
+# input, and from the last flop through the output gate to its port.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc port_of {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+proc scan_successors {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {$gated && [$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] $gated]
+      } elseif {[string match AND* $master] && [string match scan_out_gate* [$inst getName]]} {
+        lappend pending [list [[$inst findITerm Y] getNet] 1]
+      }
+    }
+  }
+  return $found
+}
+set chain_clocks [dict get $settings SCAN_CHAINS]
+set on_chain {}
+set chain_failures 0
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  while {$net ne "NULL" && !$ended} {
+    set next [scan_successors $net]
+    set flops [lsearch -all -inline -index 0 $next flop]
+    set ports [lsearch -all -inline -index 0 $next port]
+    if {[llength $flops] == 1 && [llength $ports] == 0} {
+      set inst [lindex $flops 0 1]
+      if {[dict exists $on_chain [$inst getName]]} {
+        fail "chain $chain meets [$inst getName] a second time"
+        incr chain_failures
+        break
+      }
+      dict set on_chain [$inst getName] $chain
+      set root [port_of [[$inst findITerm CLK] getNet]]
+      if {$root ne $clock} {
+        fail "chain $chain on $clock holds [$inst getName], clocked by '$root'"
+        incr chain_failures
+      }
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    } elseif {[llength $flops] == 0 && $ports eq [list [list port "scan_out\[$chain\]"]]} {
+      set ended 1
+    } else {
+      fail "chain $chain forks or breaks after $length flops ([llength $flops] scan inputs, ports: $ports)"
+      incr chain_failures
+      break
+    }
+  }
+  if {$ended} {
+    set gate [$block findInst scan_out_gate_$chain]
+    if {$gate eq "NULL" || [port_of [[$gate findITerm B] getNet]] ne "scan_en"} {
+      fail "scan_out\[$chain\] is not gated by scan_en"
+      incr chain_failures
+    }
+    pass "chain $chain on $clock: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+  }
+}
+if {[dict size $on_chain] != $scan} {
+  fail "[expr {$scan - [dict size $on_chain]}] scan flops on no chain"
+  incr chain_failures
+}
+
+# Scan enable: every flop reached through a buffer tree
+set widest 0
+set wrong 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [port_of $net] ne "scan_en"} {
+    incr wrong
+    continue
+  }
+  set widest [expr {max($widest, [llength [$net getITerms]])}]
+}
+if {$wrong > 0} {
+  fail "$wrong scan enables not reached from scan_en"
+} elseif {$widest > 128} {
+  fail "a scan enable net has $widest loads, no buffer tree"
+} elseif {$chain_failures == 0} {
+  pass "scan_en reaches every scan flop, at most $widest loads a net"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1

@@ -17,13 +17,21 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
+# Timing corners: setup at SS, hold at FF
+# The register file has one view, which serves both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
 # Floorplan
 export BANK_UTILIZATION   = 0.52
 export BANK_GROWTH        = 1.28
 export BANK_ASPECT        = 1.15
 export BANK_CORE_MARGIN   = 1.08
-export BANK_PIN_CHANNEL   = 8.0
+export BANK_PIN_CHANNEL   = 10.0
 export BANK_PAIR_GAP      = 1.0
+export BANK_CHANNEL_MOUTH = 10.0
 export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/bank_outline.tcl
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/scripts/bank_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
@@ -45,3 +53,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Scan chains, stitched after global placement
+# Chain N runs on the Nth clock, from scan_in[N] to scan_out[N].
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS           = core_clk ring_clk
+export SCAN_ENABLE_LEAF      = BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_MIDDLE    = BUFx6f_ASAP7_75t_L
+export SCAN_OUT_INVERTER     = INVx2_ASAP7_75t_L
+export SCAN_OUT_GATE         = AND2x2_ASAP7_75t_L
+
+# Clock tree
+# The register files leave the clock net while the tree is built and join
+# its nearest register leaf afterwards. Timing is repaired once the SDC has
+# been read again against the built tree.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/bank_cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/bank_cts_post.tcl
+export BANK_SDC_FILE          = $(PROJECT_ROOT)/constraints/bank.sdc
+export MACRO_CLOCK_PINS       = rclk wclk
+export MACRO_CLOCK_DRIVER     = BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+# The register file inputs get 50 ps of hold beyond the SDC's 8.
+export MACRO_HOLD_UNCERTAINTY = 58
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 0

@@ -97,3 +97,22 @@ foreach entry $ranked {
   incr i
 }
 puts [format "bank floorplan: %d pins on the south edge, pitch %.3f um" $count $pitch]
+
+# Keep the mouths of the pin channels light
+# Every register file net leaves its channel through the rows just below it,
+# and a full placement there overflows the global route. A soft blockage
+# under each channel and the pin corners beside it keeps the placer's cells
+# out and leaves room to later buffers.
+set mouth_depth [ord::microns_to_dbu $::env(BANK_CHANNEL_MOUTH)]
+set mouth_margin [ord::microns_to_dbu 4.0]
+set mouths 0
+foreach {left right} $macros {
+  set left_box [[$block findInst $left] getBBox]
+  set right_box [[$block findInst $right] getBBox]
+  set bottom [expr {min([$left_box yMin], [$right_box yMin])}]
+  set blockage [odb::dbBlockage_create $block [expr {[$left_box xMax] - $mouth_margin}] \
+    [expr {$bottom - $mouth_depth}] [expr {[$right_box xMin] + $mouth_margin}] $bottom]
+  $blockage setSoft
+  incr mouths
+}
+puts "bank floorplan: $mouths channel mouths kept light"

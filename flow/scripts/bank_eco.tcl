@@ -1,0 +1,61 @@
+# ECO round on the routed bank
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_DB)
+read_sdc $::env(ECO_INPUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Clear what the router left
+# Extraction refuses a layout with a short, so the routed database is routed
+# once more, from its own wires, before it is timed.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Time the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: before, setup [sta::format_time [sta::worst_slack -max] 1], hold [sta::format_time [sta::worst_slack -min] 1]"
+
+# Note every cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup and hold at both corners
+global_route -start_incremental
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# Unroute the nets of new, resized or moved cells
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets touched"
+
+# Route the touched nets again
+if {[dict size $touched] > 0} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+puts "eco: after, setup [sta::format_time [sta::worst_slack -max] 1], hold [sta::format_time [sta::worst_slack -min] 1]"
+
+write_db $::env(ECO_OUTPUT_DB)
