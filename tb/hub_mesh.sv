@@ -1,0 +1,979 @@
+// Mesh stops and agents around the invalidation hub
+
+`timescale 1ns / 1ps
+
+package hub_mesh_pkg;
+
+  import hub_ref_pkg::*;
+
+  typedef class agent_pool;
+
+  // A message from an agent to its home port
+  class ingress_msg;
+    bit [95:0] data;
+    int agent;
+    bit ack_class;
+    longint ready_cycle;
+    bit held;
+    bit survives_reset;
+    op_rec request;
+  endclass
+
+  // A fill report and the walk that follows it
+  class fill_rec;
+    int agent;
+    bit [15:0] vmid;
+    bit [15:0] asid;
+    bit [35:0] page;
+    bit [7:0] tag;
+    bit walking;
+    bit cancelled;
+    bit no_install;
+    bit retired;
+    int epoch;
+    longint report_cycle;
+    longint walk_start;
+    longint walk_end;
+  endclass
+
+  // An invalidation as its requester sent it
+  class inv_rec;
+    int serial;
+    int port;
+    int agent;
+    bit [3:0] op;
+    bit [15:0] vmid;
+    bit [15:0] asid;
+    bit [35:0] page;
+    longint cycle;
+    int epoch;
+  endclass
+
+  // A sync as its requester sent it
+  class sync_req;
+    int agent;
+    int port;
+    bit [7:0] tag;
+    int inv_limit;
+    int epoch;
+    longint sent_cycle;
+    bit done;
+    longint done_cycle;
+  endclass
+
+  // A sync acknowledgment that an agent owes
+  class owed_ack;
+    int id;
+    int port;
+    longint received;
+    longint ready;
+    int epoch;
+    fill_rec blockers[$];
+  endclass
+
+  // Translations installed at one agent, keyed by VMID, ASID and page
+  class translation_table;
+    longint walk_start[bit [67:0]];
+
+    function bit covers(bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [67:0] key);
+      case (op)
+        OP_INV_PAGE: return key[67:36] == {vmid, asid};
+        OP_INV_ASID, OP_EVICT: return key[67:36] == {vmid, asid};
+        OP_INV_VMID: return key[67:52] == vmid;
+        OP_INV_ALL: return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function void add(bit [67:0] key, longint start, int limit);
+      bit [67:0] first;
+      if (!walk_start.exists(key) && walk_start.size() >= limit) begin
+        void'(walk_start.first(first));
+        walk_start.delete(first);
+      end
+      walk_start[key] = start;
+    endfunction
+
+    // Drop what an invalidation or eviction covers; by page only its own page
+    function void drop(bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
+      bit [67:0] doomed[$];
+      if (op == OP_INV_PAGE) begin
+        if (walk_start.exists({vmid, asid, page})) begin
+          walk_start.delete({vmid, asid, page});
+        end
+        return;
+      end
+      foreach (walk_start[key]) begin
+        if (covers(op, vmid, asid, key)) begin
+          doomed.push_back(key);
+        end
+      end
+      foreach (doomed[i]) begin
+        walk_start.delete(doomed[i]);
+      end
+    endfunction
+
+    // Keys that an invalidation covers and whose walk began at or before a cycle
+    function void stale_keys(bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page, longint cycle,
+                             ref bit [67:0] found[$]);
+      if (op == OP_INV_PAGE) begin
+        if (walk_start.exists({vmid, asid, page}) && walk_start[{vmid, asid, page}] <= cycle) begin
+          found.push_back({vmid, asid, page});
+        end
+        return;
+      end
+      foreach (walk_start[key]) begin
+        if (covers(op, vmid, asid, key) && walk_start[key] <= cycle) begin
+          found.push_back(key);
+        end
+      end
+    endfunction
+
+    function bit holds(bit [15:0] vmid, bit [15:0] asid);
+      foreach (walk_start[key]) begin
+        if (key[67:36] == {vmid, asid}) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+  endclass
+
+  class mesh_model;
+
+    hub_ref model;
+    agent_pool agents;
+
+    // Pins, sampled and driven by the bench
+    bit         in_req_credit [PORTS];
+    bit         in_ack_credit [PORTS];
+    bit         in_inv_valid  [PORTS];
+    bit [127:0] in_inv_data   [PORTS];
+    bit         in_cpl_valid  [PORTS];
+    bit [15:0]  in_cpl_data   [PORTS];
+    bit         out_req_valid [PORTS];
+    bit [95:0]  out_req_data  [PORTS];
+    bit         out_inv_credit[PORTS];
+    bit         out_cpl_credit[PORTS];
+
+    // Ingress side
+    list #(ingress_msg) request_queue[PORTS];
+    list #(ingress_msg) ack_queue[PORTS];
+    int         req_credits [PORTS];
+    int         ack_credits [PORTS];
+    int         req_initial [PORTS];
+    int         ack_initial [PORTS];
+    longint     req_last_pulse [PORTS];
+    longint     ack_last_pulse [PORTS];
+    list #(longint) acks_in_hub[PORTS];
+    longint     release_cycle;
+    bit         released;
+
+    // Egress side
+    int         inv_depth [PORTS];
+    int         cpl_depth [PORTS];
+    list #(bit [127:0]) inv_buffer[PORTS];
+    list #(bit [15:0]) cpl_buffer[PORTS];
+    int         inv_hub_credits [PORTS];
+    int         cpl_hub_credits [PORTS];
+    int         inv_return [PORTS];
+    int         cpl_return [PORTS];
+    bit         inv_hold [PORTS];
+    bit         cpl_hold [PORTS];
+
+    // Counts for the figures
+    longint     fill_acks;
+    longint     invalidations;
+    longint     evictions;
+    longint     messages;
+    longint     last_output_cycle;
+    longint     requests_sent;
+
+    function new();
+      for (int p = 0; p < PORTS; p++) begin
+        request_queue[p] = new();
+        ack_queue[p] = new();
+        acks_in_hub[p] = new();
+        inv_buffer[p] = new();
+        cpl_buffer[p] = new();
+        inv_depth[p] = 15;
+        cpl_depth[p] = 15;
+      end
+      released = 0;
+    endfunction
+
+    // Reset the mesh stops together with the hub
+    function void core_reset();
+      for (int p = 0; p < PORTS; p++) begin
+        ingress_msg kept[$];
+        foreach (request_queue[p].items[i]) begin
+          if (request_queue[p].items[i].survives_reset) begin
+            kept.push_back(request_queue[p].items[i]);
+          end
+        end
+        request_queue[p].replace(kept);
+        kept.delete();
+        foreach (ack_queue[p].items[i]) begin
+          if (ack_queue[p].items[i].survives_reset) begin
+            kept.push_back(ack_queue[p].items[i]);
+          end
+        end
+        ack_queue[p].replace(kept);
+        req_credits[p] = 0;
+        ack_credits[p] = 0;
+        req_initial[p] = 4;
+        ack_initial[p] = 4;
+        acks_in_hub[p].clear();
+        inv_buffer[p].clear();
+        cpl_buffer[p].clear();
+        inv_hub_credits[p] = 0;
+        cpl_hub_credits[p] = 0;
+        inv_return[p] = 0;
+        cpl_return[p] = 0;
+        out_req_valid[p] = 0;
+        out_req_data[p] = 0;
+        out_inv_credit[p] = 0;
+        out_cpl_credit[p] = 0;
+      end
+      released = 0;
+    endfunction
+
+    // The reset is released: the mesh stops return their own credits
+    function void reset_released(longint cycle);
+      release_cycle = cycle;
+      released = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        inv_return[p] = inv_depth[p];
+        cpl_return[p] = cpl_depth[p];
+        req_last_pulse[p] = -10;
+        ack_last_pulse[p] = -10;
+      end
+    endfunction
+
+    // Credit pulses from the hub
+    function void take_credits(int p);
+      if (in_req_credit[p] || in_ack_credit[p]) begin
+        note($sformatf("port %0d credit request %0d acknowledgment %0d", p, in_req_credit[p], in_ack_credit[p]));
+      end
+      if (in_req_credit[p]) begin
+        if (req_initial[p] > 0) begin
+          if (req_initial[p] < 4 && req_last_pulse[p] != now - 1) begin
+            fail($sformatf("port %0d: initial request credits not returned one per cycle", p));
+          end
+          req_initial[p]--;
+          req_last_pulse[p] = now;
+          req_credits[p]++;
+        end else begin
+          req_credits[p]++;
+          model.on_dispatch(p);
+        end
+        if (req_credits[p] > 4) begin
+          fail($sformatf("port %0d: hub returned more request credits than its four", p));
+        end
+      end
+      if (in_ack_credit[p]) begin
+        if (ack_initial[p] > 0) begin
+          if (ack_initial[p] < 4 && ack_last_pulse[p] != now - 1) begin
+            fail($sformatf("port %0d: initial acknowledgment credits not returned one per cycle", p));
+          end
+          ack_initial[p]--;
+          ack_last_pulse[p] = now;
+        end else if (acks_in_hub[p].size() == 0) begin
+          fail($sformatf("port %0d: acknowledgment credit returned with no acknowledgment in the hub", p));
+        end else begin
+          void'(acks_in_hub[p].pop());
+        end
+        ack_credits[p]++;
+        if (ack_credits[p] > 4) begin
+          fail($sformatf("port %0d: hub returned more acknowledgment credits than its four", p));
+        end
+      end
+      if (released && now == release_cycle + 10) begin
+        if (req_initial[p] == 4 || ack_initial[p] == 4) begin
+          fail($sformatf("port %0d: no initial credits within 10 cycles of the reset release", p));
+        end
+      end
+      if (acks_in_hub[p].size() > 0 && now > acks_in_hub[p].items[0] + 4) begin
+        fail($sformatf("port %0d: acknowledgment credit not returned within 4 cycles", p));
+        void'(acks_in_hub[p].pop());
+      end
+    endfunction
+
+    // Messages from the hub into the mesh stop buffers
+    function void take_messages(int p);
+      if (in_inv_valid[p]) begin
+        messages++;
+        last_output_cycle = now;
+        if (inv_hub_credits[p] == 0) begin
+          fail($sformatf("port %0d: invalidation channel message without a credit", p));
+        end else begin
+          inv_hub_credits[p]--;
+        end
+        case (in_inv_data[p][127:124])
+          OP_INV_PAGE, OP_INV_ASID, OP_INV_VMID, OP_INV_ALL: invalidations++;
+          OP_EVICT: evictions++;
+          default: ;
+        endcase
+        model.on_inv(p, in_inv_data[p]);
+        inv_buffer[p].push(in_inv_data[p]);
+      end
+      if (in_cpl_valid[p]) begin
+        messages++;
+        last_output_cycle = now;
+        if (cpl_hub_credits[p] == 0) begin
+          fail($sformatf("port %0d: completion channel message without a credit", p));
+        end else begin
+          cpl_hub_credits[p]--;
+        end
+        if (in_cpl_data[p][15:14] == KIND_FILL_ACK) begin
+          fill_acks++;
+        end
+        model.on_cpl(p, in_cpl_data[p]);
+        cpl_buffer[p].push(in_cpl_data[p]);
+      end
+    endfunction
+
+    // One core cycle of the mesh stops, between two sampling points
+    function void step();
+      for (int p = 0; p < PORTS; p++) begin
+        take_credits(p);
+        take_messages(p);
+      end
+
+      // Deliver buffered messages and return their credits
+      for (int p = 0; p < PORTS; p++) begin
+        out_inv_credit[p] = 0;
+        out_cpl_credit[p] = 0;
+        if (!inv_hold[p] && inv_buffer[p].size() > 0) begin
+          agents.deliver_inv(p, inv_buffer[p].pop());
+          inv_return[p]++;
+        end
+        if (!cpl_hold[p] && cpl_buffer[p].size() > 0) begin
+          agents.deliver_cpl(p, cpl_buffer[p].pop());
+          cpl_return[p]++;
+        end
+        if (released && inv_return[p] > 0) begin
+          out_inv_credit[p] = 1;
+          inv_return[p]--;
+          inv_hub_credits[p]++;
+        end
+        if (released && cpl_return[p] > 0) begin
+          out_cpl_credit[p] = 1;
+          cpl_return[p]--;
+          cpl_hub_credits[p]++;
+        end
+      end
+    endfunction
+
+    // Oldest acknowledgment whose agent has nothing held ahead of it
+    function ingress_msg next_ack(int p);
+      bit blocked[AGENTS];
+      for (int a = 0; a < AGENTS; a++) begin
+        blocked[a] = 0;
+      end
+      foreach (ack_queue[p].items[i]) begin
+        ingress_msg m;
+        m = ack_queue[p].items[i];
+        if (m.held || m.ready_cycle > now) begin
+          blocked[m.agent] = 1;
+        end else if (!blocked[m.agent]) begin
+          ack_queue[p].remove(i);
+          return m;
+        end
+      end
+      return null;
+    endfunction
+
+    // Send one message per port, acknowledgments first
+    function void ingress();
+      for (int p = 0; p < PORTS; p++) begin
+        ingress_msg m;
+        m = null;
+        out_req_valid[p] = 0;
+        out_req_data[p] = 0;
+        if (!released) begin
+          continue;
+        end
+        if (ack_credits[p] > 0) begin
+          m = next_ack(p);
+        end
+        if (m != null) begin
+          note($sformatf("port %0d takes %s of agent %0d", p, op_name(m.data[95:92]), m.agent));
+          ack_credits[p]--;
+          acks_in_hub[p].push(now);
+          if (m.data[95:92] == OP_SYNC_ACK) begin
+            model.on_ack(m.agent, int'(m.data[13:10]));
+          end else if (m.data[95:92] == OP_RESTART_ACK) begin
+            model.on_restart_ack(m.agent);
+          end
+        end else if (req_credits[p] > 0 && request_queue[p].size() > 0 &&
+                     request_queue[p].items[0].ready_cycle <= now) begin
+          m = request_queue[p].pop();
+          note($sformatf("port %0d takes %s of agent %0d", p, op_name(m.data[95:92]), m.agent));
+          req_credits[p]--;
+          requests_sent++;
+          if (m.request != null) begin
+            model.on_sent(p, m.request);
+          end
+        end
+        if (m != null) begin
+          out_req_valid[p] = 1;
+          out_req_data[p] = m.data;
+        end
+      end
+    endfunction
+
+    function bit idle();
+      for (int p = 0; p < PORTS; p++) begin
+        if (request_queue[p].size() > 0 || ack_queue[p].size() > 0 ||
+            inv_buffer[p].size() > 0 || cpl_buffer[p].size() > 0 || acks_in_hub[p].size() > 0) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Every credit back home once the hub is idle
+    function void check_credits_home();
+      for (int p = 0; p < PORTS; p++) begin
+        if (req_credits[p] != 4 || ack_credits[p] != 4) begin
+          fail($sformatf("port %0d: at rest the mesh stop holds %0d request and %0d acknowledgment credits, not 4 and 4",
+                         p, req_credits[p], ack_credits[p]));
+        end
+        if (inv_hub_credits[p] != inv_depth[p] || cpl_hub_credits[p] != cpl_depth[p]) begin
+          fail($sformatf("port %0d: at rest the hub holds %0d and %0d egress credits, not %0d and %0d",
+                         p, inv_hub_credits[p], cpl_hub_credits[p], inv_depth[p], cpl_depth[p]));
+        end
+      end
+    endfunction
+
+  endclass
+
+  class agent_pool;
+
+    mesh_model mesh;
+    hub_ref model;
+
+    list #(fill_rec) fills[AGENTS];
+    fill_rec   walking[$];
+    translation_table installed[AGENTS];
+    list #(owed_ack) acks[AGENTS];
+    bit        seen_restart [AGENTS][PORTS];
+    bit        answered [AGENTS];
+    bit        restart_owed [AGENTS];
+    longint    restart_ready [AGENTS];
+    int        restart_delay [AGENTS];
+    int        ack_delay_min [AGENTS];
+    int        ack_delay_max [AGENTS];
+    bit        hold_acks [AGENTS];
+    int        walk_min;
+    int        walk_max;
+    int        install_limit;
+    bit [7:0]  next_tag [AGENTS];
+    list #(sync_req) my_syncs[AGENTS];
+    list #(inv_rec) my_invs[AGENTS];
+    list #(inv_rec) port_invs[PORTS];
+    int        inv_serial;
+    int        epoch;
+    int        port_epoch [AGENTS][PORTS];
+
+    // Counts
+    longint    walks_installed [AGENTS];
+    longint    walks_used_once [AGENTS];
+    longint    reports [AGENTS];
+    longint    cancels;
+    longint    syncs_done;
+    longint    checks_made;
+
+    function new();
+      for (int p = 0; p < PORTS; p++) begin
+        port_invs[p] = new();
+      end
+      for (int a = 0; a < AGENTS; a++) begin
+        installed[a] = new();
+        fills[a] = new();
+        acks[a] = new();
+        my_syncs[a] = new();
+        my_invs[a] = new();
+        answered[a] = 1;
+        ack_delay_min[a] = 1;
+        ack_delay_max[a] = 4;
+        restart_delay[a] = 2;
+      end
+      walk_min = 3;
+      walk_max = 12;
+      install_limit = 96;
+      epoch = 0;
+    endfunction
+
+    function int home(int agent);
+      return agent / 14;
+    endfunction
+
+    function bit [7:0] take_tag(int a);
+      next_tag[a]++;
+      return next_tag[a];
+    endfunction
+
+    function void enqueue(int a, bit [95:0] data, bit ack_class, op_rec request);
+      ingress_msg m;
+      m = new();
+      m.data = data;
+      m.agent = a;
+      m.ack_class = ack_class;
+      m.ready_cycle = now;
+      m.request = request;
+      if (ack_class) begin
+        m.held = hold_acks[a];
+        mesh.ack_queue[home(a)].push(m);
+      end else begin
+        mesh.request_queue[home(a)].push(m);
+      end
+    endfunction
+
+    function op_rec new_request(int a, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page, bit [7:0] tag);
+      op_rec r;
+      r = new();
+      r.op = op;
+      r.agent = a;
+      r.vmid = vmid;
+      r.asid = asid;
+      r.page = page;
+      r.tag = tag;
+      return r;
+    endfunction
+
+    // Report a fill, after which the agent walks
+    function fill_rec report_fill(int a, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
+      fill_rec f;
+      f = new();
+      f.agent = a;
+      f.vmid = vmid;
+      f.asid = asid;
+      f.page = page;
+      f.epoch = epoch;
+      send_fill(f);
+      fills[a].push(f);
+      return f;
+    endfunction
+
+    function void send_fill(fill_rec f);
+      f.tag = take_tag(f.agent);
+      f.report_cycle = now;
+      f.epoch = epoch;
+      f.cancelled = 0;
+      reports[f.agent]++;
+      enqueue(f.agent, ingress_word(OP_FILL, f.agent, f.vmid, f.asid, f.page, f.tag), 0,
+              new_request(f.agent, OP_FILL, f.vmid, f.asid, f.page, f.tag));
+    endfunction
+
+    // Send an invalidation as a requester, after changing its page tables
+    function op_rec send_invalidation(int a, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
+      inv_rec v;
+      op_rec r;
+      v = new();
+      v.serial = inv_serial++;
+      v.port = home(a);
+      v.agent = a;
+      v.op = op;
+      v.vmid = vmid;
+      v.asid = asid;
+      v.page = page;
+      v.cycle = now;
+      v.epoch = epoch;
+      port_invs[v.port].push(v);
+      my_invs[a].push(v);
+      r = new_request(a, op, vmid, asid, page, 8'h00);
+      enqueue(a, ingress_word(op, a, vmid, asid, page, 8'h00), 0, r);
+      return r;
+    endfunction
+
+    function sync_req send_sync(int a);
+      sync_req s;
+      s = new();
+      s.agent = a;
+      s.port = home(a);
+      s.tag = take_tag(a);
+      s.inv_limit = inv_serial;
+      s.epoch = epoch;
+      s.sent_cycle = now;
+      my_syncs[a].push(s);
+      enqueue(a, ingress_word(OP_SYNC, a, 0, 0, 0, s.tag), 0, new_request(a, OP_SYNC, 0, 0, 0, s.tag));
+      return s;
+    endfunction
+
+    // Send any raw message, such as a reserved operation
+    function void send_raw(int a, bit [95:0] data, bit ack_class);
+      op_rec r;
+      r = null;
+      if (!ack_class) begin
+        r = new_request(a, data[95:92], data[85:70], data[69:54], data[53:18], data[17:10]);
+      end
+      enqueue(a, data, ack_class, r);
+    endfunction
+
+    function int outstanding_fills(int a);
+      return fills[a].size();
+    endfunction
+
+    function bit covers(bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [15:0] fill_vmid, bit [15:0] fill_asid);
+      case (op)
+        OP_INV_PAGE, OP_INV_ASID, OP_EVICT: return vmid == fill_vmid && asid == fill_asid;
+        OP_INV_VMID: return vmid == fill_vmid;
+        OP_INV_ALL: return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function void drop_installed(int a, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
+      translation_table table_of_agent;
+      table_of_agent = installed[a];
+      table_of_agent.drop(op, vmid, asid, page);
+    endfunction
+
+    function void retire(fill_rec f);
+      fill_rec kept[$];
+      f.retired = 1;
+      foreach (fills[f.agent].items[i]) begin
+        if (fills[f.agent].items[i] != f) begin
+          kept.push_back(fills[f.agent].items[i]);
+        end
+      end
+      fills[f.agent].replace(kept);
+    endfunction
+
+    // Apply one message of a hub port at an agent
+    function void apply(int a, int p, bit [127:0] data);
+      bit [3:0] op;
+      bit [15:0] vmid;
+      bit [15:0] asid;
+      bit [35:0] page;
+      op = data[127:124];
+      vmid = data[123:108];
+      asid = data[107:92];
+      page = data[91:56];
+      case (op)
+        OP_RESTART: begin
+          if (answered[a]) begin
+            answered[a] = 0;
+            for (int q = 0; q < PORTS; q++) begin
+              seen_restart[a][q] = 0;
+            end
+          end
+          seen_restart[a][p] = 1;
+          port_epoch[a][p] = epoch;
+
+          // Drop acknowledgments owed to syncs from before the reset on this port
+          begin
+            owed_ack kept[$];
+            foreach (acks[a].items[i]) begin
+              if (acks[a].items[i].port != p) begin
+                kept.push_back(acks[a].items[i]);
+              end
+            end
+            acks[a].replace(kept);
+          end
+          if (seen_restart[a][0] && seen_restart[a][1] && seen_restart[a][2] && seen_restart[a][3]) begin
+            restart_owed[a] = 1;
+            restart_ready[a] = now + restart_delay[a];
+          end
+        end
+        OP_SYNC: begin
+          owed_ack k;
+          k = new();
+          k.id = int'(data[59:56]);
+          k.port = p;
+          k.received = now;
+          k.ready = now + random_range(ack_delay_min[a], ack_delay_max[a]);
+          foreach (fills[a].items[i]) begin
+            if (fills[a].items[i].no_install) begin
+              k.blockers.push_back(fills[a].items[i]);
+            end
+          end
+          acks[a].push(k);
+        end
+        OP_INV_PAGE, OP_INV_ASID, OP_INV_VMID, OP_INV_ALL: begin
+          fill_rec doomed[$];
+          drop_installed(a, op, vmid, asid, page);
+          foreach (fills[a].items[i]) begin
+            if (covers(op, vmid, asid, fills[a].items[i].vmid, fills[a].items[i].asid)) begin
+              doomed.push_back(fills[a].items[i]);
+            end
+          end
+
+          // Cancel the install; a walk stops at once and the fill is reported again
+          foreach (doomed[i]) begin
+            cancels++;
+            if (doomed[i].walking) begin
+              doomed[i].walking = 0;
+              retire(doomed[i]);
+              void'(report_fill(a, doomed[i].vmid, doomed[i].asid, doomed[i].page));
+            end else begin
+              doomed[i].cancelled = 1;
+            end
+          end
+        end
+        OP_EVICT: begin
+          drop_installed(a, op, vmid, asid, page);
+          for (int i = 0; i < fills[a].size(); i++) begin
+            fill_rec f;
+            f = fills[a].items[i];
+            if (f.vmid == vmid && f.asid == asid) begin
+              f.no_install = 1;
+            end
+          end
+        end
+        default: begin
+          fail($sformatf("agent %0d: unknown message %s from port %0d", a, message_text(data), p));
+        end
+      endcase
+    endfunction
+
+    // A multicast message leaves the mesh stop of port p
+    function void deliver_inv(int p, bit [127:0] data);
+      bit [55:0] targets;
+      targets = data[55:0];
+      for (int a = 0; a < AGENTS; a++) begin
+        if (targets[a]) begin
+          apply(a, p, data);
+        end
+      end
+    endfunction
+
+    function void deliver_cpl(int p, bit [15:0] data);
+      int a;
+      bit [7:0] tag;
+      a = int'(data[13:8]);
+      tag = data[7:0];
+      if (a >= AGENTS) begin
+        fail($sformatf("port %0d: completion to agent %0d", p, a));
+        return;
+      end
+      if (home(a) != p) begin
+        fail($sformatf("port %0d: completion to agent %0d, whose home port is %0d", p, a, home(a)));
+      end
+      if (data[15:14] == KIND_FILL_ACK) begin
+        foreach (fills[a].items[i]) begin
+          fill_rec f;
+          f = fills[a].items[i];
+          if (!f.walking && f.tag == tag && !f.retired) begin
+            if (f.cancelled) begin
+              retire(f);
+              void'(report_fill(a, f.vmid, f.asid, f.page));
+            end else begin
+              f.walking = 1;
+              f.walk_start = now;
+              f.walk_end = now + random_range(walk_min, walk_max);
+              walking.push_back(f);
+            end
+            return;
+          end
+        end
+        return;
+      end
+      foreach (my_syncs[a].items[i]) begin
+        sync_req s;
+        s = my_syncs[a].items[i];
+        if (s.tag == tag && !s.done) begin
+          s.done = 1;
+          s.done_cycle = now;
+          syncs_done++;
+          check_ownership(s);
+          begin
+            sync_req kept[$];
+            inv_rec left[$];
+            foreach (my_syncs[a].items[j]) begin
+              if (!my_syncs[a].items[j].done) begin
+                kept.push_back(my_syncs[a].items[j]);
+              end
+            end
+            my_syncs[a].replace(kept);
+            foreach (my_invs[a].items[j]) begin
+              if (my_invs[a].items[j].serial >= s.inv_limit) begin
+                left.push_back(my_invs[a].items[j]);
+              end
+            end
+            my_invs[a].replace(left);
+          end
+          return;
+        end
+      end
+      fail($sformatf("agent %0d: sync done with tag %02h that it did not request", a, tag));
+    endfunction
+
+    // No agent may hold or still install a translation that an earlier invalidation covers
+    function void check_ownership(sync_req s);
+      int p;
+      p = s.port;
+      while (port_invs[p].size() > 0 && port_invs[p].items[0].serial < s.inv_limit) begin
+        inv_rec v;
+        v = port_invs[p].pop();
+        checks_made++;
+        for (int a = 0; a < AGENTS; a++) begin
+          begin
+            translation_table table_of_agent;
+            bit [67:0] found[$];
+            table_of_agent = installed[a];
+            table_of_agent.stale_keys(v.op, v.vmid, v.asid, v.page, v.cycle, found);
+            foreach (found[i]) begin
+              stale(s, a, found[i], table_of_agent.walk_start[found[i]], v);
+            end
+          end
+          foreach (fills[a].items[i]) begin
+            fill_rec f;
+            bit hit;
+            f = fills[a].items[i];
+            hit = (v.op == OP_INV_PAGE) ? (f.vmid == v.vmid && f.asid == v.asid && f.page == v.page) :
+                  covers(v.op, v.vmid, v.asid, f.vmid, f.asid);
+            if (hit && f.walking && !f.no_install && f.walk_start <= v.cycle) begin
+              fail($sformatf("ownership: sync done to agent %0d on port %0d, but agent %0d still walks vmid %04h asid %04h page %09h since cycle %0d, before the %s at cycle %0d",
+                             s.agent, p, a, f.vmid, f.asid, f.page, f.walk_start, op_name(v.op), v.cycle));
+            end
+          end
+        end
+      end
+    endfunction
+
+    function void stale(sync_req s, int a, bit [67:0] key, longint walked, inv_rec v);
+      fail($sformatf("ownership: sync done to agent %0d on port %0d, but agent %0d holds vmid %04h asid %04h page %09h walked at cycle %0d, before the %s of agent %0d at cycle %0d",
+                     s.agent, s.port, a, key[67:52], key[51:36], key[35:0], walked, op_name(v.op), v.agent, v.cycle));
+    endfunction
+
+    // Timed agent work: walks, owed acknowledgments and restarts
+    function void tick();
+      fill_rec still[$];
+      foreach (walking[i]) begin
+        fill_rec f;
+        f = walking[i];
+        if (!f.walking) begin
+          continue;
+        end
+        if (now < f.walk_end) begin
+          still.push_back(f);
+          continue;
+        end
+        f.walking = 0;
+        if (f.no_install) begin
+          walks_used_once[f.agent]++;
+        end else begin
+          begin
+            translation_table table_of_agent;
+            table_of_agent = installed[f.agent];
+            table_of_agent.add({f.vmid, f.asid, f.page}, f.walk_start, install_limit);
+          end
+          walks_installed[f.agent]++;
+        end
+        retire(f);
+      end
+      walking = still;
+
+      for (int a = 0; a < AGENTS; a++) begin
+        if (restart_owed[a] && now >= restart_ready[a]) begin
+          restart_owed[a] = 0;
+          answer_restart(a);
+        end
+        while (answered[a] && acks[a].size() > 0) begin
+          owed_ack k;
+          bit blocked;
+          k = acks[a].items[0];
+          blocked = 0;
+          foreach (k.blockers[i]) begin
+            if (!k.blockers[i].retired) begin
+              blocked = 1;
+            end
+          end
+          if (blocked || now < k.ready) begin
+            break;
+          end
+          void'(acks[a].pop());
+          enqueue(a, ingress_word(OP_SYNC_ACK, a, 0, 0, 0, {4'b0, k.id[3:0]}), 1, null);
+        end
+      end
+    endfunction
+
+    // Answer the restart, then repeat what the reset may have lost
+    function void answer_restart(int a);
+      sync_req lost_syncs[$];
+      inv_rec lost_invs[$];
+      answered[a] = 1;
+      enqueue(a, ingress_word(OP_RESTART_ACK, a, 0, 0, 0, 0), 1, null);
+      foreach (fills[a].items[i]) begin
+        if (!fills[a].items[i].walking && fills[a].items[i].epoch < epoch) begin
+          send_fill(fills[a].items[i]);
+        end
+      end
+      begin
+        inv_rec kept[$];
+        foreach (my_invs[a].items[i]) begin
+          if (my_invs[a].items[i].epoch < epoch) begin
+            lost_invs.push_back(my_invs[a].items[i]);
+          end else begin
+            kept.push_back(my_invs[a].items[i]);
+          end
+        end
+        my_invs[a].replace(kept);
+      end
+      foreach (my_syncs[a].items[i]) begin
+        if (my_syncs[a].items[i].epoch < epoch) begin
+          lost_syncs.push_back(my_syncs[a].items[i]);
+        end
+      end
+      foreach (lost_invs[i]) begin
+        void'(send_invalidation(a, lost_invs[i].op, lost_invs[i].vmid, lost_invs[i].asid, lost_invs[i].page));
+      end
+      foreach (lost_syncs[i]) begin
+        sync_req s;
+        s = lost_syncs[i];
+        s.tag = take_tag(a);
+        s.inv_limit = inv_serial;
+        s.epoch = epoch;
+        s.sent_cycle = now;
+        enqueue(a, ingress_word(OP_SYNC, a, 0, 0, 0, s.tag), 0, new_request(a, OP_SYNC, 0, 0, 0, s.tag));
+      end
+    endfunction
+
+    // The hub and mesh stops were reset: requests of the old epoch may be lost
+    function void core_reset();
+      epoch++;
+      for (int p = 0; p < PORTS; p++) begin
+        port_invs[p].clear();
+      end
+    endfunction
+
+    function bit idle();
+      if (walking.size() > 0) begin
+        return 0;
+      end
+      for (int a = 0; a < AGENTS; a++) begin
+        if (fills[a].size() > 0 || acks[a].size() > 0 || restart_owed[a] || my_syncs[a].size() > 0 || !answered[a]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function bit all_answered();
+      for (int a = 0; a < AGENTS; a++) begin
+        if (!answered[a] || restart_owed[a]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function int holders_of(bit [15:0] vmid, bit [15:0] asid);
+      int count;
+      count = 0;
+      for (int a = 0; a < AGENTS; a++) begin
+        translation_table table_of_agent;
+        table_of_agent = installed[a];
+        if (table_of_agent.holds(vmid, asid)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+  endclass
+
+endpackage
