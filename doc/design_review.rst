@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 worked only from the requirements and the plan. They worked concrete cases through
 it and reported faults that they could show. A second review of the plan added the
-cases S1 to S5. Each row gives the failing case, its severity, the fix in the
+cases S1 to S5. The changes that followed were reviewed again from the requirements
+and the specification alone, which gave the cases V1 to V19. Each row gives the failing case, its severity, the fix in the
 design, and the test or run that covers it. A run named in the last column is a
 run of the top-level testbench (see the verification document); "open" means that
 the covering test or run does not exist yet.
@@ -25,14 +26,14 @@ the covering test or run does not exist yet.
      - high
      - Only replacement removes an entry. By-ASID clears the bitmap and adds the
        old agents to the eviction shadow (see S5).
-     - message model; run ``test=review``
+     - message model; run ``test=race``
    * - R2
      - A bypass that matched only the set used a stale way match: two fills of a
        new context one cycle apart took two ways.
      - high
      - Set and context matches against the three older operations are computed at
        edge 4 and override the SRAM way match at edge 7.
-     - pipeline model; run ``test=pipeline``
+     - pipeline model; run ``test=bypass``
    * - R3
      - Sync acknowledgments that shared the request credits deadlocked behind a
        sync waiting for a full tracker.
@@ -45,32 +46,32 @@ the covering test or run does not exist yet.
      - high
      - Evictions are confirmed per epoch, one hub sync per port and epoch. The fill
        rate of four per cycle is stated for fills that hit or take a free way.
-     - runs ``test=workload`` and ``test=evictions``
+     - runs ``test=workload`` and ``test=evict``
    * - R5
      - A single shadow vector could neither release one eviction nor stay bounded.
      - high
      - Two epoch vectors per bank. An epoch's vector is cleared only after every
        hub sync that closed it has completed.
-     - pipeline model; run ``test=evictions``
+     - pipeline model; run ``test=evict``
    * - R6
      - During eviction bursts the shadow sends by-page invalidations to most agents.
      - medium
      - Accepted as conservative. The epoch scheme keeps the window short, and the
        interface document states the cost.
-     - run ``test=evictions`` reports mean targets per invalidation
+     - run ``test=evict`` reports mean targets per invalidation
    * - R7
      - A fill acknowledgment arriving after the eviction that removed the record
        lets the agent install an untracked translation.
      - high
      - Agent contract: an invalidation covering a context that arrives while the
        fill is unacknowledged or the walk runs cancels the install.
-     - message model; run ``test=review``
+     - message model; run ``test=race``
    * - R8
      - A core reset alone lost records and left the mesh stops with stale credits.
      - high
      - ``core_rst_n`` resets the hub and its mesh stops together. The hub leaves
        reset in broadcast mode until an invalidate-all and its sync complete.
-     - run ``test=resets``
+     - run ``test=core_reset``
    * - R9
      - Credited bank channels allowed one request in six cycles.
      - high
@@ -92,9 +93,13 @@ the covering test or run does not exist yet.
    * - R12
      - Per-port eviction queues reserved at issue pushed the top past its estimate.
      - medium
-     - Small per-port fill slots and one shared eviction buffer, sized in the
-       design specification.
-     - synthesis cell count per unit
+     - Small per-port fill slots. The shared eviction buffer of the plan could not
+       keep four fills per cycle: every fill in flight must reserve an entry, so 32
+       entries are needed whatever the occupancy. The buffer has 36 entries in four
+       per-port groups, which saves the write and read ports of a shared one. The
+       top's cell count stands far above the estimate, with its counts per unit in
+       the design specification.
+     - synthesis cell count per unit; run ``test=workload``
    * - S1
      - Two fills one cycle apart in ways 0 and 1 share a tag word. The second
        writes back the first way's stale tag, and the first context is lost.
@@ -102,7 +107,7 @@ the covering test or run does not exist yet.
      - The newest tag and bitmap words of the set are forwarded by set and way,
        whatever their context, into the decision, the write-back and the eviction
        payload.
-     - pipeline model; run ``test=pipeline``
+     - pipeline model; run ``test=bypass``
    * - S2
      - Evictions cancel walks, so contexts that share a full set can evict each
        other for ever.
@@ -110,7 +115,7 @@ the covering test or run does not exist yet.
      - Evictions have their own operation code. An agent finishes the walk, uses
        the result once without installing it, and acknowledges later syncs only
        after that.
-     - message model; run ``test=evictions``
+     - message model; run ``test=evict``
    * - S3
      - After a core reset an old acknowledgment completes a new sync, and lost fill
        reports leave agents waiting.
@@ -118,18 +123,113 @@ the covering test or run does not exist yet.
      - The hub sends a restart on every port and discards an agent's
        acknowledgments until it answers. Agents repeat unanswered reports and
        syncs.
-     - message model; run ``test=resets``
+     - message model; run ``test=core_reset``
    * - S4
      - An epoch is cleared while one of its evictions is still on its way to the
        top.
      - high
      - An epoch switch passes through every bank in order with its lookups. Hub
        syncs are appended only after all eight banks have answered.
-     - message model; run ``test=evictions``
+     - message model; run ``test=evict``
    * - S5
      - Agents are never removed from a live entry, so the filter drifts towards
        broadcast.
      - medium
      - An invalidation by ASID clears the bitmap and adds the old agents to the
        open shadow epoch.
-     - run ``test=review``
+     - run ``test=race``
+   * - V1
+     - An eviction reaches an agent while its fill report for that context is unacknowledged; the agent later walks and installs a translation that no entry lists.
+     - high
+     - Agent contract: such an eviction marks the report, and the walk after the acknowledgment is used once and not installed.
+     - open: run ``test=evict`` with completions held back
+   * - V2
+     - An invalidation lost in a core reset is followed by its requester's sync, which completes after the reset.
+     - high
+     - A restart acts as an invalidate-all at every agent, and no sync can complete before every agent has answered the restart.
+     - open: run ``test=core_reset``
+   * - V3
+     - An acknowledgment held by an agent across the restart, or a restart acknowledgment from an earlier reset, clears a bit of a new sync that reuses the entry.
+     - high
+     - Restart generation in the restart and its acknowledgment; agents drop unsent acknowledgments of syncs received before the restart.
+     - open: run ``test=core_reset``
+   * - V4
+     - A reset of one side of a ring-to-core crossing delivers the held transfer, for example turning filtering on after a core reset.
+     - high
+     - The crossing ignores the old request level after a reset of either side and delivers nothing on a source reset (already in the RTL).
+     - run ``test=core_reset``, run ``test=ring_reset``
+   * - V5
+     - A write to node 15 also reaches the top node, whose registers share the banks' addresses, so clearing counters changes the seed.
+     - high
+     - Node 15 addresses the bank nodes only.
+     - open: run ``test=ring_reset``
+   * - V6
+     - In broadcast mode a sync goes to all 56 agents but waits only for the port's accumulated targets; the extra acknowledgments complete a later sync in the same entry.
+     - high
+     - A sync's pending bitmap is always its target bitmap.
+     - open: run ``test=broadcast``
+   * - V7
+     - A flush while filtering drops every record and the hub keeps filtering.
+     - high
+     - A flush returns the hub to broadcast mode.
+     - open: run ``test=errors``
+   * - V8
+     - Fill reports and fill acknowledgments from before a core reset are answered or taken after it.
+     - high
+     - The hub drops an agent's requests until its restart acknowledgment; the agent drops completions of a port until that port's restart.
+     - open: run ``test=core_reset``
+   * - V9
+     - After a core reset CONTROL still reads FILTER as set, so a read-modify-write turns filtering on before the invalidate-all.
+     - medium
+     - CONTROL bit 0 reads the core's mode.
+     - open: run ``test=core_reset``
+   * - V10
+     - The two documents gave the fill acknowledgment different latencies, and at the longer one ten slots per port fall short of one fill per cycle.
+     - medium
+     - One statement of the latency; the sustained workload measures the rate.
+     - run ``test=workload``
+   * - V11
+     - An unsent message with empty targets was said to keep an invalidation credit, which would stop the port.
+     - medium
+     - It waits for a credit to be present and uses none.
+     - run ``test=random``
+   * - V12
+     - Four request credits cover the credit loop only if the mesh stop sends in the cycle after a credit pulse.
+     - medium
+     - The interface states this assumption of the rates.
+     - none: an assumption about the mesh stop
+   * - V13
+     - The longest bus segment is about 400 um, not 200 um, so the stated slack was too large.
+     - low
+     - The specification gives the length and a budget of about 510 ps.
+     - open: bus plan from flat timing
+   * - V14
+     - The interface did not say that a rewrite within three cycles removes an injected error.
+     - low
+     - Stated.
+     - run ``test=errors``
+   * - V15
+     - Whether a poisoned way can hit, and which victim replacement picks with poisoned ways, was not stated.
+     - low
+     - A poisoned way never hits; the tree encoding and walk are stated.
+     - run ``test=errors``
+   * - V16
+     - Each epoch close takes two bank cycles and a message slot per port, so a stream of by-ASID invalidations runs below one per cycle.
+     - low
+     - Accepted; the interface states the cost.
+     - open: a by-ASID stream in run ``test=workload``
+   * - V17
+     - The outcome of a fill and an invalidation of one context from different ports was wrong when the invalidation goes first.
+     - low
+     - Corrected: the agent is not targeted, which is safe because it walks only after its acknowledgment.
+     - run ``test=race``
+   * - V18
+     - Requests from an agent above 55 or on a port other than its home port had no stated outcome.
+     - low
+     - Dropped like reserved codes.
+     - open: run ``test=race``
+   * - V19
+     - The documents gave two rules for freeing an in-flight entry.
+     - low
+     - One rule: freed when its message is taken into the egress stage.
+     - run ``test=syncs``

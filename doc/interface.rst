@@ -265,6 +265,11 @@ the acknowledgment class.
      - reserved
      - The message is taken from the buffer, its credit is returned, and nothing else happens.
 
+A request-class message is dropped in the same way (taken, credit returned, nothing
+else) when its agent is above 55, when it arrives on a port other than its agent's
+home port, or when its agent's restart acknowledgment of the current generation has
+not arrived since the last core reset (section Core reset).
+
 Invalidation operations:
 
 .. list-table::
@@ -284,7 +289,7 @@ Invalidation operations:
      - VMID and ASID of the replaced context, page zero
    * - 0xA
      - restart
-     - VMID, ASID and page zero, all 56 targets set
+     - VMID and ASID zero, the restart generation in the low eight bits of the page field (message bits 63:56), all 56 targets set
 
 
 Contexts and the table
@@ -343,8 +348,8 @@ The two channels of a port are ordered separately, each in that port's order. A
 sync done is sent as soon as its sync completes (section Syncs).
 
 An invalidation, eviction or sync whose target bitmap is empty is not sent; it
-keeps its place in order and leaves nothing. It still waits for an invalidation
-credit at the head of its port's order, and keeps that credit. Operations of different ports are in no fixed order
+keeps its place in order and leaves nothing. It still waits at the head of its
+port's order until the hub holds an invalidation credit, but it uses none. Operations of different ports are in no fixed order
 against each other, and neither are their messages.
 
 Operations that meet on one resource have these outcomes:
@@ -361,9 +366,9 @@ Operations that meet on one resource have these outcomes:
    * - Operations on one set, in any order at the bank
      - Each one sees the effect of every earlier operation at that bank, with no gap.
    * - Fill report and invalidation of one context from different ports
-     - The order is free. If the fill is taken first, the invalidation targets the agent; if not, the agent receives the invalidation while its fill is unacknowledged and reports the fill again (section Agent contract).
+     - The order is free. If the fill is taken first, the invalidation targets the agent. If not, the invalidation does not target it (unless the entry or the shadow lists it already), which is safe because the agent walks only after the fill acknowledgment.
    * - Two fills of one new context
-     - The first takes a way, the second finds it; a context never occupies two ways.
+     - The first takes a way, the second finds it; a context never occupies two ways that are not poisoned.
    * - Sync and invalidations of the same port
      - The sync covers every invalidation and eviction sent before it on that port.
    * - Acknowledgments of one sync from several ports in one cycle
@@ -386,7 +391,8 @@ The hub keeps a 56-bit accumulated target bitmap ``T[p]`` for each port ``p``. E
 invalidation and eviction sent on port ``p`` ORs its targets into ``T[p]``, in the
 order of sending. When a sync reaches the head of its port's order, the
 hub sends it on port ``p`` with targets ``T[p]``, takes ``T[p]`` as the sync's pending
-bitmap, and clears ``T[p]``. Each sync acknowledgment clears its agent's bit. A sync
+bitmap, and clears ``T[p]``. In broadcast mode the sync is sent to all 56 agents, and
+all 56 are its pending bitmap: a sync's pending bitmap is always its target bitmap. Each sync acknowledgment clears its agent's bit. A sync
 completes when its pending bitmap is empty and every earlier sync of its port has
 completed. Syncs of one port therefore complete in order, so a sync can wait for
 agents that other requesters of its port targeted since the previous sync. The sync
@@ -437,14 +443,17 @@ invalidation and sync targets all 56 agents; fills are recorded and acknowledged
 and the table, the shadow and the replacement state are updated as in filtering
 mode. Evictions target the victim's agents in both modes.
 
-Because the table is empty after a core reset while agents still hold
-translations, software leaves broadcast mode only after an invalidate-all and its
-sync have completed, by setting FILTER in the top's CONTROL register. A seed change
-follows the same procedure: clear FILTER, write FLUSH, write the new seed, send an
-invalidate-all and a sync, and set FILTER once the sync is done. A flush clears every
-valid and poisoned bit in every bank. It is sent through the banks in order with
-their lookups. A seed change while FILTER is set, or without the flush, has no
-defined outcome.
+Because the table is empty after a core reset, software leaves broadcast mode only
+after an invalidate-all and its sync have completed, by setting FILTER in the top's
+CONTROL register. A seed change follows the same procedure: write FLUSH, write the
+new seed, send an invalidate-all and a sync, and set FILTER once the sync is done. A
+flush clears every valid and poisoned bit in every bank, and returns the hub to
+broadcast mode, because the table no longer lists the agents that hold
+translations. It is sent through the banks in order with their lookups. A seed
+change while the hub filters has no defined outcome.
+
+CONTROL bit 0 reads the core's mode, not the last value written, so a
+read-modify-write of CONTROL after a core reset or a flush keeps broadcast mode.
 
 
 Errors
@@ -461,7 +470,17 @@ cleared. An eviction of such a way targets all 56 agents.
 Errors are injected through the bank's INJECT register. The selected error is
 applied to the next tag or bitmap word that the bank writes to its SRAM. Operations
 that follow within three cycles of that write in the same set see the word as it was
-meant to be written; later ones see the error.
+meant to be written; later ones see the error. If one of those three operations
+rewrites the word, the injected error is gone.
+
+A poisoned way never hits. A fill of a context whose only copy is in a poisoned way
+installs it again in another way, so a context can occupy a poisoned way and one
+other way; every lookup of that set is a broadcast in any case. The pseudo-LRU tree
+of a set has a root bit (1 points at ways 2 and 3) and one bit for each half (1
+points at the odd way). A fill that records its context in way ``w`` points the root
+at the other half and that half's bit at the other way. The victim is found from the
+root down; at each node the walk takes the half or way that the bit points at, unless
+every way there is poisoned.
 
 
 Agent contract
@@ -474,13 +493,15 @@ The hub's function relies on these rules of the agents and their mesh stops.
 - An invalidation by page, ASID, VMID or all that covers a context, arriving while
   the agent's fill report for that context is unacknowledged or its walk runs,
   cancels the install. The agent reports the fill again before it walks again.
-- An eviction does not cancel a walk. The agent finishes the walk, uses the result
-  once without installing it, drops any installed translation of the context, and
-  acknowledges later syncs only after that.
+- An eviction does not cancel a walk. An eviction that arrives while the walk runs
+  lets the agent finish the walk and use the result once without installing it.
+  An eviction that arrives while the fill report is unacknowledged marks that
+  report, so that the walk after the acknowledgment is used once and not installed.
+  In both cases the agent drops any installed translation of the context.
 - An agent acknowledges a sync after it has applied every earlier message of that
-  hub port.
+  hub port and finished every walk that an earlier eviction let run. It does not
+  wait for a fill acknowledgment to do so.
 - After a core reset, see section Core reset.
-
 
 Core reset
 ----------
@@ -493,13 +514,30 @@ counters. The ring registers keep their values, but the core's copies of them
 return to their defaults until the first ring write of each register after the
 reset ends. A ring write made during the core reset is lost.
 
-Agents keep their translations, and some of their messages are lost or still in the
-mesh. After the reset the hub sends a restart message on each of the four ports,
-each as that port's first message. An agent answers with a restart acknowledgment
-once it has received the restart from all four ports. Until then it sends no sync
-acknowledgment, and the hub discards every sync acknowledgment from an agent whose
-restart acknowledgment has not arrived since the reset. After answering, the agent
+Some messages of the agents are lost in the reset, and others are still in the mesh.
+An invalidation that a requester sent before the reset may be lost, so a restart
+acts as an invalidate-all at every agent. After the reset the hub sends a restart
+message on each of the four ports, each as that port's first message, with the
+hub's restart generation in the low eight bits of the page field (message bits 63:56). The generation is
+cleared by a ring reset and advances by one at the end of every core reset, so two
+core resets in a row have different generations.
+
+An agent that receives a restart drops every translation and cancels every install
+and walk, as for an invalidate-all. It drops every acknowledgment that it has not
+yet sent for a sync received before that port's restart, and every completion that
+arrives on a port before that port's restart. The hub drops every request of an agent
+until its restart acknowledgment arrives, so fill reports and syncs from before the
+reset, still in the mesh, are never answered. Once it has received the
+restart of one generation from all four ports, it answers with a restart
+acknowledgment carrying that generation in its tag field (message bits 17:10). Until then it
+sends no sync acknowledgment. The hub discards every sync acknowledgment from an
+agent whose restart acknowledgment of the current generation has not arrived, and
+every restart acknowledgment of another generation. After answering, the agent
 repeats every fill report and sync that the hub did not answer.
+
+Because every agent has dropped its translations before it can acknowledge a sync
+after the reset, the first sync done after a core reset implies that no agent holds
+a translation from before the reset.
 
 
 Ring reset
@@ -526,7 +564,12 @@ allows.
 
 Each bank takes one lookup per cycle. The four ports together sustain four fill
 reports per cycle when their contexts lie in different banks, and one invalidation
-per cycle, given the credits of the ingress and invalidation channels. A fill that
+per cycle, given the credits of the ingress and invalidation channels. These rates
+assume that a mesh stop can send a message in the cycle after a credit pulse, so
+that four credits cover the loop. A stream of invalidations by ASID of entries with
+agents closes an epoch every few dozen cycles, and each close takes two bank cycles
+and one message slot on each port concerned, so such a stream runs a few per cent
+below one per cycle. A fill that
 evicts sends an eviction on its port's invalidation channel, which it shares with
 invalidations.
 
@@ -559,7 +602,7 @@ one cycle with it low:
      - zero
    * - 0
      - 3:0
-     - node: 0 top, 1 to 8 banks 0 to 7, 15 every node (write only)
+     - node: 0 top, 1 to 8 banks 0 to 7, 15 every bank node (write only; the top node ignores it)
    * - 1
      - 7:0
      - register address

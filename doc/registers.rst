@@ -12,8 +12,9 @@ returns the registers to their defaults and leaves the core copies as they are. 
 core reset returns the core copies to their defaults and leaves the registers as
 they are, so the two can differ until the next write.
 
-Counters and status are core state. Their ring copies are refreshed continuously and
-lag the core by a few ring cycles.
+Counters and status are core state. Their ring copies are refreshed continuously,
+every few ring cycles. After a reset of either domain a copy reads 0 until its first
+refresh, which comes at most 64 ring cycles after both resets have ended.
 
 
 Top node (node 0)
@@ -36,7 +37,7 @@ Top node (node 0)
      - CONTROL
      - read, write
      - 0x00
-     - Bit 0 FILTER: 1 sends invalidations only to recorded agents, 0 is broadcast mode. Bit 1 FLUSH: writing 1 sends a flush through every bank; it reads as 0.
+     - Bit 0 FILTER: 1 sends invalidations only to recorded agents, 0 is broadcast mode; it reads as the core's mode, which a core reset and a flush return to 0. Bit 1 FLUSH: writing 1 sends a flush through every bank and returns the core to broadcast mode; it reads as 0.
    * - 0x02
      - SEED_LOW
      - read, write
@@ -63,13 +64,13 @@ Top node (node 0)
      - core state
      - Entries of the sync tracker in use, hub entries included
 
-The core copy of FILTER is 0 after a core reset whatever the register holds.
+The core copy of FILTER is 0 after a core reset and after a flush, whatever was written last. A read of CONTROL shows that copy, so it may lag a write by a few ring cycles.
 
 
 Bank nodes (nodes 1 to 8)
 -------------------------
 
-Node ``1 + k`` is bank ``k``. A write to node 15 reaches every node.
+Node ``1 + k`` is bank ``k``. A write to node 15 reaches every bank node, and not the top node.
 
 .. list-table::
    :header-rows: 1

@@ -323,9 +323,12 @@ Sizing
 ~~~~~~
 
 A request takes its resources at edge 2. An in-flight entry is read for its message
-at edge 10 and is free again from then on, so one invalidation per cycle needs at
-least nine entries. A fill slot is held until the acknowledgment is loaded into the
-egress register at edge 11, so one fill per cycle on a port needs ten slots. An
+when the message is taken into its port's egress stage at edge 10, and is free
+again from then on, so one invalidation per cycle needs at least nine entries. Each
+egress stage holds one message, so at most four messages wait outside the store. A
+fill slot is held until its acknowledgment is taken into the egress stage, and ten
+slots per port sustain one fill per cycle on a port; the acknowledgment itself is
+loaded into the egress register one cycle later than an invalidation. An
 eviction reservation is given back when the bank's response is captured at edge 10
 without an eviction, and the steering counts it free in that same cycle, so nine
 entries sustain one fill per cycle on a port.
@@ -441,8 +444,9 @@ Bus plan
 Each bank has one 48-bit request bus and one 96-bit response bus. Both run between
 the west logic and the bank's spine edge on M6 over the nearer banks, with one
 station register each way in the spine channel next to the bank. No bus passes
-through a bank, so no feedthrough is needed in any copy. The longest segment, from
-the west logic to the stations of column 3, is about 200 um.
+through a bank, so no feedthrough is needed in any copy. The longest segment runs
+from the west logic to the stations of column 3, about 350 to 400 um; the segment
+from a station to its bank is a few micrometres.
 
 Budgets
 ~~~~~~~
@@ -454,8 +458,8 @@ Budgets
      - Value
    * - period less setup uncertainty
      - 909 - 27 = 882 ps
-   * - longest bus segment at SS (clock to output, wire, setup, skew)
-     - about 350 ps, which leaves about 500 ps
+   * - longest bus segment at SS (clock to output, 400 um of repeated M6, setup, skew)
+     - about 510 ps, which leaves about 370 ps
    * - SRAM clock to output (typical view, 10% derate)
      - about 240 ps, which leaves about 600 ps for the compare stage
    * - static IR drop, each rail, 3 mW per SRAM
