@@ -40,6 +40,16 @@ foreach name $banks {
 }
 puts "hub floorplan: [llength $banks] banks placed"
 
+# Keep the top's logic in the west strip
+# East of the strip only the stations and the bus repeaters belong, so a
+# partial blockage there holds the cell density down to what they need.
+# Without it, placement pulls the capture registers and the stores after
+# them towards the stations, far from the egress ports. The blockage is
+# removed again before detailed placement.
+set east [expr {$::env(HUB_WEST_STRIP) + $channel}]
+create_blockage -region [list $east 0 $die_width $die_height] -max_density $::env(HUB_EAST_DENSITY)
+puts [format "hub floorplan: cells east of %.1f um held to %s%% density" $east $::env(HUB_EAST_DENSITY)]
+
 # Rank a port within its group list, then by bit
 proc rank_ports {names groups} {
   set ranked {}

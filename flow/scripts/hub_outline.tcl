@@ -1,31 +1,51 @@
 # Hub outline
 
-# Measure the bank
+# Measure the banks and sum the top's cells
 set block [ord::get_db_block]
 set bank_width 0.0
 set bank_height 0.0
 set banks 0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
   if {[$master isBlock]} {
-    set bank_width [ord::dbu_to_microns [$master getWidth]]
-    set bank_height [ord::dbu_to_microns [$master getHeight]]
+    set bank_width $width
+    set bank_height $height
     incr banks
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
   }
 }
 if {$banks != 8} {
   utl::error FLW 920 "hub outline: $banks hardened banks, expected 8"
 }
 
-# Derive the outline from four columns and two rows of banks
-# West to east: logic strip, channel, then columns parted by channels.
+# Derive the height from two rows of banks
 # South to north: edge, south row, spine channel, north row, edge.
 set site_width 0.054
 set row_height 0.270
-set width [expr {$::env(HUB_WEST_STRIP) + 4 * ($bank_width + $::env(HUB_CHANNEL)) + $::env(HUB_EDGE)}]
+set margin 1.08
 set height [expr {2 * ($bank_height + $::env(HUB_EDGE)) + $::env(HUB_SPINE)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+
+# Size the west strip for the top's placed cells
+# The strip holds all of the top's logic at the target utilization over the
+# core's full height. The growth factor covers scan flops, the clock tree,
+# hold buffers and repair. The stations, which stand in the spine, are
+# counted here too and leave a small reserve.
+set placed_area [expr {$cell_area * $::env(HUB_GROWTH)}]
+set strip_height [expr {$height - 2 * $margin}]
+set strip [expr {$placed_area / $::env(HUB_UTILIZATION) / $strip_height + $margin}]
+set strip [expr {ceil($strip)}]
+set ::env(HUB_WEST_STRIP) $strip
+
+# Derive the width from the strip and four columns of banks
+# West to east: logic strip, channel, then columns parted by channels.
+set width [expr {$strip + 4 * ($bank_width + $::env(HUB_CHANNEL)) + $::env(HUB_EDGE)}]
+set width [expr {ceil($width / $site_width) * $site_width}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" 1.08 1.08 [expr {$width - 1.08}] [expr {$height - 1.08}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+puts [format "hub outline: cells %.1f um2, placed estimate %.1f um2, west strip %.0f um" $cell_area $placed_area $strip]
 puts [format "hub outline: bank %.2f x %.2f um, die %.3f x %.3f um" $bank_width $bank_height $width $height]

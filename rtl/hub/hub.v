@@ -287,6 +287,8 @@ module hub #(
   wire [767:0] bank_response_data;
   wire [7:0]   station_response_valid;
   wire [767:0] station_response_data;
+  wire [7:0]   station_response_empty;
+  wire [7:0]   station_response_evict;
   wire [8:0]   ring_chain_valid;
   wire [71:0]  ring_chain_data;
 
@@ -302,7 +304,9 @@ module hub #(
         .response_in_valid  (bank_response_valid[k]),
         .response_in_data   (bank_response_data[k * 96 +: 96]),
         .response_out_valid (station_response_valid[k]),
-        .response_out_data  (station_response_data[k * 96 +: 96])
+        .response_out_data  (station_response_data[k * 96 +: 96]),
+        .response_out_empty (station_response_empty[k]),
+        .response_out_evict (station_response_evict[k])
       );
     end
   endgenerate
@@ -476,6 +480,7 @@ module hub #(
   wire                   inv_capture_valid;
   wire [INDEX_WIDTH-1:0] inv_capture_id;
   wire [55:0]            inv_capture_targets;
+  wire                   inv_capture_empty;
   wire [63:0]            fill_capture_vmid;
   wire [63:0]            fill_capture_asid;
   wire [223:0]           fill_capture_targets;
@@ -494,6 +499,8 @@ module hub #(
     .rst_n                    (core_reset_n),
     .response_valid           (station_response_valid),
     .response_data            (station_response_data),
+    .response_empty           (station_response_empty),
+    .response_evict           (station_response_evict),
     .inv_lane_valid           (inv_lane_valid),
     .inv_lane_id              (inflight_free_index),
     .inv_lane_bank            (inv_lane_bank),
@@ -505,6 +512,7 @@ module hub #(
     .inv_capture_valid        (inv_capture_valid),
     .inv_capture_id           (inv_capture_id),
     .inv_capture_targets      (inv_capture_targets),
+    .inv_capture_empty        (inv_capture_empty),
     .fill_capture_valid       (fill_capture_valid),
     .fill_capture_slot        (fill_capture_slot),
     .fill_capture_select      (fill_capture_select),
@@ -522,9 +530,10 @@ module hub #(
 
   // In-flight store
   wire [INFLIGHT_DEPTH-1:0] inflight_done;
+  wire [INFLIGHT_DEPTH-1:0] inflight_empty;
   wire                      inflight_release_valid;
   wire [INDEX_WIDTH-1:0]    inflight_release_id;
-  wire [INDEX_WIDTH-1:0]    inflight_read_id;
+  wire [INFLIGHT_DEPTH-1:0] inflight_read_select;
   wire                      inflight_read_bypass;
   wire [3:0]                read_op;
   wire [15:0]               read_vmid;
@@ -552,10 +561,12 @@ module hub #(
     .capture_valid   (inv_capture_valid),
     .capture_id      (inv_capture_id),
     .capture_targets (inv_capture_targets),
+    .capture_empty   (inv_capture_empty),
     .done            (inflight_done),
+    .empty           (inflight_empty),
     .release_valid   (inflight_release_valid),
     .release_id      (inflight_release_id),
-    .read_id         (inflight_read_id),
+    .read_select     (inflight_read_select),
     .read_bypass     (inflight_read_bypass),
     .read_op         (read_op),
     .read_vmid       (read_vmid),
@@ -689,6 +700,8 @@ module hub #(
         .head_select           (order_head_select[p * SELECT_WIDTH +: SELECT_WIDTH]),
         .pop                   (pop[p]),
         .inflight_done         (inflight_done),
+        .inflight_empty        (inflight_empty),
+        .inv_capture_empty     (inv_capture_empty),
         .inv_arrive_select     (inv_arrive_select),
         .inflight_request      (inflight_request[p]),
         .inflight_bypass       (inflight_bypass[p]),
@@ -738,6 +751,7 @@ module hub #(
 
   // Shared read slots of the egress ports
   hub_merge #(
+    .DEPTH       (INFLIGHT_DEPTH),
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_merge (
     .clk              (core_clk),
@@ -750,7 +764,7 @@ module hub #(
     .sync_grant       (sync_grant),
     .release_valid    (inflight_release_valid),
     .release_id       (inflight_release_id),
-    .read_id          (inflight_read_id),
+    .read_select      (inflight_read_select),
     .read_bypass      (inflight_read_bypass)
   );
 

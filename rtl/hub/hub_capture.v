@@ -12,6 +12,8 @@ module hub_capture #(
 
   input  wire [7:0]             response_valid,
   input  wire [767:0]           response_data,
+  input  wire [7:0]             response_empty,
+  input  wire [7:0]             response_evict,
 
   input  wire                   inv_lane_valid,
   input  wire [INDEX_WIDTH-1:0] inv_lane_id,
@@ -25,6 +27,7 @@ module hub_capture #(
   output wire                   inv_capture_valid,
   output wire [INDEX_WIDTH-1:0] inv_capture_id,
   output reg  [55:0]            inv_capture_targets,
+  output wire                   inv_capture_empty,
 
   output wire [3:0]             fill_capture_valid,
   output wire [15:0]            fill_capture_slot,
@@ -49,6 +52,7 @@ module hub_capture #(
 
   reg [7:0]                         capture_valid;
   reg [767:0]                       capture_data;
+  reg [7:0]                         capture_empty;
   reg [LAST:0]                      inv_line_valid;
   reg [(LAST+1)*INDEX_WIDTH-1:0]    inv_line_id;
   reg [(LAST+1)*3-1:0]              inv_line_bank;
@@ -67,13 +71,20 @@ module hub_capture #(
     end else begin
       capture_valid <= response_valid;
       for (port = 0; port < 4; port = port + 1) begin
-        fill_capture_evict[port] <= response_data[fill_line_bank[(LAST-1)*12 + port * 3 +: 3] * 96 + 93 +: 3] == `RSP_EVICT;
+        fill_capture_evict[port] <= response_evict[fill_line_bank[(LAST-1)*12 + port * 3 +: 3]];
       end
     end
   end
 
   always @(posedge clk) begin
     capture_data <= response_data;
+  end
+
+  // Capture the empty flags of the target bitmaps
+  // The egress returns the credit of an empty message from these flags, which
+  // keeps the bitmap's 57-input test off its credit counter.
+  always @(posedge clk) begin
+    capture_empty <= response_empty;
   end
 
   // Delay the issue records to the capture edge
@@ -127,6 +138,8 @@ module hub_capture #(
   wire        inv_epoch = capture_data[inv_bank * 96 + 91];
   wire [56:0] inv_bitmap = capture_data[inv_bank * 96 +: 57];
 
+  assign inv_capture_empty = capture_empty[inv_bank];
+
   always @* begin
     inv_capture_targets = inv_bitmap[56:1] | {56{inv_bitmap[0]}};
     shadow_ports0 = 4'd0;
@@ -142,7 +155,7 @@ module hub_capture #(
       fill_capture_vmid[port * 16 +: 16] = capture_data[fill_bank[port * 3 +: 3] * 96 + 73 +: 16];
       fill_capture_asid[port * 16 +: 16] = capture_data[fill_bank[port * 3 +: 3] * 96 + 57 +: 16];
       fill_capture_targets[port * 56 +: 56] = fill_bitmap[56:1] | {56{fill_bitmap[0]}};
-      fill_capture_evict_empty[port] = (fill_bitmap == 57'd0);
+      fill_capture_evict_empty[port] = capture_empty[fill_bank[port * 3 +: 3]];
       if (fill_capture_valid[port] & fill_shadow) begin
         shadow_ports0[port] = shadow_ports0[port] | ~fill_epoch;
         shadow_ports1[port] = shadow_ports1[port] | fill_epoch;

@@ -19,6 +19,8 @@ module hub_egress #(
   output wire                      pop,
 
   input  wire [INFLIGHT_DEPTH-1:0] inflight_done,
+  input  wire [INFLIGHT_DEPTH-1:0] inflight_empty,
+  input  wire                      inv_capture_empty,
   input  wire [INFLIGHT_DEPTH-1:0] inv_arrive_select,
   output wire                      inflight_request,
   output wire                      inflight_bypass,
@@ -82,7 +84,10 @@ module hub_egress #(
   reg [3:0]  inv_count;
   reg [3:0]  cpl_count;
   reg [55:0] accumulated;
+  reg        accumulated_zero;
   reg        send_inv;
+  reg        send_inv_bypass;
+  reg        send_inv_stored_empty;
   reg        send_fill;
   reg [3:0]  send_fill_slot;
   reg        send_sync;
@@ -114,6 +119,7 @@ module hub_egress #(
   wire is_hub = (head_kind == KIND_HUB);
 
   wire inv_done = |(inflight_done & head_select[INFLIGHT_DEPTH-1:0]);
+  wire inv_stored_empty = |(inflight_empty & head_select[INFLIGHT_DEPTH-1:0]);
   wire inv_arrive = |(inv_arrive_select & head_select[INFLIGHT_DEPTH-1:0]);
 
   wire [3:0] fill_slot = head_id[3:0];
@@ -156,6 +162,8 @@ module hub_egress #(
   end
 
   always @(posedge clk) begin
+    send_inv_bypass <= ~inv_done;
+    send_inv_stored_empty <= inv_stored_empty;
     send_fill_slot <= fill_slot;
     send_sync_id <= is_hub ? HUB_ENTRY : head_id[3:0];
     send_syncdone_agent <= syncdone_agent;
@@ -171,10 +179,12 @@ module hub_egress #(
                         | ({56{evict_send}} & evict_read_targets)
                         | ({56{send_sync}} & sync_targets)
                         | {56{send_restart}};
-  wire        targets_any = |targets;
   wire        message = send_inv | evict_send | send_sync | send_restart;
-  wire        other_empty = (send_inv | send_sync) & ~targets_any;
-  wire        refund = evict_empty | other_empty;
+
+  // Find empty messages from flags rather than from the targets
+  wire        inv_empty = send_inv & ~broadcast & (send_inv_bypass ? inv_capture_empty : send_inv_stored_empty);
+  wire        sync_empty = send_sync & ~broadcast & accumulated_zero;
+  wire        refund = evict_empty | inv_empty | sync_empty;
 
   wire [71:0] inv_head = {read_op, read_vmid, read_asid, read_page};
   wire [71:0] evict_head = {`OP_EVICT, evict_read_vmid, evict_read_asid, 36'd0};
@@ -191,7 +201,7 @@ module hub_egress #(
   assign sync_send_valid = send_sync;
   assign sync_send_id = send_sync_id;
   assign sync_send_targets = sync_targets;
-  assign sync_send_empty = ~broadcast & (accumulated == 56'd0);
+  assign sync_send_empty = ~broadcast & accumulated_zero;
 
   // Load the egress registers
   always @(posedge clk) begin
@@ -199,7 +209,7 @@ module hub_egress #(
       mesh_inv_valid <= 1'b0;
       mesh_cpl_valid <= 1'b0;
     end else begin
-      mesh_inv_valid <= message & ~evict_empty & ~other_empty;
+      mesh_inv_valid <= message & ~refund;
       mesh_cpl_valid <= send_fill | send_syncdone;
     end
   end
@@ -217,10 +227,13 @@ module hub_egress #(
   always @(posedge clk) begin
     if (!rst_n) begin
       accumulated <= 56'd0;
+      accumulated_zero <= 1'b1;
     end else if (send_sync) begin
       accumulated <= 56'd0;
+      accumulated_zero <= 1'b1;
     end else if (send_inv | evict_send) begin
       accumulated <= accumulated | targets;
+      accumulated_zero <= accumulated_zero & (inv_empty | evict_empty);
     end
   end
 

@@ -74,13 +74,21 @@ module hub_evict #(
   end
 
   // Count reservations and stored evictions per port
-  reg [15:0] used_next;
+  // The count and room without the new fill are prepared first, so that the
+  // late issue only selects between two results.
+  reg [15:0] used_kept;
+  reg [15:0] used_taken;
+  reg [3:0]  room_kept;
+  reg [3:0]  room_taken;
 
   always @* begin
     for (port = 0; port < 4; port = port + 1) begin
-      used_next[port * 4 +: 4] = used[port * 4 +: 4] + {3'd0, issue_fill[port]}
+      used_kept[port * 4 +: 4] = used[port * 4 +: 4]
                                  - {3'd0, capture_valid[port] & ~capture_evict[port]}
                                  - {3'd0, leave_valid[port]};
+      used_taken[port * 4 +: 4] = used_kept[port * 4 +: 4] + 4'd1;
+      room_kept[port] = ({28'd0, used_kept[port * 4 +: 4]} < GROUP);
+      room_taken[port] = ({28'd0, used_taken[port * 4 +: 4]} < GROUP);
     end
   end
 
@@ -89,9 +97,14 @@ module hub_evict #(
       used <= 16'd0;
       room <= 4'b1111;
     end else begin
-      used <= used_next;
       for (port = 0; port < 4; port = port + 1) begin
-        room[port] <= ({28'd0, used_next[port * 4 +: 4]} < GROUP);
+        if (issue_fill[port]) begin
+          used[port * 4 +: 4] <= used_taken[port * 4 +: 4];
+          room[port] <= room_taken[port];
+        end else begin
+          used[port * 4 +: 4] <= used_kept[port * 4 +: 4];
+          room[port] <= room_kept[port];
+        end
       end
     end
   end

@@ -9,7 +9,7 @@ module hub_fill #(
   input  wire             alloc_valid,
   input  wire [5:0]       alloc_agent,
   input  wire [7:0]       alloc_tag,
-  output wire             free_any,
+  output reg              free_any,
   output reg  [3:0]       free_index,
 
   input  wire             capture_valid,
@@ -39,14 +39,34 @@ module hub_fill #(
   reg [SLOTS-1:0] evict_empty;
 
   // Find the lowest free slot
-  assign free_any = ~&busy;
-
   always @* begin
     free_index = 4'd0;
     for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
       if (!busy[slot]) begin
         free_index = slot[3:0];
       end
+    end
+  end
+
+  // Keep the free flag in a register for the steering
+  // Taking a slot needs a second free one for the next cycle, so the late
+  // issue only selects between two flags.
+  reg free_two;
+
+  always @* begin
+    free_two = 1'b0;
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+      if (!busy[slot] && (slot[3:0] != free_index)) begin
+        free_two = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_any <= 1'b1;
+    end else begin
+      free_any <= release_valid | (alloc_valid ? free_two : ~&busy);
     end
   end
 
@@ -80,12 +100,30 @@ module hub_fill #(
   end
 
   // Read the slot chosen for the egress
-  wire [13:0] read_requester = requester[read_slot];
+  reg [13:0] read_requester;
+  reg        read_evict_bit;
+  reg        read_empty_bit;
+  reg [3:0]  read_index;
+
+  always @* begin
+    read_requester = 14'd0;
+    read_evict_bit = 1'b0;
+    read_empty_bit = 1'b0;
+    read_index = 4'd0;
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+      if (read_slot == slot[3:0]) begin
+        read_requester = requester[slot];
+        read_evict_bit = evict[slot];
+        read_empty_bit = evict_empty[slot];
+        read_index = evict_index[slot];
+      end
+    end
+  end
 
   assign read_agent = read_requester[13:8];
   assign read_tag = read_requester[7:0];
-  assign read_evict = evict[read_slot];
-  assign read_evict_empty = evict_empty[read_slot];
-  assign read_evict_index = evict_index[read_slot];
+  assign read_evict = read_evict_bit;
+  assign read_evict_empty = read_empty_bit;
+  assign read_evict_index = read_index;
 
 endmodule

@@ -20,12 +20,14 @@ module hub_inflight #(
   input  wire                   capture_valid,
   input  wire [INDEX_WIDTH-1:0] capture_id,
   input  wire [55:0]            capture_targets,
+  input  wire                   capture_empty,
   output reg  [DEPTH-1:0]       done,
+  output reg  [DEPTH-1:0]       empty,
 
   input  wire                   release_valid,
   input  wire [INDEX_WIDTH-1:0] release_id,
 
-  input  wire [INDEX_WIDTH-1:0] read_id,
+  input  wire [DEPTH-1:0]       read_select,
   input  wire                   read_bypass,
   output wire [3:0]             read_op,
   output wire [15:0]            read_vmid,
@@ -142,6 +144,22 @@ module hub_inflight #(
     end
   end
 
+  // Flag the entries whose targets are empty
+  // An entry without a lookup targets every agent, so it is never empty.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= {DEPTH{1'b0}};
+    end else begin
+      for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+        if (write_select[entry]) begin
+          empty[entry] <= 1'b0;
+        end else if (capture_select[entry]) begin
+          empty[entry] <= capture_empty;
+        end
+      end
+    end
+  end
+
   // Hold the entries behind clock gates
   wire [DEPTH*72-1:0] context_bus;
   wire [DEPTH*56-1:0] targets_bus;
@@ -181,7 +199,6 @@ module hub_inflight #(
   endgenerate
 
   // Read the entry chosen for the egress
-  wire [DEPTH-1:0] read_select = {{(DEPTH-1){1'b0}}, 1'b1} << read_id;
   reg  [71:0]      read_context;
   reg  [55:0]      read_stored;
 

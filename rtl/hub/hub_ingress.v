@@ -121,7 +121,17 @@ module hub_ingress (
   end
 
   // Decode the next head and hash its context
-  wire [85:0] source = buffer_empty ? port_raw : buffer_data[buffer_read];
+  reg  [85:0] buffered;
+
+  always @* begin
+    case (buffer_read)
+      2'd0:    buffered = buffer_data[0];
+      2'd1:    buffered = buffer_data[1];
+      default: buffered = buffer_data[2];
+    endcase
+  end
+
+  wire [85:0] source = buffer_empty ? port_raw : buffered;
   wire [3:0]  source_op = source[85:82];
   wire [15:0] source_vmid = source[75:60];
   wire [15:0] source_asid = source[59:44];

@@ -1,6 +1,7 @@
 // Shared read slots of the egress ports
 
 module hub_merge #(
+  parameter DEPTH = 16,
   parameter INDEX_WIDTH = 4
 ) (
   input  wire                   clk,
@@ -15,7 +16,7 @@ module hub_merge #(
 
   output wire                   release_valid,
   output reg  [INDEX_WIDTH-1:0] release_id,
-  output reg  [INDEX_WIDTH-1:0] read_id,
+  output reg  [DEPTH-1:0]       read_select,
   output reg                    read_bypass
 );
 
@@ -40,6 +41,8 @@ module hub_merge #(
   );
 
   // Free the chosen entry and read it in the next cycle
+  // The read select is decoded ahead of its register, so that the wide read
+  // multiplexer of the next cycle starts from flops.
   reg bypass_next;
 
   always @* begin
@@ -56,7 +59,7 @@ module hub_merge #(
   assign release_valid = |inflight_grant;
 
   always @(posedge clk) begin
-    read_id <= release_id;
+    read_select <= {{(DEPTH-1){1'b0}}, 1'b1} << release_id;
     read_bypass <= bypass_next;
   end
 

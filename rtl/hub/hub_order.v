@@ -32,6 +32,7 @@ module hub_order #(
   reg [4:0] write_pointer;
   reg [4:0] stored;
   reg [5:0] count;
+  integer   slot;
 
   // Merge the two sources of tickets
   wire       push_any = push | hub_push;
@@ -87,8 +88,19 @@ module hub_order #(
     end
   end
 
+  // Read the oldest stored ticket
+  reg [7:0] next_word;
+
+  always @* begin
+    next_word = 8'd0;
+    for (slot = 0; slot < STORE; slot = slot + 1) begin
+      if (read_pointer == slot[4:0]) begin
+        next_word = store[slot];
+      end
+    end
+  end
+
   // Start with the restart ticket after reset
-  wire [7:0] next_word = store[read_pointer];
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -1,5 +1,7 @@
 // Bank request and response stations
 
+`include "hub_defines.vh"
+
 module hub_station (
   input  wire        clk,
   input  wire        rst_n,
@@ -10,7 +12,9 @@ module hub_station (
   input  wire        response_in_valid,
   input  wire [95:0] response_in_data,
   output reg         response_out_valid,
-  output reg  [95:0] response_out_data
+  output reg  [95:0] response_out_data,
+  output reg         response_out_empty,
+  output reg         response_out_evict
 );
 
   // Carry the valid bits under reset
@@ -28,6 +32,14 @@ module hub_station (
   always @(posedge clk) begin
     request_out_data <= request_in_data;
     response_out_data <= response_in_data;
+  end
+
+  // Flag an empty target bitmap and an eviction beside the bank
+  // The capture takes the flags with the data, which keeps their decoding
+  // off the long wire to the west logic.
+  always @(posedge clk) begin
+    response_out_empty <= (response_in_data[56:0] == 57'd0);
+    response_out_evict <= (response_in_data[95:93] == `RSP_EVICT);
   end
 
 endmodule

@@ -8,7 +8,7 @@ module hub_tracker (
   input  wire         alloc_valid,
   input  wire [5:0]   alloc_agent,
   input  wire [7:0]   alloc_tag,
-  output wire         free_any,
+  output reg          free_any,
   output reg  [3:0]   free_index,
   input  wire [3:0]   hub_busy_set,
 
@@ -54,8 +54,6 @@ module hub_tracker (
   wire [ENTRIES*14-1:0] requester_bus;
 
   // Find the lowest free requester entry
-  assign free_any = ~&busy[REQUESTERS-1:0];
-
   always @* begin
     free_index = 4'd0;
     for (entry = REQUESTERS - 1; entry >= 0; entry = entry - 1) begin
@@ -270,6 +268,28 @@ module hub_tracker (
 
   // Take entries at issue and free them at completion
   wire [ENTRIES-1:0] alloc_select = alloc_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << free_index) : {ENTRIES{1'b0}};
+
+  // Keep the free flag in a register for the steering
+  // Taking an entry needs a second free one for the next cycle, so the late
+  // issue only selects between two flags.
+  reg free_two;
+
+  always @* begin
+    free_two = 1'b0;
+    for (entry = 0; entry < REQUESTERS; entry = entry + 1) begin
+      if (!busy[entry] && (entry[3:0] != free_index)) begin
+        free_two = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_any <= 1'b1;
+    end else begin
+      free_any <= (|complete_select[REQUESTERS-1:0]) | (alloc_valid ? free_two : ~&busy[REQUESTERS-1:0]);
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin

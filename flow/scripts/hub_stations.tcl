@@ -1,0 +1,134 @@
+# Hub stations: place each bank's station registers in the spine
+
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.270
+# Leave room for the widest scan flop (SDFHx2) and one site.
+set pitch 1.458
+set station_rows 3
+
+# Find the banks and the spine between their rows
+set banks {}
+set spine_low 0.0
+set spine_high 1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend banks $inst
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
+  } else {
+    set spine_high [expr {min($spine_high, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+
+# Take the rows of the spine, south to north
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set y [ord::dbu_to_microns $y]
+  if {$y >= $spine_low && $y + $row_height <= $spine_high} {
+    lappend rows [list $y $row]
+  }
+}
+set rows [lmap entry [lsort -real -index 0 $rows] {lindex $entry 1}]
+if {[llength $rows] < 2 * $station_rows} {
+  utl::error FLW 930 "hub stations: [llength $rows] rows in the spine, need [expr {2 * $station_rows}]"
+}
+
+# Note the fixed cells of those rows, which the stations must clear
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [ord::dbu_to_microns [$box yMin]]
+  if {$y >= $spine_low && $y < $spine_high} {
+    lappend fixed [list $y [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+
+# Find the first free site at or after x in a row
+proc free_site {row x width fixed} {
+  lassign [[lindex $row 0] getOrigin] origin_x origin_y
+  set origin_x [ord::dbu_to_microns $origin_x]
+  set y [ord::dbu_to_microns $origin_y]
+  set site 0.054
+  set x [expr {$origin_x + ceil(($x - $origin_x) / $site - 1e-6) * $site}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach cell $fixed {
+      lassign $cell cell_y cell_low cell_high
+      if {abs($cell_y - $y) < 0.01 && $x < $cell_high && $x + $width > $cell_low} {
+        set x [expr {$origin_x + ceil(($cell_high - $origin_x) / $site - 1e-6) * $site}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# Gather the station registers by bank and direction, in bit order
+# Valid sits above bit 47 or 95, as the bank's pins do, and the response's
+# flags last.
+array set registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^g_station\\?\[(\d)\\?\]\.u_station\.(request|response)_out_(data\\?\[(\d+)\\?\]|valid|empty|evict)} $name -> bank part field bit]} {
+    if {$field eq "valid"} {
+      set bit 999
+    } elseif {$field eq "empty"} {
+      set bit 1000
+    } elseif {$field eq "evict"} {
+      set bit 1001
+    }
+    lappend registers($bank,$part) [list $bit $inst]
+  }
+}
+
+# Place each station in the three spine rows next to its bank
+# The registers of one bus fill the rows column by column above the bus's
+# pins, so each register stands near its pin.
+set placed 0
+foreach bank_inst $banks {
+  regexp {u_bank(\d)} [$bank_inst getName] -> bank
+  set bank_x [ord::dbu_to_microns [[$bank_inst getBBox] xMin]]
+  if {[$bank_inst getOrient] eq "MX"} {
+    set own_rows [lrange $rows 0 [expr {$station_rows - 1}]]
+  } else {
+    set own_rows [lreverse [lrange $rows end-[expr {$station_rows - 1}] end]]
+  }
+  foreach part {request response} pins {req_data rsp_data} {
+    set low 1e9
+    foreach iterm [$bank_inst getITerms] {
+      if {[string match "${pins}*" [[$iterm getMTerm] getName]]} {
+        set low [expr {min($low, [ord::dbu_to_microns [[$iterm getBBox] xMin]])}]
+      }
+    }
+    set next {}
+    foreach row $own_rows {
+      lappend next $low
+    }
+    set index 0
+    foreach entry [lsort -integer -index 0 $registers($bank,$part)] {
+      set inst [lindex $entry 1]
+      set slot [expr {$index % $station_rows}]
+      set row [lindex $own_rows $slot]
+      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+      set x [free_site [list $row] [lindex $next $slot] $width $fixed]
+      lassign [$row getOrigin] origin_x origin_y
+      $inst setOrient [$row getOrient]
+      $inst setLocation [ord::microns_to_dbu $x] $origin_y
+      $inst setPlacementStatus FIRM
+      lappend fixed [list [ord::dbu_to_microns $origin_y] $x [expr {$x + $width}]]
+      lset next $slot [expr {$x + $pitch}]
+      incr index
+      incr placed
+    }
+  }
+}
+puts "hub stations: $placed station registers placed in the spine"
