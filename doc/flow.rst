@@ -24,6 +24,21 @@ it when their inputs have changed.
 ``make place-hub`` also writes the bank's views (``make abstract-bank``) and the
 hub's floorplan (``make floorplan-hub``).
 
+The bank goes on to a routed, final layout with the following targets.
+
+.. code-block:: sh
+
+   make route-bank
+   make views-bank picture-bank
+
+``make route-bank`` builds the clock tree and routes the bank, and starts
+detailed routing only from a global route without overflow.
+``make views-bank`` runs the ECO round on the routed bank, fill, the GDS and
+the final DEF (``build/bank/final/``), and then writes the bank's abstract and
+its slow, typical and fast timing views (``build/bank/views/``), each corner in
+a session of its own. ``make picture-bank`` draws the final layout into
+``runs/bank_layout.png``.
+
 A stage is redone only when the content of its inputs changes. Each stage
 hashes its input files and its command into a stamp under ``build/<level>/``
 (for example ``build/bank/floorplan.hash``), and skips itself while the hash
@@ -84,34 +99,46 @@ For the current RTL the sum is as follows.
    * - Item
      - Value
    * - Standard cells at synthesis
-     - 1,542 um2 (10,457 cells)
+     - 1,535 um2 (10,482 cells)
    * - Six register files
      - 1,685 um2
    * - Placed estimate, cells x 1.28 plus macros
-     - 3,659 um2
+     - 3,651 um2
    * - Core at 52%
-     - 7,037 um2
+     - 7,020 um2
    * - Macro row and tapped strip, least core width
-     - 90.16 um
+     - 96.16 um
    * - Core, width x height
-     - 90.18 x 78.30 um
+     - 96.17 x 73.17 um
    * - Die, with a 1.08 um margin
-     - 92.34 x 80.46 um
+     - 98.33 x 75.33 um
    * - Utilization after detailed placement
-     - 49.8%
+     - 50%
+   * - Utilization after routing
+     - 52%
 
 At this size the macro row sets the width, so the bank is wider than tall.
-Placement grew the cells by a factor of 1.19 (scan flops, port buffers and
-repair), which leaves about 9% of the growth factor for the clock tree and
-hold buffers. Set ``BANK_GROWTH`` again from the routed bank's cell area once
-it exists.
+Placement grew the cells by a factor of 1.21 (scan flops, port buffers and
+repair), and the routed bank by 1.27, which the growth factor of 1.28 covers.
 
 ``flow/scripts/bank_floorplan.tcl`` places the six register files in a row on
 the north edge, upright. They stand in pairs: the left macro of a pair is
-flipped (MY), so both pin edges face one 8 um channel, and the pairs stand back
-to back, 1 um apart. The two tag macros take the middle pair. The rows are cut
-4 um on each side of a macro and 2 um below it (``MACRO_ROWS_HALO_X`` and
-``_Y``), which leaves the pin channels free of cells.
+flipped (MY), so both pin edges face one 10 um channel (``BANK_PIN_CHANNEL``),
+and the pairs stand back to back, 1 um apart. The two tag macros take the
+middle pair. The rows are cut 4 um on each side of a macro and 2 um below it
+(``MACRO_ROWS_HALO_X`` and ``_Y``), which leaves a 2 um strip of rows in the
+middle of each channel for the tie cells, input buffers and parity logic of
+its macros. A soft placement blockage 10 um deep under each channel
+(``BANK_CHANNEL_MOUTH``) keeps the rows below its mouth light.
+
+The register file pins are 24 nm squares on M4, every third track, and the
+macro's M4 supply bars start 24 nm behind them, so a via on a pin or just
+inside the macro breaks spacing to a bar. The script therefore blocks, along
+each pin edge, M4 from the pins to the macro's own M4 obstruction, M5 over
+the macro for ``BANK_PIN_KEEPOUT`` (0.6 um), and M3 in the channel for the
+same width. Every pin is then reached by a straight M4 wire from the channel,
+and global routing can't stack the nets of the lowest pins in the narrow
+part of the channel that shares a routing cell with the macro edge.
 
 The same script puts every signal pin and the clock pin on the south (spine)
 edge, on M5, in this order from west to east: request bus, clock and reset,
@@ -133,8 +160,14 @@ Hub floorplan
 -------------
 
 ``flow/scripts/hub_outline.tcl`` derives the hub's outline from the bank's
-size: a 40 um logic strip on the west edge, four bank columns parted by 10 um
-channels, a 12 um spine channel between the two rows, and 4 um edges.
+size and the top's netlist: a logic strip on the west edge whose width is the
+top's cell area, times a growth of 1.45 for scan, tree and repair, divided by a
+density of 0.60 and by the core height (about 100 um), four bank columns parted
+by 10 um channels, a 12 um spine channel between the two rows, and 4 um edges.
+During global placement a partial blockage east of the strip holds the density
+there to 10%, so the top's logic stays west; it is removed before detailed
+placement. ``flow/scripts/hub_stations.tcl`` places each bank's station
+registers in the spine rows next to that bank.
 
 ``flow/scripts/hub_floorplan.tcl`` places bank ``k`` in column ``k % 4``,
 counted from the west logic, and in row ``k / 4``, the north row first. The

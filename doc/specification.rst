@@ -413,18 +413,18 @@ Floorplan
    * - Item
      - Plan
    * - top outline
-     - about 470 x 230 um, long east-west; fixed at RTL freeze from the placed bank
+     - 537 x 171 um in the latest placement, derived from the placed bank and the top's netlist; the plan's 2:1 is not reached (see below)
    * - banks
      - 4 columns x 2 rows east of the west logic; bank ``k`` in column ``k % 4``
        (column 0 next to the west logic) and row ``k / 4`` (row 0 north); north row
        R0, south row MX, so that every bank's spine edge faces the spine channel
    * - bank outline
-     - about 95 x 110 um at 52% utilization of the placed area
+     - 98.3 x 75.3 um at 52% utilization of the placed area (planned about 95 x 110 um, for a bank twice the size that synthesis gives)
    * - channels
      - at most 12 um between partitions; a 12 um spine channel between the rows
        holds the stations
    * - west logic
-     - a strip about 40 um wide along the west edge: ingress, steering, in-flight
+     - a strip about 100 um wide along the west edge (planned 40 um, for a top of 16,000 cells): ingress, steering, in-flight
        store, order queues and egress, sync tracker, ring node
    * - bank macros
      - six SRAMs in a row along the bank's outer edge, in pairs whose pin edges face
@@ -437,6 +437,14 @@ Floorplan
    * - layers
      - bank M1 to M5 with power pins on M5; top signals M1 to M7, M6 and M7 over the
        banks; M8 and M9 for power
+
+The outline is longer than the planned 2:1 because both levels came out of
+synthesis at sizes other than the plan's. The bank has about 9,600 cells against
+the planned 22,000, so at 52% its area is small, and its width is set by the row of
+six register files with their pin channels (about 98 um). Four such columns with
+their channels make 2.6:1 on their own. The top has about 41,600 cells against the
+planned 16,000, which widens the west strip. Keeping the bank at 52% is a target
+of the specification, so the outline follows from it and is listed as open.
 
 Bus plan
 ~~~~~~~~
