@@ -32,6 +32,7 @@ export BANK_CORE_MARGIN   = 1.08
 export BANK_PIN_CHANNEL   = 10.0
 export BANK_PAIR_GAP      = 1.0
 export BANK_CHANNEL_MOUTH = 10.0
+export BANK_PIN_KEEPOUT   = 0.6
 export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/bank_outline.tcl
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/scripts/bank_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
@@ -62,6 +63,7 @@ export SCAN_ENABLE_LEAF      = BUFx4f_ASAP7_75t_L
 export SCAN_ENABLE_MIDDLE    = BUFx6f_ASAP7_75t_L
 export SCAN_OUT_INVERTER     = INVx2_ASAP7_75t_L
 export SCAN_OUT_GATE         = AND2x2_ASAP7_75t_L
+export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_L
 
 # Clock tree
 # The register files leave the clock net while the tree is built and join

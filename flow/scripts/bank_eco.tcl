@@ -8,6 +8,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Worst setup and hold slack, in ps
+proc slack_summary {} {
+  with_output_to_variable setup {report_worst_slack -max -digits 1}
+  with_output_to_variable hold {report_worst_slack -min -digits 1}
+  return "setup [lindex $setup end], hold [lindex $hold end]"
+}
+
 # Clear what the router left
 # Extraction refuses a layout with a short, so the routed database is routed
 # once more, from its own wires, before it is timed.
@@ -15,7 +22,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Time the routed wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: before, setup [sta::format_time [sta::worst_slack -max] 1], hold [sta::format_time [sta::worst_slack -min] 1]"
+puts "eco: before, [slack_summary]"
 
 # Note every cell's master and place
 set before {}
@@ -56,6 +63,6 @@ if {[dict size $touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
-puts "eco: after, setup [sta::format_time [sta::worst_slack -max] 1], hold [sta::format_time [sta::worst_slack -min] 1]"
+puts "eco: after, [slack_summary]"
 
 write_db $::env(ECO_OUTPUT_DB)

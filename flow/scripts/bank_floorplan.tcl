@@ -56,6 +56,62 @@ foreach name $macros {
   incr index
 }
 
+# Keep vias off the pin edges
+# The pins are 24 nm squares on M4, and the macro's supply bars start 24 nm
+# behind them. A via dropped on a pin, or just inside the macro, puts its M4
+# enclosure onto a bar, which the router could not mend. Such vias came from
+# M5 wires run along the pin edge over the macro, mostly nets shared by
+# several macros on their way over the top of the row. An M4 blockage from
+# the pins to the macro's own M4 obstruction, and an M5 blockage of
+# BANK_PIN_KEEPOUT inside the edge, leave only wires that leave the pins
+# straight into the channel. An M3 blockage of the same width outside the
+# edge keeps the first vias a little way out, and takes from global routing
+# the narrow strip of channel that shares a routing cell with the pins, which
+# otherwise overflowed at the bottom pin corners.
+set tech [[ord::get_db] getTech]
+set m3 [$tech findLayer M3]
+set m4 [$tech findLayer M4]
+set m5 [$tech findLayer M5]
+set keepout [ord::microns_to_dbu $::env(BANK_PIN_KEEPOUT)]
+foreach name $macros {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set depth 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $m4} {
+          set depth [expr {max($depth, [$box xMax])}]
+        }
+      }
+    }
+  }
+  set inner [$master getWidth]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m4} {
+      set inner [expr {min($inner, [$box xMin])}]
+    }
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set edge [$box xMin]
+    odb::dbObstruction_create $block $m4 [expr {$edge + $depth}] [$box yMin] \
+      [expr {$edge + $inner}] [$box yMax]
+    odb::dbObstruction_create $block $m3 [expr {$edge - $keepout}] [$box yMin] $edge [$box yMax]
+    odb::dbObstruction_create $block $m5 $edge [$box yMin] [expr {$edge + $keepout}] [$box yMax]
+  } else {
+    set edge [$box xMax]
+    odb::dbObstruction_create $block $m4 [expr {$edge - $inner}] [$box yMin] \
+      [expr {$edge - $depth}] [$box yMax]
+    odb::dbObstruction_create $block $m3 $edge [$box yMin] [expr {$edge + $keepout}] [$box yMax]
+    odb::dbObstruction_create $block $m5 [expr {$edge - $keepout}] [$box yMin] $edge [$box yMax]
+  }
+}
+puts [format "bank floorplan: pin edges kept clear of vias, M3 and M5 keep-outs %.2f um" $::env(BANK_PIN_KEEPOUT)]
+
 # Order the ports along the spine edge
 # Groups follow the bus plan from west to east: request, clock and reset,
 # response, then ring, strap and test ports. Bits go in ascending order.

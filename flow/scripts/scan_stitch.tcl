@@ -217,10 +217,18 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     $port_buffer_input connect $gated
   } elseif {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] &&
             [llength [$port_net getITerms]] == 1} {
+    # Replace the tie with a port buffer
+    # A tied port gets no buffer of its own, and the gate must not drive
+    # the port directly.
     set tie [$driver getInst]
+    lassign [$tie getLocation] tie_x tie_y
     odb::dbInst_destroy $tie
-    odb::dbNet_destroy $gated
-    set gated $port_net
+    set port_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+    $port_buffer setLocation $tie_x $tie_y
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $gated
+    [$port_buffer findITerm Y] connect $port_net
+    $port_buffer setDoNotTouch 1
   } else {
     utl::error FLW 932 "scan stitch: scan_out\[$chain\] has a driver that the stitch can't replace"
   }
