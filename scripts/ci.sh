@@ -1,0 +1,46 @@
+#!/bin/bash
+# Continuous integration steps, one line of verdict each
+
+cd "$(dirname "$0")/.."
+out=${SIGNOFF_OUT:-build/signoff}
+bank_build=${BANK_BUILD:-build/bank}
+hub_build=${HUB_BUILD:-build/hub}
+mkdir -p build/ci
+passed=0
+failed=0
+
+# Run one step and count its verdict
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: running $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -15 "$log" | sed 's/^/    /'
+  fi
+  grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF " "$log" | sed 's/^/    /' || true
+}
+
+# Function of both levels
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench}
+step designs make designs
+step function-bank signoff run signoff/bank.toml --only "$checks" -j 8 --out "$out/ci-bank-function"
+step function-hub signoff run signoff/hub.toml --only "$checks" -j 8 --out "$out/ci-hub-function"
+
+# Flow of the bank through placement, its checks and the equivalence proof
+step place-bank make place-bank check-place-bank check-floorplan-bank
+step equiv-bank make equiv-bank
+
+# Constraints of both levels before routing
+step synth-hub make synth-hub
+step early-bank signoff run signoff/bank.toml --early "$bank_build/place.def" -j 8 --out "$out/ci-bank-early"
+step early-hub signoff run signoff/hub.toml --early "$hub_build/synth/synth.v" -j 8 --out "$out/ci-hub-early"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
