@@ -44,6 +44,10 @@ module bank_registers (
   wire        mirror_busy;
   wire [26:0] mirror_core;
   wire [26:0] mirror_ring;
+  reg  [4:0]  core_settle_count;
+  wire        core_running;
+  wire        core_running_ring;
+  wire        mirror_rst_n;
 
   reg         count_enable;
   reg  [7:0]  corrected_count;
@@ -59,6 +63,7 @@ module bank_registers (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .node           (strap_node),
+    .take_broadcast (1'b1),
     .in_valid       (ring_in_valid),
     .in_data        (ring_in_data),
     .out_valid      (ring_out_valid),
@@ -69,12 +74,14 @@ module bank_registers (
     .reg_read_data  (reg_read_data)
   );
 
-  // Ring copy of CONTROL
+  // Ring copy of CONTROL, reset in the else branch as in the ring node
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (ring_rst_n) begin
+      if (reg_write && reg_address == ADDRESS_CONTROL) begin
+        count_register <= reg_write_data[0];
+      end
+    end else begin
       count_register <= 1'b1;
-    end else if (reg_write && reg_address == ADDRESS_CONTROL) begin
-      count_register <= reg_write_data[0];
     end
   end
 
@@ -110,8 +117,33 @@ module bank_registers (
     .dst_data  (write_event)
   );
 
-  // Mirror counters and pending injections to the ring
+  // Hold the core running flag low for 16 core cycles after a core reset.
+  // That is longer than one ring cycle, so the ring side sees even the
+  // shortest core reset.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_settle_count <= 5'd0;
+    end else if (!core_settle_count[4]) begin
+      core_settle_count <= core_settle_count + 5'd1;
+    end
+  end
+
+  assign core_running = core_settle_count[4];
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_core_running_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (core_running),
+    .data_out (core_running_ring)
+  );
+
+  // Mirror counters and pending injections to the ring without pause. A
+  // reset of either domain holds the ring side of the crossing in reset, so
+  // the ring copies read 0 until the first transfer after both resets.
   assign mirror_core = {inject_pending, parity_count, uncorrectable_count, corrected_count};
+  assign mirror_rst_n = ring_rst_n && core_running_ring;
 
   cdc_handshake #(
     .WIDTH (27)
@@ -122,7 +154,7 @@ module bank_registers (
     .src_data  (mirror_core),
     .src_busy  (mirror_busy),
     .dst_clk   (ring_clk),
-    .dst_rst_n (ring_rst_n),
+    .dst_rst_n (mirror_rst_n),
     .dst_valid (unused_mirror_valid),
     .dst_data  (mirror_ring)
   );

@@ -168,8 +168,9 @@ module bank_writeback (
     end
   end
 
+  // Clear the kind in cycles without a response
   always @(posedge clk) begin
-    rsp_data[`BRSP_KIND] <= kind;
+    rsp_data[`BRSP_KIND] <= {3{valid7}} & kind;
     rsp_data[`BRSP_SHADOW] <= shadow_add;
     rsp_data[`BRSP_EPOCH] <= epoch;
     rsp_data[`BRSP_ERROR] <= (is_inv || is_fill) && error7;

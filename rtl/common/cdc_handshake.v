@@ -32,14 +32,19 @@ module cdc_handshake #(
 
   // A source reset toggles the request back to zero, which the destination
   // sees as a transfer. hold_valid is cleared with it so that the destination
-  // only acknowledges that toggle and delivers nothing.
+  // only acknowledges that toggle and delivers nothing. Each reset here sits
+  // in the else branch, so that an unknown reset level resets: a reset
+  // released before the first clock edge starts unknown in a four-state
+  // simulation, and the request toggle would then never become known.
   always @(posedge src_clk) begin
-    if (!src_rst_n) begin
+    if (src_rst_n) begin
+      if (launch) begin
+        request <= ~request;
+        hold_valid <= 1'b1;
+      end
+    end else begin
       request <= 1'b0;
       hold_valid <= 1'b0;
-    end else if (launch) begin
-      request <= ~request;
-      hold_valid <= 1'b1;
     end
   end
 
@@ -76,25 +81,27 @@ module cdc_handshake #(
   assign arrival = settled && (request_sync != acknowledge) && hold_valid;
 
   always @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
-      acknowledge <= 1'b0;
-      settle_count <= 2'd0;
-      dst_valid <= 1'b0;
-    end else begin
+    if (dst_rst_n) begin
       acknowledge <= request_sync;
       dst_valid <= arrival;
       if (!settled) begin
         settle_count <= settle_count + 2'd1;
       end
+    end else begin
+      acknowledge <= 1'b0;
+      settle_count <= 2'd0;
+      dst_valid <= 1'b0;
     end
   end
 
   // Capture the held data
   always @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+    if (dst_rst_n) begin
+      if (arrival) begin
+        dst_data <= hold_data;
+      end
+    end else begin
       dst_data <= {WIDTH{1'b0}};
-    end else if (arrival) begin
-      dst_data <= hold_data;
     end
   end
 

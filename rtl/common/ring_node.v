@@ -4,6 +4,7 @@ module ring_node (
   input  wire       ring_clk,
   input  wire       ring_rst_n,
   input  wire [3:0] node,
+  input  wire       take_broadcast,
   input  wire       in_valid,
   input  wire [7:0] in_data,
   output reg        out_valid,
@@ -25,40 +26,51 @@ module ring_node (
   wire       node_hit;
   wire       read_return;
 
+  // Every reset below is written with the reset in the else branch, so that
+  // an unknown reset level resets the node. In a four-state simulation the
+  // ring reset can start unknown when it is released before the first
+  // ring_clk edge, and the node would otherwise never leave that state.
+
   // Count the bytes of the current frame, saturating after the third
   assign first_byte = in_valid && position == 2'd0;
   assign second_byte = in_valid && position == 2'd1;
   assign third_byte = in_valid && position == 2'd2;
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (ring_rst_n) begin
+      if (!in_valid) begin
+        position <= 2'd0;
+      end else if (position != 2'd3) begin
+        position <= position + 2'd1;
+      end
+    end else begin
       position <= 2'd0;
-    end else if (!in_valid) begin
-      position <= 2'd0;
-    end else if (position != 2'd3) begin
-      position <= position + 2'd1;
     end
   end
 
-  // Decode the node field of byte 0
-  assign node_hit = (in_data[3:0] == node) || (in_data[3:0] == BROADCAST && in_data[7]);
+  // Decode the node field of byte 0, taking node 15 writes where enabled
+  assign node_hit = (in_data[3:0] == node) || (take_broadcast && in_data[3:0] == BROADCAST && in_data[7]);
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (ring_rst_n) begin
+      if (first_byte) begin
+        frame_hit <= node_hit;
+        frame_write <= in_data[7];
+      end
+    end else begin
       frame_hit <= 1'b0;
       frame_write <= 1'b0;
-    end else if (first_byte) begin
-      frame_hit <= node_hit;
-      frame_write <= in_data[7];
     end
   end
 
   // Take the register address from byte 1
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (ring_rst_n) begin
+      if (second_byte && frame_hit) begin
+        reg_address <= in_data;
+      end
+    end else begin
       reg_address <= 8'd0;
-    end else if (second_byte && frame_hit) begin
-      reg_address <= in_data;
     end
   end
 
@@ -66,11 +78,7 @@ module ring_node (
   assign read_return = third_byte && frame_hit && !frame_write;
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      out_valid <= 1'b0;
-      out_data <= 8'd0;
-      reg_write <= 1'b0;
-    end else begin
+    if (ring_rst_n) begin
       out_valid <= in_valid;
       reg_write <= third_byte && frame_hit && frame_write;
       if (first_byte && node_hit) begin
@@ -80,6 +88,10 @@ module ring_node (
       end else begin
         out_data <= in_data;
       end
+    end else begin
+      out_valid <= 1'b0;
+      out_data <= 8'd0;
+      reg_write <= 1'b0;
     end
   end
 

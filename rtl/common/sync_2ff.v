@@ -12,13 +12,14 @@ module sync_2ff #(
   reg stage1;
   reg stage2;
 
+  // Reset in the else branch, so that an unknown reset level resets
   always @(posedge clk) begin
-    if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
-    end else begin
+    if (rst_n) begin
       stage1 <= data_in;
       stage2 <= stage1;
+    end else begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end
   end
 

@@ -49,6 +49,7 @@ module hub_regs (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .node           (4'd0),
+    .take_broadcast (1'b0),
     .in_valid       (ring_in_valid),
     .in_data        (ring_in_data),
     .out_valid      (ring_out_valid),
