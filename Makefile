@@ -6,7 +6,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include flow/flow.mk
 -include tools/equiv.mk
--include model/model.mk
+include model/model.mk
 
 SIGNOFF_OUT ?= build/signoff
 

@@ -79,3 +79,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# Handshake toggles and the core-running flag, each into a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_write_crossing.request", "u_registers.u_write_crossing.acknowledge", "u_registers.u_mirror_crossing.request", "u_registers.u_mirror_crossing.acknowledge", "u_registers.core_settle_count[4]"]
+gated_by = ["u_registers.u_core_running_sync.stage2"]
+reason = "toggle request and acknowledgment of the ring write and copy-back handshakes, and the flag that holds the copy-back in reset after a core reset; that synchronized flag clears the copy-back's ring-side synchronizer"
+
+# Held words of the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_write_crossing.hold_data", "u_registers.u_write_crossing.hold_valid", "u_registers.u_mirror_crossing.hold_data", "u_registers.u_mirror_crossing.hold_valid"]
+reason = "held while the request toggle crosses, and captured only when the synchronized toggle changes"
+
+# Node strap
+[[crossing]]
+scheme = "static"
+from = ["bank_id"]
+reason = "tied off beside each partition copy, so it never changes"
