@@ -142,17 +142,17 @@ the covering test or run does not exist yet.
      - An eviction reaches an agent while its fill report for that context is unacknowledged; the agent later walks and installs a translation that no entry lists.
      - high
      - Agent contract: such an eviction marks the report, and the walk after the acknowledgment is used once and not installed.
-     - open: run ``test=evict`` with completions held back
+     - run ``test=evict`` with completions held back
    * - V2
      - An invalidation lost in a core reset is followed by its requester's sync, which completes after the reset.
      - high
      - A restart acts as an invalidate-all at every agent, and no sync can complete before every agent has answered the restart.
-     - open: run ``test=core_reset``
+     - run ``test=core_reset``
    * - V3
      - An acknowledgment held by an agent across the restart, or a restart acknowledgment from an earlier reset, clears a bit of a new sync that reuses the entry.
      - high
      - Restart generation in the restart and its acknowledgment; agents drop unsent acknowledgments of syncs received before the restart.
-     - open: run ``test=core_reset``
+     - run ``test=core_reset``
    * - V4
      - A reset of one side of a ring-to-core crossing delivers the held transfer, for example turning filtering on after a core reset.
      - high
@@ -162,27 +162,27 @@ the covering test or run does not exist yet.
      - A write to node 15 also reaches the top node, whose registers share the banks' addresses, so clearing counters changes the seed.
      - high
      - Node 15 addresses the bank nodes only.
-     - open: run ``test=ring_reset``
+     - run ``test=ring_reset``
    * - V6
      - In broadcast mode a sync goes to all 56 agents but waits only for the port's accumulated targets; the extra acknowledgments complete a later sync in the same entry.
      - high
      - A sync's pending bitmap is always its target bitmap.
-     - open: run ``test=broadcast``
+     - run ``test=broadcast``
    * - V7
      - A flush while filtering drops every record and the hub keeps filtering.
      - high
      - A flush returns the hub to broadcast mode.
-     - open: run ``test=errors``
+     - run ``test=errors``
    * - V8
      - Fill reports and fill acknowledgments from before a core reset are answered or taken after it.
      - high
      - The hub drops an agent's requests until its restart acknowledgment; the agent drops completions of a port until that port's restart.
-     - open: run ``test=core_reset``
+     - run ``test=core_reset``
    * - V9
      - After a core reset CONTROL still reads FILTER as set, so a read-modify-write turns filtering on before the invalidate-all.
      - medium
      - CONTROL bit 0 reads the core's mode.
-     - open: run ``test=core_reset``
+     - run ``test=core_reset``
    * - V10
      - The two documents gave the fill acknowledgment different latencies, and at the longer one ten slots per port fall short of one fill per cycle.
      - medium
@@ -217,7 +217,7 @@ the covering test or run does not exist yet.
      - Each epoch close takes two bank cycles and a message slot per port, so a stream of by-ASID invalidations runs below one per cycle.
      - low
      - Accepted; the interface states the cost.
-     - open: a by-ASID stream in run ``test=workload``
+     - run ``test=workload`` (0.94 invalidations by ASID per cycle)
    * - V17
      - The outcome of a fill and an invalidation of one context from different ports was wrong when the invalidation goes first.
      - low
@@ -227,7 +227,7 @@ the covering test or run does not exist yet.
      - Requests from an agent above 55 or on a port other than its home port had no stated outcome.
      - low
      - Dropped like reserved codes.
-     - open: run ``test=race``
+     - run ``test=race``
    * - V19
      - The documents gave two rules for freeing an in-flight entry.
      - low

@@ -533,7 +533,9 @@ acknowledgment carrying that generation in its tag field (message bits 17:10). U
 sends no sync acknowledgment. The hub discards every sync acknowledgment from an
 agent whose restart acknowledgment of the current generation has not arrived, and
 every restart acknowledgment of another generation. After answering, the agent
-repeats every fill report and sync that the hub did not answer.
+repeats every invalidation that no sync done has covered, then every fill report
+and sync that the hub did not answer. A request that an agent sends between the
+reset and its answer is dropped by the hub, and is repeated by this rule.
 
 Because every agent has dropped its translations before it can acknowledge a sync
 after the reset, the first sync done after a core reset implies that no agent holds
