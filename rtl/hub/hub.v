@@ -121,6 +121,7 @@ module hub #(
   wire       filter;
   wire [9:0] seed;
   wire       flush_event;
+  wire [7:0] generation;
   wire       broadcast = ~filter;
 
   // Ingress
@@ -141,16 +142,19 @@ module hub #(
   wire [31:0]  head_tag;
   wire [3:0]   issue;
   wire [3:0]   ack_valid;
-  wire [3:0]   restart_valid;
   wire [23:0]  ack_agent;
   wire [15:0]  ack_sync_id;
+  wire [55:0]  restarted;
 
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_ingress
-      hub_ingress u_ingress (
+      hub_ingress #(
+        .PORT (p)
+      ) u_ingress (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
         .seed             (seed),
+        .generation       (generation),
         .mesh_req_valid   (mesh_req_valid[p]),
         .mesh_req_data    (mesh_req_data[p * 96 +: 96]),
         .mesh_req_credit  (mesh_req_credit[p]),
@@ -172,9 +176,9 @@ module hub #(
         .head_tag         (head_tag[p * 8 +: 8]),
         .issue            (issue[p]),
         .ack_valid        (ack_valid[p]),
-        .restart_valid    (restart_valid[p]),
         .ack_agent        (ack_agent[p * 6 +: 6]),
-        .ack_sync_id      (ack_sync_id[p * 4 +: 4])
+        .ack_sync_id      (ack_sync_id[p * 4 +: 4]),
+        .restarted        (restarted[p * 14 +: 14])
       );
     end
   endgenerate
@@ -694,6 +698,7 @@ module hub #(
         .clk                   (core_clk),
         .rst_n                 (core_reset_n),
         .broadcast             (broadcast),
+        .generation            (generation),
         .head_valid            (order_head_valid[p]),
         .head_kind             (order_head_kind[p * 3 +: 3]),
         .head_id               (order_head_id[p * 5 +: 5]),
@@ -788,7 +793,7 @@ module hub #(
     .sync_send_targets  (sync_send_targets),
     .sync_send_empty    (sync_send_empty),
     .ack_valid          (ack_valid),
-    .restart_valid      (restart_valid),
+    .restarted          (restarted),
     .ack_agent          (ack_agent),
     .ack_sync_id        (ack_sync_id),
     .syncdone_ready     (syncdone_ready),
@@ -843,7 +848,8 @@ module hub #(
     .tracker_count  (tracker_count),
     .filter         (filter),
     .seed           (seed),
-    .flush_event    (flush_event)
+    .flush_event    (flush_event),
+    .generation     (generation)
   );
 
 endmodule

@@ -164,11 +164,20 @@ module hub_capture #(
   end
 
   // Collect the answers to the hub's own operations
-  always @* begin
-    for (bank = 0; bank < 8; bank = bank + 1) begin
-      switch_answers[bank] = capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_SWITCH_DONE);
-      clear_answers[bank] = capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_CLEAR_DONE);
-      flush_answers[bank] = capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_FLUSH_DONE);
+  // They are registered once more, so that the epoch control's decisions do
+  // not share a cycle with the wire from the capture registers. One cycle
+  // more on an epoch close or a flush does not matter.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      switch_answers <= 8'd0;
+      clear_answers <= 8'd0;
+      flush_answers <= 8'd0;
+    end else begin
+      for (bank = 0; bank < 8; bank = bank + 1) begin
+        switch_answers[bank] <= capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_SWITCH_DONE);
+        clear_answers[bank] <= capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_CLEAR_DONE);
+        flush_answers[bank] <= capture_valid[bank] & (capture_data[bank * 96 + 93 +: 3] == `RSP_FLUSH_DONE);
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module hub_egress #(
   input  wire                      clk,
   input  wire                      rst_n,
   input  wire                      broadcast,
+  input  wire [7:0]                generation,
 
   input  wire                      head_valid,
   input  wire [2:0]                head_kind,
@@ -189,7 +190,7 @@ module hub_egress #(
   wire [71:0] inv_head = {read_op, read_vmid, read_asid, read_page};
   wire [71:0] evict_head = {`OP_EVICT, evict_read_vmid, evict_read_asid, 36'd0};
   wire [71:0] sync_head = {`OP_SYNC, 32'd0, 32'd0, send_sync_id};
-  wire [71:0] restart_head = {`OP_RESTART, 68'd0};
+  wire [71:0] restart_head = {`OP_RESTART, 60'd0, generation};
   wire [71:0] message_head = ({72{send_inv}} & inv_head)
                              | ({72{evict_send}} & evict_head)
                              | ({72{send_sync}} & sync_head)
@@ -241,9 +242,22 @@ module hub_egress #(
   wire inv_use = inv_go | sync_go | restart_go | (fill_go & fill_is_evict);
   wire cpl_use = fill_go | syncdone_taken;
 
+  // Give back the credit of an empty message one cycle late
+  // The empty flag of a far bank's response arrives late in the cycle, and the
+  // counter only needs the credit back before it can run dry.
+  reg refund_late;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      refund_late <= 1'b0;
+    end else begin
+      refund_late <= refund;
+    end
+  end
+
   wire [3:0] inv_income = inv_count + {3'd0, inv_credit_in};
-  wire [3:0] inv_kept = inv_income + {3'd0, refund};
-  wire [3:0] inv_spent = inv_income - {3'd0, ~refund};
+  wire [3:0] inv_kept = inv_income + {3'd0, refund_late};
+  wire [3:0] inv_spent = inv_income - {3'd0, ~refund_late};
   wire [3:0] cpl_kept = cpl_count + {3'd0, cpl_credit_in};
   wire [3:0] cpl_spent = cpl_count - {3'd0, ~cpl_credit_in};
 

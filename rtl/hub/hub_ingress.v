@@ -2,10 +2,13 @@
 
 `include "hub_defines.vh"
 
-module hub_ingress (
+module hub_ingress #(
+  parameter [1:0] PORT = 2'd0
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire [9:0]  seed,
+  input  wire [7:0]  generation,
 
   input  wire        mesh_req_valid,
   input  wire [95:0] mesh_req_data,
@@ -30,10 +33,12 @@ module hub_ingress (
   input  wire        issue,
 
   output reg         ack_valid,
-  output reg         restart_valid,
   output reg  [5:0]  ack_agent,
-  output reg  [3:0]  ack_sync_id
+  output reg  [3:0]  ack_sync_id,
+  output reg  [13:0] restarted
 );
+
+  localparam [5:0] FIRST_AGENT = 6'd14 * {4'd0, PORT};
 
   reg        port_valid;
   reg [95:10] port_data;
@@ -62,23 +67,48 @@ module hub_ingress (
 
   // Split the classes and find reserved codes
   wire [3:0]  port_op = port_data[`REQ_OP];
+  wire [5:0]  port_agent = port_data[`REQ_AGENT];
   wire        port_ack_class = port_op[3];
   wire        port_known = (port_op >= `OP_FILL) & (port_op <= `OP_SYNC);
-  wire        port_request = port_valid & ~port_ack_class & port_known;
-  wire        port_drop = port_valid & ~port_ack_class & ~port_known;
   wire        port_ack = port_valid & port_ack_class;
   wire [85:0] port_raw = port_data[95:10];
+
+  // Find the sender among the port's own agents
+  reg [13:0] port_home;
+  integer    slot;
+
+  always @* begin
+    for (slot = 0; slot < 14; slot = slot + 1) begin
+      port_home[slot] = (port_agent == FIRST_AGENT + slot[5:0]);
+    end
+  end
+
+  // Drop requests of foreign or unknown agents and of agents not yet restarted
+  wire port_allowed = |(port_home & restarted);
+  wire port_request = port_valid & ~port_ack_class & port_known & port_allowed;
+  wire port_drop = port_valid & ~port_ack_class & ~(port_known & port_allowed);
+
+  // Mark the agents whose restart acknowledgment of this generation arrived
+  // The mark is made as the acknowledgment passes the port register, so that
+  // a request behind it in the agent's order already counts.
+  wire restart_current = port_ack & (port_op == `OP_RESTART_ACK) & (port_data[`REQ_TAG] == generation);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      restarted <= 14'd0;
+    end else if (restart_current) begin
+      restarted <= restarted | port_home;
+    end
+  end
 
   // Buffer acknowledgments for one cycle
   always @(posedge clk) begin
     if (!rst_n) begin
       ack_any <= 1'b0;
       ack_valid <= 1'b0;
-      restart_valid <= 1'b0;
     end else begin
       ack_any <= port_ack;
       ack_valid <= port_ack & (port_op == `OP_SYNC_ACK);
-      restart_valid <= port_ack & (port_op == `OP_RESTART_ACK);
     end
   end
 

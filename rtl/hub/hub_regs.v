@@ -17,7 +17,8 @@ module hub_regs (
 
   output reg        filter,
   output reg  [9:0] seed,
-  output reg        flush_event
+  output reg        flush_event,
+  output reg  [7:0] generation
 );
 
   localparam [7:0] ADDRESS_ID = 8'h00;
@@ -34,7 +35,6 @@ module hub_regs (
   wire [7:0] reg_write_data;
   reg  [7:0] reg_read_data;
 
-  reg        ring_filter;
   reg  [7:0] ring_seed_low;
   reg  [1:0] ring_seed_high;
   reg        write_pending;
@@ -43,7 +43,9 @@ module hub_regs (
   wire       core_write;
   wire [9:0] core_word;
   wire       status_busy;
-  wire [19:0] ring_status;
+  wire       status_arrival;
+  wire [20:0] status_word;
+  reg  [20:0] ring_status;
 
   ring_node u_node (
     .ring_clk       (ring_clk),
@@ -65,13 +67,9 @@ module hub_regs (
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_filter <= 1'b0;
       ring_seed_low <= 8'd0;
       ring_seed_high <= 2'd0;
     end else if (reg_write) begin
-      if (reg_address == ADDRESS_CONTROL) begin
-        ring_filter <= reg_write_data[0];
-      end
       if (reg_address == ADDRESS_SEED_LOW) begin
         ring_seed_low <= reg_write_data;
       end
@@ -117,6 +115,8 @@ module hub_regs (
   );
 
   // Apply the writes to the core copies
+  // A write with FLUSH set leaves the core in broadcast mode whatever its
+  // FILTER bit, because the flush empties the table.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       filter <= 1'b0;
@@ -126,7 +126,7 @@ module hub_regs (
       flush_event <= core_write & (core_word[9:8] == ADDRESS_CONTROL[1:0]) & core_word[1];
       if (core_write) begin
         if (core_word[9:8] == ADDRESS_CONTROL[1:0]) begin
-          filter <= core_word[0];
+          filter <= core_word[0] & ~core_word[1];
         end
         if (core_word[9:8] == ADDRESS_SEED_LOW[1:0]) begin
           seed[7:0] <= core_word[7:0];
@@ -138,26 +138,100 @@ module hub_regs (
     end
   end
 
-  // Mirror the core status into the ring domain
+  // Bring the ring reset into the core domain
+  wire ring_reset_core_n;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_ring_reset_core (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (ring_rst_n),
+    .data_out (ring_reset_core_n)
+  );
+
+  // Advance the restart generation at the end of each core reset
+  // The core reset leaves these flops alone, so two core resets in a row
+  // give different generations. The ring reset clears them from the else
+  // branch, so that an unknown level after power-on clears them too.
+  reg core_reset_seen;
+
+  always @(posedge core_clk) begin
+    core_reset_seen <= core_rst_n;
+  end
+
+  wire core_reset_end = core_rst_n & ~core_reset_seen;
+
+  always @(posedge core_clk) begin
+    if (ring_reset_core_n) begin
+      if (core_reset_end) begin
+        generation <= generation + 8'd1;
+      end
+    end else begin
+      generation <= 8'd0;
+    end
+  end
+
+  // Hold a settled flag low for 32 core cycles after a core reset
+  // A core reset can be shorter than one ring cycle, so the flag stretches it
+  // until the ring domain has seen it.
+  reg [4:0] settle_count;
+  reg       core_settled;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle_count <= 5'd0;
+      core_settled <= 1'b0;
+    end else begin
+      if (settle_count != 5'd31) begin
+        settle_count <= settle_count + 5'd1;
+      end
+      core_settled <= (settle_count == 5'd31);
+    end
+  end
+
+  wire core_settled_ring;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_core_settled_ring (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .data_in  (core_settled),
+    .data_out (core_settled_ring)
+  );
+
+  // Mirror the core state into the ring domain
   cdc_handshake #(
-    .WIDTH (20)
+    .WIDTH (21)
   ) u_status_crossing (
     .src_clk   (core_clk),
     .src_rst_n (core_rst_n),
     .src_valid (~status_busy),
-    .src_data  ({status, inflight_count, tracker_count}),
+    .src_data  ({filter, status, inflight_count, tracker_count}),
     .src_busy  (status_busy),
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_rst_n),
-    .dst_valid (),
-    .dst_data  (ring_status)
+    .dst_valid (status_arrival),
+    .dst_data  (status_word)
   );
+
+  // Keep the ring copies at 0 from a reset of either domain to the next refresh
+  always @(posedge ring_clk) begin
+    if (ring_rst_n & core_settled_ring) begin
+      if (status_arrival) begin
+        ring_status <= status_word;
+      end
+    end else begin
+      ring_status <= 21'd0;
+    end
+  end
 
   // Answer reads
   always @* begin
     case (reg_address)
       ADDRESS_ID:        reg_read_data = NODE_ID;
-      ADDRESS_CONTROL:   reg_read_data = {7'd0, ring_filter};
+      ADDRESS_CONTROL:   reg_read_data = {7'd0, ring_status[20]};
       ADDRESS_SEED_LOW:  reg_read_data = ring_seed_low;
       ADDRESS_SEED_HIGH: reg_read_data = {6'd0, ring_seed_high};
       ADDRESS_STATUS:    reg_read_data = {4'd0, ring_status[19:16]};

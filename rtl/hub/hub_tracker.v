@@ -18,7 +18,7 @@ module hub_tracker (
   input  wire [3:0]   sync_send_empty,
 
   input  wire [3:0]   ack_valid,
-  input  wire [3:0]   restart_valid,
+  input  wire [55:0]  restarted,
   input  wire [23:0]  ack_agent,
   input  wire [15:0]  ack_sync_id,
 
@@ -42,7 +42,6 @@ module hub_tracker (
 
   reg [ENTRIES-1:0]    busy;
   reg [ENTRIES*56-1:0] pending;
-  reg [55:0]           restarted;
   reg                  write_valid;
   reg [3:0]            write_index;
   reg [13:0]           write_requester;
@@ -99,28 +98,15 @@ module hub_tracker (
 
   assign requester_bus[ENTRIES*14-1:REQUESTERS*14] = {(ENTRIES-REQUESTERS)*14{1'b0}};
 
-  // Decode the acknowledgments of each port's own agents
+  // Decode the acknowledgments of each port's own restarted agents
   reg [55:0] ack_select [0:3];
-  reg [55:0] restart_select;
 
   always @* begin
-    restart_select = 56'd0;
     for (port = 0; port < 4; port = port + 1) begin
       ack_select[port] = 56'd0;
       for (agent = port * 14; agent < port * 14 + 14; agent = agent + 1) begin
-        if (ack_agent[port * 6 +: 6] == agent[5:0]) begin
-          ack_select[port][agent] = ack_valid[port] & restarted[agent];
-          restart_select[agent] = restart_valid[port];
-        end
+        ack_select[port][agent] = ack_valid[port] & restarted[agent] & (ack_agent[port * 6 +: 6] == agent[5:0]);
       end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      restarted <= 56'd0;
-    end else begin
-      restarted <= restarted | restart_select;
     end
   end
 
@@ -154,9 +140,8 @@ module hub_tracker (
     clear_bits = {ENTRIES*56{1'b0}};
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       for (port = 0; port < 4; port = port + 1) begin
-        if (ack_sync_id[port * 4 +: 4] == entry[3:0]) begin
-          clear_bits[entry * 56 +: 56] = clear_bits[entry * 56 +: 56] | ack_select[port];
-        end
+        clear_bits[entry * 56 +: 56] = clear_bits[entry * 56 +: 56]
+                                       | (ack_select[port] & {56{ack_sync_id[port * 4 +: 4] == entry[3:0]}});
       end
     end
   end
