@@ -8,17 +8,6 @@ package hub_mesh_pkg;
 
   typedef class agent_pool;
 
-  // A message from an agent to its home port
-  class ingress_msg;
-    bit [95:0] data;
-    int agent;
-    bit ack_class;
-    longint ready_cycle;
-    bit held;
-    bit survives_reset;
-    op_rec request;
-  endclass
-
   // A fill report and the walk that follows it
   class fill_rec;
     int agent;
@@ -30,7 +19,7 @@ package hub_mesh_pkg;
     bit cancelled;
     bit no_install;
     bit retired;
-    int epoch;
+    op_rec request;
     longint report_cycle;
     longint walk_start;
     longint walk_end;
@@ -46,7 +35,6 @@ package hub_mesh_pkg;
     bit [15:0] asid;
     bit [35:0] page;
     longint cycle;
-    int epoch;
   endclass
 
   // A sync as its requester sent it
@@ -55,10 +43,25 @@ package hub_mesh_pkg;
     int port;
     bit [7:0] tag;
     int inv_limit;
-    int epoch;
     longint sent_cycle;
     bit done;
     longint done_cycle;
+    op_rec request;
+  endclass
+
+  // A message from an agent to a hub port
+  class ingress_msg;
+    bit [95:0] data;
+    int agent;
+    int port;
+    int arrival;
+    bit ack_class;
+    longint ready_cycle;
+    bit held;
+    bit survives_reset;
+    op_rec request;
+    inv_rec invalidation;
+    sync_req sync;
   endclass
 
   // A sync acknowledgment that an agent owes
@@ -67,8 +70,14 @@ package hub_mesh_pkg;
     int port;
     longint received;
     longint ready;
-    int epoch;
     fill_rec blockers[$];
+  endclass
+
+  // A message on its way from a hub port to one agent
+  class delivery;
+    int port;
+    bit completion;
+    bit [127:0] data;
   endclass
 
   // Translations installed at one agent, keyed by VMID, ASID and page
@@ -129,6 +138,10 @@ package hub_mesh_pkg;
       end
     endfunction
 
+    function void clear();
+      walk_start.delete();
+    endfunction
+
     function bit holds(bit [15:0] vmid, bit [15:0] asid);
       foreach (walk_start[key]) begin
         if (key[67:36] == {vmid, asid}) begin
@@ -168,12 +181,14 @@ package hub_mesh_pkg;
     list #(longint) acks_in_hub[PORTS];
     longint     release_cycle;
     bit         released;
+    bit         hub_ready [PORTS];
 
     // Egress side
     int         inv_depth [PORTS];
     int         cpl_depth [PORTS];
     list #(bit [127:0]) inv_buffer[PORTS];
     list #(bit [15:0]) cpl_buffer[PORTS];
+    list #(bit [15:0]) cpl_carry[PORTS];
     int         inv_hub_credits [PORTS];
     int         cpl_hub_credits [PORTS];
     int         inv_return [PORTS];
@@ -196,6 +211,7 @@ package hub_mesh_pkg;
         acks_in_hub[p] = new();
         inv_buffer[p] = new();
         cpl_buffer[p] = new();
+        cpl_carry[p] = new();
         inv_depth[p] = 15;
         cpl_depth[p] = 15;
       end
@@ -225,6 +241,11 @@ package hub_mesh_pkg;
         ack_initial[p] = 4;
         acks_in_hub[p].clear();
         inv_buffer[p].clear();
+
+        // Held completions have left the mesh stop and stay in the mesh
+        while (cpl_hold[p] && cpl_buffer[p].size() > 0) begin
+          cpl_carry[p].push(cpl_buffer[p].pop());
+        end
         cpl_buffer[p].clear();
         inv_hub_credits[p] = 0;
         cpl_hub_credits[p] = 0;
@@ -234,6 +255,7 @@ package hub_mesh_pkg;
         out_req_data[p] = 0;
         out_inv_credit[p] = 0;
         out_cpl_credit[p] = 0;
+        hub_ready[p] = 0;
       end
       released = 0;
     endfunction
@@ -250,8 +272,11 @@ package hub_mesh_pkg;
       end
     endfunction
 
-    // Credit pulses from the hub
+    // Credit pulses from the hub; the first one shows that the port takes transfers
     function void take_credits(int p);
+      if (in_req_credit[p] || in_ack_credit[p]) begin
+        hub_ready[p] = 1;
+      end
       if (in_req_credit[p] || in_ack_credit[p]) begin
         note($sformatf("port %0d credit request %0d acknowledgment %0d", p, in_req_credit[p], in_ack_credit[p]));
       end
@@ -344,7 +369,11 @@ package hub_mesh_pkg;
       for (int p = 0; p < PORTS; p++) begin
         out_inv_credit[p] = 0;
         out_cpl_credit[p] = 0;
-        if (!inv_hold[p] && inv_buffer[p].size() > 0) begin
+        // Completions carried over a core reset arrive ahead of the port's restart
+        if (!cpl_hold[p] && cpl_carry[p].size() > 0) begin
+          agents.deliver_cpl(p, cpl_carry[p].pop());
+        end
+        if (!inv_hold[p] && cpl_carry[p].size() == 0 && inv_buffer[p].size() > 0) begin
           agents.deliver_inv(p, inv_buffer[p].pop());
           inv_return[p]++;
         end
@@ -352,12 +381,12 @@ package hub_mesh_pkg;
           agents.deliver_cpl(p, cpl_buffer[p].pop());
           cpl_return[p]++;
         end
-        if (released && inv_return[p] > 0) begin
+        if (hub_ready[p] && inv_return[p] > 0) begin
           out_inv_credit[p] = 1;
           inv_return[p]--;
           inv_hub_credits[p]++;
         end
-        if (released && cpl_return[p] > 0) begin
+        if (hub_ready[p] && cpl_return[p] > 0) begin
           out_cpl_credit[p] = 1;
           cpl_return[p]--;
           cpl_hub_credits[p]++;
@@ -365,19 +394,65 @@ package hub_mesh_pkg;
       end
     endfunction
 
-    // Oldest acknowledgment whose agent has nothing held ahead of it
-    function ingress_msg next_ack(int p);
-      bit blocked[AGENTS];
-      for (int a = 0; a < AGENTS; a++) begin
-        blocked[a] = 0;
+    // Whether an agent has a request older than a message still on its way into the hub
+    function bit request_ahead(int p, ingress_msg m);
+      foreach (request_queue[p].items[i]) begin
+        if (request_queue[p].items[i].agent == m.agent && request_queue[p].items[i].arrival < m.arrival) begin
+          return 1;
+        end
       end
+      foreach (model.sent[p].items[i]) begin
+        if (model.sent[p].items[i].agent == m.agent) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit restart_ack_ahead(int p, ingress_msg m);
+      foreach (ack_queue[p].items[i]) begin
+        if (ack_queue[p].items[i].agent == m.agent && ack_queue[p].items[i].arrival < m.arrival &&
+            ack_queue[p].items[i].data[95:92] == OP_RESTART_ACK) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Oldest acknowledgment whose agent has nothing held ahead of it. A restart
+    // acknowledgment also waits until the agent's older requests have left the hub's
+    // request buffer, so that the hub drops every one of them.
+    function ingress_msg next_ack(int p);
+      bit blocked[64];
       foreach (ack_queue[p].items[i]) begin
         ingress_msg m;
         m = ack_queue[p].items[i];
-        if (m.held || m.ready_cycle > now) begin
+        if (blocked[m.agent]) begin
+          continue;
+        end
+        if (m.held || m.ready_cycle > now || (m.data[95:92] == OP_RESTART_ACK && request_ahead(p, m))) begin
           blocked[m.agent] = 1;
-        end else if (!blocked[m.agent]) begin
+        end else begin
           ack_queue[p].remove(i);
+          return m;
+        end
+      end
+      return null;
+    endfunction
+
+    // Oldest request whose agent has nothing held ahead of it, in either class
+    function ingress_msg next_request(int p);
+      bit blocked[64];
+      foreach (request_queue[p].items[i]) begin
+        ingress_msg m;
+        m = request_queue[p].items[i];
+        if (blocked[m.agent]) begin
+          continue;
+        end
+        if (m.held || m.ready_cycle > now || restart_ack_ahead(p, m)) begin
+          blocked[m.agent] = 1;
+        end else begin
+          request_queue[p].remove(i);
           return m;
         end
       end
@@ -398,22 +473,24 @@ package hub_mesh_pkg;
           m = next_ack(p);
         end
         if (m != null) begin
-          note($sformatf("port %0d takes %s of agent %0d", p, op_name(m.data[95:92]), m.agent));
+          note($sformatf("port %0d takes %s of agent %0d", p, op_name(m.data[95:92]), m.data[91:86]));
           ack_credits[p]--;
           acks_in_hub[p].push(now);
           if (m.data[95:92] == OP_SYNC_ACK) begin
-            model.on_ack(m.agent, int'(m.data[13:10]));
+            model.on_ack(int'(m.data[91:86]), int'(m.data[13:10]), p);
           end else if (m.data[95:92] == OP_RESTART_ACK) begin
-            model.on_restart_ack(m.agent);
+            model.on_restart_ack(int'(m.data[91:86]), m.data[17:10], p);
           end
-        end else if (req_credits[p] > 0 && request_queue[p].size() > 0 &&
-                     request_queue[p].items[0].ready_cycle <= now) begin
-          m = request_queue[p].pop();
-          note($sformatf("port %0d takes %s of agent %0d", p, op_name(m.data[95:92]), m.agent));
-          req_credits[p]--;
-          requests_sent++;
-          if (m.request != null) begin
-            model.on_sent(p, m.request);
+        end else if (req_credits[p] > 0) begin
+          m = next_request(p);
+          if (m != null) begin
+            note($sformatf("port %0d takes %s of agent %0d", p, op_name(m.data[95:92]), m.data[91:86]));
+            req_credits[p]--;
+            requests_sent++;
+            if (m.request != null) begin
+              model.on_sent(p, m.request);
+            end
+            agents.request_sent(p, m);
           end
         end
         if (m != null) begin
@@ -426,7 +503,8 @@ package hub_mesh_pkg;
     function bit idle();
       for (int p = 0; p < PORTS; p++) begin
         if (request_queue[p].size() > 0 || ack_queue[p].size() > 0 ||
-            inv_buffer[p].size() > 0 || cpl_buffer[p].size() > 0 || acks_in_hub[p].size() > 0) begin
+            inv_buffer[p].size() > 0 || cpl_buffer[p].size() > 0 || cpl_carry[p].size() > 0 ||
+            acks_in_hub[p].size() > 0) begin
           return 0;
         end
       end
@@ -458,9 +536,15 @@ package hub_mesh_pkg;
     fill_rec   walking[$];
     translation_table installed[AGENTS];
     list #(owed_ack) acks[AGENTS];
+    list #(delivery) backlog[AGENTS];
+    list #(ingress_msg) deferred[AGENTS];
+    bit        hold_delivery [AGENTS];
     bit        seen_restart [AGENTS][PORTS];
+    bit [7:0]  seen_generation [AGENTS][PORTS];
+    bit        awaiting_restart [AGENTS][PORTS];
     bit        answered [AGENTS];
     bit        restart_owed [AGENTS];
+    bit [7:0]  owed_generation [AGENTS];
     longint    restart_ready [AGENTS];
     int        restart_delay [AGENTS];
     int        ack_delay_min [AGENTS];
@@ -471,11 +555,12 @@ package hub_mesh_pkg;
     int        install_limit;
     bit [7:0]  next_tag [AGENTS];
     list #(sync_req) my_syncs[AGENTS];
-    list #(inv_rec) my_invs[AGENTS];
     list #(inv_rec) port_invs[PORTS];
     int        inv_serial;
-    int        epoch;
-    int        port_epoch [AGENTS][PORTS];
+    int        arrival;
+    longint    reset_cycle;
+    bit        reset_checked;
+    ingress_msg last_message;
 
     // Counts
     longint    walks_installed [AGENTS];
@@ -484,6 +569,8 @@ package hub_mesh_pkg;
     longint    cancels;
     longint    syncs_done;
     longint    checks_made;
+    longint    dropped_completions [AGENTS];
+    longint    restart_answers [AGENTS];
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
@@ -493,8 +580,9 @@ package hub_mesh_pkg;
         installed[a] = new();
         fills[a] = new();
         acks[a] = new();
+        backlog[a] = new();
+        deferred[a] = new();
         my_syncs[a] = new();
-        my_invs[a] = new();
         answered[a] = 1;
         ack_delay_min[a] = 1;
         ack_delay_max[a] = 4;
@@ -503,7 +591,7 @@ package hub_mesh_pkg;
       walk_min = 3;
       walk_max = 12;
       install_limit = 96;
-      epoch = 0;
+      reset_checked = 1;
     endfunction
 
     function int home(int agent);
@@ -515,20 +603,35 @@ package hub_mesh_pkg;
       return next_tag[a];
     endfunction
 
-    function void enqueue(int a, bit [95:0] data, bit ack_class, op_rec request);
+    function ingress_msg make_message(int p, int a, bit [95:0] data, bit ack_class, op_rec request);
       ingress_msg m;
       m = new();
       m.data = data;
       m.agent = a;
+      m.port = p;
       m.ack_class = ack_class;
       m.ready_cycle = now;
       m.request = request;
-      if (ack_class) begin
-        m.held = hold_acks[a];
-        mesh.ack_queue[home(a)].push(m);
+      last_message = m;
+      return m;
+    endfunction
+
+    function void push_message(ingress_msg m);
+      m.arrival = arrival++;
+      m.ready_cycle = now;
+      if (m.ack_class) begin
+        m.held = hold_acks[m.agent];
+        mesh.ack_queue[m.port].push(m);
       end else begin
-        mesh.request_queue[home(a)].push(m);
+        mesh.request_queue[m.port].push(m);
       end
+    endfunction
+
+    function ingress_msg enqueue(int a, bit [95:0] data, bit ack_class, op_rec request);
+      ingress_msg m;
+      m = make_message(home(a), a, data, ack_class, request);
+      push_message(m);
+      return m;
     endfunction
 
     function op_rec new_request(int a, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page, bit [7:0] tag);
@@ -543,6 +646,19 @@ package hub_mesh_pkg;
       return r;
     endfunction
 
+    // The mesh stop sent a request: invalidations and syncs take their place in the port's order
+    function void request_sent(int p, ingress_msg m);
+      if (m.invalidation != null) begin
+        m.invalidation.serial = inv_serial++;
+        m.invalidation.port = p;
+        port_invs[p].push(m.invalidation);
+      end
+      if (m.sync != null) begin
+        m.sync.inv_limit = inv_serial;
+        m.sync.sent_cycle = now;
+      end
+    endfunction
+
     // Report a fill, after which the agent walks
     function fill_rec report_fill(int a, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
       fill_rec f;
@@ -551,40 +667,45 @@ package hub_mesh_pkg;
       f.vmid = vmid;
       f.asid = asid;
       f.page = page;
-      f.epoch = epoch;
       send_fill(f);
       fills[a].push(f);
       return f;
     endfunction
 
+    // An agent that has not answered the restart reports once it has
     function void send_fill(fill_rec f);
       f.tag = take_tag(f.agent);
       f.report_cycle = now;
-      f.epoch = epoch;
       f.cancelled = 0;
+      f.no_install = 0;
+      f.request = new_request(f.agent, OP_FILL, f.vmid, f.asid, f.page, f.tag);
+      if (!answered[f.agent]) begin
+        return;
+      end
       reports[f.agent]++;
-      enqueue(f.agent, ingress_word(OP_FILL, f.agent, f.vmid, f.asid, f.page, f.tag), 0,
-              new_request(f.agent, OP_FILL, f.vmid, f.asid, f.page, f.tag));
+      void'(enqueue(f.agent, ingress_word(OP_FILL, f.agent, f.vmid, f.asid, f.page, f.tag), 0, f.request));
     endfunction
 
     // Send an invalidation as a requester, after changing its page tables
     function op_rec send_invalidation(int a, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
       inv_rec v;
       op_rec r;
+      ingress_msg m;
       v = new();
-      v.serial = inv_serial++;
-      v.port = home(a);
       v.agent = a;
       v.op = op;
       v.vmid = vmid;
       v.asid = asid;
       v.page = page;
       v.cycle = now;
-      v.epoch = epoch;
-      port_invs[v.port].push(v);
-      my_invs[a].push(v);
       r = new_request(a, op, vmid, asid, page, 8'h00);
-      enqueue(a, ingress_word(op, a, vmid, asid, page, 8'h00), 0, r);
+      m = make_message(home(a), a, ingress_word(op, a, vmid, asid, page, 8'h00), 0, r);
+      m.invalidation = v;
+      if (answered[a]) begin
+        push_message(m);
+      end else begin
+        deferred[a].push(m);
+      end
       return r;
     endfunction
 
@@ -593,23 +714,34 @@ package hub_mesh_pkg;
       s = new();
       s.agent = a;
       s.port = home(a);
-      s.tag = take_tag(a);
-      s.inv_limit = inv_serial;
-      s.epoch = epoch;
-      s.sent_cycle = now;
       my_syncs[a].push(s);
-      enqueue(a, ingress_word(OP_SYNC, a, 0, 0, 0, s.tag), 0, new_request(a, OP_SYNC, 0, 0, 0, s.tag));
+      resend_sync(s);
       return s;
     endfunction
 
-    // Send any raw message, such as a reserved operation
+    function void resend_sync(sync_req s);
+      ingress_msg m;
+      s.tag = take_tag(s.agent);
+      s.request = new_request(s.agent, OP_SYNC, 0, 0, 0, s.tag);
+      if (!answered[s.agent]) begin
+        return;
+      end
+      m = enqueue(s.agent, ingress_word(OP_SYNC, s.agent, 0, 0, 0, s.tag), 0, s.request);
+      m.sync = s;
+    endfunction
+
+    // Send any raw message, such as a reserved operation, on the agent's home port or another
     function void send_raw(int a, bit [95:0] data, bit ack_class);
+      send_raw_on(home(a), a, data, ack_class);
+    endfunction
+
+    function void send_raw_on(int p, int a, bit [95:0] data, bit ack_class);
       op_rec r;
       r = null;
       if (!ack_class) begin
         r = new_request(a, data[95:92], data[85:70], data[69:54], data[53:18], data[17:10]);
       end
-      enqueue(a, data, ack_class, r);
+      push_message(make_message(p, a, data, ack_class, r));
     endfunction
 
     function int outstanding_fills(int a);
@@ -642,6 +774,51 @@ package hub_mesh_pkg;
       fills[f.agent].replace(kept);
     endfunction
 
+    // A restart acts as an invalidate-all: every translation, install and walk goes
+    function void restart(int a, int p, bit [7:0] value);
+      translation_table table_of_agent;
+      owed_ack kept[$];
+      if (answered[a]) begin
+        return;
+      end
+      seen_restart[a][p] = 1;
+      seen_generation[a][p] = value;
+      awaiting_restart[a][p] = 0;
+      table_of_agent = installed[a];
+      table_of_agent.clear();
+      foreach (fills[a].items[i]) begin
+        if (fills[a].items[i].walking) begin
+          fills[a].items[i].walking = 0;
+          cancels++;
+        end
+      end
+
+      // Drop acknowledgments not yet sent for syncs received on this port before its restart
+      foreach (acks[a].items[i]) begin
+        if (acks[a].items[i].port != p) begin
+          kept.push_back(acks[a].items[i]);
+        end
+      end
+      acks[a].replace(kept);
+
+      // Answer once all four ports have sent the restart of one generation
+      for (int q = 0; q < PORTS; q++) begin
+        if (!seen_restart[a][q]) begin
+          return;
+        end
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        if (seen_generation[a][q] != value) begin
+          fail($sformatf("agent %0d: restarts of generations %0d, %0d, %0d and %0d from ports 0 to 3", a,
+                         seen_generation[a][0], seen_generation[a][1], seen_generation[a][2], seen_generation[a][3]));
+          return;
+        end
+      end
+      restart_owed[a] = 1;
+      owed_generation[a] = value;
+      restart_ready[a] = now + restart_delay[a];
+    endfunction
+
     // Apply one message of a hub port at an agent
     function void apply(int a, int p, bit [127:0] data);
       bit [3:0] op;
@@ -654,29 +831,7 @@ package hub_mesh_pkg;
       page = data[91:56];
       case (op)
         OP_RESTART: begin
-          if (answered[a]) begin
-            answered[a] = 0;
-            for (int q = 0; q < PORTS; q++) begin
-              seen_restart[a][q] = 0;
-            end
-          end
-          seen_restart[a][p] = 1;
-          port_epoch[a][p] = epoch;
-
-          // Drop acknowledgments owed to syncs from before the reset on this port
-          begin
-            owed_ack kept[$];
-            foreach (acks[a].items[i]) begin
-              if (acks[a].items[i].port != p) begin
-                kept.push_back(acks[a].items[i]);
-              end
-            end
-            acks[a].replace(kept);
-          end
-          if (seen_restart[a][0] && seen_restart[a][1] && seen_restart[a][2] && seen_restart[a][3]) begin
-            restart_owed[a] = 1;
-            restart_ready[a] = now + restart_delay[a];
-          end
+          restart(a, p, page[7:0]);
         end
         OP_SYNC: begin
           owed_ack k;
@@ -685,8 +840,10 @@ package hub_mesh_pkg;
           k.port = p;
           k.received = now;
           k.ready = now + random_range(ack_delay_min[a], ack_delay_max[a]);
+
+          // Walks that an earlier eviction let run finish first; fill acknowledgments are not awaited
           foreach (fills[a].items[i]) begin
-            if (fills[a].items[i].no_install) begin
+            if (fills[a].items[i].no_install && fills[a].items[i].walking) begin
               k.blockers.push_back(fills[a].items[i]);
             end
           end
@@ -714,6 +871,8 @@ package hub_mesh_pkg;
           end
         end
         OP_EVICT: begin
+
+          // Mark the walk or the unacknowledged report: its result is used once, not installed
           drop_installed(a, op, vmid, asid, page);
           for (int i = 0; i < fills[a].size(); i++) begin
             fill_rec f;
@@ -735,22 +894,53 @@ package hub_mesh_pkg;
       targets = data[55:0];
       for (int a = 0; a < AGENTS; a++) begin
         if (targets[a]) begin
-          apply(a, p, data);
+          if (hold_delivery[a] || backlog[a].size() > 0) begin
+            delivery d;
+            d = new();
+            d.port = p;
+            d.completion = 0;
+            d.data = data;
+            backlog[a].push(d);
+          end else begin
+            apply(a, p, data);
+          end
         end
       end
     endfunction
 
     function void deliver_cpl(int p, bit [15:0] data);
       int a;
-      bit [7:0] tag;
       a = int'(data[13:8]);
-      tag = data[7:0];
       if (a >= AGENTS) begin
         fail($sformatf("port %0d: completion to agent %0d", p, a));
         return;
       end
       if (home(a) != p) begin
         fail($sformatf("port %0d: completion to agent %0d, whose home port is %0d", p, a, home(a)));
+      end
+      if (hold_delivery[a] || backlog[a].size() > 0) begin
+        delivery d;
+        d = new();
+        d.port = p;
+        d.completion = 1;
+        d.data = {112'b0, data};
+        backlog[a].push(d);
+      end else begin
+        complete(a, p, data);
+      end
+    endfunction
+
+    // A completion reaches its agent
+    function void complete(int a, int p, bit [15:0] data);
+      bit [7:0] tag;
+      tag = data[7:0];
+
+      // Completions of a port before its restart are dropped
+      if (awaiting_restart[a][p]) begin
+        dropped_completions[a]++;
+        note($sformatf("agent %0d drops a completion of kind %0d tag %02h from before the restart of port %0d",
+                       a, data[15:14], tag, p));
+        return;
       end
       if (data[15:14] == KIND_FILL_ACK) begin
         foreach (fills[a].items[i]) begin
@@ -781,19 +971,12 @@ package hub_mesh_pkg;
           check_ownership(s);
           begin
             sync_req kept[$];
-            inv_rec left[$];
             foreach (my_syncs[a].items[j]) begin
               if (!my_syncs[a].items[j].done) begin
                 kept.push_back(my_syncs[a].items[j]);
               end
             end
             my_syncs[a].replace(kept);
-            foreach (my_invs[a].items[j]) begin
-              if (my_invs[a].items[j].serial >= s.inv_limit) begin
-                left.push_back(my_invs[a].items[j]);
-              end
-            end
-            my_invs[a].replace(left);
           end
           return;
         end
@@ -832,6 +1015,28 @@ package hub_mesh_pkg;
           end
         end
       end
+
+      // The first sync done after a core reset: no agent keeps anything from before it
+      if (!reset_checked) begin
+        reset_checked = 1;
+        checks_made++;
+        for (int a = 0; a < AGENTS; a++) begin
+          translation_table table_of_agent;
+          table_of_agent = installed[a];
+          foreach (table_of_agent.walk_start[key]) begin
+            if (table_of_agent.walk_start[key] <= reset_cycle) begin
+              fail($sformatf("ownership: first sync done after the core reset of cycle %0d, but agent %0d holds vmid %04h asid %04h page %09h walked at cycle %0d",
+                             reset_cycle, a, key[67:52], key[51:36], key[35:0], table_of_agent.walk_start[key]));
+            end
+          end
+          foreach (fills[a].items[i]) begin
+            if (fills[a].items[i].walking && !fills[a].items[i].no_install && fills[a].items[i].walk_start <= reset_cycle) begin
+              fail($sformatf("ownership: first sync done after the core reset of cycle %0d, but agent %0d still walks since cycle %0d",
+                             reset_cycle, a, fills[a].items[i].walk_start));
+            end
+          end
+        end
+      end
     endfunction
 
     function void stale(sync_req s, int a, bit [67:0] key, longint walked, inv_rec v);
@@ -839,9 +1044,21 @@ package hub_mesh_pkg;
                      s.agent, s.port, a, key[67:52], key[51:36], key[35:0], walked, op_name(v.op), v.agent, v.cycle));
     endfunction
 
-    // Timed agent work: walks, owed acknowledgments and restarts
+    // Timed agent work: held deliveries, walks, restarts and owed acknowledgments
     function void tick();
       fill_rec still[$];
+      for (int a = 0; a < AGENTS; a++) begin
+        while (!hold_delivery[a] && backlog[a].size() > 0) begin
+          delivery d;
+          d = backlog[a].pop();
+          if (d.completion) begin
+            complete(a, d.port, d.data[15:0]);
+          end else begin
+            apply(a, d.port, d.data);
+          end
+        end
+      end
+
       foreach (walking[i]) begin
         fill_rec f;
         f = walking[i];
@@ -878,7 +1095,7 @@ package hub_mesh_pkg;
           k = acks[a].items[0];
           blocked = 0;
           foreach (k.blockers[i]) begin
-            if (!k.blockers[i].retired) begin
+            if (!k.blockers[i].retired && k.blockers[i].walking) begin
               blocked = 1;
             end
           end
@@ -886,57 +1103,42 @@ package hub_mesh_pkg;
             break;
           end
           void'(acks[a].pop());
-          enqueue(a, ingress_word(OP_SYNC_ACK, a, 0, 0, 0, {4'b0, k.id[3:0]}), 1, null);
+          void'(enqueue(a, ingress_word(OP_SYNC_ACK, a, 0, 0, 0, {4'b0, k.id[3:0]}), 1, null));
         end
       end
     endfunction
 
-    // Answer the restart, then repeat what the reset may have lost
+    // Answer the restart, then send what waited for it and repeat what the hub did not answer
     function void answer_restart(int a);
-      sync_req lost_syncs[$];
-      inv_rec lost_invs[$];
       answered[a] = 1;
-      enqueue(a, ingress_word(OP_RESTART_ACK, a, 0, 0, 0, 0), 1, null);
+      restart_answers[a]++;
+      void'(enqueue(a, ingress_word(OP_RESTART_ACK, a, 0, 0, 0, owed_generation[a]), 1, null));
+      while (deferred[a].size() > 0) begin
+        push_message(deferred[a].pop());
+      end
+      foreach (my_syncs[a].items[i]) begin
+        if (!my_syncs[a].items[i].done) begin
+          resend_sync(my_syncs[a].items[i]);
+        end
+      end
       foreach (fills[a].items[i]) begin
-        if (!fills[a].items[i].walking && fills[a].items[i].epoch < epoch) begin
+        if (!fills[a].items[i].walking) begin
           send_fill(fills[a].items[i]);
         end
       end
-      begin
-        inv_rec kept[$];
-        foreach (my_invs[a].items[i]) begin
-          if (my_invs[a].items[i].epoch < epoch) begin
-            lost_invs.push_back(my_invs[a].items[i]);
-          end else begin
-            kept.push_back(my_invs[a].items[i]);
-          end
-        end
-        my_invs[a].replace(kept);
-      end
-      foreach (my_syncs[a].items[i]) begin
-        if (my_syncs[a].items[i].epoch < epoch) begin
-          lost_syncs.push_back(my_syncs[a].items[i]);
-        end
-      end
-      foreach (lost_invs[i]) begin
-        void'(send_invalidation(a, lost_invs[i].op, lost_invs[i].vmid, lost_invs[i].asid, lost_invs[i].page));
-      end
-      foreach (lost_syncs[i]) begin
-        sync_req s;
-        s = lost_syncs[i];
-        s.tag = take_tag(a);
-        s.inv_limit = inv_serial;
-        s.epoch = epoch;
-        s.sent_cycle = now;
-        enqueue(a, ingress_word(OP_SYNC, a, 0, 0, 0, s.tag), 0, new_request(a, OP_SYNC, 0, 0, 0, s.tag));
-      end
     endfunction
 
-    // The hub and mesh stops were reset: requests of the old epoch may be lost
+    // The hub and its mesh stops were reset: every agent waits for the restarts
     function void core_reset();
-      epoch++;
-      for (int p = 0; p < PORTS; p++) begin
-        port_invs[p].clear();
+      reset_cycle = now;
+      reset_checked = 0;
+      for (int a = 0; a < AGENTS; a++) begin
+        answered[a] = 0;
+        restart_owed[a] = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          seen_restart[a][p] = 0;
+          awaiting_restart[a][p] = 1;
+        end
       end
     endfunction
 
@@ -945,7 +1147,8 @@ package hub_mesh_pkg;
         return 0;
       end
       for (int a = 0; a < AGENTS; a++) begin
-        if (fills[a].size() > 0 || acks[a].size() > 0 || restart_owed[a] || my_syncs[a].size() > 0 || !answered[a]) begin
+        if (fills[a].size() > 0 || acks[a].size() > 0 || restart_owed[a] || my_syncs[a].size() > 0 || !answered[a] ||
+            backlog[a].size() > 0 || deferred[a].size() > 0) begin
           return 0;
         end
       end

@@ -184,10 +184,11 @@ package hub_ref_pkg;
     bit [7:0] tag;
     longint sent_cycle;
     bit dispatched;
+    bit dropped;
+    string drop_reason;
     longint dispatch_cycle;
     int bank;
     int set;
-    bit inexact;
     bit inv_must;
     bit inv_may;
     bit [3:0] message_op;
@@ -219,12 +220,12 @@ package hub_ref_pkg;
     bit [55:0] agents   [BANKS][SETS][WAYS];
     bit        bcast    [BANKS][SETS][WAYS];
     bit [2:0]  plru     [BANKS][SETS];
-    bit        poisoned [BANKS][SETS];
+    bit        poisoned [BANKS][SETS][WAYS];
 
     // Injected errors waiting in the SRAM copy
     int        inject_pending [BANKS];
-    bit        tag_error      [BANKS][SETS][2];
-    longint    tag_error_cycle[BANKS][SETS][2];
+    bit        tag_error      [BANKS][SETS][WAYS];
+    longint    tag_error_cycle[BANKS][SETS][WAYS];
     int        bitmap_error   [BANKS][SETS][WAYS];
     longint    bitmap_error_cycle [BANKS][SETS][WAYS];
     int        parity_seen    [BANKS];
@@ -249,8 +250,17 @@ package hub_ref_pkg;
     bit        restart_due [PORTS];
     sync_rec   entry[16];
     list #(sync_rec) hub_syncs[PORTS];
+    list #(op_rec) dropped[PORTS];
     bit        restarted[AGENTS];
     int        serial;
+
+    // Restart generation of the current core reset and of the one before
+    bit        generation_seen;
+    bit [7:0]  generation;
+    bit        previous_known;
+    bit [7:0]  previous_generation;
+    bit        ring_reset_since;
+    longint    dropped_requests;
 
     op_rec     recent[$];
 
@@ -269,6 +279,7 @@ package hub_ref_pkg;
         fills[p] = new();
         syncs[p] = new();
         hub_syncs[p] = new();
+        dropped[p] = new();
       end
       core_reset();
       seed = 0;
@@ -285,9 +296,10 @@ package hub_ref_pkg;
             bitmap_error[b][s][w] = 0;
           end
           plru[b][s] = 0;
-          poisoned[b][s] = 0;
-          tag_error[b][s][0] = 0;
-          tag_error[b][s][1] = 0;
+          for (int w = 0; w < WAYS; w++) begin
+            poisoned[b][s][w] = 0;
+            tag_error[b][s][w] = 0;
+          end
         end
         inject_pending[b] = 0;
         parity_seen[b] = 0;
@@ -302,6 +314,7 @@ package hub_ref_pkg;
         fills[p].clear();
         syncs[p].clear();
         hub_syncs[p].clear();
+        dropped[p].clear();
         accumulated[p] = 0;
         restart_due[p] = 1;
       end
@@ -314,18 +327,30 @@ package hub_ref_pkg;
       filter = 0;
       mode_uncertain = 0;
       seed = 0;
+
+      // The generation advances at the end of every core reset
+      previous_known = generation_seen && !ring_reset_since;
+      previous_generation = generation;
+      generation_seen = 0;
+      ring_reset_since = 0;
     endfunction
 
-    // Clear valid and poisoned bits, as a flush does
+    // A ring reset clears the generation
+    function void ring_reset();
+      ring_reset_since = 1;
+    endfunction
+
+    // Clear valid and poisoned bits and return to broadcast mode, as a flush does
     function void flush();
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < SETS; s++) begin
           for (int w = 0; w < WAYS; w++) begin
             valid[b][s][w] = 0;
+            poisoned[b][s][w] = 0;
           end
-          poisoned[b][s] = 0;
         end
       end
+      filter = 0;
     endfunction
 
     function int shadow_open();
@@ -379,13 +404,21 @@ package hub_ref_pkg;
       plru[b][s] = tree;
     endfunction
 
+    // Walk from the root, turning away from a half or way that is all poisoned
     function int plru_victim(int b, int s);
       bit [2:0] tree;
+      int half;
+      int way;
       tree = plru[b][s];
-      if (tree[0]) begin
-        return tree[2] ? 3 : 2;
+      half = tree[0];
+      if (poisoned[b][s][2 * half] && poisoned[b][s][2 * half + 1]) begin
+        half = 1 - half;
       end
-      return tree[1] ? 1 : 0;
+      way = 2 * half + (half ? tree[2] : tree[1]);
+      if (poisoned[b][s][way]) begin
+        way = way ^ 1;
+      end
+      return way;
     endfunction
 
     function void add_shadow(op_rec r, bit [55:0] old_agents, bit old_bcast);
@@ -417,42 +450,55 @@ package hub_ref_pkg;
       end
     endfunction
 
-    // Tag parity and bitmap errors that a lookup of this set meets
-    function bit lookup_errors(op_rec r, int hit_way);
-      int b;
-      int s;
-      bit broadcast;
-      b = r.bank;
-      s = r.set;
-      broadcast = 0;
-      for (int pair = 0; pair < 2; pair++) begin
-        if (tag_error[b][s][pair] && r.dispatch_cycle >= tag_error_cycle[b][s][pair] + 4 &&
-            (valid[b][s][2 * pair] || valid[b][s][2 * pair + 1])) begin
-          if (!poisoned[b][s]) begin
-            parity_seen[b]++;
-          end
-          poisoned[b][s] = 1;
+    function bit set_poisoned(int b, int s);
+      for (int w = 0; w < WAYS; w++) begin
+        if (poisoned[b][s][w]) begin
+          return 1;
         end
       end
-      if (poisoned[b][s]) begin
-        broadcast = 1;
-      end
-      if (hit_way >= 0 && bitmap_error[b][s][hit_way] != 0 &&
-          r.dispatch_cycle >= bitmap_error_cycle[b][s][hit_way] + 4) begin
-        if (bitmap_error[b][s][hit_way] == INJECT_SINGLE) begin
-          corrected_seen[b]++;
-        end else begin
-          uncorrectable_seen[b]++;
-          agents[b][s][hit_way] = 0;
-          bcast[b][s][hit_way] = 1;
-          broadcast = 1;
-        end
-        bitmap_error[b][s][hit_way] = 0;
-      end
-      return broadcast;
+      return 0;
     endfunction
 
-    // Mark the next SRAM words written in a bank with an injected error
+    // Poison every valid way whose tag with bad parity comes from the SRAM
+    function void detect_parity(op_rec r);
+      int b;
+      int s;
+      b = r.bank;
+      s = r.set;
+      for (int w = 0; w < WAYS; w++) begin
+        if (tag_error[b][s][w] && valid[b][s][w] && !poisoned[b][s][w] &&
+            r.dispatch_cycle >= tag_error_cycle[b][s][w] + 4) begin
+          poisoned[b][s][w] = 1;
+          parity_seen[b]++;
+          note($sformatf("bank %0d set %0d way %0d poisoned", b, s, w));
+        end
+      end
+    endfunction
+
+    // Bitmap error of the way an operation uses: 0 none, 1 corrected, 2 uncorrectable
+    function int bitmap_check(op_rec r, int w);
+      int b;
+      int s;
+      int found;
+      b = r.bank;
+      s = r.set;
+      if (w < 0 || bitmap_error[b][s][w] == 0 || r.dispatch_cycle < bitmap_error_cycle[b][s][w] + 4) begin
+        return 0;
+      end
+      if (bitmap_error[b][s][w] == INJECT_SINGLE) begin
+        corrected_seen[b]++;
+        found = 1;
+      end else begin
+        uncorrectable_seen[b]++;
+        agents[b][s][w] = 0;
+        bcast[b][s][w] = 1;
+        found = 2;
+      end
+      bitmap_error[b][s][w] = 0;
+      return found;
+    endfunction
+
+    // The next SRAM words written in a bank carry an injected error; a rewrite removes one
     function void bitmap_written(int b, int s, int w);
       if (inject_pending[b] & INJECT_SINGLE) begin
         bitmap_error[b][s][w] = INJECT_SINGLE;
@@ -462,20 +508,25 @@ package hub_ref_pkg;
         bitmap_error[b][s][w] = INJECT_DOUBLE;
         bitmap_error_cycle[b][s][w] = now;
         inject_pending[b] &= ~INJECT_DOUBLE;
+      end else begin
+        bitmap_error[b][s][w] = 0;
       end
     endfunction
 
     function void tag_written(int b, int s, int w);
       if (inject_pending[b] & INJECT_PARITY) begin
-        tag_error[b][s][w / 2] = 1;
-        tag_error_cycle[b][s][w / 2] = now;
+        tag_error[b][s][w] = 1;
+        tag_error_cycle[b][s][w] = now;
         inject_pending[b] &= ~INJECT_PARITY;
+      end else begin
+        tag_error[b][s][w] = 0;
       end
     endfunction
 
+    // A poisoned way never hits
     function int find_way(int b, int s, bit [15:0] vmid, bit [15:0] asid);
       for (int w = 0; w < WAYS; w++) begin
-        if (valid[b][s][w] && tag_vmid[b][s][w] == vmid && tag_asid[b][s][w] == asid) begin
+        if (valid[b][s][w] && !poisoned[b][s][w] && tag_vmid[b][s][w] == vmid && tag_asid[b][s][w] == asid) begin
           return w;
         end
       end
@@ -488,19 +539,17 @@ package hub_ref_pkg;
       int s;
       int way;
       int victim;
-      bit error_broadcast;
+      int uncorrectable;
       b = r.bank;
       s = r.set;
       r.inv_must = 0;
       r.inv_may = 0;
+      detect_parity(r);
       way = find_way(b, s, r.vmid, r.asid);
-      error_broadcast = lookup_errors(r, way);
-      if (poisoned[b][s]) begin
-        r.inexact = 1;
-        r.inv_may = 1;
-        return;
-      end
+
+      // Hit: add the agent
       if (way >= 0) begin
+        void'(bitmap_check(r, way));
         if (!agents[b][s][way][r.agent] && !bcast[b][s][way]) begin
           r.fill_bits[r.agent] = 1;
         end
@@ -509,26 +558,34 @@ package hub_ref_pkg;
         bitmap_written(b, s, way);
         return;
       end
+
+      // Miss: the lowest way neither valid nor poisoned, else the victim
       for (int w = 0; w < WAYS; w++) begin
-        if (!valid[b][s][w]) begin
+        if (!valid[b][s][w] && !poisoned[b][s][w]) begin
           way = w;
           break;
         end
       end
       if (way < 0) begin
+        if (poisoned[b][s][0] && poisoned[b][s][1] && poisoned[b][s][2] && poisoned[b][s][3]) begin
+          note($sformatf("fill of agent %0d in bank %0d set %0d: every way poisoned", r.agent, b, s));
+          return;
+        end
         victim = plru_victim(b, s);
         way = victim;
+        uncorrectable = bitmap_check(r, victim);
         r.message_op = OP_EVICT;
         r.message_vmid = tag_vmid[b][s][victim];
         r.message_asid = tag_asid[b][s][victim];
         r.message_page = 0;
         r.must_targets = bcast[b][s][victim] ? ALL_AGENTS : agents[b][s][victim];
-        r.may_targets = r.must_targets;
+        r.may_targets = set_poisoned(b, s) ? ALL_AGENTS : r.must_targets;
         r.inv_must = (r.must_targets != 0);
-        r.inv_may = 1;
+        r.inv_may = (r.may_targets != 0);
         add_shadow(r, agents[b][s][victim], bcast[b][s][victim]);
         r.shadow_bits = bcast[b][s][victim] ? ALL_AGENTS : agents[b][s][victim];
-        bitmap_error[b][s][victim] = 0;
+        note($sformatf("fill of agent %0d in bank %0d set %0d evicts way %0d (vmid %04h asid %04h)%s",
+                       r.agent, b, s, victim, r.message_vmid, r.message_asid, uncorrectable == 2 ? ", uncorrectable" : ""));
       end
       r.fill_bits[r.agent] = 1;
       valid[b][s][way] = 1;
@@ -548,13 +605,24 @@ package hub_ref_pkg;
       int s;
       int way;
       bit error_broadcast;
+      int found;
       bit [55:0] entry_agents;
       bit [55:0] shadow_must;
       bit [55:0] shadow_may;
       b = r.bank;
       s = r.set;
+      detect_parity(r);
       way = find_way(b, s, r.vmid, r.asid);
-      error_broadcast = lookup_errors(r, way);
+      error_broadcast = set_poisoned(b, s);
+      found = bitmap_check(r, way);
+      if (found == 2) begin
+        error_broadcast = 1;
+      end
+
+      // By page writes the word back only when it was corrected or uncorrectable
+      if (found != 0 && r.op == OP_INV_PAGE) begin
+        bitmap_written(b, s, way);
+      end
       entry_agents = 0;
       if (way >= 0) begin
         entry_agents = bcast[b][s][way] ? ALL_AGENTS : agents[b][s][way];
@@ -608,6 +676,18 @@ package hub_ref_pkg;
       dispatched_total++;
       r.bank = bank_of(r.vmid, r.asid);
       r.set = set_of(r.vmid, r.asid);
+
+      // Requests of an unknown agent, from a foreign port or before the restart leave nothing
+      if (r.agent >= AGENTS || r.agent / 14 != p || !restarted[r.agent]) begin
+        r.dropped = 1;
+        r.inv_done = 1;
+        r.drop_reason = r.agent >= AGENTS ? "agent above 55" : r.agent / 14 != p ? "not the agent's home port" :
+                        "before the agent's restart acknowledgment";
+        dropped_requests++;
+        dropped[p].push(r);
+        note($sformatf("port %0d drops %s of agent %0d: %s", p, op_name(r.op), r.agent, r.drop_reason));
+        return;
+      end
       case (r.op)
         OP_FILL: begin
           apply_fill(r);
@@ -751,14 +831,15 @@ package hub_ref_pkg;
       targets = data[55:0];
       note($sformatf("port %0d sends %s", p, message_text(data)));
 
-      // Restart comes first after a core reset
+      // Restart comes first after a core reset, with one generation on all four ports
       if (restart_due[p]) begin
-        if (op != OP_RESTART || vmid != 0 || asid != 0 || page != 0 || targets != ALL_AGENTS) begin
+        if (op != OP_RESTART || vmid != 0 || asid != 0 || page[35:8] != 0 || targets != ALL_AGENTS) begin
           fail($sformatf("port %0d: first message after core reset must be RESTART to all agents, got %s",
                          p, message_text(data)));
         end
         restart_due[p] = 0;
         if (op == OP_RESTART) begin
+          restart_generation(p, page[7:0]);
           return;
         end
       end else if (op == OP_RESTART) begin
@@ -766,7 +847,7 @@ package hub_ref_pkg;
         return;
       end
 
-      if (targets == 0 && op != OP_EVICT) begin
+      if (targets == 0) begin
         fail($sformatf("port %0d: message with no targets: %s", p, message_text(data)));
       end
 
@@ -788,6 +869,13 @@ package hub_ref_pkg;
           accept(p, r, data);
           return;
         end
+        if (!r.inv_may && r.op == op && r.vmid == vmid && r.asid == asid && r.page == page) begin
+          fail($sformatf("port %0d: %s of agent %0d (bank %0d set %0d) sent to %014h, but it has no targets",
+                         p, op_name(op), r.agent, r.bank, r.set, targets));
+          void'(order[p].pop());
+          resolve_silent(r);
+          return;
+        end
         if (r.inv_must) begin
           fail($sformatf("port %0d: expected %s of agent %0d (vmid %04h asid %04h) targets %014h first, got %s",
                          p, op_name(r.inv_must && r.op == OP_FILL ? OP_EVICT : r.op), r.agent, r.vmid, r.asid,
@@ -799,7 +887,48 @@ package hub_ref_pkg;
         void'(order[p].pop());
         resolve_silent(r);
       end
+      foreach (dropped[p].items[i]) begin
+        op_rec x;
+        x = dropped[p].items[i];
+        if ((op == OP_SYNC && x.op == OP_SYNC) || (op == OP_EVICT && x.op == OP_FILL) ||
+            (op == x.op && vmid == x.vmid && asid == x.asid)) begin
+          fail($sformatf("port %0d: %s of agent %0d was answered with %s, but must be dropped (%s)",
+                         p, op_name(x.op), x.agent, message_text(data), x.drop_reason));
+          return;
+        end
+      end
       fail($sformatf("port %0d: message that no earlier request explains: %s", p, message_text(data)));
+    endfunction
+
+    // A completion for a request that the hub had to drop
+    function bit dropped_answer(int p, bit [3:0] op, int agent, bit [7:0] tag);
+      foreach (dropped[p].items[i]) begin
+        op_rec x;
+        x = dropped[p].items[i];
+        if (x.op == op && x.agent == agent && x.tag == tag) begin
+          fail($sformatf("port %0d: %s of agent %0d tag %02h was answered, but must be dropped (%s)",
+                         p, op_name(op), agent, tag, x.drop_reason));
+          dropped[p].remove(i);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void restart_generation(int p, bit [7:0] value);
+      if (generation_seen) begin
+        if (value != generation) begin
+          fail($sformatf("port %0d: restart of generation %0d, another port sent generation %0d", p, value, generation));
+        end
+        return;
+      end
+      generation_seen = 1;
+      generation = value;
+      $display("cycle %0d: restart generation %0d", now, value);
+      if (previous_known && value != previous_generation + 8'd1) begin
+        fail($sformatf("port %0d: restart of generation %0d after generation %0d, expected %0d",
+                       p, value, previous_generation, previous_generation + 8'd1));
+      end
     endfunction
 
     function bit message_matches(op_rec r, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
@@ -808,9 +937,6 @@ package hub_ref_pkg;
       end
       if (r.op == OP_SYNC) begin
         return op == OP_SYNC;
-      end
-      if (r.op == OP_FILL && r.inexact) begin
-        return op == OP_EVICT && bank_of(vmid, asid) == r.bank && set_of(vmid, asid) == r.set;
       end
       return op == r.message_op && vmid == r.message_vmid && asid == r.message_asid && page == r.message_page;
     endfunction
@@ -844,17 +970,10 @@ package hub_ref_pkg;
         cover_shadow(p, r.sync);
         return;
       end
-      if (r.op == OP_FILL && r.inexact) begin
-        accumulated[p] |= targets;
-        return;
-      end
       if (!targets_allowed(targets, r.must_targets, r.may_targets)) begin
         fail($sformatf("port %0d: %s of agent %0d (vmid %04h asid %04h, bank %0d set %0d) targets %014h, expected at least %014h and at most %014h",
                        p, op_name(data[127:124]), r.agent, r.vmid, r.asid, r.bank, r.set, targets,
                        r.must_targets, r.may_targets));
-      end
-      if (targets == 0 && !(r.op == OP_FILL)) begin
-        fail($sformatf("port %0d: empty message sent", p));
       end
       accumulated[p] |= targets;
       if (r.lookup) begin
@@ -905,10 +1024,10 @@ package hub_ref_pkg;
       cover_shadow(p, e);
     endfunction
 
-    // A sync acknowledgment reaches the hub
-    function void on_ack(int agent, int id);
+    // A sync acknowledgment reaches the hub on port p
+    function void on_ack(int agent, int id, int p);
       sync_rec e;
-      if (!restarted[agent]) begin
+      if (agent >= AGENTS || agent / 14 != p || !restarted[agent]) begin
         return;
       end
       if (id > 15) begin
@@ -932,7 +1051,15 @@ package hub_ref_pkg;
       end
     endfunction
 
-    function void on_restart_ack(int agent);
+    // Only a restart acknowledgment of the current generation counts
+    function void on_restart_ack(int agent, bit [7:0] value, int p);
+      if (agent >= AGENTS || agent / 14 != p) begin
+        return;
+      end
+      if (!generation_seen || value != generation) begin
+        note($sformatf("restart acknowledgment of agent %0d with generation %0d is stale", agent, value));
+        return;
+      end
       restarted[agent] = 1;
     endfunction
 
@@ -946,6 +1073,9 @@ package hub_ref_pkg;
       agent = int'(data[13:8]);
       tag = data[7:0];
       note($sformatf("port %0d completes kind %0d agent %0d tag %02h", p, kind, agent, tag));
+      if (dropped_answer(p, kind == KIND_FILL_ACK ? OP_FILL : OP_SYNC, agent, tag)) begin
+        return;
+      end
       if (kind == KIND_FILL_ACK) begin
         if (fills[p].size() == 0) begin
           fail($sformatf("port %0d: fill acknowledgment to agent %0d tag %02h with no fill outstanding", p, agent, tag));
@@ -1035,6 +1165,34 @@ package hub_ref_pkg;
         end
       end
       return count;
+    endfunction
+
+    // The oldest operation that still waits, for the watchdog
+    function string waiting_text();
+      for (int p = 0; p < PORTS; p++) begin
+        if (restart_due[p]) begin
+          return $sformatf("port %0d owes its RESTART", p);
+        end
+        if (sent[p].size() > 0) begin
+          return $sformatf("port %0d holds %s of agent %0d in its request buffer", p, op_name(sent[p].items[0].op),
+                           sent[p].items[0].agent);
+        end
+        foreach (order[p].items[i]) begin
+          if (order[p].items[i].inv_must) begin
+            return $sformatf("port %0d owes the message of %s of agent %0d to %014h", p, op_name(order[p].items[i].op),
+                             order[p].items[i].agent, order[p].items[i].must_targets);
+          end
+        end
+        if (fills[p].size() > 0) begin
+          return $sformatf("port %0d owes the fill acknowledgment of agent %0d tag %02h", p, fills[p].items[0].agent,
+                           fills[p].items[0].tag);
+        end
+        if (syncs[p].size() > 0) begin
+          return $sformatf("port %0d owes the sync done of agent %0d tag %02h", p, syncs[p].items[0].agent,
+                           syncs[p].items[0].tag);
+        end
+      end
+      return "nothing";
     endfunction
 
     // End of run: everything must have been answered

@@ -111,6 +111,7 @@ module hub_tb;
   localparam int TRAFFIC_MIXED = 4;
   localparam int TRAFFIC_WALKERS = 5;
   int         traffic_kind;
+  bit [3:0]   traffic_op = OP_INV_PAGE;
   int         traffic_count [PORTS];
   int         mixed_sync_percent;
   int         walker_set;
@@ -183,7 +184,7 @@ module hub_tb;
       end_run();
     end
     if (model.unresolved() > 0 && cycle > mesh.last_output_cycle + 4000 && cycle > reset_assert_cycle + 4000) begin
-      fail("watchdog: no message from the hub for 4000 cycles while requests wait");
+      fail($sformatf("watchdog: no message from the hub for 4000 cycles while requests wait (%s)", model.waiting_text()));
       end_run();
     end
     if (error_count > error_limit) begin
@@ -213,6 +214,7 @@ module hub_tb;
 
   int          ring_cycle;
   int          ring_reset_cycle;
+  int          release_ring_cycle;
   bit [9:0]    ring_tx[$];
   int          ring_start_cycle;
   ring_frame_t ring_frames[$];
@@ -356,7 +358,8 @@ module hub_tb;
       @(step_done);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("hub did not come to rest within %0d cycles (%0d operations open)", limit, model.unresolved()));
+        fail($sformatf("hub did not come to rest within %0d cycles (%0d operations open, %s)", limit, model.unresolved(),
+                       model.waiting_text()));
         break;
       end
     end
@@ -475,23 +478,44 @@ module hub_tb;
     end
   endtask
 
-  task automatic start_hub();
-    $display("cycle %0d: starting %s", cycle, test_name);
+  // Release both resets, the ring first
+  task automatic release_resets();
     mesh.core_reset();
+    pool.core_reset();
     reset_assert_cycle = 0;
     wait_cycles(4);
     #(1.1);
     ring_rst_n = 1;
     wait_cycles(3);
     release_core_reset();
-    wait_restarted(2000);
-    // Read STATUS early in one run; the others give the ring copy time to settle
+    release_ring_cycle = ring_cycle;
+  endtask
+
+  // Wait until the ring copies of core state have had their first refresh
+  task automatic wait_ring_copies();
+    while (ring_cycle < release_ring_cycle + 70) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic start_hub();
+    bit [7:0] value;
+    $display("cycle %0d: starting %s", cycle, test_name);
+    release_resets();
+
+    // Before its first refresh a ring copy of core state reads 0
     if (test_name == "broadcast") begin
       repeat (4) @(negedge ring_clk);
-      ring_expect(0, 8'h04, 8'h01, 8'h01, "STATUS within 16 ring cycles of the reset release");
+      ring_read(0, 8'h04, value);
+      $display("cycle %0d: STATUS reads %02h within 16 ring cycles of the reset release", cycle, value);
+      if (value != 0 && !value[0]) begin
+        fail($sformatf("STATUS within 16 ring cycles of the reset release reads %02h, neither 0 nor broadcast mode", value));
+      end
     end
-    repeat (40) @(negedge ring_clk);
+    wait_restarted(2000);
+    wait_ring_copies();
     ring_expect(0, 8'h04, 8'h01, 8'h01, "broadcast mode after reset");
+    ring_expect(0, 8'h01, 8'h00, 8'h01, "CONTROL reads broadcast mode after reset");
   endtask
 
   // Mode changes through the ring
@@ -502,6 +526,7 @@ module hub_tb;
     model.filter = on;
     model.mode_uncertain = 0;
     ring_expect(0, 8'h04, {7'b0, !on}, 8'h01, "broadcast mode bit after a CONTROL write");
+    ring_expect(0, 8'h01, {7'b0, on}, 8'h03, "CONTROL after a CONTROL write");
   endtask
 
   task automatic leave_broadcast(input int requester);
@@ -511,15 +536,19 @@ module hub_tb;
     $display("cycle %0d: filtering", cycle);
   endtask
 
-  task automatic flush_table();
-    ring_write(0, 8'h01, 8'h02);
+  // A flush returns the core to broadcast mode; control is the byte written with FLUSH
+  task automatic flush_table(input bit [7:0] control = 8'h02);
+    model.mode_uncertain = 1;
+    ring_write(0, 8'h01, control | 8'h02);
     wait_cycles(60);
     model.flush();
+    model.mode_uncertain = 0;
+    ring_expect(0, 8'h04, 8'h01, 8'h03, "STATUS after a flush");
+    ring_expect(0, 8'h01, 8'h00, 8'h03, "CONTROL after a flush");
   endtask
 
   task automatic change_seed(input bit [9:0] value, input int requester);
     wait_quiet(10, 4000);
-    set_filter(0);
     flush_table();
     ring_write(0, 8'h02, value[7:0]);
     ring_write(0, 8'h03, {6'b0, value[9:8]});
@@ -598,7 +627,7 @@ module hub_tb;
       while (mesh.request_queue[p].size() < 6) begin
         int choice;
         choice = filled_contexts[p][random_below(filled_contexts[p].size())];
-        void'(invalidate_at(port_agent(p), OP_INV_PAGE, choice >> 16, (choice >> 8) & 255, choice & 255, random_below(8)));
+        void'(invalidate_at(port_agent(p), traffic_op, choice >> 16, (choice >> 8) & 255, choice & 255, random_below(8)));
       end
     end
   endfunction
@@ -693,6 +722,8 @@ module hub_tb;
     longint start_invalidations;
     longint fills_window;
     longint invals_window;
+    longint start_dispatched;
+    longint asid_window;
     start_hub();
     leave_broadcast(0);
     pool.walk_min = 2;
@@ -722,6 +753,27 @@ module hub_tb;
     end
     wait_quiet(20, 6000);
     $display("FIGURE invals_per_cycle %0.3f", real'(invals_window) / 1000.0);
+
+    // Invalidations by ASID of recorded entries, which close an epoch every few dozen
+    $display("cycle %0d: sustained invalidations by ASID", cycle);
+    traffic_op = OP_INV_ASID;
+    traffic_kind = TRAFFIC_INVALIDATIONS;
+    wait_cycles(300);
+    start_dispatched = model.dispatched_total;
+    wait_cycles(1000);
+    asid_window = model.dispatched_total - start_dispatched;
+    traffic_kind = TRAFFIC_NONE;
+    traffic_op = OP_INV_PAGE;
+    for (int p = 0; p < PORTS; p++) begin
+      void'(pool.send_sync(14 * p + 4));
+    end
+    wait_quiet(20, 6000);
+    settle_shadow();
+    $display("FIGURE asid_invals_per_cycle %0.3f", real'(asid_window) / 1000.0);
+    if (asid_window < 900) begin
+      fail($sformatf("a stream of invalidations by ASID ran at %0.3f per cycle, more than a few per cent below one",
+                     real'(asid_window) / 1000.0));
+    end
     $display("cycle %0d: %0d fills acknowledged, %0d invalidations, %0d walks cancelled, %0d ownership checks",
              cycle, mesh.fill_acks, mesh.invalidations, pool.cancels, pool.checks_made);
   endtask
@@ -730,24 +782,19 @@ module hub_tb;
     longint ack_cycles [PORTS][$];
     longint last_acks;
     int latency [2][2];
+    int fill_latency [2];
     bit [31:0] near_context;
     bit [31:0] far_context;
 
-    // Back-to-back fills from reset to the nearest and the farthest bank; restarts wait
+    // Back-to-back fills to the nearest and the farthest bank, once the agents have restarted
     $display("cycle %0d: starting %s", cycle, test_name);
-    mesh.core_reset();
-    for (int a = 0; a < AGENTS; a++) begin
-      pool.restart_delay[a] = 150;
-    end
+    release_resets();
+    wait_restarted(2000);
+    wait_quiet(5, 2000);
     for (int i = 0; i < 24; i++) begin
       void'(fill_at(i % 14, 0, i, 0, 1));
       void'(fill_at(42 + (i % 14), 7, i, 0, 1));
     end
-    wait_cycles(4);
-    #(1.1);
-    ring_rst_n = 1;
-    wait_cycles(3);
-    release_core_reset();
     last_acks = 0;
     for (int c = 0; c < 120; c++) begin
       @(step_done);
@@ -759,30 +806,36 @@ module hub_tb;
     end
     for (int i = 1; i < ack_cycles[0].size(); i++) begin
       if (ack_cycles[0][i] != ack_cycles[0][i - 1] + 1) begin
-        fail($sformatf("bank 0 fills from reset: acknowledgment %0d came %0d cycles after the previous one",
+        fail($sformatf("back-to-back fills to bank 0: acknowledgment %0d came %0d cycles after the previous one",
                        i, ack_cycles[0][i] - ack_cycles[0][i - 1]));
       end
     end
     for (int i = 1; i < ack_cycles[3].size(); i++) begin
       if (ack_cycles[3][i] != ack_cycles[3][i - 1] + 1) begin
-        fail($sformatf("bank 7 fills from reset: acknowledgment %0d came %0d cycles after the previous one",
+        fail($sformatf("back-to-back fills to bank 7: acknowledgment %0d came %0d cycles after the previous one",
                        i, ack_cycles[3][i] - ack_cycles[3][i - 1]));
       end
     end
     if (ack_cycles[0].size() != 24 || ack_cycles[3].size() != 24) begin
-      fail($sformatf("fills from reset: %0d and %0d of 24 acknowledged on ports 0 and 3",
+      fail($sformatf("back-to-back fills: %0d and %0d of 24 acknowledged on ports 0 and 3",
                      ack_cycles[0].size(), ack_cycles[3].size()));
     end
-    wait_restarted(2000);
-    for (int a = 0; a < AGENTS; a++) begin
-      pool.restart_delay[a] = 2;
-    end
+    wait_quiet(20, 2000);
     leave_broadcast(0);
 
+    // One fill acknowledgment at a time, to bank 0 and bank 7
+    for (int far = 0; far < 2; far++) begin
+      fill_rec f;
+      f = fill_at(5 + far, far ? 7 : 0, 60, 1, 9);
+      wait_quiet(20, 2000);
+      fill_latency[far] = int'(f.request.cpl_cycle - (f.request.sent_cycle + 1));
+      $display("cycle %0d: fill acknowledgment from bank %0d: %0d cycles", cycle, far ? 7 : 0, fill_latency[far]);
+      if (fill_latency[far] != 12) begin
+        fail($sformatf("fill acknowledgment from bank %0d after %0d cycles, not 12", far ? 7 : 0, fill_latency[far]));
+      end
+    end
+
     // One invalidation at a time, from ports 0 and 3, to bank 0 and bank 7
-    void'(fill_at(5, 0, 60, 1, 9));
-    void'(fill_at(6, 7, 60, 1, 9));
-    wait_quiet(20, 2000);
     for (int source = 0; source < 2; source++) begin
       for (int far = 0; far < 2; far++) begin
         op_rec r;
@@ -799,6 +852,7 @@ module hub_tb;
     end
     $display("FIGURE latency_near_cycles %0d", latency[0][0]);
     $display("FIGURE latency_far_cycles %0d", latency[0][1]);
+    $display("FIGURE fill_ack_cycles %0d", fill_latency[1]);
   endtask
 
   task automatic test_syncs();
@@ -928,6 +982,43 @@ module hub_tb;
       fail($sformatf("evicting workload sent only %0d evictions", mesh.evictions));
     end
 
+    // An eviction reaches agent 40 while its fill report is unacknowledged: the sync
+    // completes without the fill acknowledgment, and the walk after it is not installed
+    $display("cycle %0d: eviction during an unacknowledged fill, completions held back", cycle);
+    begin
+      fill_rec held_fill;
+      sync_req evict_sync;
+      bit [31:0] context_id;
+      longint used_before;
+      used_before = pool.walks_used_once[40];
+      context_id = context_at(5, 70, 0);
+      mesh.cpl_hold[2] = 1;
+      held_fill = fill_at(40, 5, 70, 0, 2);
+      wait_cycles(40);
+      for (int i = 1; i < 5; i++) begin
+        void'(fill_at(i, 5, 70, i, 0));
+      end
+      wait_cycles(60);
+      if (!held_fill.no_install) begin
+        fail("the eviction did not reach agent 40 while its fill report was unacknowledged");
+      end
+      evict_sync = pool.send_sync(5);
+      wait_sync(evict_sync, 1500);
+      if (held_fill.walking || held_fill.retired) begin
+        fail("agent 40 walked before its fill acknowledgment");
+      end
+      mesh.cpl_hold[2] = 0;
+      wait_quiet(20, 4000);
+      if (pool.walks_used_once[40] != used_before + 1) begin
+        fail($sformatf("agent 40 used %0d walks of the evicted context once, expected 1",
+                       pool.walks_used_once[40] - used_before));
+      end
+      if (pool.holders_of(context_id[31:16], context_id[15:0]) != 0) begin
+        fail("agent 40 installed the translation of a context evicted before its fill acknowledgment");
+      end
+      settle_shadow();
+    end
+
     // Five walkers share one set: evictions must let their walks finish
     $display("cycle %0d: walkers in a full set", cycle);
     pool.walk_min = 20;
@@ -957,7 +1048,36 @@ module hub_tb;
   endtask
 
   task automatic test_broadcast();
+    sync_req empty_sync;
+    sync_req next_sync;
     start_hub();
+
+    // A sync of a port with no accumulated targets waits for all 56 agents, so a sync of
+    // another port cannot take its entry and its late acknowledgments
+    $display("cycle %0d: broadcast sync with no accumulated targets", cycle);
+    for (int a = 28; a < 32; a++) begin
+      pool.ack_delay_min[a] = 250;
+      pool.ack_delay_max[a] = 250;
+    end
+    empty_sync = pool.send_sync(1);
+    for (int c = 0; c < 200 && (empty_sync.request.sync == null); c++) begin
+      @(step_done);
+    end
+    void'(pool.send_invalidation(15, OP_INV_ALL, 0, 0, 0));
+    next_sync = pool.send_sync(15);
+    wait_cycles(100);
+    if (empty_sync.done || next_sync.done) begin
+      fail("a broadcast sync completed before agents 28 to 31 acknowledged it");
+    end
+    wait_sync(empty_sync, 2000);
+    wait_sync(next_sync, 2000);
+    if (empty_sync.request.sync != null && empty_sync.request.sync.targets != ALL_AGENTS) begin
+      fail($sformatf("broadcast sync of a port with no accumulated targets sent to %014h", empty_sync.request.sync.targets));
+    end
+    for (int a = 28; a < 32; a++) begin
+      pool.ack_delay_min[a] = 1;
+      pool.ack_delay_max[a] = 4;
+    end
 
     // Broadcast mode: invalidations and syncs go to every agent, fills are recorded
     $display("cycle %0d: broadcast mode after reset", cycle);
@@ -1020,15 +1140,54 @@ module hub_tb;
     expect_targets(1, OP_INV_PAGE, 3, 12, 2, 0, agent_bits(22), "by page after setting FILTER again");
   endtask
 
+  // A sync in the tracker that still waits for an agent
+  function automatic int waiting_entry(int agent);
+    for (int id = 0; id < REQUESTER_ENTRIES; id++) begin
+      if (model.entry[id] != null) begin
+        if (!model.entry[id].released && model.entry[id].pending[agent]) begin
+          return id;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic ingress_msg queued_ack(int p, int agent, bit [3:0] op);
+    foreach (mesh.ack_queue[p].items[i]) begin
+      if (mesh.ack_queue[p].items[i].agent == agent && mesh.ack_queue[p].items[i].held &&
+          mesh.ack_queue[p].items[i].data[95:92] == op) begin
+        return mesh.ack_queue[p].items[i];
+      end
+    end
+    return null;
+  endfunction
+
   task automatic test_core_reset();
     bit [7:0] value;
+    bit [7:0] first_generation;
+    bit [31:0] holder_context;
     ingress_msg held_ack;
+    ingress_msg stale_fill;
+    ingress_msg stale_sync;
+    ingress_msg stale_restart;
+    ingress_msg stale_ack;
+    fill_rec acked_fill;
+    op_rec lost_invalidation;
+    sync_req lost_sync;
     longint first_request_cycle;
     int new_id;
     start_hub();
     leave_broadcast(0);
     change_seed(10'h155, 0);
     check_seed_bank(3, 9, "seed before core reset");
+
+    // Agent 31 holds a translation that an invalidation lost in the reset covers
+    holder_context = context_at(5, 60, 0);
+    void'(fill_at(31, 5, 60, 0, 7));
+    wait_quiet(20, 2000);
+    if (pool.holders_of(holder_context[31:16], holder_context[15:0]) != 1) begin
+      fail("agent 31 did not install the translation of bank 5 set 60");
+    end
 
     // Mixed traffic, with agent 9 keeping one acknowledgment in the mesh
     $display("cycle %0d: traffic before the core reset", cycle);
@@ -1041,11 +1200,7 @@ module hub_tb;
     held_ack = null;
     for (int c = 0; c < 400 && held_ack == null; c++) begin
       @(step_done);
-      foreach (mesh.ack_queue[0].items[i]) begin
-        if (mesh.ack_queue[0].items[i].agent == 9 && mesh.ack_queue[0].items[i].held) begin
-          held_ack = mesh.ack_queue[0].items[i];
-        end
-      end
+      held_ack = queued_ack(0, 9, OP_SYNC_ACK);
     end
     if (held_ack == null) begin
       fail("agent 9 never owed an acknowledgment");
@@ -1055,8 +1210,40 @@ module hub_tb;
     pool.hold_acks[9] = 0;
     pool.restart_delay[9] = 400;
 
+    // Across the reset: a fill report of agent 37 stays in the mesh, and the fill
+    // acknowledgment of agent 38 has left the mesh stop of port 2
+    $display("cycle %0d: fill report and fill acknowledgment held in the mesh", cycle);
+    void'(fill_at(37, 6, 61, 0, 0));
+    stale_fill = pool.last_message;
+    stale_fill.held = 1;
+    stale_fill.survives_reset = 1;
+    pool.restart_delay[37] = 300;
+    mesh.cpl_hold[2] = 1;
+    acked_fill = fill_at(38, 6, 62, 0, 0);
+    for (int c = 0; c < 300 && !acked_fill.request.cpl_done; c++) begin
+      @(step_done);
+    end
+    if (!acked_fill.request.cpl_done) begin
+      fail("the fill of agent 38 was not acknowledged before the core reset");
+    end
+
+    // Agent 2's invalidation is lost in the hub, its sync stays in the mesh, and agent 31
+    // sees nothing of the hub until long after the reset
+    lost_invalidation = invalidate_at(2, OP_INV_PAGE, 5, 60, 0, 7);
+    lost_sync = pool.send_sync(2);
+    stale_sync = pool.last_message;
+    stale_sync.held = 1;
+    stale_sync.survives_reset = 1;
+    for (int c = 0; c < 300 && lost_invalidation.sent_cycle == 0; c++) begin
+      @(step_done);
+    end
+    pool.hold_delivery[31] = 1;
+
     // Core reset in mid-traffic
     assert_core_reset(6);
+    if (lost_invalidation.message_seen || lost_invalidation.sent_cycle == 0) begin
+      fail("the invalidation of agent 2 was not lost in the core reset");
+    end
     first_request_cycle = 0;
     for (int c = 0; c < 40 && first_request_cycle == 0; c++) begin
       @(step_done);
@@ -1066,17 +1253,16 @@ module hub_tb;
     end
     $display("cycle %0d: first request %0d cycles after the release", cycle, first_request_cycle - mesh.release_cycle);
 
-    // The old acknowledgment arrives previous agent 9 restarts and must not complete a new sync
+    // Requests from before the reset reach the hub ahead of their restart acknowledgments
+    mesh.cpl_hold[2] = 0;
+    stale_fill.held = 0;
+    stale_sync.held = 0;
+
+    // The old acknowledgment arrives before agent 9 restarts and must not complete a new sync
     new_id = -1;
     for (int c = 0; c < 600 && new_id < 0; c++) begin
       @(step_done);
-      for (int id = 0; id < REQUESTER_ENTRIES; id++) begin
-        if (model.entry[id] != null) begin
-          if (!model.entry[id].released && model.entry[id].pending[9]) begin
-            new_id = id;
-          end
-        end
-      end
+      new_id = waiting_entry(9);
     end
     if (held_ack != null && new_id >= 0) begin
       $display("cycle %0d: old acknowledgment of agent 9 sent for sync %0d", cycle, new_id);
@@ -1086,23 +1272,107 @@ module hub_tb;
       fail("no sync waited for agent 9 after the reset");
       held_ack.held = 0;
     end
-    wait_cycles(900);
+
+    // The repeated sync of agent 2 waits for agent 31, which drops the translation at the restart
+    wait_cycles(300);
+    if (lost_sync.done) begin
+      fail("the repeated sync of agent 2 completed before agent 31 received the restart");
+    end
+    pool.hold_delivery[31] = 0;
+    wait_sync(lost_sync, 4000);
+    if (pool.holders_of(holder_context[31:16], holder_context[15:0]) != 0) begin
+      fail("agent 31 still holds the translation of bank 5 set 60 after the restart");
+    end
+    wait_cycles(600);
     traffic_kind = TRAFFIC_NONE;
     wait_quiet(50, 8000);
     pool.restart_delay[9] = 2;
+    pool.restart_delay[37] = 2;
+    if (!stale_fill.request.dispatched || !stale_fill.request.dropped) begin
+      fail("the fill report of agent 37 from before the reset did not reach the hub ahead of the restart acknowledgment");
+    end
+    if (!stale_sync.request.dispatched || !stale_sync.request.dropped) begin
+      fail("the sync of agent 2 from before the reset did not reach the hub ahead of the restart acknowledgment");
+    end
+    if (pool.dropped_completions[38] == 0) begin
+      fail("agent 38 did not drop the fill acknowledgment from before the reset");
+    end
+    $display("cycle %0d: agent 38 dropped %0d completions from before the reset, agent 37 reported %0d fills",
+             cycle, pool.dropped_completions[38], pool.reports[37]);
 
     // Registers keep their values; the core copies are back at their defaults
-    ring_expect(0, 8'h01, 8'h01, 8'h01, "CONTROL keeps FILTER over a core reset");
+    ring_expect(0, 8'h01, 8'h00, 8'h01, "CONTROL reads broadcast mode after a core reset");
     ring_expect(0, 8'h04, 8'h01, 8'h01, "STATUS shows broadcast mode after a core reset");
     ring_expect(0, 8'h02, 8'h55, 8'hff, "SEED_LOW keeps its value over a core reset");
     ring_expect(4, 8'h03, 8'h00, 8'hff, "CORRECTED cleared by the core reset");
     ring_expect(0, 8'h04, 8'h00, 8'h04, "STATUS restart bit once every agent answered");
+
+    // A read-modify-write of CONTROL after the reset keeps broadcast mode
+    $display("cycle %0d: read-modify-write of CONTROL after the core reset", cycle);
+    ring_read(0, 8'h01, value);
+    ring_write(0, 8'h01, value);
+    wait_cycles(40);
+    ring_expect(0, 8'h04, 8'h01, 8'h01, "STATUS after a read-modify-write of CONTROL");
+    expect_targets(16, OP_INV_PAGE, 5, 60, 0, 7, ALL_AGENTS, "by page after a read-modify-write of CONTROL");
+    sync_and_wait(16);
+
+    // Two core resets in a row: agent 23's restart acknowledgment of the first and one
+    // sync acknowledgment stay in the mesh until after the second
+    $display("cycle %0d: two core resets in a row", cycle);
+    pool.hold_acks[23] = 1;
+    assert_core_reset(6);
+    for (int c = 0; c < 2000 && !pool.all_answered(); c++) begin
+      @(step_done);
+    end
+    first_generation = model.generation;
+    void'(pool.send_sync(0));
+    stale_ack = null;
+    for (int c = 0; c < 400 && stale_ack == null; c++) begin
+      @(step_done);
+      stale_ack = queued_ack(1, 23, OP_SYNC_ACK);
+    end
+    stale_restart = queued_ack(1, 23, OP_RESTART_ACK);
+    if (stale_ack == null || stale_restart == null) begin
+      fail("agent 23 did not keep its restart acknowledgment and a sync acknowledgment in the mesh");
+    end else begin
+      stale_ack.survives_reset = 1;
+      stale_restart.survives_reset = 1;
+    end
+    pool.hold_acks[23] = 0;
+    pool.restart_delay[23] = 400;
+    assert_core_reset(6);
+    new_id = -1;
+    for (int c = 0; c < 600 && new_id < 0; c++) begin
+      @(step_done);
+      new_id = waiting_entry(23);
+    end
+    if (stale_ack != null && stale_restart != null && new_id >= 0) begin
+      $display("cycle %0d: restart acknowledgment of generation %0d and an old acknowledgment of agent 23 sent for sync %0d",
+               cycle, first_generation, new_id);
+      stale_ack.data[13:10] = 4'(new_id);
+      stale_ack.held = 0;
+      stale_restart.held = 0;
+    end else begin
+      fail("no sync waited for agent 23 after the second reset");
+      if (stale_ack != null) begin
+        stale_ack.held = 0;
+      end
+      if (stale_restart != null) begin
+        stale_restart.held = 0;
+      end
+    end
+    wait_cycles(200);
+    if (model.generation != first_generation + 8'd1) begin
+      fail($sformatf("generation %0d after generation %0d", model.generation, first_generation));
+    end
+    wait_quiet(50, 8000);
+    pool.restart_delay[23] = 2;
+
+    // Filtering again with the traffic
     leave_broadcast(0);
     wait_quiet(300, 4000);
     settle_shadow();
     check_seed_bank(5, 11, "seed after core reset");
-
-    // Filtering again with the traffic
     traffic_kind = TRAFFIC_MIXED;
     wait_cycles(800);
     traffic_kind = TRAFFIC_NONE;
@@ -1113,9 +1383,10 @@ module hub_tb;
     ring_frame_t result;
     bit received;
     bit [7:0] value;
+    bit [7:0] early;
     start_hub();
     leave_broadcast(0);
-    change_seed(10'h0c3, 0);
+    change_seed(10'h1c3, 0);
     check_seed_bank(3, 9, "seed before ring reset");
     ring_write(3, 8'h01, 8'h00);
 
@@ -1127,16 +1398,30 @@ module hub_tb;
     ring_expect(0, 8'h3c, 8'h00, 8'hff, "unused address");
     ring_write(2, 8'h00, 8'h77);
     ring_expect(2, 8'h00, 8'h11, 8'hff, "ID after a write");
+
+    // Short frames leave their node with done set and have no effect
     ring_frame(8'h81, 8'h01, 8'h00, 2, result, received);
-    if (!received || result.length != 2 || result.bytes[31:16] != 16'h8101) begin
-      fail($sformatf("a two-byte frame 81 01 did not pass unchanged: %0d bytes %08h", result.length, result.bytes));
+    if (!received || result.length != 2 || result.bytes[31:16] != 16'hc101) begin
+      fail($sformatf("a two-byte frame 81 01 came back as %0d bytes %08h, expected c1 01", result.length, result.bytes));
     end
     ring_expect(1, 8'h01, 8'h01, 8'hff, "CONTROL after a short frame");
+    ring_frame(8'h82, 8'h00, 8'h00, 1, result, received);
+    if (!received || result.length != 1 || result.bytes[31:24] != 8'hc2) begin
+      fail($sformatf("a one-byte frame 82 came back as %0d bytes %08h, expected c2", result.length, result.bytes));
+    end
+    ring_expect(2, 8'h01, 8'h01, 8'hff, "bank 1 CONTROL after a short frame");
     ring_frame(8'h0c, 8'h00, 8'h00, 3, result, received);
     if (!received || result.bytes[31:8] != 24'h0c0000) begin
       fail($sformatf("a frame to an unused node came back changed: %08h", result.bytes));
     end
+
+    // A write to node 15 reaches the bank nodes, not the top, whose SEED_HIGH shares the address of CORRECTED
+    $display("cycle %0d: write to node 15", cycle);
     ring_write(15, 8'h03, 8'h00);
+    ring_expect(0, 8'h03, 8'h01, 8'hff, "SEED_HIGH after a write to node 15");
+    wait_cycles(60);
+    ring_expect(4, 8'h03, 8'h00, 8'hff, "CORRECTED of bank 3 after a write to node 15");
+    check_seed_bank(3, 9, "seed after a write to node 15");
 
     // Ring reset in mid-traffic, in the middle of a frame
     $display("cycle %0d: ring reset in mid-traffic", cycle);
@@ -1152,6 +1437,8 @@ module hub_tb;
     repeat (5) @(negedge ring_clk);
     #(2.3);
     ring_rst_n = 1;
+    release_ring_cycle = ring_cycle;
+    model.ring_reset();
     ring_frames.delete();
 
     // An access in the first ring cycle after the release, then one after the synchronizer
@@ -1163,13 +1450,24 @@ module hub_tb;
     end
     $display("cycle %0d: first ring access after the release %s", cycle,
              received ? (result.length == 3 ? "answered" : "passed short") : "was dropped");
+
+    // A ring copy of core state reads 0 or its value before the first refresh
+    ring_read(4, 8'h03, early);
+    $display("cycle %0d: CORRECTED of bank 3 reads %02h %0d ring cycles after the ring reset", cycle, early,
+             ring_cycle - release_ring_cycle);
+    if (early != 0 && early != 1) begin
+      fail($sformatf("CORRECTED of bank 3 reads %02h before its first refresh, neither 0 nor 1", early));
+    end
     ring_expect(0, 8'h00, 8'h48, 8'hff, "top ID after the ring reset");
 
-    // Registers at their defaults, core copies unchanged
-    ring_expect(0, 8'h01, 8'h00, 8'hff, "CONTROL after ring reset");
+    // Registers at their defaults
     ring_expect(0, 8'h02, 8'h00, 8'hff, "SEED_LOW after ring reset");
     ring_expect(0, 8'h03, 8'h00, 8'hff, "SEED_HIGH after ring reset");
     ring_expect(3, 8'h01, 8'h01, 8'hff, "bank 2 CONTROL after ring reset");
+    wait_ring_copies();
+
+    // Core state and its copies unchanged by the ring reset
+    ring_expect(0, 8'h01, 8'h01, 8'hff, "CONTROL reads the core's filtering mode after a ring reset");
     ring_expect(0, 8'h04, 8'h00, 8'h01, "STATUS: the core still filters after a ring reset");
     ring_expect(4, 8'h03, 8'h01, 8'hff, "CORRECTED of bank 3 kept over a ring reset");
     wait_cycles(600);
@@ -1215,20 +1513,47 @@ module hub_tb;
     expect_targets(6, OP_INV_PAGE, 4, 10, 2, 0, ALL_AGENTS, "by page in a poisoned set");
     expect_targets(6, OP_INV_PAGE, 4, 11, 0, 0, agent_bits(5), "by page in the next set of the bank");
     sync_and_wait(6);
+    wait_cycles(60);
+    ring_expect(5, 8'h05, 8'h01, 8'hff, "PARITY after one tag parity error");
+
+    // Victims of a set whose way 3 is poisoned: ways 0, 2 and 1, then way 2 past the poisoned way 3
+    $display("cycle %0d: replacement around poisoned ways", cycle);
     void'(fill_at(7, 4, 10, 5, 0));
     wait_quiet(5, 1000);
     expect_targets(6, OP_INV_PAGE, 4, 10, 1, 0, ALL_AGENTS, "by page in a poisoned set after a fill");
+
+    // The context of the poisoned way does not hit and takes another way
+    void'(fill_at(9, 4, 10, 3, 0));
+    wait_quiet(5, 1000);
+    void'(fill_at(10, 4, 10, 6, 0));
+    wait_quiet(5, 1000);
+    inject(4, INJECT_PARITY);
+    void'(fill_at(11, 4, 10, 7, 0));
+    wait_quiet(5, 1000);
+    expect_targets(6, OP_INV_PAGE, 4, 10, 7, 0, ALL_AGENTS, "by page in a set with two poisoned ways");
+
+    // Ways 2 and 3 poisoned: the walk turns to ways 1 and 0
+    void'(fill_at(12, 4, 10, 8, 0));
+    wait_quiet(5, 1000);
+    void'(fill_at(13, 4, 10, 9, 0));
+    wait_quiet(5, 1000);
     sync_and_wait(6);
+    wait_quiet(300, 4000);
+    settle_shadow();
     wait_cycles(60);
-    ring_read(5, 8'h05, value);
-    if (value == 0) begin
-      fail("PARITY of bank 4 did not count the tag parity error");
-    end
+    ring_expect(5, 8'h05, 8'h02, 8'hff, "PARITY after two tag parity errors");
     ring_write(5, 8'h05, 8'h00);
     wait_cycles(60);
     ring_expect(5, 8'h05, 8'h00, 8'hff, "PARITY after a clearing write");
-    set_filter(0);
-    flush_table();
+
+    // Flush while filtering, by a read-modify-write of CONTROL: the hub returns to broadcast mode
+    $display("cycle %0d: flush while filtering", cycle);
+    ring_read(0, 8'h01, value);
+    if (value != 8'h01) begin
+      fail($sformatf("CONTROL reads %02h while the hub filters", value));
+    end
+    flush_table(value);
+    expect_targets(6, OP_INV_PAGE, 4, 11, 0, 0, ALL_AGENTS, "by page after a flush while filtering");
     void'(pool.send_invalidation(0, OP_INV_ALL, 0, 0, 0));
     sync_and_wait(0);
     set_filter(1);
@@ -1261,6 +1586,27 @@ module hub_tb;
     wait_cycles(60);
     ring_expect(6, 8'h03, 8'h00, 8'hff, "CORRECTED with COUNT off");
     ring_write(6, 8'h01, 8'h01);
+    sync_and_wait(15);
+
+    // A rewrite within three cycles removes the injected error; one six cycles later meets it
+    $display("cycle %0d: rewrite of a word with an injected error", cycle);
+    wait_cycles(40);
+    for (int variant = 0; variant < 2; variant++) begin
+      int distance;
+      bit [7:0] corrected_before;
+      distance = variant ? 6 : 2;
+      ring_read(6, 8'h03, corrected_before);
+      inject(5, INJECT_SINGLE);
+      void'(fill_at(1 + 2 * variant, 5, 4 + variant, 0, 0));
+      fillers(distance - 1);
+      void'(fill_at(2 + 2 * variant, 5, 4 + variant, 0, 0));
+      wait_quiet(5, 1000);
+      expect_targets(15, OP_INV_PAGE, 5, 4 + variant, 0, 0, agent_bits(1 + 2 * variant, 2 + 2 * variant),
+                     $sformatf("by page after a rewrite at distance %0d", distance));
+      wait_cycles(60);
+      ring_expect(6, 8'h03, corrected_before + (variant ? 8'd1 : 8'd0), 8'hff,
+                  $sformatf("CORRECTED after a rewrite at distance %0d", distance));
+    end
     sync_and_wait(15);
 
     // Double-bit bitmap error: broadcast, then the broadcast bit stays
@@ -1314,40 +1660,24 @@ module hub_tb;
     wait_quiet(300, 4000);
     settle_shadow();
 
-    // A fill acknowledgment held on port 2 while port 0 evicts the context: the agent
-    // walks once without installing, and the sync waits for that walk
-    $display("cycle %0d: fill acknowledgment held while another port evicts", cycle);
-    for (int variant = 0; variant < 2; variant++) begin
-      int set;
-      set = 9 + variant;
-      mesh.cpl_hold[2] = 1;
-      void'(fill_at(40, 5, set, 0, 2));
-      wait_cycles(40);
-      for (int i = 1; i < 5; i++) begin
-        void'(fill_at(i, 5, set, i, 0));
-      end
-      wait_cycles(80);
-      evict_sync = pool.send_sync(5);
-      port1_sync = null;
-      if (variant == 1) begin
-        void'(invalidate_at(16, OP_INV_PAGE, 5, set, 0, 2));
-        port1_sync = pool.send_sync(16);
-      end
-      wait_cycles(300);
-      if (evict_sync.done) begin
-        fail("port 0 sync done while agent 40 still owed the walk of the evicted context");
-      end
-      mesh.cpl_hold[2] = 0;
-      wait_sync(evict_sync, 2000);
-      if (port1_sync != null) begin
-        wait_sync(port1_sync, 2000);
-      end
-      wait_quiet(20, 4000);
-      if (variant == 0 && pool.walks_used_once[40] != 1) begin
-        fail($sformatf("agent 40 used %0d walks of the evicted context once, expected 1", pool.walks_used_once[40]));
-      end
-      settle_shadow();
+    // A fill acknowledgment held on port 2 while port 0 evicts the context and port 1
+    // invalidates it by page: neither sync waits for the fill acknowledgment
+    $display("cycle %0d: fill acknowledgment held while other ports evict and invalidate", cycle);
+    mesh.cpl_hold[2] = 1;
+    void'(fill_at(40, 5, 10, 0, 2));
+    wait_cycles(40);
+    for (int i = 1; i < 5; i++) begin
+      void'(fill_at(i, 5, 10, i, 0));
     end
+    void'(invalidate_at(16, OP_INV_PAGE, 5, 10, 0, 2));
+    port1_sync = pool.send_sync(16);
+    wait_cycles(40);
+    evict_sync = pool.send_sync(5);
+    wait_sync(evict_sync, 1500);
+    wait_sync(port1_sync, 1500);
+    mesh.cpl_hold[2] = 0;
+    wait_quiet(20, 4000);
+    settle_shadow();
 
     // Fill and invalidation of one context from two ports, zero to three cycles apart
     $display("cycle %0d: fill and invalidation of one context from two ports", cycle);
@@ -1363,6 +1693,52 @@ module hub_tb;
       wait_quiet(10, 2000);
     end
     settle_shadow();
+
+    // Requests of an agent above 55, or on a port other than the agent's home port, are dropped
+    $display("cycle %0d: requests from an unknown agent or a foreign port", cycle);
+    context_id = context_at(1, 20, 0);
+    pool.send_raw_on(0, 60, ingress_word(OP_FILL, 60, context_id[31:16], context_id[15:0], 0, 8'h21), 0);
+    pool.send_raw_on(0, 20, ingress_word(OP_FILL, 20, context_id[31:16], context_id[15:0], 0, 8'h22), 0);
+    pool.send_raw_on(3, 5, ingress_word(OP_SYNC, 5, 0, 0, 0, 8'h23), 0);
+    pool.send_raw_on(1, 63, ingress_word(OP_SYNC, 63, 0, 0, 0, 8'h24), 0);
+    wait_quiet(20, 2000);
+    expect_targets(2, OP_INV_PAGE, 1, 20, 0, 0, 0, "by page of a context filled only from a foreign port or agent");
+    sync_and_wait(2);
+    void'(fill_at(30, 1, 21, 0, 0));
+    wait_quiet(20, 2000);
+    context_id = context_at(1, 21, 0);
+    pool.send_raw_on(2, 3, ingress_word(OP_INV_PAGE, 3, context_id[31:16], context_id[15:0], 0, 8'h00), 0);
+    pool.send_raw_on(1, 58, ingress_word(OP_INV_ALL, 58, 0, 0, 0, 8'h00), 0);
+    pool.send_raw_on(2, 14, ingress_word(OP_INV_ASID, 14, context_id[31:16], context_id[15:0], 0, 8'h00), 0);
+    wait_quiet(20, 2000);
+    if (pool.holders_of(context_id[31:16], context_id[15:0]) != 1) begin
+      fail("agent 30 lost its translation to an invalidation from a foreign port");
+    end
+
+    // Acknowledgments on a foreign port or of an unknown agent do not count
+    pool.ack_delay_min[30] = 300;
+    pool.ack_delay_max[30] = 300;
+    void'(pool.send_invalidation(2, OP_INV_ALL, 0, 0, 0));
+    port0_sync = pool.send_sync(2);
+    for (int c = 0; c < 200 && (port0_sync.request.sync == null || model.entry[port0_sync.request.sync.id].pending != agent_bits(30)); c++) begin
+      @(step_done);
+    end
+    if (port0_sync.request.sync == null) begin
+      fail("the sync of agent 2 was not sent");
+    end else begin
+      pool.send_raw_on(0, 30, ingress_word(OP_SYNC_ACK, 30, 0, 0, 0, {4'b0, 4'(port0_sync.request.sync.id)}), 1);
+      pool.send_raw_on(1, 60, ingress_word(OP_SYNC_ACK, 60, 0, 0, 0, {4'b0, 4'(port0_sync.request.sync.id)}), 1);
+      pool.send_raw_on(2, 62, ingress_word(OP_RESTART_ACK, 62, 0, 0, 0, model.generation), 1);
+    end
+    wait_cycles(120);
+    if (port0_sync.done) begin
+      fail("sync done on an acknowledgment of agent 30 that came on port 0");
+    end
+    wait_sync(port0_sync, 1000);
+    pool.ack_delay_min[30] = 1;
+    pool.ack_delay_max[30] = 4;
+    expect_targets(2, OP_INV_PAGE, 1, 21, 0, 0, agent_bits(30), "by page after dropped invalidations from foreign ports");
+    sync_and_wait(2);
   endtask
 
   // Two operations at a given distance in one bank, with fillers to bank 0 between them
@@ -1447,6 +1823,12 @@ module hub_tb;
   endtask
 
   task automatic test_random();
+
+    // Small mesh stop buffers, down to one entry with the second seed: an unsent message
+    // with no targets must use no credit
+    mesh.inv_depth[1] = 2;
+    mesh.inv_depth[3] = (seed_value == 1) ? 3 : 1;
+    mesh.cpl_depth[2] = (seed_value == 1) ? 2 : 1;
     start_hub();
     leave_broadcast(0);
     for (int a = 0; a < AGENTS; a++) begin

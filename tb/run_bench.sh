@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=0.909
 mkdir -p "$build"
 
