@@ -291,7 +291,8 @@ do-floorplan-hub:
 
 # Hub placement
 place-hub: floorplan-hub
-	@$(STAGE) $(HUB_BUILD)/place.hash $(HUB_BUILD)/floorplan.odb flow/hub/config.mk tools/tools.mk \
+	@$(STAGE) $(HUB_BUILD)/place.hash $(HUB_BUILD)/floorplan.odb flow/hub/config.mk \
+	  flow/scripts/hub_stations.tcl flow/scripts/hub_detail_place_pre.tcl tools/tools.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-place-hub
 
 do-place-hub:

@@ -29,6 +29,9 @@ export HUB_CHANNEL        = 10.0
 # the stations are placed by hand: 8 x 144 bus wires with about two
 # repeaters each take some 250 um2, or 5% of the spine and edge rows.
 export HUB_EAST_DENSITY   = 10
+# The stations take about 9% of the spine, and the repeaters of 8 x 144
+# bus wires about 5% more.
+export HUB_SPINE_DENSITY  = 15
 export HUB_SPINE          = 12.0
 export HUB_EDGE           = 4.0
 export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/hub_outline.tcl

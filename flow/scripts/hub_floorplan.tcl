@@ -41,14 +41,23 @@ foreach name $banks {
 puts "hub floorplan: [llength $banks] banks placed"
 
 # Keep the top's logic in the west strip
-# East of the strip only the stations and the bus repeaters belong, so a
-# partial blockage there holds the cell density down to what they need.
-# Without it, placement pulls the capture registers and the stores after
-# them towards the stations, far from the egress ports. The blockage is
-# removed again before detailed placement.
+# East of the strip only the stations and the bus repeaters belong, so
+# partial blockages there hold the cell density down to what they need.
+# Without them, placement pulls the capture registers and the stores after
+# them towards the stations, far from the egress ports. The stations alone
+# fill about 9% of the spine, so the spine gets a limit of its own that
+# leaves room for the repeaters. Under the common limit the spine was full,
+# and the repeaters of the far columns went to the edge rows, a detour of
+# some 500 um over the banks. The blockages are removed again before
+# detailed placement.
 set east [expr {$::env(HUB_WEST_STRIP) + $channel}]
-create_blockage -region [list $east 0 $die_width $die_height] -max_density $::env(HUB_EAST_DENSITY)
-puts [format "hub floorplan: cells east of %.1f um held to %s%% density" $east $::env(HUB_EAST_DENSITY)]
+set spine_low [expr {$edge + $height}]
+set spine_high [expr {$spine_low + $::env(HUB_SPINE)}]
+create_blockage -region [list $east 0 $die_width $spine_low] -max_density $::env(HUB_EAST_DENSITY)
+create_blockage -region [list $east $spine_high $die_width $die_height] -max_density $::env(HUB_EAST_DENSITY)
+create_blockage -region [list $east $spine_low $die_width $spine_high] -max_density $::env(HUB_SPINE_DENSITY)
+puts [format "hub floorplan: cells east of %.1f um held to %s%% density, %s%% in the spine" \
+  $east $::env(HUB_EAST_DENSITY) $::env(HUB_SPINE_DENSITY)]
 
 # Rank a port within its group list, then by bit
 proc rank_ports {names groups} {
