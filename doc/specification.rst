@@ -303,7 +303,7 @@ Units
    * - request and response stations
      - one register each way per bank in the spine channel
    * - in-flight store
-     - ``INFLIGHT_DEPTH`` entries (16): operation, context, page, and targets once known, for every invalidation request until it leaves
+     - ``INFLIGHT_DEPTH`` entries (9): operation, context, page, and targets once known, for every invalidation request until its message is taken into the egress stage
    * - fill slots
      - 10 per port: agent and tag of each fill until its acknowledgment leaves
    * - eviction buffer
@@ -339,6 +339,13 @@ write ports and four read ports. The split costs nothing in size, because a shar
 buffer must also hold 32 reservations to keep four fills per cycle in flight: a
 buffer sized from the occupancy of stored evictions alone would cap the fill rate
 at its size divided by the eight cycles of a fill's round trip.
+
+The depth of the in-flight store moves the top's size most. The plan put it at 16,
+with 8 to 32 accepted; it is set to 9, the smallest depth at which the sustained
+workload still measures one invalidation per cycle (at 8 the rate falls to 0.89),
+because the top stands far above its cell estimate. A depth of 9 also bounds the
+invalidations in flight hub-wide to 9, plus one waiting in each port's egress
+stage.
 
 At most one invalidation request and one sync request issue per cycle across the
 four ports, which matches the required rate of one invalidation per cycle. The

@@ -484,6 +484,9 @@ module hub_tb;
     pool.core_reset();
     reset_assert_cycle = 0;
     wait_cycles(4);
+    // Hold the ring reset across three ring clock edges, so that the reset
+    // synchronizer clears even from an arbitrary power-up state
+    repeat (3) @(posedge ring_clk);
     #(1.1);
     ring_rst_n = 1;
     wait_cycles(3);

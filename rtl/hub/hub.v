@@ -1,7 +1,7 @@
 // TLB invalidation hub top level
 
 module hub #(
-  parameter INFLIGHT_DEPTH = 16,
+  parameter INFLIGHT_DEPTH = 9,
   parameter EVICT_DEPTH = 36
 ) (
   input  wire         core_clk,
