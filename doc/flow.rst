@@ -166,8 +166,12 @@ density of 0.60 and by the core height (about 100 um), four bank columns parted
 by 10 um channels, a 12 um spine channel between the two rows, and 4 um edges.
 During global placement a partial blockage east of the strip holds the density
 there to 10%, so the top's logic stays west; it is removed before detailed
-placement. ``flow/scripts/hub_stations.tcl`` places each bank's station
-registers in the spine rows next to that bank.
+placement. The spine has a limit of its own (``HUB_SPINE_DENSITY``, 15%), because
+the stations alone fill about 9% of it and the repeaters of the buses need the
+rest. ``flow/scripts/hub_stations.tcl`` places each bank's station registers in
+the spine rows next to that bank, and ``flow/scripts/hub_detail_place_pre.tcl``
+moves every cell east of the strip that lies outside the spine into the nearest
+spine row before detailed placement.
 
 ``flow/scripts/hub_floorplan.tcl`` places bank ``k`` in column ``k % 4``,
 counted from the west logic, and in row ``k / 4``, the north row first. The

@@ -268,7 +268,9 @@ the acknowledgment class.
 A request-class message is dropped in the same way (taken, credit returned, nothing
 else) when its agent is above 55, when it arrives on a port other than its agent's
 home port, or when its agent's restart acknowledgment of the current generation has
-not arrived since the last core reset (section Core reset).
+not arrived since the last core reset (section Core reset). The last test is made as
+the message passes the ingress port register, in the agent's own order, so a
+request right behind the restart acknowledgment is taken.
 
 Invalidation operations:
 
@@ -520,7 +522,11 @@ acts as an invalidate-all at every agent. After the reset the hub sends a restar
 message on each of the four ports, each as that port's first message, with the
 hub's restart generation in the low eight bits of the page field (message bits 63:56). The generation is
 cleared by a ring reset and advances by one at the end of every core reset, so two
-core resets in a row have different generations.
+core resets in a row have different generations. A ring reset while some agent
+has not answered the restart (STATUS bit 2) makes the answers still on their way
+stale, and those agents stay dropped until the next core reset, so software resets
+the ring alone only while STATUS bit 2 is clear. After power-on, with both resets
+asserted, the first generation is 0.
 
 An agent that receives a restart drops every translation and cancels every install
 and walk, as for an invalidate-all. It drops every acknowledgment that it has not

@@ -37,7 +37,7 @@ Top node (node 0)
      - CONTROL
      - read, write
      - 0x00
-     - Bit 0 FILTER: 1 sends invalidations only to recorded agents, 0 is broadcast mode; it reads as the core's mode, which a core reset and a flush return to 0. Bit 1 FLUSH: writing 1 sends a flush through every bank and returns the core to broadcast mode; it reads as 0.
+     - Bit 0 FILTER: 1 sends invalidations only to recorded agents, 0 is broadcast mode; it reads as the core's mode, which a core reset and a flush return to 0. Bit 1 FLUSH: writing 1 sends a flush through every bank and returns the core to broadcast mode, also when bit 0 is written as 1 in the same write; it reads as 0.
    * - 0x02
      - SEED_LOW
      - read, write

@@ -355,7 +355,13 @@ priority over its port's next request until its order queue has room.
 
 The message of an operation is chosen at edge 10 and loaded into the egress
 register at edge 11. An invalidation, eviction or sync takes an invalidation credit
-when it is chosen, and keeps it if its targets turn out empty.
+when it is chosen. If its targets turn out empty, nothing is sent and the credit is
+given back two cycles after the choice; the refund comes from registered flags, so
+no reduction of the 56 target bits lies in the credit path.
+
+The answers to the hub's own bank operations are registered once more before the
+epoch control, so an epoch close and a flush take one cycle more than a lookup's
+round trip.
 
 
 Clocks and resets
@@ -394,7 +400,14 @@ margin under the cap. The bank's insertion is written into its timing views, and
 top's trunk is balanced against it.
 
 Both resets are asserted asynchronously and released through a two-stage reset
-synchronizer in the top. Every other flop is reset synchronously, because the
+synchronizer in the top. The ring node, the crossings and the synchronizers treat
+an unknown reset level as asserted. The restart generation (an 8-bit count in the
+top) is held in flops that the core reset does not clear; the ring reset, brought
+into the core domain through a synchronizer, clears it, and it advances when a core
+reset ends. A core reset can be shorter than one ring cycle, so a flag in the core
+domain stays low for 32 core cycles after it and holds the ring side of the
+copy-back crossings in reset through a synchronizer; the ring copies of core state
+then read 0 until their first refresh. Every other flop is reset synchronously, because the
 ASAP7 scan flops have no asynchronous reset. The synchronized core reset reaches
 each bank through the request station, so the banks see a synchronous reset a
 few cycles after the top. The top does not send a bank request during that time,
