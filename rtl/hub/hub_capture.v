@@ -47,9 +47,6 @@ module hub_capture #(
 
   localparam LAST = 8;
 
-  integer bank;
-  integer port;
-
   reg [7:0]                         capture_valid;
   reg [767:0]                       capture_data;
   reg [7:0]                         capture_empty;
@@ -64,7 +61,9 @@ module hub_capture #(
   // Capture the responses from the stations
   // The eviction kind of each port's fill is decoded on the way in because the
   // steering needs it early in the next cycle.
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_1
+    integer port;
+
     if (!rst_n) begin
       capture_valid <= 8'd0;
       fill_capture_evict <= 4'd0;
@@ -109,7 +108,9 @@ module hub_capture #(
   // Decode the arriving entry and the captured slots one stage ahead
   wire [INDEX_WIDTH-1:0] inv_early_id = inv_line_id[(LAST-2)*INDEX_WIDTH +: INDEX_WIDTH];
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_2
+    integer port;
+
     if (!rst_n) begin
       inv_arrive_select <= {DEPTH{1'b0}};
       fill_capture_select <= {4*FILL_SLOTS{1'b0}};
@@ -140,7 +141,9 @@ module hub_capture #(
 
   assign inv_capture_empty = capture_empty[inv_bank];
 
-  always @* begin
+  always @* begin : loop_3
+    integer port;
+
     inv_capture_targets = inv_bitmap[56:1] | {56{inv_bitmap[0]}};
     shadow_ports0 = 4'd0;
     shadow_ports1 = 4'd0;
@@ -167,7 +170,9 @@ module hub_capture #(
   // They are registered once more, so that the epoch control's decisions do
   // not share a cycle with the wire from the capture registers. One cycle
   // more on an epoch close or a flush does not matter.
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_4
+    integer bank;
+
     if (!rst_n) begin
       switch_answers <= 8'd0;
       clear_answers <= 8'd0;

@@ -29,8 +29,6 @@ module hub_evict #(
 
   localparam GROUP = DEPTH / 4;
 
-  integer port;
-  integer slot;
   genvar  p;
   genvar  e;
 
@@ -42,7 +40,10 @@ module hub_evict #(
   wire [DEPTH*88-1:0] entry_bus;
 
   // Find the lowest free entry of each port's group
-  always @* begin
+  always @* begin : loop_1
+    integer port;
+    integer slot;
+
     for (port = 0; port < 4; port = port + 1) begin
       alloc_index[port * 4 +: 4] = 4'd0;
       for (slot = GROUP - 1; slot >= 0; slot = slot - 1) begin
@@ -54,7 +55,10 @@ module hub_evict #(
   end
 
   // Take an entry for an eviction and give it back when the eviction leaves
-  always @* begin
+  always @* begin : loop_2
+    integer port;
+    integer slot;
+
     alloc_select = {DEPTH{1'b0}};
     leave_select = {DEPTH{1'b0}};
     for (port = 0; port < 4; port = port + 1) begin
@@ -81,7 +85,9 @@ module hub_evict #(
   reg [3:0]  room_kept;
   reg [3:0]  room_taken;
 
-  always @* begin
+  always @* begin : loop_3
+    integer port;
+
     for (port = 0; port < 4; port = port + 1) begin
       used_kept[port * 4 +: 4] = used[port * 4 +: 4]
                                  - {3'd0, capture_valid[port] & ~capture_evict[port]}
@@ -92,7 +98,9 @@ module hub_evict #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_4
+    integer port;
+
     if (!rst_n) begin
       used <= 16'd0;
       room <= 4'b1111;
@@ -110,7 +118,9 @@ module hub_evict #(
   end
 
   // Rebuild the victim's ASID from its table index
-  always @* begin
+  always @* begin : loop_5
+    integer port;
+
     for (port = 0; port < 4; port = port + 1) begin
       write_word[port * 88 +: 16] = capture_vmid[port * 16 +: 16];
       write_word[port * 88 + 16 +: 6] = capture_asid[port * 16 + 10 +: 6];
@@ -146,7 +156,10 @@ module hub_evict #(
   // Read each port's eviction for its egress
   reg [87:0] read_word;
 
-  always @* begin
+  always @* begin : loop_6
+    integer port;
+    integer slot;
+
     for (port = 0; port < 4; port = port + 1) begin
       read_word = 88'd0;
       for (slot = 0; slot < GROUP; slot = slot + 1) begin

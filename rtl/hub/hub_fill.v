@@ -31,15 +31,15 @@ module hub_fill #(
   output wire [3:0]       read_evict_index
 );
 
-  integer slot;
-
   reg [SLOTS-1:0] busy;
   reg [13:0]      requester [0:SLOTS-1];
   reg [3:0]       evict_index [0:SLOTS-1];
   reg [SLOTS-1:0] evict_empty;
 
   // Find the lowest free slot
-  always @* begin
+  always @* begin : loop_1
+    integer slot;
+
     free_index = 4'd0;
     for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
       if (!busy[slot]) begin
@@ -53,7 +53,9 @@ module hub_fill #(
   // issue only selects between two flags.
   reg free_two;
 
-  always @* begin
+  always @* begin : loop_2
+    integer slot;
+
     free_two = 1'b0;
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
       if (!busy[slot] && (slot[3:0] != free_index)) begin
@@ -86,7 +88,9 @@ module hub_fill #(
   end
 
   // Record the requester at issue and the outcome at capture
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_3
+    integer slot;
+
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
       if (alloc_select[slot]) begin
         requester[slot] <= {alloc_agent, alloc_tag};
@@ -105,7 +109,9 @@ module hub_fill #(
   reg        read_empty_bit;
   reg [3:0]  read_index;
 
-  always @* begin
+  always @* begin : loop_4
+    integer slot;
+
     read_requester = 14'd0;
     read_evict_bit = 1'b0;
     read_empty_bit = 1'b0;

@@ -39,7 +39,6 @@ module hub_inflight #(
   output reg  [7:0]             count
 );
 
-  integer entry;
   genvar  e;
 
   reg [DEPTH-1:0]       busy;
@@ -53,7 +52,9 @@ module hub_inflight #(
   // for the next cycle, so the late issue only selects between two flags.
   reg free_two;
 
-  always @* begin
+  always @* begin : loop_1
+    integer entry;
+
     free_two = 1'b0;
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin
       if (!busy[entry] && (entry[INDEX_WIDTH-1:0] != free_index)) begin
@@ -70,7 +71,9 @@ module hub_inflight #(
     end
   end
 
-  always @* begin
+  always @* begin : loop_2
+    integer entry;
+
     free_index = {INDEX_WIDTH{1'b0}};
     for (entry = DEPTH - 1; entry >= 0; entry = entry - 1) begin
       if (!busy[entry]) begin
@@ -130,7 +133,9 @@ module hub_inflight #(
   wire [DEPTH-1:0] write_select = write_valid ? ({{(DEPTH-1){1'b0}}, 1'b1} << write_index) : {DEPTH{1'b0}};
   wire [DEPTH-1:0] capture_select = capture_valid ? ({{(DEPTH-1){1'b0}}, 1'b1} << capture_id) : {DEPTH{1'b0}};
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_3
+    integer entry;
+
     if (!rst_n) begin
       done <= {DEPTH{1'b0}};
     end else begin
@@ -146,7 +151,9 @@ module hub_inflight #(
 
   // Flag the entries whose targets are empty
   // An entry without a lookup targets every agent, so it is never empty.
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_4
+    integer entry;
+
     if (!rst_n) begin
       empty <= {DEPTH{1'b0}};
     end else begin
@@ -202,7 +209,9 @@ module hub_inflight #(
   reg  [71:0]      read_context;
   reg  [55:0]      read_stored;
 
-  always @* begin
+  always @* begin : loop_5
+    integer entry;
+
     read_context = 72'd0;
     read_stored = 56'd0;
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin

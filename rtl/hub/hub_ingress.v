@@ -75,9 +75,10 @@ module hub_ingress #(
 
   // Find the sender among the port's own agents
   reg [13:0] port_home;
-  integer    slot;
 
-  always @* begin
+  always @* begin : loop_1
+    integer slot;
+
     for (slot = 0; slot < 14; slot = slot + 1) begin
       port_home[slot] = (port_agent == FIRST_AGENT + slot[5:0]);
     end

@@ -20,8 +20,6 @@ module hub_merge #(
   output reg                    read_bypass
 );
 
-  integer port;
-
   // Choose one in-flight message per cycle
   hub_arbiter u_inflight_arbiter (
     .clk     (clk),
@@ -45,7 +43,9 @@ module hub_merge #(
   // multiplexer of the next cycle starts from flops.
   reg bypass_next;
 
-  always @* begin
+  always @* begin : loop_1
+    integer port;
+
     release_id = {INDEX_WIDTH{1'b0}};
     bypass_next = 1'b0;
     for (port = 0; port < 4; port = port + 1) begin

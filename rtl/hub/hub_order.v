@@ -32,7 +32,6 @@ module hub_order #(
   reg [4:0] write_pointer;
   reg [4:0] stored;
   reg [5:0] count;
-  integer   slot;
 
   // Merge the two sources of tickets
   wire       push_any = push | hub_push;
@@ -91,7 +90,9 @@ module hub_order #(
   // Read the oldest stored ticket
   reg [7:0] next_word;
 
-  always @* begin
+  always @* begin : loop_1
+    integer slot;
+
     next_word = 8'd0;
     for (slot = 0; slot < STORE; slot = slot + 1) begin
       if (read_pointer == slot[4:0]) begin

@@ -73,8 +73,6 @@ module hub_steer #(
   localparam [2:0] KIND_FILL = 3'd2;
   localparam [2:0] KIND_SYNC = 3'd3;
 
-  integer port;
-  integer bank;
   genvar  b;
 
   // Check each head against its resources
@@ -101,7 +99,10 @@ module hub_steer #(
   reg  [7:0]  bank_advance;
   reg  [3:0]  bank_won;
 
-  always @* begin
+  always @* begin : loop_1
+    integer port;
+    integer bank;
+
     for (bank = 0; bank < 8; bank = bank + 1) begin
       for (port = 0; port < 4; port = port + 1) begin
         bank_request[bank * 4 + port] = eligible[port] & wants_bank[port] & head_bank_select[port * 8 + bank] & ~hub_operation;
@@ -121,7 +122,9 @@ module hub_steer #(
     end
   endgenerate
 
-  always @* begin
+  always @* begin : loop_2
+    integer bank;
+
     bank_won = 4'd0;
     for (bank = 0; bank < 8; bank = bank + 1) begin
       bank_won = bank_won | bank_grant[bank * 4 +: 4];
@@ -153,7 +156,9 @@ module hub_steer #(
   );
 
   // Issue the heads that won everything they need
-  always @* begin
+  always @* begin : loop_3
+    integer bank;
+
     issue = (head_is_fill & bank_won) | (wants_inflight & inflight_grant) | (head_is_sync & sync_grant);
     for (bank = 0; bank < 8; bank = bank + 1) begin
       bank_advance[bank] = |(bank_grant[bank * 4 +: 4] & issue);
@@ -164,7 +169,10 @@ module hub_steer #(
   reg [7:0]   launch_valid_next;
   reg [383:0] launch_data_next;
 
-  always @* begin
+  always @* begin : loop_4
+    integer port;
+    integer bank;
+
     for (bank = 0; bank < 8; bank = bank + 1) begin
       launch_valid_next[bank] = hub_operation | bank_advance[bank];
       launch_data_next[bank * 48 +: 48] = hub_operation ? hub_word : 48'd0;
@@ -193,7 +201,9 @@ module hub_steer #(
   assign fill_alloc = issue & head_is_fill;
   assign fill_lane_valid = issue & head_is_fill;
 
-  always @* begin
+  always @* begin : loop_5
+    integer port;
+
     for (port = 0; port < 4; port = port + 1) begin
       if (head_is_fill[port]) begin
         push_kind[port * 3 +: 3] = KIND_FILL;
@@ -214,7 +224,9 @@ module hub_steer #(
   assign inv_lane_valid = |(inflight_grant & (head_is_page | head_is_asid));
   assign tracker_alloc = |sync_grant;
 
-  always @* begin
+  always @* begin : loop_6
+    integer port;
+
     inflight_alloc_op = 4'd0;
     inflight_alloc_vmid = 16'd0;
     inflight_alloc_asid = 16'd0;

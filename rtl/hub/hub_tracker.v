@@ -35,9 +35,6 @@ module hub_tracker (
   localparam ENTRIES = 16;
   localparam REQUESTERS = 12;
 
-  integer entry;
-  integer port;
-  integer agent;
   genvar  e;
 
   reg [ENTRIES-1:0]    busy;
@@ -53,7 +50,9 @@ module hub_tracker (
   wire [ENTRIES*14-1:0] requester_bus;
 
   // Find the lowest free requester entry
-  always @* begin
+  always @* begin : loop_1
+    integer entry;
+
     free_index = 4'd0;
     for (entry = REQUESTERS - 1; entry >= 0; entry = entry - 1) begin
       if (!busy[entry]) begin
@@ -101,7 +100,10 @@ module hub_tracker (
   // Decode the acknowledgments of each port's own restarted agents
   reg [55:0] ack_select [0:3];
 
-  always @* begin
+  always @* begin : loop_2
+    integer port;
+    integer agent;
+
     for (port = 0; port < 4; port = port + 1) begin
       ack_select[port] = 56'd0;
       for (agent = port * 14; agent < port * 14 + 14; agent = agent + 1) begin
@@ -118,7 +120,9 @@ module hub_tracker (
   reg [55:0] send_targets;
   reg        send_empty;
 
-  always @* begin
+  always @* begin : loop_3
+    integer port;
+
     send_any = 1'b0;
     send_id = 4'd0;
     send_targets = 56'd0;
@@ -136,7 +140,10 @@ module hub_tracker (
   // Clear the acknowledged agents
   reg [ENTRIES*56-1:0] clear_bits;
 
-  always @* begin
+  always @* begin : loop_4
+    integer entry;
+    integer port;
+
     clear_bits = {ENTRIES*56{1'b0}};
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       for (port = 0; port < 4; port = port + 1) begin
@@ -149,7 +156,9 @@ module hub_tracker (
   reg [ENTRIES*56-1:0] pending_next;
   reg [ENTRIES-1:0]    pending_empty;
 
-  always @* begin
+  always @* begin : loop_5
+    integer entry;
+
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       if (send_any & (send_id == entry[3:0])) begin
         pending_next[entry * 56 +: 56] = send_targets;
@@ -160,7 +169,9 @@ module hub_tracker (
   end
 
   // Keep a flag per entry so that completion does not wait for the bitmap test
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_6
+    integer entry;
+
     if (!rst_n) begin
       pending <= {ENTRIES*56{1'b0}};
       pending_empty <= {ENTRIES{1'b1}};
@@ -185,7 +196,9 @@ module hub_tracker (
   reg [3:0]  take;
   reg [3:0]  bypass;
 
-  always @* begin
+  always @* begin : loop_7
+    integer port;
+
     syncdone_ready = 4'd0;
     syncdone_agent = 24'd0;
     syncdone_tag = 32'd0;
@@ -199,7 +212,9 @@ module hub_tracker (
     end
   end
 
-  always @* begin
+  always @* begin : loop_8
+    integer port;
+
     pop = hub_complete | (syncdone_ready & syncdone_taken);
     head_free = ~head_valid | pop;
     complete_select = {ENTRIES{1'b0}};
@@ -212,7 +227,9 @@ module hub_tracker (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_9
+    integer port;
+
     if (!rst_n) begin
       head_valid <= 4'd0;
       order_read <= 16'd0;
@@ -238,7 +255,9 @@ module hub_tracker (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : loop_10
+    integer port;
+
     for (port = 0; port < 4; port = port + 1) begin
       if (sync_send_valid[port] & ~bypass[port]) begin
         order_store[port * 64 + order_write[port * 4 +: 4] * 4 +: 4] <= sync_send_id[port * 4 +: 4];
@@ -259,7 +278,9 @@ module hub_tracker (
   // issue only selects between two flags.
   reg free_two;
 
-  always @* begin
+  always @* begin : loop_11
+    integer entry;
+
     free_two = 1'b0;
     for (entry = 0; entry < REQUESTERS; entry = entry + 1) begin
       if (!busy[entry] && (entry[3:0] != free_index)) begin
@@ -287,7 +308,9 @@ module hub_tracker (
   // Count the entries in use
   reg [7:0] busy_total;
 
-  always @* begin
+  always @* begin : loop_12
+    integer entry;
+
     busy_total = 8'd0;
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       busy_total = busy_total + {7'd0, busy[entry]};
