@@ -364,6 +364,39 @@ epoch control, so an epoch close and a flush take one cycle more than a lookup's
 round trip.
 
 
+Size
+----
+
+Both levels were counted at synthesis with the slow-corner libraries at 1.1 GHz,
+registers kept, module borders kept. Synthesis moves some logic across borders, so
+the counts per unit are approximate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Largest units
+   * - bank
+     - 22,000
+     - 10,476 (2,581 registers)
+     - valid, poisoned and pseudo-LRU state 4,797; compare, parity and syndrome 2,163; decision loop 1,388; write-back and shadow 765
+   * - top, in-flight depth 9
+     - 16,000
+     - 39,877 (about 14,000 registers)
+     - sync tracker 6,222; ingress units 5,580; eviction groups 5,151; egress units 4,731; order queues 3,744; fill slots 2,596; response capture 2,476; in-flight store 1,687; steering 1,257; stations 1,082
+
+The bank is half its estimate: its state is mostly in the six register files, and
+the state in flops (128 sets of valid, poisoned and pseudo-LRU bits) is small. The
+top is two and a half times its estimate, and its storage alone explains it: the
+ingress buffers (four ports of four 86-bit entries and a port register), the
+eviction groups (36 entries of 89 bits), the tracker (16 pending bitmaps of 56
+bits), the order queues, the fill slots and the eight stations each way hold about
+14,000 registers, before any multiplexer. Nothing was added or removed to move
+either count. Eight banks and the top together come to about 124,000 cells at
+synthesis, against about 192,000 in the plan.
+
 Clocks and resets
 -----------------
 

@@ -1,0 +1,112 @@
+# TLB invalidation hub
+
+The hub filters TLB invalidations for a die of 48 cores and 8 system MMUs. For each
+translation context (VMID and ASID) it records which agents have reported a fill,
+and it sends each invalidation only to those agents, as a multicast bitmap on the
+mesh port that the request came in on. A sync completes once every agent that its
+port targeted before it has acknowledged. The design is built in ASAP7 at 1.1 GHz
+as eight copies of one hardened bank partition (`bank`, six 128 x 64 register files
+each) under a top level (`hub`).
+
+![Routed bank partition](runs/bank_layout.png)
+
+The routed bank partition from run bank-route-2: the six register files in facing
+pairs along the north edge, the logic below them, and the bus, clock and ring pins
+on the spine edge at the bottom.
+
+## Targets and results
+
+The figures come from commit `FIGURES_COMMIT`, and each row names the run that
+made it. Figures on paths through the register files rest on their typical-only
+timing view and are estimates.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Latency, nearest bank (0) | at most 13 cycles | 11 | bench `test=latency` |
+| Latency, farthest bank (7) | at most 13, same as nearest | 11 | bench `test=latency` |
+| Fills per cycle, contexts spread over banks | 4 | 4.000 | bench `test=workload` |
+| Invalidations per cycle | 1 | 1.000 | bench `test=workload` |
+| Bank setup slack at SS, 5% OCV, 27 ps uncertainty | 0 or better | +41.5 ps (estimate) | sign-off, bank-route-2 |
+| Bank hold slack at FF | 0 or better | +9.0 ps | sign-off, bank-route-2 |
+| Top setup slack after placement at SS | no worse than about -45 ps | +6.3 ps | hub-place-2 |
+| Bank utilization | 52% | 51.4% placed, 52% routed | bank-route-2 |
+| Bank cells | about 22,000 (estimate) | 10,476 synthesized, 12,694 placed | bank-route-2 |
+| Top cells | about 16,000 (estimate) | about 41,000 synthesized | hub-place-2 |
+| In-flight store depth | 16 planned, 8 to 32 accepted | 9 | bench `test=workload` |
+| SLVT share | at most 25% of cells | under 3% at synthesis | synthesis |
+| Bank clock insertion and skew | within the flat 595 ps and 100 ps | 126 ps, 7.5 ps skew | sign-off, bank-route-2 |
+| Flat clock insertion and skew | at most 595 ps, 100 ps | not measured | open |
+| Static IR drop | bank 1%, top 2% | bank passes its own check; top not run | sign-off, bank |
+| Outline | about 2:1, long east-west | 537 x 171 um (3.1:1) | hub-place-2 |
+
+## Status
+
+Both levels are specified, modelled, written, verified on the RTL and placed at
+1.1 GHz. The bank is routed to GDS with its views. The design is not signed off.
+
+Closed:
+
+- The interface, the design specification, the register map and the review table,
+  with every review case settled in the specification and covered by a run.
+- The two protocol models pass (`make model`).
+- All twelve bench runs pass on the RTL in Verilator and in the four-state
+  simulator, and on the synthesized top.
+- The bank passes every check of the sign-off command that its layout allows,
+  listed in `runs/bank-route-2.rst`.
+
+Open, each with its reason in `signoff/pending`:
+
+- The top is not yet routed, so its whole sign-off run, the flat timing across both
+  levels, the bus plan's segment slacks, the flat clock and IR figures have not
+  been measured.
+- The outline is 3.1:1 rather than about 2:1: the bank's row of six register files
+  sets its width at 52% utilization (see the design specification, section
+  Floorplan).
+- Both levels are far from their cell estimates, in opposite directions; the
+  design specification gives the counts per unit.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks on both levels, the
+flow through placement of the bank with its checks and the equivalence proof, and
+the sign-off command's early checks of both levels' constraints. It closes with a
+count of passed and failed steps. Other targets:
+
+| Command | What it does |
+| --- | --- |
+| `make bench` | every testbench run on the RTL (`tb/run_bench.sh`) |
+| `make model` | the two protocol models (outside CI) |
+| `make place-bank`, `make place-hub` | synthesis, floorplan and placement of each level |
+| `make route-bank views-bank` | the bank's clock tree, routing, ECO, GDS and timing views |
+
+`build/` holds every result. Each stage is redone only when the content of its
+inputs changes.
+
+## Tools
+
+The project needs the sign-off command `signoff`, which judges every level, and the
+tools that `tools/README.rst` names for synthesis, placement and routing,
+simulation and equivalence. It also uses OpenROAD-flow-scripts with its ASAP7
+platform, Verilator, OpenROAD for the pictures, Tcl with tcllib, and Rumur for
+the protocol models.
+
+## Contents
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | Verilog of the bank (`rtl/bank`), the top (`rtl/hub`) and the shared wrappers (`rtl/common`) |
+| `models/` | the register file's simulation model |
+| `tb/` | reference model, testbench and its runs |
+| `model/` | protocol models |
+| `constraints/` | timing constraints of both levels, by mode |
+| `flow/` | flow settings and layout scripts |
+| `tools/` | tool names, options and the synthesis script |
+| `scripts/` | the project's own checks and generators |
+| `designs/` | design descriptions for the sign-off command, generated by `scripts/make_designs.tcl` |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface, register map, budgets, bus plan, review, verification, flow |
+| `runs/` | run table, run records and pictures |
