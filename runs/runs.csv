@@ -1,3 +1,5 @@
 run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,commit,note
 bank-route-1,2026-12-20,bank,detailed route,0.0114,0.0,0.0092,1,13,1915.0,0ebe57e,"10 um pin channels, light channel mouths, own register file clock driver; WNS at SS and hold at FF after the tree, with placement estimates"
 bank-route-2,2026-12-20,bank,final layout and views,0.0415,0.0,0.0090,0,0,1886.9,db651f8,"M3, M4 and M5 blockages along the register file pin edges, port buffers on the scan outputs; WNS at SS and hold at FF from sign-off on the extracted final layout"
+hub-place-1,2026-12-20,hub,placement,-0.0886,-0.67,,,,,42c73d0,"west strip derived from the netlist (100 um), registered flags on the egress and steering paths, stations in the spine; run 4 of the series reached -0.0384"
+hub-place-2,2026-12-20,hub,placement,0.0063,0.0,0.0091,,,,c0b7055,"spine density limit of 15% and cells moved into the spine; in-flight depth 16"
