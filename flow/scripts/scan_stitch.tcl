@@ -264,3 +264,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan stitch: scan outputs gated by scan_en, $removed idle tie cells removed"
+
+# Join the new buffers and gates to the supplies
+global_connect
