@@ -255,12 +255,18 @@ module hub_tracker (
     end
   end
 
+  // Decode the write slot instead of indexing the store on the left. Synthesis
+  // reads an indexed target as a shift by a negative amount, and the simulator
+  // misplaces that write for every slot but the first.
   always @(posedge clk) begin : loop_10
     integer port;
+    integer slot;
 
     for (port = 0; port < 4; port = port + 1) begin
-      if (sync_send_valid[port] & ~bypass[port]) begin
-        order_store[port * 64 + order_write[port * 4 +: 4] * 4 +: 4] <= sync_send_id[port * 4 +: 4];
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        if (sync_send_valid[port] & ~bypass[port] & (order_write[port * 4 +: 4] == slot[3:0])) begin
+          order_store[port * 64 + slot * 4 +: 4] <= sync_send_id[port * 4 +: 4];
+        end
       end
       if (take[port]) begin
         head_id[port * 4 +: 4] <= order_store[port * 64 + order_read[port * 4 +: 4] * 4 +: 4];
