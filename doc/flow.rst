@@ -21,8 +21,9 @@ it when their inputs have changed.
    make place-hub
    make check-place-bank check-floorplan-bank check-place-hub
 
-``make place-hub`` also writes the bank's views (``make abstract-bank``) and the
-hub's floorplan (``make floorplan-hub``).
+``make place-hub`` also writes the hub's floorplan (``make floorplan-hub``).
+The hub is built on the routed bank's abstract and timing views
+(``build/bank/views/``), so it needs ``make views-bank`` first.
 
 The bank goes on to a routed, final layout with the following targets.
 
@@ -38,6 +39,19 @@ the final DEF (``build/bank/final/``), and then writes the bank's abstract and
 its slow, typical and fast timing views (``build/bank/views/``), each corner in
 a session of its own. ``make picture-bank`` draws the final layout into
 ``runs/bank_layout.png``.
+
+The hub follows with its own targets.
+
+.. code-block:: sh
+
+   make cts-hub route-hub
+   make final-hub picture-hub
+
+``make cts-hub`` builds the hub's clock trees and repairs timing at the slow
+and fast corners. ``make route-hub`` routes the hub, again only from a global
+route without overflow. ``make final-hub`` adds the fill cells, merges the
+banks' GDS into the hub's and writes the final DEF and GDS
+(``build/hub/final/``). ``make picture-hub`` draws ``runs/hub_layout.png``.
 
 A stage is redone only when the content of its inputs changes. Each stage
 hashes its input files and its command into a stamp under ``build/<level>/``
@@ -170,8 +184,10 @@ placement. The spine has a limit of its own (``HUB_SPINE_DENSITY``, 15%), becaus
 the stations alone fill about 9% of it and the repeaters of the buses need the
 rest. ``flow/scripts/hub_stations.tcl`` places each bank's station registers in
 the spine rows next to that bank, and ``flow/scripts/hub_detail_place_pre.tcl``
-moves every cell east of the strip that lies outside the spine into the nearest
-spine row before detailed placement.
+moves every cell east of the first bank column that lies outside the spine
+into the nearest spine row before detailed placement. Cells in the channel
+between the strip and the first column stay there, since their wires cross no
+bank.
 
 ``flow/scripts/hub_floorplan.tcl`` places bank ``k`` in column ``k % 4``,
 counted from the west logic, and in row ``k / 4``, the north row first. The
@@ -187,6 +203,45 @@ straps above the rails and M5 straps of the west strip and spine. The M8
 straps land on every M5 strap of each bank, so the bank is fed at points no
 more than 10 um apart. M6 and M7 carry no supply, and stay free for the bank
 buses.
+
+In the spine, ``flow/scripts/hub_pdn_post.tcl`` removes every other pair of
+M5 straps with their vias, so the spine's rails meet a strap each 10.8 um. The
+via stacks from the rails to each strap take M2 and M4 tracks from the buses
+that run along the spine, and at the full pitch global routing overflowed
+there.
+
+Hub clock tree and routing
+--------------------------
+
+``core_clk`` enters at the southeast corner. The tree builder takes the
+banks' clock pins as sinks, each with the insertion of the bank's own tree
+from its slow view (about 120 ps), and balances them against the top's
+registers. ``flow/scripts/hub_cts_post.tcl`` reads the constraints again
+against the built tree, prints the arrival at each bank pin with the bank's
+own insertion added, and stops the flow when a bank lies more than
+``HUB_BANK_BALANCE`` (30 ps) from the mean of the top's registers. It then
+repairs setup and hold at the slow and fast corners, and gives the trunk, every
+net of the tree that drives only buffers and bank pins, the rule
+``clock_trunk`` (twice the width and spacing of M6 and M7). Global routing keeps
+every clock net above the leaves, the trunk among them, on M6 and M7
+(``MIN_CLK_ROUTING_LAYER``). ``ring_clk`` has a tree of its own.
+
+In the flow's own mode the hook leaves ``scan_en`` and ``test_mode`` untimed,
+and the scan outputs too. Both sign-off modes hold the two controls by case
+analysis, and the scan outputs are timed in shift mode only, at 10 ns.
+
+``flow/scripts/hub_fastroute.tcl`` keeps no routing reserve on M6 and M7,
+which hold no pins and carry the buses over the banks, and a smaller one on M4
+and M5 than on M2 and M3. Repair on the global routes is left out
+(``SKIP_INCREMENTAL_REPAIR``), because it buffered 19,788 nets, most of them
+into or over the banks for sharper edges, and the routes then overflowed on
+every layer.
+
+The top's scan chains are stitched after global placement by
+``flow/scripts/scan_stitch.tcl``. Chains 0 to 2 share the core clock's flops
+and chain 3 takes the ring clock's, each from ``scan_in[N]`` to
+``scan_out[N]``. The banks' own chains are not yet joined to them. Their scan
+inputs stay tied low at the top, and their scan outputs are left open.
 
 Checks
 ------

@@ -51,6 +51,7 @@ endef
 .PHONY: synth-bank synth-hub floorplan-bank place-bank abstract-bank floorplan-hub place-hub
 .PHONY: check-place-bank check-floorplan-bank check-place-hub
 .PHONY: cts-bank route-bank eco-bank final-bank views-bank picture-bank
+.PHONY: cts-hub route-hub final-hub picture-hub
 
 # Synthesis
 synth-bank:
@@ -273,12 +274,19 @@ picture-bank: final-bank
 	ls -l runs/bank_layout.png
 
 # Hub floorplan, banks, taps and grid
+# The hub reads the routed bank's abstract and timing views at every stage.
+BANK_VIEWS = $(abspath $(BANK_BUILD))/views
+BANK_GDS   = $(abspath $(BANK_BUILD))/final/bank.gds
+HUB_VIEWS  = BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_GDS)
+HUB_SLOW_LIBS = $(SLOW_LIBS) $(BANK_VIEWS)/bank_slow.lib
+HUB_FAST_LIBS = $(call corner_libs,FF) $(BANK_VIEWS)/bank_fast.lib
 HUB_FLOORPLAN_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_outline.tcl \
-  flow/scripts/hub_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/hub_pdn.tcl tools/tools.mk
+  flow/scripts/hub_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/hub_pdn.tcl \
+  flow/scripts/hub_pdn_post.tcl flow/scripts/hub_fastroute.tcl tools/tools.mk
 
-floorplan-hub: synth-hub abstract-bank
-	@$(STAGE) $(HUB_BUILD)/floorplan.hash $(HUB_BUILD)/synth/synth.v $(BANK_BUILD)/bank.lef \
-	  $(BANK_BUILD)/bank.lib $(HUB_FLOORPLAN_INPUTS) \
+floorplan-hub: synth-hub views-bank
+	@$(STAGE) $(HUB_BUILD)/floorplan.hash $(HUB_BUILD)/synth/synth.v $(BANK_VIEWS)/bank.lef \
+	  $(BANK_VIEWS)/bank_slow.lib $(BANK_VIEWS)/bank_fast.lib $(HUB_FLOORPLAN_INPUTS) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-floorplan-hub
 
 do-floorplan-hub:
@@ -286,22 +294,107 @@ do-floorplan-hub:
 	mkdir -p $(call orfs_results,hub,$(HUB_BUILD))
 	cp $(HUB_BUILD)/synth/synth.v $(call orfs_results,hub,$(HUB_BUILD))/1_2_yosys.v
 	cp constraints/hub.sdc $(call orfs_results,hub,$(HUB_BUILD))/1_2_yosys.sdc
-	$(call run_orfs,hub,$(HUB_BUILD),do-1_synth do-floorplan BANK_VIEWS=$(abspath $(BANK_BUILD)))
+	$(call run_orfs,hub,$(HUB_BUILD),do-1_synth do-floorplan $(HUB_VIEWS))
 	cp $(call orfs_results,hub,$(HUB_BUILD))/2_floorplan.odb $(HUB_BUILD)/floorplan.odb
 
 # Hub placement
 place-hub: floorplan-hub
 	@$(STAGE) $(HUB_BUILD)/place.hash $(HUB_BUILD)/floorplan.odb flow/hub/config.mk \
-	  flow/scripts/hub_stations.tcl flow/scripts/hub_detail_place_pre.tcl tools/tools.mk \
+	  flow/scripts/hub_stations.tcl flow/scripts/hub_detail_place_pre.tcl flow/scripts/scan_stitch.tcl \
+	  tools/tools.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-place-hub
 
 do-place-hub:
-	$(call run_orfs,hub,$(HUB_BUILD),do-place BANK_VIEWS=$(abspath $(BANK_BUILD)))
+	$(call run_orfs,hub,$(HUB_BUILD),do-place $(HUB_VIEWS))
 	cp $(call orfs_results,hub,$(HUB_BUILD))/3_place.odb $(HUB_BUILD)/place.odb
 	cp $(call orfs_results,hub,$(HUB_BUILD))/3_place.sdc $(HUB_BUILD)/place.sdc
 	LEVEL_DB=$(HUB_BUILD)/place.odb LEVEL_DEF=$(HUB_BUILD)/place.def \
 	  $(call run_layout_script,flow/scripts/write_def.tcl,$(HUB_BUILD)/write_def.log)
-	$(call report_timing,$(HUB_BUILD)/place.odb,constraints/hub.sdc,$(SLOW_LIBS) $(abspath $(BANK_BUILD))/bank.lib,$(HUB_BUILD)/place)
+	$(call report_timing,$(HUB_BUILD)/place.odb,constraints/hub.sdc,$(HUB_SLOW_LIBS),$(HUB_BUILD)/place)
 
 check-place-hub: place-hub
-	$(call check_placed,hub,$(HUB_BUILD),$(SLOW_LIBS) $(abspath $(BANK_BUILD))/bank.lib,R0 MX)
+	$(call check_placed,hub,$(HUB_BUILD),$(HUB_SLOW_LIBS),R0 MX)
+
+HUB_RESULTS = $(call orfs_results,hub,$(HUB_BUILD))
+HUB_LOGS    = $(HUB_BUILD)/orfs/logs/asap7/hub/base
+HUB_FINAL   = $(HUB_BUILD)/final
+
+# Time the hub after its tree: setup at the slow corner, hold at the fast one
+# $(1) database, $(2) parasitics or empty for estimates, $(3) report stem
+define report_hub_corners
+	SIGNOFF_MODE=func REPORT_CLOCK_TREE=1 REPORT_DB=$(1) REPORT_SDC=constraints/hub.sdc \
+	  REPORT_LIBS="$(HUB_SLOW_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) $(if $(2),REPORT_SPEF=$(2)) \
+	  $(call run_layout_script,flow/scripts/report_timing.tcl,$(3).slow.rpt)
+	SIGNOFF_MODE=func REPORT_CLOCK_TREE=1 REPORT_DB=$(1) REPORT_SDC=constraints/hub.sdc \
+	  REPORT_LIBS="$(HUB_FAST_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) $(if $(2),REPORT_SPEF=$(2)) \
+	  $(call run_layout_script,flow/scripts/report_timing.tcl,$(3).fast.rpt)
+	@echo "slow corner:"; grep -E "^(worst slack max|tns max|insertion)" $(3).slow.rpt || true
+	@echo "fast corner:"; grep -E "^(worst slack min|tns min)" $(3).fast.rpt
+endef
+
+# Hub clock tree and its timing repair
+HUB_CTS_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_cts_pre.tcl \
+  flow/scripts/hub_cts_post.tcl tools/tools.mk
+
+cts-hub: place-hub
+	@$(STAGE) $(HUB_BUILD)/cts.hash $(HUB_BUILD)/place.odb $(BANK_VIEWS)/bank_slow.lib \
+	  $(BANK_VIEWS)/bank_fast.lib $(HUB_CTS_INPUTS) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-cts-hub
+
+do-cts-hub:
+	cp $(HUB_BUILD)/place.odb $(HUB_RESULTS)/3_place.odb
+	$(call run_orfs,hub,$(HUB_BUILD),do-cts $(HUB_VIEWS))
+	cp $(HUB_RESULTS)/4_cts.odb $(HUB_BUILD)/cts.odb
+	cp $(HUB_RESULTS)/4_cts.sdc $(HUB_BUILD)/cts.sdc
+	grep "^cts:" $(HUB_LOGS)/4_1_cts.log
+	$(call report_hub_corners,$(HUB_BUILD)/cts.odb,,$(HUB_BUILD)/cts)
+
+# Hub global and detailed routing
+# Detailed routing starts only from a global route without overflow.
+HUB_ROUTE_INPUTS = flow/hub/config.mk tools/tools.mk
+HUB_OVERFLOW_LIMIT ?= 0
+
+route-hub: cts-hub
+	@$(STAGE) $(HUB_BUILD)/route.hash $(HUB_BUILD)/cts.odb $(HUB_ROUTE_INPUTS) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-route-hub
+
+do-route-hub:
+	cp $(HUB_BUILD)/cts.odb $(HUB_RESULTS)/4_cts.odb
+	$(call run_orfs,hub,$(HUB_BUILD),do-5_1_grt $(HUB_VIEWS))
+	cp $(HUB_RESULTS)/5_1_grt.odb $(HUB_BUILD)/grt.odb
+	@overflow=$$(awk '/GRT-0096/ {report = 1} report && /^Total/ {print $$NF; report = 0}' \
+	  $(HUB_LOGS)/5_1_grt.log | tail -1); \
+	  echo "route-hub: global route overflow $$overflow"; \
+	  [ "$$overflow" -le $(HUB_OVERFLOW_LIMIT) ] || \
+	  (echo "route-hub: no detailed routing over an overflow above $(HUB_OVERFLOW_LIMIT)"; exit 1)
+	$(call run_orfs,hub,$(HUB_BUILD),do-5_2_route $(HUB_VIEWS))
+	cp $(HUB_RESULTS)/5_2_route.odb $(HUB_BUILD)/route.odb
+	cp $(HUB_RESULTS)/5_1_grt.sdc $(HUB_BUILD)/route.sdc
+	@grep -E "DRT-0199|violations" $(HUB_LOGS)/5_2_route.log | tail -2
+
+# Hub fill, final database, DEF, netlist, parasitics and GDS with the banks
+final-hub: route-hub
+	@$(STAGE) $(HUB_BUILD)/final.hash $(HUB_BUILD)/route.odb $(HUB_BUILD)/route.sdc $(BANK_GDS) \
+	  constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_final_pre.tcl \
+	  flow/scripts/report_timing.tcl tools/tools.mk \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-final-hub
+
+do-final-hub:
+	cp $(HUB_BUILD)/route.odb $(HUB_RESULTS)/5_2_route.odb
+	cp $(HUB_BUILD)/route.sdc $(HUB_RESULTS)/5_1_grt.sdc
+	$(call run_orfs,hub,$(HUB_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds $(HUB_VIEWS))
+	mkdir -p $(HUB_FINAL)
+	for suffix in odb def v sdc spef gds; do \
+	  cp $(HUB_RESULTS)/6_final.$$suffix $(HUB_FINAL)/hub.$$suffix || exit 1; \
+	done
+	$(call report_hub_corners,$(HUB_FINAL)/hub.odb,$(HUB_FINAL)/hub.spef,$(HUB_FINAL)/hub)
+
+# Picture of the routed hub
+picture-hub: final-hub
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(HUB_FINAL)/hub.def PICTURE_PNG=runs/hub_layout.png \
+	  PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(BANK_VIEWS)/bank.lef" \
+	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(HUB_BUILD)/picture.log 2>&1 || \
+	  (tail -20 $(HUB_BUILD)/picture.log; exit 1)
+	ls -l runs/hub_layout.png

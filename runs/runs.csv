@@ -3,3 +3,4 @@ bank-route-1,2026-12-20,bank,detailed route,0.0114,0.0,0.0092,1,13,1915.0,0ebe57
 bank-route-2,2026-12-20,bank,final layout and views,0.0415,0.0,0.0090,0,0,1886.9,db651f8,"M3, M4 and M5 blockages along the register file pin edges, port buffers on the scan outputs; WNS at SS and hold at FF from sign-off on the extracted final layout"
 hub-place-1,2026-12-20,hub,placement,-0.0886,-0.67,,,,,42c73d0,"west strip derived from the netlist (100 um), registered flags on the egress and steering paths, stations in the spine; run 4 of the series reached -0.0384"
 hub-place-2,2026-12-20,hub,placement,0.0063,0.0,0.0091,,,,c0b7055,"spine density limit of 15% and cells moved into the spine; in-flight depth 16"
+hub-route-1,2026-12-20,hub,global route,0.0672,0.0,0.0100,13,,9156.7,cd23435,"core clock trunk on M6 and M7 under a double width and spacing rule, banks balanced by their views, top scan chains, spine straps thinned; stopped before detailed routing with 13 overflowing gcell edges in the spine; WNS at SS and hold at FF after the tree, with placement estimates"

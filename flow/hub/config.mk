@@ -8,12 +8,18 @@ export PLATFORM        = asap7
 export VERILOG_FILES   = $(SYNTH_NETLIST)
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/hub.sdc
 
-# Libraries: slow corner, LVT first, and the placed bank's views
+# Libraries: slow corner, LVT first, and the routed bank's views
 export CORNER          = WC
 export ASAP7_USE_VT    = LVT SLVT
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/bank.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/bank.lib \
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/bank_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# Timing corners: setup at SS, hold at FF
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/bank_fast.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # Floorplan
 # The west strip is sized from the netlist: cell area times HUB_GROWTH,
@@ -42,11 +48,15 @@ export MACRO_ROWS_HALO_X  = 5.0
 export MACRO_ROWS_HALO_Y  = 1.0
 export MACRO_PLACE_HALO   = 5 1
 export PDN_TCL            = $(PROJECT_ROOT)/flow/scripts/hub_pdn.tcl
+export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/scripts/hub_pdn_post.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets above the leaves, the core clock's trunk among them, take M6
+# and M7.
+export MIN_CLK_ROUTING_LAYER = M6
+export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/scripts/hub_fastroute.tcl
 
 # Placement
 export PLACE_DENSITY          = 0.60
@@ -56,3 +66,42 @@ export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/hub_stations.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/hub_detail_place_pre.tcl
+
+# Scan chains, stitched after global placement
+# Chains 0 to 2 share the core clock's flops and chain 3 takes the ring
+# clock's. The banks' own chains stay tied off at their pins.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS           = core_clk core_clk core_clk ring_clk
+export SCAN_ENABLE_LEAF      = BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_MIDDLE    = BUFx6f_ASAP7_75t_L
+export SCAN_OUT_INVERTER     = INVx2_ASAP7_75t_L
+export SCAN_OUT_GATE         = AND2x2_ASAP7_75t_L
+export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_L
+
+# Clock tree
+# The banks stay on the core clock net as sinks with their own insertion.
+# The post-tree hook checks their balance against the top's registers, gives
+# the trunk its routing rule and repairs timing once the SDC has been read
+# again against the built tree.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/hub_cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/hub_cts_post.tcl
+export HUB_SDC_FILE           = $(PROJECT_ROOT)/constraints/hub.sdc
+export BANK_CLOCK_PIN         = core_clk
+export BANK_SLOW_VIEW         = $(BANK_VIEWS)/bank_slow.lib
+export HUB_BANK_BALANCE       = 30
+export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing
+# Repair on the global routes is left out. It buffered 19,788 nets, most of
+# them into or over the banks for sharper edges, and the routes then
+# overflowed on every layer. Timing is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final layout
+# M8 and M9 carry the grid and have no resistance in the platform, which
+# stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/hub_final_pre.tcl
+export ADDITIONAL_GDS       = $(BANK_GDS)
+export GDS_ALLOW_EMPTY      = fakeregfile.*

@@ -12,6 +12,9 @@ foreach blockage [$block getBlockages] {
 puts "hub detailed placement: east density limit released"
 
 # Find the banks' east region and the spine between their rows
+# The channel between the strip and the first column borders no bank on its
+# west side, so the repeaters that placement put there stay. Moved into the
+# spine, they added to the repeaters at its mouth, where every bus enters it.
 set row_height 0.270
 set east 1e9
 set spine_low 0.0
@@ -21,7 +24,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set east [expr {min($east, [ord::dbu_to_microns [$box xMin]] - $::env(HUB_CHANNEL))}]
+  set east [expr {min($east, [ord::dbu_to_microns [$box xMin]])}]
   if {[$inst getOrient] eq "MX"} {
     set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
   } else {

@@ -74,31 +74,32 @@ foreach inst [$block getInsts] {
   }
   lappend enables $inst
   set root [scan_clock_root [[$inst findITerm CLK] getNet]]
-  set chain [lsearch -exact $chain_clocks $root]
-  if {$chain < 0} {
+  if {[lsearch -exact $chain_clocks $root] < 0} {
     utl::error FLW 930 "scan stitch: [$inst getName] is clocked by '$root', which has no chain"
   }
-  dict lappend members $chain $inst
+  dict lappend members $root $inst
 }
 
-# Order each chain by location
-# The core is cut into vertical bands and split at its middle height. A chain
-# runs through the southern halves of the bands away from its scan input, then
-# back through the northern halves, so that both ends lie near the pins.
+# Order each clock's flops by location
+# The core is cut into vertical bands and split at its middle height. The
+# order runs through the southern halves of the bands away from the first
+# scan input of the clock, then back through the northern halves, so that
+# both ends lie near the pins. A clock with several chains has its order cut
+# into one piece a chain.
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set chain_file [open $::env(LEVEL_BUILD)/scan_chains.txt w]
-set chain_ends {}
-for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
-  if {![dict exists $members $chain]} {
-    utl::error FLW 931 "scan stitch: no flops on chain $chain ([lindex $chain_clocks $chain])"
+set pieces [dict create]
+foreach clock [lsort -unique $chain_clocks] {
+  set chains [lsearch -all -exact $chain_clocks $clock]
+  if {![dict exists $members $clock]} {
+    utl::error FLW 931 "scan stitch: no flops on the chains of $clock"
   }
-  set flops [dict get $members $chain]
+  set flops [dict get $members $clock]
   set count [llength $flops]
   set bands [expr {max(1, int(ceil(sqrt($count) / 4.0)))}]
   set band_width [expr {double([$core dx]) / $bands}]
 
-  set scan_in_pin [$block findBTerm "scan_in\[$chain\]"]
+  set scan_in_pin [$block findBTerm "scan_in\[[lindex $chains 0]\]"]
   set pin_x [[$scan_in_pin getBBox] xMin]
   set eastward [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2}]
 
@@ -120,6 +121,25 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
 
+  set size [expr {int(ceil(double($count) / [llength $chains]))}]
+  set first 0
+  foreach chain $chains {
+    dict set pieces $chain [lrange $keyed $first [expr {$first + $size - 1}]]
+    incr first $size
+  }
+  puts "scan stitch: $count flops on $clock, $bands bands, [llength $chains] chain(s)"
+}
+
+# Stitch each chain
+set chain_file [open $::env(LEVEL_BUILD)/scan_chains.txt w]
+set chain_ends {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set keyed [dict get $pieces $chain]
+  set count [llength $keyed]
+  if {$count == 0} {
+    utl::error FLW 933 "scan stitch: no flops left for chain $chain"
+  }
+
   # Link each scan input to the inverted output before it
   # SDFH has only QN, so the chain inverts at every stage.
   set source [scan_port_load_net $block "scan_in\[$chain\]"]
@@ -137,7 +157,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     puts $chain_file [$inst getName]
   }
   lappend chain_ends [lindex $keyed end 3]
-  puts "scan stitch: chain $chain on [lindex $chain_clocks $chain], $count flops, $bands bands"
+  puts "scan stitch: chain $chain on [lindex $chain_clocks $chain], $count flops"
 }
 close $chain_file
 

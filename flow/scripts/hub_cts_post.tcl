@@ -1,0 +1,137 @@
+# Hub clock tree completion and timing repair
+
+set block [ord::get_db_block]
+
+# Read the constraints again against the built tree
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(HUB_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Leave the static test controls untimed in the flow
+# scan_en and test_mode are held by case analysis in both sign-off modes, and
+# the scan outputs are timed in shift mode only, at 10 ns. Timed at the core
+# period here, the controls' paths into the banks' ring domain could not be
+# met, and repair would spend itself on them.
+set_false_path -from [get_ports {scan_en test_mode}]
+set_false_path -to [get_ports {scan_out[*]}]
+estimate_parasitics -placement
+
+# Early and late arrival of a clock's rising edge at a pin
+proc hub_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] &&
+      [string is double $early] && [string is double $late]} {
+    return [list $early $late]
+  }
+  utl::error FLW 951 "cts: no arrival of $clock at $pin"
+}
+
+# Insertion of the bank's own tree from its view
+# Returns the mean of the min and max clock tree paths at the given slew.
+proc hub_view_latency {view pin slew} {
+  set text [read [set file [open $view]]]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  regexp {index_1\("([^"]+)"\)} [string range $text [string first "template_2" $text] end] -> index
+  set index [split $index ,]
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $start]
+    regexp {values\("([^"]+)"\)} [string range $text $at end] -> values
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set low [lindex $index [expr {$i - 1}]]
+        set share [expr {($slew - $low) / ([lindex $index $i] - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] +
+                         $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+# Report the tree at the slow corner, the banks' own trees included
+report_clock_latency -clock core_clk -scenes slow -include_internal_latency -digits 1
+report_clock_skew -clock core_clk -scenes slow -digits 1
+report_clock_skew -clock ring_clk -scenes slow -digits 1
+set top_mean [mean_clock_arrival core_clk slow]
+puts [format "cts: core_clk top registers, mean insertion at slow %.1f" $top_mean]
+puts [format "cts: ring_clk top registers, mean insertion at slow %.1f" [mean_clock_arrival ring_clk slow]]
+
+# Check each bank against the top's registers
+# The flat arrival at a bank's registers is the arrival at its clock pin plus
+# its own tree's insertion from the slow view.
+set worst 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin "[$inst getName]/$::env(BANK_CLOCK_PIN)"
+  lassign [hub_arrival $pin core_clk slow] early late
+  set slew [get_property [get_pins $pin] slew_max]
+  set inside [hub_view_latency $::env(BANK_SLOW_VIEW) $::env(BANK_CLOCK_PIN) $slew]
+  set flat [expr {($early + $late) / 2 + $inside}]
+  set worst [expr {max($worst, abs($flat - $top_mean))}]
+  puts [format "cts: %s at %.1f to %.1f, own tree %.1f, registers at %.1f against %.1f" \
+    $pin $early $late $inside $flat $top_mean]
+}
+puts [format "cts: banks within %.1f ps of the top's mean insertion" $worst]
+if {$worst > $::env(HUB_BANK_BALANCE)} {
+  utl::error FLW 952 "cts: a bank's registers lie [format %.1f $worst] ps from the top's, over $::env(HUB_BANK_BALANCE)"
+}
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Give the core clock trunk its routing rule
+# The trunk is every net of the tree that drives only buffers, inverters and
+# bank clock pins. It is routed on M6 and M7 (MIN_CLK_ROUTING_LAYER), at
+# twice their width and spacing.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set branches {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend branches [$output getNet]
+        }
+      }
+    } else {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    lappend trunk $net
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  lappend pending {*}$branches
+}
+puts "cts: [llength $trunk] core clock trunk nets on rule clock_trunk"
+
+# Report the repaired tree and slack
+report_clock_latency -clock core_clk -scenes slow -include_internal_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,0 +1,13 @@
+# Hub global routing layers
+
+# Keep less in hand on the upper layers
+# M6 and M7 carry the bank buses over the banks and hold no pins, so they need
+# no reserve for pin access. M4 and M5 meet the pins only through vias from
+# below and keep a smaller reserve than M2 and M3.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# Route signals on M2 to M7 and the clock trunk on M6 and M7
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
