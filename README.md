@@ -28,21 +28,25 @@ timing view and are estimates.
 | Invalidations per cycle | 1 | 1.000 | bench `test=workload` |
 | Bank setup slack at SS, 5% OCV, 27 ps uncertainty | 0 or better | +41.5 ps (estimate) | sign-off, bank-route-2 |
 | Bank hold slack at FF | 0 or better | +9.0 ps | sign-off, bank-route-2 |
-| Top setup slack after placement at SS | no worse than about -45 ps | +6.3 ps | hub-place-2 |
+| Top setup slack after placement at SS | no worse than about -45 ps | -35.0 ps (in-flight depth 9, routed bank views) | hub-route-1 |
+| Top setup and hold after the clock tree | 0 or better | +67.2 ps at SS, +10.0 ps at FF (estimates, placement wires) | hub-route-1 |
 | Bank utilization | 52% | 51.4% placed, 52% routed | bank-route-2 |
 | Bank cells | about 22,000 (estimate) | 10,476 synthesized, 12,694 placed | bank-route-2 |
-| Top cells | about 16,000 (estimate) | about 41,000 synthesized | hub-place-2 |
+| Top cells | about 16,000 (estimate) | 39,877 synthesized, 56,772 after the tree and repair | synthesis, hub-route-1 |
 | In-flight store depth | 16 planned, 8 to 32 accepted | 9 | bench `test=workload` |
 | SLVT share | at most 25% of cells | under 3% at synthesis | synthesis |
 | Bank clock insertion and skew | within the flat 595 ps and 100 ps | 126 ps, 7.5 ps skew | sign-off, bank-route-2 |
-| Flat clock insertion and skew | at most 595 ps, 100 ps | not measured | open |
+| Flat clock insertion and skew | at most 595 ps, 100 ps | 328 to 397 ps, 69 ps spread (estimate, before routing) | hub-route-1 |
 | Static IR drop | bank 1%, top 2% | bank passes its own check; top not run | sign-off, bank |
 | Outline | about 2:1, long east-west | 537 x 171 um (3.1:1) | hub-place-2 |
+| Top routing | no overflow, no violation | 13 gcell edges over by one track in the spine; not detail-routed | hub-route-1 |
 
 ## Status
 
 Both levels are specified, modelled, written, verified on the RTL and placed at
-1.1 GHz. The bank is routed to GDS with its views. The design is not signed off.
+1.1 GHz. The bank is routed to GDS with its views and passes the sign-off command
+(run bank-signoff-1). The top has its clock trees and a global route, which still
+overflows in the spine. The design is not signed off.
 
 Closed:
 
@@ -56,9 +60,12 @@ Closed:
 
 Open, each with its reason in `signoff/pending`:
 
-- The top is not yet routed, so its whole sign-off run, the flat timing across both
-  levels, the bus plan's segment slacks, the flat clock and IR figures have not
-  been measured.
+- The top's global route overflows by one track on 13 gcell edges of the spine,
+  so it has no detailed route, GDS or sign-off run yet, and the flat timing across
+  both levels, the bus plan's segment slacks, the flat clock figures from
+  extracted wires and the top's IR drop have not been measured.
+- The banks' scan chains are not yet joined to the top's chains, and no scan
+  shift simulation has been run.
 - The outline is 3.1:1 rather than about 2:1: the bank's row of six register files
   sets its width at 52% utilization (see the design specification, section
   Floorplan).
@@ -82,6 +89,7 @@ count of passed and failed steps. Other targets:
 | `make model` | the two protocol models (outside CI) |
 | `make place-bank`, `make place-hub` | synthesis, floorplan and placement of each level |
 | `make route-bank views-bank` | the bank's clock tree, routing, ECO, GDS and timing views |
+| `make cts-hub route-hub` | the top's scan, clock trees and routing |
 
 `build/` holds every result. Each stage is redone only when the content of its
 inputs changes.
