@@ -182,9 +182,14 @@ During global placement a partial blockage east of the strip holds the density
 there to 10%, so the top's logic stays west; it is removed before detailed
 placement. The spine has a limit of its own (``HUB_SPINE_DENSITY``, 15%), because
 the stations alone fill about 9% of it and the repeaters of the buses need the
-rest. ``flow/scripts/hub_stations.tcl`` places each bank's station registers in
-the spine rows next to that bank, and ``flow/scripts/hub_detail_place_pre.tcl``
-moves every cell east of the first bank column that lies outside the spine
+rest. The spine's mouth, from the strip's edge to ``HUB_MOUTH`` (10 um) into the
+first column, is held to ``HUB_MOUTH_DENSITY`` (5%), because every bus turns
+into the strip there. ``flow/scripts/hub_stations.tcl`` places each bank's
+station registers in the three spine rows next to that bank, and starts no
+station inside the mouth. It takes only rows that run past the first column,
+since the strip's rows reach into the spine's height but end at the strip's
+edge, and a station there would have no rails. Then
+``flow/scripts/hub_detail_place_pre.tcl`` moves every cell east of the first bank column that lies outside the spine
 into the nearest spine row before detailed placement. Cells in the channel
 between the strip and the first column stay there, since their wires cross no
 bank.
@@ -204,11 +209,14 @@ straps land on every M5 strap of each bank, so the bank is fed at points no
 more than 10 um apart. M6 and M7 carry no supply, and stay free for the bank
 buses.
 
-In the spine, ``flow/scripts/hub_pdn_post.tcl`` removes every other pair of
-M5 straps with their vias, so the spine's rails meet a strap each 10.8 um. The
-via stacks from the rails to each strap take M2 and M4 tracks from the buses
-that run along the spine, and at the full pitch global routing overflowed
-there.
+In the spine, ``flow/scripts/hub_pdn_post.tcl`` removes the M5 straps that
+stand in the spine alone, with their vias. The via stacks from the rails to
+each strap take M3 and M4 tracks from the buses that run along the spine, and
+global routing overflowed there. The spine's rails run on through the
+channels, so they are fed by the full-height straps of the channels and the
+strip, at most one bank width (108 um) apart. Note that the final report's
+drop analysis puts the worst drop of this grid far over the 2% limit, so the
+spine's supply is not settled yet.
 
 Hub clock tree and routing
 --------------------------
@@ -231,8 +239,12 @@ and the scan outputs too. Both sign-off modes hold the two controls by case
 analysis, and the scan outputs are timed in shift mode only, at 10 ns.
 
 ``flow/scripts/hub_fastroute.tcl`` keeps no routing reserve on M6 and M7,
-which hold no pins and carry the buses over the banks, and a smaller one on M4
-and M5 than on M2 and M3. Repair on the global routes is left out
+which hold no pins and carry the buses over the banks, 0.10 on M4, which
+carries the spine's buses, 0.15 on M5 and 0.25 on M2 and M3. The floorplan
+stores these in the database, so the same script runs again before global
+routing (``PRE_GLOBAL_ROUTE_TCL``), and a change reaches the router without a
+new placement. Note that a full run still starts again from the floorplan
+when the script changes. Repair on the global routes is left out
 (``SKIP_INCREMENTAL_REPAIR``), because it buffered 19,788 nets, most of them
 into or over the banks for sharper edges, and the routes then overflowed on
 every layer.

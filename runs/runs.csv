@@ -4,3 +4,4 @@ bank-route-2,2026-12-20,bank,final layout and views,0.0415,0.0,0.0090,0,0,1886.9
 hub-place-1,2026-12-20,hub,placement,-0.0886,-0.67,,,,,42c73d0,"west strip derived from the netlist (100 um), registered flags on the egress and steering paths, stations in the spine; run 4 of the series reached -0.0384"
 hub-place-2,2026-12-20,hub,placement,0.0063,0.0,0.0091,,,,c0b7055,"spine density limit of 15% and cells moved into the spine; in-flight depth 16"
 hub-route-1,2026-12-20,hub,global route,0.0672,0.0,0.0100,13,,9156.7,cd23435,"core clock trunk on M6 and M7 under a double width and spacing rule, banks balanced by their views, top scan chains, spine straps thinned; stopped before detailed routing with 13 overflowing gcell edges in the spine; WNS at SS and hold at FF after the tree, with placement estimates"
+hub-route-2,2026-12-20,hub,final layout,-0.0659,-0.1121,-0.0046,0,0,,46c7cc7,"spine straps removed, stations in real rows and off the mouth, mouth held to 5% in global placement, M4 reserve 0.10; WNS at SS and hold at FF from the final report on extracted parasitics; worst drop 191 mV"

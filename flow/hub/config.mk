@@ -38,6 +38,11 @@ export HUB_EAST_DENSITY   = 10
 # The stations take about 9% of the spine, and the repeaters of 8 x 144
 # bus wires about 5% more.
 export HUB_SPINE_DENSITY  = 15
+# The spine's mouth, where every bus enters the strip, is held lighter
+# still, from the strip's edge to HUB_MOUTH um into the first column, and
+# no station starts inside it.
+export HUB_MOUTH          = 10.0
+export HUB_MOUTH_DENSITY  = 5
 export HUB_SPINE          = 12.0
 export HUB_EDGE           = 4.0
 export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/hub_outline.tcl
@@ -98,6 +103,10 @@ export SETUP_SLACK_MARGIN     = 0
 # them into or over the banks for sharper edges, and the routes then
 # overflowed on every layer. Timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The floorplan stores the layer adjustments in the database. They are set
+# again before global routing, so that a change reaches the router without
+# a new placement.
+export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/scripts/hub_fastroute.tcl
 
 # Final layout
 # M8 and M9 carry the grid and have no resistance in the platform, which

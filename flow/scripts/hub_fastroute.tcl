@@ -3,9 +3,12 @@
 # Keep less in hand on the upper layers
 # M6 and M7 carry the bank buses over the banks and hold no pins, so they need
 # no reserve for pin access. M4 and M5 meet the pins only through vias from
-# below and keep a smaller reserve than M2 and M3.
+# below and keep a smaller reserve than M2 and M3. M4 carries the spine's
+# buses east-west and keeps 0.10, since at 0.15 the spine's mouth was a track
+# short on M2.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
 
 # Route signals on M2 to M7 and the clock trunk on M6 and M7

@@ -55,9 +55,20 @@ set spine_low [expr {$edge + $height}]
 set spine_high [expr {$spine_low + $::env(HUB_SPINE)}]
 create_blockage -region [list $east 0 $die_width $spine_low] -max_density $::env(HUB_EAST_DENSITY)
 create_blockage -region [list $east $spine_high $die_width $die_height] -max_density $::env(HUB_EAST_DENSITY)
-create_blockage -region [list $east $spine_low $die_width $spine_high] -max_density $::env(HUB_SPINE_DENSITY)
+set mouth [expr {$east + $::env(HUB_MOUTH)}]
+create_blockage -region [list $mouth $spine_low $die_width $spine_high] -max_density $::env(HUB_SPINE_DENSITY)
 puts [format "hub floorplan: cells east of %.1f um held to %s%% density, %s%% in the spine" \
   $east $::env(HUB_EAST_DENSITY) $::env(HUB_SPINE_DENSITY)]
+
+# Keep the spine's mouth light
+# Every bus enters the west strip through the spine's west end, where the
+# first column's stations also stand. Repeaters that placement packed there
+# left M2 short of tracks at the mouth, so the spine from the strip's edge to
+# HUB_MOUTH past the first column's edge gets a lower limit.
+create_blockage -region [list $::env(HUB_WEST_STRIP) $spine_low $mouth $spine_high] \
+  -max_density $::env(HUB_MOUTH_DENSITY)
+puts [format "hub floorplan: spine mouth from %.1f to %.1f um held to %s%% density" \
+  $::env(HUB_WEST_STRIP) $mouth $::env(HUB_MOUTH_DENSITY)]
 
 # Rank a port within its group list, then by bit
 proc rank_ports {names groups} {

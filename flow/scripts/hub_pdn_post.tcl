@@ -1,4 +1,4 @@
-# Hub power grid: thin the straps in the spine
+# Hub power grid: clear the straps from the spine
 
 set block [ord::get_db_block]
 
@@ -17,12 +17,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Drop every other pair of M5 straps that stand in the spine alone
-# Each strap there is joined to every rail by a stack of vias, whose landings
-# take M2 and M4 tracks from the buses at the spine's horizontal cuts. Global
-# routing overflowed at those cuts. The straps of the channels, which run the
-# full height, all stay, and every rail of the spine still meets a strap each
-# 10.8 um.
+# Drop the M5 straps that stand in the spine alone
+# Each strap there is joined to every rail by a stack of vias, whose M3 and M4
+# landings take tracks from the buses at the spine's horizontal cuts, and
+# global routing overflowed at those cuts. The spine's rails run on through
+# the channels, so they are fed by the full-height straps there and in the
+# west strip, at most one bank width apart.
 set m5 [[[ord::get_db] getTech] findLayer M5]
 set removed 0
 foreach name {VDD VSS} {
@@ -41,11 +41,7 @@ foreach name {VDD VSS} {
     }
   }
   set parts [lsort -integer -index 0 $parts]
-  set index 0
-  foreach segment [lsort -integer -index 0 $segments] {
-    if {[incr index] % 2 == 0} {
-      continue
-    }
+  foreach segment $segments {
     set strap [lindex $segment 1]
     set low_x [$strap xMin]
     set high_x [$strap xMax]
@@ -63,4 +59,4 @@ foreach name {VDD VSS} {
     odb::dbSBox_destroy $strap
   }
 }
-puts "hub grid: spine straps thinned, $removed vias and fill shapes removed with them"
+puts "hub grid: spine straps removed, $removed vias and fill shapes with them"

@@ -11,12 +11,14 @@ set station_rows 3
 set banks {}
 set spine_low 0.0
 set spine_high 1e9
+set east 1e9
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   lappend banks $inst
   set box [$inst getBBox]
+  set east [expr {min($east, [ord::dbu_to_microns [$box xMin]])}]
   if {[$inst getOrient] eq "MX"} {
     set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
   } else {
@@ -25,11 +27,15 @@ foreach inst [$block getInsts] {
 }
 
 # Take the rows of the spine, south to north
+# The strip's rows reach into the spine's height too, but end at the
+# strip's edge. Only rows that run on past the first column carry rails
+# under the stations.
 set rows {}
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   set y [ord::dbu_to_microns $y]
-  if {$y >= $spine_low && $y + $row_height <= $spine_high} {
+  set row_end [ord::dbu_to_microns [[$row getBBox] xMax]]
+  if {$y >= $spine_low && $y + $row_height <= $spine_high && $row_end > $east} {
     lappend rows [list $y $row]
   }
 }
@@ -52,6 +58,8 @@ foreach inst [$block getInsts] {
 }
 
 # Find the first free site at or after x in a row
+# Overlaps are judged with 1 nm of slack, since a site edge in microns can
+# fall a rounding error short of a tap's edge and never clear it.
 proc free_site {row x width fixed} {
   lassign [[lindex $row 0] getOrigin] origin_x origin_y
   set origin_x [ord::dbu_to_microns $origin_x]
@@ -63,7 +71,7 @@ proc free_site {row x width fixed} {
     set moved 0
     foreach cell $fixed {
       lassign $cell cell_y cell_low cell_high
-      if {abs($cell_y - $y) < 0.01 && $x < $cell_high && $x + $width > $cell_low} {
+      if {abs($cell_y - $y) < 0.01 && $x < $cell_high - 0.001 && $x + $width > $cell_low + 0.001} {
         set x [expr {$origin_x + ceil(($cell_high - $origin_x) / $site - 1e-6) * $site}]
         set moved 1
       }
@@ -92,7 +100,10 @@ foreach inst [$block getInsts] {
 
 # Place each station in the three spine rows next to its bank
 # The registers of one bus fill the rows column by column above the bus's
-# pins, so each register stands near its pin.
+# pins, so each register stands near its pin. No station starts inside the
+# spine's mouth, where the buses of every bank turn into the strip, so the
+# first column's request stations begin up to 7 um east of their pins.
+set mouth [expr {$east + $::env(HUB_MOUTH)}]
 set placed 0
 foreach bank_inst $banks {
   regexp {u_bank(\d)} [$bank_inst getName] -> bank
@@ -109,6 +120,7 @@ foreach bank_inst $banks {
         set low [expr {min($low, [ord::dbu_to_microns [[$iterm getBBox] xMin]])}]
       }
     }
+    set low [expr {max($low, $mouth)}]
     set next {}
     foreach row $own_rows {
       lappend next $low
