@@ -8,11 +8,12 @@ port targeted before it has acknowledged. The design is built in ASAP7 at 1.1 GH
 as eight copies of one hardened bank partition (`bank`, six 128 x 64 register files
 each) under a top level (`hub`).
 
-![Routed bank partition](runs/bank_layout.png)
+![Routed top level](runs/hub_layout.png)
 
-The routed bank partition from run bank-route-2: the six register files in facing
-pairs along the north edge, the logic below them, and the bus, clock and ring pins
-on the spine edge at the bottom.
+The routed top from run hub-route-2: the west logic strip with the mesh ports on
+the west edge, the eight bank partitions in two rows, and the spine between the
+rows where the bus stations stand. The routed bank alone is in
+`runs/bank_layout.png`.
 
 ## Targets and results
 
@@ -28,8 +29,8 @@ timing view and are estimates.
 | Invalidations per cycle | 1 | 1.000 | bench `test=workload` |
 | Bank setup slack at SS, 5% OCV, 27 ps uncertainty | 0 or better | +41.5 ps (estimate) | sign-off, bank-route-2 |
 | Bank hold slack at FF | 0 or better | +9.0 ps | sign-off, bank-route-2 |
-| Top setup slack after placement at SS | no worse than about -45 ps | -35.0 ps (in-flight depth 9, routed bank views) | hub-route-1 |
-| Top setup and hold after the clock tree | 0 or better | +67.2 ps at SS, +10.0 ps at FF (estimates, placement wires) | hub-route-1 |
+| Top setup slack after placement at SS | no worse than about -45 ps | +0.3 ps (in-flight depth 9, routed bank views) | hub-route-2 |
+| Top setup and hold after routing, extracted | 0 or better | -65.9 ps at SS, -4.6 ps at FF | hub-route-2 |
 | Bank utilization | 52% | 51.4% placed, 52% routed | bank-route-2 |
 | Bank cells | about 22,000 (estimate) | 10,476 synthesized, 12,694 placed | bank-route-2 |
 | Top cells | about 16,000 (estimate) | 39,877 synthesized, 56,772 after the tree and repair | synthesis, hub-route-1 |
@@ -37,16 +38,17 @@ timing view and are estimates.
 | SLVT share | at most 25% of cells | under 3% at synthesis | synthesis |
 | Bank clock insertion and skew | within the flat 595 ps and 100 ps | 126 ps, 7.5 ps skew | sign-off, bank-route-2 |
 | Flat clock insertion and skew | at most 595 ps, 100 ps | 328 to 397 ps, 69 ps spread (estimate, before routing) | hub-route-1 |
-| Static IR drop | bank 1%, top 2% | bank passes its own check; top not run | sign-off, bank |
+| Static IR drop | bank 1%, top 2% | bank 0.50% (fed over all its pins); top 191 mV worst in the flow's report | bank-signoff-1, hub-route-2 |
 | Outline | about 2:1, long east-west | 537 x 171 um (3.1:1) | hub-place-2 |
-| Top routing | no overflow, no violation | 13 gcell edges over by one track in the spine; not detail-routed | hub-route-1 |
+| Top routing | no overflow, no violation | no overflow, no violation | hub-route-2 |
 
 ## Status
 
 Both levels are specified, modelled, written, verified on the RTL and placed at
 1.1 GHz. The bank is routed to GDS with its views and passes the sign-off command
-(run bank-signoff-1). The top has its clock trees and a global route, which still
-overflows in the spine. The design is not signed off.
+(run bank-signoff-1). The top is routed clean to GDS, but misses setup and hold
+after routing and its supply drop is far over its limit, so the design is not
+signed off.
 
 Closed:
 
@@ -60,10 +62,12 @@ Closed:
 
 Open, each with its reason in `signoff/pending`:
 
-- The top's global route overflows by one track on 13 gcell edges of the spine,
-  so it has no detailed route, GDS or sign-off run yet, and the flat timing across
-  both levels, the bus plan's segment slacks, the flat clock figures from
-  extracted wires and the top's IR drop have not been measured.
+- The routed top misses setup by 65.9 ps at SS (bank 7's request station from the
+  steering) and hold by 4.6 ps at FF; no ECO round has run on its routed database.
+- The top's worst static drop is 191 mV, because the spine lost its own straps to
+  free tracks for the buses.
+- No whole sign-off run of the top, no flat timing across both levels and so no
+  bus segment slacks from extracted wires have been made yet.
 - The banks' scan chains are not yet joined to the top's chains, and no scan
   shift simulation has been run.
 - The outline is 3.1:1 rather than about 2:1: the bank's row of six register files
