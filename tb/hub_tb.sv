@@ -100,6 +100,7 @@ module hub_tb;
   longint     cycle;
   longint     cycle_limit;
   longint     reset_assert_cycle;
+  longint     rest_cycle;
   event       step_done;
   bit         finished;
 
@@ -110,6 +111,7 @@ module hub_tb;
   localparam int TRAFFIC_EVICTIONS = 3;
   localparam int TRAFFIC_MIXED = 4;
   localparam int TRAFFIC_WALKERS = 5;
+  localparam int TRAFFIC_SWEEP = 6;
   int         traffic_kind;
   bit [3:0]   traffic_op = OP_INV_PAGE;
   int         traffic_count [PORTS];
@@ -117,6 +119,7 @@ module hub_tb;
   int         walker_set;
   int         walker_bank;
   int         filled_contexts [PORTS][$];
+  bit [31:0]  sweep_contexts [BANKS][$];
 
   // Clocks: the core clock takes the period from the plusarg
   initial begin
@@ -183,7 +186,11 @@ module hub_tb;
       fail($sformatf("watchdog: run still going at cycle %0d", cycle));
       end_run();
     end
-    if (model.unresolved() > 0 && cycle > mesh.last_output_cycle + 4000 && cycle > reset_assert_cycle + 4000) begin
+    if (model.unresolved() == 0) begin
+      rest_cycle = cycle;
+    end
+    if (model.unresolved() > 0 && cycle > mesh.last_output_cycle + 4000 && cycle > rest_cycle + 4000 &&
+        cycle > reset_assert_cycle + 4000) begin
       fail($sformatf("watchdog: no message from the hub for 4000 cycles while requests wait (%s)", model.waiting_text()));
       end_run();
     end
@@ -599,6 +606,7 @@ module hub_tb;
       TRAFFIC_EVICTIONS: traffic_evictions();
       TRAFFIC_MIXED: traffic_mixed();
       TRAFFIC_WALKERS: traffic_walkers();
+      TRAFFIC_SWEEP: traffic_sweep();
       default: ;
     endcase
   endfunction
@@ -716,6 +724,68 @@ module hub_tb;
         void'(fill_at(a, walker_bank, walker_set, i, i));
       end
     end
+  endfunction
+
+  // Random contexts for every set of a bank: nine per set, so that each set evicts
+  // ways 0, 2, 1, 3 and 0 again and every pseudo-LRU bit is read at both values
+  function automatic void plan_sweep(int bank, int rounds);
+    bit [31:0] planned [SETS][$];
+    sweep_contexts[bank].delete();
+    for (int round = 0; round < rounds; round++) begin
+      for (int set = 0; set < SETS; set++) begin
+        bit [15:0] vmid;
+        bit [5:0] high;
+        bit [31:0] context_id;
+        bit fresh;
+        do begin
+          vmid = 16'(random_next());
+          high = 6'(random_next());
+          context_id = {vmid, asid_for(bank, set, vmid, high, model.seed)};
+          fresh = 1;
+          foreach (planned[set][i]) begin
+            if (planned[set][i] == context_id) begin
+              fresh = 0;
+            end
+          end
+        end while (!fresh);
+        planned[set].push_back(context_id);
+        sweep_contexts[bank].push_back(context_id);
+      end
+    end
+  endfunction
+
+  // Each port fills its own two banks, so no bank sees two ports
+  function automatic void traffic_sweep();
+    for (int p = 0; p < PORTS; p++) begin
+      while (mesh.request_queue[p].size() < 6) begin
+        int a;
+        int bank;
+        bit [31:0] context_id;
+        a = port_agent(p);
+        if (pool.outstanding_fills(a) > 24) begin
+          break;
+        end
+        bank = p + PORTS * (traffic_count[p] % 2);
+        if (sweep_contexts[bank].size() == 0) begin
+          bank = bank ^ PORTS;
+        end
+        if (sweep_contexts[bank].size() == 0) begin
+          break;
+        end
+        traffic_count[p]++;
+        context_id = sweep_contexts[bank].pop_front();
+        void'(pool.report_fill(a, context_id[31:16], context_id[15:0], 36'(random_below(4))));
+      end
+    end
+  endfunction
+
+  function automatic bit sweep_done();
+    for (int b = 0; b < BANKS; b++) begin
+      if (sweep_contexts[b].size() > 0) begin
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   // Tests
@@ -931,6 +1001,47 @@ module hub_tb;
     end
     pool.ack_delay_min[21] = 1;
     pool.ack_delay_max[21] = 4;
+    ring_expect(0, 8'h05, 8'd0, 8'hff, "INFLIGHT at rest");
+    ring_expect(0, 8'h06, 8'd0, 8'hff, "TRACKER at rest");
+
+    // Port 1 with both egress channels held: its order queue fills with a mix of
+    // invalidations, fills and syncs, each kind below its own limit
+    $display("cycle %0d: order queue full", cycle);
+    mesh.inv_hold[1] = 1;
+    mesh.cpl_hold[1] = 1;
+    for (int i = 0; i < 15; i++) begin
+      void'(pool.send_invalidation(14 + i % 14, OP_INV_ALL, 0, 0, 0));
+      void'(fill_at(14 + i % 14, 1, 80 + i, 0, 0));
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 12; i++) begin
+      if (i < 8) begin
+        void'(invalidate_at(14 + i, OP_INV_PAGE, 1, 80 + i, 0, 0));
+      end
+      if (i < 9) begin
+        void'(fill_at(22 + i % 5, 3, 90 + i, 0, 0));
+      end
+      blocked_syncs.push_back(pool.send_sync(14 + i));
+    end
+    wait_cycles(300);
+
+    // Eight invalidations wait for a credit, so none has been taken into the egress stage
+    ring_expect(0, 8'h05, 8'd8, 8'hff, "INFLIGHT with eight invalidations held");
+    mesh.inv_hold[1] = 0;
+    mesh.cpl_hold[1] = 0;
+    wait_quiet(50, 6000);
+
+    // Seven invalidations held behind port 2, once its fifteen credits are spent
+    mesh.inv_hold[2] = 1;
+    for (int i = 0; i < 22; i++) begin
+      void'(pool.send_invalidation(28 + i % 14, OP_INV_ALL, 0, 0, 0));
+    end
+    wait_cycles(300);
+    ring_expect(0, 8'h05, 8'd7, 8'hff, "INFLIGHT with seven invalidations held");
+    mesh.inv_hold[2] = 0;
+    wait_quiet(50, 4000);
+    void'(pool.send_sync(28));
+    wait_quiet(50, 4000);
 
     // Reserved operations and acknowledgments that name no waiting sync
     $display("cycle %0d: reserved operations and stray acknowledgments", cycle);
@@ -1046,6 +1157,33 @@ module hub_tb;
       if (pool.walks_installed[14 + i] + pool.walks_used_once[14 + i] < 20) begin
         fail($sformatf("agent %0d finished only %0d walks in a full set", 14 + i,
                        pool.walks_installed[14 + i] + pool.walks_used_once[14 + i]));
+      end
+    end
+
+    // Every set of every bank evicts through the whole pseudo-LRU cycle, with random tags
+    $display("cycle %0d: eviction sweep over every set", cycle);
+    begin
+      longint start_evictions;
+      start_evictions = mesh.evictions;
+      pool.walk_min = 2;
+      pool.walk_max = 8;
+      for (int b = 0; b < BANKS; b++) begin
+        plan_sweep(b, 9);
+      end
+      traffic_kind = TRAFFIC_SWEEP;
+      while (!sweep_done()) begin
+        wait_cycles(50);
+      end
+      traffic_kind = TRAFFIC_NONE;
+      for (int p = 0; p < PORTS; p++) begin
+        void'(pool.send_sync(14 * p + 6));
+      end
+      wait_quiet(50, 8000);
+      settle_shadow();
+      $display("cycle %0d: sweep sent %0d evictions", cycle, mesh.evictions - start_evictions);
+      if (mesh.evictions - start_evictions < 4 * BANKS * SETS) begin
+        fail($sformatf("eviction sweep sent %0d evictions, expected at least %0d",
+                       mesh.evictions - start_evictions, 4 * BANKS * SETS));
       end
     end
   endtask
@@ -1380,6 +1518,49 @@ module hub_tb;
     wait_cycles(800);
     traffic_kind = TRAFFIC_NONE;
     wait_quiet(50, 8000);
+
+    // The ring copies of core state read 0 from early in a long core reset
+    $display("cycle %0d: ring reads during a long core reset", cycle);
+    ring_write(15, 8'h02, 8'(INJECT_SINGLE));
+    for (int b = 0; b < BANKS; b++) begin
+      model.inject_pending[b] |= INJECT_SINGLE;
+      void'(fill_at(14 * (b % PORTS) + 8 + b / PORTS, b, 111, 21, 0));
+    end
+    wait_quiet(5, 1000);
+    for (int b = 0; b < BANKS; b++) begin
+      void'(invalidate_at(14 * (b % PORTS) + 10, OP_INV_PAGE, b, 111, 21, 0));
+    end
+    wait_quiet(5, 2000);
+    wait_cycles(60);
+    for (int b = 0; b < BANKS; b++) begin
+      begin
+        bit [7:0] value_before;
+        ring_read(1 + b, 8'h03, value_before);
+        if (value_before == 0) begin
+          fail($sformatf("CORRECTED of bank %0d reads 0 before a long core reset", b));
+        end
+      end
+    end
+    ring_expect(0, 8'h01, 8'h01, 8'hff, "CONTROL before a long core reset");
+    fork
+      assert_core_reset(1400);
+      begin
+        repeat (6) @(negedge ring_clk);
+        for (int b = 0; b < BANKS; b++) begin
+          ring_expect(1 + b, 8'h03, 8'h00, 8'hff, "CORRECTED during a long core reset");
+        end
+        ring_expect(0, 8'h01, 8'h00, 8'hff, "CONTROL during a long core reset");
+        ring_expect(0, 8'h04, 8'h00, 8'hff, "STATUS during a long core reset");
+        if (core_rst_n !== 1'b0) begin
+          fail("ring reads during the long core reset ended after it");
+        end
+      end
+    join
+    wait_restarted(2000);
+    wait_quiet(50, 4000);
+    repeat (70) @(negedge ring_clk);
+    ring_expect(6, 8'h03, 8'h00, 8'hff, "CORRECTED of bank 5 after a long core reset");
+    ring_expect(0, 8'h04, 8'h01, 8'hff, "STATUS after a long core reset");
   endtask
 
   task automatic test_ring_reset();
@@ -1632,6 +1813,158 @@ module hub_tb;
     settle_shadow();
     expect_targets(29, OP_INV_PAGE, 6, 20, 1, 0, agent_bits(32), "by page once the broadcast eviction is confirmed");
     sync_and_wait(29);
+
+    // Single-bit error in each way of a set: exact targets after the correction
+    $display("cycle %0d: single-bit error in each way", cycle);
+    for (int way = 0; way < 4; way++) begin
+      void'(fill_at(40 + way, 7, 30, way, 0));
+      wait_quiet(5, 1000);
+    end
+    for (int way = 0; way < 4; way++) begin
+      bit [7:0] corrected_before;
+      ring_read(8, 8'h03, corrected_before);
+      inject(7, INJECT_SINGLE);
+      void'(fill_at(way == 0 ? 0 : 44 + way, 7, 30, way, 0));
+      wait_quiet(5, 1000);
+      expect_targets(29, OP_INV_PAGE, 7, 30, way, 0, agent_bits(40 + way, way == 0 ? 0 : 44 + way),
+                     $sformatf("by page with a single-bit error in way %0d", way));
+      expect_targets(29, OP_INV_PAGE, 7, 30, way, 0, agent_bits(40 + way, way == 0 ? 0 : 44 + way),
+                     $sformatf("by page after the correction in way %0d", way));
+      wait_cycles(60);
+      ring_expect(8, 8'h03, corrected_before + 8'd1, 8'hff, $sformatf("CORRECTED after a single-bit error in way %0d", way));
+    end
+    sync_and_wait(29);
+
+    // A lookup right behind the fill that met the error takes the forwarded word and counts
+    // nothing. Both come from port 0, as the fillers do, so that the distance holds at the bank.
+    $display("cycle %0d: lookups behind a corrected or uncorrectable word", cycle);
+    for (int double_error = 0; double_error < 2; double_error++) begin
+      for (int step = 0; step < 8; step++) begin
+        int set;
+        int way;
+        int d;
+        bit [7:0] count_before;
+        bit [7:0] address;
+        address = double_error ? 8'h04 : 8'h03;
+        way = step / 2;
+        d = 1 + step % 2;
+        set = 40 + 8 * double_error + step;
+        for (int i = 0; i <= way; i++) begin
+          void'(fill_at(40, 7, set, i, 0));
+          wait_quiet(5, 1000);
+        end
+        inject(7, double_error ? INJECT_DOUBLE : INJECT_SINGLE);
+        void'(fill_at(41, 7, set, way, 0));
+        wait_quiet(5, 1000);
+        wait_cycles(60);
+        ring_read(8, address, count_before);
+        void'(fill_at(2, 7, set, way, 0));
+        fillers(d - 1);
+        void'(invalidate_at(3, OP_INV_PAGE, 7, set, way, 0));
+        wait_quiet(5, 1000);
+        wait_cycles(60);
+        ring_expect(8, address, count_before + 8'd1, 8'hff,
+                    $sformatf("%s after a lookup at distance %0d behind the fill that met the error in way %0d",
+                              double_error ? "UNCORRECTABLE" : "CORRECTED", d, way));
+        expect_targets(3, OP_INV_PAGE, 7, set, way, 0, double_error ? ALL_AGENTS : agent_bits(40, 41, 2),
+                       $sformatf("by page after a %s error in way %0d met at distance %0d",
+                                 double_error ? "double-bit" : "single-bit", way, d));
+      end
+    end
+    sync_and_wait(3);
+    wait_quiet(300, 4000);
+    settle_shadow();
+
+    // A tag parity error in every set of every bank, each counted once however often it is seen
+    $display("cycle %0d: tag parity in every set", cycle);
+    begin
+      bit [7:0] parity_before [BANKS];
+      for (int b = 0; b < BANKS; b++) begin
+        ring_read(1 + b, 8'h05, parity_before[b]);
+      end
+      for (int set = 0; set < SETS; set++) begin
+        ring_write(15, 8'h02, 8'(INJECT_PARITY));
+        for (int b = 0; b < BANKS; b++) begin
+          model.inject_pending[b] |= INJECT_PARITY;
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          void'(fill_at(14 * (b % PORTS) + 8 + b / PORTS, b, set, 20, 0));
+        end
+        wait_quiet(2, 1000);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int set = 0; set < SETS; set++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            void'(invalidate_at(14 * (b % PORTS) + 10, OP_INV_PAGE, b, set, 20, 0));
+          end
+          if (set % 16 == 15) begin
+            wait_quiet(2, 4000);
+          end
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        void'(pool.send_sync(14 * p + 10));
+      end
+      wait_quiet(20, 4000);
+      wait_cycles(60);
+      for (int b = 0; b < BANKS; b++) begin
+        ring_expect(1 + b, 8'h05, parity_before[b] + 8'(SETS), 8'hff, "PARITY after one tag parity error in every set");
+      end
+    end
+
+    // Each counter clears on a write of its own address and on nothing else
+    $display("cycle %0d: counters against writes to other registers", cycle);
+    begin
+      bit [7:0] counts [3];
+      for (int i = 0; i < 3; i++) begin
+        ring_read(8, 8'h03 + 8'(i), counts[i]);
+        if (counts[i] == 0) begin
+          fail($sformatf("bank 7 counter at address %02h is 0 before the clearing writes", 3 + i));
+        end
+      end
+      ring_write(8, 8'h00, 8'hff);
+      ring_write(8, 8'h01, 8'h01);
+      ring_write(8, 8'h02, 8'h00);
+      ring_write(8, 8'h0b, 8'h00);
+      ring_write(8, 8'h0c, 8'h00);
+      ring_write(8, 8'h0d, 8'h00);
+      wait_cycles(60);
+      for (int i = 0; i < 3; i++) begin
+        ring_expect(8, 8'h03 + 8'(i), counts[i], 8'hff, "counter after writes to other registers");
+      end
+      for (int i = 0; i < 3; i++) begin
+        ring_write(8, 8'h03 + 8'(i), 8'h00);
+        wait_cycles(60);
+        for (int j = 0; j < 3; j++) begin
+          ring_expect(8, 8'h03 + 8'(j), j <= i ? 8'h00 : counts[j], 8'hff,
+                      $sformatf("counter at %02h after a write to address %02h", 3 + j, 3 + i));
+        end
+      end
+    end
+
+    // A corrected error in every bank, then one write to node 15 clears every CORRECTED
+    $display("cycle %0d: CORRECTED of every bank cleared through node 15", cycle);
+    ring_write(15, 8'h03, 8'h00);
+    ring_write(15, 8'h02, 8'(INJECT_SINGLE));
+    for (int b = 0; b < BANKS; b++) begin
+      model.inject_pending[b] |= INJECT_SINGLE;
+      void'(fill_at(14 * (b % PORTS) + 8 + b / PORTS, b, 110, 21, 0));
+    end
+    wait_quiet(5, 1000);
+    for (int b = 0; b < BANKS; b++) begin
+      void'(invalidate_at(14 * (b % PORTS) + 10, OP_INV_PAGE, b, 110, 21, 0));
+    end
+    wait_quiet(5, 2000);
+    wait_cycles(60);
+    for (int b = 0; b < BANKS; b++) begin
+      ring_expect(1 + b, 8'h03, 8'd1, 8'hff, "CORRECTED after a single-bit error in every bank");
+    end
+    ring_write(15, 8'h03, 8'h00);
+    wait_cycles(60);
+    for (int b = 0; b < BANKS; b++) begin
+      ring_expect(1 + b, 8'h03, 8'd0, 8'hff, "CORRECTED after a clearing write to node 15");
+      ring_expect(1 + b, 8'h05, b == 7 ? 8'd0 : 8'(SETS), 8'hff, "PARITY after a write of CORRECTED to node 15");
+    end
   endtask
 
   task automatic test_race();
@@ -1642,26 +1975,29 @@ module hub_tb;
     start_hub();
     leave_broadcast(0);
 
-    // By-ASID held back on port 1, by-page from port 0 must still reach every holder
+    // By-ASID held back on port 1, by-page from port 0 must still reach every holder.
+    // Each round closes one epoch, so the shadow of both epochs is tried.
     $display("cycle %0d: by ASID and by page on two ports", cycle);
-    void'(fill_at(50, 2, 7, 0, 4));
-    void'(fill_at(10, 2, 7, 0, 4));
-    void'(fill_at(12, 2, 7, 0, 5));
-    wait_quiet(20, 1000);
-    mesh.inv_hold[1] = 1;
-    void'(invalidate_at(15, OP_INV_ASID, 2, 7, 0, 0));
-    port1_sync = pool.send_sync(15);
-    wait_cycles(40);
-    void'(invalidate_at(3, OP_INV_PAGE, 2, 7, 0, 4));
-    port0_sync = pool.send_sync(3);
-    wait_sync(port0_sync, 2000);
-    if (port1_sync.done) begin
-      fail("port 1 sync done while its invalidation is held in the mesh");
+    for (int round = 0; round < 2; round++) begin
+      void'(fill_at(50, 2, 7 + round, 0, 4));
+      void'(fill_at(10, 2, 7 + round, 0, 4));
+      void'(fill_at(12, 2, 7 + round, 0, 5));
+      wait_quiet(20, 1000);
+      mesh.inv_hold[1] = 1;
+      void'(invalidate_at(15, OP_INV_ASID, 2, 7 + round, 0, 0));
+      port1_sync = pool.send_sync(15);
+      wait_cycles(40);
+      void'(invalidate_at(3, OP_INV_PAGE, 2, 7 + round, 0, 4));
+      port0_sync = pool.send_sync(3);
+      wait_sync(port0_sync, 2000);
+      if (port1_sync.done) begin
+        fail("port 1 sync done while its invalidation is held in the mesh");
+      end
+      mesh.inv_hold[1] = 0;
+      wait_sync(port1_sync, 2000);
+      wait_quiet(300, 4000);
+      settle_shadow();
     end
-    mesh.inv_hold[1] = 0;
-    wait_sync(port1_sync, 2000);
-    wait_quiet(300, 4000);
-    settle_shadow();
 
     // A fill acknowledgment held on port 2 while port 0 evicts the context and port 1
     // invalidates it by page: neither sync waits for the fill acknowledgment
