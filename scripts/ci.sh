@@ -28,7 +28,7 @@ step() {
 }
 
 # Function of both levels
-checks=${CI_FUNCTION_CHECKS:-lock,design,bench}
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
 step designs make designs
 step function-bank signoff run signoff/bank.toml --only "$checks" -j 8 --out "$out/ci-bank-function"
 step function-hub signoff run signoff/hub.toml --only "$checks" -j 8 --out "$out/ci-hub-function"
