@@ -39,7 +39,8 @@ Runs
 ----
 
 Each run is one line of ``tb/runs.txt``. ``sh tb/run_bench.sh`` (or ``make bench``)
-builds the bench with Verilator and runs them all; together they take about 4 s.
+builds the bench with Verilator and runs them all; together they take about 7 to
+12 s.
 Every run has a watchdog and ends with ``BENCH PASS``.
 
 .. list-table::
@@ -57,24 +58,30 @@ Every run has a watchdog and ends with ``BENCH PASS``.
        latency
    * - ``test=syncs``
      - syncs with slow agents, syncs of one port completing in order, the
-       acknowledgment class with the tracker full, in-flight store full
+       acknowledgment class with the tracker full, in-flight store full, a port's
+       order queue filled to 24 with INFLIGHT and TRACKER read back exactly
    * - ``test=evict``
      - evicting fills, epochs closed and cleared, hub syncs, shadow targets, an
-       eviction during an unacknowledged fill with completions held back
+       eviction during an unacknowledged fill with completions held back, and nine
+       contexts in every set of every bank so that each pseudo-LRU victim walks
+       through all four ways
    * - ``test=broadcast``
      - broadcast mode after reset, syncs in broadcast mode, leaving it through an
        invalidate-all, its sync and a ring write
    * - ``test=core_reset``
      - a core reset alone in mid-traffic, the restart and its generation, two resets
        in a row, messages held in the mesh across the reset, an access in the first
-       cycle after the reset ends, CONTROL after the reset
+       cycle after the reset ends, CONTROL after the reset, ring copies of core
+       state during a long core reset
    * - ``test=ring_reset``
      - a ring reset alone in mid-traffic, ring registers to their defaults with the
        core copies kept, short frames, node-15 writes, an access in the first ring
        cycle after the reset ends
    * - ``test=errors``
-     - parity, single-bit and double-bit errors injected through the ring, counters,
-       broadcast outcome, poisoned ways until a flush, a flush while filtering
+     - parity, single-bit and double-bit errors injected through the ring in each
+       way and at distances one and two, a parity error in every set, counters and
+       their clears, broadcast outcome, poisoned ways until a flush, a flush while
+       filtering
    * - ``test=race``
      - the review's cross-port cases: by-ASID and by-page on two ports with one
        port's egress held back, fill and invalidation of one context from two
@@ -120,8 +127,13 @@ per cycle are measured over a steady-state window of the workload run.
 What is not covered yet
 -----------------------
 
-Coverage of lines and branches, the scan shift simulation through every chain, and
-a four-state simulation of the netlists after reset are not run yet. The bench was
-run in the four-state simulator on the RTL, where it gave the same results as in
-Verilator after the crossings were made to treat an unknown reset as asserted.
-Mutants are drawn by the sign-off command once every run passes.
+The sign-off command measures coverage and draws mutants. In the bank's whole
+run (bank-signoff-1) coverage passed and the mutation check caught enough. At the
+top, the bench catches 25 of 30 mutants drawn over all modules, one short of the
+bar, and all 20 in control logic; the survivors and why each one survives are in
+the pending list. CI runs the mutation check of both levels.
+
+The bench was run in the four-state simulator on the RTL, where it gives the same
+results as in Verilator after the crossings were made to treat an unknown reset as
+asserted. The scan shift simulation through every chain and a four-state
+simulation of the netlists after reset are not run yet.
