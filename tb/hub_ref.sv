@@ -270,6 +270,7 @@ package hub_ref_pkg;
     longint    holder_sum;
     longint    shadow_sum;
     longint    dispatched_total;
+    longint    hub_sync_count [PORTS];
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
@@ -1019,6 +1020,7 @@ package hub_ref_pkg;
       e.pending = targets;
       e.sent_cycle = now;
       hub_syncs[p].push(e);
+      hub_sync_count[p]++;
       allocate_sync(e, id);
       accumulated[p] = 0;
       cover_shadow(p, e);

@@ -1967,12 +1967,53 @@ module hub_tb;
     end
   endtask
 
+  // One epoch close caused by a by-ASID invalidation from the agent's port alone:
+  // exactly one hub sync on that port and none on the others
+  task automatic close_epoch_from(input int agent, input int set, input int epoch);
+    longint start_count [PORTS];
+    longint counts [PORTS];
+    sync_req s;
+    int port;
+    port = agent / 14;
+    void'(fill_at(50, 3, set, 0, 6));
+    void'(fill_at(20, 3, set, 0, 6));
+    wait_quiet(20, 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      start_count[p] = model.hub_sync_count[p];
+    end
+
+    void'(invalidate_at(agent, OP_INV_ASID, 3, set, 0, 0));
+    s = pool.send_sync(agent);
+    wait_sync(s, 2000);
+    wait_quiet(300, 4000);
+    settle_shadow();
+
+    for (int p = 0; p < PORTS; p++) begin
+      counts[p] = model.hub_sync_count[p] - start_count[p];
+      if (counts[p] != (p == port ? 1 : 0)) begin
+        fail($sformatf("close of epoch %0d after a by-ASID invalidation from port %0d: %0d hub syncs on port %0d, expected %0d",
+                       epoch, port, counts[p], p, p == port ? 1 : 0));
+      end
+    end
+    $display("cycle %0d: epoch %0d closed from port %0d, hub syncs per port %0d %0d %0d %0d", cycle, epoch, port,
+             counts[0], counts[1], counts[2], counts[3]);
+  endtask
+
   task automatic test_race();
     sync_req port0_sync;
     sync_req port1_sync;
     sync_req evict_sync;
     bit [31:0] context_id;
+    int close_ports [5] = '{1, 0, 2, 1, 0};
     start_hub();
+
+    // Epochs alternate from 0 after the core reset, so ports 0 and 1 each close both
+    // epochs. Every sync is sent in broadcast mode, so a hub sync shows even when its
+    // port has no accumulated targets.
+    $display("cycle %0d: hub syncs of each epoch close", cycle);
+    foreach (close_ports[i]) begin
+      close_epoch_from(14 * close_ports[i] + 1, 30 + i, i % 2);
+    end
     leave_broadcast(0);
 
     // By-ASID held back on port 1, by-page from port 0 must still reach every holder.
