@@ -129,9 +129,12 @@ What is not covered yet
 
 The sign-off command measures coverage and draws mutants. In the bank's whole
 run (bank-signoff-1) coverage passed and the mutation check caught enough. At the
-top, the bench catches 25 of 30 mutants drawn over all modules, one short of the
-bar, and all 20 in control logic; the survivors and why each one survives are in
-the pending list. CI runs the mutation check of both levels.
+top, the bench catches 26 of 30 mutants drawn over all modules and all 20 in
+control logic. The four survivors are not observable at the ports: a register
+file read while idle, an inverted toggle synchronizer that the handshake does not
+notice, a syndrome constant that no injectable error reaches, and a settle counter
+that shows only after a core reset shorter than one ring cycle. CI runs the
+mutation check of both levels.
 
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as

@@ -17,9 +17,9 @@ rows where the bus stations stand. The routed bank alone is in
 
 ## Targets and results
 
-The figures come from commit `FIGURES_COMMIT`, and each row names the run that
-made it. Figures on paths through the register files rest on their typical-only
-timing view and are estimates.
+The bench figures come from commit `3da0300`. Each layout row names its run, and
+`runs/runs.csv` gives the commit of each run. Figures on paths through the
+register files rest on their typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
