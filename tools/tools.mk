@@ -26,3 +26,11 @@ endef
 define run_layout_script
 	$(PNR_TOOL_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 endef
+
+# Check that every tool of the flow is installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL_EXE) $(SIM_TOOL) $(EQUIV_TOOL) $(PICTURE_TOOL); do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: every tool is installed"
