@@ -320,3 +320,142 @@ looks for pulses on clocks, resets and crossings can't be applied to them, so
 it is turned off. The crossings rest on the synchronizers of the RTL and the
 crossing bounds of the constraints, which the proof does not check. The scan
 mode of the placed bank is not proved either.
+
+Measurements across both levels
+-------------------------------
+
+The sign-off command judges each level alone and reads a bank copy at the top
+through its timing view. Four scripts measure what it leaves out, on the
+final netlists, parasitics and DEF files that the command exports for each
+level. Run them from the project's root.
+
+.. code-block:: sh
+
+   make measure-hub
+   make segment-table FLAT_RUN="the routed top of run hub-route-2 and the bank of run bank-route-2"
+
+``make measure-hub`` runs ``make flat-timing``, ``make measure-vt`` and
+``make measure-floorplan`` to their ends and fails if any of them fails. The
+inputs are the sign-off command's output folders, ``FLAT_BANK_OUT``
+(``build/signoff/bank``) and ``FLAT_HUB_OUT`` (``build/signoff/hub``). To
+measure another layout, you set them on the command line. Reports go to
+``build/measure/``. Each script prints its progress, then one line with PASS
+or FAIL for every item that it judges, and exits with 1 when an item fails
+and with 2 when it can't measure. The layout tool runs each script with 4
+threads (``MEASURE_THREADS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it measures
+     - Limit
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - Setup at SS, hold at SS and FF, across the top and the eight bank copies
+     - 0 ps
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - Insertion and skew of ``core_clk`` at SS, to every register and register-file clock pin
+     - 595 ps, 100 ps
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - Setup and hold slack of the four bus segments of each bank, and the outside share of each bank port
+     - 0 ps, the bank's port budgets
+   * - ``segment-table``
+     - ``scripts/segment_table.tcl``
+     - Writes the segment and budget tables of the bus plan from the last flat run
+     -
+   * - ``measure-vt``
+     - ``scripts/measure_vt.tcl``
+     - SLVT share of the standard cells of the top and all eight bank copies
+     - 25%
+   * - ``measure-floorplan``
+     - ``scripts/measure_floorplan.tcl``
+     - Utilization of the final bank, and the widths of the channels and the spine between bank copies
+     - 52% within 3 points, 12 um
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` runs one session for each corner in ``FLAT_CORNERS``
+(SS and FF), with that corner's LVT, SLVT and RVT buffer libraries and the
+register file's typical library. The session links the top over the bank's
+netlist, reads the top's SPEF and the bank's SPEF once for each copy
+(``read_spef -path u_bankN``), and applies ``constraints/hub.sdc`` in the
+functional mode with propagated clocks. It adds the 10% register-file derate
+of the bank's constraints, which the top's constraints do not hold. Figures on
+paths through the register files are estimates.
+
+The session stops before timing when a SPEF names the wrong design, when the
+top does not link, when the bank instances are not exactly ``u_bank0`` to
+``u_bank7``, or when more than ``FLAT_UNANNOTATED_LIMIT`` (10) drivers with
+loads have no parasitics. Drivers without loads (unused adder outputs and
+mesh data bits) are not counted. It also stops when a register gets no clock,
+when no path is found for a segment, or when a bank port reaches no cell.
+
+Insertion is the latest late arrival at any sink. Skew is the spread of the
+late arrivals, and the spread from the earliest early arrival, which carries
+the 10% between the derates, is written beside it. A port's outside share is
+counted from the mean clock arrival at that bank's registers, as the bus plan
+describes. Setup, insertion, skew and the largest outside shares are judged
+at SS, hold and the least outside shares at every corner. The setup figure
+at FF is reported and not judged, and TT is not run unless you add it to
+``FLAT_CORNERS``.
+
+Each corner writes these reports to ``build/measure/flat/<corner>/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``flat.log``
+     - The session's output, with the progress and verdict lines
+   * - ``summary.tsv``
+     - Worst slacks, failing endpoint counts, insertion and skew, SPEF dates
+   * - ``setup.rpt``, ``hold.rpt``
+     - Worst endpoints of each path group and the five worst paths
+   * - ``segments.tsv``
+     - Worst setup and hold path of each segment of each bank
+   * - ``ports.tsv``
+     - Outside share of every bank port against its budget
+   * - ``clock.tsv``, ``clock.rpt``
+     - Clock arrivals by level, bank and sink kind, and the timer's own latency and skew reports
+   * - ``unannotated.txt``
+     - Drivers with loads that have no parasitics
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Every script was run once on a bad input and stopped with a FAIL line and a
+non-zero exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Line it printed
+   * - ``flat_timing.tcl``
+     - The bank's SPEF in place of the top's
+     - ``FAIL ... describes design 'bank', expected hub``
+   * - ``flat_timing.tcl``
+     - A bank folder without its netlist
+     - ``FAIL missing input .../layout/final.v``
+   * - ``flat_timing.tcl``
+     - The top's netlist with ``u_bank5`` renamed to ``u_bank9``
+     - ``FAIL bank instances are {... u_bank9}, expected {...}``
+   * - ``flat_timing.tcl``
+     - The bank's SPEF with every internal net renamed, so that no copy is annotated
+     - ``FAIL 103216 drivers with loads have no parasitics (by level: u_bank0 12888 ...)``
+   * - ``segment_table.tcl``
+     - A flat run with the SS reports only
+     - ``FAIL missing report .../flat/FF/summary.tsv``
+   * - ``measure_vt.tcl``
+     - The top's netlist in place of the bank's
+     - ``FAIL the top does not link against the bank's netlist and the libraries``
+   * - ``measure_floorplan.tcl``
+     - The top's DEF without the component line of ``u_bank5``
+     - ``FAIL found 7 placed instances of bank ..., expected 8``
