@@ -7,6 +7,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include flow/flow.mk
 -include tools/equiv.mk
 include model/model.mk
+include scripts/measure.mk
+include tools/sim.mk
+include tb/netlist.mk
 
 SIGNOFF_OUT ?= build/signoff
 
@@ -18,7 +21,10 @@ help:
 	@echo "make place-bank   synthesize, floorplan and place the bank"
 	@echo "make place-hub    the same for the top, with the bank's views"
 	@echo "make ci           what CI runs on every landing"
+	@echo "make scan-shift   shift every scan chain of the final netlists"
+	@echo "make netlist-x    look for unknown outputs after reset in the final netlists"
 	@echo "make signoff      rebuild every level to GDS and sign it off"
+	@echo "make measure-hub  flat timing and the targets that sign-off does not measure"
 
 # Design descriptions for sign-off
 designs: designs/bank.json designs/hub.json

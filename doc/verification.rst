@@ -124,6 +124,226 @@ Latency counts core clock edges from the edge that loads the ingress port regist
 to the edge that loads the egress port register. Fills per cycle and invalidations
 per cycle are measured over a steady-state window of the workload run.
 
+Netlist simulations
+-------------------
+
+Two short runs of the four-state simulator check the final netlists of both
+levels where the sign-off command does not look: a scan shift through every
+chain, and the control outputs after reset. They take the cells from the PDK's
+Verilog models, with timing off, and the register file from its own model in
+``models/``. Every flop, latch, memory and net starts unknown.
+
+.. code-block:: sh
+
+   make scan-shift
+   make netlist-x
+
+Each target simulates three levels in turn: the bank's final netlist
+(``bank``), the bank's netlist as the sign-off command exports it
+(``bank-export``), and the top's final netlist linked with the bank's
+(``hub``). It prints each step, one verdict per chain or level,
+and a closing line ``N passed, M failed``, and it exits non-zero unless every
+verdict passes. A level that can't run (a missing netlist, chain file or cell
+model, a chain line that is not understood, a compile error or a time-out)
+counts as failed. Results and logs go to ``build/netlist-sim/``. You can point
+each input elsewhere on the make command line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``BANK_FINAL_NETLIST``
+     - ``build/bank/final/bank.v``
+   * - ``HUB_FINAL_NETLIST``
+     - ``build/hub/final/hub.v``
+   * - ``BANK_EXPORT_NETLIST``
+     - ``build/signoff/bank/layout/final.v``
+   * - ``BANK_CHAIN_FILE``, ``HUB_CHAIN_FILE``
+     - ``build/bank/scan_chains.txt``, ``build/hub/scan_chains.txt``
+   * - ``NETLIST_SIM_TIMEOUT``
+     - 1800 s for each level
+
+The PDK models only the regular threshold, so the cells are renamed to the
+netlists' L and SL flavours in a copy under ``build/``. Each flop and latch
+output in that copy has 20 ps of delay, so that no result depends on the order
+in which the simulator settles the clock trees, which have no delay.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_chains.tcl`` reads the chain file that the stitch wrote for the
+level and derives each chain's length and output polarity. A chain file holds a
+header line for each chain (``chain N CLOCK scan_in[N] scan_out[N] LENGTH``) and
+then one line per element in shift order: a flop's name, ``lockup NAME`` for a
+lockup latch, or ``block INSTANCE CHAIN LENGTH`` for a chain of a bank that the
+top's chain passes through. The length is the number of flops, bank flops
+included. The output polarity follows from the inversions along the chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Shift cycles
+     - Inversions
+   * - flop (SDFH, output QN only)
+     - 1
+     - 1
+   * - lockup latch (transparent low)
+     - 0
+     - 0
+   * - bank chain of L flops, with its own output inverter
+     - L
+     - L + 1
+   * - inverter before the chain's own ``scan_out`` gate
+     - 0
+     - 1
+
+``scan_out`` carries the bit that entered ``scan_in`` a chain length earlier,
+inverted when the count of inversions is odd. The script stops the level when a
+line is not understood, when the header's length differs from the count of its
+elements, when a ``block`` line's length differs from the bank's chain file, or
+when an element is not an instance of the level's netlist. The last catches a
+chain file that is newer than the netlist.
+
+The testbench (``tb/scan_shift_tb.sv`` with ``tb/scan_shifter.sv``) holds both
+resets released and sets ``test_mode`` and ``scan_en``. It runs ``core_clk``
+and ``ring_clk`` together at the 10 ns shift period and shifts an independent
+pseudo-random stream into every chain at once, for the longest chain's length
+plus 1,024 cycles. Every bit that leaves a chain after it has been flushed must
+equal the predicted bit, and an unknown bit fails. With ``scan_en`` low again,
+each ``scan_out`` must stay low for four cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and netlist
+     - Chain
+     - Clock
+     - Flops
+     - ``scan_out``
+     - Verdict
+     - Run time
+   * - bank, final
+     - 0, 1
+     - core, ring
+     - 2,512, 64
+     - inverted, inverted
+     - pass
+     - 0.6 s
+   * - bank, sign-off export
+     - 0, 1
+     - core, ring
+     - 2,512, 64
+     - inverted, inverted
+     - pass
+     - 0.6 s
+   * - top, final netlist before the banks' chains were joined
+     - 0, 1, 2, 3
+     - core, core, core, ring
+     - 4,536, 4,536, 4,535, 104
+     - inverted, inverted, true, inverted
+     - pass
+     - 4 s
+   * - top, placement with the banks' chains joined
+     - 0, 1, 2, 3
+     - core, core, core, ring
+     - 11,235, 11,235, 11,233, 616
+     - inverted, inverted, true, inverted
+     - pass
+     - 5.4 s
+
+The joined chains pass through three, three, two and eight bank chains, with
+a lockup latch on each side of every bank. They were run on a netlist written
+from the top's placement database, because no routed top holds them yet. Until
+the top is routed again, the default run of the top stops as it should: the
+chain file names lockup latches that the final netlist does not contain.
+
+Unknowns after reset
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench (``tb/netlist_x_tb.sv``) starts with both resets asserted, as
+after power-on, ``scan_en`` and ``test_mode`` low, and the clocks at 1.1 GHz and
+125 MHz. It holds the resets for 64 core cycles and releases them. At the top
+they are released between clock edges, since the top synchronizes them. At
+the bank they are released just after an edge of their own clock, as the top's
+synchronizer and its bank stage deliver them. From 16 core cycles before the
+release to the end of the run, every control output is sampled in the middle
+of each cycle of its clock and must be known. Credit and valid outputs must be
+low while their reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs checked
+     - Traffic after the release
+     - Verdict
+     - Run time
+   * - bank, final and sign-off export
+     - ``rsp_valid``, ``ring_out_valid``, ``scan_out``
+     - fills, invalidations by page and by ASID, an epoch switch and clear, a
+       flush (8 responses), a ring read of the bank's node
+     - pass
+     - 0.4 s
+   * - top with eight banks
+     - ``meshN_req_credit``, ``meshN_ack_credit``, ``meshN_inv_valid``,
+       ``meshN_cpl_valid``, ``ring_out_valid``, ``scan_out``
+     - on each port the restart, its acknowledgment, a fill report and its
+       acknowledgment, invalidations by page and by ASID, credits returned for
+       every message; ring reads of the top's node and of bank 0
+     - pass
+     - 2.5 s
+
+The traffic must also complete, so a netlist that stalls fails the level even
+when its outputs stay known. Data outputs are not judged. The bank's
+responses carried known kinds throughout, although its register files start
+unknown.
+
+Bad inputs
+~~~~~~~~~~
+
+Each run was seen to fail on copies of its inputs that were broken on
+purpose. The scan runs used the top's placement with the joined chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bad input
+     - Outcome
+   * - ``scan-shift``
+     - bank netlist with the scan input of the 1,000th flop of chain 0 moved to
+       the output of the 998th
+     - bank chain 0 fails with 513 of 1,025 bits wrong, and so do top chains 0
+       to 2, which pass through that chain in their banks. The ring chains pass.
+   * - ``scan-shift``
+     - bank chain file with one flop line of chain 0 removed and its header
+       lowered to match
+     - chain 0 of both bank netlists fails with 513 of 1,025 bits wrong. The
+       top can't run, because its ``block`` lines no longer match.
+   * - ``scan-shift``
+     - bank chain file with a header one flop too long
+     - all three levels can't run and fail
+   * - ``scan-shift``
+     - bank chain file with a line ``blok u_bank0 1 64``
+     - all three levels can't run and fail
+   * - ``scan-shift``
+     - top chain file with one ``block`` line and its header one flop short
+     - the top can't run and fails
+   * - ``netlist-x``
+     - top netlist in which bit 0 of port 0's invalidation credit counter loses
+       its reset (its reset gate's input tied high)
+     - the top fails with ``mesh0_inv_valid`` unknown from the last cycles of the
+       reset on (4,622 unknown samples), and no port completes its traffic
+   * - both
+     - a missing netlist, a missing cell model, a netlist cut short, a time-out
+       of 2 s
+     - the level can't run and fails
+
+Both runs check function only. They carry no delays, so they say nothing about
+setup or hold in shift mode, which the sign-off command's timing checks cover.
+
 What is not covered yet
 -----------------------
 
@@ -138,5 +358,4 @@ mutation check of both levels.
 
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as
-asserted. The scan shift simulation through every chain and a four-state
-simulation of the netlists after reset are not run yet.
+asserted.
