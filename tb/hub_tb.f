@@ -2,7 +2,10 @@
 +incdir+rtl/bank
 +incdir+rtl/hub
 models/fakeregfile_128x64.v
+tb/cells/AND2x2_ASAP7_75t_L.v
+tb/cells/AO21x1_ASAP7_75t_L.v
 tb/cells/ICGx1_ASAP7_75t_L.v
+tb/cells/INVx1_ASAP7_75t_L.v
 rtl/common/cdc_handshake.v
 rtl/common/clock_gate.v
 rtl/common/reset_sync.v

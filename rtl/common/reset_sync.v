@@ -22,6 +22,28 @@ module reset_sync (
   end
 
   // Let the reset pin through untouched in test mode
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  // The select is built of kit cells. Synthesis mapped a plain mux into one
+  // gate with a redundant term of the reset pin and the last stage, which
+  // carried the raw reset to every register in functional mode.
+  wire normal_mode;
+  wire bypass;
+
+  INVx1_ASAP7_75t_L u_normal (
+    .A (test_mode),
+    .Y (normal_mode)
+  );
+
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (test_mode),
+    .B (async_rst_n),
+    .Y (bypass)
+  );
+
+  AO21x1_ASAP7_75t_L u_select (
+    .A1 (normal_mode),
+    .A2 (stage2),
+    .B  (bypass),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
