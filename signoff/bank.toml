@@ -1,5 +1,5 @@
 # Bank partition
-include = "signoff/bank.limits.toml"
+include = ["signoff/bank.limits.toml", "signoff/bank.power.toml"]
 design = "designs/bank.json"
 
 [files]

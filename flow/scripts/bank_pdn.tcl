@@ -8,11 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails and straps
 # The M5 straps are the partition's supply pins, at a pitch that lets the
-# level above land on them every 5.4 um.
+# level above land on them every 5.4 um. Their width is set by the drop from
+# the top's landing points to the register files (BANK_STRAP_WIDTH).
 define_pdn_grid -name bank -voltage_domains CORE -pins M5
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid bank -layer M5 -width $::env(BANK_STRAP_WIDTH) -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 
