@@ -1,4 +1,4 @@
-# ECO round on the routed bank
+# ECO round on a routed level
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -7,6 +7,20 @@ read_sdc $::env(ECO_INPUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Extract the routed wires for every corner
+# A single extraction annotates one corner only, and the fast corner then
+# timed its clock trees without wires: hold at FF read 40 ps better than
+# in the final report. The parasitics are written once and read for each
+# corner.
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner [lmap corner [sta::corners] {$corner name}] {
+    read_spef -corner $corner $spef
+  }
+}
 
 # Worst setup and hold slack, in ps
 proc slack_summary {} {
@@ -21,7 +35,7 @@ proc slack_summary {} {
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Time the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_corners
 puts "eco: before, [slack_summary]"
 
 # Note every cell's master and place
@@ -61,7 +75,7 @@ if {[dict size $touched] > 0} {
     }
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_corners
 }
 puts "eco: after, [slack_summary]"
 
