@@ -13,7 +13,7 @@ include tb/netlist.mk
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help designs bench ci
+.PHONY: help designs bench ci signoff
 
 help:
 	@echo "make bench        run every testbench run on the RTL"
@@ -39,3 +39,23 @@ bench:
 # Every step of CI, with one verdict line each
 ci:
 	bash scripts/ci.sh
+
+# Every level from its sources to GDS, then sign-off and the project's own
+# measurements of both levels
+# Each step runs even after an earlier one fails, and the target fails when
+# any did.
+signoff: designs
+	@failed=0; \
+	for step in final-bank views-bank picture-bank final-hub picture-hub; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
+	done; \
+	for level in bank hub; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)-$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)-$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)-$$level.log || failed=1; \
+	done; \
+	for step in measure-hub segment-table scan-shift netlist-x; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
+	done; \
+	exit $$failed

@@ -450,10 +450,14 @@ Test
 ~~~~
 
 Every flop is on a scan chain, apart from the synchronizers' first stages. The
-chains are separate per clock, with a lockup latch where a chain crosses a
-partition. Clock gates are ASAP7 ICG cells behind a wrapper, and ``test_mode``
-forces them on. In test mode the reset synchronizers pass the reset pins through.
-Scan outputs are gated by ``scan_en``. In functional mode ``scan_en`` and
+chains are separate per clock: three on ``core_clk`` and one on ``ring_clk``.
+Each bank's two chains are joined to the top's chains of the same clock, with a
+lockup latch where a chain enters a bank and between two banks. Clock gates are
+ASAP7 ICG cells behind a wrapper, and ``test_mode`` forces them on. In test
+mode the reset synchronizers pass the reset pins through. That select is built
+of kit cells in the wrapper, so that the reset pin reaches nothing but the two
+stages while ``test_mode`` is low. Scan outputs, and the scan inputs of the
+banks, are gated by ``scan_en``. In functional mode ``scan_en`` and
 ``test_mode`` are low.
 
 

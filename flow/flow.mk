@@ -51,7 +51,7 @@ endef
 .PHONY: synth-bank synth-hub floorplan-bank place-bank abstract-bank floorplan-hub place-hub
 .PHONY: check-place-bank check-floorplan-bank check-place-hub
 .PHONY: cts-bank route-bank eco-bank final-bank views-bank picture-bank
-.PHONY: cts-hub route-hub final-hub picture-hub
+.PHONY: cts-hub route-hub eco-hub final-hub picture-hub feed-points
 
 # Synthesis
 synth-bank:
@@ -213,11 +213,11 @@ do-route-bank:
 # Bank ECO round on the routed database
 eco-bank: route-bank
 	@$(STAGE) $(BANK_BUILD)/eco.hash $(BANK_BUILD)/route.odb $(BANK_BUILD)/route.sdc \
-	  flow/scripts/bank_eco.tcl flow/bank/config.mk tools/tools.mk \
+	  flow/scripts/eco.tcl flow/bank/config.mk tools/tools.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-bank
 
 do-eco-bank:
-	$(call run_orfs,bank,$(BANK_BUILD),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/bank_eco.tcl \
+	$(call run_orfs,bank,$(BANK_BUILD),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_DB=$(abspath $(BANK_BUILD))/route.odb \
 	  ECO_INPUT_SDC=$(abspath $(BANK_BUILD))/route.sdc ECO_OUTPUT_DB=$(abspath $(BANK_BUILD))/eco.odb) \
 	  > $(BANK_BUILD)/eco.log 2>&1 || (tail -40 $(BANK_BUILD)/eco.log; exit 1)
@@ -277,7 +277,8 @@ picture-bank: final-bank
 # The hub reads the routed bank's abstract and timing views at every stage.
 BANK_VIEWS = $(abspath $(BANK_BUILD))/views
 BANK_GDS   = $(abspath $(BANK_BUILD))/final/bank.gds
-HUB_VIEWS  = BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_GDS)
+BANK_CHAINS = $(abspath $(BANK_BUILD))/scan_chains.txt
+HUB_VIEWS  = BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_GDS) SCAN_BLOCK_CHAINS=$(BANK_CHAINS)
 HUB_SLOW_LIBS = $(SLOW_LIBS) $(BANK_VIEWS)/bank_slow.lib
 HUB_FAST_LIBS = $(call corner_libs,FF) $(BANK_VIEWS)/bank_fast.lib
 HUB_FLOORPLAN_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_outline.tcl \
@@ -297,9 +298,21 @@ do-floorplan-hub:
 	$(call run_orfs,hub,$(HUB_BUILD),do-1_synth do-floorplan $(HUB_VIEWS))
 	cp $(call orfs_results,hub,$(HUB_BUILD))/2_floorplan.odb $(HUB_BUILD)/floorplan.odb
 
+# Supply feed points of both levels for sign-off, from the hub's grid
+# The top is fed by a modeled bump array, and the bank at the points where
+# the top's M8 straps land on its M5 pins.
+FEED_BUMP_PITCH ?= 40
+FEED_PAD_SIZE   ?= 16
+
+feed-points: floorplan-hub
+	FEED_DB=$(HUB_BUILD)/floorplan.odb FEED_BUMP_PITCH=$(FEED_BUMP_PITCH) FEED_PAD_SIZE=$(FEED_PAD_SIZE) \
+	  FEED_BANK_INSTANCE=u_bank0 FEED_HUB_OUT=signoff/hub.power.toml FEED_BANK_OUT=signoff/bank.power.toml \
+	  $(call run_layout_script,scripts/feed_points.tcl,$(HUB_BUILD)/feed_points.log)
+	grep "^feed_points:" $(HUB_BUILD)/feed_points.log
+
 # Hub placement
 place-hub: floorplan-hub
-	@$(STAGE) $(HUB_BUILD)/place.hash $(HUB_BUILD)/floorplan.odb flow/hub/config.mk \
+	@$(STAGE) $(HUB_BUILD)/place.hash $(HUB_BUILD)/floorplan.odb $(BANK_CHAINS) flow/hub/config.mk \
 	  flow/scripts/hub_stations.tcl flow/scripts/hub_detail_place_pre.tcl flow/scripts/scan_stitch.tcl \
 	  tools/tools.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-place-hub
@@ -350,9 +363,13 @@ do-cts-hub:
 	$(call report_hub_corners,$(HUB_BUILD)/cts.odb,,$(HUB_BUILD)/cts)
 
 # Hub global and detailed routing
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route with at most
+# HUB_OVERFLOW_LIMIT overflowing gcell edges. The spine's supply straps leave
+# the gcells that they cross a track short on M2 or M4 where the first
+# registers of a station stand, 6 to 12 edges from run to run (run
+# hub-route-3), and the detailed router clears those in its first passes.
 HUB_ROUTE_INPUTS = flow/hub/config.mk tools/tools.mk
-HUB_OVERFLOW_LIMIT ?= 0
+HUB_OVERFLOW_LIMIT ?= 16
 
 route-hub: cts-hub
 	@$(STAGE) $(HUB_BUILD)/route.hash $(HUB_BUILD)/cts.odb $(HUB_ROUTE_INPUTS) \
@@ -372,15 +389,29 @@ do-route-hub:
 	cp $(HUB_RESULTS)/5_1_grt.sdc $(HUB_BUILD)/route.sdc
 	@grep -E "DRT-0199|violations" $(HUB_LOGS)/5_2_route.log | tail -2
 
+# Hub ECO round on the routed database
+eco-hub: route-hub
+	@$(STAGE) $(HUB_BUILD)/eco.hash $(HUB_BUILD)/route.odb $(HUB_BUILD)/route.sdc \
+	  $(BANK_VIEWS)/bank_slow.lib $(BANK_VIEWS)/bank_fast.lib \
+	  flow/scripts/eco.tcl flow/hub/config.mk tools/tools.mk \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-hub
+
+do-eco-hub:
+	$(call run_orfs,hub,$(HUB_BUILD),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_DB=$(abspath $(HUB_BUILD))/route.odb \
+	  ECO_INPUT_SDC=$(abspath $(HUB_BUILD))/route.sdc ECO_OUTPUT_DB=$(abspath $(HUB_BUILD))/eco.odb $(HUB_VIEWS)) \
+	  > $(HUB_BUILD)/eco.log 2>&1 || (tail -40 $(HUB_BUILD)/eco.log; exit 1)
+	grep "^eco:" $(HUB_BUILD)/eco.log
+
 # Hub fill, final database, DEF, netlist, parasitics and GDS with the banks
-final-hub: route-hub
-	@$(STAGE) $(HUB_BUILD)/final.hash $(HUB_BUILD)/route.odb $(HUB_BUILD)/route.sdc $(BANK_GDS) \
+final-hub: eco-hub
+	@$(STAGE) $(HUB_BUILD)/final.hash $(HUB_BUILD)/eco.odb $(HUB_BUILD)/route.sdc $(BANK_GDS) \
 	  constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_final_pre.tcl \
 	  flow/scripts/report_timing.tcl tools/tools.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-final-hub
 
 do-final-hub:
-	cp $(HUB_BUILD)/route.odb $(HUB_RESULTS)/5_2_route.odb
+	cp $(HUB_BUILD)/eco.odb $(HUB_RESULTS)/5_2_route.odb
 	cp $(HUB_BUILD)/route.sdc $(HUB_RESULTS)/5_1_grt.sdc
 	$(call run_orfs,hub,$(HUB_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds $(HUB_VIEWS))
 	mkdir -p $(HUB_FINAL)

@@ -27,8 +27,8 @@ step() {
   grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF " "$log" | sed 's/^/    /' || true
 }
 
-# Function of both levels
-checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+# Function and coverage of both levels
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 step designs make designs
 step function-bank signoff run signoff/bank.toml --only "$checks" -j 8 --out "$out/ci-bank-function"
 step function-hub signoff run signoff/hub.toml --only "$checks" -j 8 --out "$out/ci-hub-function"

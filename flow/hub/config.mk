@@ -42,6 +42,12 @@ export HUB_SPINE_DENSITY  = 15
 # still, from the strip's edge to HUB_MOUTH um into the first column, and
 # no station starts inside it.
 export HUB_MOUTH          = 10.0
+# No station stands further than 200 um from the spine's mouth, the longest
+# bus segment of the plan.
+export HUB_STATION_REACH  = 200.0
+# Station registers stand 1.458 um apart in their rows, room for the widest
+# scan flop (SDFHx2) and one site.
+export HUB_STATION_PITCH  = 1.458
 export HUB_MOUTH_DENSITY  = 5
 export HUB_SPINE          = 12.0
 export HUB_EDGE           = 4.0
@@ -54,6 +60,9 @@ export MACRO_ROWS_HALO_Y  = 1.0
 export MACRO_PLACE_HALO   = 5 1
 export PDN_TCL            = $(PROJECT_ROOT)/flow/scripts/hub_pdn.tcl
 export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/scripts/hub_pdn_post.tcl
+# Each spine strap is joined to one rail of its net in four, so every rail
+# is fed every 21.6 um.
+export HUB_SPINE_RAIL_EVERY = 4
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -74,13 +83,16 @@ export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/hub_detail_place_pr
 
 # Scan chains, stitched after global placement
 # Chains 0 to 2 share the core clock's flops and chain 3 takes the ring
-# clock's. The banks' own chains stay tied off at their pins.
+# clock's. Each bank's core clock chain joins one of chains 0 to 2, three
+# banks to a chain at most, and its ring clock chain joins chain 3, between
+# lockup latches. The bank's chain file gives their lengths.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS           = core_clk core_clk core_clk ring_clk
 export SCAN_ENABLE_LEAF      = BUFx4f_ASAP7_75t_L
 export SCAN_ENABLE_MIDDLE    = BUFx6f_ASAP7_75t_L
 export SCAN_OUT_INVERTER     = INVx2_ASAP7_75t_L
 export SCAN_OUT_GATE         = AND2x2_ASAP7_75t_L
+export SCAN_LOCKUP           = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_L
 
 # Clock tree

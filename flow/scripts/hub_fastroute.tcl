@@ -5,8 +5,10 @@
 # no reserve for pin access. M4 and M5 meet the pins only through vias from
 # below and keep a smaller reserve than M2 and M3. M4 carries the spine's
 # buses east-west and keeps 0.10, since at 0.15 the spine's mouth was a track
-# short on M2.
-set_global_routing_layer_adjustment M2-M3 0.25
+# short on M2. M2 keeps 0.20, since at 0.25 the spine's mouth and the first
+# station of the second column were each a track short.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0

@@ -3,8 +3,7 @@
 set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.270
-# Leave room for the widest scan flop (SDFHx2) and one site.
-set pitch 1.458
+set pitch $::env(HUB_STATION_PITCH)
 set station_rows 3
 
 # Find the banks and the spine between their rows
@@ -40,8 +39,8 @@ foreach row [$block getRows] {
   }
 }
 set rows [lmap entry [lsort -real -index 0 $rows] {lindex $entry 1}]
-if {[llength $rows] < 2 * $station_rows} {
-  utl::error FLW 930 "hub stations: [llength $rows] rows in the spine, need [expr {2 * $station_rows}]"
+if {[llength $rows] < 4 * $station_rows} {
+  utl::error FLW 930 "hub stations: [llength $rows] rows in the spine, need [expr {4 * $station_rows}]"
 }
 
 # Note the fixed cells of those rows, which the stations must clear
@@ -98,21 +97,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Place each station in the three spine rows next to its bank
-# The registers of one bus fill the rows column by column above the bus's
-# pins, so each register stands near its pin. No station starts inside the
-# spine's mouth, where the buses of every bank turn into the strip, so the
-# first column's request stations begin up to 7 um east of their pins.
+# Place each station in the spine between the strip and its bank
+# A station stands at its bank's pins, but no further than HUB_STATION_REACH
+# from the spine's mouth, so that no bus segment between the strip and a
+# station is longer than that. The last column's buses are cut so into two
+# segments. The clock reaches the far columns first, and a request segment
+# that ran from the strip to the last column lost that difference on top of
+# 400 um of wire. A station at its pins takes the three spine rows next to
+# its bank, and a station moved west the next three, so that it never
+# shares a row with the stations where it stands. The middle of the spine is
+# left to the buses, which overflowed global routing there when each column
+# had its own rows. The registers of one bus fill the rows column by column,
+# in bit order. No station starts inside the spine's mouth, where the buses
+# of every bank turn into the strip.
 set mouth [expr {$east + $::env(HUB_MOUTH)}]
+set reach $::env(HUB_STATION_REACH)
 set placed 0
 foreach bank_inst $banks {
   regexp {u_bank(\d)} [$bank_inst getName] -> bank
-  set bank_x [ord::dbu_to_microns [[$bank_inst getBBox] xMin]]
-  if {[$bank_inst getOrient] eq "MX"} {
-    set own_rows [lrange $rows 0 [expr {$station_rows - 1}]]
-  } else {
-    set own_rows [lreverse [lrange $rows end-[expr {$station_rows - 1}] end]]
-  }
   foreach part {request response} pins {req_data rsp_data} {
     set low 1e9
     foreach iterm [$bank_inst getITerms] {
@@ -120,7 +122,13 @@ foreach bank_inst $banks {
         set low [expr {min($low, [ord::dbu_to_microns [[$iterm getBBox] xMin]])}]
       }
     }
-    set low [expr {max($low, $mouth)}]
+    set band [expr {$low > $mouth + $reach ? $station_rows : 0}]
+    if {[$bank_inst getOrient] eq "MX"} {
+      set own_rows [lrange $rows $band [expr {$band + $station_rows - 1}]]
+    } else {
+      set own_rows [lreverse [lrange $rows end-[expr {$band + $station_rows - 1}] end-$band]]
+    }
+    set low [expr {max(min($low, $mouth + $reach), $mouth)}]
     set next {}
     foreach row $own_rows {
       lappend next $low

@@ -52,6 +52,25 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Place just outside a partition, beside one of its pins
+proc scan_outside {inst iterm} {
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set distances [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] \
+                      [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  switch $nearest {
+    0 { set y [expr {[$box yMin] - $gap}] }
+    1 { set y [expr {[$box yMax] + $gap / 2}] }
+    2 { set x [expr {[$box xMin] - $gap}] }
+    3 { set x [expr {[$box xMax] + $gap / 2}] }
+  }
+  return [list $x $y]
+}
+
 # Split items {x y ...} by alternate medians until each group holds at most size
 proc scan_bisect {items size {axis 0}} {
   if {[llength $items] <= $size} {
@@ -80,7 +99,45 @@ foreach inst [$block getInsts] {
   dict lappend members $root $inst
 }
 
+# Find the partitions' chains
+# Each hardened partition lists its own chains in a chain file, one header
+# line a chain, and each of them joins a top chain of the same clock.
+# Partitions are taken from west to east, and from south to north in a column.
+set block_chains [dict create]
+if {[info exists ::env(SCAN_BLOCK_CHAINS)] && $::env(SCAN_BLOCK_CHAINS) ne ""} {
+  set headers {}
+  set channel [open $::env(SCAN_BLOCK_CHAINS)]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "chain"} {
+      lappend headers [list [lindex $line 1] [lindex $line 2] [lindex $line 5]]
+    }
+  }
+  close $channel
+  if {[llength $headers] == 0} {
+    utl::error FLW 934 "scan stitch: no chain in $::env(SCAN_BLOCK_CHAINS)"
+  }
+  set located {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend located [concat [scan_center $inst] [list [$inst getName] $inst]]
+    }
+  }
+  set located [lsort -integer -index 1 $located]
+  set located [lsort -integer -index 0 $located]
+  foreach entry $located {
+    foreach header $headers {
+      lassign $header number clock length
+      if {[lsearch -exact $chain_clocks $clock] < 0} {
+        utl::error FLW 935 "scan stitch: partition chain $number is on '$clock', which has no chain"
+      }
+      dict lappend block_chains $clock [list [lindex $entry 3] $number $length]
+    }
+  }
+  puts "scan stitch: [llength $located] partitions with [llength $headers] chain(s) each"
+}
+
 # Order each clock's flops by location
+
 # The core is cut into vertical bands and split at its middle height. The
 # order runs through the southern halves of the bands away from the first
 # scan input of the clock, then back through the northern halves, so that
@@ -89,6 +146,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set pieces [dict create]
+set chain_blocks [dict create]
 foreach clock [lsort -unique $chain_clocks] {
   set chains [lsearch -all -exact $chain_clocks $clock]
   if {![dict exists $members $clock]} {
@@ -121,16 +179,48 @@ foreach clock [lsort -unique $chain_clocks] {
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
 
-  set size [expr {int(ceil(double($count) / [llength $chains]))}]
+  # Share the partitions' chains out, then size each piece of top flops so
+  # that every chain of the clock has the same length
+  set joined {}
+  if {[dict exists $block_chains $clock]} {
+    set joined [dict get $block_chains $clock]
+  }
+  set total $count
+  foreach item $joined {
+    incr total [lindex $item 2]
+  }
+  set target [expr {int(ceil(double($total) / [llength $chains]))}]
   set first 0
   foreach chain $chains {
+    set position [lsearch -exact $chains $chain]
+    set own {}
+    set own_length 0
+    for {set index 0} {$index < [llength $joined]} {incr index} {
+      if {$index * [llength $chains] / [llength $joined] == $position} {
+        lappend own [lindex $joined $index]
+        incr own_length [lindex $joined $index 2]
+      }
+    }
+    dict set chain_blocks $chain $own
+    set size [expr {$target - $own_length}]
+    if {$position == [llength $chains] - 1} {
+      set size [expr {$count - $first}]
+    }
+    if {$size < 1} {
+      utl::error FLW 936 "scan stitch: chain $chain has no room for top flops"
+    }
     dict set pieces $chain [lrange $keyed $first [expr {$first + $size - 1}]]
     incr first $size
   }
-  puts "scan stitch: $count flops on $clock, $bands bands, [llength $chains] chain(s)"
+  puts "scan stitch: $count flops and [llength $joined] partition chain(s) on $clock, $bands bands, [llength $chains] chain(s)"
 }
 
 # Stitch each chain
+# Each chain runs from its scan input through its piece of top flops, then
+# through the partitions' chains that it joins, to its scan output.
+set enable_root [scan_port_load_net $block scan_en]
+set lockup_master [$db findMaster $::env(SCAN_LOCKUP)]
+set block_gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
 set chain_file [open $::env(LEVEL_BUILD)/scan_chains.txt w]
 set chain_ends {}
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
@@ -140,10 +230,15 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     utl::error FLW 933 "scan stitch: no flops left for chain $chain"
   }
 
+  set length $count
+  foreach item [dict get $chain_blocks $chain] {
+    incr length [lindex $item 2]
+  }
+  set source [scan_port_load_net $block "scan_in\[$chain\]"]
+  puts $chain_file "chain $chain [lindex $chain_clocks $chain] scan_in\[$chain\] scan_out\[$chain\] $length"
+
   # Link each scan input to the inverted output before it
   # SDFH has only QN, so the chain inverts at every stage.
-  set source [scan_port_load_net $block "scan_in\[$chain\]"]
-  puts $chain_file "chain $chain [lindex $chain_clocks $chain] scan_in\[$chain\] scan_out\[$chain\] $count"
   foreach entry $keyed {
     set inst [lindex $entry 3]
     set scan_input [$inst findITerm SI]
@@ -156,15 +251,78 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     }
     puts $chain_file [$inst getName]
   }
-  lappend chain_ends [lindex $keyed end 3]
-  puts "scan stitch: chain $chain on [lindex $chain_clocks $chain], $count flops"
+  set last_place [scan_center [lindex $keyed end 3]]
+
+  # Pass through the partitions' chains
+  # A lockup latch on the chain's clock stands at each partition's scan
+  # input, and one more between two partitions, so the shift holds against
+  # any skew between the levels. The input is gated by scan_en, so the
+  # partition's scan input stays low in functional mode, as its instance
+  # ties it in the RTL. A latch passes its data on after the falling edge,
+  # so a latch between partitions stands beside the latch that it feeds, and
+  # the half-cycle path from it stays short. The last partition drives the
+  # scan output, which is not a register of another level.
+  set clock_net [[$block findBTerm [lindex $chain_clocks $chain]] getNet]
+  set waiting NULL
+  set index 0
+  foreach item [dict get $chain_blocks $chain] {
+    lassign $item inst number block_length
+    set scan_input [$inst findITerm "scan_in\[$number\]"]
+    set scan_output [$inst findITerm "scan_out\[$number\]"]
+    if {$scan_input eq "NULL" || $scan_output eq "NULL"} {
+      utl::error FLW 937 "scan stitch: [$inst getName] has no scan ports for chain $number"
+    }
+
+    lassign [scan_outside $inst $scan_input] x y
+    if {$waiting ne "NULL"} {
+      $waiting setLocation $x $y
+    }
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_in_${chain}_$index]
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $source
+    [$latch findITerm CLK] connect $clock_net
+    set held [odb::dbNet_create $block scan_lockup_in_${chain}_${index}_q]
+    [$latch findITerm Q] connect $held
+    set gate [odb::dbInst_create $block $block_gate_master scan_block_gate_${chain}_$index]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $held
+    [$gate findITerm B] connect $enable_root
+    set gated [odb::dbNet_create $block scan_block_in_${chain}_$index]
+    [$gate findITerm Y] connect $gated
+    $scan_input disconnect
+    $scan_input connect $gated
+    puts $chain_file "lockup [$latch getName]"
+    puts $chain_file "block [$inst getName] $number $block_length"
+
+    set source [$scan_output getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "[$inst getName]_scan_out_$number"]
+      $scan_output connect $source
+    }
+    set last_place [scan_outside $inst $scan_output]
+    if {$index < [llength [dict get $chain_blocks $chain]] - 1} {
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_out_${chain}_$index]
+      $latch setLocation {*}$last_place
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $source
+      [$latch findITerm CLK] connect $clock_net
+      set source [odb::dbNet_create $block scan_lockup_out_${chain}_${index}_q]
+      [$latch findITerm Q] connect $source
+      puts $chain_file "lockup [$latch getName]"
+      set waiting $latch
+    }
+    incr index
+  }
+  lappend chain_ends [list $source $last_place]
+  puts "scan stitch: chain $chain on [lindex $chain_clocks $chain], $count top flops, $length flops in all"
 }
 close $chain_file
 
 # Build the scan enable tree
 # Leaves drive groups of at most 80 enables, and middle buffers drive groups
 # of at most 8 leaves, so no net of the tree is a long high-fanout wire.
-set enable_root [scan_port_load_net $block scan_en]
 set leaf_master [$db findMaster $::env(SCAN_ENABLE_LEAF)]
 set middle_master [$db findMaster $::env(SCAN_ENABLE_MIDDLE)]
 set items {}
@@ -215,13 +373,13 @@ foreach group [scan_bisect $leaves 8] {
 puts "scan stitch: scan_en drives $index middle and [llength $leaves] leaf buffers"
 
 # Gate each scan output with scan_en
-# The chain ends on QN, so an inverter restores the last flop's value before
-# the gate, and the output stays low in functional mode.
+# An inverter stands before each gate, which restores the last flop's value
+# where a chain ends on QN, and the output stays low in functional mode.
 set inverter_master [$db findMaster $::env(SCAN_OUT_INVERTER)]
 set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
-  set last [lindex $chain_ends $chain]
-  lassign [scan_center $last] x y
+  lassign [lindex $chain_ends $chain] last_net last_place
+  lassign $last_place x y
 
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver NULL
@@ -257,7 +415,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set inverter [odb::dbInst_create $block $inverter_master scan_out_inverter_$chain]
   $inverter setLocation $x $y
   $inverter setPlacementStatus PLACED
-  [$inverter findITerm A] connect [[$last findITerm QN] getNet]
+  [$inverter findITerm A] connect $last_net
   [$inverter findITerm Y] connect $restored
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
   $gate setLocation $x $y
