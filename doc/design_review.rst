@@ -88,8 +88,10 @@ the covering test or run does not exist yet.
      - A bank fed over its whole M5 pins hid the drop along its straps.
      - medium
      - The top lands on the bank's M5 straps every 10 um or less, and the bank's
-       own drop analysis is fed at those points.
-     - open: static IR at both levels
+       own drop analysis is fed at those points. Fed so, the bank dropped 1.80%
+       at its register files, and its straps were widened to 0.312 um.
+     - bank sign-off drop check at the landing points (run bank-ir-1); the
+       top's at its modeled bumps
    * - R12
      - Per-port eviction queues reserved at issue pushed the top past its estimate.
      - medium

@@ -8,16 +8,16 @@ bank,bench_invals_per_cycle,1
 bank,bench_latency_far_cycles,11
 bank,bench_latency_near_cycles,11
 bank,bench_targets_per_invalidation,9.14
-bank,cell_area_um2,1886.86
+bank,cell_area_um2,1925.73
 bank,core_area_um2,7037.05
 bank,die_area_um2,7407.5
 bank,excepted_endpoints,168
 bank,exceptions,8
-bank,hold_slack_ns,0.008984
+bank,hold_slack_ns,0.010185
 bank,max_delays_ns,10.909
 bank,period_ns,0.909
-bank,power_mw,59.6686
-bank,setup_slack_ns,0.041454
+bank,power_mw,59.7068
+bank,setup_slack_ns,0.047967
 bank,synth_cells,10476
 bank,timed_endpoints,11604
-bank,wire_length_um,86893.5
+bank,wire_length_um,87267.1
