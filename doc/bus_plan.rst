@@ -21,18 +21,18 @@ Stations and segments
    * - request
      - 1
      - steering launch register, edge 2, west strip
-     - request station, edge 3, spine next to the bank
+     - request station, edge 3, in the spine at most 200 um from its mouth
      - east along the spine, repeated, on M6 and M7 over the nearer banks
    * - request
      - 2
      - request station, edge 3
      - bank input register at its spine-edge pins, edge 4
-     - a few micrometres across the spine edge
+     - across the spine edge, or about 120 um east along the spine for column 3
    * - response
      - 3
      - bank output register at its spine-edge pins, edge 8
-     - response station, edge 9, spine next to the bank
-     - a few micrometres across the spine edge
+     - response station, edge 9, in the spine at most 200 um from its mouth
+     - across the spine edge, or about 120 um west along the spine for column 3
    * - response
      - 4
      - response station, edge 9
@@ -40,15 +40,20 @@ Stations and segments
      - west along the spine, repeated, on M6 and M7 over the nearer banks
 
 The stations of bank ``k`` stand in the spine rows beside that bank's bus pins,
-placed there by ``flow/scripts/hub_stations.tcl``. No bus passes through a bank,
-so no copy of the bank carries a feedthrough. The banks of row 0 face the spine
-with their south edge and those of row 1, mirrored, with their north edge, so
-every bank's pins meet the spine.
+but no further than 200 um from the spine's mouth, where the buses turn into the
+west strip. ``flow/scripts/hub_stations.tcl`` places them. So the stations of
+columns 0 to 2 stand at their banks, and those of column 3 (banks 3 and 7) about
+120 um west of theirs, in the three spine rows next to those of column 2's
+stations. No bus passes through a bank, so no copy of the bank carries a
+feedthrough. The banks of row 0 face the spine with their south edge and those
+of row 1, mirrored, with their north edge, so every bank's pins meet the spine.
 
-Segments 1 and 4 are the long ones: from the west strip to the stations of column
-3 they are about 350 to 400 um. Segments 2 and 3 are held by the bank's port
-budgets (see the budgets document): 700 ps of the cycle outside the bank and the
-rest inside.
+Segments 1 and 4 are the long ones, up to about 200 um from the strip. Segments 2
+and 3 are held by the bank's port budgets (see the budgets document): 700 ps of
+the cycle outside the bank and the rest inside. Column 3's segments 2 and 3 run
+about 120 um along the spine inside that share. Before the stations of column 3
+moved, their request segment from the strip was about 400 um long and missed
+setup by 65.9 ps after routing (run hub-route-2).
 
 Slack of each segment
 ---------------------
@@ -74,10 +79,10 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of the
-routed top of run hub-route-2 and the bank of run bank-route-2, with the top's
-SPEF of 18:47:21 Sunday December 20, 2026 and the bank's of 20:33:55 Sunday
-December 20, 2026. Paths through the register files rest on their typical-only
-timing view, so their figures are estimates.
+routed top of run hub-route-3 and the bank of run bank-signoff-2, with the
+top's SPEF of 22:39:26 Sunday December 20, 2026 and the bank's of 22:21:35
+Sunday December 20, 2026. Paths through the register files rest on their
+typical-only timing view, so their figures are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -88,45 +93,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 513.1
-     - 607.1
-     - 426.3
-     - 299.3
+     - 343.7
+     - 618.9
+     - 355.1
+     - 464.7
    * - 1
-     - 401.3
-     - 570.5
-     - 426.6
-     - 322.6
+     - 274.6
+     - 531.2
+     - 425.7
+     - 288.4
    * - 2
-     - 181.5
-     - 627.4
-     - 406.4
-     - 115.3
+     - 165.1
+     - 561.6
+     - 463.1
+     - 107.4
    * - 3
-     - 139.6
-     - 639.5
-     - 485.2
-     - -18.8
+     - 69.5
+     - 543.8
+     - 487.5
+     - 71.1
    * - 4
-     - 523.0
-     - 599.0
-     - 411.3
-     - 242.9
+     - 395.0
+     - 572.4
+     - 438.0
+     - 393.5
    * - 5
-     - 390.5
-     - 577.0
-     - 416.4
-     - 194.2
+     - 227.3
+     - 500.9
+     - 430.5
+     - 179.8
    * - 6
-     - 160.5
-     - 632.6
-     - 416.9
-     - 133.2
+     - 174.5
+     - 603.1
+     - 464.5
+     - 100.7
    * - 7
-     - -56.9
-     - 640.3
-     - 483.9
-     - 162.0
+     - 97.7
+     - 549.6
+     - 479.6
+     - 118.4
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -137,45 +142,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 27.0
-     - 59.1
-     - 5.3
-     - 63.8
+     - 26.8
+     - 61.8
+     - 7.7
+     - 63.5
    * - 1
-     - 66.5
-     - 59.3
-     - 15.9
-     - 92.6
+     - 47.8
+     - 69.5
+     - 30.1
+     - 46.6
    * - 2
-     - 181.7
-     - 27.2
-     - 16.4
-     - 12.8
+     - 104.8
+     - 49.9
+     - 24.1
+     - 18.2
    * - 3
-     - 250.0
-     - 40.8
-     - 19.4
-     - 27.9
+     - 186.9
+     - 72.7
+     - 28.0
+     - 21.7
    * - 4
-     - 27.9
-     - 56.6
-     - 4.3
-     - 58.6
+     - 29.2
+     - 61.9
+     - 7.9
+     - 58.7
    * - 5
-     - 74.6
-     - 59.0
-     - -2.0
-     - 101.0
+     - 55.8
+     - 68.0
+     - 29.8
+     - 35.3
    * - 6
-     - 202.8
-     - 27.7
-     - 16.4
-     - 10.1
+     - 128.7
+     - 48.3
+     - 24.8
+     - 19.0
    * - 7
-     - 229.1
-     - 40.3
-     - 19.2
-     - 27.8
+     - 121.4
+     - 73.3
+     - 26.3
+     - 20.1
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -188,129 +193,127 @@ timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 332.8
+     - 212.3
      - 700.0
-     - 1
+     - 5
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 43.0
+     - 49.2
      - 0.0
-     - 7
+     - 6
      - kept
    * - ``req_data``
      - max, SS
-     - 166.6
+     - 224.0
      - 700.0
-     - 1
+     - 5
      - kept
    * - ``req_data``
      - min, FF
-     - 24.4
+     - 40.0
+     - 0.0
+     - 6
+     - kept
+   * - ``req_valid``
+     - max, SS
+     - 174.8
+     - 700.0
+     - 7
+     - kept
+   * - ``req_valid``
+     - min, FF
+     - 41.2
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_in_data``
+     - max, SS
+     - 685.1
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_data``
+     - min, FF
+     - 79.9
      - 0.0
      - 2
      - kept
-   * - ``req_valid``
-     - max, SS
-     - 136.6
-     - 700.0
-     - 0
-     - kept
-   * - ``req_valid``
-     - min, FF
-     - 26.7
-     - 0.0
-     - 6
-     - kept
-   * - ``ring_in_data``
-     - max, SS
-     - 586.8
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_data``
-     - min, FF
-     - 79.2
-     - 0.0
-     - 6
-     - kept
    * - ``ring_in_valid``
      - max, SS
-     - 503.5
+     - 599.0
      - 4000.0
      - 4
      - kept
    * - ``ring_in_valid``
      - min, FF
-     - 81.4
+     - 78.6
      - 0.0
-     - 6
+     - 2
      - kept
    * - ``ring_out_data``
      - max, SS
-     - 4745.0
+     - 5000.0
      - 4000.0
      - 7
      - exceeded
    * - ``ring_out_data``
      - min, FF
-     - 74.9
+     - 79.1
      - 0.0
      - 5
      - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4637.8
+     - 4916.5
      - 4000.0
      - 7
      - exceeded
    * - ``ring_out_valid``
      - min, FF
-     - 83.7
+     - 82.9
      - 0.0
      - 1
      - kept
    * - ``ring_rst_n``
      - max, SS
-     - 698.6
+     - 736.5
      - 4000.0
      - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 181.4
+     - 184.3
      - 0.0
      - 4
      - kept
    * - ``rsp_data``
      - max, SS
-     - 315.4
+     - 360.0
      - 700.0
-     - 2
+     - 0
      - kept
    * - ``rsp_data``
      - min, FF
-     - -4.0
+     - 5.9
      - 0.0
-     - 5
-     - exceeded
+     - 0
+     - kept
    * - ``rsp_valid``
      - max, SS
-     - 243.0
+     - 82.7
      - 700.0
-     - 5
+     - 1
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 15.2
+     - 16.8
      - 0.0
      - 4
      - kept
 
-In this run segment 4 of bank 3 misses setup at SS by 18.8 ps, segment 3 of
-bank 5 misses hold at FF by 2.0 ps and segment 1 of bank 7 misses setup at SS
-by 56.9 ps. The budgets of ``ring_out_valid`` (max), ``ring_out_data`` (max)
-and ``rsp_data`` (min) are exceeded.
+Every segment meets setup and hold in this run. The budgets of
+``ring_out_valid`` (max) and ``ring_out_data`` (max) are exceeded.
 
 .. end generated segment table
 

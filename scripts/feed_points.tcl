@@ -48,8 +48,9 @@ proc write_sources {path title points} {
 }
 
 # Top: bumps over the die, VDD and VSS alternating on a square grid
-# Each bump's pad lands on the nearest M9 strap of its net, which is fed at
-# the pad's centre line and at its two edges.
+# Each bump's pad lands on every M9 strap of its net that runs under it, or
+# on the nearest one where none does. Each such strap is fed at the pad's
+# centre line and at its two edges.
 set die [$block getDieArea]
 set half [expr {$pad_size / 2.0}]
 set hub_points [dict create VDD {} VSS {}]
@@ -60,15 +61,21 @@ for {set y [expr {$bump_pitch / 2.0}]} {$y * $units < [$die yMax]} {set y [expr 
     set net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
     set nearest ""
     set distance 1e9
+    set under {}
     foreach strap [net_straps $block $net M9] {
       set strap_x [expr {([$strap xMin] + [$strap xMax]) / 2.0 / $units}]
+      if {abs($strap_x - $x) <= $half} {
+        lappend under $strap
+      }
       if {abs($strap_x - $x) < $distance} {
         set distance [expr {abs($strap_x - $x)}]
         set nearest $strap
       }
     }
-    if {$nearest ne "" && $distance <= $bump_pitch / 2.0} {
-      set strap $nearest
+    if {[llength $under] == 0 && $nearest ne "" && $distance <= $bump_pitch / 2.0} {
+      set under [list $nearest]
+    }
+    foreach strap $under {
       set strap_x [expr {([$strap xMin] + [$strap xMax]) / 2.0 / $units}]
       foreach offset [list [expr {-$half}] 0 $half] {
         set point_y [expr {$y + $offset}]

@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
+# Spare field of the ingress messages
+[[allow]]
+what = "unread_input"
+names = ["mesh*_req_data[0]", "mesh*_req_data[1]", "mesh*_req_data[2]", "mesh*_req_data[3]", "mesh*_req_data[4]", "mesh*_req_data[5]", "mesh*_req_data[6]", "mesh*_req_data[7]", "mesh*_req_data[8]", "mesh*_req_data[9]"]
+reason = "bits 9:0 of every ingress message are spare, and the interface specification says that the hub ignores them"
+
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"

@@ -86,7 +86,15 @@ if {$worst > $::env(HUB_BANK_BALANCE)} {
 }
 
 # Repair setup and hold at both corners, then legalize
+# Hold is repaired here to HUB_CTS_HOLD_MARGIN, above the flow's margin. At FF
+# the banks' registers see the clock about 70 ps before the top's, and the
+# routed wires took up to 30 ps more from the response buses, whose repair
+# in the ECO round then took 5,800 buffers that the router could not place
+# wires for.
+set flow_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(HUB_CTS_HOLD_MARGIN)
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $flow_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
