@@ -79,8 +79,8 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of the
-routed top of run hub-route-3 and the bank of run bank-signoff-2, with the
-top's SPEF of 22:39:26 Sunday December 20, 2026 and the bank's of 22:21:35
+routed top of run hub-route-4 and the bank of run bank-signoff-2, with the
+top's SPEF of 23:56:58 Sunday December 20, 2026 and the bank's of 22:21:35
 Sunday December 20, 2026. Paths through the register files rest on their
 typical-only timing view, so their figures are estimates.
 
@@ -93,45 +93,45 @@ typical-only timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 343.7
-     - 618.9
-     - 355.1
-     - 464.7
+     - 440.1
+     - 526.2
+     - 435.5
+     - 303.6
    * - 1
-     - 274.6
-     - 531.2
-     - 425.7
-     - 288.4
+     - 467.4
+     - 561.0
+     - 446.0
+     - 224.6
    * - 2
-     - 165.1
-     - 561.6
-     - 463.1
-     - 107.4
+     - 196.8
+     - 601.4
+     - 466.7
+     - 142.4
    * - 3
-     - 69.5
-     - 543.8
-     - 487.5
-     - 71.1
+     - 193.9
+     - 551.9
+     - 476.9
+     - 117.9
    * - 4
-     - 395.0
-     - 572.4
-     - 438.0
-     - 393.5
+     - 524.3
+     - 537.6
+     - 402.3
+     - 483.5
    * - 5
-     - 227.3
-     - 500.9
-     - 430.5
-     - 179.8
+     - 351.4
+     - 566.5
+     - 442.4
+     - 200.1
    * - 6
-     - 174.5
-     - 603.1
-     - 464.5
-     - 100.7
+     - 154.9
+     - 607.0
+     - 466.7
+     - 175.9
    * - 7
-     - 97.7
-     - 549.6
-     - 479.6
-     - 118.4
+     - 87.1
+     - 551.6
+     - 479.8
+     - 169.5
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -142,45 +142,45 @@ typical-only timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 26.8
-     - 61.8
-     - 7.7
-     - 63.5
+     - 22.1
+     - 72.3
+     - 38.7
+     - 32.0
    * - 1
-     - 47.8
-     - 69.5
-     - 30.1
-     - 46.6
-   * - 2
-     - 104.8
-     - 49.9
-     - 24.1
-     - 18.2
-   * - 3
-     - 186.9
-     - 72.7
-     - 28.0
-     - 21.7
-   * - 4
-     - 29.2
-     - 61.9
-     - 7.9
-     - 58.7
-   * - 5
-     - 55.8
-     - 68.0
+     - 76.4
+     - 56.7
+     - 36.9
      - 29.8
-     - 35.3
+   * - 2
+     - 118.2
+     - 53.0
+     - 18.8
+     - 18.4
+   * - 3
+     - 202.8
+     - 70.3
+     - 33.8
+     - 20.7
+   * - 4
+     - 25.4
+     - 86.5
+     - 35.0
+     - 40.9
+   * - 5
+     - 81.8
+     - 54.6
+     - 35.8
+     - 25.3
    * - 6
-     - 128.7
-     - 48.3
-     - 24.8
-     - 19.0
+     - 145.9
+     - 52.6
+     - 24.4
+     - 18.5
    * - 7
-     - 121.4
-     - 73.3
-     - 26.3
-     - 20.1
+     - 115.1
+     - 71.8
+     - 34.6
+     - 23.5
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -193,123 +193,123 @@ typical-only timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 212.3
+     - 197.4
      - 700.0
-     - 5
+     - 0
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 49.2
+     - 43.4
      - 0.0
-     - 6
+     - 2
      - kept
    * - ``req_data``
      - max, SS
-     - 224.0
+     - 211.7
      - 700.0
-     - 5
+     - 0
      - kept
    * - ``req_data``
      - min, FF
-     - 40.0
+     - 41.0
      - 0.0
      - 6
      - kept
    * - ``req_valid``
      - max, SS
-     - 174.8
+     - 169.7
      - 700.0
-     - 7
+     - 3
      - kept
    * - ``req_valid``
      - min, FF
-     - 41.2
+     - 47.4
      - 0.0
      - 6
      - kept
    * - ``ring_in_data``
      - max, SS
-     - 685.1
+     - 673.0
      - 4000.0
      - 4
      - kept
    * - ``ring_in_data``
      - min, FF
-     - 79.9
+     - 88.2
      - 0.0
-     - 2
+     - 6
      - kept
    * - ``ring_in_valid``
      - max, SS
-     - 599.0
+     - 415.7
      - 4000.0
      - 4
      - kept
    * - ``ring_in_valid``
      - min, FF
-     - 78.6
+     - 87.0
      - 0.0
      - 2
      - kept
    * - ``ring_out_data``
      - max, SS
-     - 5000.0
+     - 4971.8
      - 4000.0
      - 7
      - exceeded
    * - ``ring_out_data``
      - min, FF
-     - 79.1
-     - 0.0
-     - 5
-     - kept
-   * - ``ring_out_valid``
-     - max, SS
-     - 4916.5
-     - 4000.0
-     - 7
-     - exceeded
-   * - ``ring_out_valid``
-     - min, FF
-     - 82.9
+     - 82.7
      - 0.0
      - 1
      - kept
+   * - ``ring_out_valid``
+     - max, SS
+     - 4929.5
+     - 4000.0
+     - 7
+     - exceeded
+   * - ``ring_out_valid``
+     - min, FF
+     - 85.6
+     - 0.0
+     - 6
+     - kept
    * - ``ring_rst_n``
      - max, SS
-     - 736.5
+     - 696.6
      - 4000.0
      - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 184.3
-     - 0.0
-     - 4
-     - kept
-   * - ``rsp_data``
-     - max, SS
-     - 360.0
-     - 700.0
-     - 0
-     - kept
-   * - ``rsp_data``
-     - min, FF
-     - 5.9
+     - 150.5
      - 0.0
      - 0
      - kept
+   * - ``rsp_data``
+     - max, SS
+     - 316.3
+     - 700.0
+     - 4
+     - kept
+   * - ``rsp_data``
+     - min, FF
+     - 11.0
+     - 0.0
+     - 2
+     - kept
    * - ``rsp_valid``
      - max, SS
-     - 82.7
+     - 58.6
      - 700.0
-     - 1
+     - 5
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 16.8
+     - 29.4
      - 0.0
-     - 4
+     - 2
      - kept
 
 Every segment meets setup and hold in this run. The budgets of

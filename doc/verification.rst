@@ -238,26 +238,19 @@ each ``scan_out`` must stay low for four cycles.
      - inverted, inverted
      - pass
      - 0.6 s
-   * - top, final netlist before the banks' chains were joined
-     - 0, 1, 2, 3
-     - core, core, core, ring
-     - 4,536, 4,536, 4,535, 104
-     - inverted, inverted, true, inverted
-     - pass
-     - 4 s
-   * - top, placement with the banks' chains joined
+   * - top, final netlist with the banks' chains joined
      - 0, 1, 2, 3
      - core, core, core, ring
      - 11,235, 11,235, 11,233, 616
      - inverted, inverted, true, inverted
      - pass
-     - 5.4 s
+     - 6.1 s
 
 The joined chains pass through three, three, two and eight bank chains, with
-a lockup latch on each side of every bank. They were run on a netlist written
-from the top's placement database, because no routed top holds them yet. Until
-the top is routed again, the default run of the top stops as it should: the
-chain file names lockup latches that the final netlist does not contain.
+a lockup latch at each bank's scan input and one between two banks. The last
+run was on the final netlists of runs hub-route-4 and bank-signoff-2. Before
+the banks' chains were joined, the top's four chains of 4,536, 4,536, 4,535 and
+104 flops passed too.
 
 Unknowns after reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -5,3 +5,8 @@ hub-place-1,2026-12-20,hub,placement,-0.0886,-0.67,,,,,42c73d0,"west strip deriv
 hub-place-2,2026-12-20,hub,placement,0.0063,0.0,0.0091,,,,c0b7055,"spine density limit of 15% and cells moved into the spine; in-flight depth 16"
 hub-route-1,2026-12-20,hub,global route,0.0672,0.0,0.0100,13,,9156.7,cd23435,"core clock trunk on M6 and M7 under a double width and spacing rule, banks balanced by their views, top scan chains, spine straps thinned; stopped before detailed routing with 13 overflowing gcell edges in the spine; WNS at SS and hold at FF after the tree, with placement estimates"
 hub-route-2,2026-12-20,hub,final layout,-0.0659,-0.1121,-0.0046,0,0,,46c7cc7,"spine straps removed, stations in real rows and off the mouth, mouth held to 5% in global placement, M4 reserve 0.10; WNS at SS and hold at FF from the final report on extracted parasitics; worst drop 191 mV"
+bank-ir-1,2026-12-20,bank,final layout and drop check,0.0480,0.0,0.0102,0,0,1925.7,b26acb9,"drop fed at the top's landing points: 1.80% with 0.12 um straps, 0.88% with 0.312 um, 0.71% with 0.408 um (2 overflowing edges); 0.312 um taken"
+bank-signoff-2,2026-12-20,bank,whole sign-off,0.0480,0.0,0.0102,0,0,1925.7,9c11c21,"SIGNOFF PASS; drop 0.88% at the landing points; figures recorded with --record"
+hub-route-3,2026-12-20,hub,final layout,0.0603,0.0,0.0118,12,0,,9c11c21,"bank chains joined, stations within 200 um of the spine's mouth, spine straps joined to one rail in four, ECO round on both corners; WNS of register paths at SS and hold at FF from the final report; the 12 overflowing edges were cleared by detailed routing"
+hub-signoff-1,2026-12-20,hub,whole sign-off,0.0,0.0,,12,0,,9c11c21,"slack passes at every corner and mode; fails the drop (6.57% VDD, 5.19% VSS from the modeled bumps), one pin's slew (0.330 ns against 0.32) and 40 spare inputs not listed"
+hub-route-4,2026-12-20,hub,final layout,0.0785,0.0,0.0104,4,0,69402,e3e1dde,"2 um M8 and M9 straps, M9 every 6 um, via stacks of six rows, hold repaired to 40 ps after the tree; WNS of register paths at SS and hold at FF from the final report"
