@@ -470,7 +470,7 @@ Floorplan
    * - Item
      - Plan
    * - top outline
-     - 537 x 171 um in the latest placement, derived from the placed bank and the top's netlist; the plan's 2:1 is not reached (see below)
+     - 532.4 x 170.9 um (90,990 um2), fixed at RTL freeze, derived from the placed bank and the top's netlist; the plan's 2:1 is not reached (see below)
    * - banks
      - 4 columns x 2 rows east of the west logic; bank ``k`` in column ``k % 4``
        (column 0 next to the west logic) and row ``k / 4`` (row 0 north); north row

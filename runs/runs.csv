@@ -10,3 +10,4 @@ bank-signoff-2,2026-12-20,bank,whole sign-off,0.0480,0.0,0.0102,0,0,1925.7,9c11c
 hub-route-3,2026-12-20,hub,final layout,0.0603,0.0,0.0118,12,0,,9c11c21,"bank chains joined, stations within 200 um of the spine's mouth, spine straps joined to one rail in four, ECO round on both corners; WNS of register paths at SS and hold at FF from the final report; the 12 overflowing edges were cleared by detailed routing"
 hub-signoff-1,2026-12-20,hub,whole sign-off,0.0,0.0,,12,0,,9c11c21,"slack passes at every corner and mode; fails the drop (6.57% VDD, 5.19% VSS from the modeled bumps), one pin's slew (0.330 ns against 0.32) and 40 spare inputs not listed"
 hub-route-4,2026-12-20,hub,final layout,0.0785,0.0,0.0104,4,0,69402,e3e1dde,"2 um M8 and M9 straps, M9 every 6 um, via stacks of six rows, hold repaired to 40 ps after the tree; WNS of register paths at SS and hold at FF from the final report"
+hub-signoff-2,2026-12-20,hub,whole sign-off,0.0,0.0,0.0096,4,0,10063,e3e1dde,"27 checks pass; fails the drop (3.57% VDD, 3.31% VSS from the modeled bumps) and 34 markers of M4.W.3 on the register files abstract; power 501 mW"

@@ -21,3 +21,26 @@ bank,setup_slack_ns,0.047967
 bank,synth_cells,10476
 bank,timed_endpoints,11604
 bank,wire_length_um,87267.1
+hub,bench_asid_invals_per_cycle,0.94
+hub,bench_evict_fills_per_cycle,1.901
+hub,bench_fill_ack_cycles,12
+hub,bench_fills_per_cycle,4
+hub,bench_holders_per_invalidation,1.14
+hub,bench_invals_per_cycle,1
+hub,bench_latency_far_cycles,11
+hub,bench_latency_near_cycles,11
+hub,bench_targets_per_invalidation,9.14
+hub,cell_area_um2,10063
+hub,core_area_um2,89475.6
+hub,die_area_um2,90990.1
+hub,excepted_endpoints,4414
+hub,exceptions,12
+hub,hold_slack_ns,0.009571
+hub,latency_spread_cycles,0
+hub,max_delays_ns,18.909
+hub,period_ns,0.909
+hub,power_mw,501.158
+hub,setup_slack_ns,0
+hub,synth_cells,40037
+hub,timed_endpoints,57216
+hub,wire_length_um,760291
