@@ -366,8 +366,9 @@ do-cts-hub:
 # Detailed routing starts only from a global route with at most
 # HUB_OVERFLOW_LIMIT overflowing gcell edges. The spine's supply straps leave
 # the gcells that they cross a track short on M2 or M4 where the first
-# registers of a station stand, 6 to 12 edges from run to run (run
-# hub-route-3), and the detailed router clears those in its first passes.
+# registers of a station stand, 4 to 15 edges from run to run (runs
+# hub-route-3 and hub-route-4), and the detailed router clears those in its
+# first passes.
 HUB_ROUTE_INPUTS = flow/hub/config.mk tools/tools.mk
 HUB_OVERFLOW_LIMIT ?= 16
 
