@@ -92,3 +92,9 @@ figure = "latency_spread_cycles"
 value = "bench_latency_far_cycles - bench_latency_near_cycles"
 min = 0
 max = 0
+
+# Outline at RTL freeze: four columns of banks at 52% utilization, the west
+# logic strip and the channels; the die is about 2:1, long east-west
+[[goal]]
+figure = "die_area_um2"
+max = 91000
