@@ -5,6 +5,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/handoff.mk
 -include tools/equiv.mk
 include model/model.mk
 include scripts/measure.mk
@@ -25,6 +26,7 @@ help:
 	@echo "make netlist-x    look for unknown outputs after reset in the final netlists"
 	@echo "make signoff      rebuild every level to GDS and sign it off"
 	@echo "make measure-hub  flat timing and the targets that sign-off does not measure"
+	@echo "make handoff      write the hand-off views of both levels into build/handoff"
 
 # Design descriptions for sign-off
 designs: designs/bank.json designs/hub.json
