@@ -26,7 +26,11 @@ ASAP7_LEF_DIR = $(ASAP7_DIR)/lef
 MEASURE_LEFS  = $(ASAP7_TECH_LEF) $(foreach vt,L SL R,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
-.PHONY: measure-hub flat-timing segment-table measure-vt measure-floorplan
+# Rule whose markers at the top lie on the register files inside the banks
+MACRO_MARKER_RULE ?= M4.W.3
+MACRO_MARKER_LEF   = $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
+
+.PHONY: measure-hub flat-timing segment-table measure-vt measure-floorplan check-macro-markers
 
 # Every measurement, each run to its end
 measure-hub:
@@ -69,6 +73,12 @@ measure-vt:
 # Bank utilization and channel widths of the final layouts
 measure-floorplan:
 	$(call run_measurement,scripts/measure_floorplan.tcl,$(MEASURE_OUT)/floorplan.log,measure_floorplan,MEASURE_LEFS="$(MEASURE_LEFS)")
+
+# Top's drc markers against the register file pins in each bank
+check-macro-markers:
+	@python3 scripts/check_macro_markers.py $(FLAT_HUB_OUT) --block-run $(FLAT_BANK_OUT) \
+	  --top-def $(HUB_FINAL)/hub.def --block-def $(BANK_FINAL)/bank.def \
+	  --macro-lef $(MACRO_MARKER_LEF) --rule $(MACRO_MARKER_RULE)
 
 export FLAT_BANK_OUT FLAT_HUB_OUT FLAT_UNANNOTATED_LIMIT FLAT_INSERTION_LIMIT FLAT_SKEW_LIMIT
 export SLVT_LIMIT BANK_UTILIZATION_PCT BANK_UTILIZATION_BAND CHANNEL_LIMIT
