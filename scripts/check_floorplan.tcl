@@ -53,30 +53,44 @@ if {$utilization < $target - 6.0 || $utilization > $target + 3.0} {
     $utilization $target [um [$core dx]] [um [$core dy]]]
 }
 
-# Macro row: six upright macros on the north edge, facing in pairs
-set macros [lsort -command {apply {{a b} {
-  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-}}} $macros]
+# Register files: two columns of three on the west and east core edges,
+# each turning its pin edge to the logic between them
+set before $failures
 if {[llength $macros] != 6} {
   fail "[llength $macros] macros, expected 6"
 }
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set index 0
+set columns {west 0 east 0}
 foreach inst $macros {
   set box [$inst getBBox]
-  set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
-  if {[$inst getOrient] ne $expected} {
-    fail "macro [$inst getName] is [$inst getOrient], expected $expected"
+  if {[$box xMin] == [$core xMin]} {
+    set side west
+    set expected MY
+  } elseif {[$box xMax] == [$core xMax]} {
+    set side east
+    set expected R0
+  } else {
+    fail "macro [$inst getName] stands on neither the west nor the east core edge"
+    continue
   }
-  if {[um [expr {[$core yMax] - [$box yMax]}]] > $row_height} {
-    fail "macro [$inst getName] is not on the north edge"
+  dict incr columns $side
+  if {[$inst getOrient] ne $expected} {
+    fail "macro [$inst getName] on the $side edge is [$inst getOrient], expected $expected"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
     fail "macro [$inst getName] is not fixed ([$inst getPlacementStatus])"
   }
-  incr index
 }
-pass "[llength $macros] macros checked for orientation and edge"
+if {[dict get $columns west] != 3 || [dict get $columns east] != 3} {
+  fail "columns hold [dict get $columns west] and [dict get $columns east] macros, expected 3 and 3"
+}
+set core_aspect [expr {double([$core dy]) / [$core dx]}]
+if {$core_aspect <= 1.0} {
+  fail [format "core is %.1f x %.1f um, not taller than wide" [um [$core dx]] [um [$core dy]]]
+}
+if {$failures == $before} {
+  pass [format "%d macros checked for column, orientation and fixing, core %.2f times as tall as wide" \
+    [llength $macros] $core_aspect]
+}
 
 # Keep-outs: no cell within the halo of a macro
 lassign [dict get $settings MACRO_ROWS_HALO_X] halo_x

@@ -27,11 +27,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfi
 # Floorplan
 export BANK_UTILIZATION   = 0.52
 export BANK_GROWTH        = 1.28
-export BANK_ASPECT        = 1.15
-export BANK_CORE_MARGIN   = 1.08
-export BANK_PIN_CHANNEL   = 10.0
-export BANK_PAIR_GAP      = 1.0
-export BANK_CHANNEL_MOUTH = 10.0
+# Register files stand in two columns of three, 0.54 um (two rows) apart.
+export BANK_STACK_GAP       = 0.54
+export BANK_LOGIC_MIN_WIDTH = 36.0
+export BANK_PIN_INSET       = 2.0
+export BANK_CORE_MARGIN     = 1.08
 export BANK_PIN_KEEPOUT   = 0.6
 export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/bank_outline.tcl
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/scripts/bank_floorplan.tcl
@@ -41,6 +41,10 @@ export MACRO_ROWS_HALO_X  = 4.0
 export MACRO_ROWS_HALO_Y  = 2.0
 export MACRO_PLACE_HALO   = 4 2
 export PDN_TCL            = $(PROJECT_ROOT)/flow/scripts/bank_pdn.tcl
+export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/scripts/bank_pdn_post.tcl
+# Each M5 strap over the logic is joined to one rail of its net in four:
+# in two, M3 and M4 still ran a track short on 3 edges beside the middle strap.
+export BANK_RAIL_EVERY    = 4
 # Straps of 0.312 um keep the drop from the top's landing points to the
 # register files under 1% (0.88% on VDD); at 0.12 um it was 1.80%.
 export BANK_STRAP_WIDTH   = 0.312
@@ -52,6 +56,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY          = 0.62
+# A site of padding on each side spreads the decision logic, whose cells
+# gathered in the middle of the logic and left M2 and M3 a track short on
+# 3 edges there after the straps had been thinned.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
@@ -85,3 +93,4 @@ export MACRO_HOLD_UNCERTAINTY = 58
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0
+export FASTROUTE_TCL           = $(PROJECT_ROOT)/flow/scripts/bank_fastroute.tcl

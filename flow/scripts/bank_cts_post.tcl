@@ -83,8 +83,8 @@ proc driver_location {net} {
 
 # Hang the register files on the register tree
 # A leaf that also drove a register file would be slowed by its pin and the
-# long way up the pin channel. Each pin gets a copy of its nearest leaf
-# buffer instead, placed below the macro row. One driver feeds the copies
+# long way to its pin edge. Each pin gets a copy of its nearest leaf
+# buffer instead, placed just below the register file. One driver feeds the copies
 # from the level of the tree at which their clock comes nearest the
 # registers' mean arrival. The port is not tried, since the driver outside
 # would then carry the load.
@@ -112,96 +112,102 @@ proc nearest_leaf {leaves root x y} {
   }
 }
 
-set target [mean_clock_arrival core_clk slow]
-set root core_clk
-set feed [odb::dbNet_create $block macro_clock]
-$feed setSigType CLOCK
-set copies {}
-set sum_x 0
-set sum_y 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin root
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set leaf_driver [nearest_leaf $leaves $root $pin_x $pin_y]
+if {[llength $::macro_clock_pins] > 0} {
+  set target [mean_clock_arrival core_clk slow]
+  set root core_clk
+  set feed [odb::dbNet_create $block macro_clock]
+  $feed setSigType CLOCK
+  set copies {}
+  set sum_x 0
+  set sum_y 0
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin root
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set leaf_driver [nearest_leaf $leaves $root $pin_x $pin_y]
 
-  set name [string map {. _} $inst_name]_$pin
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  set below [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
-  $buffer setLocation $pin_x $below
-  $buffer setPlacementStatus PLACED
-  $iterm connect $net
-  lappend copies "$inst_name/$pin"
-  set sum_x [expr {$sum_x + $pin_x}]
-  set sum_y [expr {$sum_y + $below}]
-}
-set center_x [expr {$sum_x / [llength $copies]}]
-set center_y [expr {$sum_y / [llength $copies]}]
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_DRIVER)] macro_clock_driver]
-[$driver findITerm Y] connect $feed
-$driver setLocation $center_x [expr {$center_y - [ord::microns_to_dbu 3.0]}]
-$driver setPlacementStatus PLACED
+    set name [string map {. _} $inst_name]_$pin
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set below [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
+    $buffer setLocation $pin_x $below
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    lappend copies "$inst_name/$pin"
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $below}]
+  }
+  set center_x [expr {$sum_x / [llength $copies]}]
+  set center_y [expr {$sum_y / [llength $copies]}]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_DRIVER)] macro_clock_driver]
+  [$driver findITerm Y] connect $feed
+  $driver setLocation $center_x [expr {$center_y - [ord::microns_to_dbu 3.0]}]
+  $driver setPlacementStatus PLACED
 
-# Try each level above the leaf nearest the driver
-set input [$driver findITerm A]
-set level [[[nearest_leaf $leaves $root $center_x $center_y] findITerm A] getNet]
-set choice NULL
-set choice_gap 0
-set choice_arrival 0
-while {$level ne "NULL" && [llength [$level getBTerms]] == 0} {
-  set level_driver NULL
-  foreach iterm [$level getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set level_driver [$iterm getInst]
+  # Try each level above the leaf nearest the driver
+  set input [$driver findITerm A]
+  set level [[[nearest_leaf $leaves $root $center_x $center_y] findITerm A] getNet]
+  set choice NULL
+  set choice_gap 0
+  set choice_arrival 0
+  while {$level ne "NULL" && [llength [$level getBTerms]] == 0} {
+    set level_driver NULL
+    foreach iterm [$level getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set level_driver [$iterm getInst]
+      }
     }
+    if {$level_driver eq "NULL" || ![string match BUF* [[$level_driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$level_driver findITerm A] getNet]
+    $input connect $level
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $copies {
+      set arrival [late_arrival $pin $root]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] > 0} {
+      set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set gap [expr {abs($arrival - $target)}]
+      if {$choice eq "NULL" || $gap < $choice_gap} {
+        set choice $level
+        set choice_gap $gap
+        set choice_arrival $arrival
+      }
+    }
+    $input disconnect
+    set level $upper
   }
-  if {$level_driver eq "NULL" || ![string match BUF* [[$level_driver getMaster] getName]]} {
-    break
+  if {$choice eq "NULL"} {
+    utl::error FLW 941 "cts: no level of the tree for the register files"
   }
-  set upper [[$level_driver findITerm A] getNet]
-  $input connect $level
+  $input connect $choice
   estimate_parasitics -placement
-  set arrivals {}
+  puts [format "cts: %d register file clock pins from %s, clock at %.1f against %.1f" \
+    [llength $copies] [$choice getName] $choice_arrival $target]
   foreach pin $copies {
-    set arrival [late_arrival $pin $root]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
-    }
+    puts [format "cts: %s clock at %.1f" $pin [late_arrival $pin $root]]
   }
-  if {[llength $arrivals] > 0} {
-    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set gap [expr {abs($arrival - $target)}]
-    if {$choice eq "NULL" || $gap < $choice_gap} {
-      set choice $level
-      set choice_gap $gap
-      set choice_arrival $arrival
-    }
-  }
-  $input disconnect
-  set level $upper
-}
-if {$choice eq "NULL"} {
-  utl::error FLW 941 "cts: no level of the tree for the register files"
-}
-$input connect $choice
-estimate_parasitics -placement
-puts [format "cts: %d register file clock pins from %s, clock at %.1f against %.1f" \
-  [llength $copies] [$choice getName] $choice_arrival $target]
-foreach pin $copies {
-  puts [format "cts: %s clock at %.1f" $pin [late_arrival $pin $root]]
 }
 
 # Ask more hold of the register file inputs
-# Their pins sit at the far end of the pin channel, and a hold check met by
-# the flow's margin alone has failed there at sign-off.
+# A hold check into them that the flow's margin alone met has failed at
+# sign-off.
 set macro_clock_pins {}
-foreach entry $::macro_clock_pins {
-  lappend macro_clock_pins [join [lrange $entry 0 1] /]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin $::env(MACRO_CLOCK_PINS) {
+      lappend macro_clock_pins [$inst getName]/$pin
+    }
+  }
 }
 set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins $macro_clock_pins]
 estimate_parasitics -placement

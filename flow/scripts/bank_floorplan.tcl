@@ -1,4 +1,4 @@
-# Bank floorplan: macro row and spine pins
+# Bank floorplan: register file columns and spine pins
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -8,10 +8,8 @@ set core_urx [ord::dbu_to_microns [$core xMax]]
 set core_ury [ord::dbu_to_microns [$core yMax]]
 
 # Find the register files
-# The two tag macros take the middle pair, next to the compare logic, and
-# the bitmap macros the outer pairs.
 set tags {}
-set others {}
+set bitmaps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -19,42 +17,45 @@ foreach inst [$block getInsts] {
   if {[string match -nocase *tag* [$inst getName]]} {
     lappend tags [$inst getName]
   } else {
-    lappend others [$inst getName]
+    lappend bitmaps [$inst getName]
   }
 }
 set tags [lsort -dictionary $tags]
-set others [lsort -dictionary $others]
-set macros [concat [lrange $others 0 1] $tags [lrange $others 2 end]]
-puts "bank floorplan: [llength $macros] macros: $macros"
-
-# Place them in facing pairs along the north edge
-# The left macro of each pair is flipped (MY), so that both pin edges face
-# one channel, and pairs stand back to back.
-set channel $::env(BANK_PIN_CHANNEL)
-set gap $::env(BANK_PAIR_GAP)
-set row_height 0.270
-set x $core_llx
-set index 0
-foreach name $macros {
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
-  set height [ord::dbu_to_microns [$master getHeight]]
-  set y [expr {$core_lly + floor(($core_ury - $height - $core_lly) / $row_height) * $row_height}]
-  if {$index % 2 == 0} {
-    set orientation MY
-  } else {
-    set orientation R0
-  }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  $inst setPlacementStatus FIRM
-  if {$index % 2 == 0} {
-    set x [expr {$x + $width + $channel}]
-  } else {
-    set x [expr {$x + $width + $gap}]
-  }
-  incr index
+set bitmaps [lsort -dictionary $bitmaps]
+if {[llength $tags] != 2 || [llength $bitmaps] != 4} {
+  utl::error FLW 902 "bank floorplan: expected 2 tag and 4 bitmap register files, found $tags and $bitmaps"
 }
+
+# Stack them in two columns on the west and east edges
+# Each column holds two bitmap ways with the tag word of those ways between
+# them, so the tag reads, which feed the compare, come from the middle of
+# the logic. The west column is flipped (MY), so that both columns turn
+# their pin edges to the logic between them.
+set gap $::env(BANK_STACK_GAP)
+set columns [list \
+  [list MY [lindex $bitmaps 0] [lindex $tags 0] [lindex $bitmaps 1]] \
+  [list R0 [lindex $bitmaps 2] [lindex $tags 1] [lindex $bitmaps 3]]]
+set macros {}
+foreach entry $columns {
+  set orientation [lindex $entry 0]
+  set y $core_lly
+  foreach name [lrange $entry 1 end] {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {$orientation eq "MY"} {
+      set x $core_llx
+    } else {
+      set x [expr {$core_urx - $width}]
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    lappend macros $name
+    set y [expr {$y + $height + $gap}]
+  }
+}
+puts "bank floorplan: register files in two columns, west [lrange [lindex $columns 0] 1 end], east [lrange [lindex $columns 1] 1 end]"
 
 # Keep vias off the pin edges
 # The pins are 24 nm squares on M4, and the macro's supply bars start 24 nm
@@ -139,12 +140,28 @@ set ranked [lsort -integer -index 2 $ranked]
 set ranked [lsort -dictionary -index 1 $ranked]
 set ranked [lsort -integer -index 0 $ranked]
 
-# Spread the pins over the south edge on track multiples
+# Spread the pins over the south edge between the columns, on track multiples
+# Pins in front of a column would have to leave on M5 over the register
+# file, so they stay within the logic's span.
+set west_edge $core_llx
+set east_edge $core_urx
+foreach name $macros {
+  set box [[$block findInst $name] getBBox]
+  set x_min [ord::dbu_to_microns [$box xMin]]
+  set x_max [ord::dbu_to_microns [$box xMax]]
+  if {$x_min < ($core_llx + $core_urx) / 2.0} {
+    set west_edge [expr {max($west_edge, $x_max)}]
+  } else {
+    set east_edge [expr {min($east_edge, $x_min)}]
+  }
+}
+set west_edge [expr {$west_edge + $::env(BANK_PIN_INSET)}]
+set east_edge [expr {$east_edge - $::env(BANK_PIN_INSET)}]
 set track 0.048
 set count [llength $ranked]
-set span [expr {$core_urx - $core_llx}]
+set span [expr {$east_edge - $west_edge}]
 set pitch [expr {floor($span / ($count + 1) / $track) * $track}]
-set start [expr {$core_llx + ($span - $pitch * ($count - 1)) / 2.0}]
+set start [expr {$west_edge + ($span - $pitch * ($count - 1)) / 2.0}]
 set i 0
 foreach entry $ranked {
   set name [lindex $entry 3]
@@ -152,23 +169,5 @@ foreach entry $ranked {
     -force_to_die_boundary
   incr i
 }
-puts [format "bank floorplan: %d pins on the south edge, pitch %.3f um" $count $pitch]
-
-# Keep the mouths of the pin channels light
-# Every register file net leaves its channel through the rows just below it,
-# and a full placement there overflows the global route. A soft blockage
-# under each channel and the pin corners beside it keeps the placer's cells
-# out and leaves room to later buffers.
-set mouth_depth [ord::microns_to_dbu $::env(BANK_CHANNEL_MOUTH)]
-set mouth_margin [ord::microns_to_dbu 4.0]
-set mouths 0
-foreach {left right} $macros {
-  set left_box [[$block findInst $left] getBBox]
-  set right_box [[$block findInst $right] getBBox]
-  set bottom [expr {min([$left_box yMin], [$right_box yMin])}]
-  set blockage [odb::dbBlockage_create $block [expr {[$left_box xMax] - $mouth_margin}] \
-    [expr {$bottom - $mouth_depth}] [expr {[$right_box xMin] + $mouth_margin}] $bottom]
-  $blockage setSoft
-  incr mouths
-}
-puts "bank floorplan: $mouths channel mouths kept light"
+puts [format "bank floorplan: %d pins on the south edge from %.2f to %.2f um, pitch %.3f um" \
+  $count $west_edge $east_edge $pitch]

@@ -4,13 +4,18 @@
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
+set macro_width 0.0
+set macro_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + $width * $height}]
+    set macro_width $width
+    set macro_height $height
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + $width * $height}]
   }
 }
 
@@ -19,19 +24,21 @@ foreach inst [$block getInsts] {
 # the clock tree and repair, which the growth factor covers.
 set placed_area [expr {$cell_area * $::env(BANK_GROWTH) + $macro_area}]
 set core_area [expr {$placed_area / $::env(BANK_UTILIZATION)}]
+
+# Take the height from a column of three register files
+# The register files stand in two columns of three on the east and west
+# edges, so the core is as tall as one column and its gaps.
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {sqrt($core_area / $::env(BANK_ASPECT))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set column [expr {3 * $macro_height + 2 * $::env(BANK_STACK_GAP)}]
+set core_height [expr {ceil($column / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
-# Keep room for the macro row and a tapped strip beside it
-# A narrower core keeps the width of the row and gives up the aspect ratio.
-set macro_row [expr {3 * (2 * 8.36 + $::env(BANK_PIN_CHANNEL)) + 2 * $::env(BANK_PAIR_GAP) + 14.0}]
-if {$core_width < $macro_row} {
-  utl::warn FLW 901 "bank core width $core_width um is below the macro row's $macro_row um"
-  set core_width [expr {ceil($macro_row / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# Leave the logic between the columns wide enough for the pins
+set logic_width [expr {$core_width - 2 * ($macro_width + $::env(MACRO_ROWS_HALO_X))}]
+if {$logic_width < $::env(BANK_LOGIC_MIN_WIDTH)} {
+  utl::error FLW 901 [format "bank logic between the register file columns is %.1f um wide, below %.1f um" \
+    $logic_width $::env(BANK_LOGIC_MIN_WIDTH)]
 }
 
 # Set the outline
@@ -43,5 +50,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 puts [format "bank outline: cells %.1f um2, macros %.1f um2, placed estimate %.1f um2" \
   $cell_area $macro_area $placed_area]
-puts [format "bank outline: die %.3f x %.3f um, core %.3f x %.3f um" \
-  $die_width $die_height $core_width $core_height]
+puts [format "bank outline: die %.3f x %.3f um, core %.3f x %.3f um, logic %.1f um wide" \
+  $die_width $die_height $core_width $core_height $logic_width]
