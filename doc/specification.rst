@@ -470,24 +470,28 @@ Floorplan
    * - Item
      - Plan
    * - top outline
-     - 532.4 x 170.9 um (90,990 um2), fixed at RTL freeze, derived from the placed bank and the top's netlist; the plan's 2:1 is not reached (see below)
+     - 405.4 x 222.8 um (90,310 um2, 1.82:1, long east-west), fixed at RTL freeze
+       from the placed bank, the top's netlist and the aspect ratio
    * - banks
      - 4 columns x 2 rows east of the west logic; bank ``k`` in column ``k % 4``
        (column 0 next to the west logic) and row ``k / 4`` (row 0 north); north row
        R0, south row MX, so that every bank's spine edge faces the spine channel
    * - bank outline
-     - 98.3 x 75.3 um at 52% utilization of the placed area (planned about 95 x 110 um, for a bank twice the size that synthesis gives)
+     - 71.4 x 104.2 um at 52% utilization of the placed area, taller than wide
    * - channels
-     - at most 12 um between partitions; a 12 um spine channel between the rows
-       holds the stations
+     - 10 um between bank columns and between the strip and column 0; a 12 um
+       spine channel between the rows holds the stations; the banks stand on
+       the core's north and south edges
    * - west logic
-     - a strip about 100 um wide along the west edge (planned 40 um, for a top of 16,000 cells): ingress, steering, in-flight
-       store, order queues and egress, sync tracker, ring node
+     - a strip 78.6 um wide along the west edge, over the core's full height:
+       ingress, steering, in-flight store, order queues and egress, sync
+       tracker, ring node
    * - bank macros
-     - six SRAMs in a row along the bank's outer edge, in pairs whose pin edges face
-       each other across one shared pin channel
+     - two columns of three register files on the bank's east and west edges,
+       pin edges facing the logic between them; each column holds two bitmap
+       ways with the tag word of those ways between them
    * - bank pins
-     - bus, clock and ring pins on the spine edge
+     - bus, clock and ring pins on the spine edge, between the two columns
    * - top pins
      - mesh ports on the west edge in port order, port 0 north; ring and test pins
        on the south edge; ``core_clk`` at the southeast corner
@@ -495,23 +499,34 @@ Floorplan
      - bank M1 to M5 with power pins on M5; top signals M1 to M7, M6 and M7 over the
        banks; M8 and M9 for power
 
-The outline is longer than the planned 2:1 because both levels came out of
-synthesis at sizes other than the plan's. The bank has about 9,600 cells against
-the planned 22,000, so at 52% its area is small, and its width is set by the row of
-six register files with their pin channels (about 98 um). Four such columns with
-their channels make 2.6:1 on their own. The top has about 41,600 cells against the
-planned 16,000, which widens the west strip. Keeping the bank at 52% is a target
-of the specification, so the outline follows from it and is listed as open.
+The outline is derived in this order. The bank's height is one column of three
+register files (3 x 33.6 um) with two gaps of 0.54 um, rounded up to whole rows,
+and the core margins: 104.2 um. Its width then follows from the placed area at
+52% utilization: 71.4 um, of which 44 um lie between the columns for the logic
+and the pins. The top's height is two bank rows, the spine and the edge
+margins: 2 x (104.2 + 1.1) + 12 = 222.8 um. The width is 1.82 times the height,
+405.4 um, which keeps the die inside the specification's area of 91,000 um2 and
+its ratio of 1.8 to 2.2. The four bank columns and their channels take 326.8 um,
+and the west strip takes the remaining 78.6 um. At 60% utilization the top's
+cells need 73 um of strip, so the strip has a small reserve.
+
+The banks are taller than wide because a bank row of six register files made
+the bank 98.3 um wide and 75.3 um tall, and four such columns gave an outline of
+3.1:1. With the register files in two columns the bank's height is set by the
+memories and its width by the logic, so the four columns are shorter than the
+top is tall.
 
 Bus plan
 ~~~~~~~~
 
 Each bank has one 48-bit request bus and one 96-bit response bus. Both run between
 the west logic and the bank's spine edge on M6 over the nearer banks, with one
-station register each way in the spine channel next to the bank. No bus passes
-through a bank, so no feedthrough is needed in any copy. The longest segment runs
-from the west logic to the stations of column 3, about 350 to 400 um; the segment
-from a station to its bank is a few micrometres.
+station register each way in the spine channel. A station stands at its bank's
+pins, but no further than 200 um from the spine's mouth (the strip's edge plus
+10 um), so the buses of column 3, whose pins start about 255 um east of the
+mouth, are cut into a segment of about 220 um from the strip to the station and
+one of 45 to 95 um from the station to the bank. No bus passes through a bank,
+so no feedthrough is needed in any copy.
 
 Budgets
 ~~~~~~~
@@ -523,8 +538,8 @@ Budgets
      - Value
    * - period less setup uncertainty
      - 909 - 27 = 882 ps
-   * - longest bus segment at SS (clock to output, 400 um of repeated M6, setup, skew)
-     - about 510 ps, which leaves about 370 ps
+   * - longest bus segment at SS (clock to output, 230 um of repeated M6, setup, skew)
+     - about 350 ps, which leaves about 530 ps
    * - SRAM clock to output (typical view, 10% derate)
      - about 240 ps, which leaves about 600 ps for the compare stage
    * - static IR drop, each rail, 3 mW per SRAM

@@ -49,7 +49,7 @@ define report_timing
 endef
 
 .PHONY: synth-bank synth-hub floorplan-bank place-bank abstract-bank floorplan-hub place-hub
-.PHONY: check-place-bank check-floorplan-bank check-place-hub
+.PHONY: check-place-bank check-floorplan-bank check-place-hub check-outline-hub
 .PHONY: cts-bank route-bank eco-bank final-bank views-bank picture-bank
 .PHONY: cts-hub route-hub eco-hub final-hub picture-hub feed-points
 
@@ -72,7 +72,8 @@ do-synth-hub:
 
 # Bank floorplan, macros, taps and grid
 BANK_FLOORPLAN_INPUTS = constraints/bank.sdc flow/bank/config.mk flow/scripts/bank_outline.tcl \
-  flow/scripts/bank_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/bank_pdn.tcl tools/tools.mk
+  flow/scripts/bank_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/bank_pdn.tcl \
+  flow/scripts/bank_pdn_post.tcl flow/scripts/bank_fastroute.tcl tools/tools.mk
 
 floorplan-bank: synth-bank
 	@$(STAGE) $(BANK_BUILD)/floorplan.hash $(BANK_BUILD)/synth/synth.v $(BANK_FLOORPLAN_INPUTS) \
@@ -136,6 +137,18 @@ check-floorplan-bank: place-bank
 	  grep "^check_floorplan:" $(BANK_BUILD)/check_floorplan.log; \
 	  grep -q "^check_floorplan: PASS" $(BANK_BUILD)/check_floorplan.log && [ $$status -eq 0 ]
 
+# Top outline from the placed bank's abstract and the top's netlist
+check-outline-hub: abstract-bank synth-hub
+	@CHECK_CONFIG=flow/hub/config.mk CHECK_LIMITS=signoff/hub.limits.toml \
+	  CHECK_NETLIST=$(HUB_BUILD)/synth/synth.v CHECK_OUTLINE_SCRIPT=flow/scripts/hub_outline.tcl \
+	  CHECK_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(abspath $(BANK_BUILD))/bank.lef" \
+	  $(PNR_TOOL_EXE) -threads $(THREADS) -exit scripts/check_outline.tcl \
+	  > $(HUB_BUILD)/check_outline.log 2>&1; status=$$?; \
+	  grep "^check_outline:\|FLW" $(HUB_BUILD)/check_outline.log; \
+	  grep -q "^check_outline: PASS" $(HUB_BUILD)/check_outline.log && [ $$status -eq 0 ]
+
 # Bank views for the hub: slow corner, from the placed bank
 abstract-bank: place-bank
 	@$(STAGE) $(BANK_BUILD)/abstract.hash $(BANK_BUILD)/place.odb constraints/bank.sdc \
@@ -188,7 +201,7 @@ do-cts-bank:
 # Bank global and detailed routing
 # Detailed routing starts only from a global route without overflow. A run
 # may allow a few overflowing gcell edges on the command line, for a record.
-BANK_ROUTE_INPUTS = flow/bank/config.mk tools/tools.mk
+BANK_ROUTE_INPUTS = flow/bank/config.mk flow/scripts/bank_fastroute.tcl tools/tools.mk
 BANK_OVERFLOW_LIMIT ?= 0
 
 route-bank: cts-bank
@@ -363,14 +376,10 @@ do-cts-hub:
 	$(call report_hub_corners,$(HUB_BUILD)/cts.odb,,$(HUB_BUILD)/cts)
 
 # Hub global and detailed routing
-# Detailed routing starts only from a global route with at most
-# HUB_OVERFLOW_LIMIT overflowing gcell edges. The spine's supply straps leave
-# the gcells that they cross a track short on M2 or M4 where the first
-# registers of a station stand, 4 to 15 edges from run to run (runs
-# hub-route-3 and hub-route-4), and the detailed router clears those in its
-# first passes.
+# Detailed routing starts only from a global route without overflow. A run
+# may allow a few overflowing gcell edges on the command line, for a record.
 HUB_ROUTE_INPUTS = flow/hub/config.mk tools/tools.mk
-HUB_OVERFLOW_LIMIT ?= 16
+HUB_OVERFLOW_LIMIT ?= 0
 
 route-hub: cts-hub
 	@$(STAGE) $(HUB_BUILD)/route.hash $(HUB_BUILD)/cts.odb $(HUB_ROUTE_INPUTS) \

@@ -37,8 +37,9 @@ step function-hub signoff run signoff/hub.toml --only "$checks" -j 8 --out "$out
 step place-bank make place-bank check-place-bank check-floorplan-bank
 step equiv-bank make equiv-bank
 
-# Constraints of both levels before routing
+# Top outline and the constraints of both levels before routing
 step synth-hub make synth-hub
+step outline-hub make check-outline-hub
 step early-bank signoff run signoff/bank.toml --early "$bank_build/place.def" -j 8 --out "$out/ci-bank-early"
 step early-hub signoff run signoff/hub.toml --early "$hub_build/synth/synth.v" -j 8 --out "$out/ci-hub-early"
 

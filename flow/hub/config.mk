@@ -31,6 +31,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/bank_fast.lib \
 export HUB_GROWTH         = 1.45
 export HUB_UTILIZATION    = 0.60
 export HUB_CHANNEL        = 10.0
+# The outline is 1.82 times as wide as tall: inside the specification's
+# 1.8 to 2.2 and under its die area of 91,000 um2 with banks 104.2 um tall.
+export HUB_ASPECT         = 1.82
 # East of the west strip only the bus repeaters are placed freely, since
 # the stations are placed by hand: 8 x 144 bus wires with about two
 # repeaters each take some 250 um2, or 5% of the spine and edge rows.
@@ -50,7 +53,7 @@ export HUB_STATION_REACH  = 200.0
 export HUB_STATION_PITCH  = 1.458
 export HUB_MOUTH_DENSITY  = 5
 export HUB_SPINE          = 12.0
-export HUB_EDGE           = 4.0
+export HUB_EDGE           = 1.08
 export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/hub_outline.tcl
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/scripts/hub_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl

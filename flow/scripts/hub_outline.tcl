@@ -37,15 +37,20 @@ set height [expr {ceil($height / $row_height) * $row_height}]
 # counted here too and leave a small reserve.
 set placed_area [expr {$cell_area * $::env(HUB_GROWTH)}]
 set strip_height [expr {$height - 2 * $margin}]
-set strip [expr {$placed_area / $::env(HUB_UTILIZATION) / $strip_height + $margin}]
-set strip [expr {ceil($strip)}]
-set ::env(HUB_WEST_STRIP) $strip
+set strip_min [expr {ceil($placed_area / $::env(HUB_UTILIZATION) / $strip_height + $margin)}]
 
-# Derive the width from the strip and four columns of banks
-# West to east: logic strip, channel, then columns parted by channels.
-set width [expr {$strip + 4 * ($bank_width + $::env(HUB_CHANNEL)) + $::env(HUB_EDGE)}]
+# Derive the width from the aspect ratio
+# West to east: logic strip, channel, then columns parted by channels. The
+# outline's aspect ratio sets the width, and the strip takes what the bank
+# columns leave, so it may be wider than its cells need.
+set columns [expr {4 * ($bank_width + $::env(HUB_CHANNEL)) + $::env(HUB_EDGE)}]
+set width [expr {max($strip_min + $columns, $::env(HUB_ASPECT) * $height)}]
 set width [expr {ceil($width / $site_width) * $site_width}]
+set strip [expr {floor(($width - $columns) / $site_width) * $site_width}]
+set ::env(HUB_WEST_STRIP) $strip
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-puts [format "hub outline: cells %.1f um2, placed estimate %.1f um2, west strip %.0f um" $cell_area $placed_area $strip]
-puts [format "hub outline: bank %.2f x %.2f um, die %.3f x %.3f um" $bank_width $bank_height $width $height]
+puts [format "hub outline: cells %.1f um2, placed estimate %.1f um2, west strip %.2f um (at least %.0f um)" \
+  $cell_area $placed_area $strip $strip_min]
+puts [format "hub outline: bank %.2f x %.2f um, die %.3f x %.3f um, %.0f um2, aspect %.2f" \
+  $bank_width $bank_height $width $height [expr {$width * $height}] [expr {$width / $height}]]
