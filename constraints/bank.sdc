@@ -76,7 +76,10 @@ if {$timing_mode eq "shift"} {
   set reset_in 700
   set strap_in 200
   set ring_in 4000
-  set ring_out 4000
+  # The last bank drives the top's ring output port, whose own budget is
+  # 4 ns, across the top without a register. The outside gets that budget
+  # and 1.5 ns of the top's wire, which leaves 2.5 ns inside every copy.
+  set ring_out 5500
   set test_in 410
   set test_out 410
 }

@@ -110,8 +110,15 @@ Ring clock at the bank
 ----------------------
 
 The register ring runs at 125 MHz (8 ns) from bank to bank through the hub.
-A hop between neighbouring banks is at most about 120 um, so the budget is
-split evenly.
+A hop between neighbouring banks is at most about 120 um, so the input budget
+is split evenly. The ring output of bank 7 has no register after it in the
+top: it drives the hub's ``ring_out_*`` ports, whose own budget is 4 ns, across
+the top. Its outside share is therefore that budget plus 1.5 ns of the top's
+wire and buffers, 5.5 ns, which leaves 2.5 ns inside the bank. The same budget
+holds for every copy, because a hop to the next bank is shorter and that
+bank's input takes at most 4 ns of its own. Flat timing measured 4.70 to
+4.97 ns outside bank 7's ring outputs before the budget was derived again
+(layout hub-route-4).
 
 .. list-table:: Bank ports on the ring clock
    :header-rows: 1
@@ -126,7 +133,7 @@ split evenly.
      - 0
    * - ``ring_out_valid``, ``ring_out_data``
      - out
-     - 4000
+     - 5500
      - 0
    * - ``scan_in[1]``
      - in

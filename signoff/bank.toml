@@ -46,12 +46,13 @@ output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Register ring
+# Register ring; the outputs' outside share holds the top's ring output
+# budget and the top's wire after the last bank
 [[timing.port]]
 name = ["ring_*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
