@@ -468,8 +468,8 @@ dict for {key value} $summary {
 write_file $reports/summary.tsv $text
 
 # Judge the items of this corner
-# Setup, insertion, spread and the outside maximum are judged at the slow
-# corner, hold and the outside minimum at every corner.
+# Setup and the outside maximum are judged at the slow corner, hold, the
+# outside minimum, insertion and spread at every corner.
 set failures 0
 proc verdict {item pass figure limit} {
   global failures
@@ -486,10 +486,8 @@ if {$slow} {
 }
 set slack [dict get $summary hold_slack_ps]
 verdict "hold $corner" [expr {$slack >= 0}] "$slack ps" "0 ps"
-if {$slow} {
-  verdict "core_clk insertion $corner" [expr {$insertion <= [dict get $limits insertion]}] "[ps $insertion] ps" "[dict get $limits insertion] ps"
-  verdict "core_clk skew $corner" [expr {$spread <= [dict get $limits spread]}] "[ps $spread] ps" "[dict get $limits spread] ps"
-}
+verdict "core_clk insertion $corner" [expr {$insertion <= [dict get $limits insertion]}] "[ps $insertion] ps" "[dict get $limits insertion] ps"
+verdict "core_clk skew $corner" [expr {$spread <= [dict get $limits spread]}] "[ps $spread] ps" "[dict get $limits spread] ps"
 dict for {segment sides} $segment_worst {
   foreach side [expr {$slow ? {max min} : {min}}] {
     lassign [dict get $sides $side] slack bank
