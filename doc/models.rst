@@ -51,13 +51,21 @@ SYNC, and waits for SYNC_DONE. The tracker has one requester entry and one
 reserved hub-sync entry per port.
 
 The hub starts settled and filtering. Each run allows three starting events
-in total, each a fill report, an invalidation with its sync, or the single
-core reset. Everything that follows from them (evictions, epoch switches,
-hub syncs, restarts, repeated reports) is explored without a bound. A core
-reset clears the hub's state and its ingress buffers and, for each port,
-either drops the messages still in the hub or keeps them in the mesh. The hub
-then sends RESTART, runs in broadcast mode and leaves it after an INV_ALL and
-its SYNC have completed.
+in total, each a fill report, an invalidation with its sync, or a core reset,
+of which there are at most two. Everything that follows from them
+(evictions, epoch switches, hub syncs, restarts, repeated requests) is
+explored without a bound. A core reset advances the restart generation,
+clears the hub's state and its ingress buffers and, for each port, either
+drops the messages still in the hub or keeps them in the mesh. The hub then
+sends RESTART with the new generation on each port, runs in broadcast mode
+and leaves it after an INV_ALL and its SYNC have completed. A second reset can
+come before the agents have answered the first, so restarts and answers of
+two generations meet.
+
+The hub and the agents follow the restart rule of the interface: the
+invalidate-all at every RESTART, the generation in RESTART and RESTART_ACK,
+the drop of requests at the ingress port register until the answer, and the
+repeat of unanswered requests after it.
 
 The message model checks the following:
 
@@ -74,9 +82,16 @@ The message model checks the following:
      - A sync completes only after every invalidation, EVICT and RESTART
        sent before it on its port has arrived. An epoch is cleared only
        after every message and bank response of that epoch has arrived.
+   * - restart
+     - When a requester accepts a SYNC_DONE sent after a core reset, no
+       agent holds, or walks for, a context whose fill the hub recorded
+       before that reset (ghost generation per walk).
    * - unexpected messages
      - A FILL_ACK, SYNC_DONE, SYNC, RESTART or acknowledgment that the
-       receiving state does not expect is an error.
+       receiving state does not expect is an error. Agents use no tags, so
+       a completion that answers a request dropped or repeated across a
+       reset is unexpected, and so is a second RESTART_ACK of one
+       generation.
    * - deadlock
      - No state is stuck. The only state with nothing left to do is a
        settled one, which the model marks with an idle rule.
@@ -131,19 +146,20 @@ machine.
      - rules fired
      - time
    * - message
-     - 35,932,964
-     - 163,387,143
-     - 183 s
+     - 5,626,062
+     - 20,907,531
+     - 28 s
    * - pipeline
      - 12,883,991
      - 32,362,667
-     - 195 s
+     - 215 s
 
 An AG EF property (every state can reach a settled state) was also checked
-on the message model without the core reset and with channels of three
-messages, with 5,342,958 states in 239 s.
-It passed. Rumur's proof of it takes most of that time, so it is not part of
-``make model``.
+on the message model, by adding ``liveness "settles" settled();`` to a copy of
+it. It passed on the model as it stands, in 245 s, and on a version without
+core resets and with channels of three messages, with 5,342,958 states in
+219 s. Rumur's proof takes most of that time, so it is not part of ``make
+model``.
 
 Decisions in the models
 -----------------------
@@ -157,30 +173,42 @@ rule that the hub or an agent must follow.
 * An agent keeps at most one unacknowledged fill report per context. A
   covering invalidation that arrives while the report is unacknowledged
   marks it, and the FILL_ACK then triggers a new report instead of a walk.
-* FILL and SYNC carry a tag that their FILL_ACK and SYNC_DONE return. After
-  RESTART from its home port the agent uses a new tag and ignores
-  completions with the old one.
+* Agents use no tags. The hub's drop rule leaves no completion of an old
+  request after the home port's RESTART, so every FILL_ACK and SYNC_DONE
+  that an agent takes must match a request that it still waits for.
 * EVICT that arrives while a fill is unacknowledged makes the coming walk a
   use-once walk, and every SYNC received after that EVICT is acknowledged
   only when that walk has finished or a covering invalidation has cancelled
   the fill.
-* At its first RESTART of a round, an agent discards every SYNC_ACK it has
-  not yet sent. Until its RESTART_ACK, it discards every SYNC from a port
-  whose RESTART has not arrived, and holds the acknowledgment of a SYNC from
-  a port whose RESTART has arrived.
-* Until RESTART from its home port has arrived, a FILL_ACK received after
-  another port's RESTART acknowledges a record that the reset erased, so the
-  agent ignores it and reports the fill again.
-* An agent repeats its unanswered reports as soon as RESTART from its home
-  port arrives, because every request sent after it reaches the reset hub.
-  A requester repeats every invalidation that no SYNC_DONE received before
-  that RESTART has covered, and then its SYNC.
+* At the first RESTART of a new generation, an agent discards every
+  SYNC_ACK it has not yet sent. Until its RESTART_ACK, it discards every
+  SYNC from a port whose RESTART of that generation has not arrived, and
+  holds the acknowledgment of a SYNC from a port whose RESTART has arrived.
+* An agent can tell that a completion comes before its home port's RESTART
+  only when another port's RESTART of a newer generation has already
+  arrived. It then drops the FILL_ACK or SYNC_DONE. Otherwise it takes the
+  completion, and the RESTART that follows cancels the walk.
+* An agent keeps one pending answer. If a RESTART of a newer generation
+  arrives before the answer is sent, the agent still sends it, and the hub
+  discards it. The agent answers the newer generation when the latest
+  RESTART from every port carries it. The model compares generations as
+  numbers, because two resets cannot wrap the 8-bit count.
+* Every request that an agent sent before its RESTART_ACK and that is still
+  unanswered then is repeated after it, because the hub may have dropped it.
+  An agent may send requests between a RESTART and its answer, and the hub
+  drops them.
+* The hub takes a RESTART_ACK as it passes the ingress port register, where
+  it marks the agent for the requests behind it. The answer waits until the
+  agent's earlier SYNC_ACK has left the acknowledgment buffer, so that SYNC_ACK
+  is still discarded.
+* A request that fails the drop test is dropped at the port register and
+  never occupies the request buffer.
 * RESTART counts as a multicast to all agents, so after a reset the first
   sync of each port waits for every agent.
 * A core reset loses the requests in the ingress buffers and the messages
   still inside the hub, and keeps those already in the mesh.
-* The hub discards every SYNC_ACK of an agent whose RESTART_ACK has not
-  arrived since the reset.
+* In broadcast mode every sync, the hub's own included, goes to and waits
+  for both agents.
 * A response records its port in an epoch only when it moved a non-empty
   bitmap into that epoch's vector. The top switches only when the open
   epoch has a recorded port and the other epoch is free.
@@ -209,25 +237,17 @@ Limits of the models
 
 The message model leaves out the following: more than two agents and
 ports, more than one bank and set, bank errors and poison, flush and seed
-change, requester syncs with no invalidation before them, a second core
-reset, and runs with more than three starting events. Its channels hold two
-messages and its bank response queue two entries, so the hub stalls when a
-channel is full. The ack class is drained by a rule rather than every cycle.
+change, requester syncs with no invalidation before them, ring resets, more
+than two core resets, and runs with more than three starting events (a core
+reset counts as one). A run with four starting events did not finish in
+15 minutes, and one in which the resets were not counted did not finish in
+10. Its channels hold two messages and its bank response queue two entries,
+so the hub stalls when a channel is full. The ack class is drained by a rule rather than every cycle.
 
 The pipeline model leaves out parity and ECC errors (poison is only set at
 the start), the response bus and the top, the register ring, and runs of
 more than five operations. Set 0 holds only two contexts, so it evicts only
 when it starts with three poisoned ways.
-
-The message model checks the restart as it stood before the last review of
-the specification, and has not been run on the version that the interface now
-states. In the model, requesters repeat every invalidation that no sync done
-has covered, and agents repeat their reports once the restart of their home
-port arrives. In the interface, a restart acts as an invalidate-all at every
-agent and carries a generation, the hub drops an agent's requests until its
-restart acknowledgment of that generation, and agents repeat after answering.
-The second review's cases V2, V3 and V8 are therefore covered by the
-testbench's core reset run, not by a model.
 
 Counterexamples
 ---------------
@@ -254,10 +274,10 @@ The models found the cases below. Each is written as testbench steps in
        the pipeline.
      - Hub syncs only after every switch response returned (already
        specified).
-   * - Invalidation lost in a core reset
+   * - Invalidation dropped before the restart answer
      - message
-     - An invalidation in the ingress buffer was lost and only the SYNC was
-       repeated.
+     - An invalidation sent between the reset and the requester's answer was
+       dropped, and only the SYNC was repeated.
      - The requester repeats every invalidation not covered by a SYNC_DONE.
    * - Old sync acknowledged after a reset
      - message
@@ -267,6 +287,32 @@ The models found the cases below. Each is written as testbench steps in
      - message
      - Two contexts in one way evict each other's walks forever.
      - EVICT never cancels a walk (already specified).
+   * - Translation kept across a core reset
+     - message
+     - The first SYNC_DONE after a reset arrived while an agent still walked
+       a context recorded before it.
+     - A restart acts as an invalidate-all (already specified).
+   * - Fill report answered before the restart answer
+     - message
+     - A report sent just after the reset was answered, and its FILL_ACK
+       arrived when the agent owed a repeat.
+     - The hub drops requests until the restart acknowledgment (already
+       specified).
+   * - Request tested after the restart acknowledgment
+     - message
+     - A report waiting in the request buffer passed the test after the
+       answer behind it.
+     - The test is made at the ingress port register (already specified).
+   * - Restart acknowledgment of an earlier generation
+     - message
+     - An answer to the first of two resets was taken as the answer to the
+       second.
+     - The hub discards answers of another generation (already specified).
+   * - Report repeated before the answer
+     - message
+     - A report repeated at the home port's RESTART was dropped and never
+       sent again, and the model deadlocked.
+     - Agents repeat after answering (already specified).
    * - Two fills of one new context
      - pipeline
      - Two fills one cycle apart took two ways.

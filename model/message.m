@@ -6,7 +6,7 @@ const
   CONTEXTS: 2;
   CHANNEL_DEPTH: 2;
   PIPE_DEPTH: 2;
-  RESETS: 1;
+  RESETS: 2;
   ROUND: 3;
   ROUNDS: 0;
 
@@ -16,12 +16,18 @@ const
   REPEAT_INVALIDATION: true;
   DROP_EARLY_SYNC: true;
   WAIT_FOR_EVICTED_REPORT: true;
+  DROP_UNANSWERED_REQUESTS: true;
+  TEST_AT_PORT_REGISTER: true;
+  CHECK_RESTART_GENERATION: true;
+  REPEAT_AFTER_ANSWER: true;
+  RESTART_INVALIDATES_ALL: true;
 
 type
   agent_t: 0..AGENTS-1;
   port_t: 0..PORTS-1;
   context_t: 0..CONTEXTS-1;
   epoch_t: 0..1;
+  generation_t: 0..RESETS;
   -- tracker entry 0 is the requester entry, 1 + p the hub entry of port p
   sync_id_t: 0..PORTS;
   slot_t: 0..CHANNEL_DEPTH-1;
@@ -40,7 +46,7 @@ type
     inv: inv_kind_t;
     context: context_t;
     id: sync_id_t;
-    tag: boolean;
+    generation: generation_t;  -- of a restart; ghost in a completion
     epoch: epoch_t;        -- ghost, epoch a shadowed message belongs to
     before_sync: boolean;  -- ghost, sent ahead of the outstanding requester sync
   end;
@@ -56,13 +62,10 @@ type
     kind: request_kind_t;
     inv: inv_kind_t;
     context: context_t;
-    tag: boolean;
   end;
 
-  ack_kind_t: enum {K_SYNC_ACK, K_RESTART_ACK};
   ack_t: record
     full: boolean;
-    kind: ack_kind_t;
     id: sync_id_t;
   end;
 
@@ -75,16 +78,17 @@ type
     fill_out: context_set;
     again: context_set;
     evicted: context_set;
-    fill_tag: context_set;
     requester: requester_t;
     inv: inv_kind_t;
     context: context_t;
-    sync_tag: boolean;
     ack_due: array[sync_id_t] of boolean;
     ack_wait: array[sync_id_t] of context_set;
-    restart_seen: port_set;
+    restart_generation: array[port_t] of generation_t;
+    answered: generation_t;
     restart_ack_due: boolean;
+    answer: generation_t;
     covered: array[agent_t] of context_set;  -- ghost
+    recorded_in: array[context_t] of generation_t;  -- ghost, generation of the walk's record
     reported: context_set;                 -- ghost, fill sent at least once
     retry_allowed: context_set;            -- ghost, fill may be sent again
   end;
@@ -95,7 +99,6 @@ type
     port: port_t;
     context: context_t;
     inv: inv_kind_t;
-    tag: boolean;
     targets: agent_set;
     evicts: boolean;
     victim: context_t;
@@ -109,7 +112,6 @@ type
     busy: boolean;
     port: port_t;
     issued: boolean;
-    tag: boolean;
     pending: agent_set;
     covers_all: boolean;  -- ghost
   end;
@@ -143,6 +145,7 @@ var
   sync_order: array[port_t] of order_t;
   restarted: agent_set;
   restart_due: port_set;
+  generation: generation_t;
 
   resets_left: 0..RESETS;
   budget: 0..ROUND;
@@ -179,18 +182,32 @@ begin
   return false;
 end;
 
+-- newest restart generation that an agent has received
+function newest(a: agent_t): generation_t;
+var g: generation_t;
+begin
+  g := 0;
+  for p: port_t do
+    if agent[a].restart_generation[p] > g then g := agent[a].restart_generation[p]; endif;
+  endfor;
+  return g;
+end;
+
 function in_round(a: agent_t): boolean;
 begin
-  for p: port_t do
-    if agent[a].restart_seen[p] then return true; endif;
-  endfor;
-  return false;
+  return newest(a) != agent[a].answered;
+end;
+
+-- the restart of the newest generation has arrived from port p
+function restart_seen(a: agent_t; p: port_t): boolean;
+begin
+  return agent[a].restart_generation[p] = newest(a);
 end;
 
 function all_seen(a: agent_t): boolean;
 begin
   for p: port_t do
-    if !agent[a].restart_seen[p] then return false; endif;
+    if !restart_seen(a, p) then return false; endif;
   endfor;
   return true;
 end;
@@ -263,6 +280,9 @@ end;
 procedure set_walk(a: agent_t; c: context_t; w: walk_t);
 begin
   agent[a].walk[c] := w;
+  if w = IDLE | w = REPORTED then
+    undefine agent[a].recorded_in[c];
+  endif;
   if w != REPORTED then
     agent[a].fill_due[c] := false;
     agent[a].fill_out[c] := false;
@@ -345,12 +365,22 @@ begin
   endfor;
 end;
 
+-- in broadcast mode a sync goes to, and waits for, every agent
+function sync_targets(p: port_t): agent_set;
+var targets: agent_set;
+begin
+  for a: agent_t do
+    targets[a] := broadcast | accumulated[p][a];
+  endfor;
+  return targets;
+end;
+
 procedure issue_sync(p: port_t; id: sync_id_t);
 var m: message_t;
 begin
   assert tracker[id].busy "sync without tracker entry";
   tracker[id].issued := true;
-  tracker[id].pending := accumulated[p];
+  tracker[id].pending := sync_targets(p);
   for a: agent_t do
     accumulated[p][a] := false;
   endfor;
@@ -435,7 +465,6 @@ begin
     tracker[id].busy := false;
     undefine tracker[id].port;
     tracker[id].issued := false;
-    undefine tracker[id].tag;
     for a: agent_t do
       tracker[id].pending[a] := false;
     endfor;
@@ -452,12 +481,38 @@ begin
     undefine request[p].kind;
     undefine request[p].inv;
     undefine request[p].context;
-    undefine request[p].tag;
     ack[p].full := false;
-    undefine ack[p].kind;
     undefine ack[p].id;
     all_invalidated[p] := false;
   endfor;
+end;
+
+-- repeat what the hub did not answer
+procedure repeat_requests(a: agent_t);
+begin
+  for c: context_t do
+    if agent[a].walk[c] = REPORTED & agent[a].fill_out[c] then
+      agent[a].fill_out[c] := false;
+      agent[a].fill_due[c] := true;
+      agent[a].again[c] := false;
+      agent[a].evicted[c] := false;
+      agent[a].retry_allowed[c] := true;
+      release_waits(a, c);
+    endif;
+  endfor;
+  if agent[a].requester = RQ_WAIT | agent[a].requester = RQ_SYNC_DUE then
+    if REPEAT_INVALIDATION then
+      agent[a].requester := RQ_INV_DUE;
+    else
+      agent[a].requester := RQ_SYNC_DUE;
+    endif;
+  endif;
+end;
+
+-- the hub tests a request as it passes the ingress port register
+function admitted(a: agent_t): boolean;
+begin
+  return !DROP_UNANSWERED_REQUESTS | !TEST_AT_PORT_REGISTER | restarted[a];
 end;
 
 startstate "power on"
@@ -466,6 +521,7 @@ begin
   resets_left := RESETS;
   budget := ROUND;
   rounds_left := ROUNDS;
+  generation := 0;
   for p: port_t do
     restart_due[p] := false;
     for a: agent_t do
@@ -486,9 +542,9 @@ begin
       agent[a].fill_out[c] := false;
       agent[a].again[c] := false;
       agent[a].evicted[c] := false;
-      agent[a].fill_tag[c] := false;
       agent[a].reported[c] := false;
       agent[a].retry_allowed[c] := false;
+      undefine agent[a].recorded_in[c];
       for r: agent_t do
         agent[r].covered[a][c] := false;
       endfor;
@@ -496,7 +552,6 @@ begin
     agent[a].requester := RQ_IDLE;
     undefine agent[a].inv;
     undefine agent[a].context;
-    agent[a].sync_tag := false;
     for id: sync_id_t do
       agent[a].ack_due[id] := false;
       for c: context_t do
@@ -504,9 +559,11 @@ begin
       endfor;
     endfor;
     for p: port_t do
-      agent[a].restart_seen[p] := false;
+      agent[a].restart_generation[p] := 0;
     endfor;
+    agent[a].answered := 0;
     agent[a].restart_ack_due := false;
+    undefine agent[a].answer;
     restarted[a] := true;
   endfor;
 end;
@@ -538,10 +595,11 @@ ruleset a: agent_t do
       agent[a].retry_allowed[c] := false;
       agent[a].fill_due[c] := false;
       agent[a].fill_out[c] := true;
-      request[home(a)].full := true;
-      request[home(a)].kind := Q_FILL;
-      request[home(a)].context := c;
-      request[home(a)].tag := agent[a].fill_tag[c];
+      if admitted(a) then
+        request[home(a)].full := true;
+        request[home(a)].kind := Q_FILL;
+        request[home(a)].context := c;
+      endif;
     end;
 
     rule "finish walk"
@@ -585,15 +643,16 @@ ruleset a: agent_t do
     agent[a].requester = RQ_INV_DUE & !request[home(a)].full
   ==>
   begin
-    request[home(a)].full := true;
-    request[home(a)].kind := Q_INV;
-    request[home(a)].inv := agent[a].inv;
-    if agent[a].inv = INV_ALL then
-      undefine request[home(a)].context;
-    else
-      request[home(a)].context := agent[a].context;
+    if admitted(a) then
+      request[home(a)].full := true;
+      request[home(a)].kind := Q_INV;
+      request[home(a)].inv := agent[a].inv;
+      if agent[a].inv = INV_ALL then
+        undefine request[home(a)].context;
+      else
+        request[home(a)].context := agent[a].context;
+      endif;
     endif;
-    undefine request[home(a)].tag;
     agent[a].requester := RQ_SYNC_DUE;
 
     -- mark every walk or translation this invalidation makes stale
@@ -611,11 +670,12 @@ ruleset a: agent_t do
     agent[a].requester = RQ_SYNC_DUE & !request[home(a)].full
   ==>
   begin
-    request[home(a)].full := true;
-    request[home(a)].kind := Q_SYNC;
-    undefine request[home(a)].inv;
-    undefine request[home(a)].context;
-    request[home(a)].tag := agent[a].sync_tag;
+    if admitted(a) then
+      request[home(a)].full := true;
+      request[home(a)].kind := Q_SYNC;
+      undefine request[home(a)].inv;
+      undefine request[home(a)].context;
+    endif;
     agent[a].requester := RQ_WAIT;
   end;
 
@@ -627,22 +687,26 @@ ruleset a: agent_t do
     begin
       agent[a].ack_due[id] := false;
       ack[home(a)].full := true;
-      ack[home(a)].kind := K_SYNC_ACK;
       ack[home(a)].id := id;
     end;
   endruleset;
 
+  -- The hub takes the answer as it passes the ingress port register, behind
+  -- every acknowledgment that the agent sent before it.
   rule "send restart ack"
     agent[a].restart_ack_due & !ack[home(a)].full
   ==>
   begin
+    if !CHECK_RESTART_GENERATION | agent[a].answer = generation then
+      assert !restarted[a] "second restart acknowledgment";
+      restarted[a] := true;
+    endif;
+    agent[a].answered := agent[a].answer;
     agent[a].restart_ack_due := false;
-    ack[home(a)].full := true;
-    ack[home(a)].kind := K_RESTART_ACK;
-    undefine ack[home(a)].id;
-    for p: port_t do
-      agent[a].restart_seen[p] := false;
-    endfor;
+    undefine agent[a].answer;
+    if REPEAT_AFTER_ANSWER then
+      repeat_requests(a);
+    endif;
   end;
 
   -- receive one hub message
@@ -667,7 +731,7 @@ ruleset a: agent_t do
         evict(a, m.context);
 
       case M_SYNC:
-        if DROP_EARLY_SYNC & in_round(a) & !agent[a].restart_seen[p] then
+        if DROP_EARLY_SYNC & in_round(a) & !restart_seen(a, p) then
           -- sent before the reset: its entry number now belongs to a new sync
         else
           assert !agent[a].ack_due[m.id] "second sync on one entry";
@@ -678,8 +742,10 @@ ruleset a: agent_t do
         endif;
 
       case M_RESTART:
-        assert !agent[a].restart_seen[p] "second restart on one port";
-        if !in_round(a) then
+        assert m.generation > agent[a].restart_generation[p] "restart of an old generation";
+
+        -- the first restart of a generation drops every acknowledgment not yet sent
+        if m.generation > newest(a) then
           for id: sync_id_t do
             agent[a].ack_due[id] := false;
             for c: context_t do
@@ -687,40 +753,26 @@ ruleset a: agent_t do
             endfor;
           endfor;
         endif;
-        agent[a].restart_seen[p] := true;
+        agent[a].restart_generation[p] := m.generation;
 
-        -- every request sent from now on reaches the hub after its reset
-        if p = home(a) then
+        if RESTART_INVALIDATES_ALL then
           for c: context_t do
-            if agent[a].walk[c] = REPORTED & agent[a].fill_out[c] then
-              agent[a].fill_out[c] := false;
-              agent[a].fill_due[c] := true;
-              agent[a].again[c] := false;
-              agent[a].evicted[c] := false;
-              agent[a].fill_tag[c] := !agent[a].fill_tag[c];
-              agent[a].retry_allowed[c] := true;
-              release_waits(a, c);
-            endif;
+            cancel(a, c);
           endfor;
-          if agent[a].requester = RQ_WAIT | agent[a].requester = RQ_SYNC_DUE then
-            if REPEAT_INVALIDATION then
-              agent[a].requester := RQ_INV_DUE;
-            else
-              agent[a].requester := RQ_SYNC_DUE;
-            endif;
-            agent[a].sync_tag := !agent[a].sync_tag;
-          endif;
+        endif;
+
+        if !REPEAT_AFTER_ANSWER & p = home(a) then
+          repeat_requests(a);
         endif;
 
         if all_seen(a) then
           agent[a].restart_ack_due := true;
+          agent[a].answer := m.generation;
         endif;
 
       case M_FILL_ACK:
-        if in_round(a) & !agent[a].restart_seen[home(a)] then
+        if in_round(a) & !restart_seen(a, home(a)) then
           -- acknowledges a record that the reset erased
-        elsif m.tag != agent[a].fill_tag[m.context] then
-          assert resets_left < RESETS "stale fill acknowledgment without a reset";
         else
           assert agent[a].walk[m.context] = REPORTED & agent[a].fill_out[m.context]
             "unexpected fill acknowledgment";
@@ -731,19 +783,25 @@ ruleset a: agent_t do
             agent[a].fill_due[m.context] := true;
           elsif agent[a].evicted[m.context] then
             set_walk(a, m.context, USE_ONCE);
+            agent[a].recorded_in[m.context] := m.generation;
           else
             set_walk(a, m.context, WALKING);
+            agent[a].recorded_in[m.context] := m.generation;
           endif;
         endif;
 
       case M_SYNC_DONE:
-        if m.tag != agent[a].sync_tag then
-          assert resets_left < RESETS "stale sync completion without a reset";
+        if in_round(a) & !restart_seen(a, home(a)) then
+          -- completes a sync that the reset erased
         else
           assert agent[a].requester = RQ_WAIT "unexpected sync completion";
           for b: agent_t do
             for c: context_t do
               assert !agent[a].covered[b][c] "sync completed while a covered translation is still held";
+              if !isundefined(agent[b].recorded_in[c]) then
+                assert agent[b].recorded_in[c] >= m.generation
+                  "sync completed while a translation from before the reset is still held";
+              endif;
             endfor;
           endfor;
           agent[a].requester := RQ_IDLE;
@@ -756,10 +814,26 @@ ruleset a: agent_t do
 
 endruleset;
 
+-- the hub tests a request only as it leaves the request buffer
+function dropped_late(p: port_t): boolean;
+begin
+  return DROP_UNANSWERED_REQUESTS & !TEST_AT_PORT_REGISTER & !restarted[p];
+end;
+
 -- hub: accept a request into the bank
 ruleset p: port_t do
+  rule "drop request"
+    request[p].full & dropped_late(p)
+  ==>
+  begin
+    request[p].full := false;
+    undefine request[p].kind;
+    undefine request[p].inv;
+    undefine request[p].context;
+  end;
+
   rule "accept request"
-    request[p].full & pipe_count < PIPE_DEPTH
+    request[p].full & !dropped_late(p) & pipe_count < PIPE_DEPTH
     & (request[p].kind != Q_SYNC | !tracker[0].busy)
   ==>
   var e: pipe_entry_t;
@@ -776,7 +850,6 @@ ruleset p: port_t do
     case Q_FILL:
       e.kind := P_FILL;
       e.context := request[p].context;
-      e.tag := request[p].tag;
       if table_valid & table_context = e.context then
         table_bitmap[p] := true;
       else
@@ -831,11 +904,9 @@ ruleset p: port_t do
 
     case Q_SYNC:
       e.kind := P_SYNC;
-      e.tag := request[p].tag;
       tracker[0].busy := true;
       tracker[0].port := p;
       tracker[0].issued := false;
-      tracker[0].tag := request[p].tag;
     endswitch;
 
     pipe_push(e);
@@ -843,7 +914,6 @@ ruleset p: port_t do
     undefine request[p].kind;
     undefine request[p].inv;
     undefine request[p].context;
-    undefine request[p].tag;
   end;
 
   -- acknowledgments drain without waiting
@@ -853,16 +923,12 @@ ruleset p: port_t do
   var a: agent_t;
   begin
     a := p;
-    if ack[p].kind = K_RESTART_ACK then
-      assert !restarted[a] "second restart acknowledgment";
-      restarted[a] := true;
-    elsif restarted[a] then
+    if restarted[a] then
       assert tracker[ack[p].id].busy & tracker[ack[p].id].issued
              & tracker[ack[p].id].pending[a] "unexpected sync acknowledgment";
       tracker[ack[p].id].pending[a] := false;
     endif;
     ack[p].full := false;
-    undefine ack[p].kind;
     undefine ack[p].id;
   end;
 
@@ -873,6 +939,7 @@ ruleset p: port_t do
   begin
     clear_message(m);
     m.kind := M_RESTART;
+    m.generation := generation;
     for a: agent_t do
       push(p, a, m);
       accumulated[p][a] := true;
@@ -911,14 +978,13 @@ ruleset p: port_t do
       endif;
       clear_message(m);
       m.kind := M_SYNC_DONE;
-      m.tag := tracker[0].tag;
+      m.generation := generation;
       push(p, p, m);
     endif;
 
     tracker[id].busy := false;
     undefine tracker[id].port;
     tracker[id].issued := false;
-    undefine tracker[id].tag;
     tracker[id].covers_all := false;
   end;
 endruleset;
@@ -935,11 +1001,11 @@ begin
   case P_FILL, P_INV:
     return room(pipe[0].port, pipe[0].targets, ack_to);
   case P_SYNC:
-    return room(pipe[0].port, accumulated[pipe[0].port], ack_to);
+    return room(pipe[0].port, sync_targets(pipe[0].port), ack_to);
   case P_SWITCH:
     fits := true;
     for p: port_t do
-      if CLOSE_ON_SWITCH_RESPONSE & epoch_ports[pipe[0].epoch][p] & !room(p, accumulated[p], ack_to) then
+      if CLOSE_ON_SWITCH_RESPONSE & epoch_ports[pipe[0].epoch][p] & !room(p, sync_targets(p), ack_to) then
         fits := false;
       endif;
     endfor;
@@ -973,7 +1039,7 @@ begin
       clear_message(m);
       m.kind := M_FILL_ACK;
       m.context := e.context;
-      m.tag := e.tag;
+      m.generation := generation;
       push(e.port, e.port, m);
 
     case P_INV:
@@ -1010,7 +1076,7 @@ rule "switch epoch"
   phase[open_epoch] = E_OPEN & phase[1 - open_epoch] = E_FREE
   & (exists p: port_t do epoch_ports[open_epoch][p] endexists)
   & pipe_count < PIPE_DEPTH
-  & (CLOSE_ON_SWITCH_RESPONSE | forall p: port_t do !epoch_ports[open_epoch][p] | room(p, accumulated[p], accumulated[p]) endforall)
+  & (CLOSE_ON_SWITCH_RESPONSE | forall p: port_t do !epoch_ports[open_epoch][p] | room(p, sync_targets(p), sync_targets(p)) endforall)
 ==>
 var e: pipe_entry_t;
     closing: epoch_t;
@@ -1130,6 +1196,7 @@ ruleset drop0: boolean; drop1: boolean do
   begin
     budget := budget - 1;
     resets_left := resets_left - 1;
+    generation := generation + 1;
     reset_hub();
     for p: port_t do
       if (p = 0 & drop0) | (p = 1 & drop1) then
