@@ -26,11 +26,25 @@ ASAP7_LEF_DIR = $(ASAP7_DIR)/lef
 MEASURE_LEFS  = $(ASAP7_TECH_LEF) $(foreach vt,L SL R,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
+# Drop at the worst bank by segment of the grid, and the top's drop map
+# The split runs in OpenROAD on the DEF, since its solver gives the sign-off
+# figure. It draws each bank pin's current at the pin's centre, where the
+# layout tool's spreads it over the landing points.
+IR_SPLIT_OUT     ?= build/irsplit
+IR_SPLIT_TOOL    ?= openroad
+IR_SPLIT_NETS    ?= VDD VSS
+IR_SPLIT_SOURCES ?= signoff/hub.power.toml
+SUPPLY_VOLTS     ?= 0.7
+IR_SPLIT_SETTINGS = IR_SPLIT_DEF=$(HUB_FINAL)/hub.def IR_SPLIT_LEFS="$(MEASURE_LEFS) $(BANK_VIEWS)/bank.lef" \
+  IR_SPLIT_RC=$(ASAP7_DIR)/setRC.tcl IR_SPLIT_POWER=$(FLAT_HUB_OUT)/power/instances.tsv \
+  IR_SPLIT_BLOCK_REPORTS=$(FLAT_BANK_OUT)/report.json IR_SPLIT_SOURCES=$(IR_SPLIT_SOURCES) \
+  IR_SPLIT_VOLTS=$(SUPPLY_VOLTS) IR_SPLIT_NETS="$(IR_SPLIT_NETS)" IR_SPLIT_OUT=$(IR_SPLIT_OUT)
+
 # Rule whose markers at the top lie on the register files inside the banks
 MACRO_MARKER_RULE ?= M4.W.3
 MACRO_MARKER_LEF   = $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
-.PHONY: measure-hub flat-timing segment-table measure-vt measure-floorplan check-macro-markers
+.PHONY: measure-hub flat-timing segment-table measure-vt measure-floorplan check-macro-markers ir-split
 
 # Every measurement, each run to its end
 measure-hub:
@@ -39,11 +53,13 @@ measure-hub:
 	done; exit $$status
 
 # Run a measurement script, show its own lines and keep its log
-# $(1) script, $(2) log, $(3) prefix of its lines, $(4) its settings
+# $(1) script, $(2) log, $(3) prefix of its lines, $(4) its settings,
+# $(5) the tool, by default the layout tool
 define run_measurement
-	@test -n "$(PNR_TOOL_EXE)" || { echo "$(3): FAIL the layout tool is not installed"; exit 1; }
+	@test -n "$(or $(5),$(PNR_TOOL_EXE))" && command -v $(or $(5),$(PNR_TOOL_EXE)) > /dev/null || \
+	  { echo "$(3): FAIL $(or $(5),the layout tool) is not installed"; exit 1; }
 	@mkdir -p $(dir $(2))
-	@{ $(4) $(PNR_TOOL_EXE) -threads $(MEASURE_THREADS) -exit $(1) 2>&1; echo $$? > $(2).status; } \
+	@{ $(4) $(or $(5),$(PNR_TOOL_EXE)) -threads $(MEASURE_THREADS) -exit $(1) 2>&1; echo $$? > $(2).status; } \
 	  | tee $(2) | grep --line-buffered "^$(3):"; \
 	  status=$$(cat $(2).status); \
 	  if [ "$$status" != 0 ] && ! grep -q "^$(3): FAIL" $(2); then \
@@ -79,6 +95,11 @@ check-macro-markers:
 	@python3 scripts/check_macro_markers.py $(FLAT_HUB_OUT) --block-run $(FLAT_BANK_OUT) \
 	  --top-def $(HUB_FINAL)/hub.def --block-def $(BANK_FINAL)/bank.def \
 	  --macro-lef $(MACRO_MARKER_LEF) --rule $(MACRO_MARKER_RULE)
+
+# Drop split at the worst bank, then the map of the top's VDD drop
+ir-split:
+	$(call run_measurement,scripts/ir_split.tcl,$(IR_SPLIT_OUT)/ir_split.log,ir_split,$(IR_SPLIT_SETTINGS),$(IR_SPLIT_TOOL))
+	@python3 scripts/ir_map.py $(IR_SPLIT_OUT)/VDD.bumps.map.tsv $(IR_SPLIT_OUT)/hub_ir_vdd.png --net VDD
 
 export FLAT_BANK_OUT FLAT_HUB_OUT FLAT_UNANNOTATED_LIMIT FLAT_INSERTION_LIMIT FLAT_SKEW_LIMIT
 export SLVT_LIMIT BANK_UTILIZATION_PCT BANK_UTILIZATION_BAND CHANNEL_LIMIT
