@@ -26,6 +26,7 @@ module bank (
 
   wire         read_enable;
   wire [6:0]   read_set;
+  wire         valid5;
   wire [21:0]  tag5;
   wire [6:0]   set5;
   wire         valid6;
@@ -113,10 +114,12 @@ module bank (
   bank_input u_input (
     .clk           (core_clk),
     .rst_n         (core_rst_n_q),
+    .test_mode     (test_mode),
     .req_valid     (req_valid),
     .req_data      (req_data),
     .read_enable   (read_enable),
     .read_set      (read_set),
+    .valid5        (valid5),
     .tag5          (tag5),
     .set5          (set5),
     .older_same_set5     (older_same_set5),
@@ -139,6 +142,7 @@ module bank (
   // Tag memories, two ways per word
   sram_128x64 u_tag0 (
     .clk           (core_clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable),
     .read_address  (read_set),
     .read_data     (tag_word0),
@@ -150,6 +154,7 @@ module bank (
 
   sram_128x64 u_tag1 (
     .clk           (core_clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable),
     .read_address  (read_set),
     .read_data     (tag_word1),
@@ -162,6 +167,7 @@ module bank (
   // Bitmap memories, one way each
   sram_128x64 u_bitmap0 (
     .clk           (core_clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable),
     .read_address  (read_set),
     .read_data     (bitmap_word0),
@@ -173,6 +179,7 @@ module bank (
 
   sram_128x64 u_bitmap1 (
     .clk           (core_clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable),
     .read_address  (read_set),
     .read_data     (bitmap_word1),
@@ -184,6 +191,7 @@ module bank (
 
   sram_128x64 u_bitmap2 (
     .clk           (core_clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable),
     .read_address  (read_set),
     .read_data     (bitmap_word2),
@@ -195,6 +203,7 @@ module bank (
 
   sram_128x64 u_bitmap3 (
     .clk           (core_clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable),
     .read_address  (read_set),
     .read_data     (bitmap_word3),
@@ -210,6 +219,7 @@ module bank (
   bank_state u_state (
     .clk          (core_clk),
     .rst_n        (core_rst_n_q),
+    .test_mode    (test_mode),
     .read_set     (set5),
     .read_valid   (array_valid),
     .read_poison  (array_poison),
@@ -227,6 +237,8 @@ module bank (
 
   bank_check u_check (
     .clk             (core_clk),
+    .test_mode       (test_mode),
+    .valid5          (valid5),
     .tag5            (tag5),
     .same_set5       (older_same_set5),
     .same_context5   (older_same_context5),
@@ -268,6 +280,7 @@ module bank (
   // Decision loop
   bank_decide u_decide (
     .clk             (core_clk),
+    .test_mode       (test_mode),
     .valid6          (valid6),
     .op6             (op6),
     .agent6          (agent6),
@@ -345,6 +358,7 @@ module bank (
   bank_registers u_registers (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n_q),
+    .test_mode           (test_mode),
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
     .bank_id             (bank_id),

@@ -2,6 +2,9 @@
 
 module bank_check (
   input  wire         clk,
+  input  wire         test_mode,
+
+  input  wire         valid5,
 
   input  wire [21:0]  tag5,
   input  wire [2:1]   same_set5,
@@ -55,6 +58,7 @@ module bank_check (
   wire [3:0]   single;
   wire [3:0]   double;
   wire         unused_tag_bits;
+  wire         stage6_clock;
 
   // Split the tag words into ways
   assign unused_tag_bits = &{1'b0, tag_word0[63:46], tag_word1[63:46]};
@@ -109,8 +113,15 @@ module bank_check (
     end
   endgenerate
 
-  // Stage 6 register
-  always @(posedge clk) begin
+  // Stage 6 register, held while the stage is empty
+  clock_gate u_stage6_gate (
+    .clk       (clk),
+    .enable    (valid5),
+    .test_mode (test_mode),
+    .gated_clk (stage6_clock)
+  );
+
+  always @(posedge stage6_clock) begin
     older_hit6 <= hit;
     older_parity6 <= parity;
     older_tag6 <= tag;
@@ -122,7 +133,7 @@ module bank_check (
 
   // Take the set state from the operation two ahead, whose write lands at
   // this edge, else from the flops
-  always @(posedge clk) begin
+  always @(posedge stage6_clock) begin
     if (same_set5[1]) begin
       state_valid6 <= new_valid7;
       state_poison6 <= new_poison7;

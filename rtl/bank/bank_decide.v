@@ -4,6 +4,7 @@
 
 module bank_decide (
   input  wire         clk,
+  input  wire         test_mode,
 
   input  wire         valid6,
   input  wire [2:0]   op6,
@@ -92,6 +93,8 @@ module bank_decide (
   wire        used_double;
   wire [56:0] agent_bit;
   wire [56:0] fill_bitmap;
+  wire        decision_clock;
+  wire        record_clock;
 
   assign is_fill = valid6 && op6 == `BANK_FILL;
   assign is_inv_page = valid6 && op6 == `BANK_INV_PAGE;
@@ -179,21 +182,34 @@ module bank_decide (
   // Decision register, also the write-back record one ahead
   always @(posedge clk) begin
     state_write7 <= is_lookup;
-    new_valid7 <= state_valid | ({4{install}} & chosen);
-    new_poison7 <= poison_new;
     way7 <= chosen;
     tag_write7 <= install;
     bitmap_write7 <= record || (is_inv_asid && hit_any) || (is_inv_page && (used_single || used_double));
     hit7 <= hit_any;
     evict7 <= evict;
-    payload7 <= (is_fill ? evict : hit_any) ? old_bitmap : 57'd0;
-    victim_tag7 <= old_tag;
     corrected7 <= used_single;
     uncorrectable7 <= used_double;
     parity_new7 <= {4{is_lookup}} & parity_new;
   end
 
-  always @(posedge clk) begin
+  // Hold the decision's data while the stage is empty
+  // The gate takes the stage's valid bit rather than the decision, so that
+  // the enable does not close the loop.
+  clock_gate u_decision_gate (
+    .clk       (clk),
+    .enable    (valid6),
+    .test_mode (test_mode),
+    .gated_clk (decision_clock)
+  );
+
+  always @(posedge decision_clock) begin
+    new_valid7 <= state_valid | ({4{install}} & chosen);
+    new_poison7 <= poison_new;
+    payload7 <= (is_fill ? evict : hit_any) ? old_bitmap : 57'd0;
+    victim_tag7 <= old_tag;
+  end
+
+  always @(posedge decision_clock) begin
     if (is_fill) begin
       error7 <= all_poisoned || (evict && used_double);
     end else begin
@@ -201,7 +217,7 @@ module bank_decide (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge decision_clock) begin
     if (is_fill) begin
       bitmap7 <= fill_bitmap;
     end else if (is_inv_page) begin
@@ -212,7 +228,7 @@ module bank_decide (
   end
 
   // Point the pseudo-LRU tree away from the way just recorded
-  always @(posedge clk) begin
+  always @(posedge decision_clock) begin
     if (!record) begin
       new_plru7 <= state_plru;
     end else if (chosen_left) begin
@@ -227,6 +243,17 @@ module bank_decide (
     way8 <= way7;
     tag_write8 <= tag_write7;
     bitmap_write8 <= bitmap_write7;
+  end
+
+  // Hold the record's tag and bitmap unless the operation wrote one
+  clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (tag_write7 || bitmap_write7),
+    .test_mode (test_mode),
+    .gated_clk (record_clock)
+  );
+
+  always @(posedge record_clock) begin
     tag8 <= tag7;
     bitmap8 <= bitmap7;
   end

@@ -5,6 +5,7 @@
 module bank_input (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   input  wire        req_valid,
   input  wire [47:0] req_data,
@@ -12,6 +13,7 @@ module bank_input (
   output wire        read_enable,
   output wire [6:0]  read_set,
 
+  output reg         valid5,
   output wire [21:0] tag5,
   output reg  [6:0]  set5,
 
@@ -42,7 +44,6 @@ module bank_input (
   wire        used4;
   wire        lookup4;
 
-  reg         valid5;
   reg  [2:0]  op5;
   reg  [5:0]  agent5;
   reg  [15:0] vmid5;
@@ -62,6 +63,10 @@ module bank_input (
   wire [2:0]  set_equal;
   wire [2:0]  tag_equal;
   wire [21:0] tag7;
+
+  wire        stage5_clock;
+  wire        stage6_clock;
+  wire        stage7_clock;
 
   // Register the request at the port
   always @(posedge clk) begin
@@ -114,12 +119,25 @@ module bank_input (
     end
   end
 
-  always @(posedge clk) begin
+  // Hold the operation fields of empty stages
+  // No field of an empty stage is used, because every match and decision
+  // is qualified by that stage's valid bit.
+  clock_gate u_stage5_gate (
+    .clk       (clk),
+    .enable    (valid4),
+    .test_mode (test_mode),
+    .gated_clk (stage5_clock)
+  );
+
+  always @(posedge stage5_clock) begin
     op5 <= op4;
     agent5 <= request4[`BREQ_AGENT];
     vmid5 <= request4[`BREQ_VMID];
     asid5 <= request4[`BREQ_ASID];
     set5 <= set4;
+  end
+
+  always @(posedge clk) begin
     same_set5 <= {3{lookup4}} & set_equal;
     same_context5 <= {3{lookup4}} & set_equal & tag_equal;
     flush_ahead5[0] <= valid5 && op5 == `BANK_FLUSH;
@@ -135,12 +153,22 @@ module bank_input (
     end
   end
 
-  always @(posedge clk) begin
+  clock_gate u_stage6_gate (
+    .clk       (clk),
+    .enable    (valid5),
+    .test_mode (test_mode),
+    .gated_clk (stage6_clock)
+  );
+
+  always @(posedge stage6_clock) begin
     op6 <= op5;
     agent6 <= agent5;
     vmid6 <= vmid5;
     asid6 <= asid5;
     set6 <= set5;
+  end
+
+  always @(posedge clk) begin
     same_set6 <= same_set5[0];
     same_context6 <= same_context5[0];
     flush_ahead6 <= flush_ahead5[0];
@@ -155,7 +183,14 @@ module bank_input (
     end
   end
 
-  always @(posedge clk) begin
+  clock_gate u_stage7_gate (
+    .clk       (clk),
+    .enable    (valid6),
+    .test_mode (test_mode),
+    .gated_clk (stage7_clock)
+  );
+
+  always @(posedge stage7_clock) begin
     op7 <= op6;
     clear_epoch7 <= agent6[0];
     vmid7 <= vmid6;

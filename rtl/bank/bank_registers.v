@@ -3,6 +3,7 @@
 module bank_registers (
   input  wire       core_clk,
   input  wire       core_rst_n,
+  input  wire       test_mode,
   input  wire       ring_clk,
   input  wire       ring_rst_n,
   input  wire [2:0] bank_id,
@@ -55,6 +56,8 @@ module bank_registers (
   reg  [7:0]  parity_count;
   wire [2:0]  parity_sum;
   wire [8:0]  parity_total;
+  wire        count_load;
+  wire        count_clock;
 
   // Take the node address from the strap
   assign strap_node = {1'b0, bank_id} + 4'd1;
@@ -182,10 +185,21 @@ module bank_registers (
   end
 
   // Count errors, saturating, cleared by any ring write
+  // The counters are clocked only in cycles with an error, a ring write or
+  // the reset. Without an error each counter keeps its value anyway.
+  assign count_load = !core_rst_n || write_arrival || corrected_event || uncorrectable_event || (|parity_events);
+
+  clock_gate u_count_gate (
+    .clk       (core_clk),
+    .enable    (count_load),
+    .test_mode (test_mode),
+    .gated_clk (count_clock)
+  );
+
   assign parity_sum = {2'd0, parity_events[0]} + {2'd0, parity_events[1]} + {2'd0, parity_events[2]} + {2'd0, parity_events[3]};
   assign parity_total = {1'b0, parity_count} + {6'd0, parity_sum};
 
-  always @(posedge core_clk) begin
+  always @(posedge count_clock) begin
     if (!core_rst_n) begin
       corrected_count <= 8'd0;
     end else if (write_arrival && write_event[10:8] == ADDRESS_CORRECTED[2:0]) begin
@@ -195,7 +209,7 @@ module bank_registers (
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge count_clock) begin
     if (!core_rst_n) begin
       uncorrectable_count <= 8'd0;
     end else if (write_arrival && write_event[10:8] == ADDRESS_UNCORRECTABLE[2:0]) begin
@@ -205,7 +219,7 @@ module bank_registers (
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge count_clock) begin
     if (!core_rst_n) begin
       parity_count <= 8'd0;
     end else if (write_arrival && write_event[10:8] == ADDRESS_PARITY[2:0]) begin

@@ -3,6 +3,7 @@
 module bank_state (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
 
   input  wire [6:0]  read_set,
   output wire [3:0]  read_valid,
@@ -17,35 +18,56 @@ module bank_state (
   input  wire        flush
 );
 
-  reg [511:0] valid;
-  reg [511:0] poison;
-  reg [383:0] plru;
+  wire [511:0] valid;
+  wire [511:0] poison;
+  wire [383:0] plru;
 
-  // Write one set at edge 8, or clear every set on a flush
-  genvar set_index;
+  // Clock four sets behind one gate
+  // A reset or a flush opens every gate, so that each clears its sets.
+  genvar group_index;
+  genvar slot;
   generate
-    for (set_index = 0; set_index < 128; set_index = set_index + 1) begin : g_set
-      wire selected;
+    for (group_index = 0; group_index < 32; group_index = group_index + 1) begin : g_group
+      wire        group_clock;
+      reg  [15:0] group_valid;
+      reg  [15:0] group_poison;
+      reg  [11:0] group_plru;
 
-      assign selected = write_enable && write_set == set_index;
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (!rst_n || flush || (write_enable && write_set[6:2] == group_index)),
+        .test_mode (test_mode),
+        .gated_clk (group_clock)
+      );
 
-      always @(posedge clk) begin
-        if (!rst_n || flush) begin
-          valid[4*set_index +: 4] <= 4'd0;
-          poison[4*set_index +: 4] <= 4'd0;
-        end else if (selected) begin
-          valid[4*set_index +: 4] <= write_valid;
-          poison[4*set_index +: 4] <= write_poison;
+      // Write one set at edge 8, or clear every set on a flush
+      for (slot = 0; slot < 4; slot = slot + 1) begin : g_set
+        wire selected;
+
+        assign selected = write_enable && write_set == 4 * group_index + slot;
+
+        always @(posedge group_clock) begin
+          if (!rst_n || flush) begin
+            group_valid[4*slot +: 4] <= 4'd0;
+            group_poison[4*slot +: 4] <= 4'd0;
+          end else if (selected) begin
+            group_valid[4*slot +: 4] <= write_valid;
+            group_poison[4*slot +: 4] <= write_poison;
+          end
+        end
+
+        always @(posedge group_clock) begin
+          if (!rst_n) begin
+            group_plru[3*slot +: 3] <= 3'd0;
+          end else if (selected) begin
+            group_plru[3*slot +: 3] <= write_plru;
+          end
         end
       end
 
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          plru[3*set_index +: 3] <= 3'd0;
-        end else if (selected) begin
-          plru[3*set_index +: 3] <= write_plru;
-        end
-      end
+      assign valid[16*group_index +: 16] = group_valid;
+      assign poison[16*group_index +: 16] = group_poison;
+      assign plru[12*group_index +: 12] = group_plru;
     end
   endgenerate
 

@@ -36,7 +36,7 @@ module bank_writeback (
   output wire [63:0]  bitmap_write_data,
 
   output reg          rsp_valid,
-  output reg  [95:0]  rsp_data
+  output wire [95:0]  rsp_data
 );
 
   wire        odd_way;
@@ -64,6 +64,10 @@ module bank_writeback (
   wire [55:0] bitmap_field;
   wire [15:0] vmid_field;
   wire [15:0] asid_field;
+  reg  [2:0]  response_kind;
+  reg         response_shadow;
+  reg  [91:0] response_fields;
+  wire        response_clock;
 
   // Write only the installed half of the tag word, so that the other way's
   // tag in the same word is never rewritten from an older copy
@@ -170,15 +174,28 @@ module bank_writeback (
 
   // Clear the kind in cycles without a response
   always @(posedge clk) begin
-    rsp_data[`BRSP_KIND] <= {3{valid7}} & kind;
-    rsp_data[`BRSP_SHADOW] <= shadow_add;
-    rsp_data[`BRSP_EPOCH] <= epoch;
-    rsp_data[`BRSP_ERROR] <= (is_inv || is_fill) && error7;
-    rsp_data[`BRSP_HIT] <= (is_inv || is_fill) && hit7;
-    rsp_data[`BRSP_VMID] <= vmid_field;
-    rsp_data[`BRSP_ASID] <= asid_field;
-    rsp_data[`BRSP_BITMAP] <= bitmap_field;
-    rsp_data[`BRSP_BROADCAST] <= broadcast;
+    response_kind <= {3{valid7}} & kind;
+    response_shadow <= shadow_add;
   end
+
+  // Hold the other fields between responses
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (valid7),
+    .test_mode (test_mode),
+    .gated_clk (response_clock)
+  );
+
+  always @(posedge response_clock) begin
+    response_fields[`BRSP_EPOCH] <= epoch;
+    response_fields[`BRSP_ERROR] <= (is_inv || is_fill) && error7;
+    response_fields[`BRSP_HIT] <= (is_inv || is_fill) && hit7;
+    response_fields[`BRSP_VMID] <= vmid_field;
+    response_fields[`BRSP_ASID] <= asid_field;
+    response_fields[`BRSP_BITMAP] <= bitmap_field;
+    response_fields[`BRSP_BROADCAST] <= broadcast;
+  end
+
+  assign rsp_data = {response_kind, response_shadow, response_fields};
 
 endmodule

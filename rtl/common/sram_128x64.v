@@ -2,6 +2,7 @@
 
 module sram_128x64 (
   input  wire        clk,
+  input  wire        test_mode,
   input  wire        read_enable,
   input  wire [6:0]  read_address,
   output wire [63:0] read_data,
@@ -11,12 +12,32 @@ module sram_128x64 (
   input  wire [63:0] write_mask
 );
 
+  wire read_clock;
+  wire write_clock;
+
+  // Clock each port only in cycles that use it
+  // The macro's Liberty view charges an energy on every clock edge, enabled
+  // or not.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .test_mode (test_mode),
+    .gated_clk (read_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .test_mode (test_mode),
+    .gated_clk (write_clock)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clock),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clock),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -153,6 +153,7 @@ module hub #(
       ) u_ingress (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
+        .test_mode        (test_mode),
         .seed             (seed),
         .generation       (generation),
         .mesh_req_valid   (mesh_req_valid[p]),
@@ -210,6 +211,7 @@ module hub #(
   wire [11:0]            push_kind;
   wire [19:0]            push_id;
   wire [3:0]             fill_alloc;
+  wire                   inflight_wanted;
   wire                   inflight_alloc;
   wire [3:0]             inflight_alloc_op;
   wire [15:0]            inflight_alloc_vmid;
@@ -229,6 +231,7 @@ module hub #(
   ) u_steer (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .test_mode             (test_mode),
     .head_valid            (head_valid),
     .head_is_fill          (head_is_fill),
     .head_is_page          (head_is_page),
@@ -269,6 +272,7 @@ module hub #(
     .push_kind             (push_kind),
     .push_id               (push_id),
     .fill_alloc            (fill_alloc),
+    .inflight_wanted       (inflight_wanted),
     .inflight_alloc        (inflight_alloc),
     .inflight_alloc_op     (inflight_alloc_op),
     .inflight_alloc_vmid   (inflight_alloc_vmid),
@@ -301,6 +305,7 @@ module hub #(
       hub_station u_station (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
         .request_in_valid   (launch_valid[k]),
         .request_in_data    (launch_data[k * 48 +: 48]),
         .request_out_valid  (station_request_valid[k]),
@@ -501,6 +506,7 @@ module hub #(
   ) u_capture (
     .clk                      (core_clk),
     .rst_n                    (core_reset_n),
+    .test_mode                (test_mode),
     .response_valid           (station_response_valid),
     .response_data            (station_response_data),
     .response_empty           (station_response_empty),
@@ -554,6 +560,7 @@ module hub #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .test_mode       (test_mode),
+    .alloc_wanted    (inflight_wanted),
     .alloc_valid     (inflight_alloc),
     .alloc_op        (inflight_alloc_op),
     .alloc_vmid      (inflight_alloc_vmid),
@@ -650,6 +657,7 @@ module hub #(
       ) u_fill (
         .clk                 (core_clk),
         .rst_n               (core_reset_n),
+        .test_mode           (test_mode),
         .alloc_valid         (fill_alloc[p]),
         .alloc_agent         (head_agent[p * 6 +: 6]),
         .alloc_tag           (head_tag[p * 8 +: 8]),
@@ -677,6 +685,7 @@ module hub #(
       ) u_order (
         .clk         (core_clk),
         .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
         .push        (push[p]),
         .push_kind   (push_kind[p * 3 +: 3]),
         .push_id     (push_id[p * 5 +: 5]),
@@ -697,6 +706,7 @@ module hub #(
       ) u_egress (
         .clk                   (core_clk),
         .rst_n                 (core_reset_n),
+        .test_mode             (test_mode),
         .broadcast             (broadcast),
         .generation            (generation),
         .head_valid            (order_head_valid[p]),

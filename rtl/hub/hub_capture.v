@@ -9,6 +9,7 @@ module hub_capture #(
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
+  input  wire                   test_mode,
 
   input  wire [7:0]             response_valid,
   input  wire [767:0]           response_data,
@@ -48,15 +49,15 @@ module hub_capture #(
   localparam LAST = 8;
 
   reg [7:0]                         capture_valid;
-  reg [767:0]                       capture_data;
+  wire [767:0]                      capture_data;
   reg [7:0]                         capture_empty;
   reg [LAST:0]                      inv_line_valid;
-  reg [(LAST+1)*INDEX_WIDTH-1:0]    inv_line_id;
-  reg [(LAST+1)*3-1:0]              inv_line_bank;
-  reg [(LAST+1)*2-1:0]              inv_line_port;
+  wire [(LAST+1)*INDEX_WIDTH-1:0]   inv_line_id;
+  wire [(LAST+1)*3-1:0]             inv_line_bank;
+  wire [(LAST+1)*2-1:0]             inv_line_port;
   reg [(LAST+1)*4-1:0]              fill_line_valid;
-  reg [(LAST+1)*16-1:0]             fill_line_slot;
-  reg [(LAST+1)*12-1:0]             fill_line_bank;
+  wire [(LAST+1)*16-1:0]            fill_line_slot;
+  wire [(LAST+1)*12-1:0]            fill_line_bank;
 
   // Capture the responses from the stations
   // The eviction kind of each port's fill is decoded on the way in because the
@@ -75,9 +76,27 @@ module hub_capture #(
     end
   end
 
-  always @(posedge clk) begin
-    capture_data <= response_data;
-  end
+  // Take each bank's data only with its response
+  genvar bank_index;
+  generate
+    for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin : g_bank
+      wire       bank_clock;
+      reg [95:0] bank_data;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (response_valid[bank_index]),
+        .test_mode (test_mode),
+        .gated_clk (bank_clock)
+      );
+
+      always @(posedge bank_clock) begin
+        bank_data <= response_data[bank_index * 96 +: 96];
+      end
+
+      assign capture_data[bank_index * 96 +: 96] = bank_data;
+    end
+  endgenerate
 
   // Capture the empty flags of the target bitmaps
   // The egress returns the credit of an empty message from these flags, which
@@ -97,13 +116,73 @@ module hub_capture #(
     end
   end
 
+  // Carry the records' fields, each stage behind a gate from the valid bits
+  // of the stage before
+  // The first stage loads every cycle, because its valid bits are the late
+  // issue decisions of the steering.
+  reg [INDEX_WIDTH-1:0] inv_first_id;
+  reg [2:0]             inv_first_bank;
+  reg [1:0]             inv_first_port;
+  reg [15:0]            fill_first_slot;
+  reg [11:0]            fill_first_bank;
+
   always @(posedge clk) begin
-    inv_line_id <= {inv_line_id[LAST*INDEX_WIDTH-1:0], inv_lane_id};
-    inv_line_bank <= {inv_line_bank[LAST*3-1:0], inv_lane_bank};
-    inv_line_port <= {inv_line_port[LAST*2-1:0], inv_lane_port};
-    fill_line_slot <= {fill_line_slot[LAST*16-1:0], fill_lane_slot};
-    fill_line_bank <= {fill_line_bank[LAST*12-1:0], fill_lane_bank};
+    inv_first_id <= inv_lane_id;
+    inv_first_bank <= inv_lane_bank;
+    inv_first_port <= inv_lane_port;
+    fill_first_slot <= fill_lane_slot;
+    fill_first_bank <= fill_lane_bank;
   end
+
+  assign inv_line_id[INDEX_WIDTH-1:0] = inv_first_id;
+  assign inv_line_bank[2:0] = inv_first_bank;
+  assign inv_line_port[1:0] = inv_first_port;
+  assign fill_line_slot[15:0] = fill_first_slot;
+  assign fill_line_bank[11:0] = fill_first_bank;
+
+  genvar stage;
+  generate
+    for (stage = 1; stage <= LAST; stage = stage + 1) begin : g_stage
+      wire                  inv_clock;
+      wire                  fill_clock;
+      reg [INDEX_WIDTH-1:0] inv_id;
+      reg [2:0]             inv_bank;
+      reg [1:0]             inv_port;
+      reg [15:0]            fill_slot;
+      reg [11:0]            fill_bank;
+
+      clock_gate u_inv_gate (
+        .clk       (clk),
+        .enable    (inv_line_valid[stage - 1]),
+        .test_mode (test_mode),
+        .gated_clk (inv_clock)
+      );
+
+      always @(posedge inv_clock) begin
+        inv_id <= inv_line_id[(stage - 1) * INDEX_WIDTH +: INDEX_WIDTH];
+        inv_bank <= inv_line_bank[(stage - 1) * 3 +: 3];
+        inv_port <= inv_line_port[(stage - 1) * 2 +: 2];
+      end
+
+      clock_gate u_fill_gate (
+        .clk       (clk),
+        .enable    (|fill_line_valid[(stage - 1) * 4 +: 4]),
+        .test_mode (test_mode),
+        .gated_clk (fill_clock)
+      );
+
+      always @(posedge fill_clock) begin
+        fill_slot <= fill_line_slot[(stage - 1) * 16 +: 16];
+        fill_bank <= fill_line_bank[(stage - 1) * 12 +: 12];
+      end
+
+      assign inv_line_id[stage * INDEX_WIDTH +: INDEX_WIDTH] = inv_id;
+      assign inv_line_bank[stage * 3 +: 3] = inv_bank;
+      assign inv_line_port[stage * 2 +: 2] = inv_port;
+      assign fill_line_slot[stage * 16 +: 16] = fill_slot;
+      assign fill_line_bank[stage * 12 +: 12] = fill_bank;
+    end
+  endgenerate
 
   // Decode the arriving entry and the captured slots one stage ahead
   wire [INDEX_WIDTH-1:0] inv_early_id = inv_line_id[(LAST-2)*INDEX_WIDTH +: INDEX_WIDTH];

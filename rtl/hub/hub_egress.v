@@ -10,6 +10,7 @@ module hub_egress #(
 ) (
   input  wire                      clk,
   input  wire                      rst_n,
+  input  wire                      test_mode,
   input  wire                      broadcast,
   input  wire [7:0]                generation,
 
@@ -97,6 +98,10 @@ module hub_egress #(
   reg        send_syncdone;
   reg [5:0]  send_syncdone_agent;
   reg [7:0]  send_syncdone_tag;
+  wire       syncdone_clock;
+  wire       inv_data_clock;
+  wire       cpl_data_clock;
+  wire       accumulated_clock;
 
   // Register the credit inputs at the port
   always @(posedge clk) begin
@@ -167,6 +172,16 @@ module hub_egress #(
     send_inv_stored_empty <= inv_stored_empty;
     send_fill_slot <= fill_slot;
     send_sync_id <= is_hub ? HUB_ENTRY : head_id[3:0];
+  end
+
+  clock_gate u_syncdone_gate (
+    .clk       (clk),
+    .enable    (syncdone_taken),
+    .test_mode (test_mode),
+    .gated_clk (syncdone_clock)
+  );
+
+  always @(posedge syncdone_clock) begin
     send_syncdone_agent <= syncdone_agent;
     send_syncdone_tag <= syncdone_tag;
   end
@@ -215,8 +230,26 @@ module hub_egress #(
     end
   end
 
-  always @(posedge clk) begin
+  // Load the message data only with a message
+  clock_gate u_inv_data_gate (
+    .clk       (clk),
+    .enable    (send_inv || send_fill || send_sync || send_restart),
+    .test_mode (test_mode),
+    .gated_clk (inv_data_clock)
+  );
+
+  clock_gate u_cpl_data_gate (
+    .clk       (clk),
+    .enable    (send_fill || send_syncdone),
+    .test_mode (test_mode),
+    .gated_clk (cpl_data_clock)
+  );
+
+  always @(posedge inv_data_clock) begin
     mesh_inv_data <= {message_head, targets};
+  end
+
+  always @(posedge cpl_data_clock) begin
     if (send_syncdone) begin
       mesh_cpl_data <= {`CPL_SYNC_DONE, send_syncdone_agent, send_syncdone_tag};
     end else begin
@@ -225,7 +258,14 @@ module hub_egress #(
   end
 
   // Accumulate the targets sent since the last sync
-  always @(posedge clk) begin
+  clock_gate u_accumulated_gate (
+    .clk       (clk),
+    .enable    (!rst_n || send_sync || send_inv || send_fill),
+    .test_mode (test_mode),
+    .gated_clk (accumulated_clock)
+  );
+
+  always @(posedge accumulated_clock) begin
     if (!rst_n) begin
       accumulated <= 56'd0;
       accumulated_zero <= 1'b1;

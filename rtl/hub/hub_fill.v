@@ -5,6 +5,7 @@ module hub_fill #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             test_mode,
 
   input  wire             alloc_valid,
   input  wire [5:0]       alloc_agent,
@@ -18,7 +19,7 @@ module hub_fill #(
   input  wire             capture_evict_empty,
   input  wire [3:0]       capture_evict_index,
   output reg  [SLOTS-1:0] done,
-  output reg  [SLOTS-1:0] evict,
+  output wire [SLOTS-1:0] evict,
 
   input  wire             release_valid,
   input  wire [3:0]       release_slot,
@@ -31,10 +32,10 @@ module hub_fill #(
   output wire [3:0]       read_evict_index
 );
 
-  reg [SLOTS-1:0] busy;
-  reg [13:0]      requester [0:SLOTS-1];
-  reg [3:0]       evict_index [0:SLOTS-1];
-  reg [SLOTS-1:0] evict_empty;
+  reg  [SLOTS-1:0]    busy;
+  wire [SLOTS*14-1:0] requester_bus;
+  wire [SLOTS*4-1:0]  evict_index_bus;
+  wire [SLOTS-1:0]    evict_empty;
 
   // Find the lowest free slot
   always @* begin : loop_1
@@ -88,20 +89,41 @@ module hub_fill #(
   end
 
   // Record the requester at issue and the outcome at capture
-  always @(posedge clk) begin : loop_3
-    integer slot;
+  // A slot's gate opens while it is the free slot that the next issue would
+  // take, so the late issue stays out of the enable.
+  genvar slot_index;
+  generate
+    for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin : g_slot
+      wire       slot_clock;
+      reg [13:0] requester;
+      reg        evict_bit;
+      reg        empty_bit;
+      reg [3:0]  evict_index;
 
-    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      if (alloc_select[slot]) begin
-        requester[slot] <= {alloc_agent, alloc_tag};
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (free_index == slot_index || capture_select[slot_index]),
+        .test_mode (test_mode),
+        .gated_clk (slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        if (alloc_select[slot_index]) begin
+          requester <= {alloc_agent, alloc_tag};
+        end
+        if (capture_select[slot_index]) begin
+          evict_bit <= capture_evict;
+          empty_bit <= capture_evict_empty;
+          evict_index <= capture_evict_index;
+        end
       end
-      if (capture_select[slot]) begin
-        evict[slot] <= capture_evict;
-        evict_empty[slot] <= capture_evict_empty;
-        evict_index[slot] <= capture_evict_index;
-      end
+
+      assign requester_bus[slot_index * 14 +: 14] = requester;
+      assign evict[slot_index] = evict_bit;
+      assign evict_empty[slot_index] = empty_bit;
+      assign evict_index_bus[slot_index * 4 +: 4] = evict_index;
     end
-  end
+  endgenerate
 
   // Read the slot chosen for the egress
   reg [13:0] read_requester;
@@ -118,10 +140,10 @@ module hub_fill #(
     read_index = 4'd0;
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
       if (read_slot == slot[3:0]) begin
-        read_requester = requester[slot];
+        read_requester = requester_bus[slot * 14 +: 14];
         read_evict_bit = evict[slot];
         read_empty_bit = evict_empty[slot];
-        read_index = evict_index[slot];
+        read_index = evict_index_bus[slot * 4 +: 4];
       end
     end
   end

@@ -8,6 +8,7 @@ module hub_inflight #(
   input  wire                   rst_n,
   input  wire                   test_mode,
 
+  input  wire                   alloc_wanted,
   input  wire                   alloc_valid,
   input  wire [3:0]             alloc_op,
   input  wire [15:0]            alloc_vmid,
@@ -46,6 +47,7 @@ module hub_inflight #(
   reg [INDEX_WIDTH-1:0] write_index;
   reg                   write_lookup;
   reg [71:0]            write_word;
+  wire                  write_clock;
 
   // Find the lowest free entry
   // Keep the free flag in a register. Taking an entry needs a second free one
@@ -123,7 +125,17 @@ module hub_inflight #(
     end
   end
 
-  always @(posedge clk) begin
+  // Clock the staged fields only while a head asks for an entry
+  // That request is known before the arbitration whose grant is the late
+  // alloc_valid.
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (alloc_wanted),
+    .test_mode (test_mode),
+    .gated_clk (write_clock)
+  );
+
+  always @(posedge write_clock) begin
     write_index <= free_index;
     write_lookup <= alloc_lookup;
     write_word <= {alloc_op, alloc_vmid, alloc_asid, alloc_page};

@@ -7,6 +7,7 @@ module hub_ingress #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
   input  wire [9:0]  seed,
   input  wire [7:0]  generation,
 
@@ -43,7 +44,6 @@ module hub_ingress #(
   reg        port_valid;
   reg [95:10] port_data;
   reg        ack_any;
-  reg [85:0] buffer_data [0:2];
   reg [1:0]  buffer_read;
   reg [1:0]  buffer_write;
   reg [1:0]  buffer_count;
@@ -51,6 +51,11 @@ module hub_ingress #(
   reg [6:0]  head_set;
   reg [2:0]  request_owed;
   reg [2:0]  ack_owed;
+  wire       port_clock;
+  wire       ack_clock;
+  wire       restart_clock;
+  wire       head_clock;
+  wire [257:0] buffer_bus;
 
   // Register the port
   always @(posedge clk) begin
@@ -61,7 +66,15 @@ module hub_ingress #(
     end
   end
 
-  always @(posedge clk) begin
+  // Take the data only with a request
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (mesh_req_valid),
+    .test_mode (test_mode),
+    .gated_clk (port_clock)
+  );
+
+  always @(posedge port_clock) begin
     port_data <= mesh_req_data[95:10];
   end
 
@@ -94,7 +107,14 @@ module hub_ingress #(
   // a request behind it in the agent's order already counts.
   wire restart_current = port_ack & (port_op == `OP_RESTART_ACK) & (port_data[`REQ_TAG] == generation);
 
-  always @(posedge clk) begin
+  clock_gate u_restart_gate (
+    .clk       (clk),
+    .enable    (!rst_n || restart_current),
+    .test_mode (test_mode),
+    .gated_clk (restart_clock)
+  );
+
+  always @(posedge restart_clock) begin
     if (!rst_n) begin
       restarted <= 14'd0;
     end else if (restart_current) begin
@@ -113,7 +133,14 @@ module hub_ingress #(
     end
   end
 
-  always @(posedge clk) begin
+  clock_gate u_ack_gate (
+    .clk       (clk),
+    .enable    (port_ack),
+    .test_mode (test_mode),
+    .gated_clk (ack_clock)
+  );
+
+  always @(posedge ack_clock) begin
     ack_agent <= port_data[`REQ_AGENT];
     ack_sync_id <= port_data[13:10];
   end
@@ -144,21 +171,37 @@ module hub_ingress #(
     end
   end
 
-  // Write the free entry every cycle so that the late issue only moves the pointer
-  always @(posedge clk) begin
-    if (buffer_count != 2'd3) begin
-      buffer_data[buffer_write] <= port_raw;
+  // Write the free entry in every cycle with a request, so that the late
+  // issue only moves the pointer
+  genvar entry;
+  generate
+    for (entry = 0; entry < 3; entry = entry + 1) begin : g_entry
+      wire       entry_clock;
+      reg [85:0] entry_data;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (port_valid && buffer_count != 2'd3 && buffer_write == entry),
+        .test_mode (test_mode),
+        .gated_clk (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        entry_data <= port_raw;
+      end
+
+      assign buffer_bus[entry * 86 +: 86] = entry_data;
     end
-  end
+  endgenerate
 
   // Decode the next head and hash its context
   reg  [85:0] buffered;
 
   always @* begin
     case (buffer_read)
-      2'd0:    buffered = buffer_data[0];
-      2'd1:    buffered = buffer_data[1];
-      default: buffered = buffer_data[2];
+      2'd0:    buffered = buffer_bus[85:0];
+      2'd1:    buffered = buffer_bus[171:86];
+      default: buffered = buffer_bus[257:172];
     endcase
   end
 
@@ -179,7 +222,17 @@ module hub_ingress #(
     end
   end
 
-  always @(posedge clk) begin
+  // Clock the decode register only while a request waits
+  // With the buffer empty and no request at the port, a free head would
+  // load nothing valid, so the gate needs no issue from the steering.
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (port_valid || !buffer_empty),
+    .test_mode (test_mode),
+    .gated_clk (head_clock)
+  );
+
+  always @(posedge head_clock) begin
     if (head_free) begin
       head_is_fill <= (source_op == `OP_FILL);
       head_is_page <= (source_op == `OP_INV_PAGE);

@@ -6,6 +6,7 @@ module hub_order #(
 ) (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       test_mode,
 
   input  wire       push,
   input  wire [2:0] push_kind,
@@ -27,7 +28,7 @@ module hub_order #(
   localparam [5:0] LIMIT = DEPTH;
   localparam [4:0] FULL = STORE;
 
-  reg [7:0] store [0:STORE-1];
+  wire [8*STORE-1:0] store;
   reg [4:0] read_pointer;
   reg [4:0] write_pointer;
   reg [4:0] stored;
@@ -81,11 +82,36 @@ module hub_order #(
   end
 
   // Write the free slot every cycle so that the late push only moves the pointer
-  always @(posedge clk) begin
-    if (stored != FULL) begin
-      store[write_pointer] <= push_word;
+  // Four slots share a gate, which opens for the group that holds the free
+  // slot.
+  wire [STORE-1:0] write_select = {{(STORE-1){1'b0}}, 1'b1} << write_pointer;
+
+  genvar group_index;
+  genvar slot_index;
+  generate
+    for (group_index = 0; group_index < (STORE + 3) / 4; group_index = group_index + 1) begin : g_group
+      wire group_clock;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (stored != FULL && write_pointer[4:2] == group_index),
+        .test_mode (test_mode),
+        .gated_clk (group_clock)
+      );
+
+      for (slot_index = 4 * group_index; slot_index < 4 * group_index + 4 && slot_index < STORE; slot_index = slot_index + 1) begin : g_slot
+        reg [7:0] slot_word;
+
+        always @(posedge group_clock) begin
+          if (stored != FULL && write_select[slot_index]) begin
+            slot_word <= push_word;
+          end
+        end
+
+        assign store[slot_index * 8 +: 8] = slot_word;
+      end
     end
-  end
+  endgenerate
 
   // Read the oldest stored ticket
   reg [7:0] next_word;
@@ -96,7 +122,7 @@ module hub_order #(
     next_word = 8'd0;
     for (slot = 0; slot < STORE; slot = slot + 1) begin
       if (read_pointer == slot[4:0]) begin
-        next_word = store[slot];
+        next_word = store[slot * 8 +: 8];
       end
     end
   end
@@ -106,11 +132,29 @@ module hub_order #(
   always @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b1;
+    end else if (head_free) begin
+      head_valid <= take;
+    end
+  end
+
+  // Clock the head's fields only while tickets are stored
+  // An empty queue leaves the head invalid, so its fields need not load, and
+  // the gate stays clear of the late pop.
+  wire head_clock;
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (!rst_n || stored != 5'd0),
+    .test_mode (test_mode),
+    .gated_clk (head_clock)
+  );
+
+  always @(posedge head_clock) begin
+    if (!rst_n) begin
       head_kind <= KIND_RESTART;
       head_id <= 5'd0;
       head_select <= {SELECT_WIDTH{1'b0}};
     end else if (head_free) begin
-      head_valid <= take;
       head_kind <= next_word[7:5];
       head_id <= next_word[4:0];
       head_select <= {{(SELECT_WIDTH-1){1'b0}}, 1'b1} << next_word[4:0];

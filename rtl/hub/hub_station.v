@@ -5,6 +5,7 @@
 module hub_station (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_mode,
   input  wire        request_in_valid,
   input  wire [47:0] request_in_data,
   output reg         request_out_valid,
@@ -28,9 +29,29 @@ module hub_station (
     end
   end
 
-  // Carry the data
-  always @(posedge clk) begin
+  // Carry the data of each transfer and hold it in between
+  wire request_clock;
+  wire response_clock;
+
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_in_valid),
+    .test_mode (test_mode),
+    .gated_clk (request_clock)
+  );
+
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_in_valid),
+    .test_mode (test_mode),
+    .gated_clk (response_clock)
+  );
+
+  always @(posedge request_clock) begin
     request_out_data <= request_in_data;
+  end
+
+  always @(posedge response_clock) begin
     response_out_data <= response_in_data;
   end
 

@@ -7,6 +7,7 @@ module hub_steer #(
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
+  input  wire                   test_mode,
 
   input  wire [3:0]             head_valid,
   input  wire [3:0]             head_is_fill,
@@ -46,13 +47,14 @@ module hub_steer #(
   output wire                   flush_issued,
 
   output reg  [7:0]             launch_valid,
-  output reg  [383:0]           launch_data,
+  output wire [383:0]           launch_data,
 
   output wire [3:0]             push,
   output reg  [11:0]            push_kind,
   output reg  [19:0]            push_id,
   output wire [3:0]             fill_alloc,
 
+  output wire                   inflight_wanted,
   output wire                   inflight_alloc,
   output reg  [3:0]             inflight_alloc_op,
   output reg  [15:0]            inflight_alloc_vmid,
@@ -192,9 +194,28 @@ module hub_steer #(
     end
   end
 
-  always @(posedge clk) begin
-    launch_data <= launch_data_next;
-  end
+  // Clock a bank's request data only while a head asks for that bank
+  // The requests come before the arbitration, so the late issue stays out of
+  // the enable.
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_launch
+      wire       launch_clock;
+      reg [47:0] bank_data;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (hub_operation || (|bank_request[b * 4 +: 4])),
+        .test_mode (test_mode),
+        .gated_clk (launch_clock)
+      );
+
+      always @(posedge launch_clock) begin
+        bank_data <= launch_data_next[b * 48 +: 48];
+      end
+
+      assign launch_data[b * 48 +: 48] = bank_data;
+    end
+  endgenerate
 
   // Build the tickets
   assign push = issue;
@@ -220,6 +241,7 @@ module hub_steer #(
   end
 
   // Select the new in-flight entry and sync from the winners
+  assign inflight_wanted = |(eligible & wants_inflight);
   assign inflight_alloc = |inflight_grant;
   assign inv_lane_valid = |(inflight_grant & (head_is_page | head_is_asid));
   assign tracker_alloc = |sync_grant;

@@ -36,13 +36,14 @@ module hub_tracker (
   localparam REQUESTERS = 12;
 
   genvar  e;
+  genvar  p;
 
   reg [ENTRIES-1:0]    busy;
-  reg [ENTRIES*56-1:0] pending;
+  wire [ENTRIES*56-1:0] pending;
   reg                  write_valid;
   reg [3:0]            write_index;
   reg [13:0]           write_requester;
-  reg [255:0]          order_store;
+  wire [255:0]         order_store;
   reg [15:0]           order_read;
   reg [15:0]           order_write;
   reg [19:0]           order_count;
@@ -154,10 +155,13 @@ module hub_tracker (
   end
 
   reg [ENTRIES*56-1:0] pending_next;
+  reg [ENTRIES-1:0]    pending_load;
   reg [ENTRIES-1:0]    pending_empty;
 
+  // Build each entry's next bitmap and flag the entries that may change
   always @* begin : loop_5
     integer entry;
+    integer port;
 
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       if (send_any & (send_id == entry[3:0])) begin
@@ -165,18 +169,45 @@ module hub_tracker (
       end else begin
         pending_next[entry * 56 +: 56] = pending[entry * 56 +: 56] & ~clear_bits[entry * 56 +: 56];
       end
+      pending_load[entry] = send_any & (send_id == entry[3:0]);
+      for (port = 0; port < 4; port = port + 1) begin
+        pending_load[entry] = pending_load[entry] | (ack_valid[port] & (ack_sync_id[port * 4 +: 4] == entry[3:0]));
+      end
     end
   end
+
+  // Clock each pending bitmap only when it may change
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_pending
+      wire       pending_clock;
+      reg [55:0] entry_pending;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (!rst_n || pending_load[e]),
+        .test_mode (test_mode),
+        .gated_clk (pending_clock)
+      );
+
+      always @(posedge pending_clock) begin
+        if (!rst_n) begin
+          entry_pending <= 56'd0;
+        end else begin
+          entry_pending <= pending_next[e * 56 +: 56];
+        end
+      end
+
+      assign pending[e * 56 +: 56] = entry_pending;
+    end
+  endgenerate
 
   // Keep a flag per entry so that completion does not wait for the bitmap test
   always @(posedge clk) begin : loop_6
     integer entry;
 
     if (!rst_n) begin
-      pending <= {ENTRIES*56{1'b0}};
       pending_empty <= {ENTRIES{1'b1}};
     end else begin
-      pending <= pending_next;
       for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
         if (send_any & (send_id == entry[3:0])) begin
           pending_empty[entry] <= send_empty;
@@ -255,19 +286,41 @@ module hub_tracker (
     end
   end
 
+  // Clock each port's store only in cycles that send a sync
   // Decode the write slot instead of indexing the store on the left. Synthesis
   // reads an indexed target as a shift by a negative amount, and the simulator
   // misplaces that write for every slot but the first.
-  always @(posedge clk) begin : loop_10
-    integer port;
-    integer slot;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_store
+      wire       store_clock;
+      reg [63:0] port_store;
 
-    for (port = 0; port < 4; port = port + 1) begin
-      for (slot = 0; slot < 16; slot = slot + 1) begin
-        if (sync_send_valid[port] & ~bypass[port] & (order_write[port * 4 +: 4] == slot[3:0])) begin
-          order_store[port * 64 + slot * 4 +: 4] <= sync_send_id[port * 4 +: 4];
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (sync_send_valid[p]),
+        .test_mode (test_mode),
+        .gated_clk (store_clock)
+      );
+
+      always @(posedge store_clock) begin : loop_store
+        integer slot;
+
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+          if (sync_send_valid[p] & ~bypass[p] & (order_write[p * 4 +: 4] == slot[3:0])) begin
+            port_store[slot * 4 +: 4] <= sync_send_id[p * 4 +: 4];
+          end
         end
       end
+
+      assign order_store[p * 64 +: 64] = port_store;
+    end
+  endgenerate
+
+  // Load each port's oldest sync
+  always @(posedge clk) begin : loop_10
+    integer port;
+
+    for (port = 0; port < 4; port = port + 1) begin
       if (take[port]) begin
         head_id[port * 4 +: 4] <= order_store[port * 64 + order_read[port * 4 +: 4] * 4 +: 4];
       end else if (bypass[port]) begin
