@@ -94,18 +94,22 @@ Open, each with its figure and reason in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL is frozen at commit `892e3ad`, whose reset synchronizer change was the last
-one that a report called for (the sign-off crossing search). After this point an
-RTL change needs a reason from a report, a review or a failing test. The outline
-that the placed bank gives at 52% utilization:
+The RTL was frozen at commit `892e3ad`, whose reset synchronizer change was the
+last one that a report called for (the sign-off crossing search). After that
+point an RTL change needs a reason from a report, a review or a failing test.
+Changes since the freeze:
+
+| Change | Reason |
+| --- | --- |
+| Clock gates on the register files' read and write clocks, the bank's set state, stage registers and counters, and the top's ingress buffers, tracker bitmaps, order queues, fill slots, in-flight write stage, capture, station, steering and egress registers (54 gates in each bank, 247 in the top) | The top's static drop failed (3.57% against 2%, run hub-signoff-2). The power report of that run put 91% of a bank's 59.7 mW in the register files, whose clocks ran every cycle, and 57% and 27% of the top's own 23.5 mW in registers and the clock tree, most of which held their value; the design had 8 gates for 34,000 flops |
+
+The outline that the placed bank gives at 52% utilization, with the register
+files in two columns:
 
 | Item | Width | Height | Area |
 | --- | --- | --- | --- |
-| Bank | 98.334 um | 75.330 um | 7,407.5 um2 |
-| Top (die) | 532.386 um | 170.910 um | 90,990 um2 |
-
-The top holds four bank columns and a west logic strip 100 um wide, so the outline
-is 3.1:1, not about 2:1 (see the design specification, section Floorplan).
+| Bank | 71.442 um | 104.220 um | 7,445.7 um2 |
+| Top (die) | 405.432 um | 222.750 um | 90,310 um2 |
 
 ## Building and testing
 
