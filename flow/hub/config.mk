@@ -51,6 +51,10 @@ export HUB_STATION_REACH  = 200.0
 # Station registers stand 1.458 um apart in their rows, room for the widest
 # scan flop (SDFHx2) and one site.
 export HUB_STATION_PITCH  = 1.458
+# A bank's two stations (149 registers) take five rows, about 44 um, the
+# span of its pins. In three rows they took 72 um and pressed the request and
+# response stations into one another beyond the pins.
+export HUB_STATION_ROWS   = 5
 export HUB_MOUTH_DENSITY  = 5
 export HUB_SPINE          = 12.0
 export HUB_EDGE           = 1.08

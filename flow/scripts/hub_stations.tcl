@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.270
 set pitch $::env(HUB_STATION_PITCH)
-set station_rows 3
+set station_rows $::env(HUB_STATION_ROWS)
 
 # Find the banks and the spine between their rows
 set banks {}
@@ -103,8 +103,8 @@ foreach inst [$block getInsts] {
 # station is longer than that. The last column's buses are cut so into two
 # segments. The clock reaches the far columns first, and a request segment
 # that ran from the strip to the last column lost that difference on top of
-# 400 um of wire. A station at its pins takes the three spine rows next to
-# its bank, and a station moved west the next three, so that it never
+# 400 um of wire. A station at its pins takes the HUB_STATION_ROWS spine rows
+# next to its bank, and a station moved west the next as many, so that it never
 # shares a row with the stations where it stands. The middle of the spine is
 # left to the buses, which overflowed global routing there when each column
 # had its own rows. The registers of one bus fill the rows column by column,
