@@ -42,9 +42,11 @@ export MACRO_ROWS_HALO_Y  = 2.0
 export MACRO_PLACE_HALO   = 4 2
 export PDN_TCL            = $(PROJECT_ROOT)/flow/scripts/bank_pdn.tcl
 export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/scripts/bank_pdn_post.tcl
-# Each M5 strap over the logic is joined to one rail of its net in four:
-# in two, M3 and M4 still ran a track short on 3 edges beside the middle strap.
+# Each M5 strap within 16 um of the logic's middle is joined to one rail of
+# its net in four: in two, M3 and M4 still ran a track short on 3 edges beside
+# the middle strap.
 export BANK_RAIL_EVERY    = 4
+export BANK_THIN_SPAN     = 16.0
 # Straps of 0.312 um keep the drop from the top's landing points to the
 # register files under 1% (0.88% on VDD); at 0.12 um it was 1.80%.
 export BANK_STRAP_WIDTH   = 0.312

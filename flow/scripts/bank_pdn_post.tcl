@@ -19,16 +19,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Join the logic's straps to fewer rails
+# Join the middle straps to fewer rails
 # Every net between the two columns crosses the middle of the logic east-
 # west on M2 or M4. Each M5 strap there joins the rails by stacks of vias,
 # whose M2 and M4 landings take part of those tracks, and global routing ran
 # a track short on 8 to 10 edges beside the straps nearest the middle. Each
-# strap over the logic keeps the stacks on every BANK_RAIL_EVERY-th rail of
-# its net, staggered from strap to strap, so every rail is still fed at that
-# many strap pitches. The cells draw little of the bank's current, which
-# the register files take from the straps over the columns.
+# strap within BANK_THIN_SPAN of the middle keeps the stacks on every
+# BANK_RAIL_EVERY-th rail of its net, staggered from strap to strap. The
+# straps outside keep every stack: with all of the logic's straps thinned,
+# the cells at the logic's west edge dropped 1.30% (run bank-signoff-3).
 set rail_every $::env(BANK_RAIL_EVERY)
+set half_span [expr {[ord::microns_to_dbu $::env(BANK_THIN_SPAN)] / 2}]
 set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set m5 [[[ord::get_db] getTech] findLayer M5]
 set stack_layers {M2 M3 M4}
@@ -72,6 +73,10 @@ foreach name {VDD VSS} {
   set straps [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $straps]
   set index 0
   foreach strap $straps {
+    set center [expr {([$strap xMin] + [$strap xMax]) / 2}]
+    if {abs($center - ($west + $east) / 2) > $half_span} {
+      continue
+    }
     foreach part $parts {
       lassign $part low_x high_x center_y box stacked
       if {$low_x < [$strap xMin] - $margin || $high_x > [$strap xMax] + $margin || !$stacked} {
@@ -88,7 +93,7 @@ foreach name {VDD VSS} {
     incr index
   }
 }
-puts "bank grid: logic straps joined to one rail in $rail_every, $kept via and fill shapes kept, $removed removed"
+puts "bank grid: straps within $::env(BANK_THIN_SPAN) um of the middle joined to one rail in $rail_every, $kept via and fill shapes kept, $removed removed"
 
 # Stop on a supply net that the thinning cut apart
 foreach name {VDD VSS} {
