@@ -1,6 +1,11 @@
 # Bank partition
-include = ["signoff/bank.limits.toml", "signoff/bank.power.toml"]
+# The bank's supply is fed where the top lands on it in the north row, or
+# with -D row=-south where it lands on the mirrored south row.
+include = ["signoff/bank.limits.toml", "signoff/bank.power$row.toml"]
 design = "designs/bank.json"
+
+[vars]
+row = ""
 
 [files]
 synth = "build/bank/synth/synth.v"
