@@ -279,7 +279,7 @@ endef
 # Picture of the routed bank
 picture-bank: final-bank
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BANK_FINAL)/bank.def PICTURE_PNG=runs/bank_layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BANK_FINAL)/bank.def PICTURE_PNG=runs/bank_layout.png PICTURE_WIDTH=240 \
 	  PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef" \
 	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 || \
@@ -443,7 +443,7 @@ do-final-hub:
 # Picture of the routed hub
 picture-hub: final-hub
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(HUB_FINAL)/hub.def PICTURE_PNG=runs/hub_layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(HUB_FINAL)/hub.def PICTURE_PNG=runs/hub_layout.png PICTURE_WIDTH=480 \
 	  PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(BANK_VIEWS)/bank.lef" \
 	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(HUB_BUILD)/picture.log 2>&1 || \
