@@ -115,8 +115,9 @@ export BANK_SLOW_VIEW         = $(BANK_VIEWS)/bank_slow.lib
 export HUB_BANK_BALANCE       = 30
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold margin of the repair after the tree, in ps, for the wires still to come
-export HUB_CTS_HOLD_MARGIN    = 40
+# Hold uncertainty of the response stations after the tree, in ps: the SDC's
+# 8 and 40 for the banks' early clock at FF and the wires still to come
+export HUB_BANK_HOLD_UNCERTAINTY = 48
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing

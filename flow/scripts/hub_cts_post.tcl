@@ -85,16 +85,28 @@ if {$worst > $::env(HUB_BANK_BALANCE)} {
   utl::error FLW 952 "cts: a bank's registers lie [format %.1f $worst] ps from the top's, over $::env(HUB_BANK_BALANCE)"
 }
 
+# Ask more hold of the registers that capture from the banks
+# At FF the banks' registers see the clock up to about 70 ps before the top's,
+# since the tree is balanced at SS and the trunk's wires scale less with the
+# corner than the banks' own trees, and routing took up to 30 ps more from
+# the response buses. Only the response stations capture what a bank
+# launches, so only their clock pins get HUB_BANK_HOLD_UNCERTAINTY, and the
+# rest of the top is repaired to the flow's margin. With the large margin on
+# every path, the repair took 21,700 hold buffers (layout hub-route-5).
+set station_clocks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_station\\?\[\d\\?\]\.u_station\.response_out_} [$inst getName]]} {
+    lappend station_clocks [string map {\\ {}} [$inst getName]]/CLK
+  }
+}
+if {[llength $station_clocks] == 0} {
+  utl::error FLW 953 "cts: no response station registers found"
+}
+set_clock_uncertainty -hold $::env(HUB_BANK_HOLD_UNCERTAINTY) [get_pins $station_clocks]
+puts "cts: [llength $station_clocks] response station registers held to $::env(HUB_BANK_HOLD_UNCERTAINTY) ps of hold uncertainty"
+
 # Repair setup and hold at both corners, then legalize
-# Hold is repaired here to HUB_CTS_HOLD_MARGIN, above the flow's margin. At FF
-# the banks' registers see the clock about 70 ps before the top's, and the
-# routed wires took up to 30 ps more from the response buses, whose repair
-# in the ECO round then took 5,800 buffers that the router could not place
-# wires for.
-set flow_hold_margin $::env(HOLD_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(HUB_CTS_HOLD_MARGIN)
 repair_timing_helper
-set ::env(HOLD_SLACK_MARGIN) $flow_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
