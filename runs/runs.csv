@@ -11,3 +11,7 @@ hub-route-3,2026-12-20,hub,final layout,0.0603,0.0,0.0118,12,0,,9c11c21,"bank ch
 hub-signoff-1,2026-12-20,hub,whole sign-off,0.0,0.0,,12,0,,9c11c21,"slack passes at every corner and mode; fails the drop (6.57% VDD, 5.19% VSS from the modeled bumps), one pin's slew (0.330 ns against 0.32) and 40 spare inputs not listed"
 hub-route-4,2026-12-20,hub,final layout,0.0785,0.0,0.0104,4,0,69402,e3e1dde,"2 um M8 and M9 straps, M9 every 6 um, via stacks of six rows, hold repaired to 40 ps after the tree; WNS of register paths at SS and hold at FF from the final report"
 hub-signoff-2,2026-12-20,hub,whole sign-off,0.0,0.0,0.0096,4,0,10063,e3e1dde,"27 checks pass; fails the drop (3.57% VDD, 3.31% VSS from the modeled bumps) and 34 markers of M4.W.3 on the register files abstract; power 501 mW"
+bank-route-3,2026-12-21,bank,global route,0.0341,0.0,0.0099,0,,,49a8f0b,"register files in two columns, 71.0 x 104.2 um; a ring joins the columns' straps, logic straps on one rail in four, a site of padding; setup at SS and hold at FF after the tree, with placement estimates"
+bank-signoff-3,2026-12-21,bank,whole sign-off,0.0468,0.0,0.0108,0,0,7445.7,92d9146,"two columns and clock gates; fails the drop (1.30% VDD at the logic's west edge) and the record; power 23.9 mW against 59.7"
+bank-signoff-4,2026-12-21,bank,whole sign-off,0.0400,0.0,0.0119,0,0,7445.7,10fdd30,"only the straps near the logic's middle thinned; SIGNOFF PASS, drop 0.44% (0.44% with the south row's landing points)"
+hub-route-5,2026-12-21,hub,final layout,0.0,0.0,0.0132,1,0,90310,173eec4,"outline 405.4 x 222.8 um (1.82:1), stations in five rows, 48 ps hold uncertainty on the response stations only; 20,948 hold buffers; WNS of register paths at SS and hold at FF from the final report"

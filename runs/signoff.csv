@@ -8,19 +8,19 @@ bank,bench_invals_per_cycle,1
 bank,bench_latency_far_cycles,11
 bank,bench_latency_near_cycles,11
 bank,bench_targets_per_invalidation,9.14
-bank,cell_area_um2,1925.73
-bank,core_area_um2,7037.05
-bank,die_area_um2,7407.5
+bank,cell_area_um2,2036.23
+bank,core_area_um2,4546.77
+bank,die_area_um2,7445.69
 bank,excepted_endpoints,168
 bank,exceptions,8
-bank,hold_slack_ns,0.010185
+bank,hold_slack_ns,0.011923
 bank,max_delays_ns,10.909
 bank,period_ns,0.909
-bank,power_mw,59.7068
-bank,setup_slack_ns,0.047967
-bank,synth_cells,10476
-bank,timed_endpoints,11604
-bank,wire_length_um,87267.1
+bank,power_mw,23.892
+bank,setup_slack_ns,0.039956
+bank,synth_cells,10646
+bank,timed_endpoints,11708
+bank,wire_length_um,94957.7
 hub,bench_asid_invals_per_cycle,0.94
 hub,bench_evict_fills_per_cycle,1.901
 hub,bench_fill_ack_cycles,12
