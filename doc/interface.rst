@@ -111,7 +111,8 @@ Flow control
 ------------
 
 Every mesh channel is a valid signal with data, and a credit return in the opposite
-direction. A pulse of one cycle on a credit output returns one credit. A sender holds
+direction. Data is defined only in a cycle with valid high, and between transfers
+the hub's outputs hold the last value sent. A pulse of one cycle on a credit output returns one credit. A sender holds
 one credit for each entry of the receiver's buffer and sends only while it holds a
 credit. A message sent without a credit is a protocol violation and its outcome is
 undefined.

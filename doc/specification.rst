@@ -380,11 +380,11 @@ the counts per unit are approximate.
      - Largest units
    * - bank
      - 22,000
-     - 10,476 (2,581 registers)
-     - valid, poisoned and pseudo-LRU state 4,797; compare, parity and syndrome 2,163; decision loop 1,388; write-back and shadow 765
+     - 10,646 (2,581 registers, 54 clock gates)
+     - valid, poisoned and pseudo-LRU state 4,797; compare, parity and syndrome 2,163; decision loop 1,388; write-back and shadow 765 (counted before the clock gates)
    * - top, in-flight depth 9
      - 16,000
-     - 39,877 (about 14,000 registers)
+     - 39,349 (13,721 registers, 247 clock gates)
      - sync tracker 6,222; ingress units 5,580; eviction groups 5,151; egress units 4,731; order queues 3,744; fill slots 2,596; response capture 2,476; in-flight store 1,687; steering 1,257; stations 1,082
 
 The bank is half its estimate: its state is mostly in the six register files, and
@@ -394,8 +394,13 @@ ingress buffers (four ports of four 86-bit entries and a port register), the
 eviction groups (36 entries of 89 bits), the tracker (16 pending bitmaps of 56
 bits), the order queues, the fill slots and the eight stations each way hold about
 14,000 registers, before any multiplexer. Nothing was added or removed to move
-either count. Eight banks and the top together come to about 124,000 cells at
-synthesis, against about 192,000 in the plan.
+either count. Eight banks and the top together come to about 125,000 cells at
+synthesis, against about 192,000 in the plan. The clock gates took the
+enables of the gated groups out of their multiplexers, so the top lost about
+700 cells and each bank gained about 170. As placed, with scan, the clock
+trees, repair and hold buffers, a bank holds 14,312 cells (run
+bank-signoff-4) and the top 67,193, of which 20,948 are hold buffers (layout
+hub-route-5).
 
 Clocks and resets
 -----------------
@@ -445,6 +450,45 @@ ASAP7 scan flops have no asynchronous reset. The synchronized core reset reaches
 each bank through the request station, so the banks see a synchronous reset a
 few cycles after the top. The top does not send a bank request during that time,
 because its credits have not been returned yet.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads on an enable and holds otherwise takes its clock
+through a clock gate, whose enable is that load enable. The gate changes no
+value that a port or memory sees while its valid is high. Data fields of the
+bank's response and of the mesh channels now hold the last transfer while
+their valid is low, where they were cleared before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Enable
+   * - bank
+     - each register file's read and write clock
+     - its read enable (stage 4's valid lookup), its write enable (the decision register of edge 7)
+   * - bank
+     - valid, poisoned and pseudo-LRU state, 32 groups of four sets
+     - a reset, a flush or a write to the group
+   * - bank
+     - stage registers of edges 5 to 8, the response data, the error counters
+     - the stage's valid, the write of the tag or bitmap word, an error event
+   * - top
+     - ingress port register, buffer entries, decode register, acknowledgment fields
+     - the port's valid, a write to the entry, a buffered or arriving request
+   * - top
+     - tracker bitmaps and order stores, order queue slots, fill slots, in-flight write stage
+     - a send, an acknowledgment or a write to that entry
+   * - top
+     - capture data and record stages, station data, steering's launch data, egress data
+     - the bank's response valid, the previous stage's valid, a request to that bank, a send
+
+Single flops, valid bits and the decision loop's control stay ungated. On the
+sustained workload the gated registers see 15% (bank) and 21% (top) of the
+clock edges that they saw ungated, and the register files' read clocks run in
+18% of the cycles.
 
 Test
 ~~~~
