@@ -94,7 +94,7 @@ Node ``1 + k`` is bank ``k``. A write to node 15 reaches every bank node, and no
      - INJECT
      - read, write
      - 0x00
-     - Bit 0: a parity error in the next tag word written. Bit 1: a single-bit error in the next bitmap word written. Bit 2: a double-bit error in the next bitmap word written. Each bit clears itself once its error has been written; a read shows the bits still waiting.
+     - Bit 0: a parity error in the next tag word written. Bit 1: a single-bit error in the next bitmap word written. Bit 2: a double-bit error in the next bitmap word written. Each bit clears itself once its error has been written; a read shows the bits still waiting. A write replaces the bits still waiting.
    * - 0x03
      - CORRECTED
      - read, write
@@ -112,3 +112,80 @@ Node ``1 + k`` is bank ``k``. A write to node 15 reaches every bank node, and no
      - Tag parity errors, saturating. A write clears it.
 
 Counters are core state: they are cleared by a core reset, not by a ring reset.
+
+
+Bench coverage
+--------------
+
+The bench run ``test=registers`` writes every register of every node through the
+ring, the read-only registers and a few unused addresses included, and reads
+every register back. It checks the defaults after power-on and after a ring
+reset, the value of each write, the fields that ignore writes, and that each
+write reaches the core where this map says it does: FILTER and FLUSH, the seed,
+COUNT and INJECT in every bank, and the clearing write of each counter. The
+other runs reach the registers as their own tests need. A bank register is
+reached in all eight banks unless the table names banks, and node 15 marks a
+write to every bank node at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Register
+     - Written by
+     - Read by
+   * - top
+     - ID
+     - ``registers``
+     - ``registers``, ``ring_reset``
+   * - top
+     - CONTROL
+     - every run
+     - every run
+   * - top
+     - SEED_LOW
+     - ``registers``, ``broadcast``, ``core_reset``, ``ring_reset``
+     - ``registers``, ``broadcast``, ``core_reset``, ``ring_reset``
+   * - top
+     - SEED_HIGH
+     - ``registers``, ``broadcast``, ``core_reset``, ``ring_reset``
+     - ``registers``, ``broadcast``, ``ring_reset``
+   * - top
+     - STATUS
+     - ``registers``
+     - every run
+   * - top
+     - INFLIGHT, TRACKER
+     - ``registers``
+     - ``registers``, ``syncs``
+   * - bank
+     - ID
+     - ``registers``, ``ring_reset`` (bank 1), ``errors`` (bank 7)
+     - ``registers``, ``ring_reset``
+   * - bank
+     - CONTROL
+     - ``registers`` (also node 15), ``errors`` (banks 5 and 7), ``ring_reset`` (bank 2)
+     - ``registers``, ``ring_reset`` (banks 0 to 2)
+   * - bank
+     - INJECT
+     - ``registers``, ``errors`` (banks 4 to 7, node 15), ``core_reset`` (banks 3 and 5, node 15), ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6)
+     - ``registers``, ``errors`` (banks 4 to 7), ``core_reset`` (banks 3 and 5), ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6)
+   * - bank
+     - CORRECTED
+     - ``registers``, ``errors`` (banks 5 and 7, node 15), ``ring_reset`` (node 15)
+     - ``registers``, ``errors``, ``core_reset``, ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6)
+   * - bank
+     - UNCORRECTABLE
+     - ``registers``, ``errors`` (bank 7)
+     - ``registers``, ``errors`` (banks 6 and 7)
+   * - bank
+     - PARITY
+     - ``registers``, ``errors`` (banks 4 and 7)
+     - ``registers``, ``errors``
+
+No register is left untouched. Without ``test=registers``, no run would read
+UNCORRECTABLE in banks 0 to 5, CONTROL in banks 3 to 7 or INJECT in banks 0
+and 1, and none would write a read-only register of the top. The unused
+addresses that the runs reach are 0x07 and 0xFF of the top and 0x06 and 0xFF of
+each bank (``registers``), 0x3C of the top (``ring_reset``) and 0x0B to 0x0D of
+bank 7 (``errors``).

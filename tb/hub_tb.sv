@@ -2232,6 +2232,352 @@ module hub_tb;
              cycle, mesh.fill_acks, mesh.invalidations, mesh.evictions, pool.cancels, pool.checks_made);
   endtask
 
+  // Write and read every register of every node through the ring
+  typedef struct packed {
+    bit [7:0] byte0;
+    bit [7:0] address;
+    bit [7:0] data;
+    bit [7:0] expected;
+  } burst_entry_t;
+
+  burst_entry_t burst[$];
+  bit [7:0]     top_value [7];
+  bit [7:0]     bank_value [BANKS][6];
+
+  function automatic void burst_write(int node, bit [7:0] address, bit [7:0] data);
+    burst.push_back({4'b1000, 4'(node), address, data, 8'h00});
+  endfunction
+
+  function automatic void burst_read(int node, bit [7:0] address, bit [7:0] expected);
+    burst.push_back({4'b0000, 4'(node), address, 8'h00, expected});
+  endfunction
+
+  // Queue a read of every register that the map lists, and of a few unused addresses
+  function automatic void burst_read_all(bit top, bit banks, bit unused);
+    if (top) begin
+      for (int address = 0; address < 7; address++) begin
+        burst_read(0, 8'(address), top_value[address]);
+      end
+      if (unused) begin
+        burst_read(0, 8'h07, 8'h00);
+        burst_read(0, 8'hff, 8'h00);
+      end
+    end
+    if (banks) begin
+      for (int k = 0; k < BANKS; k++) begin
+        for (int address = 0; address < 6; address++) begin
+          burst_read(1 + k, 8'(address), bank_value[k][address]);
+        end
+        if (unused) begin
+          burst_read(1 + k, 8'h06, 8'h00);
+          burst_read(1 + k, 8'hff, 8'h00);
+        end
+      end
+    end
+  endfunction
+
+  // Send the queued frames one idle cycle apart and check each answer in order
+  task automatic burst_run(input string what);
+    int count;
+    int waited;
+    ring_frame_t frame;
+    int first_cycle;
+    while (ring_tx.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    ring_frames.delete();
+    count = burst.size();
+    foreach (burst[i]) begin
+      ring_tx.push_back({2'b11, burst[i].byte0});
+      ring_tx.push_back({2'b01, burst[i].address});
+      ring_tx.push_back({2'b01, burst[i].data});
+      ring_tx.push_back(10'b0);
+    end
+    ring_tx.push_back(10'b0);
+    while (ring_tx.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    waited = 0;
+    while (ring_frames.size() < count && waited < 24) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    #1;
+    if (ring_frames.size() != count) begin
+      fail($sformatf("%s: %0d ring frames sent back to back, %0d came back", what, count, ring_frames.size()));
+    end
+    for (int i = 0; i < count && ring_frames.size() > 0; i++) begin
+      frame = ring_frames.pop_front();
+      if (i == 0) begin
+        first_cycle = frame.first_cycle;
+      end
+      if (frame.length != 3 || frame.first_cycle != first_cycle + 4 * i) begin
+        fail($sformatf("%s: frame %0d came back with %0d bytes at ring cycle %0d, expected 3 bytes at %0d", what, i,
+                       frame.length, frame.first_cycle, first_cycle + 4 * i));
+      end
+      if (frame.bytes[31:24] != (burst[i].byte0 | 8'h40) || frame.bytes[23:16] != burst[i].address) begin
+        fail($sformatf("%s: frame %02h %02h came back as %02h %02h, expected done set", what, burst[i].byte0,
+                       burst[i].address, frame.bytes[31:24], frame.bytes[23:16]));
+      end
+      if (burst[i].byte0[7] && frame.bytes[15:8] != burst[i].data) begin
+        fail($sformatf("%s: write of node %0d address %02h changed its data byte from %02h to %02h", what,
+                       burst[i].byte0[3:0], burst[i].address, burst[i].data, frame.bytes[15:8]));
+      end
+      if (!burst[i].byte0[7] && frame.bytes[15:8] != burst[i].expected) begin
+        fail($sformatf("%s: node %0d register %02h reads %02h, expected %02h", what, burst[i].byte0[3:0],
+                       burst[i].address, frame.bytes[15:8], burst[i].expected));
+      end
+    end
+    if (count > 0 && frame.first_cycle - ring_start_cycle != 9) begin
+      fail($sformatf("%s: the last frame left %0d ring cycles after it entered, not 9", what,
+                     frame.first_cycle - ring_start_cycle));
+    end
+    burst.delete();
+  endtask
+
+  task automatic read_back(input bit top, input bit banks, input bit unused, input string what);
+    $display("cycle %0d: reading back, %s", cycle, what);
+    burst_read_all(top, banks, unused);
+    burst_run(what);
+  endtask
+
+  function automatic int filler_agent(int bank);
+    return 14 * (bank % PORTS) + 2 + bank / PORTS;
+  endfunction
+
+  // Fill one context in a set of every bank, then look each one up by page
+  task automatic fill_and_look_up(input int set, input int kind, input string what);
+    op_rec lookups [BANKS];
+    bit [55:0] expected;
+    for (int b = 0; b < BANKS; b++) begin
+      void'(fill_at(filler_agent(b), b, set, 0, 0));
+    end
+    wait_quiet(5, 2000);
+    for (int b = 0; b < BANKS; b++) begin
+      lookups[b] = invalidate_at(14 * (b % PORTS) + 12, OP_INV_PAGE, b, set, 0, 0);
+    end
+    wait_quiet(5, 2000);
+    for (int b = 0; b < BANKS; b++) begin
+      expected = (kind == INJECT_PARITY || kind == INJECT_DOUBLE) ? ALL_AGENTS : agent_bits(filler_agent(b));
+      if (!lookups[b].message_seen || lookups[b].targets_seen != expected) begin
+        fail($sformatf("%s: bank %0d set %0d by page expected targets %014h, got %s %014h", what, b, set, expected,
+                       lookups[b].message_seen ? "" : "no message", lookups[b].targets_seen));
+      end
+    end
+  endtask
+
+  // Arm one error in every bank through its own INJECT, and let a fill and a lookup meet it
+  task automatic error_round(input int kind, input int set, input bit counting, input string what);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_write(1 + k, 8'h02, 8'(kind));
+    end
+    burst_run({what, ": INJECT writes"});
+    wait_cycles(40);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_read(1 + k, 8'h02, 8'(kind));
+      model.inject_pending[k] |= kind;
+    end
+    burst_run({what, ": INJECT waits for its write"});
+    fill_and_look_up(set, kind, what);
+    for (int k = 0; k < BANKS; k++) begin
+      if (counting) begin
+        bank_value[k][kind == INJECT_SINGLE ? 3 : (kind == INJECT_DOUBLE ? 4 : 5)] += 1;
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    ring_frame_t result;
+    bit received;
+    cycle_limit = 120000;
+    start_hub();
+
+    // Check the defaults after power-on
+    top_value = '{8'h48, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00};
+    for (int k = 0; k < BANKS; k++) begin
+      bank_value[k] = '{8'h10 + 8'(k), 8'h01, 8'h00, 8'h00, 8'h00, 8'h00};
+    end
+    read_back(1, 1, 1, "defaults after power-on");
+
+    // Write read-only registers and unused addresses, which changes nothing
+    foreach (top_value[address]) begin
+      if (address != 1 && address != 2 && address != 3) begin
+        burst_write(0, 8'(address), 8'hff);
+      end
+    end
+    burst_write(0, 8'h07, 8'hff);
+    burst_write(0, 8'hff, 8'hff);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_write(1 + k, 8'h00, 8'hff);
+      burst_write(1 + k, 8'h06, 8'hff);
+      burst_write(1 + k, 8'hff, 8'hff);
+    end
+    burst_run("writes to read-only and unused addresses");
+    wait_cycles(60);
+    read_back(1, 1, 1, "after writes to read-only and unused addresses");
+
+    // Read node 15, which no node answers
+    ring_frame(8'h0f, 8'h01, 8'h00, 3, result, received);
+    if (!received || result.length != 3 || result.bytes[31:8] != 24'h0f0100) begin
+      fail($sformatf("a read of node 15 came back as %0d bytes %08h, expected 0f 01 00 unchanged", result.length,
+                     result.bytes));
+    end
+
+    // Set FILTER with the unlisted bits of CONTROL, and see the core filter
+    $display("cycle %0d: CONTROL and FILTER", cycle);
+    void'(fill_at(3, 2, 5, 0, 1));
+    wait_quiet(5, 1000);
+    expect_targets(16, OP_INV_PAGE, 2, 5, 0, 1, ALL_AGENTS, "by page in broadcast mode");
+    void'(pool.send_invalidation(0, OP_INV_ALL, 0, 0, 0));
+    sync_and_wait(0);
+    model.mode_uncertain = 1;
+    ring_write(0, 8'h01, 8'hfd);
+    wait_cycles(40);
+    model.filter = 1;
+    model.mode_uncertain = 0;
+    top_value[1] = 8'h01;
+    top_value[4] = 8'h00;
+    read_back(1, 0, 0, "top node after CONTROL written as fd");
+    expect_targets(16, OP_INV_PAGE, 2, 5, 0, 1, agent_bits(3), "by page once FILTER is set");
+    sync_and_wait(16);
+
+    // Clear COUNT in every bank, and see errors handled but not counted
+    $display("cycle %0d: bank CONTROL with COUNT clear", cycle);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_write(1 + k, 8'h01, 8'hfe);
+      bank_value[k][1] = 8'h00;
+    end
+    burst_run("CONTROL writes with COUNT clear");
+    wait_cycles(40);
+    read_back(0, 1, 0, "bank nodes after CONTROL written as fe");
+    error_round(INJECT_SINGLE, 100, 0, "single-bit error with COUNT clear");
+    error_round(INJECT_DOUBLE, 101, 0, "double-bit error with COUNT clear");
+    error_round(INJECT_PARITY, 102, 0, "tag parity error with COUNT clear");
+    wait_cycles(60);
+    read_back(0, 1, 0, "no error counted with COUNT clear");
+
+    // Set COUNT again, and count one error of each kind
+    $display("cycle %0d: bank CONTROL with COUNT set", cycle);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_write(1 + k, 8'h01, 8'hff);
+      bank_value[k][1] = 8'h01;
+    end
+    burst_run("CONTROL writes with COUNT set");
+    wait_cycles(40);
+    error_round(INJECT_SINGLE, 103, 1, "single-bit error with COUNT set");
+    error_round(INJECT_DOUBLE, 104, 1, "double-bit error with COUNT set");
+    error_round(INJECT_PARITY, 105, 1, "tag parity error with COUNT set");
+    wait_cycles(60);
+    read_back(0, 1, 0, "one error of each kind counted");
+
+    // Clear each counter by a write of any value, the others kept
+    for (int address = 3; address < 6; address++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        burst_write(1 + k, 8'(address), address == 3 ? 8'ha5 : (address == 4 ? 8'h5a : 8'hff));
+        bank_value[k][address] = 8'h00;
+      end
+      burst_run($sformatf("counter writes at %02h", address));
+      wait_cycles(60);
+      read_back(0, 1, 0, $sformatf("after a write of the counter at %02h", address));
+    end
+
+    // Write INJECT, then withdraw its bits by a write of 0
+    $display("cycle %0d: INJECT written and withdrawn", cycle);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_write(1 + k, 8'h02, 8'hff);
+      bank_value[k][2] = 8'h07;
+    end
+    burst_run("INJECT writes of ff");
+    wait_cycles(40);
+    read_back(0, 1, 0, "INJECT written as ff");
+    for (int k = 0; k < BANKS; k++) begin
+      burst_write(1 + k, 8'h02, 8'h00);
+      bank_value[k][2] = 8'h00;
+    end
+    burst_run("INJECT writes of 00");
+    wait_cycles(40);
+    read_back(0, 1, 0, "INJECT written as 00");
+    fill_and_look_up(106, 0, "fill after INJECT was withdrawn");
+    wait_cycles(60);
+    read_back(0, 1, 0, "no error after INJECT was withdrawn");
+
+    // Write CONTROL to node 15, which reaches every bank but not the top
+    $display("cycle %0d: CONTROL written to node 15", cycle);
+    burst_write(15, 8'h01, 8'h00);
+    burst_run("CONTROL write to node 15");
+    for (int k = 0; k < BANKS; k++) begin
+      bank_value[k][1] = 8'h00;
+    end
+    wait_cycles(40);
+    read_back(1, 1, 0, "after CONTROL written as 00 to node 15");
+    burst_write(15, 8'h01, 8'h01);
+    burst_run("CONTROL write to node 15");
+    for (int k = 0; k < BANKS; k++) begin
+      bank_value[k][1] = 8'h01;
+    end
+    wait_cycles(40);
+    read_back(0, 1, 0, "after CONTROL written as 01 to node 15");
+
+    // Write FLUSH with FILTER, and see the core return to broadcast mode
+    $display("cycle %0d: flush and seed change", cycle);
+    wait_quiet(10, 4000);
+    model.mode_uncertain = 1;
+    ring_write(0, 8'h01, 8'hff);
+    wait_cycles(60);
+    model.flush();
+    model.mode_uncertain = 0;
+    top_value[1] = 8'h00;
+    top_value[4] = 8'h01;
+    read_back(1, 0, 0, "top node after CONTROL written as ff");
+
+    // Write the seed registers, then check the seed that the core takes
+    burst_write(0, 8'h02, 8'hff);
+    burst_write(0, 8'h03, 8'hff);
+    burst_run("seed writes of ff");
+    top_value[2] = 8'hff;
+    top_value[3] = 8'h03;
+    read_back(1, 0, 0, "seed written as ff");
+    burst_write(0, 8'h02, 8'h5a);
+    burst_write(0, 8'h03, 8'hfe);
+    burst_run("seed writes of 5a and fe");
+    top_value[2] = 8'h5a;
+    top_value[3] = 8'h02;
+    wait_cycles(40);
+    model.seed = 10'h25a;
+    read_back(1, 0, 0, "seed written as 25a");
+    leave_broadcast(0);
+    top_value[1] = 8'h01;
+    top_value[4] = 8'h00;
+    check_seed_bank(1, 16, "seed 25a");
+    bank_value[1][3] += 1;
+
+    // Check that the flush cleared the poisoned ways of set 102
+    fill_and_look_up(102, 0, "set 102 after the flush");
+    wait_cycles(60);
+    read_back(1, 1, 0, "after the seed change");
+
+    // Reset the ring at rest, which keeps the core copies and the counters
+    $display("cycle %0d: ring reset", cycle);
+    @(negedge ring_clk);
+    #(1.7);
+    ring_rst_n = 0;
+    ring_reset_cycle = ring_cycle;
+    repeat (5) @(negedge ring_clk);
+    #(2.3);
+    ring_rst_n = 1;
+    release_ring_cycle = ring_cycle;
+    model.ring_reset();
+    ring_frames.delete();
+    wait_ring_copies();
+    top_value[2] = 8'h00;
+    top_value[3] = 8'h00;
+    read_back(1, 1, 1, "after a ring reset");
+    check_seed_bank(3, 9, "seed 25a kept by the core over a ring reset");
+    bank_value[3][3] += 1;
+    wait_cycles(60);
+    read_back(1, 1, 0, "at the end");
+  endtask
+
   // Run
   initial begin
     cycle_limit = 60000;
@@ -2269,6 +2615,7 @@ module hub_tb;
       "race": test_race();
       "bypass": test_bypass();
       "random": test_random();
+      "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,0 +1,430 @@
+Integration notes
+=================
+
+The hub is one hard block of the die, built in ASAP7 at 1.1 GHz. It contains
+its eight bank partitions, so you place, supply and connect a single macro
+(``hub``) between the four mesh stops on its west side and the die's spine on
+its south side. What the hub does at its ports is specified in the interface
+document, and its registers in the register map. The hub is not signed off
+yet (section Open items).
+
+Every figure that depends on the floorplan is kept in section Floorplan
+figures, because the floorplan has just changed and not every figure has been
+measured on it yet.
+
+
+Pins
+----
+
+The hub has pins on two edges only. The exact positions are in the hub's
+abstract, which ``make handoff`` writes with the other hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+   * - west, from north to south
+     - M4
+     - The mesh ports of port 0, 1, 2 and 3. Within a port: ``req_valid``,
+       ``req_data``, ``req_credit``, ``ack_credit``, ``inv_valid``,
+       ``inv_data``, ``inv_credit``, ``cpl_valid``, ``cpl_data``,
+       ``cpl_credit``. Buses are in ascending bit order, and the pins are
+       spread evenly over the edge.
+   * - south, below the west strip, from west to east
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+   * - south, at the southeast corner
+     - M5
+     - ``core_clk``, 2 um from the east edge
+
+The hub uses M1 to M7 for its signals, M6 and M7 also over the banks, and M8
+and M9 for its supply straps. Port ``N`` of the hub connects to the mesh stop
+of port ``N``, and agent ``a`` must reach the hub through port ``a / 14``. A
+mesh stop may give the hub up to 15 credits on its invalidation channel and as
+many on its completion channel. Data is defined only in a cycle with valid
+high, and between transfers the hub's outputs hold the last value sent.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - Period
+     - Tree
+   * - ``core_clk``
+     - southeast corner, from the die's spine
+     - 0.909 ns (1.1 GHz), 10 ns in scan shift
+     - trunk on M6 and M7 at twice the width and spacing, from the corner to
+       every bank's clock pin and to the west strip, then the top's local trees
+       and each bank's own tree
+   * - ``ring_clk``
+     - south edge, below the west strip
+     - 8 ns (125 MHz), asynchronous to ``core_clk``, 10 ns in scan shift
+     - a tree of its own
+
+The specification limits the insertion delay of ``core_clk`` at SS to 595 ps
+to every flop and register file, and its skew to 100 ps over the hub and its
+banks together. The constraints use an uncertainty of 27 ps for setup and 8 ps
+for hold on both clocks. The measured insertion and skew are in section
+Floorplan figures.
+
+The port budgets are counted from the mean clock arrival at the top level's own
+registers of the port's clock, the banks' registers not included, and not from
+the clock pin. A mesh port's outside delay of 410 ps is the time from the clock
+edge, as those registers see it on average, to the data at the pin. If the mesh stop's registers see the edge
+earlier or later than that, the difference comes out of or adds to the mesh
+stop's share. You therefore balance the die's clock at the mesh stops against
+the hub's mean register arrival, not against the arrival at ``core_clk``.
+
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer of their own clock in the hub. Each can be asserted
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``core_rst_n``
+     - No mesh port accepts a transfer, and every credit and valid output is
+       low. The table, the eviction shadow, the sync tracker, the order queues,
+       the credits and the error counters are cleared. The core's copies of
+       the ring registers return to their defaults, and a ring write is lost.
+       The ring registers keep their values.
+     - The hub returns its initial credits one per cycle on each credit output.
+       It sends a restart message as the first message of every port, with a
+       generation that advances at every core reset, and drops each agent's
+       requests until that agent acknowledges the restart. The hub is in
+       broadcast mode.
+   * - ``ring_rst_n``
+     - The ring neither takes nor sends bytes, and ``ring_out_valid`` is low.
+       Core traffic goes on.
+     - The ring registers are at their defaults, and the core keeps its copies
+       until the next ring write. The restart generation is cleared. The ring
+       copies of core state read 0 until their first refresh, at most 64 ring
+       cycles after both resets have ended.
+
+Note these rules for the die:
+
+- ``core_rst_n`` must reset the four mesh stops together with the hub, so that
+  both ends of every channel restart with matching credits.
+- After power-on, assert both resets. The first restart generation is then 0.
+- Assert ``ring_rst_n`` alone only while STATUS bit 2 is clear. Restart
+  acknowledgments still on their way would otherwise be stale, and their
+  agents would stay dropped until the next core reset.
+- After a core reset alone, the core uses the default seed and the default
+  COUNT bits, although the ring registers still read the values written
+  before. Write them again (section Register ring).
+
+Each reset pin is timed as an asynchronous input. The wire to its synchronizer
+is bounded by one period of its clock (909 ps or 8 ns) and has no hold check.
+In test mode the synchronizers pass the reset pins straight through.
+
+
+Port budgets
+------------
+
+The budgets below hold at SS with 5% derates on cells and wires, in the
+functional mode unless the table names scan shift. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
+5 fF. The outside share is the part of the cycle that the die may spend between
+its register and the hub's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max (ps)
+     - Outside, min (ps)
+   * - ``mesh*``
+     - ``core_clk``
+     - 410
+     - 0
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4000
+     - 0
+   * - ``scan_en``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``core_clk``
+     - 410
+     - 0
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``ring_clk``
+     - 410
+     - 0
+   * - every port, scan shift (both clocks at 10 ns)
+     - both
+     - 4000
+     - 0
+
+Every minimum is 0, so the hold check at each port assumes that the die adds
+no delay. The two resets have no port delay, and are bounded as section Resets
+describes.
+
+
+Supply
+------
+
+The hub's supply grid ends in M8 and M9 straps, which you feed from the die's
+bumps. The M8 straps run east to west at a 10 um pitch and the M9 straps north
+to south at a 6 um pitch, both 2 um wide, the widest that the layers allow.
+The M8 straps land on the M5 straps of every bank, so each bank is fed at
+points no more than 10 um apart.
+
+The hub's drop analysis assumes this bump model. VDD and VSS bumps alternate on
+a 40 um grid with pads of 16 um, and each pad feeds the nearest M9 strap of its
+net at its centre line and both edges. ``make feed-points`` writes the model
+from the hub's floorplan into ``signoff/hub.power.toml``. If your bump map is
+sparser or lies elsewhere over the hub, the drop must be analysed again with
+your bump positions.
+
+The static drop limit is 3% per rail, shared as 2% for the top and 1% for each
+bank, because the drops of the two levels add. Power and drop are taken on the
+activity of the bench's workload run, with 3 mW for each register file. The
+register files have a typical timing view only, so power and drop are
+estimates.
+
+
+Scan
+----
+
+Every flop is on a scan chain, apart from the first stages of the
+synchronizers. The hub has four chains, three on ``core_clk`` and one on
+``ring_clk``. Each chain runs from ``scan_in[N]`` through a piece of the top's
+flops and then through the banks' chains of its clock to ``scan_out[N]``. A
+lockup latch (``DLLx1``, open while its clock is low) stands before each bank's
+scan input and between two banks, so the shift holds against the skew between
+the levels. Each bank's scan input is gated by ``scan_en``, and every scan
+output passes an inverter and a ``scan_en`` gate, so ``scan_out`` is low while
+``scan_en`` is low. Whether a chain's output is inverted is given with the chain
+lengths in section Floorplan figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Effect
+   * - functional
+     - 0
+     - 0
+     - 0.909 ns and 8 ns
+     - normal operation, scan outputs low
+   * - scan shift
+     - 1
+     - 1
+     - both at 10 ns
+     - every chain shifts, every clock gate is forced on, and the reset
+       synchronizers pass the reset pins through
+
+The constraints time these two modes only. Scan capture, with ``scan_en`` low
+and ``test_mode`` high, is not timed.
+
+
+Register ring
+-------------
+
+The hub is one stretch of the die's register ring. Bytes from the ring stage
+before it enter at ``ring_in_*``, pass the top's node (node 0) and the nodes of
+banks 0 to 7 (nodes 1 to 8), and leave at ``ring_out_*`` nine ring cycles later
+for the next stage. Both sets of ring ports are on the south edge below the
+west strip. ``ring_out_*`` is driven by bank 7's node across the top without a
+register, which is why bank 7's ring outputs carry a budget of 5.5 ns outside
+the bank (see the budgets document).
+
+Software reaches a register with a frame of three bytes: a command byte with the
+read or write bit, the done bit and the node number, the register address, and
+the data. The node that the frame addresses performs the write or puts the
+register's value into the data byte, and sets done. A frame that comes back with
+done clear reached no node. A write to node 15 reaches every bank node at once,
+but not the top. The interface document gives the full frame format, and the
+register map lists the registers of each node.
+
+After power-on or a core reset, bring the hub into filtering mode as follows:
+
+1. After a core reset, write SEED_LOW, SEED_HIGH and the CONTROL register of
+   every bank node again wherever they differ from their defaults.
+2. Have an agent send an invalidate-all and a sync, and wait for its sync done.
+3. Write CONTROL of node 0 with FILTER set. CONTROL bit 0 reads the core's mode,
+   so you can read it back to see that the write has taken effect.
+
+A seed change follows the same steps after a write of FLUSH, and a seed change
+while the hub filters has no defined outcome. A write reaches the core a few
+core cycles after the frame passes its node.
+
+
+Floorplan figures
+-----------------
+
+The floorplan has changed to banks taller than wide and a top of 1.82:1. The
+bank has signed off on it (run bank-signoff-4) and the top has been routed on
+it (run hub-route-5, commit ``173eec4``), but the top has had no sign-off run
+and no flat measurement on it yet. Each figure below therefore names the run
+that measured it last. The rows of the previous floorplan (runs hub-route-4
+and hub-signoff-2 of the top, commit ``e3e1dde``, and run bank-signoff-2) will
+be replaced by the first sign-off run of the current one.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Current floorplan
+     - Previous floorplan
+   * - die
+     - 405.432 x 222.750 um, 90,310 um2, 1.82:1 (hub-route-5)
+     - 532.4 x 170.9 um, 90,990 um2, 3.1:1 (hub-route-4)
+   * - bank
+     - 71.442 x 104.220 um, two columns of three register files
+       (bank-signoff-4)
+     - 98.3 x 75.3 um, one row of six register files (bank-signoff-2)
+   * - west strip
+     - 78.6 um wide (hub-route-5)
+     - 100 um wide (hub-place-1)
+   * - channels
+     - 10 um between columns and beside the strip, 12 um spine
+       (specification)
+     - 10 um between columns, 12 um spine (hub-signoff-2)
+
+In both floorplans the banks stand in four columns and two rows east of the west
+strip. Bank ``k`` is in column ``k % 4``, counted from the strip, and in row
+``k / 4``, the north row first. The north row is upright and the south row
+mirrored, so that every bank faces the spine between the rows.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Value
+     - Run
+   * - Setup and hold of the top in the flow's final report, SS and FF
+     - 0 or better
+     - 0.0 ps (latches borrow), +13.2 ps
+     - hub-route-5
+   * - Hold buffers in the top
+     - none
+     - 20,948 of 67,193 placed cells
+     - hub-route-5
+   * - Power of one bank on the workload, TT (estimate)
+     - none
+     - 23.9 mW
+     - bank-signoff-4
+   * - Static drop of a bank at the top's landing points, VDD and VSS,
+       north row and south row (estimate)
+     - 1%
+     - 0.44% and 0.41%, 0.44% and 0.42%
+     - bank-signoff-4
+   * - ``core_clk`` insertion and skew at SS, flat over the hub and its banks
+     - 595 ps, 100 ps
+     - 443.4 ps, 58.6 ps
+     - hub-signoff-2 (previous floorplan)
+   * - Power on the workload (estimate)
+     - none
+     - 501 mW, of which 59.7 mW in each bank and 23.5 mW in the top's own
+       cells
+     - hub-signoff-2 (previous floorplan, before the clock gates)
+   * - Static drop from the modeled bumps, VDD and VSS (estimate)
+     - 2%
+     - 3.57% (25 mV at bank 7), 3.31% (23.2 mV at bank 0)
+     - hub-signoff-2 (previous floorplan, before the clock gates)
+   * - Static drop of the top's own cells, VDD and VSS (estimate)
+     - 2%
+     - 2.04%, 1.73%
+     - hub-signoff-2 (previous floorplan, before the clock gates)
+   * - Flat hold at FF from ``ring_in_data[3]`` to the top's ring node
+     - 0 or better
+     - -7.3 ps on 11 endpoints
+     - hub-route-4 (previous floorplan)
+   * - Outside share of bank 7's ring outputs, flat
+     - 5.5 ns (4 ns when measured)
+     - 4.70 to 4.97 ns
+     - hub-route-4 (previous floorplan)
+
+.. list-table:: Scan chains of the previous floorplan
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Banks, in shift order
+     - Flops in all
+     - ``scan_out``
+   * - 0
+     - ``core_clk``
+     - 3,699
+     - 4, 0, 5
+     - 11,235
+     - inverted
+   * - 1
+     - ``core_clk``
+     - 3,699
+     - 1, 6, 2
+     - 11,235
+     - inverted
+   * - 2
+     - ``core_clk``
+     - 6,209
+     - 7, 3
+     - 11,233
+     - true
+   * - 3
+     - ``ring_clk``
+     - 104
+     - 0 to 7
+     - 616
+     - inverted
+
+In that floorplan each bank added 2,512 flops to a core clock chain and 64 to
+the ring clock chain. The stitch takes the banks of a chain by location, from
+west to east and from south to north in a column, so the order and the lengths
+can change with the floorplan and the clock gating netlist. All four chains
+shifted on the final netlists of runs hub-route-4 and bank-signoff-2
+(``make scan-shift``). No scan shift result of the current floorplan is
+recorded yet.
+
+
+Open items
+----------
+
+- The hub is not signed off. Run hub-signoff-2 passed every check but the
+  static drop and one design rule.
+- The drop from the modeled bumps was 3.57% on VDD and 3.31% on VSS against 2%
+  (hub-signoff-2). The M8 and M9 straps are already at the layers' widest
+  metal, so the drop depends on the banks' power and on how densely your bumps
+  feed the hub.
+- The design-rule check marks 34 places of rule M4.W.3 on the M4 supply bars of
+  the register file, which it draws from the kit's abstract because that macro
+  has no layout (hub-signoff-2). This is listed as a fault of the sign-off
+  command.
+- Flat hold at FF misses by 7.3 ps on a ring input port (hub-route-4), where
+  the top's own run passes.
+- Bank 7's ring output budget was raised to 5.5 ns after flat timing measured
+  up to 4.97 ns against 4 ns. It has not been measured on a layout since.
+- The top has no sign-off run, flat timing, drop or scan shift result on the
+  current floorplan yet, so the rows of section Floorplan figures that name the
+  previous floorplan will change.
+- The top of run hub-route-5 holds 20,948 hold buffers, most of them on scan
+  hops between registers whose clocks come apart at FF, and its global route
+  left one overflowing edge, which the flow allows up to 4.
+- The top's power and drop were measured before the clock gates were added to
+  the RTL (54 in each bank and 247 in the top). A bank now draws 23.9 mW
+  against 59.7 mW before (bank-signoff-4), so the top's figures will change
+  with its next sign-off run.
+- The mean clock arrival at the hub's registers, which you need to balance the
+  die's clock at the mesh stops, is not recorded for the routed layout.
+- Scan capture is not timed.
