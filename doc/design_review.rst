@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked only from the requirements and the plan. They worked concrete cases through
 it and reported faults that they could show. A second review of the plan added the
 cases S1 to S5. The changes that followed were reviewed again from the requirements
-and the specification alone, which gave the cases V1 to V19. Each row gives the failing case, its severity, the fix in the
+and the specification alone, which gave the cases V1 to V19. The floorplan
+that put the bank's register files in two columns, at the second freeze, was
+reviewed from the requirements and the changed specification alone, which gave
+the cases F1 to F7. Each row gives the failing case, its severity, the fix in the
 design, and the test or run that covers it. A run named in the last column is a
 run of the top-level testbench (see the verification document); "open" means that
 the covering test or run does not exist yet.
@@ -235,3 +238,55 @@ the covering test or run does not exist yet.
      - low
      - One rule: freed when its message is taken into the egress stage.
      - run ``test=syncs``
+   * - F1
+     - With M5 straps only at the top's landing pitch of 10 um, a register file
+       column 8.36 um wide can fall between two strap pairs and get no supply.
+     - high
+     - The bank's own M5 straps run every 5.4 um over the whole core, so each
+       column has two pairs over it, joined to every M4 supply bar; the
+       specification states the grid.
+     - sign-off grid and ir checks, run bank-signoff-4
+   * - F2
+     - The columns' straps meet no rail, so the bank's supply is three grids
+       joined only through the top's M8, and the bank's own drop can't be
+       shown alone.
+     - medium
+     - A ring of 0.12 um on M4 and M5 in the core margin joins every strap at
+       both ends; the bank's drop is fed only at the top's landing points.
+     - sign-off grid check, drop 0.44% (north row) and 0.44% (south row),
+       run bank-signoff-4
+   * - F3
+     - Stacked 0.54 um apart, the second and third register file's pins lie
+       0.012 and 0.024 um off the M4 tracks.
+     - medium
+     - None. The router reached all of their pins with no violation; a gap of
+       0.576 um would put them on the tracks at the same bank height.
+     - sign-off routing and drc checks, run bank-signoff-4
+   * - F4
+     - A row in a gap between stacked register files is 8.36 um long and gets
+       no tap cell.
+     - medium
+     - The rows within 2 um above and below a register file are cut
+       (``MACRO_ROWS_HALO_Y``), so the gaps hold no row.
+     - CI floorplan check (keep-outs clear), sign-off placement check
+   * - F5
+     - The segment from the strip to the column 3 stations has about 20 um
+       left for detours within the 230 um of the budget.
+     - medium
+     - None in the plan; each segment is timed with extracted wires of both
+       levels.
+     - ``make segment-table`` (bus plan)
+   * - F6
+     - The outline's figures in the specification did not add up (222.6
+       against 222.8 um, 90,323 against 90,310 um2, 45 to 95 against 46 to
+       94 um).
+     - low
+     - Corrected: the height is rounded up to whole rows, and the mouth lies
+       10 um east of the first column.
+     - ``make check-outline-hub``
+   * - F7
+     - Scan, reset and strap pins had no stated side and could face a full
+       column on the bank's east or west edge.
+     - low
+     - Every signal pin of the bank stands on the spine edge.
+     - CI floorplan check (pins on the south edge)

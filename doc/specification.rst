@@ -535,7 +535,13 @@ Floorplan
        pin edges facing the logic between them; each column holds two bitmap
        ways with the tag word of those ways between them
    * - bank pins
-     - bus, clock and ring pins on the spine edge, between the two columns
+     - every signal pin on the spine edge on M5, between the two columns
+   * - bank grid
+     - M5 straps every 5.4 um over the whole core, two pairs over each column,
+       joined to every M4 supply bar of the register files; a ring on M4 and M5
+       in the core margin joins the straps of the columns and of the logic; the
+       rows within 2 um above and below a register file are cut, so the gaps
+       between stacked register files hold no row
    * - top pins
      - mesh ports on the west edge in port order, port 0 north; ring and test pins
        on the south edge; ``core_clk`` at the southeast corner
@@ -543,22 +549,24 @@ Floorplan
      - bank M1 to M5 with power pins on M5; top signals M1 to M7, M6 and M7 over the
        banks; M8 and M9 for power
 
-The outline is derived in this order. The bank's height is one column of three
-register files (3 x 33.6 um) with two gaps of 0.54 um, rounded up to whole rows,
-and the core margins: 104.2 um. Its width then follows from the placed area at
-52% utilization: 71.4 um, of which 44 um lie between the columns for the logic
-and the pins. The top's height is two bank rows, the spine and the edge
-margins: 2 x (104.2 + 1.1) + 12 = 222.8 um. The width is 1.82 times the height,
-405.4 um, which keeps the die inside the specification's area of 91,000 um2 and
-its ratio of 1.8 to 2.2. The four bank columns and their channels take 326.8 um,
-and the west strip takes the remaining 78.6 um. At 60% utilization the top's
-cells need 73 um of strip, so the strip has a small reserve.
+The outline is derived in this order. The bank's core is one column of three
+register files (3 x 33.6 um) with two gaps of 0.54 um, rounded up to whole rows
+(102.06 um), and the die adds margins of 1.08 um: 104.22 um. Its width then
+follows from the placed area at 52% utilization: 71.44 um, of which about 44 um
+lie between the columns for the logic and the pins. The top's height is two
+bank rows, the spine and edges of 1.08 um, 2 x (104.22 + 1.08) + 12 =
+222.60 um, rounded up to whole rows: 222.75 um. The width is 1.82 times the
+height, 405.43 um, so the die is 90,310 um2, inside the specification's area of
+91,000 um2 and its ratio of 1.8 to 2.2. The four bank columns and their
+channels take 326.85 um, and the west strip takes the remaining 78.57 um. The
+top's cells, grown by 1.45 for scan, trees and repair, need 73 um of strip at
+60% utilization, so the strip has a small reserve.
 
 The banks are taller than wide because a bank row of six register files made
 the bank 98.3 um wide and 75.3 um tall, and four such columns gave an outline of
 3.1:1. With the register files in two columns the bank's height is set by the
-memories and its width by the logic, so the four columns are shorter than the
-top is tall.
+memories and its width by the logic, so four narrow columns and the strip fit
+an outline of about 2:1.
 
 Bus plan
 ~~~~~~~~
@@ -566,10 +574,10 @@ Bus plan
 Each bank has one 48-bit request bus and one 96-bit response bus. Both run between
 the west logic and the bank's spine edge on M6 over the nearer banks, with one
 station register each way in the spine channel. A station stands at its bank's
-pins, but no further than 200 um from the spine's mouth (the strip's edge plus
-10 um), so the buses of column 3, whose pins start about 255 um east of the
-mouth, are cut into a segment of about 220 um from the strip to the station and
-one of 45 to 95 um from the station to the bank. No bus passes through a bank,
+pins, but no further than 200 um from the spine's mouth (10 um east of the
+first column's edge, x = 98.6 um), so the buses of column 3, whose pins lie
+246 to 294 um east of the mouth, are cut into a segment of about 220 um from
+the strip to the station and one of 46 to 94 um from the station to the bank. No bus passes through a bank,
 so no feedthrough is needed in any copy.
 
 Budgets
