@@ -152,12 +152,12 @@ the covering test or run does not exist yet.
      - An invalidation lost in a core reset is followed by its requester's sync, which completes after the reset.
      - high
      - A restart acts as an invalidate-all at every agent, and no sync can complete before every agent has answered the restart.
-     - run ``test=core_reset``
+     - message model; run ``test=core_reset``
    * - V3
      - An acknowledgment held by an agent across the restart, or a restart acknowledgment from an earlier reset, clears a bit of a new sync that reuses the entry.
      - high
      - Restart generation in the restart and its acknowledgment; agents drop unsent acknowledgments of syncs received before the restart.
-     - run ``test=core_reset``
+     - message model; run ``test=core_reset``
    * - V4
      - A reset of one side of a ring-to-core crossing delivers the held transfer, for example turning filtering on after a core reset.
      - high
@@ -182,7 +182,7 @@ the covering test or run does not exist yet.
      - Fill reports and fill acknowledgments from before a core reset are answered or taken after it.
      - high
      - The hub drops an agent's requests until its restart acknowledgment; the agent drops completions of a port until that port's restart.
-     - run ``test=core_reset``
+     - message model; run ``test=core_reset``
    * - V9
      - After a core reset CONTROL still reads FILTER as set, so a read-modify-write turns filtering on before the invalidate-all.
      - medium
