@@ -44,9 +44,44 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Pins over their slew limit, from the checker's violator report
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # Repair setup and hold at both corners
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Mend the slews that the routed wires left over their limits
+# A buffer that drives a pin over its limit is swapped for the strongest
+# buffer of its threshold. Such pins sat at the far end of spine wires of
+# about 110 um between two repeaters (run hub-signoff-3). repair_design on the
+# routed database buffered some 3,300 nets instead, and the hold repair that
+# followed took 5,800 buffers that the router could not wire.
+set mended 0
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[regexp {^BUFx[0-9a-z]+(_ASAP7_75t_[A-Z]+)$} $master -> suffix] && $master ne "BUFx16f$suffix"} {
+      replace_cell $inst BUFx16f$suffix
+      incr mended
+      puts "eco: [get_full_name $inst] from $master to BUFx16f$suffix for the slew at $pin"
+    } else {
+      puts "eco: [get_full_name $inst] ($master) drives $pin over its slew limit and is left as it is"
+    }
+  }
+}
+puts "eco: $mended drivers strengthened for slew"
 detailed_placement
 
 # Unroute the nets of new, resized or moved cells
@@ -77,6 +112,6 @@ if {[dict size $touched] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   extract_corners
 }
-puts "eco: after, [slack_summary]"
+puts "eco: after, [slack_summary], [llength [slew_violators]] pins over their slew limit"
 
 write_db $::env(ECO_OUTPUT_DB)
