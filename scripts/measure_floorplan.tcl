@@ -33,11 +33,25 @@ progress "bank layout $bank from $bank_def, [llength [$block getInsts]] instance
 # Sum cells, taps and macros over the core
 # Fill and decap cells are left out, as the placed design's floorplan check
 # does, so the figure compares with the outline's sizing.
+# A DEF gives the core only by its rows, which stop short of the register
+# file columns, so the core is the box around the rows and the macros.
 set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-if {$core_area <= 0} {
+if {[$core dx] <= 0} {
   stop "the bank layout has no rows"
 }
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lassign $core_box x0 y0 x1 y1
+    set core_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+lassign $core_box x0 y0 x1 y1
+set core_dx [expr {$x1 - $x0}]
+set core_dy [expr {$y1 - $y0}]
+set core_area [expr {double($core_dx) * $core_dy / $dbu / $dbu}]
 set used 0.0
 set counted 0
 set macros 0
@@ -57,7 +71,7 @@ if {$counted == 0} {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 progress [format "bank core %.2f x %.2f um, %d cells and %d macros in %.1f um2, utilization %.1f%%" \
-  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $counted $macros $used $utilization]
+  [expr {double($core_dx) / $dbu}] [expr {double($core_dy) / $dbu}] $counted $macros $used $utilization]
 
 # Size the partition from its own outline
 set die [$block getDieArea]
