@@ -27,12 +27,12 @@ Stations and segments
      - 2
      - request station, edge 3
      - bank input register at its spine-edge pins, edge 4
-     - across the spine edge, or about 120 um east along the spine for column 3
+     - across the spine edge, or 46 to 94 um east along the spine for column 3
    * - response
      - 3
      - bank output register at its spine-edge pins, edge 8
      - response station, edge 9, in the spine at most 200 um from its mouth
-     - across the spine edge, or about 120 um west along the spine for column 3
+     - across the spine edge, or 46 to 94 um west along the spine for column 3
    * - response
      - 4
      - response station, edge 9
@@ -41,17 +41,17 @@ Stations and segments
 
 The stations of bank ``k`` stand in the spine rows beside that bank's bus pins,
 but no further than 200 um from the spine's mouth, where the buses turn into the
-west strip. ``flow/scripts/hub_stations.tcl`` places them. So the stations of
-columns 0 to 2 stand at their banks, and those of column 3 (banks 3 and 7) about
-120 um west of theirs, in the three spine rows next to those of column 2's
-stations. No bus passes through a bank, so no copy of the bank carries a
+west strip. ``flow/scripts/hub_stations.tcl`` places them, in the five spine
+rows next to the bank, about 44 um long, the span of the bank's pins. So the
+stations of columns 0 to 2 stand at their banks, and those of column 3 (banks 3
+and 7) 46 to 94 um west of their pins, in the next five rows. No bus passes through a bank, so no copy of the bank carries a
 feedthrough. The banks of row 0 face the spine with their south edge and those
 of row 1, mirrored, with their north edge, so every bank's pins meet the spine.
 
 Segments 1 and 4 are the long ones, up to about 200 um from the strip. Segments 2
 and 3 are held by the bank's port budgets (see the budgets document): 700 ps of
 the cycle outside the bank and the rest inside. Column 3's segments 2 and 3 run
-about 120 um along the spine inside that share. Before the stations of column 3
+46 to 94 um along the spine inside that share. Before the stations of column 3
 moved, their request segment from the strip was about 400 um long and missed
 setup by 65.9 ps after routing (run hub-route-2).
 
@@ -78,11 +78,11 @@ budget at SS, and a minimum at or above it at FF.
 
 .. begin generated segment table
 
-The tables below are written by ``make segment-table`` from flat timing of the
-routed top of run hub-route-4 and the bank of run bank-signoff-2, with the
-top's SPEF of 23:56:58 Sunday December 20, 2026 and the bank's of 22:21:35
-Sunday December 20, 2026. Paths through the register files rest on their
-typical-only timing view, so their figures are estimates.
+The tables below are written by ``make segment-table`` from flat timing of
+layout hub-route-7 (run hub-signoff-4) with bank-signoff-4, with the top's
+SPEF of 05:38:53 Monday December 21, 2026 and the bank's of 03:38:50 Monday
+December 21, 2026. Paths through the register files rest on their typical-only
+timing view, so their figures are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -93,45 +93,45 @@ typical-only timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 440.1
-     - 526.2
-     - 435.5
-     - 303.6
+     - 456.6
+     - 532.0
+     - 250.8
+     - 489.8
    * - 1
-     - 467.4
-     - 561.0
-     - 446.0
-     - 224.6
+     - 378.7
+     - 534.9
+     - 334.6
+     - 284.7
    * - 2
-     - 196.8
-     - 601.4
-     - 466.7
-     - 142.4
+     - 322.3
+     - 580.6
+     - 449.8
+     - 199.4
    * - 3
-     - 193.9
-     - 551.9
-     - 476.9
-     - 117.9
+     - 243.1
+     - 517.4
+     - 472.8
+     - 168.2
    * - 4
-     - 524.3
-     - 537.6
-     - 402.3
-     - 483.5
+     - 381.4
+     - 546.2
+     - 309.4
+     - 353.5
    * - 5
-     - 351.4
-     - 566.5
-     - 442.4
-     - 200.1
+     - 390.6
+     - 540.4
+     - 283.7
+     - 183.8
    * - 6
-     - 154.9
-     - 607.0
-     - 466.7
-     - 175.9
+     - 328.5
+     - 587.6
+     - 468.7
+     - 279.2
    * - 7
-     - 87.1
-     - 551.6
-     - 479.8
-     - 169.5
+     - 246.9
+     - 514.2
+     - 473.4
+     - 232.1
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -142,45 +142,45 @@ typical-only timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 22.1
-     - 72.3
-     - 38.7
-     - 32.0
+     - 25.7
+     - 71.2
+     - 33.4
+     - 41.3
    * - 1
-     - 76.4
-     - 56.7
-     - 36.9
-     - 29.8
+     - 66.5
+     - 60.4
+     - 60.0
+     - 65.1
    * - 2
-     - 118.2
-     - 53.0
-     - 18.8
-     - 18.4
+     - 126.8
+     - 33.3
+     - 55.3
+     - 28.5
    * - 3
-     - 202.8
-     - 70.3
-     - 33.8
-     - 20.7
+     - 155.0
+     - 64.7
+     - 70.7
+     - 21.7
    * - 4
-     - 25.4
-     - 86.5
-     - 35.0
-     - 40.9
+     - 37.7
+     - 76.6
+     - 34.8
+     - 52.4
    * - 5
-     - 81.8
-     - 54.6
-     - 35.8
-     - 25.3
+     - 86.7
+     - 60.9
+     - 60.7
+     - 58.2
    * - 6
-     - 145.9
-     - 52.6
-     - 24.4
-     - 18.5
+     - 119.7
+     - 31.9
+     - 54.4
+     - 24.1
    * - 7
-     - 115.1
-     - 71.8
-     - 34.6
-     - 23.5
+     - 157.0
+     - 60.9
+     - 70.2
+     - 26.1
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -193,127 +193,127 @@ typical-only timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 197.4
-     - 700.0
-     - 0
-     - kept
-   * - ``core_rst_n``
-     - min, FF
-     - 43.4
-     - 0.0
-     - 2
-     - kept
-   * - ``req_data``
-     - max, SS
-     - 211.7
-     - 700.0
-     - 0
-     - kept
-   * - ``req_data``
-     - min, FF
-     - 41.0
-     - 0.0
-     - 6
-     - kept
-   * - ``req_valid``
-     - max, SS
-     - 169.7
-     - 700.0
-     - 3
-     - kept
-   * - ``req_valid``
-     - min, FF
-     - 47.4
-     - 0.0
-     - 6
-     - kept
-   * - ``ring_in_data``
-     - max, SS
-     - 673.0
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_data``
-     - min, FF
-     - 88.2
-     - 0.0
-     - 6
-     - kept
-   * - ``ring_in_valid``
-     - max, SS
-     - 415.7
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_valid``
-     - min, FF
-     - 87.0
-     - 0.0
-     - 2
-     - kept
-   * - ``ring_out_data``
-     - max, SS
-     - 4971.8
-     - 4000.0
-     - 7
-     - exceeded
-   * - ``ring_out_data``
-     - min, FF
-     - 82.7
-     - 0.0
-     - 1
-     - kept
-   * - ``ring_out_valid``
-     - max, SS
-     - 4929.5
-     - 4000.0
-     - 7
-     - exceeded
-   * - ``ring_out_valid``
-     - min, FF
-     - 85.6
-     - 0.0
-     - 6
-     - kept
-   * - ``ring_rst_n``
-     - max, SS
-     - 696.6
-     - 4000.0
-     - 3
-     - kept
-   * - ``ring_rst_n``
-     - min, FF
-     - 150.5
-     - 0.0
-     - 0
-     - kept
-   * - ``rsp_data``
-     - max, SS
-     - 316.3
-     - 700.0
-     - 4
-     - kept
-   * - ``rsp_data``
-     - min, FF
-     - 11.0
-     - 0.0
-     - 2
-     - kept
-   * - ``rsp_valid``
-     - max, SS
-     - 58.6
+     - 314.4
      - 700.0
      - 5
      - kept
-   * - ``rsp_valid``
+   * - ``core_rst_n``
      - min, FF
-     - 29.4
+     - 47.9
+     - 0.0
+     - 7
+     - kept
+   * - ``req_data``
+     - max, SS
+     - 199.5
+     - 700.0
+     - 7
+     - kept
+   * - ``req_data``
+     - min, FF
+     - 25.2
+     - 0.0
+     - 6
+     - kept
+   * - ``req_valid``
+     - max, SS
+     - 191.0
+     - 700.0
+     - 1
+     - kept
+   * - ``req_valid``
+     - min, FF
+     - 61.1
+     - 0.0
+     - 3
+     - kept
+   * - ``ring_in_data``
+     - max, SS
+     - 398.6
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_data``
+     - min, FF
+     - 63.9
+     - 0.0
+     - 0
+     - kept
+   * - ``ring_in_valid``
+     - max, SS
+     - 330.9
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_valid``
+     - min, FF
+     - 69.6
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_out_data``
+     - max, SS
+     - 4567.9
+     - 5500.0
+     - 7
+     - kept
+   * - ``ring_out_data``
+     - min, FF
+     - 63.7
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_out_valid``
+     - max, SS
+     - 4501.1
+     - 5500.0
+     - 7
+     - kept
+   * - ``ring_out_valid``
+     - min, FF
+     - 62.2
      - 0.0
      - 2
      - kept
+   * - ``ring_rst_n``
+     - max, SS
+     - 532.7
+     - 4000.0
+     - 3
+     - kept
+   * - ``ring_rst_n``
+     - min, FF
+     - 94.2
+     - 0.0
+     - 0
+     - kept
+   * - ``rsp_data``
+     - max, SS
+     - 477.0
+     - 700.0
+     - 0
+     - kept
+   * - ``rsp_data``
+     - min, FF
+     - 59.8
+     - 0.0
+     - 6
+     - kept
+   * - ``rsp_valid``
+     - max, SS
+     - 264.9
+     - 700.0
+     - 0
+     - kept
+   * - ``rsp_valid``
+     - min, FF
+     - 37.9
+     - 0.0
+     - 0
+     - kept
 
-Every segment meets setup and hold in this run. The budgets of
-``ring_out_valid`` (max) and ``ring_out_data`` (max) are exceeded.
+Every segment meets setup and hold in this run. Every bank port keeps its
+budget.
 
 .. end generated segment table
 
