@@ -120,14 +120,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HUB_BANK_HOLD_UNCERTAINTY = 48
 export SETUP_SLACK_MARGIN     = 0
 
-# ECO round
-# Each bank's clock pin gets one buffer of delay on the routed database. The
-# tree is balanced on placement estimates, and on the routed wires the top's
-# registers saw the clock about 37 ps after the banks' at SS: flat skew came
-# to 103.3 ps (run hub-signoff-3), and 86.0 ps with the buffers.
-export ECO_BLOCK_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
-export ECO_BLOCK_CLOCK_PIN    = core_clk
-
 # Routing
 # Repair on the global routes is left out. It buffered 19,788 nets, most of
 # them into or over the banks for sharper edges, and the routes then

@@ -56,39 +56,6 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# Delay the clock of each hardened block by one buffer at its pin
-# The tree is balanced on placement estimates. On the routed wires the top's
-# registers see the clock about 37 ps after the banks' at SS, and flat skew
-# over both levels came to 103.3 ps (run hub-signoff-3).
-if {[info exists ::env(ECO_BLOCK_CLOCK_BUFFER)] && $::env(ECO_BLOCK_CLOCK_BUFFER) ne ""} {
-  set master [[ord::get_db] findMaster $::env(ECO_BLOCK_CLOCK_BUFFER)]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set pin [$inst findITerm $::env(ECO_BLOCK_CLOCK_PIN)]
-    set net [$pin getNet]
-    set name [$inst getName]_clock_delay
-    set delayed [odb::dbNet_create $block $name]
-    $delayed setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master $name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $pin connect $delayed
-    lassign [$pin getAvgXY] found x y
-    set box [$inst getBBox]
-    if {$y > ([$box yMin] + [$box yMax]) / 2} {
-      set y [expr {[$box yMax] + [ord::microns_to_dbu 0.5]}]
-    } else {
-      set y [expr {[$box yMin] - [ord::microns_to_dbu 1.0]}]
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "eco: $name ($::env(ECO_BLOCK_CLOCK_BUFFER)) before [$inst getName]/$::env(ECO_BLOCK_CLOCK_PIN)"
-  }
-  detailed_placement
-}
-
 # Repair setup and hold at both corners
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
