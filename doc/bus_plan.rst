@@ -79,8 +79,8 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of
-layout hub-route-7 (run hub-signoff-4) with bank-signoff-4, with the top's
-SPEF of 05:38:53 Monday December 21, 2026 and the bank's of 03:38:50 Monday
+layout hub-route-6 (run hub-signoff-3) with bank-signoff-4, with the top's
+SPEF of 04:38:42 Monday December 21, 2026 and the bank's of 03:38:50 Monday
 December 21, 2026. Paths through the register files rest on their typical-only
 timing view, so their figures are estimates.
 
@@ -93,45 +93,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 456.6
-     - 532.0
-     - 250.8
-     - 489.8
+     - 458.8
+     - 511.1
+     - 215.9
+     - 490.2
    * - 1
-     - 378.7
-     - 534.9
-     - 334.6
-     - 284.7
+     - 377.6
+     - 513.3
+     - 283.2
+     - 284.1
    * - 2
      - 322.3
-     - 580.6
-     - 449.8
-     - 199.4
+     - 558.1
+     - 405.1
+     - 198.5
    * - 3
-     - 243.1
-     - 517.4
-     - 472.8
-     - 168.2
+     - 242.3
+     - 500.1
+     - 418.0
+     - 164.1
    * - 4
-     - 381.4
-     - 546.2
-     - 309.4
-     - 353.5
+     - 381.3
+     - 527.2
+     - 234.4
+     - 352.3
    * - 5
-     - 390.6
-     - 540.4
-     - 283.7
+     - 373.1
+     - 517.1
+     - 319.2
      - 183.8
    * - 6
      - 328.5
-     - 587.6
-     - 468.7
-     - 279.2
+     - 566.7
+     - 411.9
+     - 276.4
    * - 7
-     - 246.9
-     - 514.2
-     - 473.4
-     - 232.1
+     - 246.2
+     - 496.8
+     - 416.5
+     - 226.8
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -142,45 +142,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 25.7
-     - 71.2
-     - 33.4
-     - 41.3
+     - 25.1
+     - 81.5
+     - 24.6
+     - 41.8
    * - 1
-     - 66.5
-     - 60.4
-     - 60.0
-     - 65.1
+     - 66.3
+     - 74.3
+     - 47.5
+     - 65.7
    * - 2
-     - 126.8
-     - 33.3
-     - 55.3
-     - 28.5
+     - 125.3
+     - 47.9
+     - 64.5
+     - 28.9
    * - 3
-     - 155.0
-     - 64.7
-     - 70.7
-     - 21.7
+     - 154.1
+     - 75.4
+     - 73.9
+     - 21.1
    * - 4
-     - 37.7
-     - 76.6
-     - 34.8
-     - 52.4
+     - 38.1
+     - 87.1
+     - 25.5
+     - 53.1
    * - 5
-     - 86.7
-     - 60.9
-     - 60.7
-     - 58.2
+     - 86.8
+     - 75.2
+     - 48.0
+     - 58.9
    * - 6
-     - 119.7
-     - 31.9
-     - 54.4
-     - 24.1
+     - 118.3
+     - 46.3
+     - 63.3
+     - 26.5
    * - 7
-     - 157.0
-     - 60.9
-     - 70.2
-     - 26.1
+     - 160.6
+     - 71.3
+     - 73.6
+     - 26.7
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -193,79 +193,79 @@ timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 314.4
+     - 343.4
      - 700.0
      - 5
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 47.9
+     - 57.1
      - 0.0
      - 7
      - kept
    * - ``req_data``
      - max, SS
-     - 199.5
+     - 219.4
      - 700.0
      - 7
      - kept
    * - ``req_data``
      - min, FF
-     - 25.2
+     - 37.9
      - 0.0
      - 6
      - kept
    * - ``req_valid``
      - max, SS
-     - 191.0
+     - 215.5
      - 700.0
      - 1
      - kept
    * - ``req_valid``
      - min, FF
-     - 61.1
+     - 70.7
      - 0.0
      - 3
      - kept
    * - ``ring_in_data``
      - max, SS
-     - 398.6
+     - 398.8
      - 4000.0
      - 4
      - kept
    * - ``ring_in_data``
      - min, FF
-     - 63.9
+     - 63.6
      - 0.0
      - 0
      - kept
    * - ``ring_in_valid``
      - max, SS
-     - 330.9
+     - 331.5
      - 4000.0
      - 4
      - kept
    * - ``ring_in_valid``
      - min, FF
-     - 69.6
+     - 70.6
      - 0.0
      - 6
      - kept
    * - ``ring_out_data``
      - max, SS
-     - 4567.9
+     - 4570.4
      - 5500.0
      - 7
      - kept
    * - ``ring_out_data``
      - min, FF
-     - 63.7
+     - 63.8
      - 0.0
      - 6
      - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4501.1
+     - 4501.6
      - 5500.0
      - 7
      - kept
@@ -277,37 +277,37 @@ timing view, so their figures are estimates.
      - kept
    * - ``ring_rst_n``
      - max, SS
-     - 532.7
+     - 531.8
      - 4000.0
      - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 94.2
+     - 94.0
      - 0.0
      - 0
      - kept
    * - ``rsp_data``
      - max, SS
-     - 477.0
+     - 514.8
      - 700.0
      - 0
      - kept
    * - ``rsp_data``
      - min, FF
-     - 59.8
+     - 73.6
      - 0.0
-     - 6
+     - 2
      - kept
    * - ``rsp_valid``
      - max, SS
-     - 264.9
+     - 257.4
      - 700.0
      - 0
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 37.9
+     - 28.0
      - 0.0
      - 0
      - kept

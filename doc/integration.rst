@@ -271,39 +271,29 @@ core cycles after the frame passes its node.
 Floorplan figures
 -----------------
 
-The floorplan has changed to banks taller than wide and a top of 1.82:1. The
-bank has signed off on it (run bank-signoff-4) and the top has been routed on
-it (run hub-route-5, commit ``173eec4``), but the top has had no sign-off run
-and no flat measurement on it yet. Each figure below therefore names the run
-that measured it last. The rows of the previous floorplan (runs hub-route-4
-and hub-signoff-2 of the top, commit ``e3e1dde``, and run bank-signoff-2) will
-be replaced by the first sign-off run of the current one.
+The figures below come from the layouts of commit ``2502da3``: the bank of
+run bank-signoff-4 and the top of layout hub-route-6 (run hub-signoff-3).
+Figures on paths through the register files, power and drop rest on the
+register file's typical-only view and are estimates.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - Item
-     - Current floorplan
-     - Previous floorplan
+     - Value
    * - die
-     - 405.432 x 222.750 um, 90,310 um2, 1.82:1 (hub-route-5)
-     - 532.4 x 170.9 um, 90,990 um2, 3.1:1 (hub-route-4)
+     - 405.432 x 222.750 um, 90,310 um2, 1.82:1
    * - bank
      - 71.442 x 104.220 um, two columns of three register files
-       (bank-signoff-4)
-     - 98.3 x 75.3 um, one row of six register files (bank-signoff-2)
    * - west strip
-     - 78.6 um wide (hub-route-5)
-     - 100 um wide (hub-place-1)
+     - 78.6 um wide
    * - channels
      - 10 um between columns and beside the strip, 12 um spine
-       (specification)
-     - 10 um between columns, 12 um spine (hub-signoff-2)
 
-In both floorplans the banks stand in four columns and two rows east of the west
-strip. Bank ``k`` is in column ``k % 4``, counted from the strip, and in row
-``k / 4``, the north row first. The north row is upright and the south row
-mirrored, so that every bank faces the spine between the rows.
+The banks stand in four columns and two rows east of the west strip. Bank
+``k`` is in column ``k % 4``, counted from the strip, and in row ``k / 4``, the
+north row first. The north row is upright and the south row mirrored, so that
+every bank faces the spine between the rows.
 
 .. list-table:: Measured figures
    :header-rows: 1
@@ -312,50 +302,49 @@ mirrored, so that every bank faces the spine between the rows.
      - Limit
      - Value
      - Run
-   * - Setup and hold of the top in the flow's final report, SS and FF
+   * - Setup at SS and hold at FF of the top, extracted, every mode
      - 0 or better
-     - 0.0 ps (latches borrow), +13.2 ps
-     - hub-route-5
+     - met; setup 0 ps where the lockup latches borrow, register paths met
+     - hub-signoff-3
+   * - ``core_clk`` insertion, flat over the hub and its banks, SS and FF
+     - 595 ps
+     - 571.9 ps, 364.9 ps
+     - ``make measure-hub``, hub-signoff-3
+   * - ``core_clk`` skew, flat, SS and FF
+     - 100 ps
+     - 103.3 ps (missed), 68.6 ps
+     - ``make measure-hub``, hub-signoff-3
+   * - Mean ``core_clk`` arrival at the top's own registers, flat, SS and FF
+     - none
+     - 525.2 ps, 330.4 ps (the port budgets' reference)
+     - ``make measure-hub``, hub-signoff-3
+   * - Flat setup at SS and hold at FF over the hub and its banks
+     - 0 or better
+     - 0.0 ps where the lockup latches borrow, register paths met; +0.5 ps
+     - ``make measure-hub``, hub-signoff-3
+   * - Outside share of bank 7's ring outputs, flat
+     - 5.5 ns
+     - 4.50 to 4.57 ns
+     - ``make measure-hub``, hub-signoff-3
    * - Hold buffers in the top
      - none
      - 20,948 of 67,193 placed cells
-     - hub-route-5
-   * - Power of one bank on the workload, TT (estimate)
+     - hub-route-6
+   * - Power on the workload, TT
      - none
-     - 23.9 mW
-     - bank-signoff-4
+     - about 202 mW: 23.9 mW in each bank, 10.5 mW in the top's own cells
+     - bank-signoff-4, hub-signoff-3
    * - Static drop of a bank at the top's landing points, VDD and VSS,
-       north row and south row (estimate)
+       north row and south row
      - 1%
      - 0.44% and 0.41%, 0.44% and 0.42%
      - bank-signoff-4
-   * - ``core_clk`` insertion and skew at SS, flat over the hub and its banks
-     - 595 ps, 100 ps
-     - 443.4 ps, 58.6 ps
-     - hub-signoff-2 (previous floorplan)
-   * - Power on the workload (estimate)
-     - none
-     - 501 mW, of which 59.7 mW in each bank and 23.5 mW in the top's own
-       cells
-     - hub-signoff-2 (previous floorplan, before the clock gates)
-   * - Static drop from the modeled bumps, VDD and VSS (estimate)
+   * - Static drop from the modeled bumps, VDD and VSS
      - 2%
-     - 3.57% (25 mV at bank 7), 3.31% (23.2 mV at bank 0)
-     - hub-signoff-2 (previous floorplan, before the clock gates)
-   * - Static drop of the top's own cells, VDD and VSS (estimate)
-     - 2%
-     - 2.04%, 1.73%
-     - hub-signoff-2 (previous floorplan, before the clock gates)
-   * - Flat hold at FF from ``ring_in_data[3]`` to the top's ring node
-     - 0 or better
-     - -7.3 ps on 11 endpoints
-     - hub-route-4 (previous floorplan)
-   * - Outside share of bank 7's ring outputs, flat
-     - 5.5 ns (4 ns when measured)
-     - 4.70 to 4.97 ns
-     - hub-route-4 (previous floorplan)
+     - 2.0034% on VDD (missed, 14.0 mV at bank 3); VSS within 2%
+     - hub-signoff-3
 
-.. list-table:: Scan chains of the previous floorplan
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
@@ -385,46 +374,27 @@ mirrored, so that every bank faces the spine between the rows.
    * - 3
      - ``ring_clk``
      - 104
-     - 0 to 7
+     - 4, 0, 5, 1, 6, 2, 7, 3
      - 616
      - inverted
 
-In that floorplan each bank added 2,512 flops to a core clock chain and 64 to
-the ring clock chain. The stitch takes the banks of a chain by location, from
-west to east and from south to north in a column, so the order and the lengths
-can change with the floorplan and the clock gating netlist. All four chains
-shifted on the final netlists of runs hub-route-4 and bank-signoff-2
-(``make scan-shift``). No scan shift result of the current floorplan is
-recorded yet.
+Each bank adds 2,512 flops to a core clock chain and 64 to the ring clock
+chain. The stitch takes the banks of a chain by location, from west to east
+and from south to north in a column. All four chains shift on the final
+netlists (``make scan-shift``).
 
 
 Open items
 ----------
 
-- The hub is not signed off. Run hub-signoff-2 passed every check but the
-  static drop and one design rule.
-- The drop from the modeled bumps was 3.57% on VDD and 3.31% on VSS against 2%
-  (hub-signoff-2). The M8 and M9 straps are already at the layers' widest
-  metal, so the drop depends on the banks' power and on how densely your bumps
-  feed the hub.
-- The design-rule check marks 34 places of rule M4.W.3 on the M4 supply bars of
-  the register file, which it draws from the kit's abstract because that macro
-  has no layout (hub-signoff-2). This is listed as a fault of the sign-off
-  command.
-- Flat hold at FF misses by 7.3 ps on a ring input port (hub-route-4), where
-  the top's own run passes.
-- Bank 7's ring output budget was raised to 5.5 ns after flat timing measured
-  up to 4.97 ns against 4 ns. It has not been measured on a layout since.
-- The top has no sign-off run, flat timing, drop or scan shift result on the
-  current floorplan yet, so the rows of section Floorplan figures that name the
-  previous floorplan will change.
-- The top of run hub-route-5 holds 20,948 hold buffers, most of them on scan
-  hops between registers whose clocks come apart at FF, and its global route
-  left one overflowing edge, which the flow allows up to 4.
-- The top's power and drop were measured before the clock gates were added to
-  the RTL (54 in each bank and 247 in the top). A bank now draws 23.9 mW
-  against 59.7 mW before (bank-signoff-4), so the top's figures will change
-  with its next sign-off run.
-- The mean clock arrival at the hub's registers, which you need to balance the
-  die's clock at the mesh stops, is not recorded for the routed layout.
-- Scan capture is not timed.
+- The hub is not signed off. Its last two sign-off runs passed every check
+  that they finished except the ones below (runs hub-signoff-3 and
+  hub-signoff-4).
+- The drop from the modeled bumps is 2.0034% on VDD against 2%. The limits
+  count each register file at its own Liberty power plus 3 mW, 3.77 mW on the
+  workload, where the specification takes 3 mW. If your bump map is denser or
+  your register files draw less, the drop falls.
+- Flat skew at SS is 103.3 ps against 100 ps, between the latest station
+  register and the earliest bank register; every path still passes.
+- The mutation score of the top's bench is 25 of 30 against 85%.
+- The top holds about 21,000 hold buffers.

@@ -1,4 +1,4 @@
-Hub route 7: flat skew, and the flat timing of the 2:1 layout
+Hub route 7: a clock buffer before each bank, taken out again
 =============================================================
 
 Flat timing of layout hub-route-6 (``make measure-hub`` on the parasitics of
@@ -57,8 +57,21 @@ Before the buffers were committed, the same ECO round on a copy, timed with
 the flow's own extraction, gave 86.0 ps of skew at SS against 106.5 ps
 without them.
 
+Run hub-signoff-4 then found two faults of the step. Each buffer and its new
+net had the same name (``u_bank0_clock_delay``), which the netlist readers of
+the equivalence, gate simulation and power checks refuse. And the new nets
+were made before the incremental global route started, so they got no guides
+and stayed unrouted: the parasitics check found them without wires. The flat
+figures above therefore take those eight short nets as ideal wires. The step
+was taken out of the ECO round again, and the layout of record is
+hub-route-6. Given distinct names and made after the incremental route has
+started, the step should be tried again.
+
 Excerpts
 --------
+
+These are from hub-route-7, with the caveat above; run hub-signoff-3's
+parasitics give the figures of hub-route-6 in the README.
 
 Setup at SS, the core clock's worst endpoints: the five lockup latches between
 banks borrow, and the register file write data of every bank comes next

@@ -17,4 +17,5 @@ bank-signoff-4,2026-12-21,bank,whole sign-off,0.0400,0.0,0.0119,0,0,7445.7,10fdd
 hub-route-5,2026-12-21,hub,final layout,0.0,0.0,0.0132,1,0,90310,173eec4,"outline 405.4 x 222.8 um (1.82:1), stations in five rows, 48 ps hold uncertainty on the response stations only; 20,948 hold buffers; WNS of register paths at SS and hold at FF from the final report"
 hub-route-6,2026-12-21,hub,final layout,0.0,0.0,0.0132,1,0,90310,2502da3,"hub-route-5 with the ECO round's slew step: five buffers at the spine's mouth swapped for BUFx16f, 0 pins over their slew limit"
 hub-signoff-3,2026-12-21,hub,whole sign-off (stopped),0.0,0.0,,1,,90310,2502da3,"stopped at 2,300 s with the design-rule deck at two thirds and the mutants not run; 24 checks passed, fails the VDD drop (2.0034% against 2%); flat skew 103.3 ps at SS"
-hub-route-7,2026-12-21,hub,final layout,0.0,0.0,0.0132,1,0,90310,394bcd7,"hub-route-6 with a BUFx2 before each bank's clock pin in the ECO round; 20,716 hold buffers of 66,969 placed cells; flat skew 82.5 ps at SS, 67.1 ps at FF"
+hub-route-7,2026-12-21,hub,final layout,0.0,0.0,0.0132,1,0,90310,394bcd7,"hub-route-6 with a BUFx2 before each bank's clock pin in the ECO round; flat skew 82.5 ps at SS, 67.1 ps at FF with the new nets as ideal wires; taken out again (run hub-signoff-4)"
+hub-signoff-4,2026-12-21,hub,whole sign-off,0.0,0.0,,1,0,90310,be92507,"layout hub-route-7; 20 checks pass, drc without M4.W.3 markers; the ECO's buffers named like their nets stopped seven checks, their nets unrouted, mutants 25 of 30"

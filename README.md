@@ -10,18 +10,19 @@ each) under a top level (`hub`).
 
 ![Routed top level](runs/hub_layout.png)
 
-The routed top from run hub-route-4, without its M8 and M9 supply straps: the west logic strip with the mesh ports on
-the west edge, the eight bank partitions in two rows, and the spine between the
-rows where the bus stations stand. The routed bank alone is in
+The routed top from run hub-route-6, without its M8 and M9 supply straps: the west
+logic strip with the mesh ports on the west edge, the eight bank partitions in
+two rows, and the spine between the rows where the bus stations stand. The
+routed bank alone, with its register files in two columns, is in
 `runs/bank_layout.png`.
 
 ## Targets and results
 
-The figures come from commit `e3e1dde`, except the bench figures, which are those
-of every commit since `3da0300`. Each layout row names its run, and `runs/runs.csv`
-gives the commit of each run. Figures on paths through the register files rest on
-their typical-only timing view and are estimates; so are power and drop, which
-take 3 mW for each register file.
+The layout figures come from commit `2502da3`, the bench figures from every
+commit since `3da0300`. Each layout row names its run, and `runs/runs.csv`
+gives the commit of each run. Figures on paths through the register files rest
+on their typical-only timing view and are estimates; so are power and drop,
+which add 3 mW to each register file's own figure.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -29,68 +30,97 @@ take 3 mW for each register file.
 | Latency, farthest bank (7) | at most 13, same as nearest | 11 | bench `test=latency` |
 | Fills per cycle, contexts spread over banks | 4 | 4.000 | bench `test=workload` |
 | Invalidations per cycle | 1 | 1.000 | bench `test=workload` |
-| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +48.0 ps (estimate) | sign-off, bank-signoff-2 |
-| Bank hold at FF | 0 or better | +10.2 ps | sign-off, bank-signoff-2 |
-| Top setup at SS and hold at FF, extracted | 0 or better | met at every corner and mode; setup 0 ps where the lockup latches borrow, register paths +78.5 ps in the flow's final report; hold +9.6 ps | sign-off, hub-signoff-2 |
-| Flat setup and hold, top and eight banks | 0 or better | setup met (register paths, the lockup latches borrow), hold +26.7 ps at SS; hold -7.3 ps at FF on a ring input port | `make measure-hub`, hub-signoff-2 |
-| Flat clock insertion and skew, every flop and register file | at most 595 ps, 100 ps | 443.4 ps, 58.6 ps | `make measure-hub`, hub-signoff-2 |
-| Bus segments, worst setup at SS and hold at FF | 0 or better | +87.1 ps (bank 7, request from the strip), +18.4 ps hold | `doc/bus_plan.rst` |
-| Static IR drop | bank 1%, top 2% | bank 0.88% at the top's landing points; top 3.57% (VDD) and 3.31% (VSS) from the modeled bumps, at the banks; the top's own cells 2.04% | bank-signoff-2, hub-signoff-2 |
-| Bank utilization | 52% | 51.96% | bank-signoff-2 |
+| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +40.0 ps (estimate) | sign-off, bank-signoff-4 |
+| Bank hold at FF | 0 or better | +11.9 ps | sign-off, bank-signoff-4 |
+| Top setup at SS and hold at FF, extracted | 0 or better | met at every corner and mode; setup 0 ps where the lockup latches borrow, register paths met; hold +13.2 ps in the flow's final report | sign-off, hub-signoff-3 |
+| Flat setup and hold, top and eight banks | 0 or better | setup met (register paths +57.5 ps, the lockup latches borrow), hold +29.0 ps at SS and +0.5 ps at FF | `make measure-hub`, hub-signoff-3 |
+| Flat clock insertion, every flop and register file | at most 595 ps | 571.9 ps at SS, 364.9 ps at FF | `make measure-hub`, hub-signoff-3 |
+| Flat clock skew | at most 100 ps | 103.3 ps at SS (missed), 68.6 ps at FF | `make measure-hub`, hub-signoff-3 |
+| Bus segments, worst setup at SS and hold at FF | 0 or better | +164.1 ps setup (bank 3, response into the strip), +21.1 ps hold | `doc/bus_plan.rst` |
+| Static IR drop | bank 1%, top 2%, 3% in sum | bank 0.44% VDD, 0.41% VSS (0.44% and 0.42% at the south row's landing points); top 2.0034% VDD (missed, 14.0 mV at bank 3), VSS within 2% | bank-signoff-4, hub-signoff-3 |
+| Bank utilization | 52% | 53.0% | `make measure-hub` |
 | Channels between partitions | at most 12 um | 10 um between columns, 12 um spine | `make measure-hub` |
-| SLVT share | at most 25% of cells | 1.04% of 172,509 cells, both levels | `make measure-hub` |
-| Bank cells | about 22,000 (estimate) | 10,476 synthesized, 12,959 placed | bank-signoff-2 |
-| Top cells | about 16,000 (estimate) | 40,037 synthesized | hub-signoff-2 |
-| Power on the workload | none given | 501 mW, each bank 59.7 mW (estimate) | hub-signoff-2 |
+| SLVT share | at most 25% of cells | 2.38% of 181,681 cells, both levels | `make measure-hub` |
+| Bank cells | about 22,000 (estimate) | 10,646 synthesized, 14,312 placed | bank-signoff-4 |
+| Top cells | about 16,000 (estimate) | 39,349 synthesized, 67,193 placed, of which 20,948 hold buffers | hub-route-6 |
+| Power on the workload | none given | about 202 mW: each bank 23.9 mW, the top's own cells 10.5 mW (estimate) | bank-signoff-4, hub-signoff-3 |
 | In-flight store depth | 16 planned, 8 to 32 accepted | 9 | bench `test=workload` |
-| Coverage, lines and branches | 90% each | 99.65%, 98.76% | sign-off coverage check |
-| Outline | about 2:1, long east-west | 532.4 x 170.9 um (3.1:1) | hub-route-4 |
+| Coverage, lines and branches | 90% each | bank 98.11%, 97.08%; top 99.31%, 98.36% | bank-signoff-4, hub-signoff-4 |
+| Outline | about 2:1, long east-west, at most 91,000 um2 | 405.4 x 222.8 um (1.82:1), 90,310 um2 | `make check-outline-hub` |
 | Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,235, 11,235, 11,233 and 616 flops, banks included, all shift | `make scan-shift` |
 | Control outputs after reset | never unknown | known at both levels | `make netlist-x` |
 
 ## Status
 
 Both levels are routed to GDS by `make` from the sources, and each has had a
-whole run of the sign-off command. The bank signs off (run bank-signoff-2). The
-top passes every check of function, equivalence, crossings, timing at every
-corner and mode, electrical limits, routing and LVS (run hub-signoff-2), but it
-misses its static drop from the modeled bumps, and the design-rule deck marks the M4 supply bars of the kit's register file abstract, so the design is not
-signed off.
+whole run of the sign-off command on the 2:1 floorplan. The bank signs off
+(run bank-signoff-4). The top passes every check of function, equivalence, crossings, timing at every corner and mode, electrical limits, routing, LVS and design rules that its last two runs finished (runs hub-signoff-3 and hub-signoff-4), but misses its static drop by 0.0034% and its mutation score by one mutant, so the design is not signed off.
 
 Closed:
 
-- The interface, the design specification, the register map and the review table,
-  with every review case settled in the specification and covered by a run.
-- The two protocol models pass (`make model`).
-- All twelve bench runs pass on the RTL in Verilator and in the four-state
-  simulator, and on the netlists of both levels in the sign-off command.
-- Coverage of lines and branches passes at both levels and runs in CI.
-- The bank signs off whole, with its drop fed at the top's landing points (0.88%).
-- The top meets setup at SS and hold at FF and SS in both modes, and flat timing
-  of the top with its eight banks meets every register-to-register path, with
-  insertion and skew under their limits and every bus segment positive.
-- The banks' scan chains are joined to the top's; every chain shifts in the
-  simulator, and no control output is unknown after reset.
-- The RTL is frozen (see below).
+- The outline is 405.4 x 222.8 um (1.82:1, 90,310 um2), within the
+  specification's die area; the bank stands its register files in two columns
+  and is 71.4 x 104.2 um. CI checks the outline (`make check-outline-hub`).
+- The register files' clocks and the register groups that hold most cycles
+  are gated: 54 clock gates in each bank, 12 of them on the register files, and
+  247 in the top. A bank draws
+  23.9 mW on the workload instead of 59.7 mW, and the top's own cells 10.5 mW
+  instead of 23.5 mW.
+- The bank's drop is 0.44% at the top's landing points of both rows.
+- Flat timing of the top with its eight banks, at SS and FF with each level's
+  extracted parasitics, passes every register path, port, bus segment and
+  budget, and the insertion at both corners (run hub-signoff-3); the flat hold
+  miss at FF on a ring input is gone.
+- Bank 7's ring outputs hold the bank's ring budget, derived again at 5.5 ns.
+- The design-rule deck finds no marker of rule M4.W.3 (run hub-signoff-4). The
+  old markers lay on via pads where a bank strap crossed a register file's
+  edge, which the two-column floorplan no longer has; `make
+  check-macro-markers` places any such marker on a register file's pins.
+- The protocol models pass, the message model now with the restart and its
+  generations (`make model`).
+- Every bench run passes on the RTL and on both levels' netlists; a new run
+  writes and reads every ring register of every node. Coverage, equivalence,
+  scan shift and the four-state run pass, and the bank's mutants.
+- `make handoff` writes the hand-off views of both levels.
 
-Open, each with its figure and reason in `signoff/pending`:
+Open, each with its figure and reason in `signoff/pending` or below:
 
-- The top drops 3.57% on VDD and 3.31% on VSS at its banks, against 2%, fed at
-  bumps modeled every 40 um. Each bank draws 59.7 mW, about 8 W per mm2, and the
-  M8 and M9 straps are already at the layers' widest metal.
-- The design-rule deck finds 34 markers of rule M4.W.3 on the M4 supply bars of
-  the kit's register file, which it draws from the kit's abstract since that
-  macro has no layout. This row is marked as a fault of the command
-  (`tool:`), since no shape of the design is involved.
-- Flat hold at FF misses by 7.3 ps on a ring input port, which the top's own run
-  passes; the flat run counts port delays from a mean clock over both levels.
-- Bank 7's ring outputs see more than the bank's 4 ns budget outside it in flat
-  timing, because they reach the top's ring port without a register.
-- The outline is 3.1:1 rather than about 2:1: the bank's row of six register files
-  sets its width at 52% utilization (see the design specification, section
-  Floorplan).
-- Both levels are far from their cell estimates, in opposite directions; the
-  design specification gives the counts per unit.
+- The top drops 2.0034% on VDD against 2% (run hub-signoff-3). The limits add
+  3 mW to each register file's own Liberty power, so each counts 3.77 mW where
+  the specification takes 3 mW; at 3 mW the drop would be about 1.6%
+  (estimate). About half the drop lies on the banks' M5 pins as the solver
+  models a block (`make ir-split`, run hub-ir-split-1).
+- The top's mutants: 25 of 30 caught against 85% (run hub-signoff-4).
+- Flat skew at SS is 103.3 ps against 100 ps. A buffer before each bank's
+  clock pin gave 82.5 ps, but the step named its cells like their nets and
+  left them unrouted, and was taken out (runs hub-route-7, hub-signoff-4).
+- No run has yet given the top a whole sign-off that finished on the layout of
+  record: run hub-signoff-3 was stopped before its design-rule deck and
+  mutants, and run hub-signoff-4 ran on the clock buffer layout.
+- The top's global route leaves 1 to 4 M2 edges a track short beside the
+  spine's straps, and the flow allows 4 (`HUB_OVERFLOW_LIMIT`); the detailed
+  router clears them (run hub-route-5).
+- The top holds 20,948 hold buffers, most of them on scan hops between
+  registers whose clocks come apart at FF behind the clock gates (run
+  hub-route-5).
+- `make signoff` has not been run from a clean checkout on this floorplan.
+
+## Hand-off
+
+`make handoff` brings the routed layouts of both levels up to date and writes
+what chip integration takes into `build/handoff/`. `build/handoff/bank/` holds
+the bank's GDS, its abstract (`bank.lef`), its final netlist with scan
+(`bank.v`), a Liberty model and SPEF for each of SS, TT and FF (`bank_ss.lib`,
+`bank_ss.spef` and so on), and the constraints of the functional and shift
+modes (`bank.func.sdc`, `bank.shift.sdc`). `build/handoff/hub/` holds the same
+views of the top at SS and FF, with the eight banks merged into `hub.gds` and
+instantiated in `hub.v`. The netlists leave out fill, tap and decap cells. The
+register file is an empty cell in both GDS files because the kit has no layout
+for it. The kit has one set of extraction rules, so the SPEF files of one level
+carry the same parasitics at every corner. `build/handoff/MANIFEST.txt` lists
+each file with its size and SHA-256, and the target fails when a file is
+missing, empty or cut short. The integration notes say which view serves which
+step.
 
 ## RTL freeze
 
