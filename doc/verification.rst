@@ -29,6 +29,14 @@ leaves an order free between ports, the model applies each request when its cred
 returns and accepts both orders for requests of different ports at one bank within
 two cycles of each other.
 
+The model decides whether the hub must drop a request when the request passes the
+ingress port register, as the interface document states: the agent is above 55,
+the port is not its home port, or its restart acknowledgment of the current
+generation has not passed that register ahead of it. A message or completion that
+answers such a request fails the run. The mesh stop model keeps each agent's
+order across the two credit classes, so a restart acknowledgment may reach the
+hub while the agent's older requests still wait in the request buffer.
+
 The strongest check is on ownership. When a requester's sync done arrives, no agent
 may hold, or be able to install from a walk that it has already started, a
 translation that an invalidation of the requester's port covered before that sync.
@@ -39,9 +47,9 @@ Runs
 ----
 
 Each run is one line of ``tb/runs.txt``. ``sh tb/run_bench.sh`` (or ``make bench``)
-builds the bench with Verilator and runs them all; together they take about 7 to
-12 s.
-Every run has a watchdog and ends with ``BENCH PASS``.
+builds the bench with Verilator and runs them all. Together they take about 20 s,
+against the 40 s that the sign-off command allows for its twelve runs. Every run
+has a watchdog and ends with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -67,21 +75,28 @@ Every run has a watchdog and ends with ``BENCH PASS``.
        through all four ways
    * - ``test=broadcast``
      - broadcast mode after reset, syncs in broadcast mode, leaving it through an
-       invalidate-all, its sync and a ring write
+       invalidate-all, its sync and a ring write, a seed change, and a flush under a
+       stream of lookups to bank 0, so that lookups reach the bank one, two and
+       three cycles behind the flush
    * - ``test=core_reset``
      - a core reset alone in mid-traffic, the restart and its generation, two resets
        in a row, messages held in the mesh across the reset, an access in the first
        cycle after the reset ends, CONTROL after the reset, ring copies of core
-       state during a long core reset
+       state during a long core reset; a fill report right behind a restart
+       acknowledgment of the previous generation; on one more reset, the restart
+       rules of section Restart rules below
    * - ``test=ring_reset``
      - a ring reset alone in mid-traffic, ring registers to their defaults with the
        core copies kept, short frames, node-15 writes, an access in the first ring
        cycle after the reset ends
    * - ``test=errors``
      - parity, single-bit and double-bit errors injected through the ring in each
-       way and at distances one and two, a parity error in every set, counters and
-       their clears, broadcast outcome, poisoned ways until a flush, a flush while
-       filtering
+       way and at distances one and two, counters and their clears, broadcast
+       outcome, poisoned ways until a flush, a flush while filtering; a parity
+       error in every set, given first to three sets of every group of four
+       sets that share a clock gate, with the fourth set written again between
+       two rounds of lookups, so that a set that takes the state of a neighbour
+       in its group fails
    * - ``test=race``
      - the review's cross-port cases: by-ASID and by-page on two ports with one
        port's egress held back, fill and invalidation of one context from two
@@ -89,8 +104,108 @@ Every run has a watchdog and ends with ``BENCH PASS``.
    * - ``test=bypass``
      - two operations in one set at distances 1 to 4: fills of one context, evict
        then invalidate, a shared tag word written by two fills one cycle apart
-   * - ``test=random``, ``test=random +seed=7``
+   * - ``test=random``
      - random traffic of every kind with mesh stops of one to three credits
+   * - ``test=registers``
+     - every register of every node read after power-on, written and read back
+       through frames sent back to back, writes to read-only and unused
+       addresses, the core's response to FILTER, COUNT, INJECT, FLUSH and the
+       seed, node-15 writes, and a ring reset at rest
+
+Restart rules
+~~~~~~~~~~~~~
+
+The ``core_reset`` run ends with one more core reset in broadcast mode, on which
+each restart rule of the interface document is tried by its own agent. Ports 0 to 3
+hold agents 0 to 13, 14 to 27, 28 to 41 and 42 to 55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Agent
+     - Stimulus
+     - Expected
+   * - 3
+     - installs a translation, then receives nothing from the hub until the twelve
+       syncs below wait only for it
+     - no sync completes before agent 3 has received the restart, and at the first
+       sync done after the reset no agent holds or still walks a translation from
+       before it
+   * - 4
+     - reports a fill before any restart reaches it
+     - the report is dropped, and the report that the agent repeats after its
+       answer is acknowledged
+   * - 5
+     - its report reaches the hub just before the reset; it sends the report again
+       as soon as port 0's restart arrives, while port 1's restart is held
+     - that copy is dropped, and the repeat, which passes the port register in
+       the cycle after the restart acknowledgment, is acknowledged
+   * - 6
+     - answers 600 cycles after the others; meanwhile twelve syncs fill the
+       tracker, agent 7's sync waits at the head of port 0's request buffer, and
+       agent 6 reports a fill behind it, then invalidates by page a translation
+       that agent 20 took after the reset
+     - the report is dropped, although it leaves the request buffer after agent
+       6's restart acknowledgment has passed the port register; the invalidation
+       is dropped, and agent 6's sync, which follows the invalidation that it
+       repeats after its answer, completes only once agent 20 has dropped the
+       translation
+
+Earlier in the run, two core resets follow each other while agent 23's restart
+acknowledgment of the first one is held in the mesh. After the second reset that
+acknowledgment, a sync acknowledgment and a fill report of agent 23 reach the hub
+ahead of its current answer. The hub must drop the report and leave the sync
+waiting.
+
+Bad inputs of the bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks of the restart rules and of the neighbouring sets were seen to fail on
+copies of the RTL or of the bench that were broken on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run
+     - Outcome
+   * - ingress port that takes the requests of agents that have not answered
+     - ``core_reset``
+     - the reports of agents 4, 5, 6, 23 and 37, the invalidation of agent 6 and
+       the sync of agent 2 are answered (10 errors)
+   * - ingress port that takes a restart acknowledgment of any generation
+     - ``core_reset``
+     - agent 23's report behind its old acknowledgment is answered, and a sync
+       completes before agent 23 has acknowledged it
+   * - ingress port that tests a request when it leaves the request buffer
+     - ``core_reset``
+     - agent 6's report is answered
+   * - ingress port that marks an agent as restarted one cycle late
+     - ``core_reset``
+     - agent 5's report right behind its answer is dropped, and the run stops on
+       the watchdog
+   * - bank state in which set 88 of every bank takes the poisoned bits of each
+       write to its group of four
+     - ``errors``
+     - PARITY reads 129 in every bank, not 128
+   * - the same for set 90, the set of that group that takes its error last
+     - ``errors``
+     - lookups of set 90 in every bank are broadcasts where the model expects
+       the one agent of the entry
+   * - bank state in which set 21 never writes its poisoned bits
+     - ``errors``
+     - PARITY reads 129 in every bank, not 128, because set 21 counts its error
+       again at its second lookup
+   * - agents that keep their translations at a restart
+     - ``core_reset``
+     - the ownership check fails at the first sync done after each reset
+   * - agent 6 that does not repeat its invalidation after its answer
+     - ``core_reset``
+     - the ownership check fails at agent 6's sync done, where agent 20 still
+       holds the translation
+   * - no lookups in the stream around the flush
+     - ``broadcast``
+     - the run reports that no lookup reached the hub around the flush
 
 Figures
 -------
@@ -118,7 +233,7 @@ Figures
      - 12
    * - ``evict_fills_per_cycle``
      - ``test=evict``
-     - 1.875
+     - 1.901
 
 Latency counts core clock edges from the edge that loads the ingress port register
 to the edge that loads the egress port register. Fills per cycle and invalidations
@@ -341,18 +456,54 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants. Over all twelve runs
-the bench reaches 99.65% of the RTL's lines (1,137 of 1,141) and 98.76% of its
-branches (478 of 484), against 90% for each, in a coverage check of the top
-that counts the banks' RTL too. The lines left are the saturation of a bank's
-parity error counter and the default arm of the epoch unit's state case. CI
-runs the coverage check of both levels on every landing. In the bank's whole run coverage passed and the mutation
-check caught enough. At the
-top, the bench catches 26 of 30 mutants drawn over all modules and all 20 in
-control logic. The four survivors are not observable at the ports: a register
-file read while idle, an inverted toggle synchronizer that the handshake does not
-notice, a syndrome constant that no injectable error reaches, and a settle counter
-that shows only after a core reset shorter than one ring cycle. CI runs the
-mutation check of both levels.
+the bench reaches 99.7% of the RTL's lines and 98.6% of its branches, against
+90% for each, in a coverage check of the top that counts the banks' RTL too.
+The bank's own check, which takes the same runs through the eight bank
+instances, gives 99.4% and 97.7%. The merge of a flush two cycles ahead into a
+lookup's set state is reached by the flush under a stream of lookups in the
+``broadcast`` run. The points left are the saturation of a bank's parity error
+counter, the ring node's byte count after a third byte, which only a frame
+longer than three bytes reaches, a hub sync that cannot be pushed at once when
+an epoch closes, the default arm of the epoch unit's state case, and else arms
+of registers that a clock gate loads only when one of their conditions holds.
+CI runs the coverage check of both levels on every landing.
+
+At the top the bench catches 26 of 30 mutants drawn over all modules, the
+least that the check accepts, and all 20 in control logic. The command set the
+mutant of bank 4's launch data aside as unused and drew another. On a loaded
+machine its analysis may not finish, and the count is then 25. None of these
+five mutants changes what the ports show against the interface document:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - bit 7 of bank 4's request register in the steering stuck at 1
+     - the bit is ``ASID[0]``, which the bank only returns in a response that
+       is not an eviction, and the top reads no ASID bits of such a response
+   * - read enable pin of one register file stuck at 1
+     - the macro's read clock is gated by the same enable, so the pin is
+       sampled only when it is high anyway, outside test mode
+   * - one position constant of the bitmap correction of one way
+     - it breaks the correction of one data bit other than bit 0, and INJECT
+       flips only bitmap bits 0 and 1
+   * - reset value of a bank's settle counter
+     - the core-running flag still stays low for at least nine core cycles,
+       longer than one ring cycle, so every core reset still resets the ring
+       side of the copy-back crossing, for one ring cycle instead of two
+   * - second stage of a copy-back request synchronizer inverted
+     - only the first copy after a reset comes one handshake later, within the
+       few ring cycles that the interface document allows
+
+In the bank's check the bench catches 29 of 30 and 18 of 20, against 26 and
+14. Its survivors are of the same kind: ``ASID`` bit 1 of the bank's stage 5,
+which reaches only the ASID field of a response that is not an eviction; the
+response valid stuck at 1, because the top times lookup results by the
+requests that it sent and the bank holds its last response, so a held answer
+can only end the flush bit of STATUS a few cycles early; and the ring node's
+first-byte decode while the ring is idle, whose capture the real first byte
+overwrites. CI runs the mutation check of both levels.
 
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as

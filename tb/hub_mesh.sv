@@ -59,6 +59,7 @@ package hub_mesh_pkg;
     longint ready_cycle;
     bit held;
     bit survives_reset;
+    longint sent_cycle;
     op_rec request;
     inv_rec invalidation;
     sync_req sync;
@@ -394,15 +395,10 @@ package hub_mesh_pkg;
       end
     endfunction
 
-    // Whether an agent has a request older than a message still on its way into the hub
+    // Whether an agent has an older request still waiting in the mesh stop
     function bit request_ahead(int p, ingress_msg m);
       foreach (request_queue[p].items[i]) begin
         if (request_queue[p].items[i].agent == m.agent && request_queue[p].items[i].arrival < m.arrival) begin
-          return 1;
-        end
-      end
-      foreach (model.sent[p].items[i]) begin
-        if (model.sent[p].items[i].agent == m.agent) begin
           return 1;
         end
       end
@@ -420,8 +416,8 @@ package hub_mesh_pkg;
     endfunction
 
     // Oldest acknowledgment whose agent has nothing held ahead of it. A restart
-    // acknowledgment also waits until the agent's older requests have left the hub's
-    // request buffer, so that the hub drops every one of them.
+    // acknowledgment also waits for the agent's older requests in the mesh stop, so
+    // that the port register sees the agent's messages in the agent's order.
     function ingress_msg next_ack(int p);
       bit blocked[64];
       foreach (ack_queue[p].items[i]) begin
@@ -494,6 +490,7 @@ package hub_mesh_pkg;
           end
         end
         if (m != null) begin
+          m.sent_cycle = now;
           out_req_valid[p] = 1;
           out_req_data[p] = m.data;
         end
@@ -561,6 +558,7 @@ package hub_mesh_pkg;
     longint    reset_cycle;
     bit        reset_checked;
     ingress_msg last_message;
+    ingress_msg last_answer [AGENTS];
 
     // Counts
     longint    walks_installed [AGENTS];
@@ -686,6 +684,25 @@ package hub_mesh_pkg;
       void'(enqueue(f.agent, ingress_word(OP_FILL, f.agent, f.vmid, f.asid, f.page, f.tag), 0, f.request));
     endfunction
 
+    // Send a fill report now, even before the agent's restart answer. The hub must drop
+    // such a copy, and the agent reports the fill again, with a new tag, once it answers.
+    function op_rec send_early(fill_rec f);
+      op_rec r;
+      r = new_request(f.agent, OP_FILL, f.vmid, f.asid, f.page, f.tag);
+      void'(enqueue(f.agent, ingress_word(OP_FILL, f.agent, f.vmid, f.asid, f.page, f.tag), 0, r));
+      return r;
+    endfunction
+
+    // Send an invalidation now, even before the agent's restart answer. The hub must drop
+    // that copy, and the agent sends the invalidation again once it answers.
+    function op_rec send_invalidation_early(int a, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
+      op_rec r;
+      void'(send_invalidation(a, op, vmid, asid, page));
+      r = new_request(a, op, vmid, asid, page, 8'h00);
+      push_message(make_message(home(a), a, ingress_word(op, a, vmid, asid, page, 8'h00), 0, r));
+      return r;
+    endfunction
+
     // Send an invalidation as a requester, after changing its page tables
     function op_rec send_invalidation(int a, bit [3:0] op, bit [15:0] vmid, bit [15:0] asid, bit [35:0] page);
       inv_rec v;
@@ -787,8 +804,10 @@ package hub_mesh_pkg;
       table_of_agent = installed[a];
       table_of_agent.clear();
       foreach (fills[a].items[i]) begin
-        if (fills[a].items[i].walking) begin
-          fills[a].items[i].walking = 0;
+        fill_rec f;
+        f = fills[a].items[i];
+        if (f.walking) begin
+          f.walking = 0;
           cancels++;
         end
       end
@@ -1112,7 +1131,7 @@ package hub_mesh_pkg;
     function void answer_restart(int a);
       answered[a] = 1;
       restart_answers[a]++;
-      void'(enqueue(a, ingress_word(OP_RESTART_ACK, a, 0, 0, 0, owed_generation[a]), 1, null));
+      last_answer[a] = enqueue(a, ingress_word(OP_RESTART_ACK, a, 0, 0, 0, owed_generation[a]), 1, null);
       while (deferred[a].size() > 0) begin
         push_message(deferred[a].pop());
       end
@@ -1135,6 +1154,7 @@ package hub_mesh_pkg;
       for (int a = 0; a < AGENTS; a++) begin
         answered[a] = 0;
         restart_owed[a] = 0;
+        last_answer[a] = null;
         for (int p = 0; p < PORTS; p++) begin
           seen_restart[a][p] = 0;
           awaiting_restart[a][p] = 1;

@@ -654,13 +654,22 @@ package hub_ref_pkg;
       end
     endfunction
 
-    // A request leaves the mesh stop
+    // A request leaves the mesh stop. Whether the hub must drop it is decided here,
+    // as it passes the ingress port register, in the agent's own order.
     function void on_sent(int p, op_rec r);
       r.serial = serial++;
       r.port = p;
       r.sent_cycle = now;
       r.bank = bank_of(r.vmid, r.asid);
       r.set = set_of(r.vmid, r.asid);
+      r.drop_reason = "";
+      if (r.agent >= AGENTS) begin
+        r.drop_reason = "agent above 55";
+      end else if (r.agent / 14 != p) begin
+        r.drop_reason = "not the agent's home port";
+      end else if (!restarted[r.agent]) begin
+        r.drop_reason = "sent before the agent's restart acknowledgment";
+      end
       sent[p].push(r);
     endfunction
 
@@ -679,11 +688,9 @@ package hub_ref_pkg;
       r.set = set_of(r.vmid, r.asid);
 
       // Requests of an unknown agent, from a foreign port or before the restart leave nothing
-      if (r.agent >= AGENTS || r.agent / 14 != p || !restarted[r.agent]) begin
+      if (r.drop_reason != "") begin
         r.dropped = 1;
         r.inv_done = 1;
-        r.drop_reason = r.agent >= AGENTS ? "agent above 55" : r.agent / 14 != p ? "not the agent's home port" :
-                        "before the agent's restart acknowledgment";
         dropped_requests++;
         dropped[p].push(r);
         note($sformatf("port %0d drops %s of agent %0d: %s", p, op_name(r.op), r.agent, r.drop_reason));

@@ -112,6 +112,7 @@ module hub_tb;
   localparam int TRAFFIC_MIXED = 4;
   localparam int TRAFFIC_WALKERS = 5;
   localparam int TRAFFIC_SWEEP = 6;
+  localparam int TRAFFIC_LOOKUPS = 7;
   int         traffic_kind;
   bit [3:0]   traffic_op = OP_INV_PAGE;
   int         traffic_count [PORTS];
@@ -607,6 +608,7 @@ module hub_tb;
       TRAFFIC_MIXED: traffic_mixed();
       TRAFFIC_WALKERS: traffic_walkers();
       TRAFFIC_SWEEP: traffic_sweep();
+      TRAFFIC_LOOKUPS: traffic_lookups();
       default: ;
     endcase
   endfunction
@@ -639,6 +641,16 @@ module hub_tb;
         int choice;
         choice = filled_contexts[p][random_below(filled_contexts[p].size())];
         void'(invalidate_at(port_agent(p), traffic_op, choice >> 16, (choice >> 8) & 255, choice & 255, random_below(8)));
+      end
+    end
+  endfunction
+
+  // Invalidations by page of contexts that no agent reported, all in bank 0, so that
+  // the bank takes one lookup in every cycle
+  function automatic void traffic_lookups();
+    for (int p = 0; p < PORTS; p++) begin
+      while (mesh.request_queue[p].size() < 4) begin
+        void'(invalidate_at(port_agent(p), OP_INV_PAGE, 0, random_below(SETS), 40 + random_below(8), 0));
       end
     end
   endfunction
@@ -1279,6 +1291,35 @@ module hub_tb;
     wait_quiet(300, 4000);
     settle_shadow();
     expect_targets(1, OP_INV_PAGE, 3, 12, 2, 0, agent_bits(22), "by page after setting FILTER again");
+
+    // Flush under a stream of lookups, so that lookups reach bank 0 one, two and three
+    // cycles behind the flush. The contexts are in no entry, so each lookup sends
+    // nothing before the flush and a broadcast after it.
+    $display("cycle %0d: flush under a stream of lookups", cycle);
+    begin
+      longint start_dispatched;
+      start_dispatched = model.dispatched_total;
+      traffic_kind = TRAFFIC_LOOKUPS;
+      wait_cycles(100);
+      model.mode_uncertain = 1;
+      ring_write(0, 8'h01, 8'h03);
+      wait_cycles(40);
+      traffic_kind = TRAFFIC_NONE;
+      wait_cycles(20);
+      model.flush();
+      model.mode_uncertain = 0;
+      wait_quiet(20, 4000);
+      $display("cycle %0d: %0d lookups around the flush", cycle, model.dispatched_total - start_dispatched);
+      if (model.dispatched_total - start_dispatched < 150) begin
+        fail($sformatf("only %0d lookups reached the hub around the flush", model.dispatched_total - start_dispatched));
+      end
+      ring_expect(0, 8'h04, 8'h01, 8'h03, "STATUS after a flush under lookups");
+      expect_targets(1, OP_INV_PAGE, 3, 12, 2, 0, ALL_AGENTS, "by page after a flush under lookups");
+      for (int p = 0; p < PORTS; p++) begin
+        void'(pool.send_sync(14 * p + 2));
+      end
+      wait_quiet(20, 4000);
+    end
   endtask
 
   // A sync in the tracker that still waits for an agent
@@ -1303,6 +1344,187 @@ module hub_tb;
     return null;
   endfunction
 
+  // The restart rules, each on its own agent, on one core reset in broadcast mode:
+  // agent 3 keeps a translation and sees nothing of the hub until the end, agent 4
+  // reports a fill before any restart reaches it, agent 5 repeats a report lost in the
+  // reset before it answers, and agent 6 reports a fill that waits in the request
+  // buffer behind a blocked sync while its restart acknowledgment passes, and sends an
+  // invalidation before its answer
+  task automatic restart_rules();
+    bit [31:0] kept_context;
+    fill_rec unanswered_fill;
+    fill_rec lost_fill;
+    fill_rec buffered_fill;
+    op_rec unanswered_copy;
+    op_rec early_repeat;
+    op_rec buffered_copy;
+    op_rec early_invalidation;
+    bit [31:0] walked_context;
+    fill_rec walked_fill;
+    sync_req unanswered_sync;
+    sync_req waiting_syncs[$];
+    sync_req blocked_sync;
+    int requesters [12] = '{8, 9, 15, 16, 17, 18, 29, 30, 31, 43, 44, 45};
+    longint gap;
+    int waited;
+    $display("cycle %0d: restart rules", cycle);
+
+    // Install a translation at agent 3, then hold its deliveries and agent 4's
+    kept_context = context_at(2, 70, 0);
+    void'(fill_at(3, 2, 70, 0, 0));
+    wait_quiet(20, 2000);
+    if (pool.holders_of(kept_context[31:16], kept_context[15:0]) != 1) begin
+      fail("agent 3 did not install the translation of bank 2 set 70");
+    end
+    pool.hold_delivery[3] = 1;
+    pool.hold_delivery[4] = 1;
+
+    // Let agent 5 answer first among port 0's agents, and agent 6 long after the others
+    for (int a = 0; a < 14; a++) begin
+      pool.restart_delay[a] = 30;
+    end
+    pool.restart_delay[5] = 2;
+    pool.restart_delay[6] = 600;
+
+    // Lose agent 5's report in the reset, and hold port 1's restart
+    lost_fill = fill_at(5, 2, 71, 0, 0);
+    for (int c = 0; c < 100 && lost_fill.request.sent_cycle == 0; c++) begin
+      @(step_done);
+    end
+    mesh.inv_hold[1] = 1;
+    assert_core_reset(6);
+
+    // Report a fill from agent 4 before any restart reaches it
+    for (int c = 0; c < 40 && !mesh.hub_ready[0]; c++) begin
+      @(step_done);
+    end
+    unanswered_fill = fill_at(4, 2, 72, 0, 0);
+    unanswered_copy = pool.send_early(unanswered_fill);
+
+    // Repeat agent 5's report as soon as port 0's restart reaches it
+    for (int c = 0; c < 200 && !pool.seen_restart[5][0]; c++) begin
+      @(step_done);
+    end
+    if (!pool.seen_restart[5][0]) begin
+      fail("agent 5 did not receive the restart of port 0");
+    end
+    early_repeat = pool.send_early(lost_fill);
+    wait_cycles(40);
+    if (!unanswered_copy.dropped || !early_repeat.dropped) begin
+      fail("the hub took a fill report sent before the agent answered the restart");
+    end
+
+    // Release port 1's restart, so that agent 5 answers and reports again right behind
+    // its answer
+    mesh.inv_hold[1] = 0;
+    for (int c = 0; c < 200 && (pool.last_answer[5] == null || lost_fill.request.sent_cycle == 0 ||
+                                 lost_fill.request.sent_cycle < pool.last_answer[5].sent_cycle); c++) begin
+      @(step_done);
+    end
+    gap = lost_fill.request.sent_cycle - pool.last_answer[5].sent_cycle;
+    $display("cycle %0d: agent 5 reported again %0d cycle after its restart acknowledgment", cycle, gap);
+    if (gap != 1) begin
+      fail($sformatf("agent 5 reported again %0d cycles after its restart acknowledgment, not in the next cycle", gap));
+    end
+
+    // Fill the tracker with twelve syncs that wait for agents 3, 4 and 6, and block
+    // port 0's request buffer with agent 7's sync; agent 20 walks meanwhile
+    for (int c = 0; c < 400; c++) begin
+      bit others;
+      others = 1;
+      for (int a = 0; a < AGENTS; a++) begin
+        if (a != 3 && a != 4 && a != 6 && !pool.answered[a]) begin
+          others = 0;
+        end
+      end
+      if (others) begin
+        break;
+      end
+      @(step_done);
+    end
+    walked_context = context_at(2, 74, 0);
+    walked_fill = fill_at(20, 2, 74, 0, 4);
+    foreach (requesters[i]) begin
+      waiting_syncs.push_back(pool.send_sync(requesters[i]));
+    end
+    waited = 0;
+    foreach (waiting_syncs[i]) begin
+      while (waiting_syncs[i].request.sync == null && waited < 400) begin
+        @(step_done);
+        waited++;
+      end
+    end
+    wait_cycles(40);
+    ring_expect(0, 8'h06, 8'd12, 8'hff, "TRACKER with twelve syncs waiting for agents 3, 4 and 6");
+    blocked_sync = pool.send_sync(7);
+    wait_cycles(20);
+    buffered_fill = fill_at(6, 2, 73, 0, 0);
+    buffered_copy = pool.send_early(buffered_fill);
+
+    // Invalidate agent 20's new translation from agent 6 and send agent 6's sync, both
+    // before its answer; agent 6 repeats them after it
+    early_invalidation = pool.send_invalidation_early(6, OP_INV_PAGE, walked_context[31:16], walked_context[15:0], 36'd4);
+    unanswered_sync = pool.send_sync(6);
+    for (int c = 0; c < 40 && (buffered_copy.sent_cycle == 0 || early_invalidation.sent_cycle == 0); c++) begin
+      @(step_done);
+    end
+    if (blocked_sync.request.sent_cycle == 0 || buffered_copy.sent_cycle == 0 || early_invalidation.sent_cycle == 0 ||
+        pool.answered[6]) begin
+      fail("agent 6's fill report and invalidation did not follow agent 7's sync into the hub before agent 6 answered");
+    end
+
+    // Wait for agent 6's answer while the sync still blocks the buffer
+    waited = 0;
+    while ((pool.last_answer[6] == null || pool.last_answer[6].sent_cycle < buffered_copy.sent_cycle) && waited < 1000) begin
+      @(step_done);
+      waited++;
+    end
+    foreach (waiting_syncs[i]) begin
+      if (waiting_syncs[i].done) begin
+        fail("a sync completed before agents 3 and 4 received the restart");
+      end
+    end
+
+    // Release agents 4 and 3; no sync may complete before agent 3 has dropped its translation
+    pool.hold_delivery[4] = 0;
+    wait_cycles(100);
+    foreach (waiting_syncs[i]) begin
+      if (waiting_syncs[i].done) begin
+        fail("a sync completed before agent 3 received the restart");
+      end
+    end
+    pool.hold_delivery[3] = 0;
+    foreach (waiting_syncs[i]) begin
+      wait_sync(waiting_syncs[i], 4000);
+    end
+    wait_sync(blocked_sync, 4000);
+    wait_sync(unanswered_sync, 4000);
+    if (pool.holders_of(kept_context[31:16], kept_context[15:0]) != 0) begin
+      fail("agent 3 kept the translation of bank 2 set 70 over the restart");
+    end
+    wait_quiet(50, 8000);
+
+    // Check that every early copy was dropped and every repeat acknowledged
+    if (!buffered_copy.dropped || buffered_copy.cpl_done) begin
+      fail("the hub took agent 6's fill report, which passed the port register before its restart acknowledgment");
+    end
+    if (unanswered_copy.cpl_done || early_repeat.cpl_done) begin
+      fail("the hub answered a fill report sent before the agent answered the restart");
+    end
+    if (!early_invalidation.dropped || early_invalidation.message_seen) begin
+      fail("the hub took agent 6's invalidation sent before its restart acknowledgment");
+    end
+    if (walked_fill.request.cpl_cycle == 0 || walked_fill.walk_start > early_invalidation.sent_cycle) begin
+      fail("agent 20 did not walk before agent 6 sent its invalidation");
+    end
+    if (!unanswered_fill.retired || !lost_fill.retired || !buffered_fill.retired) begin
+      fail("agents 4, 5 and 6 did not walk after their repeated fill reports");
+    end
+    for (int a = 0; a < 14; a++) begin
+      pool.restart_delay[a] = 2;
+    end
+  endtask
+
   task automatic test_core_reset();
     bit [7:0] value;
     bit [7:0] first_generation;
@@ -1312,6 +1534,8 @@ module hub_tb;
     ingress_msg stale_sync;
     ingress_msg stale_restart;
     ingress_msg stale_ack;
+    fill_rec stale_report;
+    op_rec stale_copy;
     fill_rec acked_fill;
     op_rec lost_invalidation;
     sync_req lost_sync;
@@ -1493,6 +1717,10 @@ module hub_tb;
       stale_ack.data[13:10] = 4'(new_id);
       stale_ack.held = 0;
       stale_restart.held = 0;
+
+      // A fill report right behind the old acknowledgment must still be dropped
+      stale_report = fill_at(23, 4, 51, 3, 5);
+      stale_copy = pool.send_early(stale_report);
     end else begin
       fail("no sync waited for agent 23 after the second reset");
       if (stale_ack != null) begin
@@ -1508,6 +1736,21 @@ module hub_tb;
     end
     wait_quiet(50, 8000);
     pool.restart_delay[23] = 2;
+    if (stale_copy != null) begin
+      if (stale_copy.sent_cycle == 0 || pool.last_answer[23] == null ||
+          pool.last_answer[23].sent_cycle <= stale_copy.sent_cycle) begin
+        fail("the fill report of agent 23 did not reach the hub between its old and its current restart acknowledgment");
+      end
+      if (!stale_copy.dropped || stale_copy.cpl_done) begin
+        fail("the hub took a fill report that came after a restart acknowledgment of the previous generation");
+      end
+      if (!stale_report.retired) begin
+        fail("agent 23 did not walk after its repeated fill report");
+      end
+    end
+
+    // The restart rules on one more core reset
+    restart_rules();
 
     // Filtering again with the traffic
     leave_broadcast(0);
@@ -1675,6 +1918,12 @@ module hub_tb;
     wait_cycles(60);
     ring_expect(3, 8'h03, 8'h01, 8'hff, "CORRECTED of bank 2 with counting on");
   endtask
+
+  // The set of each group of four that takes its parity error last, at a place that
+  // turns with the group
+  function automatic bit clean_set(int set);
+    return set % 4 == (set / 4) % 4;
+  endfunction
 
   task automatic test_errors();
     bit [7:0] value;
@@ -1875,7 +2124,11 @@ module hub_tb;
     wait_quiet(300, 4000);
     settle_shadow();
 
-    // A tag parity error in every set of every bank, each counted once however often it is seen
+    // A tag parity error in every set of every bank, each counted once however often it
+    // is seen. Three sets of every group of four, which share one clock gate for their
+    // state, take theirs first. The fourth, a different one in each group, stays clean
+    // until the end: its lookups must stay exact while its neighbours are poisoned, and
+    // writing it again between the rounds must not clear their poisoned ways.
     $display("cycle %0d: tag parity in every set", cycle);
     begin
       bit [7:0] parity_before [BANKS];
@@ -1883,9 +2136,11 @@ module hub_tb;
         ring_read(1 + b, 8'h05, parity_before[b]);
       end
       for (int set = 0; set < SETS; set++) begin
-        ring_write(15, 8'h02, 8'(INJECT_PARITY));
-        for (int b = 0; b < BANKS; b++) begin
-          model.inject_pending[b] |= INJECT_PARITY;
+        if (!clean_set(set)) begin
+          ring_write(15, 8'h02, 8'(INJECT_PARITY));
+          for (int b = 0; b < BANKS; b++) begin
+            model.inject_pending[b] |= INJECT_PARITY;
+          end
         end
         for (int b = 0; b < BANKS; b++) begin
           void'(fill_at(14 * (b % PORTS) + 8 + b / PORTS, b, set, 20, 0));
@@ -1901,6 +2156,38 @@ module hub_tb;
             wait_quiet(2, 4000);
           end
         end
+        if (round == 0) begin
+          for (int set = 0; set < SETS; set++) begin
+            if (clean_set(set)) begin
+              for (int b = 0; b < BANKS; b++) begin
+                void'(fill_at(14 * (b % PORTS) + 11, b, set, 20, 0));
+              end
+            end
+          end
+        end
+        wait_quiet(2, 4000);
+      end
+
+      // Give the fourth set its parity error too, on a second context
+      for (int set = 0; set < SETS; set++) begin
+        if (clean_set(set)) begin
+          ring_write(15, 8'h02, 8'(INJECT_PARITY));
+          for (int b = 0; b < BANKS; b++) begin
+            model.inject_pending[b] |= INJECT_PARITY;
+            void'(fill_at(14 * (b % PORTS) + 8 + b / PORTS, b, set, 21, 0));
+          end
+          wait_quiet(2, 1000);
+        end
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int set = 0; set < SETS; set++) begin
+          if (clean_set(set)) begin
+            for (int b = 0; b < BANKS; b++) begin
+              void'(invalidate_at(14 * (b % PORTS) + 10, OP_INV_PAGE, b, set, 21, 0));
+            end
+          end
+        end
+        wait_quiet(2, 4000);
       end
       for (int p = 0; p < PORTS; p++) begin
         void'(pool.send_sync(14 * p + 10));
