@@ -66,6 +66,12 @@ export MACRO_ROWS_HALO_X  = 5.0
 export MACRO_ROWS_HALO_Y  = 1.0
 export MACRO_PLACE_HALO   = 5 1
 export PDN_TCL            = $(PROJECT_ROOT)/flow/scripts/hub_pdn.tcl
+# M8 lands on the banks' M5 pins once a pitch. Half the top's drop lay on
+# those pins, which carry a bank's current from the nearest landings to the
+# pin's middle (run hub-ir-split-1): at 10 um the top dropped 2.0034% on
+# VDD (run hub-signoff-3). Each landing is a stack of vias through M6 and
+# M7, which carry the bank buses only in the spine and the west strip.
+export HUB_M8_PITCH       = 8.0
 export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/scripts/hub_pdn_post.tcl
 # Each spine strap is joined to one rail of its net in four, so every rail
 # is fed every 21.6 um.
@@ -113,6 +119,13 @@ export HUB_SDC_FILE           = $(PROJECT_ROOT)/constraints/hub.sdc
 export BANK_CLOCK_PIN         = core_clk
 export BANK_SLOW_VIEW         = $(BANK_VIEWS)/bank_slow.lib
 export HUB_BANK_BALANCE       = 30
+# One buffer before each bank's clock pin, placed beside the pin after the
+# tree is built. The builder leaves the banks' registers 14 to 23 ps before
+# the top's on placement estimates, and the routed wires add about 37 ps to
+# the top's leaves that the estimates do not see: flat skew came to 103.3 ps
+# at SS (run hub-signoff-3), and 82.5 ps with such a buffer added on the
+# routed database (layout hub-route-7).
+export HUB_BANK_CLOCK_BUFFER  = BUFx2_ASAP7_75t_L
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold uncertainty of the response stations after the tree, in ps: the SDC's

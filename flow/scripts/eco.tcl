@@ -63,21 +63,49 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 # Mend the slews that the routed wires left over their limits
 # A buffer that drives a pin over its limit is swapped for the strongest
 # buffer of its threshold. Such pins sat at the far end of spine wires of
-# about 110 um between two repeaters (run hub-signoff-3). repair_design on the
-# routed database buffered some 3,300 nets instead, and the hold repair that
-# followed took 5,800 buffers that the router could not wire.
+# about 110 um between two repeaters (run hub-signoff-3). A scan flop is swapped
+# for the three-times flop, which still fits the stations' register pitch:
+# the response stations' flops drove their first repeaters up to 0.356 ns
+# (layout hub-route-8). repair_design on the routed database buffered some
+# 3,300 nets instead, and the hold repair that followed took 5,800 buffers
+# that the router could not wire.
+proc stronger_master {master} {
+  if {[regexp {^BUFx[0-9a-z]+(_ASAP7_75t_[A-Z]+)$} $master -> suffix]} {
+    set stronger BUFx16f$suffix
+  } elseif {[regexp {^SDFHx[12](_ASAP7_75t_[A-Z]+)$} $master -> suffix]} {
+    set stronger SDFHx3$suffix
+  } elseif {[regexp {^SDFHx3(_ASAP7_75t_[A-Z]+)$} $master -> suffix]} {
+    set stronger SDFHx4$suffix
+  } elseif {[regexp {^INVx(p33|p67|1|2|3)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+    set stronger INVx4$suffix
+  } else {
+    return ""
+  }
+  return $stronger
+}
+
+# Step a driver up once a round, while its pin stays over the limit
 set mended 0
-foreach pin [slew_violators] {
-  set net [get_nets -of_objects [get_pins $pin]]
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [get_cells -of_objects $driver]
-    set master [get_property $inst ref_name]
-    if {[regexp {^BUFx[0-9a-z]+(_ASAP7_75t_[A-Z]+)$} $master -> suffix] && $master ne "BUFx16f$suffix"} {
-      replace_cell $inst BUFx16f$suffix
-      incr mended
-      puts "eco: [get_full_name $inst] from $master to BUFx16f$suffix for the slew at $pin"
-    } else {
-      puts "eco: [get_full_name $inst] ($master) drives $pin over its slew limit and is left as it is"
+for {set round 1} {$round <= 2} {incr round} {
+  set stepped {}
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {[dict exists $stepped $name]} {
+        continue
+      }
+      dict set stepped $name 1
+      set master [get_property $inst ref_name]
+      set stronger [stronger_master $master]
+      if {$stronger ne ""} {
+        replace_cell $inst $stronger
+        incr mended
+        puts "eco: round $round, $name from $master to $stronger for the slew at $pin"
+      } else {
+        puts "eco: round $round, $name ($master) drives $pin over its slew limit and is left as it is"
+      }
     }
   }
 }

@@ -55,6 +55,35 @@ proc hub_view_latency {view pin slew} {
   return [expr {$total / 2}]
 }
 
+# Delay each bank's clock by one buffer at its pin
+# The builder balances a bank's pin with its own tree's insertion from the
+# view, on placement estimates, and leaves the banks' registers before the
+# top's. The buffer stands just outside the bank's spine edge, under the pin,
+# and its net joins the trunk's routing rule below.
+if {[info exists ::env(HUB_BANK_CLOCK_BUFFER)] && $::env(HUB_BANK_CLOCK_BUFFER) ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [$inst findITerm $::env(BANK_CLOCK_PIN)]
+    set pin_box [$pin getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+    if {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMax] / double($units) + 0.5}]
+    } else {
+      set y [expr {[$box yMin] / double($units) - 1.0}]
+    }
+    set buffer [insert_buffer -buffer_cell $::env(HUB_BANK_CLOCK_BUFFER) \
+      -load_pins [get_pins $name/$::env(BANK_CLOCK_PIN)] -location [list $x $y] \
+      -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
+    puts "cts: [get_full_name $buffer] ($::env(HUB_BANK_CLOCK_BUFFER)) before $name/$::env(BANK_CLOCK_PIN) at [format {%.2f %.2f} $x $y]"
+  }
+  estimate_parasitics -placement
+}
+
 # Report the tree at the slow corner, the banks' own trees included
 report_clock_latency -clock core_clk -scenes slow -include_internal_latency -digits 1
 report_clock_skew -clock core_clk -scenes slow -digits 1
