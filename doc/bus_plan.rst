@@ -79,10 +79,10 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of
-layout hub-route-6 (run hub-signoff-3) with bank-signoff-4, with the top's
-SPEF of 04:38:42 Monday December 21, 2026 and the bank's of 03:38:50 Monday
-December 21, 2026. Paths through the register files rest on their typical-only
-timing view, so their figures are estimates.
+layout hub-route-8 (commit 14ff67d) with the bank of run bank-signoff-4, with
+the top's SPEF of 08:31:48 Monday December 21, 2026 and the bank's of 03:38:50
+Monday December 21, 2026. Paths through the register files rest on their
+typical-only timing view, so their figures are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -93,45 +93,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 458.8
-     - 511.1
-     - 215.9
-     - 490.2
+     - 446.5
+     - 556.2
+     - 436.9
+     - 436.6
    * - 1
-     - 377.6
-     - 513.3
-     - 283.2
-     - 284.1
+     - 395.6
+     - 578.2
+     - 435.0
+     - 344.2
    * - 2
-     - 322.3
-     - 558.1
-     - 405.1
-     - 198.5
+     - 304.1
+     - 591.3
+     - 391.8
+     - 144.6
    * - 3
-     - 242.3
-     - 500.1
-     - 418.0
-     - 164.1
+     - 274.0
+     - 528.2
+     - 426.8
+     - 209.1
    * - 4
-     - 381.3
-     - 527.2
-     - 234.4
-     - 352.3
+     - 383.8
+     - 583.9
+     - 467.5
+     - 422.5
    * - 5
-     - 373.1
-     - 517.1
-     - 319.2
-     - 183.8
+     - 414.2
+     - 596.2
+     - 386.2
+     - 140.0
    * - 6
-     - 328.5
-     - 566.7
-     - 411.9
-     - 276.4
+     - 301.9
+     - 617.0
+     - 430.4
+     - 218.1
    * - 7
-     - 246.2
-     - 496.8
-     - 416.5
-     - 226.8
+     - 273.2
+     - 532.6
+     - 429.5
+     - 210.0
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -142,45 +142,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 25.1
-     - 81.5
-     - 24.6
-     - 41.8
+     - 37.0
+     - 52.9
+     - 77.1
+     - 27.4
    * - 1
-     - 66.3
-     - 74.3
-     - 47.5
-     - 65.7
+     - 60.6
+     - 29.4
+     - 76.9
+     - 58.8
    * - 2
-     - 125.3
-     - 47.9
-     - 64.5
-     - 28.9
+     - 98.9
+     - 40.0
+     - 70.4
+     - 29.9
    * - 3
-     - 154.1
-     - 75.4
-     - 73.9
-     - 21.1
+     - 140.3
+     - 52.1
+     - 87.3
+     - 23.5
    * - 4
-     - 38.1
-     - 87.1
-     - 25.5
-     - 53.1
+     - 32.5
+     - 52.5
+     - 72.7
+     - 31.4
    * - 5
-     - 86.8
-     - 75.2
-     - 48.0
-     - 58.9
+     - 48.1
+     - 28.2
+     - 84.4
+     - 51.2
    * - 6
-     - 118.3
-     - 46.3
-     - 63.3
-     - 26.5
+     - 83.4
+     - 38.2
+     - 70.8
+     - 30.2
    * - 7
-     - 160.6
-     - 71.3
-     - 73.6
-     - 26.7
+     - 129.2
+     - 55.4
+     - 88.8
+     - 23.2
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -193,123 +193,123 @@ timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 343.4
+     - 287.0
      - 700.0
      - 5
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 57.1
+     - 31.1
      - 0.0
-     - 7
+     - 3
      - kept
    * - ``req_data``
      - max, SS
-     - 219.4
+     - 185.4
      - 700.0
-     - 7
+     - 3
      - kept
    * - ``req_data``
      - min, FF
-     - 37.9
+     - 22.0
      - 0.0
-     - 6
+     - 5
      - kept
    * - ``req_valid``
      - max, SS
-     - 215.5
+     - 162.8
      - 700.0
+     - 3
+     - kept
+   * - ``req_valid``
+     - min, FF
+     - 36.5
+     - 0.0
+     - 2
+     - kept
+   * - ``ring_in_data``
+     - max, SS
+     - 474.6
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_data``
+     - min, FF
+     - 61.6
+     - 0.0
+     - 0
+     - kept
+   * - ``ring_in_valid``
+     - max, SS
+     - 379.0
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_valid``
+     - min, FF
+     - 66.6
+     - 0.0
+     - 7
+     - kept
+   * - ``ring_out_data``
+     - max, SS
+     - 4548.6
+     - 5500.0
+     - 7
+     - kept
+   * - ``ring_out_data``
+     - min, FF
+     - 64.1
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_out_valid``
+     - max, SS
+     - 4538.4
+     - 5500.0
+     - 7
+     - kept
+   * - ``ring_out_valid``
+     - min, FF
+     - 63.5
+     - 0.0
      - 1
      - kept
-   * - ``req_valid``
-     - min, FF
-     - 70.7
-     - 0.0
-     - 3
-     - kept
-   * - ``ring_in_data``
-     - max, SS
-     - 398.8
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_data``
-     - min, FF
-     - 63.6
-     - 0.0
-     - 0
-     - kept
-   * - ``ring_in_valid``
-     - max, SS
-     - 331.5
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_valid``
-     - min, FF
-     - 70.6
-     - 0.0
-     - 6
-     - kept
-   * - ``ring_out_data``
-     - max, SS
-     - 4570.4
-     - 5500.0
-     - 7
-     - kept
-   * - ``ring_out_data``
-     - min, FF
-     - 63.8
-     - 0.0
-     - 6
-     - kept
-   * - ``ring_out_valid``
-     - max, SS
-     - 4501.6
-     - 5500.0
-     - 7
-     - kept
-   * - ``ring_out_valid``
-     - min, FF
-     - 62.2
-     - 0.0
-     - 2
-     - kept
    * - ``ring_rst_n``
      - max, SS
-     - 531.8
+     - 608.8
      - 4000.0
      - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 94.0
+     - 129.0
      - 0.0
      - 0
      - kept
    * - ``rsp_data``
      - max, SS
-     - 514.8
+     - 332.2
      - 700.0
-     - 0
+     - 5
      - kept
    * - ``rsp_data``
      - min, FF
-     - 73.6
+     - 85.5
+     - 0.0
+     - 4
+     - kept
+   * - ``rsp_valid``
+     - max, SS
+     - 162.3
+     - 700.0
+     - 6
+     - kept
+   * - ``rsp_valid``
+     - min, FF
+     - 82.7
      - 0.0
      - 2
-     - kept
-   * - ``rsp_valid``
-     - max, SS
-     - 257.4
-     - 700.0
-     - 0
-     - kept
-   * - ``rsp_valid``
-     - min, FF
-     - 28.0
-     - 0.0
-     - 0
      - kept
 
 Every segment meets setup and hold in this run. Every bank port keeps its
