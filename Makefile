@@ -31,7 +31,7 @@ help:
 # Design descriptions for sign-off
 designs: designs/bank.json designs/hub.json
 
-designs/bank.json designs/hub.json: scripts/make_designs.tcl tb/runs.txt $(wildcard rtl/*/*.v)
+designs/bank.json designs/hub.json: scripts/make_designs.tcl tests/cases/runs.txt $(wildcard rtl/*/*.v)
 	tclsh scripts/make_designs.tcl
 
 # Testbench on the RTL

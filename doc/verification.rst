@@ -46,10 +46,14 @@ in the ``workload`` and ``random`` runs.
 Runs
 ----
 
-Each run is one line of ``tb/runs.txt``. ``sh tb/run_bench.sh`` (or ``make bench``)
-builds the bench with Verilator and runs them all. Together they take about 20 s,
-against the 40 s that the sign-off command allows for its twelve runs. Every run
-has a watchdog and ends with ``BENCH PASS``.
+Each run is one line of ``tests/cases/runs.txt``. ``sh tb/run_bench.sh`` (or
+``make bench``) builds the bench with Verilator and runs them all. Together they
+take about 20 s, against the 40 s that the sign-off command allows for its twelve
+runs. Every run has a watchdog and ends with ``BENCH PASS``. You can give the
+script another list in ``BENCH_RUNS``. A list that is missing or holds no run
+fails, and so does a line that names an unknown test. The sign-off command's
+bench check takes the same runs, which ``make designs`` copies from the list
+into ``designs/bank.json`` and ``designs/hub.json``.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,8 @@ set includes [list rtl/common rtl/bank rtl/hub]
 
 # Read the bench runs, one plusargs entry a line
 set runs {}
-set handle [open tb/runs.txt]
+set run_list tests/cases/runs.txt
+set handle [open $run_list]
 foreach line [split [read $handle] \n] {
   set line [string trim $line]
   if {$line ne "" && ![string match #* $line]} {
@@ -23,6 +24,10 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+if {[llength $runs] == 0} {
+  puts stderr "make_designs: no runs in $run_list"
+  exit 1
+}
 
 proc strings {items} {
   json::write array {*}[lmap item $items {json::write string $item}]

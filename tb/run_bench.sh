@@ -1,11 +1,19 @@
 #!/bin/bash
-# Hub testbench: build once, then every run of tb/runs.txt
+# Hub testbench: build once, then every run of the run list
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+runs=${BENCH_RUNS:-tests/cases/runs.txt}
 period_ns=0.909
 mkdir -p "$build"
+
+# Fail on a missing or empty run list, since no runs would end in a pass
+if ! grep -q '^+' "$runs" 2>/dev/null; then
+  echo "no runs in $runs"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # Build with four threads at most
 echo "building the testbench in $build"
@@ -38,7 +46,7 @@ while read -r plusargs; do
   fi
   figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   printf "%-22s %5.2f s  %s %s\n" "$name" "$seconds" "$verdict" "$figures"
-done < tb/runs.txt
+done < "$runs"
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf "all runs took %.1f s\n" "$total"
 echo "$passed passed, $failed failed"

@@ -154,7 +154,7 @@ constraints. It closes with a count of passed and failed steps. Other targets:
 
 | Command | What it does |
 | --- | --- |
-| `make bench` | every testbench run on the RTL (`tb/run_bench.sh`) |
+| `make bench` | every testbench run of `tests/cases/runs.txt` on the RTL (`tb/run_bench.sh`) |
 | `make model` | the two protocol models (outside CI) |
 | `make place-bank`, `make place-hub` | synthesis, floorplan and placement of each level |
 | `make views-bank` | the bank's clock tree, routing, ECO round, GDS and timing views |
@@ -181,7 +181,8 @@ the protocol models.
 | --- | --- |
 | `rtl/` | Verilog of the bank (`rtl/bank`), the top (`rtl/hub`) and the shared wrappers (`rtl/common`) |
 | `models/` | the register file's simulation model |
-| `tb/` | reference model, testbench and its runs, netlist simulations |
+| `tb/` | reference model, testbench and netlist simulations |
+| `tests/` | test inputs that the project writes, in `tests/cases/` (the testbench's run list). Inputs taken from elsewhere belong in `tests/fixtures/`, which holds none yet. |
 | `model/` | protocol models |
 | `constraints/` | timing constraints of both levels, by mode |
 | `flow/` | flow settings and layout scripts |
