@@ -443,7 +443,8 @@ an unknown reset level as asserted. The restart generation (an 8-bit count in th
 top) is held in flops that the core reset does not clear; the ring reset, brought
 into the core domain through a synchronizer, clears it, and it advances when a core
 reset ends. A core reset can be shorter than one ring cycle, so a flag in the core
-domain stays low for 32 core cycles after it and holds the ring side of the
+domain stays low after it (32 core cycles in the top, 16 in each bank, both
+longer than one ring cycle) and holds the ring side of the
 copy-back crossings in reset through a synchronizer; the ring copies of core state
 then read 0 until their first refresh. Every other flop is reset synchronously, because the
 ASAP7 scan flops have no asynchronous reset. The synchronized core reset reaches

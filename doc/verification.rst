@@ -473,32 +473,63 @@ of registers that a clock gate loads only when one of their conditions holds.
 CI runs the coverage check of both levels on every landing.
 
 At the top the bench catches 26 of 30 mutants drawn over all modules, the
-least that the check accepts, and all 20 in control logic. The command set the
-mutant of bank 4's launch data aside as unused and drew another. On a loaded
-machine its analysis may not finish, and the count is then 25. None of these
-five mutants changes what the ports show against the interface document:
+least that the check accepts, and all 20 in control logic (``signoff run
+signoff/hub.toml --only mutants``). The command proved two mutants to change no
+output and drew others in their place: the enable of bank 4's record clock gate
+stuck at 1, and bank 3's uncorrectable event stuck at 1 in the load enable of
+its counters. It also set the mutant of bank 4's launch data aside as an unused
+read and drew another, an AND of bank 7's match of a flush ahead stuck at 1,
+which the ``latency`` run catches. That step is not repeatable: an earlier run
+of the same bench and RTL kept the launch data mutant as a survivor and gave
+25. None of these five mutants changes what the ports and the ring show
+against the interface document and the register map:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
-   * - bit 7 of bank 4's request register in the steering stuck at 1
-     - the bit is ``ASID[0]``, which the bank only returns in a response that
-       is not an eviction, and the top reads no ASID bits of such a response
-   * - read enable pin of one register file stuck at 1
+   * - bit 7 of bank 4's launch data in the steering stuck at 1
+       (``u_steer.g_launch[4].bank_data[7]``)
+     - the bit is ``ASID[0]``. The bank keeps only ``ASID[15:10]`` in its tags
+       and returns the request's ASID only in a response that is not an
+       eviction, and the top writes a response's ASID into the eviction buffer
+       only for an eviction.
+   * - read enable pin of bank 5's tag register file 1 (``u_bank5.u_tag1``)
+       stuck at 1
      - the macro's read clock is gated by the same enable, so the pin is
-       sampled only when it is high anyway, outside test mode
-   * - one position constant of the bitmap correction of one way
-     - it breaks the correction of one data bit other than bit 0, and INJECT
-       flips only bitmap bits 0 and 1
-   * - reset value of a bank's settle counter
-     - the core-running flag still stays low for at least nine core cycles,
-       longer than one ring cycle, so every core reset still resets the ring
-       side of the copy-back crossing, for one ring cycle instead of two
-   * - second stage of a copy-back request synchronizer inverted
-     - only the first copy after a reset comes one handshake later, within the
-       few ring cycles that the interface document allows
+       sampled only when it is high anyway. Only test mode, which forces the
+       gate on, would clock the macro in other cycles.
+   * - bit 1 of the syndrome constant of data bit 27 in the correction of way 3
+       of bank 7, so that 34 becomes 32
+     - a single error in data bit 27 would stay in the bitmap, and one in check
+       bit 5 would flip data bit 27. INJECT flips only bitmap bits 0 and 1, so
+       no port can place either error.
+   * - bit 3 of bank 0's settle counter stuck at 1, so that the count goes from
+       0 to 9
+     - the core-running flag stays low for 8 core cycles after the bank's reset
+       instead of 16, nine or more with the reset itself, which is longer than
+       one ring cycle. Every core reset still resets the ring side of the
+       copy-back crossing, for one ring cycle instead of two, and the bank's
+       ring copies read 0 after a core reset in any case, because the reset
+       clears the counters and INJECT.
+   * - second stage of the request synchronizer of bank 3's copy-back crossing
+       inverted
+     - the acknowledgment comes back as the inverse of the request, so the core
+       side starts the next copy as soon as it has started one, without waiting
+       for the handshake. The ring copies are refreshed more often, not less.
+       In silicon the held word could change while the ring side captures it,
+       which a simulation without delays never shows.
+
+The mutant of the correction needs a bitmap word with one flipped bit at a
+chosen position. The bench could only place it by writing the register file
+model's array directly, and the sign-off command refuses that: its design check
+fails a bench that reaches inside the design (``bench/inside``), and its
+mutation check builds the bench against a flattened copy of the top, in which
+the register file's instance path does not exist. A copy of the bench that
+flipped a bit of ``u_bank0.u_bitmap0`` in this way failed the design check and
+did not build against the flattened top, so the bench keeps to the ports and
+the ring, and this mutant survives.
 
 In the bank's check the bench catches 29 of 30 and 18 of 20, against 26 and
 14. Its survivors are of the same kind: ``ASID`` bit 1 of the bank's stage 5,

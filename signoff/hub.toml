@@ -1,8 +1,11 @@
 # Top level
 include = ["signoff/hub.limits.toml", "signoff/hub.power.toml"]
 design = "designs/hub.json"
-# Give the larger runs of the top three times the default time
-patience = 3
+# Give the larger runs of the top six times the default time
+# At three times, the mutation check's analysis of an unused read in the
+# steering ran out of time on a loaded machine and left the mutant as a
+# survivor; given its time it finishes in seconds and sets the mutant aside.
+patience = 6
 
 [files]
 synth = "build/hub/synth/synth.v"
