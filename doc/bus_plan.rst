@@ -319,5 +319,5 @@ budget.
 
 Bank 7's ring output drives the top's ``ring_out`` port without a register,
 so its outside share is the top's own 4 ns port budget plus the wire across
-the top, which is more than the bank's 4 ns. The path still has about 3 ns
-of slack at the 8 ns ring period, so only the budgets disagree.
+the top. The bank's ring outputs therefore have a budget of 5.5 ns in every
+copy, where its ring inputs have 4 ns (see the budgets document).

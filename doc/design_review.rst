@@ -90,11 +90,13 @@ the covering test or run does not exist yet.
    * - R11
      - A bank fed over its whole M5 pins hid the drop along its straps.
      - medium
-     - The top lands on the bank's M5 straps every 10 um or less, and the bank's
-       own drop analysis is fed at those points. Fed so, the bank dropped 1.80%
-       at its register files, and its straps were widened to 0.312 um.
-     - bank sign-off drop check at the landing points (run bank-ir-1); the
-       top's at its modeled bumps
+     - The top lands on the bank's M5 straps every 8 um or less, and the bank's
+       own drop analysis is fed at those points. Fed at the earlier 10 um
+       points, the bank dropped 1.80% at its register files, and its straps
+       were widened to 0.312 um.
+     - bank sign-off drop check at the 10 um landing points (runs bank-ir-1
+       and bank-signoff-4); the top's at its modeled bumps (layout
+       hub-route-8)
    * - R12
      - Per-port eviction queues reserved at issue pushed the top past its estimate.
      - medium
@@ -207,7 +209,7 @@ the covering test or run does not exist yet.
      - The longest bus segment is about 400 um, not 200 um, so the stated slack was too large.
      - low
      - The specification gives the length and a budget of about 510 ps.
-     - open: bus plan from flat timing
+     - bus plan segment tables from flat timing (layout hub-route-8)
    * - V14
      - The interface did not say that a rewrite within three cycles removes an injected error.
      - low

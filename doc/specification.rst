@@ -399,8 +399,8 @@ synthesis, against about 192,000 in the plan. The clock gates took the
 enables of the gated groups out of their multiplexers, so the top lost about
 700 cells and each bank gained about 170. As placed, with scan, the clock
 trees, repair and hold buffers, a bank holds 14,312 cells (run
-bank-signoff-4) and the top 67,193, of which 20,948 are hold buffers (layout
-hub-route-5).
+bank-signoff-4) and the top 67,831, of which 21,438 are hold buffers (layout
+hub-route-8), 182,327 in all against the plan's 192,000.
 
 Clocks and resets
 -----------------
@@ -435,7 +435,9 @@ top trunk on M6 and M7, at double width and spacing, from the corner to each ban
 clock pin and to the west logic, and 150 ps to the top's local trees and to each
 bank's own tree. Every sink then sees about 450 ps, which leaves about 145 ps of
 margin under the cap. The bank's insertion is written into its timing views, and the
-top's trunk is balanced against it.
+top's trunk is balanced against it. A buffer just outside each bank, before its
+clock pin, makes up for the delay that the routed wires add to the top's own
+leaves, which the tree builder does not see.
 
 Both resets are asserted asynchronously and released through a two-stage reset
 synchronizer in the top. The ring node, the crossings and the synchronizers treat
@@ -596,7 +598,7 @@ Budgets
    * - SRAM clock to output (typical view, 10% derate)
      - about 240 ps, which leaves about 600 ps for the compare stage
    * - static IR drop, each rail, 3 mW per SRAM
-     - bank 1.0%, top 2.0%; the top lands on the bank's M5 straps at a pitch of 10 um or less
+     - bank 1.0%, top 2.0%; the top lands on the bank's M5 straps at a pitch of 8 um or less
    * - Vt
      - LVT first, SLVT on at most 25% of cells
 
