@@ -12,7 +12,8 @@ include scripts/measure.mk
 include tools/sim.mk
 include tb/netlist.mk
 
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT   ?= build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: help designs bench ci signoff
 
@@ -52,7 +53,7 @@ signoff: designs
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
 	done; \
 	for level in bank hub; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT)-$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)-$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)-$$level.log || failed=1; \
