@@ -9,13 +9,17 @@ PICTURE_TOOL ?= openroad
 THREADS      ?= 8
 SYNTH_EFFORT ?= medium
 
+# Threads of synthesis and layout, fixed so that a rebuild repeats the same
+# netlist and layout; THREADS sets those of the checks only
+FLOW_THREADS := 8
+
 # Run synthesis of one level
 # $(1) top module, $(2) output folder, $(3) sources, $(4) black boxes, $(5) constraints
 define run_synthesis
 	mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_BLACKBOX="$(4)" SYNTH_SDC=$(5) \
 	  SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  LIB_DIR=$(ASAP7_LIB_DIR) TECH_LEF=$(ASAP7_TECH_LEF) TMPDIR=/tmp \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-042|ERROR" $(2)/synth.log || true
