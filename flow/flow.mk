@@ -35,7 +35,7 @@ define run_orfs
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
 	  WORK_HOME=$(abspath $(2))/orfs PROJECT_ROOT=$(PROJECT_ROOT) \
 	  SYNTH_NETLIST=$(abspath $(2))/synth/synth.v LEVEL_BUILD=$(abspath $(2)) \
-	  OPENROAD_EXE=$(PNR_TOOL_EXE) NUM_CORES=$(THREADS) \
+	  OPENROAD_EXE=$(PNR_TOOL_EXE) NUM_CORES=$(FLOW_THREADS) \
 	  DONT_USE_CELLS="$(PNR_DONT_USE)" $(3)
 endef
 orfs_results = $(2)/orfs/results/asap7/$(1)/base

@@ -18,13 +18,15 @@ fi
 shift
 
 # Hash the inputs and the command
+# Inputs under the checkout are named relative to it, so that another
+# checkout of the same sources finds its stages up to date.
 for input in $inputs; do
   if [ ! -f "$input" ]; then
     echo "stage.sh: missing input $input" >&2
     exit 2
   fi
 done
-hash=$( { for input in $inputs; do printf '%s ' "$input"; sha256sum < "$input"; done; printf '%s\n' "$*"; } | sha256sum | cut -d' ' -f1)
+hash=$( { for input in $inputs; do printf '%s ' "${input#"$PWD"/}"; sha256sum < "$input"; done; printf '%s\n' "$*"; } | sha256sum | cut -d' ' -f1)
 
 # Skip a stage whose inputs and command are unchanged
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
