@@ -22,28 +22,20 @@ Figures
 
    * - Figure
      - This run
-     - Run hub-signoff-3 (layout hub-route-6)
    * - Setup and hold, every corner and mode
      - 0.0 ps (lockup latches borrow), +12.9 ps
-     - 0.0 ps, +13.2 ps
    * - VDD drop from the modeled bumps (limit 2%)
-     - 1.7687%, 12.4 mV at u_bank3
-     - 2.0034%, 14.0 mV at u_bank3
+     - 1.7687%, 12.4 mV at u_bank3 (2.0034% in run hub-signoff-3)
    * - Power on the workload, TT
      - 201.6 mW (estimate)
-     - about 202 mW (estimate)
    * - Design rules
      - 258 rules, no marker
-     - not reached
    * - Mutants over all modules
      - 25 of 30
-     - not reached
    * - Coverage, lines and branches
-     - 99.66%, 98.56%
      - 99.66%, 98.56%
    * - Cells, synthesized and placed
      - 39,341 and 67,831
-     - 39,349 and 67,193
 
 Mutants
 -------
