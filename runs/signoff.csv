@@ -30,17 +30,17 @@ hub,bench_invals_per_cycle,1
 hub,bench_latency_far_cycles,11
 hub,bench_latency_near_cycles,11
 hub,bench_targets_per_invalidation,9.14
-hub,cell_area_um2,10063
-hub,core_area_um2,89475.6
-hub,die_area_um2,90990.1
-hub,excepted_endpoints,4414
+hub,cell_area_um2,9664.08
+hub,core_area_um2,88957.8
+hub,die_area_um2,90310
+hub,excepted_endpoints,4470
 hub,exceptions,12
-hub,hold_slack_ns,0.009571
+hub,hold_slack_ns,0.012937
 hub,latency_spread_cycles,0
 hub,max_delays_ns,18.909
 hub,period_ns,0.909
-hub,power_mw,501.158
+hub,power_mw,201.601
 hub,setup_slack_ns,0
-hub,synth_cells,40037
-hub,timed_endpoints,57216
-hub,wire_length_um,760291
+hub,synth_cells,39341
+hub,timed_endpoints,57578
+hub,wire_length_um,669280
