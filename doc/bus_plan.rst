@@ -79,10 +79,11 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of
-layout hub-route-8 (commit 14ff67d) with the bank of run bank-signoff-4, with
-the top's SPEF of 08:31:48 Monday December 21, 2026 and the bank's of 03:38:50
-Monday December 21, 2026. Paths through the register files rest on their
-typical-only timing view, so their figures are estimates.
+layout hub-route-8 with the bank of run bank-signoff-4, as run release-1
+judged them (commit 7e357c0), with the top's SPEF of 10:27:42 Monday December
+21, 2026 and the bank's of 10:14:48 Monday December 21, 2026. Paths through
+the register files rest on their typical-only timing view, so their figures
+are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1

@@ -5,12 +5,12 @@ The hub is one hard block of the die, built in ASAP7 at 1.1 GHz. It contains
 its eight bank partitions, so you place, supply and connect a single macro
 (``hub``) between the four mesh stops on its west side and the die's spine on
 its south side. What the hub does at its ports is specified in the interface
-document, and its registers in the register map. The hub is not signed off
-yet (section Open items).
+document, and its registers in the register map. Release 1.0 of the hub and
+its bank is signed off (run release-1), and the items that remain open are
+listed at the end.
 
 Every figure that depends on the floorplan is kept in section Floorplan
-figures, because the floorplan has just changed and not every figure has been
-measured on it yet.
+figures.
 
 
 Pins
@@ -391,8 +391,6 @@ netlists (``make scan-shift``).
 Open items
 ----------
 
-- The hub is not signed off. The whole sign-off of the top on layout
-  hub-route-8 is run hub-signoff-5, which is still running.
 - Global routing of the top leaves 3 overflowing M2 edges against none. The
   gcells that hold a spine strap and its via stacks, beside the stations of
   columns 0 and 1, keep about half the M2 tracks of their neighbours. The flow

@@ -21,3 +21,4 @@ hub-route-7,2026-12-21,hub,final layout,0.0,0.0,0.0132,1,0,90310,394bcd7,"hub-ro
 hub-signoff-4,2026-12-21,hub,whole sign-off,0.0,0.0,,1,0,90310,be92507,"layout hub-route-7; 20 checks pass, drc without M4.W.3 markers; the ECO's buffers named like their nets stopped seven checks, their nets unrouted, mutants 25 of 30"
 hub-route-8,2026-12-21,hub,final layout,0.0,0.0,0.0132,3,0,90310,14ff67d,"M8 every 8 um over the banks' M5 pins, a BUFx2 before each bank's clock pin after the tree, flops stepped up for slew in the ECO round; VDD drop 1.77%, flat skew 47.9 ps at SS and 34.5 ps at FF"
 hub-signoff-5,2026-12-21,hub,whole sign-off,0.0,0.0,0.0129,3,0,90310,14ff67d,"layout hub-route-8; SIGNOFF OPEN: every check passes but the mutants (25 of 30, the launch data mutant not set aside in time); drop 1.77% VDD, drc clean, power 201.6 mW"
+release-1,2026-12-21,both,make signoff --release,0.0,0.0,0.0119,3,0,90310,7e357c0,"make signoff from a clean checkout with signoff run --release on both levels: SIGNOFF PASS on bank (716 s) and hub (3,274 s), flat timing, scan shift and netlist checks pass; 4,071 s in all"

@@ -10,19 +10,20 @@ each) under a top level (`hub`).
 
 ![Routed top level](runs/hub_layout.png)
 
-The routed top from run hub-route-6, without its M8 and M9 supply straps: the west
-logic strip with the mesh ports on the west edge, the eight bank partitions in
-two rows, and the spine between the rows where the bus stations stand. The
-routed bank alone, with its register files in two columns, is in
+The routed top of layout hub-route-8, without its M8 and M9 supply straps: the
+west logic strip with the mesh ports on the west edge, the eight bank
+partitions in two rows, and the spine between the rows where the bus stations
+stand. The routed bank alone, with its register files in two columns, is in
 `runs/bank_layout.png`.
 
 ## Targets and results
 
-The layout figures come from commit `2502da3`, the bench figures from every
-commit since `3da0300`. Each layout row names its run, and `runs/runs.csv`
-gives the commit of each run. Figures on paths through the register files rest
-on their typical-only timing view and are estimates; so are power and drop,
-which add 3 mW to each register file's own figure.
+The layout figures come from commit `7e357c0` (layouts hub-route-8 and
+bank-signoff-4, which the release run judged again), the bench figures from
+every commit since `3da0300`. Each row names its run, and `runs/runs.csv` gives
+the commit of each run. Figures on paths through the register files rest on
+their typical-only timing view and are estimates; so are power and drop, which
+add 3 mW to each register file's own figure.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -30,80 +31,94 @@ which add 3 mW to each register file's own figure.
 | Latency, farthest bank (7) | at most 13, same as nearest | 11 | bench `test=latency` |
 | Fills per cycle, contexts spread over banks | 4 | 4.000 | bench `test=workload` |
 | Invalidations per cycle | 1 | 1.000 | bench `test=workload` |
-| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +40.0 ps (estimate) | sign-off, bank-signoff-4 |
-| Bank hold at FF | 0 or better | +11.9 ps | sign-off, bank-signoff-4 |
-| Top setup at SS and hold at FF, extracted | 0 or better | met at every corner and mode; setup 0 ps where the lockup latches borrow, register paths met; hold +13.2 ps in the flow's final report | sign-off, hub-signoff-3 |
-| Flat setup and hold, top and eight banks | 0 or better | setup met (register paths +57.5 ps, the lockup latches borrow), hold +29.0 ps at SS and +0.5 ps at FF | `make measure-hub`, hub-signoff-3 |
-| Flat clock insertion, every flop and register file | at most 595 ps | 571.9 ps at SS, 364.9 ps at FF | `make measure-hub`, hub-signoff-3 |
-| Flat clock skew | at most 100 ps | 103.3 ps at SS (missed), 68.6 ps at FF | `make measure-hub`, hub-signoff-3 |
-| Bus segments, worst setup at SS and hold at FF | 0 or better | +164.1 ps setup (bank 3, response into the strip), +21.1 ps hold | `doc/bus_plan.rst` |
-| Static IR drop | bank 1%, top 2%, 3% in sum | bank 0.44% VDD, 0.41% VSS (0.44% and 0.42% at the south row's landing points); top 2.0034% VDD (missed, 14.0 mV at bank 3), VSS within 2% | bank-signoff-4, hub-signoff-3 |
+| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +40.0 ps (estimate) | bank-signoff-4, release-1 |
+| Bank hold at FF | 0 or better | +11.9 ps | bank-signoff-4, release-1 |
+| Top setup and hold, every corner and mode, extracted | 0 or better | setup 0.0 ps where the lockup latches borrow, register paths met; hold +12.9 ps | hub-signoff-5, release-1 |
+| Flat setup and hold, top and eight banks | 0 or better | setup met (the lockup latches borrow), hold +29.8 ps at SS and +7.2 ps at FF | `make measure-hub`, hub-route-8 |
+| Flat clock insertion, every flop and register file | at most 595 ps | 529.0 ps at SS, 341.1 ps at FF | `make measure-hub`, hub-route-8 |
+| Flat clock skew | at most 100 ps | 47.9 ps at SS, 34.5 ps at FF | `make measure-hub`, hub-route-8 |
+| Bus segments, worst setup at SS and hold at FF | 0 or better | +140.0 ps setup, +61.7 ps hold | `doc/bus_plan.rst`, hub-route-8 |
+| Static IR drop | bank 1%, top 2%, 3% in sum | bank 0.43% VDD, 0.415% VSS (0.435% and 0.414% at the south row's landing points); top 1.7687% VDD (12.4 mV at bank 3), 1.4461% VSS | release-1, hub-signoff-5, the bank's south row alone (`-D row=-south --only ir`) |
 | Bank utilization | 52% | 53.0% | `make measure-hub` |
 | Channels between partitions | at most 12 um | 10 um between columns, 12 um spine | `make measure-hub` |
-| SLVT share | at most 25% of cells | 2.38% of 181,681 cells, both levels | `make measure-hub` |
+| SLVT share | at most 25% of cells | 2.07% of 182,327 cells, both levels | `make measure-hub`, hub-route-8 |
 | Bank cells | about 22,000 (estimate) | 10,646 synthesized, 14,312 placed | bank-signoff-4 |
-| Top cells | about 16,000 (estimate) | 39,349 synthesized, 67,193 placed, of which 20,948 hold buffers | hub-route-6 |
-| Power on the workload | none given | about 202 mW: each bank 23.9 mW, the top's own cells 10.5 mW (estimate) | bank-signoff-4, hub-signoff-3 |
+| Top cells | about 16,000 (estimate) | 39,341 synthesized, 67,831 placed, of which 21,438 hold buffers | hub-signoff-5 |
+| Power on the workload | none given | 201.6 mW: each bank 23.9 mW, the top's own cells about 10.5 mW (estimate) | bank-signoff-4, hub-signoff-5 |
 | In-flight store depth | 16 planned, 8 to 32 accepted | 9 | bench `test=workload` |
-| Coverage, lines and branches | 90% each | bank 98.11%, 97.08%; top 99.31%, 98.36% | bank-signoff-4, hub-signoff-4 |
+| Coverage, lines and branches | 90% each | bank 99.37%, 97.66%; top 99.66%, 98.56% | release-1 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 26 of 30, 20 of 20; bank 29 of 30, 18 of 20 | release-1 |
 | Outline | about 2:1, long east-west, at most 91,000 um2 | 405.4 x 222.8 um (1.82:1), 90,310 um2 | `make check-outline-hub` |
-| Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,235, 11,235, 11,233 and 616 flops, banks included, all shift | `make scan-shift` |
-| Control outputs after reset | never unknown | known at both levels | `make netlist-x` |
+| Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,235, 11,235, 11,233 and 616 flops, banks included, all shift | `make scan-shift`, release-1 |
+| Control outputs after reset | never unknown | known at both levels | `make netlist-x`, release-1 |
 
 ## Status
 
-Both levels are routed to GDS by `make` from the sources, and each has had a
-whole run of the sign-off command on the 2:1 floorplan. The bank signs off
-(run bank-signoff-4). The top passes every check of function, equivalence, crossings, timing at every corner and mode, electrical limits, routing, LVS and design rules that its last two runs finished (runs hub-signoff-3 and hub-signoff-4), but misses its static drop by 0.0034% and its mutation score by one mutant, so the design is not signed off.
+The design is signed off. `make signoff` from a clean checkout of commit
+`7e357c0`, with the sign-off command's release bars, gave SIGNOFF PASS on the
+bank and on the top, and every measurement of the project passed (run
+release-1). Each level had a whole run of its own before (runs bank-signoff-4
+and hub-signoff-5).
 
 Closed:
 
 - The outline is 405.4 x 222.8 um (1.82:1, 90,310 um2), within the
-  specification's die area; the bank stands its register files in two columns
-  and is 71.4 x 104.2 um. CI checks the outline (`make check-outline-hub`).
+  specification's die area, and CI checks it (`make check-outline-hub`).
 - The register files' clocks and the register groups that hold most cycles
-  are gated: 54 clock gates in each bank, 12 of them on the register files, and
-  247 in the top. A bank draws
-  23.9 mW on the workload instead of 59.7 mW, and the top's own cells 10.5 mW
-  instead of 23.5 mW.
-- The bank's drop is 0.44% at the top's landing points of both rows.
+  are gated (54 clock gates in each bank, 247 in the top). A bank draws 23.9 mW
+  on the workload instead of 59.7 mW.
+- The top's drop is 1.7687% on VDD and 1.4461% on VSS from the modeled bumps,
+  with M8 landing on the banks' M5 pins every 8 um (runs hub-route-8,
+  hub-signoff-5). The bank's own drop is 0.43% at the new landing points of
+  both rows.
 - Flat timing of the top with its eight banks, at SS and FF with each level's
   extracted parasitics, passes every register path, port, bus segment and
-  budget, and the insertion at both corners (run hub-signoff-3); the flat hold
-  miss at FF on a ring input is gone.
-- Bank 7's ring outputs hold the bank's ring budget, derived again at 5.5 ns.
-- The design-rule deck finds no marker of rule M4.W.3 (run hub-signoff-4). The
-  old markers lay on via pads where a bank strap crossed a register file's
-  edge, which the two-column floorplan no longer has; `make
-  check-macro-markers` places any such marker on a register file's pins.
-- The protocol models pass, the message model now with the restart and its
+  budget, and insertion and skew at both corners. A buffer before each bank's
+  clock pin, placed after the tree, took the skew at SS from 103.3 to 47.9 ps.
+- The top's whole run on its layout of record passed every check but the
+  mutants, the design rules among them (run hub-signoff-5), and the release
+  run passed them all.
+- A fresh checkout finds every stage up to date, and a rebuild from scratch
+  repeats both levels' netlists and layouts byte for byte.
+- The protocol models pass, the message model with the restart and its
   generations (`make model`).
-- Every bench run passes on the RTL and on both levels' netlists; a new run
-  writes and reads every ring register of every node. Coverage, equivalence,
-  scan shift and the four-state run pass, and the bank's mutants.
-- `make handoff` writes the hand-off views of both levels.
+- `make handoff` writes the hand-off views of both levels from the final
+  layouts.
 
-Open, each with its figure and reason in `signoff/pending` or below:
+Open:
 
-- The top drops 2.0034% on VDD against 2% (run hub-signoff-3). The limits add
-  3 mW to each register file's own Liberty power, so each counts 3.77 mW where
-  the specification takes 3 mW; at 3 mW the drop would be about 1.6%
-  (estimate). About half the drop lies on the banks' M5 pins as the solver
-  models a block (`make ir-split`, run hub-ir-split-1).
-- The top's mutants: 25 of 30 caught against 85% (run hub-signoff-4).
-- Flat skew at SS is 103.3 ps against 100 ps. A buffer before each bank's
-  clock pin gave 82.5 ps, but the step named its cells like their nets and
-  left them unrouted, and was taken out (runs hub-route-7, hub-signoff-4).
-- No run has yet given the top a whole sign-off that finished on the layout of
-  record: run hub-signoff-3 was stopped before its design-rule deck and
-  mutants, and run hub-signoff-4 ran on the clock buffer layout.
-- The top's global route leaves 1 to 4 M2 edges a track short beside the
-  spine's straps, and the flow allows 4 (`HUB_OVERFLOW_LIMIT`); the detailed
-  router clears them (run hub-route-5).
-- The top holds 20,948 hold buffers, most of them on scan hops between
-  registers whose clocks come apart at FF behind the clock gates (run
-  hub-route-5).
-- `make signoff` has not been run from a clean checkout on this floorplan.
+- The top's global route leaves 3 M2 edges a track short beside the spine's
+  straps among the stations of columns 0 and 1, against none. Six layouts of
+  the 2:1 outline gave 1 to 8 (run hub-route-5); the flow allows 4
+  (`HUB_OVERFLOW_LIMIT`), and the detailed router clears them with no
+  violation. The row stands in `signoff/pending`.
+- The top holds 21,438 hold buffers, a third of its placed cells, most of them
+  on scan hops between registers whose clocks come apart at FF behind the
+  clock gates (runs hub-route-5, hub-route-8). Stitching the chains by clock
+  arrival was not tried.
+- Four mutants of the top survive the bench in run release-1, and five in run
+  hub-signoff-5, each argued unobservable at the ports in
+  `doc/verification.rst`. The check passes at 26 of 30 only when it
+  sets the mutant of bank 4's launch data aside, which it did in run release-1
+  and not in run hub-signoff-5, where its analysis ran out of time. A bitmap
+  error in one chosen data bit can't be placed through the ports, so the
+  correction of data bits other than bit 0 is never exercised.
+- The limits add 3 mW to each register file's own Liberty power, so each counts
+  about 3.77 mW on the workload where the specification takes 3 mW for an SRAM
+  macro. Power and drop are therefore pessimistic estimates.
+
+## Release 1.0
+
+Release 1.0 is commit `7e357c0`, the one that run release-1 signed off:
+
+| Level | Layout | Sign-off |
+| --- | --- | --- |
+| bank | bank-signoff-4 (`runs/bank-signoff-4.rst`) | SIGNOFF PASS with `--release` (run release-1), whole run bank-signoff-4 |
+| hub | hub-route-8 (`runs/hub-route-8.rst`) | SIGNOFF PASS with `--release` (run release-1), whole run hub-signoff-5 |
+
+`runs/release-1.rst` gives the time, verdicts and excerpts of the release run,
+flat timing at SS and FF among them. Later commits hold only records and
+documents. `make handoff` on this commit writes the views below.
 
 ## Hand-off
 
