@@ -181,6 +181,97 @@ foreach {side kind} {max setup min hold} {
   write_file $reports/$kind.rpt $text
 }
 
+# Time setup without the lockup latches
+# The latches borrow, so the worst setup slack above reads 0 ps. Here the
+# paths start at inputs and at registers other than latches, given as a
+# -from list because the timer has no exclusion, and endpoints at a latch
+# are dropped. Each latch's borrow is read from its own setup report.
+proc pin_owner {pin} {
+  regsub {/[^/]*$} [get_full_name $pin] {}
+}
+
+proc at_latch {pin} {
+  dict exists $::latch_cells [pin_owner $pin]
+}
+
+if {$corner eq "SS"} {
+  set latch_cells [dict create]
+  foreach cell [all_registers -level_sensitive] {
+    dict set latch_cells [get_full_name $cell] [get_property $cell ref_name]
+  }
+  set lockups [llength [lsearch -all [dict keys $latch_cells] scan_lockup_*]]
+  progress "[dict size $latch_cells] latches, $lockups of them scan lockup latches"
+  dict set summary latches [dict size $latch_cells]
+
+  set starts [all_inputs -no_clocks]
+  foreach pin [all_registers -clock_pins] {
+    if {![at_latch $pin]} {
+      lappend starts $pin
+    }
+  }
+
+  # Keep one path more than there are latches in each group, so that a
+  # group headed by every latch still yields a latch-free path.
+  set count [expr {[dict size $latch_cells] + 1}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -from $starts -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    if {![at_latch [get_property $path startpoint]] && ![at_latch [get_property $path endpoint]]} {
+      set worst $path
+      break
+    }
+  }
+  if {$worst eq ""} {
+    stop "no setup path without a latch found"
+  }
+  set failing 0
+  foreach path [find_timing_paths -path_delay max -from $starts -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property $path slack] < 0 && ![at_latch [get_property $path startpoint]] && ![at_latch [get_property $path endpoint]]} {
+      incr failing
+    }
+  }
+  dict set summary setup_latch_free_slack_ps [ps [get_property $worst slack]]
+  dict set summary setup_latch_free_failing_endpoints $failing
+  dict set summary setup_latch_free_worst_start [get_full_name [get_property $worst startpoint]]
+  dict set summary setup_latch_free_worst_end [get_full_name [get_property $worst endpoint]]
+  progress "setup without latches: worst slack [dict get $summary setup_latch_free_slack_ps] ps, $failing failing endpoints"
+  progress "setup without latches: worst path [dict get $summary setup_latch_free_worst_start] -> [dict get $summary setup_latch_free_worst_end]"
+  with_output_to_variable text {
+    report_checks -path_delay max -from $starts -to [get_property $worst endpoint] -format full_clock_expanded -digits 1
+  }
+  write_file $reports/setup_latch_free.rpt $text
+
+  # Read the borrow of each latch and data edge
+  set borrows {}
+  set table "latch\tedge\tborrow_ps\tmax_borrow_ps\n"
+  foreach pin [all_registers -level_sensitive -data_pins] {
+    foreach edge {rise fall} {
+      with_output_to_variable text {
+        report_checks -path_delay max -${edge}_to $pin -group_path_count 1 -endpoint_path_count 1 -format full -digits 3
+      }
+      if {[string match "*No paths found*" $text]} {
+        continue
+      }
+      if {![regexp {max time borrow\s+(-?[0-9.]+)} $text -> limit] ||
+          ![regexp {actual time borrow\s+(-?[0-9.]+)} $text -> borrow]} {
+        stop "no borrow in the $edge setup report of [pin_owner $pin]"
+      }
+      lappend borrows [list [pin_owner $pin] $edge $borrow $limit]
+      append table "[pin_owner $pin]\t$edge\t$borrow\t$limit\n"
+    }
+  }
+  write_file $reports/borrow.tsv $table
+  if {[llength $borrows] > 0} {
+    lassign [lindex [lsort -real -decreasing -index 2 $borrows] 0] latch edge borrow limit
+    set timed [llength [lsort -unique [lmap item $borrows {lindex $item 0}]]]
+    dict set summary latch_borrow_ps [ps $borrow]
+    dict set summary latch_borrow_max_ps [ps $limit]
+    dict set summary latch_borrow_at $latch
+    progress "largest borrow [ps $borrow] ps of at most [ps $limit] ps at $latch ($edge), $timed latches timed"
+  } else {
+    progress "no latch has a setup path, none borrows"
+  }
+}
+
 # Collect the clock arrival at every register and register file
 # Latencies are in ps from the clock's rising edge at its port, early and
 # late with the derates, one sink for each clock pin of a register.
@@ -483,6 +574,8 @@ set limits [dict create insertion $::env(FLAT_INSERTION_LIMIT) spread $::env(FLA
 if {$slow} {
   set slack [dict get $summary setup_slack_ps]
   verdict "setup $corner" [expr {$slack >= 0}] "$slack ps" "0 ps"
+  set slack [dict get $summary setup_latch_free_slack_ps]
+  verdict "setup without latches $corner" [expr {$slack >= 0}] "$slack ps, [dict get $summary setup_latch_free_failing_endpoints] failing endpoints" "0 ps"
 }
 set slack [dict get $summary hold_slack_ps]
 verdict "hold $corner" [expr {$slack >= 0}] "$slack ps" "0 ps"

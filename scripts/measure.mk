@@ -13,6 +13,9 @@ SLVT_LIMIT            ?= 25
 BANK_UTILIZATION_PCT  ?= 52
 CHANNEL_LIMIT         ?= 12
 
+# Hold buffers of a level, in percent of its placed cells
+HOLD_BUFFER_LIMIT     ?= 5
+
 # Band around the utilization target that the final bank may take
 BANK_UTILIZATION_BAND ?= 3
 
@@ -44,11 +47,12 @@ IR_SPLIT_SETTINGS = IR_SPLIT_DEF=$(HUB_FINAL)/hub.def IR_SPLIT_LEFS="$(MEASURE_L
 MACRO_MARKER_RULE ?= M4.W.3
 MACRO_MARKER_LEF   = $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
-.PHONY: measure-hub flat-timing segment-table measure-vt measure-floorplan check-macro-markers ir-split
+.PHONY: measure-hub flat-timing segment-table measure-vt measure-floorplan measure-setup check-macro-markers ir-split
+.PHONY: measure-hold hold-split hold-margin
 
 # Every measurement, each run to its end
 measure-hub:
-	@status=0; for target in flat-timing measure-vt measure-floorplan; do \
+	@status=0; for target in flat-timing measure-vt measure-floorplan measure-setup measure-hold; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
 
@@ -90,6 +94,60 @@ measure-vt:
 measure-floorplan:
 	$(call run_measurement,scripts/measure_floorplan.tcl,$(MEASURE_OUT)/floorplan.log,measure_floorplan,MEASURE_LEFS="$(MEASURE_LEFS)")
 
+# Hold buffers of one level by stage, endpoint and clock branch
+# The databases after the tree and after routing are read first, each in a
+# session of its own, for the names of their hold buffers. The top is timed
+# with the bank's own views from the same build.
+SPLIT_LEVEL ?= hub
+SPLIT_BUILD ?= build
+SPLIT_OUT   ?= build/split
+SPLIT_FROM   = $(SPLIT_BUILD)/$(SPLIT_LEVEL)
+SPLIT_STEM   = $(SPLIT_OUT)/$(SPLIT_LEVEL)
+split_view   = $(if $(filter hub,$(SPLIT_LEVEL)),$(SPLIT_BUILD)/bank/views/bank_$(1).lib,$(SYNTH_MACRO_LIBS))
+SPLIT_SETTINGS = SPLIT_LEVEL=$(SPLIT_LEVEL) SPLIT_STEP=report SPLIT_DB=$(SPLIT_FROM)/final/$(SPLIT_LEVEL).odb \
+  SPLIT_SPEF=$(SPLIT_FROM)/final/$(SPLIT_LEVEL).spef SPLIT_SDC=$(SPLIT_FROM)/final/$(SPLIT_LEVEL).sdc \
+  SPLIT_CHAINS=$(SPLIT_FROM)/scan_chains.txt SPLIT_CONFIG=flow/$(SPLIT_LEVEL)/config.mk \
+  SPLIT_TREE_NAMES=$(SPLIT_STEM).tree_names.txt SPLIT_ROUTE_NAMES=$(SPLIT_STEM).route_names.txt \
+  SPLIT_FAST_LIBS="$(call corner_libs,FF) $(call split_view,fast)" \
+  SPLIT_SLOW_LIBS="$(call corner_libs,SS) $(call split_view,slow)" SPLIT_REPORT=$(SPLIT_STEM).txt
+
+hold-split:
+	@rm -f $(SPLIT_STEM).tree_names.txt $(SPLIT_STEM).route_names.txt $(SPLIT_STEM).txt
+	$(call run_measurement,scripts/hold_split.tcl,$(SPLIT_STEM).tree.log,hold_split,SPLIT_LEVEL=$(SPLIT_LEVEL) \
+	  SPLIT_STEP=names SPLIT_DB=$(SPLIT_FROM)/cts.odb SPLIT_NAMES=$(SPLIT_STEM).tree_names.txt)
+	$(call run_measurement,scripts/hold_split.tcl,$(SPLIT_STEM).route.log,hold_split,SPLIT_LEVEL=$(SPLIT_LEVEL) \
+	  SPLIT_STEP=names SPLIT_DB=$(SPLIT_FROM)/route.odb SPLIT_NAMES=$(SPLIT_STEM).route_names.txt)
+	$(call run_measurement,scripts/hold_split.tcl,$(SPLIT_STEM).log,hold_split,$(SPLIT_SETTINGS))
+
+# Hold buffers of each final layout by repair stage
+measure-hold:
+	$(call run_measurement,scripts/measure_hold.tcl,$(MEASURE_OUT)/hold.log,measure_hold,MEASURE_LEFS="$(MEASURE_LEFS)")
+
+# Setup without the lockup latches at the slow corner
+# Each level is timed alone in both modes, the top with the bank's slow view
+# as its sign-off reads it. Flat timing gives the functional mode of the
+# flat design, so only its shift mode runs here.
+SETUP_RUNS     ?= bank-func bank-shift hub-func hub-shift flat-shift
+SETUP_SDC_bank ?= constraints/bank.sdc
+SETUP_SDC_hub  ?= constraints/hub.sdc
+SETUP_SDC_flat ?= constraints/hub.sdc
+SETUP_LIBS_bank = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
+SETUP_LIBS_hub  = $(HUB_SLOW_LIBS)
+SETUP_LIBS_flat = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
+
+setup_level    = $(word 1,$(subst -, ,$(1)))
+setup_settings = SETUP_LEVEL=$(call setup_level,$(1)) SETUP_MODE=$(word 2,$(subst -, ,$(1))) SETUP_CORNER=SS \
+  SETUP_SDC=$(SETUP_SDC_$(call setup_level,$(1))) SETUP_LIBS="$(SETUP_LIBS_$(call setup_level,$(1)))" \
+  SETUP_REPORTS=$(MEASURE_OUT)/setup/$(1)
+
+measure-setup:
+	@status=0; for run in $(SETUP_RUNS); do \
+	  $(MAKE) --no-print-directory measure-setup-$$run || status=1; \
+	done; exit $$status
+
+measure-setup-%:
+	$(call run_measurement,scripts/measure_setup.tcl,$(MEASURE_OUT)/setup/$*.log,measure_setup,$(call setup_settings,$*))
+
 # Top's drc markers against the register file pins in each bank
 check-macro-markers:
 	@python3 scripts/check_macro_markers.py $(FLAT_HUB_OUT) --block-run $(FLAT_BANK_OUT) \
@@ -102,8 +160,26 @@ ir-split:
 	@python3 scripts/ir_map.py $(IR_SPLIT_OUT)/VDD.bumps.map.tsv $(IR_SPLIT_OUT)/hub_ir_vdd.png --net VDD
 
 export FLAT_BANK_OUT FLAT_HUB_OUT FLAT_UNANNOTATED_LIMIT FLAT_INSERTION_LIMIT FLAT_SKEW_LIMIT
-export SLVT_LIMIT BANK_UTILIZATION_PCT BANK_UTILIZATION_BAND CHANNEL_LIMIT
+export SLVT_LIMIT BANK_UTILIZATION_PCT BANK_UTILIZATION_BAND CHANNEL_LIMIT HOLD_BUFFER_LIMIT
 export FLAT_SDC = constraints/hub.sdc
 export FLAT_PORT_BUDGETS = signoff/bank.toml
 export MEASURE_BANK_DEF = $(FLAT_BANK_OUT)/layout/final.def
 export MEASURE_HUB_DEF = $(FLAT_HUB_OUT)/layout/final.def
+
+# Hold slack at FF after the tree against the routed wires, by endpoint kind
+# The tree stage is timed on placement estimates, the routed database before
+# the ECO round on extracted wires, each in a session of its own.
+MARGIN_LEVEL ?= hub
+MARGIN_BUILD ?= build
+MARGIN_OUT   ?= build/margin/$(MARGIN_LEVEL)
+margin_view   = $(if $(filter hub,$(MARGIN_LEVEL)),$(MARGIN_BUILD)/bank/views/bank_fast.lib,$(SYNTH_MACRO_LIBS))
+MARGIN_SETTINGS = MARGIN_OUT=$(MARGIN_OUT) MARGIN_SDC=$(MARGIN_BUILD)/$(MARGIN_LEVEL)/route.sdc \
+  MARGIN_LIBS="$(call corner_libs,FF) $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(margin_view)" \
+  MARGIN_RULES=$(ASAP7_DIR)/rcx_patterns.rules PLATFORM_DIR=$(ASAP7_DIR)
+
+hold-margin:
+	@rm -f $(MARGIN_OUT)/tree.tsv $(MARGIN_OUT)/routed.tsv $(MARGIN_OUT)/loss.txt
+	$(call run_measurement,scripts/hold_margin.tcl,$(MARGIN_OUT)/tree.log,hold_margin,MARGIN_STAGE=tree \
+	  MARGIN_DB=$(MARGIN_BUILD)/$(MARGIN_LEVEL)/cts.odb $(MARGIN_SETTINGS))
+	$(call run_measurement,scripts/hold_margin.tcl,$(MARGIN_OUT)/routed.log,hold_margin,MARGIN_STAGE=routed \
+	  MARGIN_DB=$(MARGIN_BUILD)/$(MARGIN_LEVEL)/route.odb $(MARGIN_SETTINGS))
