@@ -71,7 +71,7 @@ do-synth-hub:
 	$(call run_synthesis,hub,$(HUB_BUILD)/synth,$(HUB_RTL),bank,constraints/hub.sdc)
 
 # Bank floorplan, macros, taps and grid
-BANK_FLOORPLAN_INPUTS = constraints/bank.sdc flow/bank/config.mk flow/scripts/bank_outline.tcl \
+BANK_FLOORPLAN_INPUTS = flow/flow.mk constraints/bank.sdc flow/bank/config.mk flow/scripts/bank_outline.tcl \
   flow/scripts/bank_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/bank_pdn.tcl \
   flow/scripts/bank_pdn_post.tcl flow/scripts/bank_fastroute.tcl tools/tools.mk
 
@@ -183,7 +183,7 @@ define report_corners
 endef
 
 # Bank clock tree and its timing repair
-BANK_CTS_INPUTS = constraints/bank.sdc flow/bank/config.mk flow/scripts/bank_cts_pre.tcl \
+BANK_CTS_INPUTS = constraints/bank.sdc flow/bank/config.mk flow/scripts/bank_cts_pre.tcl flow/scripts/scan_order.tcl \
   flow/scripts/bank_cts_post.tcl tools/tools.mk
 
 cts-bank: place-bank
@@ -192,6 +192,7 @@ cts-bank: place-bank
 
 do-cts-bank:
 	cp $(BANK_BUILD)/place.odb $(BANK_RESULTS)/3_place.odb
+	cp $(BANK_BUILD)/place.sdc $(BANK_RESULTS)/3_place.sdc
 	$(call run_orfs,bank,$(BANK_BUILD),do-cts)
 	cp $(BANK_RESULTS)/4_cts.odb $(BANK_BUILD)/cts.odb
 	cp $(BANK_RESULTS)/4_cts.sdc $(BANK_BUILD)/cts.sdc
@@ -210,6 +211,7 @@ route-bank: cts-bank
 
 do-route-bank:
 	cp $(BANK_BUILD)/cts.odb $(BANK_RESULTS)/4_cts.odb
+	cp $(BANK_BUILD)/cts.sdc $(BANK_RESULTS)/4_cts.sdc
 	$(call run_orfs,bank,$(BANK_BUILD),do-5_1_grt)
 	cp $(BANK_RESULTS)/5_1_grt.odb $(BANK_BUILD)/grt.odb
 	@overflow=$$(awk '/GRT-0096/ {report = 1} report && /^Total/ {print $$NF; report = 0}' \
@@ -294,7 +296,7 @@ BANK_CHAINS = $(abspath $(BANK_BUILD))/scan_chains.txt
 HUB_VIEWS  = BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_GDS) SCAN_BLOCK_CHAINS=$(BANK_CHAINS)
 HUB_SLOW_LIBS = $(SLOW_LIBS) $(BANK_VIEWS)/bank_slow.lib
 HUB_FAST_LIBS = $(call corner_libs,FF) $(BANK_VIEWS)/bank_fast.lib
-HUB_FLOORPLAN_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_outline.tcl \
+HUB_FLOORPLAN_INPUTS = flow/flow.mk constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_outline.tcl \
   flow/scripts/hub_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/hub_pdn.tcl \
   flow/scripts/hub_pdn_post.tcl flow/scripts/hub_fastroute.tcl tools/tools.mk
 
@@ -365,7 +367,7 @@ define report_hub_corners
 endef
 
 # Hub clock tree and its timing repair
-HUB_CTS_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_cts_pre.tcl \
+HUB_CTS_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_cts_pre.tcl flow/scripts/scan_order.tcl \
   flow/scripts/hub_cts_post.tcl tools/tools.mk
 
 cts-hub: place-hub
@@ -375,6 +377,7 @@ cts-hub: place-hub
 
 do-cts-hub:
 	cp $(HUB_BUILD)/place.odb $(HUB_RESULTS)/3_place.odb
+	cp $(HUB_BUILD)/place.sdc $(HUB_RESULTS)/3_place.sdc
 	$(call run_orfs,hub,$(HUB_BUILD),do-cts $(HUB_VIEWS))
 	cp $(HUB_RESULTS)/4_cts.odb $(HUB_BUILD)/cts.odb
 	cp $(HUB_RESULTS)/4_cts.sdc $(HUB_BUILD)/cts.sdc
@@ -397,6 +400,7 @@ route-hub: cts-hub
 
 do-route-hub:
 	cp $(HUB_BUILD)/cts.odb $(HUB_RESULTS)/4_cts.odb
+	cp $(HUB_BUILD)/cts.sdc $(HUB_RESULTS)/4_cts.sdc
 	$(call run_orfs,hub,$(HUB_BUILD),do-5_1_grt $(HUB_VIEWS))
 	cp $(HUB_RESULTS)/5_1_grt.odb $(HUB_BUILD)/grt.odb
 	@overflow=$$(awk '/GRT-0096/ {report = 1} report && /^Total/ {print $$NF; report = 0}' \

@@ -65,7 +65,14 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+# Hold margin of the repair after the tree, and of the ECO round on the
+# extracted wires. The tree stage's estimate of hold at FF came within 1 ps
+# (p90) and 5 ps (p99) of the routed figure, and the ECO round's figure
+# within 0.3 ps of sign-off's (run hold-split-1). Inside the top a bank's
+# hold read up to 5 ps worse than the bank's alone, which the ECO round's
+# margin keeps.
 export HOLD_SLACK_MARGIN      = 10
+export ECO_HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # Scan chains, stitched after global placement
@@ -90,9 +97,13 @@ export MACRO_CLOCK_PINS       = rclk wclk
 export MACRO_CLOCK_DRIVER     = BUFx12f_ASAP7_75t_L
 export CTS_ARGS               = -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
-# The register file inputs get 50 ps of hold beyond the SDC's 8.
+# The register file inputs get 50 ps of hold beyond the SDC's 8 in the
+# repair after the tree.
 export MACRO_HOLD_UNCERTAINTY = 58
 
 # Routing
-export SKIP_INCREMENTAL_REPAIR = 0
+# Repair on the global routes is left out: its estimates put 401 hold
+# buffers on the register files' write data that the routed wires did not
+# need. The ECO round repairs on the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FASTROUTE_TCL           = $(PROJECT_ROOT)/flow/scripts/bank_fastroute.tcl

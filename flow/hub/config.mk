@@ -90,7 +90,14 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+# Hold margin of the repair after the tree, and of the ECO round on the
+# extracted wires. The tree stage's estimate of hold at FF came within 2 ps
+# (p90) and 7 ps (p99) of the routed figure at the top's own registers, and
+# the ECO round's figure within 0.3 ps of sign-off's (run hold-split-1).
+# Flat timing read the top's hold 5.7 ps worse than the top alone (run
+# release-1), which the ECO round's margin keeps.
 export HOLD_SLACK_MARGIN      = 10
+export ECO_HOLD_SLACK_MARGIN  = 5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/hub_stations.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/hub_detail_place_pre.tcl
 
@@ -118,19 +125,34 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/hub_cts_post.tcl
 export HUB_SDC_FILE           = $(PROJECT_ROOT)/constraints/hub.sdc
 export BANK_CLOCK_PIN         = core_clk
 export BANK_SLOW_VIEW         = $(BANK_VIEWS)/bank_slow.lib
-export HUB_BANK_BALANCE       = 30
+# The banks' registers may stand up to HUB_BANK_BALANCE ps from the top's
+# mean insertion at SS on the tree's estimates, the 31 ps of their clock
+# buffer's hold cell included. The routed wires add about 37 ps to the
+# top's leaves that the estimates do not see, and flat timing judges the
+# skew on the routed design.
+export HUB_BANK_BALANCE       = 50
 # One buffer before each bank's clock pin, placed beside the pin after the
 # tree is built. The builder leaves the banks' registers 14 to 23 ps before
 # the top's on placement estimates, and the routed wires add about 37 ps to
 # the top's leaves that the estimates do not see: flat skew came to 103.3 ps
 # at SS (run hub-signoff-3), and 82.5 ps with such a buffer added on the
 # routed database (layout hub-route-7).
-export HUB_BANK_CLOCK_BUFFER  = BUFx2_ASAP7_75t_L
+# A hold cell (HB3xp67) in place of a BUFx2 delays a bank's clock by a
+# further 16 ps at FF and 31 ps at SS. The response stations, which capture
+# what a bank launches straight from its output registers, missed the
+# flow's hold margin by up to 18 ps at FF on the routed wires and took 1,778
+# buffers in the ECO round (layout hub-route-11). The banks' inputs keep at
+# least 58 ps of hold there, and the response buses 140 ps of setup at SS.
+export HUB_BANK_CLOCK_BUFFER  = HB3xp67_ASAP7_75t_L
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold uncertainty of the response stations after the tree, in ps: the SDC's
-# 8 and 40 for the banks' early clock at FF and the wires still to come
-export HUB_BANK_HOLD_UNCERTAINTY = 48
+# Early derate of the banks' own delays in the repair after the tree: at
+# FF it takes 18 ps off a bank's clock-to-output of about 132 ps, the most
+# that the routed wires took from the tree stage's estimate of hold at the
+# response stations. The constraints' own early derate is set again after
+# the repair.
+export HUB_BANK_EARLY_DERATE = 0.81
+export HUB_EARLY_DERATE      = 0.95
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing

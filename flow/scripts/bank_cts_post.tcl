@@ -198,9 +198,10 @@ if {[llength $::macro_clock_pins] > 0} {
   }
 }
 
-# Ask more hold of the register file inputs
-# A hold check into them that the flow's margin alone met has failed at
-# sign-off.
+# Ask more hold of the register file inputs in this repair
+# At FF the routed wires took 42 ps (median) to 77 ps (p99) from the tree
+# stage's estimate of hold into them (run hold-split-1). The later stages
+# time the constraints as they are.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -218,8 +219,18 @@ report_clock_skew -clock core_clk -scenes slow -digits 1
 puts [format "cts: core_clk mean insertion at slow %.1f" [mean_clock_arrival core_clk slow]]
 puts [format "cts: ring_clk mean insertion at slow %.1f" [mean_clock_arrival ring_clk slow]]
 
+# Order the scan chains by clock branch
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# Free the hold cells for this repair
+# The flow bars every cell of less than one drive, the hold cells among
+# them. Placement repair then took HB1xp67 for slew buffers on long nets.
+unset_dont_use [get_lib_cells HB*xp67_*]
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
+unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

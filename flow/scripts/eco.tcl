@@ -58,7 +58,20 @@ proc slew_violators {} {
 
 # Repair setup and hold at both corners
 global_route -start_incremental
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+
+# Rename this round's hold buffers
+# The repair names them as the tree stage names its own, and the two
+# stages' counts are read from the names.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match hold* $name] && ![dict exists $before $name]} {
+    $inst rename eco_$name
+    incr renamed
+  }
+}
+puts "eco: $renamed hold buffers inserted"
 
 # Mend the slews that the routed wires left over their limits
 # A buffer that drives a pin over its limit is swapped for the strongest
@@ -66,7 +79,8 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 # about 110 um between two repeaters (run hub-signoff-3). A scan flop is swapped
 # for the three-times flop, which still fits the stations' register pitch:
 # the response stations' flops drove their first repeaters up to 0.356 ns
-# (layout hub-route-8). repair_design on the routed database buffered some
+# (layout hub-route-8). A hold cell has less than one drive and gives way
+# to a plain buffer where a long net follows it. repair_design on the routed database buffered some
 # 3,300 nets instead, and the hold repair that followed took 5,800 buffers
 # that the router could not wire.
 proc stronger_master {master} {
@@ -76,6 +90,8 @@ proc stronger_master {master} {
     set stronger SDFHx3$suffix
   } elseif {[regexp {^SDFHx3(_ASAP7_75t_[A-Z]+)$} $master -> suffix]} {
     set stronger SDFHx4$suffix
+  } elseif {[regexp {^HB[1-4]xp67(_ASAP7_75t_[A-Z]+)$} $master -> suffix]} {
+    set stronger BUFx4$suffix
   } elseif {[regexp {^INVx(p33|p67|1|2|3)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
     set stronger INVx4$suffix
   } else {

@@ -55,6 +55,11 @@ proc hub_view_latency {view pin slew} {
   return [expr {$total / 2}]
 }
 
+# Free the hold cells for the bank clock buffers and the repair
+# The flow bars every cell of less than one drive, the hold cells among
+# them. Placement repair then took HB1xp67 for slew buffers on long nets.
+unset_dont_use [get_lib_cells HB*xp67_*]
+
 # Delay each bank's clock by one buffer at its pin
 # The builder balances a bank's pin with its own tree's insertion from the
 # view, on placement estimates, and leaves the banks' registers before the
@@ -114,28 +119,29 @@ if {$worst > $::env(HUB_BANK_BALANCE)} {
   utl::error FLW 952 "cts: a bank's registers lie [format %.1f $worst] ps from the top's, over $::env(HUB_BANK_BALANCE)"
 }
 
-# Ask more hold of the registers that capture from the banks
-# At FF the banks' registers see the clock up to about 70 ps before the top's,
-# since the tree is balanced at SS and the trunk's wires scale less with the
-# corner than the banks' own trees, and routing took up to 30 ps more from
-# the response buses. Only the response stations capture what a bank
-# launches, so only their clock pins get HUB_BANK_HOLD_UNCERTAINTY, and the
-# rest of the top is repaired to the flow's margin. With the large margin on
-# every path, the repair took 21,700 hold buffers (layout hub-route-5).
-set station_clocks {}
-foreach inst [$block getInsts] {
-  if {[regexp {^g_station\\?\[\d\\?\]\.u_station\.response_out_} [$inst getName]]} {
-    lappend station_clocks [string map {\\ {}} [$inst getName]]/CLK
-  }
+# Ask more hold of the paths that the banks launch, in this repair alone
+# At FF the routed wires took 9 ps on average and 18 ps at most from the
+# tree stage's estimate of hold at the response stations, which capture
+# what the banks launch, and about 2 ps (p90) elsewhere (run hold-split-1).
+# The banks' early delays are derated for this repair, which asks more of
+# those paths alone. A hold uncertainty on the stations' clock pins asked
+# the same of their scan inputs too, which took 1,853 buffers there (layout
+# hub-route-8). The constraints' own derate is set again after the repair,
+# and the later stages time the constraints as they are.
+set banks [get_cells -filter "ref_name == bank" *]
+if {[llength $banks] == 0} {
+  utl::error FLW 953 "cts: no bank instances found"
 }
-if {[llength $station_clocks] == 0} {
-  utl::error FLW 953 "cts: no response station registers found"
-}
-set_clock_uncertainty -hold $::env(HUB_BANK_HOLD_UNCERTAINTY) [get_pins $station_clocks]
-puts "cts: [llength $station_clocks] response station registers held to $::env(HUB_BANK_HOLD_UNCERTAINTY) ps of hold uncertainty"
+set_timing_derate -early -cell_delay $::env(HUB_BANK_EARLY_DERATE) $banks
+puts "cts: [llength $banks] banks at an early derate of $::env(HUB_BANK_EARLY_DERATE) for the repair"
+
+# Order the scan chains by clock branch
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
+set_timing_derate -early -cell_delay $::env(HUB_EARLY_DERATE) $banks
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -320,6 +320,10 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 }
 close $chain_file
 
+# Keep the stitch's own order for the clock tree stage, which orders the
+# chains again by clock branch and rewrites scan_chains.txt
+file copy -force $::env(LEVEL_BUILD)/scan_chains.txt $::env(LEVEL_BUILD)/scan_chains.placed.txt
+
 # Build the scan enable tree
 # Leaves drive groups of at most 80 enables, and middle buffers drive groups
 # of at most 8 leaves, so no net of the tree is a long high-fanout wire.
