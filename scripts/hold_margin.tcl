@@ -44,7 +44,7 @@ if {$stage eq "tree"} {
   if {![file readable $::env(MARGIN_RULES)]} {
     stop "missing extraction rules $::env(MARGIN_RULES)"
   }
-  extract_parasitics -ext_model_file $::env(MARGIN_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(MARGIN_RULES)
 }
 with_output_to_variable worst {report_worst_slack -min -digits 1}
 progress "stage $stage, [llength [get_cells *]] cells, [lindex [split [string trim $worst] \n] end]"

@@ -118,12 +118,22 @@ proc config_value {name} {
   return $value
 }
 set hold_margin [config_value HOLD_SLACK_MARGIN]
-if {$level eq "hub"} {
-  set pin_uncertainty_name HUB_BANK_HOLD_UNCERTAINTY
-} else {
-  set pin_uncertainty_name MACRO_HOLD_UNCERTAINTY
+set eco_margin $hold_margin
+if {[regexp -line {^\s*export\s+ECO_HOLD_SLACK_MARGIN\s*=} $config_text]} {
+  set eco_margin [config_value ECO_HOLD_SLACK_MARGIN]
 }
-set pin_uncertainty [config_value $pin_uncertainty_name]
+
+# The tree stage's extra hold: an uncertainty on clock pins, or in the top
+# an early derate of the banks
+set bank_derate ""
+if {$level eq "hub" && [regexp -line {^\s*export\s+HUB_BANK_EARLY_DERATE\s*=} $config_text]} {
+  set bank_derate [config_value HUB_BANK_EARLY_DERATE]
+  set pin_uncertainty_name ""
+  set pin_uncertainty ""
+} else {
+  set pin_uncertainty_name [expr {$level eq "hub" ? "HUB_BANK_HOLD_UNCERTAINTY" : "MACRO_HOLD_UNCERTAINTY"}]
+  set pin_uncertainty [config_value $pin_uncertainty_name]
+}
 
 # Read the hold uncertainties that the constraints set
 set clock_uncertainty {}
@@ -951,14 +961,20 @@ if {[dict size $pin_uncertainties] > 0} {
 } else {
   out "On clock pins: none"
 }
-out "The flow's hold margin (HOLD_SLACK_MARGIN): $hold_margin ps, which the repairs"
-out "keep on top of the constraints."
-out "$pin_uncertainty_name in the flow: $pin_uncertainty ps, set on clock pins before the"
-if {[dict exists $pin_uncertainties [expr {double($pin_uncertainty)}]]} {
-  out "repair after the tree. The final constraints still carry it, so the later"
-  out "repairs and this timing count it too."
+out "The flow's hold margin: $hold_margin ps after the tree (HOLD_SLACK_MARGIN) and"
+out "$eco_margin ps in the ECO round, which the repairs keep on top of the constraints."
+if {$bank_derate ne ""} {
+  out "HUB_BANK_EARLY_DERATE in the flow: the banks' early cell delays are derated"
+  out "by $bank_derate for the repair after the tree only, and the final constraints"
+  out "carry the constraints' own derate."
 } else {
-  out "repair after the tree. The final constraints do not carry it."
+  out "$pin_uncertainty_name in the flow: $pin_uncertainty ps, set on clock pins before the"
+  if {[dict exists $pin_uncertainties [expr {double($pin_uncertainty)}]]} {
+    out "repair after the tree. The final constraints still carry it, so the later"
+    out "repairs and this timing count it too."
+  } else {
+    out "repair after the tree. The final constraints do not carry it."
+  }
 }
 
 set summary_fields {
