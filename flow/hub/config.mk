@@ -126,24 +126,26 @@ export HUB_SDC_FILE           = $(PROJECT_ROOT)/constraints/hub.sdc
 export BANK_CLOCK_PIN         = core_clk
 export BANK_SLOW_VIEW         = $(BANK_VIEWS)/bank_slow.lib
 # The banks' registers may stand up to HUB_BANK_BALANCE ps from the top's
-# mean insertion at SS on the tree's estimates, the 31 ps of their clock
+# mean insertion at SS on the tree's estimates, the 43 ps of their clock
 # buffer's hold cell included. The routed wires add about 37 ps to the
-# top's leaves that the estimates do not see, and flat timing judges the
-# skew on the routed design.
-export HUB_BANK_BALANCE       = 50
+# top's tree that the estimates do not see, and flat timing judges the skew
+# on the routed design.
+export HUB_BANK_BALANCE       = 65
 # One buffer before each bank's clock pin, placed beside the pin after the
 # tree is built. The builder leaves the banks' registers 14 to 23 ps before
 # the top's on placement estimates, and the routed wires add about 37 ps to
 # the top's leaves that the estimates do not see: flat skew came to 103.3 ps
 # at SS (run hub-signoff-3), and 82.5 ps with such a buffer added on the
 # routed database (layout hub-route-7).
-# A hold cell (HB3xp67) in place of a BUFx2 delays a bank's clock by a
-# further 16 ps at FF and 31 ps at SS. The response stations, which capture
-# what a bank launches straight from its output registers, missed the
-# flow's hold margin by up to 18 ps at FF on the routed wires and took 1,778
-# buffers in the ECO round (layout hub-route-11). The banks' inputs keep at
-# least 58 ps of hold there, and the response buses 140 ps of setup at SS.
-export HUB_BANK_CLOCK_BUFFER  = HB3xp67_ASAP7_75t_L
+# A hold cell (HB4xp67) in place of a BUFx2 delays a bank's clock by a
+# further 23 ps at FF and 43 ps at SS. The top's routed tree comes about
+# 35 ps later than its estimate at FF, and a bank's clock pin 11 to 18 ps
+# later, so the response stations, which capture what a bank launches
+# straight from its output registers, lost 27 ps of hold on average once
+# routed and took 1,989 buffers in the ECO round (layout hub-route-15). The
+# banks' inputs keep at least 58 ps of hold, and the response buses 140 ps
+# of setup at SS.
+export HUB_BANK_CLOCK_BUFFER  = HB4xp67_ASAP7_75t_L
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 # Early derate of the banks' own delays in the repair after the tree: at

@@ -100,6 +100,12 @@ proc stronger_master {master} {
   return $stronger
 }
 
+# Keep a tenth of the kit's 320 ps slew limit in hand
+# The second detailed route below moves slews by a few ps, and two hold
+# cells that met the limit before it were 2 ps over it at sign-off (layout
+# hub-route-14). Sign-off still judges the library's own limits.
+set_max_transition 288 [current_design]
+
 # Step a driver up once a round, while its pin stays over the limit
 set mended 0
 for {set round 1} {$round <= 2} {incr round} {
