@@ -8,19 +8,19 @@ bank,bench_invals_per_cycle,1
 bank,bench_latency_far_cycles,11
 bank,bench_latency_near_cycles,11
 bank,bench_targets_per_invalidation,9.14
-bank,cell_area_um2,2036.23
+bank,cell_area_um2,1880.06
 bank,core_area_um2,4546.77
 bank,die_area_um2,7445.69
 bank,excepted_endpoints,168
 bank,exceptions,8
-bank,hold_slack_ns,0.011923
+bank,hold_slack_ns,0.009373
 bank,max_delays_ns,10.909
 bank,period_ns,0.909
-bank,power_mw,23.892
-bank,setup_slack_ns,0.039956
+bank,power_mw,23.8458
+bank,setup_slack_ns,0.033077
 bank,synth_cells,10646
 bank,timed_endpoints,11708
-bank,wire_length_um,94957.7
+bank,wire_length_um,95511.5
 hub,bench_asid_invals_per_cycle,0.94
 hub,bench_evict_fills_per_cycle,1.901
 hub,bench_fill_ack_cycles,12
@@ -30,12 +30,12 @@ hub,bench_invals_per_cycle,1
 hub,bench_latency_far_cycles,11
 hub,bench_latency_near_cycles,11
 hub,bench_targets_per_invalidation,9.14
-hub,cell_area_um2,9664.08
+hub,cell_area_um2,8324.9
 hub,core_area_um2,88957.8
 hub,die_area_um2,90310
 hub,excepted_endpoints,4470
 hub,exceptions,12
-hub,hold_slack_ns,0.012937
+hub,hold_slack_ns,0.009703
 hub,latency_spread_cycles,0
 hub,max_delays_ns,18.909
 hub,period_ns,0.909
@@ -43,4 +43,4 @@ hub,power_mw,201.601
 hub,setup_slack_ns,0
 hub,synth_cells,39341
 hub,timed_endpoints,57578
-hub,wire_length_um,669280
+hub,wire_length_um,664153
