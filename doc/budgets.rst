@@ -57,9 +57,9 @@ and the register need.
      - 182
 
 The outside segment needs about 350 ps of its 700, and the inside about 120 of
-its 182, so both sides keep margin. Flat timing of layout hub-route-8 finds at
-most 185.4 ps outside on the request bus and 332.2 ps on the response bus (see
-the bus plan). Because the budgets are shares of one cycle, the hub must not
+its 182, so both sides keep margin. Flat timing of layout hub-route-16 (run
+release-1.1) finds at most 143.9 ps outside on the request bus and 344.5 ps on
+the response bus (see the bus plan). Because the budgets are shares of one cycle, the hub must not
 spend more than 700 ps from its station to the bank's pin, and the bank must
 keep its input and output registers beside the spine edge.
 
@@ -119,7 +119,8 @@ wire and buffers, 5.5 ns, which leaves 2.5 ns inside the bank. The same budget
 holds for every copy, because a hop to the next bank is shorter and that
 bank's input takes at most 4 ns of its own. Flat timing measured 4.70 to
 4.97 ns outside bank 7's ring outputs before the budget was derived again
-(layout hub-route-4), and measures 4.54 to 4.55 ns on layout hub-route-8.
+(layout hub-route-4), and measures 4.67 to 4.82 ns on layout hub-route-16
+(run release-1.1).
 
 .. list-table:: Bank ports on the ring clock
    :header-rows: 1

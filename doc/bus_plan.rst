@@ -79,11 +79,10 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of
-layout hub-route-8 with the bank of run bank-signoff-4, as run release-1
-judged them (commit 7e357c0), with the top's SPEF of 10:27:42 Monday December
-21, 2026 and the bank's of 10:14:48 Monday December 21, 2026. Paths through
-the register files rest on their typical-only timing view, so their figures
-are estimates.
+layout hub-route-16 with its bank, as run release-1.1 judged them (commit
+bf13451), with the top's SPEF of 15:33:42 Monday December 21, 2026 and the
+bank's of 15:25:15 Monday December 21, 2026. Paths through the register files
+rest on their typical-only timing view, so their figures are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -94,45 +93,45 @@ are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 446.5
-     - 556.2
-     - 436.9
-     - 436.6
+     - 522.0
+     - 568.2
+     - 394.3
+     - 459.8
    * - 1
-     - 395.6
-     - 578.2
-     - 435.0
-     - 344.2
+     - 366.5
+     - 584.7
+     - 366.9
+     - 366.7
    * - 2
-     - 304.1
-     - 591.3
-     - 391.8
-     - 144.6
+     - 309.2
+     - 593.4
+     - 415.0
+     - 253.3
    * - 3
-     - 274.0
-     - 528.2
-     - 426.8
-     - 209.1
+     - 244.3
+     - 578.5
+     - 405.8
+     - 147.6
    * - 4
-     - 383.8
-     - 583.9
-     - 467.5
-     - 422.5
+     - 538.9
+     - 589.9
+     - 431.7
+     - 455.3
    * - 5
-     - 414.2
-     - 596.2
-     - 386.2
-     - 140.0
+     - 338.5
+     - 562.2
+     - 385.9
+     - 191.1
    * - 6
-     - 301.9
-     - 617.0
-     - 430.4
-     - 218.1
+     - 303.2
+     - 623.4
+     - 407.5
+     - 191.3
    * - 7
-     - 273.2
-     - 532.6
-     - 429.5
-     - 210.0
+     - 245.1
+     - 575.5
+     - 395.7
+     - 168.0
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -143,45 +142,45 @@ are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 37.0
-     - 52.9
-     - 77.1
-     - 27.4
+     - 35.0
+     - 21.3
+     - 23.6
+     - 41.8
    * - 1
-     - 60.6
-     - 29.4
-     - 76.9
-     - 58.8
-   * - 2
-     - 98.9
-     - 40.0
+     - 85.0
+     - 18.1
+     - 28.4
      - 70.4
-     - 29.9
+   * - 2
+     - 135.3
+     - 15.9
+     - 38.6
+     - 21.5
    * - 3
-     - 140.3
-     - 52.1
-     - 87.3
-     - 23.5
+     - 145.0
+     - 21.1
+     - 47.0
+     - 19.2
    * - 4
-     - 32.5
-     - 52.5
-     - 72.7
-     - 31.4
+     - 33.1
+     - 22.0
+     - 24.3
+     - 36.4
    * - 5
-     - 48.1
-     - 28.2
-     - 84.4
-     - 51.2
+     - 89.4
+     - 19.1
+     - 36.4
+     - 52.7
    * - 6
-     - 83.4
-     - 38.2
-     - 70.8
-     - 30.2
+     - 152.3
+     - 15.8
+     - 38.0
+     - 13.9
    * - 7
-     - 129.2
-     - 55.4
-     - 88.8
-     - 23.2
+     - 177.8
+     - 20.7
+     - 43.6
+     - 15.1
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -194,123 +193,123 @@ are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 287.0
+     - 210.2
      - 700.0
-     - 5
+     - 1
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 31.1
-     - 0.0
-     - 3
-     - kept
-   * - ``req_data``
-     - max, SS
-     - 185.4
-     - 700.0
-     - 3
-     - kept
-   * - ``req_data``
-     - min, FF
-     - 22.0
-     - 0.0
-     - 5
-     - kept
-   * - ``req_valid``
-     - max, SS
-     - 162.8
-     - 700.0
-     - 3
-     - kept
-   * - ``req_valid``
-     - min, FF
-     - 36.5
-     - 0.0
-     - 2
-     - kept
-   * - ``ring_in_data``
-     - max, SS
-     - 474.6
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_data``
-     - min, FF
-     - 61.6
-     - 0.0
-     - 0
-     - kept
-   * - ``ring_in_valid``
-     - max, SS
-     - 379.0
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_valid``
-     - min, FF
-     - 66.6
+     - 16.8
      - 0.0
      - 7
      - kept
+   * - ``req_data``
+     - max, SS
+     - 143.9
+     - 700.0
+     - 5
+     - kept
+   * - ``req_data``
+     - min, FF
+     - 10.6
+     - 0.0
+     - 2
+     - kept
+   * - ``req_valid``
+     - max, SS
+     - 135.3
+     - 700.0
+     - 0
+     - kept
+   * - ``req_valid``
+     - min, FF
+     - 27.4
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_in_data``
+     - max, SS
+     - 880.0
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_data``
+     - min, FF
+     - 74.5
+     - 0.0
+     - 3
+     - kept
+   * - ``ring_in_valid``
+     - max, SS
+     - 426.8
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_valid``
+     - min, FF
+     - 73.1
+     - 0.0
+     - 0
+     - kept
    * - ``ring_out_data``
      - max, SS
-     - 4548.6
+     - 4823.0
      - 5500.0
      - 7
      - kept
    * - ``ring_out_data``
      - min, FF
-     - 64.1
+     - 65.6
      - 0.0
      - 6
      - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4538.4
+     - 4674.4
      - 5500.0
      - 7
      - kept
    * - ``ring_out_valid``
      - min, FF
-     - 63.5
+     - 65.8
      - 0.0
+     - 6
+     - kept
+   * - ``ring_rst_n``
+     - max, SS
+     - 456.8
+     - 4000.0
+     - 3
+     - kept
+   * - ``ring_rst_n``
+     - min, FF
+     - 86.7
+     - 0.0
+     - 4
+     - kept
+   * - ``rsp_data``
+     - max, SS
+     - 344.5
+     - 700.0
      - 1
      - kept
-   * - ``ring_rst_n``
-     - max, SS
-     - 608.8
-     - 4000.0
-     - 3
-     - kept
-   * - ``ring_rst_n``
+   * - ``rsp_data``
      - min, FF
-     - 129.0
+     - 32.0
      - 0.0
      - 0
      - kept
-   * - ``rsp_data``
-     - max, SS
-     - 332.2
-     - 700.0
-     - 5
-     - kept
-   * - ``rsp_data``
-     - min, FF
-     - 85.5
-     - 0.0
-     - 4
-     - kept
    * - ``rsp_valid``
      - max, SS
-     - 162.3
+     - 188.1
      - 700.0
-     - 6
+     - 7
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 82.7
+     - 56.8
      - 0.0
-     - 2
+     - 0
      - kept
 
 Every segment meets setup and hold in this run. Every bank port keeps its

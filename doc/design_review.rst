@@ -95,8 +95,8 @@ the covering test or run does not exist yet.
        points, the bank dropped 1.80% at its register files, and its straps
        were widened to 0.312 um.
      - bank sign-off drop check at the 10 um landing points (runs bank-ir-1
-       and bank-signoff-4); the top's at its modeled bumps (layout
-       hub-route-8)
+       and bank-signoff-4); the top's at its modeled bumps (run
+       release-1.1)
    * - R12
      - Per-port eviction queues reserved at issue pushed the top past its estimate.
      - medium
@@ -209,7 +209,7 @@ the covering test or run does not exist yet.
      - The longest bus segment is about 400 um, not 200 um, so the stated slack was too large.
      - low
      - The specification gives the length and a budget of about 510 ps.
-     - bus plan segment tables from flat timing (layout hub-route-8)
+     - bus plan segment tables from flat timing (run release-1.1)
    * - V14
      - The interface did not say that a rewrite within three cycles removes an injected error.
      - low

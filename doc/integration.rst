@@ -63,8 +63,9 @@ Clocks
      - southeast corner, from the die's spine
      - 0.909 ns (1.1 GHz), 10 ns in scan shift
      - trunk on M6 and M7 at twice the width and spacing, from the corner to
-       every bank's clock pin and to the west strip, then the top's local trees
-       and each bank's own tree
+       every bank's clock pin, through a hold cell (HB4xp67) just outside the
+       pin, and to the west strip, then the top's local trees and each bank's
+       own tree
    * - ``ring_clk``
      - south edge, below the west strip
      - 8 ns (125 MHz), asynchronous to ``core_clk``, 10 ns in scan shift
@@ -205,7 +206,8 @@ Scan
 Every flop is on a scan chain, apart from the first stages of the
 synchronizers. The hub has four chains, three on ``core_clk`` and one on
 ``ring_clk``. Each chain runs from ``scan_in[N]`` through a piece of the top's
-flops and then through the banks' chains of its clock to ``scan_out[N]``. A
+flops, in order of their clock gate and leaf buffer, and then through the
+banks' chains of its clock to ``scan_out[N]``. A
 lockup latch (``DLLx1``, open while its clock is low) stands before each bank's
 scan input and between two banks, so the shift holds against the skew between
 the levels. Each bank's scan input is gated by ``scan_en``, and every scan
@@ -306,47 +308,43 @@ every bank faces the spine between the rows.
      - Run
    * - Setup at SS and hold at FF of the top, extracted, every mode
      - 0 or better
-     - met; setup 0 ps where the lockup latches borrow, register paths met
-     - hub-signoff-5
+     - setup 0 ps where the lockup latches borrow, +80.3 ps on register and
+       port paths with the latches left out; hold +9.7 ps
+     - release-1.1
    * - ``core_clk`` insertion, flat over the hub and its banks, SS and FF
      - 595 ps
-     - 529.0 ps, 341.1 ps
-     - ``make measure-hub``, hub-route-8
+     - 558.5 ps, 349.4 ps
+     - ``make measure-hub``, release-1.1
    * - ``core_clk`` skew, flat, SS and FF
      - 100 ps
-     - 47.9 ps, 34.5 ps
-     - ``make measure-hub``, hub-route-8
-   * - Mean ``core_clk`` arrival at the top's own registers, flat, SS and FF
-     - none
-     - 506.1 ps, 320.7 ps (the port budgets' reference)
-     - ``make measure-hub``, hub-route-8
+     - 84.9 ps, 61.0 ps
+     - ``make measure-hub``, release-1.1
    * - Flat setup at SS, hold at SS and FF, over the hub and its banks
      - 0 or better
-     - 0.0 ps where the lockup latches borrow, register paths met; +29.8 ps,
-       +7.2 ps
-     - ``make measure-hub``, hub-route-8
+     - 0.0 ps where the lockup latches borrow, +79.8 ps with the latches left
+       out (the largest borrow 107.5 ps of 443.8 ps); +27.2 ps, +9.1 ps
+     - ``make measure-hub``, release-1.1
    * - Outside share of bank 7's ring outputs, flat
      - 5.5 ns
-     - 4.54 to 4.55 ns
-     - ``make measure-hub``, hub-route-8
-   * - Hold buffers in the top
+     - 4.67 to 4.82 ns
+     - ``make measure-hub``, release-1.1
+   * - Hold buffers in the top and in each bank
      - none
-     - 21,438 of 67,831 standard cells
-     - hub-route-8
+     - 1,799 of 49,144 standard cells, 447 of 12,245
+     - ``make measure-hub``, release-1.1
    * - Power on the workload, TT
      - none
-     - about 202 mW: 23.9 mW in each bank, 10.5 mW in the top's own cells
-       (layout hub-route-6)
-     - bank-signoff-4, hub-signoff-3
-   * - Static drop of a bank at the top's landing points of layout hub-route-6
-       (every 10 um), VDD and VSS, north row and south row
+     - 201.0 mW: 23.85 mW in each bank, 10.28 mW in the top's own cells
+     - release-1.1
+   * - Static drop of a bank at the top's landing points (every 8 um), VDD and
+       VSS, north row and south row
      - 1%
-     - 0.44% and 0.41%, 0.44% and 0.42%
-     - bank-signoff-4
+     - 0.414% and 0.443%, 0.419% and 0.442%
+     - release-1.1, the south row alone
    * - Static drop from the modeled bumps, VDD and VSS
      - 2%
-     - 1.7687% (12.4 mV at bank 3), 1.4461% (10.1 mV at bank 7)
-     - hub-route-8
+     - 1.7653% (12.4 mV at bank 3), 1.4433% (10.1 mV at bank 7)
+     - release-1.1
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -391,11 +389,8 @@ netlists (``make scan-shift``).
 Open items
 ----------
 
-- Global routing of the top leaves 3 overflowing M2 edges against none. The
+- Global routing of the top leaves 2 overflowing M2 edges against none. The
   gcells that hold a spine strap and its via stacks, beside the stations of
   columns 0 and 1, keep about half the M2 tracks of their neighbours. The flow
   allows 4, and the detailed router clears them with no violation (layout
-  hub-route-8).
-- The top holds 21,438 hold buffers (layout hub-route-8), most of them on scan
-  hops between registers on gated and ungated clock branches, which come apart
-  at FF.
+  hub-route-16).

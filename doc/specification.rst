@@ -398,9 +398,10 @@ either count. Eight banks and the top together come to about 125,000 cells at
 synthesis, against about 192,000 in the plan. The clock gates took the
 enables of the gated groups out of their multiplexers, so the top lost about
 700 cells and each bank gained about 170. As placed, with scan, the clock
-trees, repair and hold buffers, a bank holds 14,312 cells (run
-bank-signoff-4) and the top 67,831, of which 21,438 are hold buffers (layout
-hub-route-8), 182,327 in all against the plan's 192,000.
+trees, repair and hold buffers, a bank holds 12,245 cells, of which 447 are
+hold buffers, and the top 49,144, of which 1,799 are hold buffers (run
+release-1.1), 147,104 in all against the plan's 192,000. Release 1.0 placed
+182,327, a third of the top's cells hold buffers (run hold-split-1).
 
 Clocks and resets
 -----------------

@@ -22,3 +22,13 @@ hub-signoff-4,2026-12-21,hub,whole sign-off,0.0,0.0,,1,0,90310,be92507,"layout h
 hub-route-8,2026-12-21,hub,final layout,0.0,0.0,0.0132,3,0,90310,14ff67d,"M8 every 8 um over the banks' M5 pins, a BUFx2 before each bank's clock pin after the tree, flops stepped up for slew in the ECO round; VDD drop 1.77%, flat skew 47.9 ps at SS and 34.5 ps at FF"
 hub-signoff-5,2026-12-21,hub,whole sign-off,0.0,0.0,0.0129,3,0,90310,14ff67d,"layout hub-route-8; SIGNOFF OPEN: every check passes but the mutants (25 of 30, the launch data mutant not set aside in time); drop 1.77% VDD, drc clean, power 201.6 mW"
 release-1,2026-12-21,both,make signoff --release,0.0,0.0,0.0119,3,0,90310,7e357c0,"make signoff from a clean checkout with signoff run --release on both levels: SIGNOFF PASS on bank (716 s) and hub (3,274 s), flat timing, scan shift and netlist checks pass; 4,071 s in all"
+hold-split-1,2026-12-21,both,hold buffer split,,,,,,,383954d,"release 1.0's final layouts rebuilt from an empty build folder: 21,438 hold buffers in the top (31.6% of placed cells, 11,536 from the ECO round) and 2,343 in the bank (16.4%), most on scan hops between two clock gates"
+hub-route-9,2026-12-21,hub,final layout,0.0,0.0,0.0117,0,0,90310,,"working tree before 71c21e5: chains ordered by clock branch after the tree, hold cells free for the tree stage's repair; hold buffers 11.4% of the top's placed cells, 7.1% of the bank's"
+hub-route-10,2026-12-21,hub,final layout,0.0,0.0,0.0131,3,0,90310,,"working tree before 71c21e5: bank without repair on the global routes, banks' early delays derated by 0.70 for the top's tree stage instead of 48 ps on the stations; 6.5% and 5.0%"
+hub-route-11,2026-12-21,hub,final layout,0.0,0.0,0.0125,3,0,90310,,"working tree before 71c21e5: 38 ps on the banks' clock pins for the tree stage, register files' 58 ps for the tree stage alone; 8.4% and 4.2%, 1,778 ECO buffers at the response stations"
+hub-route-12,2026-12-21,hub,global route,0.0,0.0,0.0075,5,,90310,,"working tree before 71c21e5: derate of 0.81, ECO margins of 5 and 6 ps; stopped at 5 overflowing edges, 3 of them on M4"
+hub-route-13,2026-12-21,hub,global route,0.0,0.0,0.0077,5,,90310,,"working tree before 71c21e5: HB3xp67 before each bank's clock pin; stopped at 5 overflowing edges, also with 100 extra router iterations"
+hub-route-14,2026-12-21,hub,final layout,0.0,0.0,0.0108,4,0,90310,71c21e5,"M4 keeps 0.05 in hand; hold buffers 4.3% of the top's placed cells, 3.7% of the bank's; two bank hold cells 2 ps over the slew limit at sign-off"
+hub-route-15,2026-12-21,hub,final layout,0.0,0.0,0.0102,0,0,90310,,"71c21e5 with the ECO round mending slew against 288 ps; the stations lost 27 ps of hold once routed and took 1,989 ECO buffers; 8.2%"
+hub-route-16,2026-12-21,hub,final layout,0.0,0.0,0.0106,2,0,90310,f14cb86,"HB4xp67 before each bank's clock pin; hold buffers 3.7% of both levels' placed cells; flat skew 84.9 ps at SS and 61.0 ps at FF, flat hold +9.1 ps at FF"
+release-1.1,2026-12-21,both,make signoff --release,0.0,0.0,0.0094,2,0,90310,bf13451,"make signoff from a fresh clone with an empty build folder, signoff run --release on both levels: SIGNOFF PASS on bank and hub, flat timing, hold-buffer shares (3.7% each), scan shift and netlist checks pass; 2,866 s in all, then make handoff"

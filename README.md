@@ -10,7 +10,7 @@ each) under a top level (`hub`).
 
 ![Routed top level](runs/hub_layout.png)
 
-The routed top of layout hub-route-8, without its M8 and M9 supply straps: the
+The routed top of layout hub-route-16, without its M8 and M9 supply straps: the
 west logic strip with the mesh ports on the west edge, the eight bank
 partitions in two rows, and the spine between the rows where the bus stations
 stand. The routed bank alone, with its register files in two columns, is in
@@ -18,9 +18,9 @@ stand. The routed bank alone, with its register files in two columns, is in
 
 ## Targets and results
 
-The layout figures come from commit `7e357c0` (layouts hub-route-8 and
-bank-signoff-4, which the release run judged again), the bench figures from
-every commit since `3da0300`. Each row names its run, and `runs/runs.csv` gives
+The layout figures come from commit `bf13451`, which run release-1.1 rebuilt
+from an empty build folder and signed off (layout hub-route-16 and its bank),
+the bench figures from every commit since `3da0300`. Each row names its run, and `runs/runs.csv` gives
 the commit of each run. Figures on paths through the register files rest on
 their typical-only timing view and are estimates; so are power and drop, which
 add 3 mW to each register file's own figure.
@@ -31,94 +31,125 @@ add 3 mW to each register file's own figure.
 | Latency, farthest bank (7) | at most 13, same as nearest | 11 | bench `test=latency` |
 | Fills per cycle, contexts spread over banks | 4 | 4.000 | bench `test=workload` |
 | Invalidations per cycle | 1 | 1.000 | bench `test=workload` |
-| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +40.0 ps (estimate) | bank-signoff-4, release-1 |
-| Bank hold at FF | 0 or better | +11.9 ps | bank-signoff-4, release-1 |
-| Top setup and hold, every corner and mode, extracted | 0 or better | setup 0.0 ps where the lockup latches borrow, register paths met; hold +12.9 ps | hub-signoff-5, release-1 |
-| Flat setup and hold, top and eight banks | 0 or better | setup met (the lockup latches borrow), hold +29.8 ps at SS and +7.2 ps at FF | `make measure-hub`, hub-route-8 |
-| Flat clock insertion, every flop and register file | at most 595 ps | 529.0 ps at SS, 341.1 ps at FF | `make measure-hub`, hub-route-8 |
-| Flat clock skew | at most 100 ps | 47.9 ps at SS, 34.5 ps at FF | `make measure-hub`, hub-route-8 |
-| Bus segments, worst setup at SS and hold at FF | 0 or better | +140.0 ps setup, +61.7 ps hold | `doc/bus_plan.rst`, hub-route-8 |
-| Static IR drop | bank 1%, top 2%, 3% in sum | bank 0.43% VDD, 0.415% VSS (0.435% and 0.414% at the south row's landing points); top 1.7687% VDD (12.4 mV at bank 3), 1.4461% VSS | release-1, hub-signoff-5, the bank's south row alone (`-D row=-south --only ir`) |
-| Bank utilization | 52% | 53.0% | `make measure-hub` |
+| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +33.1 ps (estimate) | release-1.1 |
+| Bank hold at FF | 0 or better | +9.4 ps | release-1.1 |
+| Top setup and hold, every corner and mode, extracted | 0 or better | setup 0.0 ps where the lockup latches borrow, +80.3 ps on register and port paths with the latches left out (`make measure-setup`); hold +9.7 ps | release-1.1 |
+| Flat setup and hold, top and eight banks | 0 or better | setup 0.0 ps where the lockup latches borrow, +79.8 ps with the latches left out, largest borrow 107.5 ps of the 443.8 ps allowed; hold +27.2 ps at SS and +9.1 ps at FF | `make measure-hub`, release-1.1 |
+| Flat clock insertion, every flop and register file | at most 595 ps | 558.5 ps at SS, 349.4 ps at FF | `make measure-hub`, release-1.1 |
+| Flat clock skew | at most 100 ps | 84.9 ps at SS, 61.0 ps at FF | `make measure-hub`, release-1.1 |
+| Bus segments, worst setup at SS and hold at FF | 0 or better | +147.6 ps setup, +13.9 ps hold | `doc/bus_plan.rst`, release-1.1 |
+| Static IR drop | bank 1%, top 2%, 3% in sum | bank 0.414% VDD, 0.443% VSS (0.419% and 0.442% at the south row's landing points); top 1.7653% VDD (12.4 mV at bank 3), 1.4433% VSS | release-1.1, the bank's south row alone (`-D row=-south --only ir`) |
+| Bank utilization | 52% | 50.8% | `make measure-hub`, release-1.1 |
 | Channels between partitions | at most 12 um | 10 um between columns, 12 um spine | `make measure-hub` |
-| SLVT share | at most 25% of cells | 2.07% of 182,327 cells, both levels | `make measure-hub`, hub-route-8 |
-| Bank cells | about 22,000 (estimate) | 10,646 synthesized, 14,312 placed | bank-signoff-4 |
-| Top cells | about 16,000 (estimate) | 39,341 synthesized, 67,831 placed, of which 21,438 hold buffers | hub-signoff-5 |
-| Power on the workload | none given | 201.6 mW: each bank 23.9 mW, the top's own cells about 10.5 mW (estimate) | bank-signoff-4, hub-signoff-5 |
+| SLVT share | at most 25% of cells | 2.98% of 147,104 cells, both levels | `make measure-hub`, release-1.1 |
+| Bank cells | about 22,000 (estimate) | 10,646 synthesized, 12,245 placed, of which 447 hold buffers (3.7%) | release-1.1 |
+| Top cells | about 16,000 (estimate) | 39,341 synthesized, 49,144 placed, of which 1,799 hold buffers (3.7%) | release-1.1 |
+| Power on the workload | none given | 201.0 mW: each bank 23.85 mW, the top's own cells 10.28 mW (estimate) | release-1.1 |
 | In-flight store depth | 16 planned, 8 to 32 accepted | 9 | bench `test=workload` |
-| Coverage, lines and branches | 90% each | bank 99.37%, 97.66%; top 99.66%, 98.56% | release-1 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 26 of 30, 20 of 20; bank 29 of 30, 18 of 20 | release-1 |
+| Coverage, lines and branches | 90% each | bank 99.37%, 97.66%; top 99.66%, 98.56% | release-1.1 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 26 of 30, 20 of 20; bank 29 of 30, 18 of 20 | release-1.1 |
 | Outline | about 2:1, long east-west, at most 91,000 um2 | 405.4 x 222.8 um (1.82:1), 90,310 um2 | `make check-outline-hub` |
-| Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,235, 11,235, 11,233 and 616 flops, banks included, all shift | `make scan-shift`, release-1 |
-| Control outputs after reset | never unknown | known at both levels | `make netlist-x`, release-1 |
+| Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,235, 11,235, 11,233 and 616 flops, banks included, the top's flops in order of clock branch, all shift | `make scan-shift`, release-1.1 |
+| Control outputs after reset | never unknown | known at both levels | `make netlist-x`, release-1.1 |
 
 ## Status
 
-The design is signed off. `make signoff` from a clean checkout of commit
-`7e357c0`, with the sign-off command's release bars, gave SIGNOFF PASS on the
-bank and on the top, and every measurement of the project passed (run
-release-1). Each level had a whole run of its own before (runs bank-signoff-4
-and hub-signoff-5).
+The design is signed off at release 1.1. `make signoff` from a fresh clone of
+commit `bf13451` with an empty build folder rebuilt both levels from committed
+files and, with the sign-off command's release bars, gave SIGNOFF PASS on the
+bank and on the top; every measurement of the project passed (run
+release-1.1, 2,866 s). `make handoff` in that clone wrote the hand-off views.
 
 Closed:
 
+- Hold buffers are 3.7% of each level's placed cells (447 of 12,245 in the
+  bank, 1,799 of 49,144 in the top), down from 16.4% and 31.6% in release 1.0
+  (runs hold-split-1, hold-fix-1, release-1.1).
 - The outline is 405.4 x 222.8 um (1.82:1, 90,310 um2), within the
   specification's die area, and CI checks it (`make check-outline-hub`).
 - The register files' clocks and the register groups that hold most cycles
-  are gated (54 clock gates in each bank, 247 in the top). A bank draws 23.9 mW
+  are gated (54 clock gates in each bank, 247 in the top). A bank draws 23.85 mW
   on the workload instead of 59.7 mW.
-- The top's drop is 1.7687% on VDD and 1.4461% on VSS from the modeled bumps,
-  with M8 landing on the banks' M5 pins every 8 um (runs hub-route-8,
-  hub-signoff-5). The bank's own drop is 0.43% at the new landing points of
-  both rows.
+- The top's drop is 1.7653% on VDD and 1.4433% on VSS from the modeled bumps,
+  with M8 landing on the banks' M5 pins every 8 um, and the bank's own drop
+  0.44% at most at the landing points of both rows (run release-1.1).
 - Flat timing of the top with its eight banks, at SS and FF with each level's
   extracted parasitics, passes every register path, port, bus segment and
-  budget, and insertion and skew at both corners. A buffer before each bank's
-  clock pin, placed after the tree, took the skew at SS from 103.3 to 47.9 ps.
-- The top's whole run on its layout of record passed every check but the
-  mutants, the design rules among them (run hub-signoff-5), and the release
-  run passed them all.
-- A fresh checkout finds every stage up to date, and a rebuild from scratch
-  repeats both levels' netlists and layouts byte for byte.
+  budget, and insertion and skew at both corners. With the lockup latches
+  left out, register and port paths keep +79.8 ps of setup.
+- A fresh clone with an empty build folder rebuilds every level and signs it
+  off with one command, and a rebuild repeats both levels' netlists and
+  layouts byte for byte.
 - The protocol models pass, the message model with the restart and its
   generations (`make model`).
-- `make handoff` writes the hand-off views of both levels from the final
-  layouts.
 
 Open:
 
-- The top's global route leaves 3 M2 edges a track short beside the spine's
+- The top's global route leaves 2 M2 edges a track short beside the spine's
   straps among the stations of columns 0 and 1, against none. Six layouts of
-  the 2:1 outline gave 1 to 8 (run hub-route-5); the flow allows 4
-  (`HUB_OVERFLOW_LIMIT`), and the detailed router clears them with no
-  violation. The row stands in `signoff/pending`.
-- The top holds 21,438 hold buffers, a third of its placed cells, most of them
-  on scan hops between registers whose clocks come apart at FF behind the
-  clock gates (runs hub-route-5, hub-route-8). Stitching the chains by clock
-  arrival was not tried.
-- Four mutants of the top survive the bench in run release-1, and five in run
-  hub-signoff-5, each argued unobservable at the ports in
-  `doc/verification.rst`. The check passes at 26 of 30 only when it
-  sets the mutant of bank 4's launch data aside, which it did in run release-1
-  and not in run hub-signoff-5, where its analysis ran out of time. A bitmap
-  error in one chosen data bit can't be placed through the ports, so the
-  correction of data bits other than bit 0 is never exercised.
+  the 2:1 outline gave 1 to 8 (run hub-route-5) and the eight of run
+  hold-fix-1 0 to 5; the flow allows 4 (`HUB_OVERFLOW_LIMIT`), and the
+  detailed router clears them with no violation. The row stands in
+  `signoff/pending`.
+- Flat skew at SS is 84.9 ps of the 100 ps allowed, since each bank's clock
+  passes a hold cell that stands its registers later than the top's.
+- Four mutants of the top survive the bench, each argued unobservable at the
+  ports in `doc/verification.rst`. The check passes at 26 of 30 only when it
+  sets the mutant of bank 4's launch data aside, which it did in runs
+  release-1 and release-1.1 and not in run hub-signoff-5, where its analysis
+  ran out of time. A bitmap error in one chosen data bit can't be placed
+  through the ports, so the correction of data bits other than bit 0 is never
+  exercised.
 - The limits add 3 mW to each register file's own Liberty power, so each counts
   about 3.77 mW on the workload where the specification takes 3 mW for an SRAM
   macro. Power and drop are therefore pessimistic estimates.
+- The register files keep 50 ps of extra hold in the bank's repair after the
+  tree, although their inputs lost at most 9 ps to the routed wires, because
+  a check into them that the flow's margin alone met once failed at sign-off.
+
+## Release 1.1
+
+Release 1.1 is commit `bf13451`, which run release-1.1 rebuilt from an empty
+build folder and signed off. It changes no logic: the RTL, the testbench and
+the constraints are those of release 1.0. It changes the scan order, the
+repair's cells and margins, the banks' clock cells and the ECO round:
+
+- Once the tree is built, each chain's own flops are stitched again in order
+  of clock gate, then leaf, then the stitch's order. The chains keep their
+  flops, lengths, lockup latches and banks, and cross between branches only at
+  a group's end.
+- The hold cells HB1xp67 to HB4xp67 serve the repair after the tree.
+- The extra hold asked of the register files holds for the bank's repair
+  after the tree alone, and the response stations' 48 ps of hold uncertainty,
+  which also reached their scan inputs, is gone. The top's repair after the
+  tree derates the banks' early delays by 0.81 instead.
+- A hold cell (HB4xp67) stands before each bank's clock pin in place of a
+  BUFx2, so the response stations meet hold without buffers of their own.
+- The ECO round repairs hold to a margin of its own (5 ps in the top, 6 ps in
+  the bank), renames its hold buffers `eco_hold<N>` and mends slew against
+  288 ps, and the bank leaves out the repair on the global routes.
+- `make measure-hub` counts the hold buffers of each level and gives setup
+  with the lockup latches left out, at each level and flat.
+
+The derivation of the margins is in `doc/flow.rst` (Hold repair).
+
+| Figure | Bank, 1.0 | Bank, 1.1 | Top, 1.0 | Top, 1.1 |
+| --- | --- | --- | --- | --- |
+| Hold buffers | 2,343 (16.4%) | 447 (3.7%) | 21,438 (31.6%) | 1,799 (3.7%) |
+| Placed cells | 14,312 | 12,245 | 67,831 | 49,144 |
+| Standard-cell area | 2,036.2 um2 | 1,880.1 um2 | 9,664.1 um2 | 8,324.9 um2 |
+| Leakage, TT | 0.800 mW | 0.797 mW | 0.108 mW | 0.115 mW |
+| Power on the workload, TT (estimate) | 23.89 mW | 23.85 mW | 10.47 mW own, 201.6 mW in all | 10.28 mW own, 201.0 mW in all |
+
+`runs/release-1.1.rst` gives the time, verdicts and excerpts of the run and
+the other figures before and after. What is still open is listed under
+Status.
 
 ## Release 1.0
 
-Release 1.0 is commit `7e357c0`, the one that run release-1 signed off:
-
-| Level | Layout | Sign-off |
-| --- | --- | --- |
-| bank | bank-signoff-4 (`runs/bank-signoff-4.rst`) | SIGNOFF PASS with `--release` (run release-1), whole run bank-signoff-4 |
-| hub | hub-route-8 (`runs/hub-route-8.rst`) | SIGNOFF PASS with `--release` (run release-1), whole run hub-signoff-5 |
-
-`runs/release-1.rst` gives the time, verdicts and excerpts of the release run,
-flat timing at SS and FF among them. Later commits hold only records and
-documents. `make handoff` on this commit writes the views below.
+Release 1.0 is commit `7e357c0`, which run release-1 signed off on a build
+folder that was already up to date (layouts hub-route-8 and bank-signoff-4,
+`runs/release-1.rst`).
 
 ## Hand-off
 
@@ -177,7 +208,8 @@ constraints. It closes with a count of passed and failed steps. Other targets:
 | `make feed-points` | the supply feed points of both levels for sign-off |
 | `make scan-shift`, `make netlist-x` | scan shift and unknowns after reset on the final netlists |
 | `make measure-hub`, `make segment-table` | flat timing of both levels, the bus segments and the measured targets |
-| `make signoff` | every level to GDS, then sign-off and all of the above (about two hours) |
+| `make signoff` | every level to GDS, then sign-off and all of the above (48 minutes from an empty build folder, run release-1.1) |
+| `make hold-split`, `make hold-margin` | one level's hold buffers by stage and endpoint, and its hold at FF after the tree against the routed wires |
 
 `build/` holds every result. Each stage is redone only when the content of its
 inputs changes.
