@@ -292,3 +292,73 @@ the covering test or run does not exist yet.
      - low
      - Every signal pin of the bank stands on the spine edge.
      - CI floorplan check (pins on the south edge)
+
+
+Review of the release 1.2 ECO plan
+----------------------------------
+
+The release 1.2 ECO adds the bank register INJECT_BIT to the released layouts.
+Its plan was reviewed in the same way, from the requirements, the released
+documents and the plan of the ECO, with a search for faults at limits, resets,
+mode changes, the mechanics of the ECO and the targets. That gave the cases E1
+to E5. The ECO starts from the release 1.1 database, called the start below. The
+runs named in the last column are sign-off runs of the ECO and runs of the
+release 1.2 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No bound on every path of the start can hold. Injection at any position
+       puts a gate in front of every write-data pin of the six register files,
+       on the paths that carry the register files' extra hold, and the new flops
+       load clock nets that already exist.
+     - high
+     - The write-data paths into the register files and the clock nets that the
+       ECO touches are changed paths and are repaired to the flow's margins.
+       Every other path keeps its sign-off margin, and its movement is
+       reported.
+     - ECO bank sign-off; the list of the worst moved paths of the start in
+       the run record of release 1.2
+   * - E2
+     - The ports can't tell one error position from another. A single error
+       gives the same corrected bitmap and the same count at every position, so
+       an INJECT_BIT that is ignored or numbered wrongly passes every check at
+       the ports, and mutants of the position decode survive.
+     - high
+     - After each injection the testbench compares the word stored in its model
+       of the register file with the word as it was meant, on the RTL and on the
+       netlist.
+     - runs ``test=inject_any`` and ``test=registers`` of the release 1.2
+       testbench; the bank's mutants
+   * - E3
+     - Editing the RTL in place breaks the rule for ECOs. With the RTL changed,
+       make can no longer rebuild release 1.1, and its stage dependencies lay
+       the bank out again.
+     - high
+     - The RTL and testbench changes are patches in ``eco/`` that make applies
+       to a copy. The frozen design rebuilds the start, and the ECO has
+       sign-off configurations of its own.
+     - rebuild of the start, checked against the digests recorded from release
+       1.1; the release run from an empty build folder
+   * - E4
+     - Falling back to a new layout of the bank contradicts the frozen top. A
+       bank laid out again changes its clock insertion and port timing, which
+       the frozen top can't balance again (flat skew is 84.9 of 100 ps).
+     - medium
+     - After three failed attempts the best figure stands as a pending row. The
+       bank is not laid out again.
+     - run records of the ECO attempts
+   * - E5
+     - Nothing checked that the top stays as released. A top whose routing runs
+       again on the new bank views passes a keep list that names no layers.
+     - medium
+     - The top keeps its base layers and every metal and via layer, carried
+       forward from the start.
+     - frozen check of the top's ECO sign-off

@@ -476,6 +476,30 @@ that follow within three cycles of that write in the same set see the word as it
 meant to be written; later ones see the error. If one of those three operations
 rewrites the word, the injected error is gone.
 
+The bank's INJECT_BIT register, added by the release 1.2 ECO, selects the
+position N of the bit that the error flips, so you can place an error at any bit
+of a bitmap word or of a tag. The register map gives the numbering. The outcomes at the ports are the same
+at every position:
+
+- A single-bit bitmap error is corrected on the next lookup that uses that way,
+  counted once in CORRECTED, and written back corrected.
+- A double-bit bitmap error at positions N and N + 1 (63 and 0 for N = 63) makes
+  the next lookup that uses that way a broadcast with the error flag, and counts
+  once in UNCORRECTABLE. The word is written back with the broadcast bit set and
+  the bitmap cleared, so an eviction of that way targets all 56 agents.
+- A tag error makes the way poisoned on the next lookup of its set while the way
+  is valid, and counts once in PARITY.
+
+The bank takes the position when it writes the word, not when you write INJECT.
+If you write INJECT_BIT between a write of INJECT and the word write that takes
+the error, the error goes to the new position. A read of INJECT_BIT returns the
+ring copy. A ring reset sets the ring copy to 0 and a core reset sets the core's
+copy to 0, and each leaves the other copy as it is. After a core reset alone a
+read still shows the last value written while the core uses position 0. After a
+ring reset alone a read shows 0 while the core keeps the old position. The two
+copies agree again after your next write of INJECT_BIT. With INJECT_BIT at 0 the
+errors are those of release 1.1.
+
 A poisoned way never hits. A fill of a context whose only copy is in a poisoned way
 installs it again in another way, so a context can occupy a poisoned way and one
 other way; every lookup of that set is a broadcast in any case. The pseudo-LRU tree

@@ -262,15 +262,30 @@ victim, even one with an empty bitmap, and the shadow flag only for a victim wit
 agents or its broadcast bit. The epoch field of a switch response names the epoch
 that closed. A fill from an agent above 55 sets no bitmap bit.
 
-INJECT bit 0 flips the parity bit of the next installed tag. Bit 1 flips bitmap
-bit 0 of the next bitmap word written, and bit 2 flips bits 0 and 1. If bits 1 and 2
-are both pending, the single error goes to the next bitmap write and the double
-error to the one after. A write of INJECT replaces the pending bits.
+INJECT bit 0 flips one bit of the next installed tag. Bit 1 flips one bit of the
+next bitmap word written, and bit 2 flips two neighbouring bits of it. If bits 1
+and 2 are both pending, the single error goes to the next bitmap write and the
+double error to the one after. A write of INJECT replaces the pending bits.
+
+The bank register INJECT_BIT, added by the release 1.2 ECO, holds the position N
+(0 to 63) of the flipped bit. In a bitmap word N is the stored word bit, so a
+single error flips bit N and a double error flips bits N and N + 1. The double
+error wraps at the top of the word, and N = 63 flips bits 63 and 0. In a tag the
+positions count the installed way's field in an order that differs from its
+stored layout. Position 0 is the parity bit (field bit 22), and position n from 1
+to 22 is tag bit n - 1 (field bit n - 1), so position 1 is ``ASID[10]`` and
+position 22 is ``VMID[15]``. A position from 23 to 63 flips the parity bit, as position 0
+does, so a tag injection always makes a parity error. The bank takes N from the
+core copy of INJECT_BIT in the cycle in which it writes the word to the SRAM, at
+edge 8. A write of INJECT_BIT that reaches the core after a write of INJECT, but
+before the word that takes the error is written, therefore moves the error to the
+new position. With INJECT_BIT at 0 the errors fall on the bits that release 1.1
+used (bitmap bit 0, bitmap bits 0 and 1, and the tag's parity bit).
 
 A core reset clears valid, poisoned and pseudo-LRU state, both shadow vectors, the
-open epoch (to 0), the counters and the core copies of INJECT and CONTROL. A flush
-keeps the pseudo-LRU state. The bank takes requests from the second edge after its
-reset input rises.
+open epoch (to 0), the counters and the core copies of INJECT, INJECT_BIT and
+CONTROL. A flush keeps the pseudo-LRU state. The bank takes requests from the
+second edge after its reset input rises.
 
 Ring node
 ~~~~~~~~~
@@ -283,6 +298,14 @@ the core copies. The counters and the pending INJECT bits cross back continuousl
 as held values with a toggle handshake, so a read never waits. A reset of the
 source domain alone delivers no transfer, and a ring write made during a core reset
 or within a few core cycles after it is lost.
+
+INJECT_BIT is held like CONTROL. Its ring copy is ring state, which a ring reset
+sets to 0 and a read returns. Each write crosses to the core as one event through
+the same handshake, with address bits 2:0 (7) carried with the data, and a core
+reset clears the core copy alone. After a core reset alone a read still shows the
+last value written while the core uses position 0. After a ring reset alone a
+read shows 0 while the core keeps the old position. In both cases the copies
+agree again after the next write.
 
 
 Top
