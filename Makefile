@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/measure.mk
 include tools/sim.mk
 include tb/netlist.mk
+include eco/eco.mk
 
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
