@@ -55,6 +55,60 @@ do-eco-diff-bank:
 	  --out $(ECO_BANK)/change.tcl --summary $(ECO_BANK)/change.txt
 	grep -E "^(changed sinks|cells|nets|start pins|ties|check)" $(ECO_BANK)/change.txt
 
+# Layout of the change on the start's routed database
+# Start database, its chains and the change
+# The start is the frozen flow's own bank unless ECO_START names another
+# build folder of it.
+ECO_START        ?= $(BANK_BUILD)
+ECO_START_DB     ?= $(ECO_START)/final/bank.odb
+ECO_START_CHAINS ?= $(ECO_START)/scan_chains.txt
+ECO_CHANGE       ?= $(ECO_BANK)/change.tcl
+
+# New registers a clock leaf may take, in percent of its own
+ECO_LEAF_GROWTH ?= 100
+
+# Repair rounds after routing, and the register files' hold uncertainty
+# in the repair (empty: MACRO_HOLD_UNCERTAINTY of the bank's settings)
+ECO_REPAIR_ROUNDS          ?= 3
+ECO_MACRO_HOLD_UNCERTAINTY ?=
+
+# Threads of every layout run of the change
+ECO_THREADS := 4
+
+ECO_LAYOUT_INPUTS = $(ECO_START_DB) $(ECO_START_CHAINS) $(ECO_CHANGE) constraints/bank.sdc \
+  eco/eco.mk eco/bank_eco.tcl eco/change_commands.tcl flow/bank/config.mk flow/flow.mk tools/tools.mk
+
+.PHONY: eco-bank-layout eco-bank-views do-eco-bank-layout
+
+# Change, place, route and repair, then fill and write the final files
+# The final files come from the flow's own final stage, run on the changed
+# database in the change's build folder.
+eco-bank-layout: eco-diff-bank
+	@$(STAGE) $(ECO_BANK)/layout.hash $(ECO_LAYOUT_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-eco-bank-layout FLOW_THREADS=$(ECO_THREADS) THREADS=$(ECO_THREADS)
+
+do-eco-bank-layout:
+	rm -rf $(ECO_BANK)/orfs $(ECO_BANK)/final
+	mkdir -p $(call orfs_results,bank,$(ECO_BANK))
+	$(call run_orfs,bank,$(ECO_BANK),run RUN_SCRIPT=$(PROJECT_ROOT)/eco/bank_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_change ECO_START_DB=$(abspath $(ECO_START_DB)) \
+	  ECO_START_CHAINS=$(abspath $(ECO_START_CHAINS)) ECO_CHANGE=$(abspath $(ECO_CHANGE)) \
+	  ECO_SDC=$(PROJECT_ROOT)/constraints/bank.sdc ECO_LEAF_GROWTH=$(ECO_LEAF_GROWTH) \
+	  ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+	  ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
+	  ECO_OUTPUT_DB=$(abspath $(ECO_BANK))/eco.odb ECO_OUTPUT_SDC=$(abspath $(ECO_BANK))/route.sdc \
+	  ECO_CHAINS_OUT=$(abspath $(ECO_BANK))/scan_chains.txt \
+	  ECO_REPORT=$(abspath $(ECO_BANK))/eco_report.txt) \
+	  > $(ECO_BANK)/eco.log 2>&1 || (tail -40 $(ECO_BANK)/eco.log; exit 1)
+	grep "^eco:" $(ECO_BANK)/eco.log
+	$(MAKE) --no-print-directory do-final-bank BANK_BUILD=$(ECO_BANK)
+
+# Bank views for the hub, a corner a session
+eco-bank-views: eco-bank-layout
+	@$(STAGE) $(ECO_BANK)/views.hash $(ECO_BANK)/final/bank.odb $(ECO_BANK)/final/bank.spef \
+	  constraints/bank.sdc flow/scripts/bank_views.tcl tools/tools.mk \
+	  -- $(MAKE) --no-print-directory do-views-bank BANK_BUILD=$(ECO_BANK) THREADS=$(ECO_THREADS)
+
 # Released and new runs of the patched testbench on the patched RTL
 eco-bench: eco-src
 	cd $(ECO_SRC) && BENCH_BUILD=../bench sh tb/run_bench.sh
@@ -69,7 +123,7 @@ ECO_HUB_RESULTS = $(call orfs_results,hub,$(ECO_HUB))
 
 .PHONY: eco-hub-forward
 
-eco-hub-forward: final-hub
+eco-hub-forward: final-hub eco-bank-views
 	@$(STAGE) $(ECO_HUB)/forward.hash $(addprefix $(HUB_FINAL)/hub.,odb def v sdc spef) \
 	  $(ECO_BANK)/final/bank.gds $(ECO_BANK)/views/bank.lef flow/hub/config.mk eco/eco.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-hub-forward
@@ -84,3 +138,36 @@ do-eco-hub-forward:
 	$(call run_orfs,hub,$(ECO_HUB),do-gds $(ECO_HUB_VIEWS)) > $(ECO_HUB)/gds.log 2>&1 || (tail -30 $(ECO_HUB)/gds.log; exit 1)
 	cp $(ECO_HUB_RESULTS)/6_final.gds $(ECO_HUB)/final/hub.gds
 	ls -l $(ECO_HUB)/final/hub.gds
+	python3 eco/hub_chains.py $(HUB_BUILD)/scan_chains.txt $(ECO_BANK)/scan_chains.txt $(ECO_HUB)/scan_chains.txt
+
+# Measurements of the ECO levels, from their sign-off outputs
+# The top's own layout is the start's, so only the bank's files change.
+ECO_MEASURE = BANK_BUILD=$(ECO_BANK) FLAT_BANK_OUT=$(SIGNOFF_OUT)/bank-eco FLAT_HUB_OUT=$(SIGNOFF_OUT)/hub-eco \
+  MEASURE_OUT=build/measure-eco
+ECO_NETLISTS = BANK_FINAL_NETLIST=$(ECO_BANK)/final/bank.v BANK_EXPORT_NETLIST=$(SIGNOFF_OUT)/bank-eco/layout/final.v \
+  BANK_CHAIN_FILE=$(ECO_BANK)/scan_chains.txt HUB_CHAIN_FILE=$(ECO_HUB)/scan_chains.txt REGFILE_MODEL=$(ECO_SRC)/models/fakeregfile_128x64.v \
+  NETLIST_SIM_BUILD=build/netlist-sim-eco
+
+.PHONY: eco-measure eco-segment-table eco-scan-shift eco-netlist-x picture-bank-eco
+
+eco-measure:
+	$(MAKE) --no-print-directory measure-hub $(ECO_MEASURE)
+
+eco-segment-table:
+	$(MAKE) --no-print-directory segment-table $(ECO_MEASURE) FLAT_RUN="the ECO layouts in $(SIGNOFF_OUT)/hub-eco and $(SIGNOFF_OUT)/bank-eco"
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(ECO_NETLISTS)
+
+eco-netlist-x:
+	$(MAKE) --no-print-directory netlist-x $(ECO_NETLISTS)
+
+# Picture of the bank after the ECO
+picture-bank-eco: eco-bank-layout
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BANK)/final/bank.def PICTURE_PNG=runs/bank_eco_layout.png \
+	  PICTURE_WIDTH=240 PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef" \
+	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(ECO_BANK)/picture.log 2>&1 || \
+	  (tail -20 $(ECO_BANK)/picture.log; exit 1)
+	ls -l runs/bank_eco_layout.png

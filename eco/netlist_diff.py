@@ -553,10 +553,10 @@ def main():
     # Wire the copied cells' inputs, which may copy more
     done = set()
     while True:
-        todo = [entry for entry in added_cells if entry[0] not in done]
-        if not todo:
+        queue = [entry for entry in added_cells if entry[0] not in done]
+        if not queue:
             break
-        for cell_name, master, source, outputs, local in todo:
+        for cell_name, master, source, outputs, local in queue:
             done.add(cell_name)
             cell = library[master]
             for pin, net in new_instances[source][1].items():

@@ -30,7 +30,7 @@ diff -ruN a/rtl/bank/bank.v b/rtl/bank/bank.v
 diff -ruN a/rtl/bank/bank_inject.v b/rtl/bank/bank_inject.v
 --- a/rtl/bank/bank_inject.v
 +++ b/rtl/bank/bank_inject.v
-@@ -0,0 +1,33 @@
+@@ -0,0 +1,35 @@
 +// Injected error at a chosen bit
 +
 +(* keep_hierarchy *)
@@ -45,18 +45,20 @@ diff -ruN a/rtl/bank/bank_inject.v b/rtl/bank/bank_inject.v
 +
 +  wire [63:0] select;
 +  wire [21:0] tag_error;
-+  wire        parity_error;
++  wire        parity_back;
 +  wire [63:0] bitmap_error;
 +
 +  // Decode the position
 +  assign select = 64'd1 << position;
 +
-+  // Flip tag bit n - 1 for positions 1 to 22, else the parity bit above them
-+  // A position above 22 flips the parity bit too, so that a tag injection
-+  // always gives a parity error.
++  // Flip tag bit n - 1 for positions 1 to 22
++  // The parity bit comes in with the error of position 0 already applied.
++  // For positions 1 to 22 that flip is taken back, so that only the tag bit
++  // is wrong. Positions above 22 keep it, so a tag injection always gives a
++  // parity error.
 +  assign tag_error = {22{applied[0]}} & select[22:1];
-+  assign parity_error = applied[0] && !(|select[22:1]);
-+  assign tag_out = tag_in ^ {parity_error, tag_error};
++  assign parity_back = applied[0] && (|select[22:1]);
++  assign tag_out = tag_in ^ {parity_back, tag_error};
 +
 +  // Flip bit n, and for a double error bit n + 1 as well, wrapping from 63 to 0
 +  assign bitmap_error = ({64{applied[1] || applied[2]}} & select) |
@@ -169,23 +171,24 @@ diff -ruN a/rtl/bank/bank_writeback.v b/rtl/bank/bank_writeback.v
  
    wire        odd_way;
    wire [21:0] tag7;
-+  wire [22:0] tag_clean;
++  wire [22:0] tag_word;
    wire [22:0] tag_half;
    wire [63:0] bitmap_word;
 -  wire [63:0] bitmap_error;
  
    reg         epoch;
    reg  [56:0] shadow0;
-@@ -74,7 +75,7 @@
+@@ -74,7 +75,8 @@
    assign write_address = set7;
    assign odd_way = way7[1] || way7[3];
    assign tag7 = {vmid7, asid7[15:10]};
 -  assign tag_half = {(^tag7) ^ inject_applied[0], tag7};
-+  assign tag_clean = {^tag7, tag7};
++  // The parity bit still carries the release 1.1 error of position 0
++  assign tag_word = {(^tag7) ^ inject_applied[0], tag7};
  
    assign tag_write_enable[0] = tag_write7 && (way7[0] || way7[1]);
    assign tag_write_enable[1] = tag_write7 && (way7[2] || way7[3]);
-@@ -91,9 +92,16 @@
+@@ -91,9 +93,16 @@
    assign inject_applied[1] = bitmap_write7 && inject_pending[1];
    assign inject_applied[2] = bitmap_write7 && !inject_pending[1] && inject_pending[2];
  
@@ -196,7 +199,7 @@ diff -ruN a/rtl/bank/bank_writeback.v b/rtl/bank/bank_writeback.v
 +  bank_inject u_inject (
 +    .position   (inject_bit),
 +    .applied    (inject_applied),
-+    .tag_in     (tag_clean),
++    .tag_in     (tag_word),
 +    .bitmap_in  (bitmap_word),
 +    .tag_out    (tag_half),
 +    .bitmap_out (bitmap_write_data)
