@@ -96,3 +96,17 @@ equiv-hub: synth-hub
 
 do-equiv-hub:
 	$(call run_equiv,hub,$(HUB_EQUIV))
+
+# Bank after the release 1.2 ECO, against the patched RTL
+# The hints are the patched RTL's own synthesis stages, from which the ECO's
+# new cells were copied.
+ECO_BANK_EQUIV = $(ECO_BANK)/equiv
+
+equiv-bank-eco: eco-bank-layout
+	rm -rf $(ECO_BANK_EQUIV)
+	mkdir -p $(ECO_BANK_EQUIV)/in
+	cp $(ECO_BANK)/final/bank.v $(ECO_BANK_EQUIV)/in/bank.v
+	$(call write_reference,bank,$(ECO_BANK_EQUIV),$(sort $(wildcard $(ECO_SRC)/rtl/bank/*.v)) $(sort $(wildcard $(ECO_SRC)/rtl/common/*.v)),)
+	cp -r $(ECO_BANK)/synth/stages $(ECO_BANK_EQUIV)/in/stages
+	$(call write_job,bank,$(ECO_BANK_EQUIV),free,scan_en: 0$(comma) test_mode: 0)
+	$(call run_equiv,bank,$(ECO_BANK_EQUIV))
