@@ -416,9 +416,10 @@ def main():
             if pin in CLOCK_PINS and pin_info(cell, pin)[0] != "output":
                 clock_nets.add(net)
     by_value = {}
-    candidates = [net for net, (name, pin) in old.driver.items()
-                  if name == "<port>" or old.is_sequential(name)]
+    # Ports come last, so that new cells take the buffer behind an input port
+    candidates = [net for net, (name, pin) in old.driver.items() if name != "<port>" and old.is_sequential(name)]
     candidates += old.order
+    candidates += [net for net, (name, pin) in old.driver.items() if name == "<port>"]
     for net in candidates:
         if net in clock_nets or net in arguments.clock:
             continue
