@@ -113,13 +113,16 @@ eco-bank-views: eco-bank-layout
 eco-bench: eco-src
 	cd $(ECO_SRC) && BENCH_BUILD=../bench sh tb/run_bench.sh
 
-# Top carried forward: the start's database, with the ECO bank's GDS merged in
-# Nothing of the top is laid out again. Only the GDS merge runs, with the
-# ECO bank's views and GDS in place of the start's.
+# Top carried forward: the start's layout over the ECO bank's views
+# Nothing of the top is laid out again. Its DEF is read with the ECO bank's
+# abstract and written back, which changes only the file's first comment
+# line, and the GDS merge runs with the ECO bank's GDS.
 ECO_BANK_VIEWS = $(abspath $(ECO_BANK))/views
 ECO_BANK_GDS   = $(abspath $(ECO_BANK))/final/bank.gds
 ECO_HUB_VIEWS  = BANK_VIEWS=$(ECO_BANK_VIEWS) BANK_GDS=$(ECO_BANK_GDS) SCAN_BLOCK_CHAINS=$(abspath $(ECO_BANK))/scan_chains.txt
 ECO_HUB_RESULTS = $(call orfs_results,hub,$(ECO_HUB))
+ECO_RELINK_LEFS = $(ASAP7_TECH_LEF) $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ECO_BANK)/views/bank.lef
 
 .PHONY: eco-hub-forward
 
@@ -131,10 +134,14 @@ eco-hub-forward: final-hub eco-bank-views
 do-eco-hub-forward:
 	rm -rf $(ECO_HUB)
 	mkdir -p $(ECO_HUB)/final $(ECO_HUB_RESULTS) $(ECO_HUB)/orfs/logs/asap7/hub/base
-	for suffix in odb def v sdc spef; do \
+	for suffix in v sdc spef; do \
 	  cp $(HUB_FINAL)/hub.$$suffix $(ECO_HUB)/final/hub.$$suffix || exit 1; \
 	done
-	cp $(HUB_FINAL)/hub.def $(ECO_HUB_RESULTS)/6_final.def
+	RELINK_LEFS="$(ECO_RELINK_LEFS)" RELINK_START_DEF=$(HUB_FINAL)/hub.def \
+	  RELINK_DEF=$(ECO_HUB)/final/hub.def RELINK_DB=$(ECO_HUB)/final/hub.odb \
+	  $(call run_layout_script,eco/hub_relink.tcl,$(ECO_HUB)/relink.log)
+	grep "^relink:" $(ECO_HUB)/relink.log
+	cp $(ECO_HUB)/final/hub.def $(ECO_HUB_RESULTS)/6_final.def
 	$(call run_orfs,hub,$(ECO_HUB),do-gds $(ECO_HUB_VIEWS)) > $(ECO_HUB)/gds.log 2>&1 || (tail -30 $(ECO_HUB)/gds.log; exit 1)
 	cp $(ECO_HUB_RESULTS)/6_final.gds $(ECO_HUB)/final/hub.gds
 	ls -l $(ECO_HUB)/final/hub.gds
