@@ -178,3 +178,9 @@ picture-bank-eco: eco-bank-layout
 	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(ECO_BANK)/picture.log 2>&1 || \
 	  (tail -20 $(ECO_BANK)/picture.log; exit 1)
 	ls -l runs/bank_eco_layout.png
+
+# Hand-off views of release 1.2: the ECO bank and the carried-forward top
+.PHONY: eco-handoff
+
+eco-handoff: eco-hub-forward
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-handoff BANK_BUILD=$(ECO_BANK) HUB_BUILD=$(ECO_HUB)
