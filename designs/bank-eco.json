@@ -77,7 +77,7 @@
         ],
         "plusargs": [
             "+test=workload",
-            "+test=latency",
+            "+test=latency,inject_any",
             "+test=syncs",
             "+test=evict",
             "+test=broadcast",
