@@ -543,3 +543,304 @@ overwrites. CI runs the mutation check of both levels.
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as
 asserted.
+
+Release 1.2 testbench
+---------------------
+
+Release 1.2 adds the bank register INJECT_BIT, which moves an injected error to
+any bit of a bitmap word or of a tag field. The bench of release 1.1 stays as it
+is. The bench of release 1.2 is the patch ``eco/bench.patch``, which make
+applies after the RTL patch to a copy of the sources in ``build/eco/src``:
+
+.. code-block:: sh
+
+   make eco-bench
+
+The patch changes the register file model (``models/fakeregfile_128x64.v``),
+the reference model, the bench and its file list, which gains
+``rtl/bank/bank_inject.v``, and the run list.
+
+Stored words
+~~~~~~~~~~~~
+
+At the ports an error at one position looks like an error at any other: a single
+error is corrected and counted the same wherever it lies. The bench therefore
+compares the words that the register files store with the words that the
+reference model predicts.
+
+The register file model hands out each write through the package
+``fakeregfile_record_pkg`` while its bit ``recording`` is set: the instance path
+from ``%m``, the address, the data and mask, the word that the write leaves, and
+the time. The model's function is unchanged. The bench takes the bank from
+``u_bankN`` in the path and the memory from ``u_tag0``, ``u_tag1`` or
+``u_bitmap0`` to ``u_bitmap3``. The same names stand in the escaped flat names
+of a netlist (``\u_bitmap2.u_macro``) and in the copy that the sign-off
+command's gate-level simulation writes, so the bench does not reach inside the
+design.
+
+While recording is on, the reference model predicts every register file write,
+with the error that the core copies of INJECT and INJECT_BIT put into it. It
+encodes a bitmap word with the code of the specification (section Memories)
+and flips the injected bits. A tag write gives the installed way's 23-bit field,
+with position 0 and the positions above 22 on the parity bit and position ``n``
+from 1 to 22 on tag bit ``n - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Checked against the prediction
+   * - bitmap word
+     - all 64 bits, with the mask all ones
+   * - tag word
+     - the mask, which covers the installed way's field and bits 63:46; bits
+       63:46 zero; the installed way's field; the other way's field as the last
+       recorded write to that word left it
+
+Every predicted write must appear, in order for each word, and any other write of
+a register file fails the run. A failure prints the bits that differ from the
+clean word beside the bits that should.
+
+Runs and tests
+~~~~~~~~~~~~~~
+
+The sign-off command allows twelve runs, and release 1.1 has twelve, so one run
+can hold a list of tests. ``+test=latency,inject_any`` runs ``latency`` from
+power-on, then asserts both resets, starts fresh models and runs
+``inject_any``. The watchdog counts from the start of each test, and a name that
+the bench does not know fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tests
+   * - ``test=latency,inject_any``
+     - ``latency`` as in release 1.1, then ``inject_any``
+   * - ``test=registers``
+     - ``registers`` as in release 1.1, with the INJECT_BIT cases below at its end
+   * - the ten other runs
+     - the test of the same name, as in release 1.1
+
+The new tests run in processes of their own, because the compiler takes many
+minutes over the main process, which holds every other test.
+
+Any-bit injection
+~~~~~~~~~~~~~~~~~
+
+``inject_any`` works in filtering mode, with four contexts in sets 5 and 9 of
+every bank, one in each way. For each position ``N`` from 0 to 63 and each way
+``w`` it writes INJECT with all three kinds to node 15, and INJECT_BIT to node 15
+when ``w`` is 0. Bank 0 takes part in all 256 rounds. Bank ``k`` from 1 to 7
+takes part when ``N`` and ``k`` are equal modulo 4, so it meets 16 positions in
+every way. Each bank that takes part sees, from its own port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Stored word
+     - At the ports
+   * - fill that hits way ``w`` of set 5
+     - bitmap with bit ``N`` flipped
+     - none
+   * - fill that hits way ``w`` of set 9
+     - bitmap with bits ``N`` and ``(N + 1) mod 64`` flipped
+     - none
+   * - fill of a new context in set ``64 + N``, which takes way ``w``
+     - tag field with position ``N`` flipped, and a clean bitmap
+     - none
+   * - by page in set 5
+     - the corrected word
+     - exactly the entry's agents
+   * - by page in set 9
+     - the broadcast bit alone, encoded
+     - all agents
+   * - by page in set ``64 + N``
+     - none
+     - all agents, the way poisoned
+
+After every 16 positions CORRECTED, UNCORRECTABLE and PARITY of every bank must
+each read the number of rounds since the last check (64 in bank 0 and 16 in the
+others), and a write to node 15 clears them. Then, at positions 37 (single) and
+50 (double), bank 0 takes two fills of one context two cycles apart: the first
+word holds the error, the second is clean, and the lookup after them counts
+nothing. At the end each way of set 9 in every bank is evicted, each victim
+holding the broadcast bit, and the model expects each eviction to go to all 56
+agents. The run checks 4,423 stored words, 2,114 of them with an injected error.
+
+INJECT_BIT in the registers test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every read-back of the bank registers in ``registers`` now reads address 0x07 as
+well. The released checks stay as they were, the write of 0xFF to the unused
+address 0x06 included. At its end the test adds these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Expected
+   * - INJECT_BIT written in every bank with its own value and bits 7:6 set, then
+       0x95 to node 15
+     - each bank reads its value without bits 7:6, then 0x15; the top reads 0 at
+       0x07
+   * - bank 4: INJECT_BIT 40, INJECT parity and single, INJECT_BIT 13, a fill
+     - INJECT still reads both bits; tag bit 12 and bitmap bit 13 flipped
+   * - bank 2: INJECT_BIT written as 0xD3, a ring reset alone, INJECT single, a
+       fill, a lookup
+     - INJECT_BIT reads 0 in every bank; bitmap bit 19 flipped; corrected and
+       counted once
+   * - bank 1: INJECT_BIT 45, a core reset alone, INJECT single, a fill, a lookup
+     - INJECT_BIT reads 45 before and after; bitmap bit 0 flipped; corrected and
+       counted once
+
+Results
+~~~~~~~
+
+All twelve runs pass on the RTL with both patches applied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time (``run_bench.sh``)
+   * - ``test=workload``
+     - pass
+     - 2.0 s
+   * - ``test=latency,inject_any``
+     - pass
+     - 3.5 s
+   * - ``test=syncs``
+     - pass
+     - 0.8 s
+   * - ``test=evict``
+     - pass
+     - 1.1 s
+   * - ``test=broadcast``
+     - pass
+     - 0.4 s
+   * - ``test=core_reset``
+     - pass
+     - 1.0 s
+   * - ``test=ring_reset``
+     - pass
+     - 1.2 s
+   * - ``test=errors``
+     - pass
+     - 4.7 s
+   * - ``test=race``
+     - pass
+     - 0.4 s
+   * - ``test=bypass``
+     - pass
+     - 0.3 s
+   * - ``test=random``
+     - pass
+     - 0.8 s
+   * - ``test=registers``
+     - pass
+     - 3.2 s
+
+The script's runs took 19.4 s on a loaded machine. The sign-off command's own
+build of the bench ran them in 16 to 19 s in the bank's check, against its 40 s.
+The figures of the ``workload``, ``latency`` and ``evict`` runs are those of
+release 1.1. Building the bench with ``run_bench.sh`` took 16 minutes, against
+10 for release 1.1.
+
+The sign-off command's checks of the ECO levels (``signoff/bank-eco.toml`` and
+``signoff/hub-eco.toml``) run the bench on the patched RTL, on the patched
+bank's synthesis and on the ECO layout's final netlist, and measure coverage and
+mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Bar
+   * - lines, bank
+     - 99.4%
+     - 90%
+   * - branches, bank
+     - 97.8%
+     - 90%
+   * - lines, top with the banks
+     - 99.7%
+     - 90%
+   * - branches, top with the banks
+     - 98.6%
+     - 90%
+   * - bank mutants caught, all modules
+     - 29 of 30
+     - 26 of 30
+   * - bank mutants caught, control logic
+     - 18 of 20
+     - 14 of 20
+
+The draw holds one mutant of the new decoder, bit 20 of the position's one-hot
+select stuck at 1 where it takes back the parity flip. It is caught, since a tag
+injection at position 0 then gives no parity error. The survivors are those of
+release 1.1.
+
+Two more draws (``--seed 2`` and ``--seed 3``) were run for review. They held
+four more mutants of the new logic, and each was caught: bit 49 of the double
+error forced on (``inject_any``), the ring copy's write enable stuck at 0
+(``registers``), the INJECT_BIT address decode of the write launch stuck at 0
+(``inject_any``) and bit 18 of the tag field stuck at 0 (``evict``). The third
+draw caught 29 of 30 and 18 of 20. The second caught only 23 of 30 and 19 of 20,
+with seven survivors in logic of release 1.1 that no run of release 1.1 catches
+either: a VMID
+bit above those that the bench's contexts use, stuck at 0 in the tag compare;
+the reset value of one set group's pseudo-LRU state; a flush one cycle ahead;
+the test pin of a clock gate; the hit flag in a response's fields; a constant of
+the lookup decode; and the flush term of one set group's clock gate enable.
+
+The gate-level simulation of the bank's ECO sign-off runs every run with the
+patched bank's synthesis and with the ECO layout's final netlist in place of
+bank 0, from three random starts and from all ones, and all pass. Before the
+layout existed, the two runs that hold the new tests were also run with the
+patched synthesis in place of every bank, with the same 4,423 and 8 stored
+words checked as on the RTL.
+
+Bad inputs
+~~~~~~~~~~
+
+The new checks were seen to fail on copies of the patched RTL that were broken
+on purpose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run
+     - Outcome
+   * - tag bit ``n`` instead of ``n - 1`` flipped for position ``n``
+     - ``test=latency,inject_any``
+     - at position 0 in way 0 of banks 0 and 4 the stored tag field differs in
+       bits 0x400001 instead of 0x400000, and later lookups have other targets
+       than the model's (26 errors)
+   * - double error without the wrap from bit 63 to bit 0
+     - ``test=latency,inject_any``
+     - at position 63 the stored words differ in bit 63 alone, and the lookups
+       correct them where the model expects uncorrectable words (30 errors)
+   * - core copy of INJECT_BIT not cleared by a core reset
+     - ``test=registers``
+     - after the core reset the error lands at bit 45 instead of bit 0
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+- Stored words are compared only in ``inject_any`` and in the INJECT_BIT part of
+  ``registers``. The other runs check the ports and the ring, as in release 1.1.
+- Banks 1 to 7 meet only the positions that equal their number modulo 4, all
+  16 of them in every way.
+- INJECT_BIT is always written at least 24 core cycles before the write that
+  takes the error. A write that crosses in the cycle of that write, where either
+  position is allowed, is not tried.
+- The double error at position 63 is met in the rounds of banks 0, 3 and 7 only,
+  and the rewrite within three cycles only at positions 37 and 50 in bank 0.
+- An eviction of an uncorrectable way is checked only in set 9, once per way and
+  bank, at the end of the run.
+- The four-state simulator was not run on the patched bench.

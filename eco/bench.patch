@@ -123,19 +123,28 @@ diff -uN a/tb/hub_ref.sv b/tb/hub_ref.sv
    // Agents added to a bank's eviction shadow by one operation
    class shadow_entry;
      int bank;
-@@ -225,6 +272,11 @@
+@@ -225,6 +272,8 @@
      // Injected errors waiting in the SRAM copy
      int        inject_pending [BANKS];
      bit        tag_error      [BANKS][SETS][WAYS];
 +    bit [22:0] tag_flip       [BANKS][SETS][WAYS];
 +    bit [63:0] bitmap_flip    [BANKS][SETS][WAYS];
-+    bit [5:0]  inject_bit     [BANKS];
-+    bit        predict_writes;
-+    sram_write predicted[$];
      longint    tag_error_cycle[BANKS][SETS][WAYS];
      int        bitmap_error   [BANKS][SETS][WAYS];
      longint    bitmap_error_cycle [BANKS][SETS][WAYS];
-@@ -303,6 +355,7 @@
+@@ -232,6 +281,11 @@
+     int        corrected_seen [BANKS];
+     int        uncorrectable_seen [BANKS];
+ 
++    // Error positions, and the register file writes predicted while recording
++    bit [5:0]  inject_bit     [BANKS];
++    bit        predict_writes;
++    sram_write predicted[$];
++
+     // Core copies of the ring registers
+     bit        filter;
+     bit        mode_uncertain;
+@@ -303,6 +357,7 @@
            end
          end
          inject_pending[b] = 0;
@@ -143,7 +152,7 @@ diff -uN a/tb/hub_ref.sv b/tb/hub_ref.sv
          parity_seen[b] = 0;
          corrected_seen[b] = 0;
          uncorrectable_seen[b] = 0;
-@@ -512,6 +565,10 @@
+@@ -512,6 +567,10 @@
        end else begin
          bitmap_error[b][s][w] = 0;
        end
@@ -154,7 +163,7 @@ diff -uN a/tb/hub_ref.sv b/tb/hub_ref.sv
      endfunction
  
      function void tag_written(int b, int s, int w);
-@@ -519,11 +576,27 @@
+@@ -519,9 +578,25 @@
          tag_error[b][s][w] = 1;
          tag_error_cycle[b][s][w] = now;
          inject_pending[b] &= ~INJECT_PARITY;
@@ -162,12 +171,12 @@ diff -uN a/tb/hub_ref.sv b/tb/hub_ref.sv
        end else begin
          tag_error[b][s][w] = 0;
 +        tag_flip[b][s][w] = 0;
-+      end
+       end
 +      if (predict_writes) begin
 +        predicted.push_back('{b, w / 2, s, w, 64'(tag_field(b, s, w)), 64'(tag_flip[b][s][w]), now});
-       end
-     endfunction
- 
++      end
++    endfunction
++
 +    // Words as the register files must hold them after the last write of a way
 +    function bit [63:0] bitmap_word(int b, int s, int w);
 +      return bitmap_code({bcast[b][s][w], agents[b][s][w]}) ^ bitmap_flip[b][s][w];
@@ -177,11 +186,9 @@ diff -uN a/tb/hub_ref.sv b/tb/hub_ref.sv
 +      bit [21:0] tag;
 +      tag = {tag_vmid[b][s][w], tag_asid[b][s][w][15:10]};
 +      return {^tag, tag} ^ tag_flip[b][s][w];
-+    endfunction
-+
+     endfunction
+ 
      // A poisoned way never hits
-     function int find_way(int b, int s, bit [15:0] vmid, bit [15:0] asid);
-       for (int w = 0; w < WAYS; w++) begin
 diff -uN a/tb/hub_tb.f b/tb/hub_tb.f
 --- a/tb/hub_tb.f
 +++ b/tb/hub_tb.f
@@ -319,8 +326,8 @@ diff -uN a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        end
 +      end
 +      if (index < 0) begin
-+        fail($sformatf("%s: no write of %s of bank %0d at set %0d", what, memory_name(expected.memory), expected.bank,
-+                       expected.set));
++        fail($sformatf("%s: no write of %s of bank %0d at set %0d, predicted at cycle %0d", what,
++                       memory_name(expected.memory), expected.bank, expected.set, expected.cycle));
 +        continue;
 +      end
 +      found = stored[index];
