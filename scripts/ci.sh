@@ -34,10 +34,11 @@ step function-bank signoff run signoff/bank.toml --only "$checks" -j 8 --out "$o
 step function-hub signoff run signoff/hub.toml --only "$checks" -j 8 --out "$out/ci-hub-function"
 
 # Function of the release 1.2 ECO, on the patched copy of the sources
-# The ECO changes the bank alone, so the top's run skips the mutants.
+# The bank's bench is the whole hub's, so the top's own run only checks its
+# lock and design description.
 step designs-eco make eco-designs
 step function-bank-eco signoff run signoff/bank-eco.toml --only "$checks" -j 8 --out "$out/ci-bank-eco-function"
-step function-hub-eco signoff run signoff/hub-eco.toml --only lock,design,bench,coverage -j 8 --out "$out/ci-hub-eco-function"
+step function-hub-eco signoff run signoff/hub-eco.toml --only lock,design -j 8 --out "$out/ci-hub-eco-function"
 
 # Flow of the bank through placement, its checks and the equivalence proof
 step place-bank make place-bank check-place-bank check-floorplan-bank
