@@ -21,6 +21,28 @@ bank,setup_slack_ns,0.033077
 bank,synth_cells,10646
 bank,timed_endpoints,11708
 bank,wire_length_um,95511.5
+bank-eco,bench_asid_invals_per_cycle,0.94
+bank-eco,bench_evict_fills_per_cycle,1.901
+bank-eco,bench_fill_ack_cycles,12
+bank-eco,bench_fills_per_cycle,4
+bank-eco,bench_holders_per_invalidation,1.14
+bank-eco,bench_invals_per_cycle,1
+bank-eco,bench_latency_far_cycles,11
+bank-eco,bench_latency_near_cycles,11
+bank-eco,bench_targets_per_invalidation,9.14
+bank-eco,cell_area_um2,1965.94
+bank-eco,core_area_um2,4546.77
+bank-eco,die_area_um2,7445.69
+bank-eco,excepted_endpoints,180
+bank-eco,exceptions,8
+bank-eco,hold_slack_ns,0.009373
+bank-eco,max_delays_ns,10.909
+bank-eco,period_ns,0.909
+bank-eco,power_mw,23.8864
+bank-eco,setup_slack_ns,0.03035
+bank-eco,synth_cells,10879
+bank-eco,timed_endpoints,11780
+bank-eco,wire_length_um,110183
 hub,bench_asid_invals_per_cycle,0.94
 hub,bench_evict_fills_per_cycle,1.901
 hub,bench_fill_ack_cycles,12
@@ -44,3 +66,26 @@ hub,setup_slack_ns,0
 hub,synth_cells,39341
 hub,timed_endpoints,57578
 hub,wire_length_um,664153
+hub-eco,bench_asid_invals_per_cycle,0.94
+hub-eco,bench_evict_fills_per_cycle,1.901
+hub-eco,bench_fill_ack_cycles,12
+hub-eco,bench_fills_per_cycle,4
+hub-eco,bench_holders_per_invalidation,1.14
+hub-eco,bench_invals_per_cycle,1
+hub-eco,bench_latency_far_cycles,11
+hub-eco,bench_latency_near_cycles,11
+hub-eco,bench_targets_per_invalidation,9.14
+hub-eco,cell_area_um2,8324.9
+hub-eco,core_area_um2,88957.8
+hub-eco,die_area_um2,90310
+hub-eco,excepted_endpoints,4470
+hub-eco,exceptions,12
+hub-eco,hold_slack_ns,0.009703
+hub-eco,latency_spread_cycles,0
+hub-eco,max_delays_ns,18.909
+hub-eco,period_ns,0.909
+hub-eco,power_mw,201.368
+hub-eco,setup_slack_ns,0
+hub-eco,synth_cells,39341
+hub-eco,timed_endpoints,57578
+hub-eco,wire_length_um,664153
