@@ -79,10 +79,10 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of
-layout hub-route-16 with its bank, as run release-1.1 judged them (commit
-bf13451), with the top's SPEF of 15:33:42 Monday December 21, 2026 and the
-bank's of 15:25:15 Monday December 21, 2026. Paths through the register files
-rest on their typical-only timing view, so their figures are estimates.
+layout hub-route-16, carried forward, with the ECO bank of run eco-1, as run
+release-1.2 judged them (commit 02541a6), with the top's SPEF of 20:44:13
+Monday December 21, 2026 and the bank's of 20:33:52 Monday December 21, 2026. Paths through the register files rest on their
+typical-only timing view, so their figures are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -94,43 +94,43 @@ rest on their typical-only timing view, so their figures are estimates.
      - 4, response
    * - 0
      - 522.0
-     - 568.2
-     - 394.3
+     - 568.6
+     - 393.8
      - 459.8
    * - 1
      - 366.5
-     - 584.7
-     - 366.9
+     - 585.1
+     - 365.6
      - 366.7
    * - 2
      - 309.2
-     - 593.4
-     - 415.0
+     - 593.8
+     - 414.5
      - 253.3
    * - 3
      - 244.3
-     - 578.5
-     - 405.8
+     - 578.9
+     - 405.3
      - 147.6
    * - 4
      - 538.9
-     - 589.9
-     - 431.7
+     - 590.3
+     - 431.1
      - 455.3
    * - 5
      - 338.5
-     - 562.2
-     - 385.9
+     - 562.6
+     - 385.4
      - 191.1
    * - 6
      - 303.2
-     - 623.4
-     - 407.5
+     - 623.8
+     - 406.9
      - 191.3
    * - 7
      - 245.1
-     - 575.5
-     - 395.7
+     - 575.9
+     - 395.1
      - 168.0
 
 .. list-table:: Hold slack at FF (ps)
@@ -143,43 +143,43 @@ rest on their typical-only timing view, so their figures are estimates.
      - 4, response
    * - 0
      - 35.0
-     - 21.3
-     - 23.6
+     - 21.0
+     - 23.8
      - 41.8
    * - 1
      - 85.0
-     - 18.1
-     - 28.4
+     - 17.8
+     - 28.7
      - 70.4
    * - 2
      - 135.3
-     - 15.9
-     - 38.6
+     - 15.6
+     - 38.9
      - 21.5
    * - 3
      - 145.0
-     - 21.1
-     - 47.0
+     - 20.8
+     - 47.3
      - 19.2
    * - 4
      - 33.1
-     - 22.0
-     - 24.3
+     - 21.8
+     - 24.6
      - 36.4
    * - 5
      - 89.4
-     - 19.1
-     - 36.4
+     - 18.8
+     - 36.7
      - 52.7
    * - 6
      - 152.3
-     - 15.8
-     - 38.0
+     - 15.5
+     - 38.3
      - 13.9
    * - 7
      - 177.8
-     - 20.7
-     - 43.6
+     - 20.4
+     - 43.9
      - 15.1
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
@@ -193,121 +193,121 @@ rest on their typical-only timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 210.2
+     - 208.9
      - 700.0
      - 1
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 16.8
+     - 16.1
      - 0.0
      - 7
      - kept
    * - ``req_data``
      - max, SS
-     - 143.9
+     - 142.6
      - 700.0
      - 5
      - kept
    * - ``req_data``
      - min, FF
-     - 10.6
+     - 9.9
      - 0.0
      - 2
      - kept
    * - ``req_valid``
      - max, SS
-     - 135.3
+     - 134.0
      - 700.0
      - 0
      - kept
    * - ``req_valid``
      - min, FF
-     - 27.4
+     - 26.8
      - 0.0
      - 6
      - kept
    * - ``ring_in_data``
      - max, SS
-     - 880.0
+     - 902.3
      - 4000.0
      - 4
      - kept
    * - ``ring_in_data``
      - min, FF
-     - 74.5
+     - 75.0
      - 0.0
-     - 3
+     - 0
      - kept
    * - ``ring_in_valid``
      - max, SS
-     - 426.8
+     - 428.7
      - 4000.0
      - 4
      - kept
    * - ``ring_in_valid``
      - min, FF
-     - 73.1
+     - 72.6
      - 0.0
      - 0
      - kept
    * - ``ring_out_data``
      - max, SS
-     - 4823.0
+     - 4823.1
      - 5500.0
      - 7
      - kept
    * - ``ring_out_data``
      - min, FF
-     - 65.6
+     - 64.8
      - 0.0
      - 6
      - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4674.4
+     - 4674.5
      - 5500.0
      - 7
      - kept
    * - ``ring_out_valid``
      - min, FF
-     - 65.8
+     - 65.2
      - 0.0
      - 6
      - kept
    * - ``ring_rst_n``
      - max, SS
-     - 456.8
+     - 455.8
      - 4000.0
      - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 86.7
+     - 86.2
      - 0.0
      - 4
      - kept
    * - ``rsp_data``
      - max, SS
-     - 344.5
+     - 345.7
      - 700.0
      - 1
      - kept
    * - ``rsp_data``
      - min, FF
-     - 32.0
+     - 32.7
      - 0.0
      - 0
      - kept
    * - ``rsp_valid``
      - max, SS
-     - 188.1
+     - 189.2
      - 700.0
      - 7
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 56.8
+     - 57.5
      - 0.0
      - 0
      - kept

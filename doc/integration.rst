@@ -5,9 +5,11 @@ The hub is one hard block of the die, built in ASAP7 at 1.1 GHz. It contains
 its eight bank partitions, so you place, supply and connect a single macro
 (``hub``) between the four mesh stops on its west side and the die's spine on
 its south side. What the hub does at its ports is specified in the interface
-document, and its registers in the register map. Release 1.0 of the hub and
-its bank is signed off (run release-1), and the items that remain open are
-listed at the end.
+document, and its registers in the register map. Release 1.2 of the hub and
+its bank is signed off (run release-1.2). It is release 1.1 with the bank
+register INJECT_BIT added as a functional ECO: the top's layout is that of
+release 1.1, and the bank has 670 more cells in the same outline, with the same
+pins. The items that remain open are listed at the end.
 
 Every figure that depends on the floorplan is kept in section Floorplan
 figures.
@@ -17,7 +19,8 @@ Pins
 ----
 
 The hub has pins on two edges only. The exact positions are in the hub's
-abstract, which ``make handoff`` writes with the other hand-off views.
+abstract, which ``make eco-handoff`` writes with the other hand-off views of
+release 1.2 (``make handoff`` writes those of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -310,41 +313,41 @@ every bank faces the spine between the rows.
      - 0 or better
      - setup 0 ps where the lockup latches borrow, +80.3 ps on register and
        port paths with the latches left out; hold +9.7 ps
-     - release-1.1
+     - release-1.2
    * - ``core_clk`` insertion, flat over the hub and its banks, SS and FF
      - 595 ps
-     - 558.5 ps, 349.4 ps
-     - ``make measure-hub``, release-1.1
+     - 561.4 ps, 349.9 ps
+     - ``make eco-measure``, release-1.2
    * - ``core_clk`` skew, flat, SS and FF
      - 100 ps
-     - 84.9 ps, 61.0 ps
-     - ``make measure-hub``, release-1.1
+     - 87.8 ps, 61.5 ps
+     - ``make eco-measure``, release-1.2
    * - Flat setup at SS, hold at SS and FF, over the hub and its banks
      - 0 or better
-     - 0.0 ps where the lockup latches borrow, +79.8 ps with the latches left
+     - 0.0 ps where the lockup latches borrow, +30.2 ps with the latches left
        out (the largest borrow 107.5 ps of 443.8 ps); +27.2 ps, +9.1 ps
-     - ``make measure-hub``, release-1.1
+     - ``make eco-measure``, release-1.2
    * - Outside share of bank 7's ring outputs, flat
      - 5.5 ns
      - 4.67 to 4.82 ns
-     - ``make measure-hub``, release-1.1
+     - ``make eco-measure``, release-1.2
    * - Hold buffers in the top and in each bank
      - none
-     - 1,799 of 49,144 standard cells, 447 of 12,245
-     - ``make measure-hub``, release-1.1
+     - 1,799 of 49,144 standard cells, 532 of 12,874
+     - ``make eco-measure``, release-1.2
    * - Power on the workload, TT
      - none
-     - 201.0 mW: 23.85 mW in each bank, 10.28 mW in the top's own cells
-     - release-1.1
+     - 201.4 mW: 23.89 mW in each bank, 10.28 mW in the top's own cells
+     - release-1.2
    * - Static drop of a bank at the top's landing points (every 8 um), VDD and
        VSS, north row and south row
      - 1%
-     - 0.414% and 0.443%, 0.419% and 0.442%
-     - release-1.1, the south row alone
+     - 0.440% and 0.447%, 0.445% and 0.446%
+     - release-1.2, the south row alone
    * - Static drop from the modeled bumps, VDD and VSS
      - 2%
-     - 1.7653% (12.4 mV at bank 3), 1.4433% (10.1 mV at bank 7)
-     - release-1.1
+     - 1.7683% (12.4 mV at bank 3), 1.4457% (10.1 mV at bank 7)
+     - release-1.2
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -359,29 +362,29 @@ every bank faces the spine between the rows.
      - ``core_clk``
      - 3,699
      - 4, 0, 5
-     - 11,235
+     - 11,262
      - inverted
    * - 1
      - ``core_clk``
      - 3,699
      - 1, 6, 2
-     - 11,235
+     - 11,262
      - inverted
    * - 2
      - ``core_clk``
      - 6,209
      - 7, 3
-     - 11,233
+     - 11,251
      - true
    * - 3
      - ``ring_clk``
      - 104
      - 4, 0, 5, 1, 6, 2, 7, 3
-     - 616
+     - 688
      - inverted
 
-Each bank adds 2,512 flops to a core clock chain and 64 to the ring clock
-chain. The stitch takes the banks of a chain by location, from west to east
+Each bank adds 2,521 flops to a core clock chain and 73 to the ring clock
+chain (2,512 and 64 before the release 1.2 ECO). The stitch takes the banks of a chain by location, from west to east
 and from south to north in a column. All four chains shift on the final
 netlists (``make scan-shift``).
 

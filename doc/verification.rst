@@ -784,6 +784,15 @@ select stuck at 1 where it takes back the parity flip. It is caught, since a tag
 injection at position 0 then gives no parity error. The survivors are those of
 release 1.1.
 
+At the top (run hub-eco, with the patched bank's RTL) the bench catches 27 of
+30 mutants over all modules and 20 of 20 in control logic. The mutant of the
+correction's syndrome constant for data bit 27 in way 3 of bank 7, which
+survived release 1.1 because no port could place an error on that bit, is
+caught by ``test=latency,inject_any``. The three survivors are those of release
+1.1 argued above: the read enable pin of bank 5's tag register file 1, bit 3 of
+the settle counter, and the second stage of the copy-back crossing's request
+synchronizer. The launch data mutant of bank 4 is set aside again.
+
 Two more draws (``--seed 2`` and ``--seed 3``) were run for review. They held
 four more mutants of the new logic, and each was caught: bit 49 of the double
 error forced on (``inject_any``), the ring copy's write enable stuck at 0

@@ -161,7 +161,7 @@ eco-measure:
 	$(MAKE) --no-print-directory measure-hub $(ECO_MEASURE)
 
 eco-segment-table:
-	$(MAKE) --no-print-directory segment-table $(ECO_MEASURE) FLAT_RUN="the ECO layouts in $(SIGNOFF_OUT)/hub-eco and $(SIGNOFF_OUT)/bank-eco"
+	$(MAKE) --no-print-directory segment-table $(ECO_MEASURE) FLAT_RUN="layout hub-route-16, carried forward, with the ECO bank of run eco-1"
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift $(ECO_NETLISTS)

@@ -32,3 +32,10 @@ hub-route-14,2026-12-21,hub,final layout,0.0,0.0,0.0108,4,0,90310,71c21e5,"M4 ke
 hub-route-15,2026-12-21,hub,final layout,0.0,0.0,0.0102,0,0,90310,,"71c21e5 with the ECO round mending slew against 288 ps; the stations lost 27 ps of hold once routed and took 1,989 ECO buffers; 8.2%"
 hub-route-16,2026-12-21,hub,final layout,0.0,0.0,0.0106,2,0,90310,f14cb86,"HB4xp67 before each bank's clock pin; hold buffers 3.7% of both levels' placed cells; flat skew 84.9 ps at SS and 61.0 ps at FF, flat hold +9.1 ps at FF"
 release-1.1,2026-12-21,both,make signoff --release,0.0,0.0,0.0094,2,0,90310,bf13451,"make signoff from a fresh clone with an empty build folder, signoff run --release on both levels: SIGNOFF PASS on bank and hub, flat timing, hold-buffer shares (3.7% each), scan shift and netlist checks pass; 2,866 s in all, then make handoff"
+eco-1a,2026-12-21,bank,ECO layout,0.0063,0.0,0.0096,0,0,,,"release 1.2 change on the start's routed bank, parity computed afresh; stage report: four tag parity pins 10 ps short of the register files' 58 ps, setup at those pins"
+eco-1b,2026-12-21,bank,ECO layout,0.0187,0.0,0.0097,0,0,,,"parity bit from the start's tree; 58 ps met at every write-data pin; one new hold cell 2 ps over the slew limit"
+eco-1c,2026-12-21,bank,ECO layout,0.0183,0.0,0.0097,0,0,,c4c2d69,"new cells step up for slew over 288 ps; sign-off failed port_buffers on ring_rst_n"
+eco-1d,2026-12-21,bank,ECO layout and partial sign-off,0.0304,0.0,0.0094,0,0,1965.9,af075c1,"ports taken last as cut points; 670 cells added, 41 removed, none moved; WNS and hold from sign-off run so-bank-eco-2"
+bank-eco,2026-12-21,bank,signoff --record,0.0304,0.0,0.0094,0,0,1965.9,b438ba8,"SIGNOFF PASS with the patched bench; coverage 99.39% and 97.77%, mutants 29 of 30 and 18 of 20"
+hub-eco,2026-12-21,hub,signoff --record,0.0,0.0,0.0097,2,0,8324.9,b438ba8,"SIGNOFF PASS, the top carried forward; frozen 24 of 24; mutants 27 of 30 (one set aside) and 20 of 20; power 201.4 mW"
+release-1.2,2026-12-21,both,make signoff --release,0.0,0.0,0.0094,2,0,90310,02541a6,"make signoff from a fresh clone with an empty build folder: release 1.1 rebuilt and equal to its digests, the ECO applied, signoff run --release on both ECO levels: SIGNOFF PASS on bank-eco and hub-eco, flat timing, hold buffers (4.1% and 3.7%), scan shift and netlist checks pass; 2,879 s, then make eco-handoff"
