@@ -324,8 +324,8 @@ release 1.2 testbench.
        ECO touches are changed paths and are repaired to the flow's margins.
        Every other path keeps its sign-off margin, and its movement is
        reported.
-     - ECO bank sign-off; the list of the worst moved paths of the start in
-       the run record of release 1.2
+     - ECO bank sign-off (runs bank-eco and release-1.2); the worst moved
+       paths of the start in run record eco-1
    * - E2
      - The ports can't tell one error position from another. A single error
        gives the same corrected bitmap and the same count at every position, so
@@ -335,7 +335,7 @@ release 1.2 testbench.
      - After each injection the testbench compares the word stored in its model
        of the register file with the word as it was meant, on the RTL and on the
        netlist.
-     - runs ``test=inject_any`` and ``test=registers`` of the release 1.2
+     - runs ``test=latency,inject_any`` and ``test=registers`` of the release 1.2
        testbench; the bank's mutants
    * - E3
      - Editing the RTL in place breaks the rule for ECOs. With the RTL changed,

@@ -196,11 +196,11 @@ write to every bank node at once.
      - ``registers``, ``errors``
    * - bank
      - INJECT_BIT
-     - ``registers`` (also node 15), ``inject_any``
-     - ``registers``, ``inject_any``
+     - ``registers`` (also node 15), ``inject_any`` (node 15)
+     - ``registers``
 
-The INJECT_BIT row belongs to the release 1.2 testbench, which adds the run
-``inject_any``.
+The INJECT_BIT row belongs to the release 1.2 testbench, which adds the test
+``inject_any`` (run ``test=latency,inject_any``).
 
 No register is left untouched. Without ``test=registers``, no run would read
 UNCORRECTABLE in banks 0 to 5, CONTROL in banks 3 to 7 or INJECT in banks 0
