@@ -7,7 +7,7 @@ ECO_COPIED   = $(sort $(shell find rtl tb tests/cases models -type f))
 ECO_BANK     = $(ECO_BUILD)/bank
 ECO_HUB      = $(ECO_BUILD)/hub
 
-.PHONY: eco-src eco-designs eco-start eco-synth-bank eco-diff-bank eco-bench
+.PHONY: eco-src eco-designs eco-start eco-start-record eco-synth-bank eco-diff-bank eco-bench
 
 # Copy the frozen sources and apply the patches
 eco-src:
@@ -30,6 +30,15 @@ eco-designs: eco-src
 # Check the rebuilt start against the release 1.1 databases
 # The digests cover the databases, netlists, parasitics, views and chain
 # lists. The GDS files carry the time they were written, so they are left out.
+# eco-start-record wrote eco/start.sha256 from a build of release 1.1.
+ECO_START_FILES = $(addprefix bank/final/bank.,odb def v spef) bank/views/bank.lef \
+  $(addprefix bank/views/bank_,slow.lib typical.lib fast.lib) bank/scan_chains.txt \
+  $(addprefix hub/final/hub.,odb def v spef) hub/scan_chains.txt
+
+eco-start-record: final-bank views-bank final-hub
+	cd build && sha256sum $(ECO_START_FILES) > $(CURDIR)/eco/start.sha256
+	@echo "eco-start-record: wrote eco/start.sha256"
+
 eco-start: final-bank views-bank final-hub
 	@mkdir -p $(ECO_BUILD)
 	@cd build && sha256sum --check --strict $(CURDIR)/eco/start.sha256 > $(CURDIR)/$(ECO_BUILD)/start.check 2>&1; \
