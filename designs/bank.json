@@ -1,6 +1,6 @@
 {
     "top"         : "bank",
-    "files"       : ["rtl/common/cdc_handshake.v","rtl/common/clock_gate.v","rtl/common/reset_sync.v","rtl/common/ring_node.v","rtl/common/sram_128x64.v","rtl/common/sync_2ff.v","rtl/bank/bank.v","rtl/bank/bank_check.v","rtl/bank/bank_decide.v","rtl/bank/bank_ecc_check.v","rtl/bank/bank_ecc_correct.v","rtl/bank/bank_ecc_encode.v","rtl/bank/bank_input.v","rtl/bank/bank_registers.v","rtl/bank/bank_state.v","rtl/bank/bank_writeback.v"],
+    "files"       : ["rtl/common/cdc_handshake.v","rtl/common/clock_gate.v","rtl/common/reset_sync.v","rtl/common/ring_node.v","rtl/common/sram_128x64.v","rtl/common/sync_2ff.v","rtl/bank/bank.v","rtl/bank/bank_check.v","rtl/bank/bank_decide.v","rtl/bank/bank_ecc_check.v","rtl/bank/bank_ecc_correct.v","rtl/bank/bank_ecc_encode.v","rtl/bank/bank_inject.v","rtl/bank/bank_input.v","rtl/bank/bank_registers.v","rtl/bank/bank_state.v","rtl/bank/bank_writeback.v"],
     "inc"         : ["rtl/common","rtl/bank","rtl/hub"],
     "clocks"      : [{
         "port"      : "core_clk",

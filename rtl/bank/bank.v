@@ -92,6 +92,7 @@ module bank (
 
   wire [2:0]   inject_pending;
   wire [2:0]   inject_applied;
+  wire [5:0]   inject_bit;
   wire [6:0]   write_address;
   wire [1:0]   tag_write_enable;
   wire [63:0]  tag_write_data;
@@ -344,6 +345,7 @@ module bank (
     .victim_tag7         (victim_tag7),
     .inject_pending      (inject_pending),
     .inject_applied      (inject_applied),
+    .inject_bit          (inject_bit),
     .write_address       (write_address),
     .tag_write_enable    (tag_write_enable),
     .tag_write_data      (tag_write_data),
@@ -370,7 +372,8 @@ module bank (
     .uncorrectable_event (uncorrectable7),
     .parity_events       (parity_new7),
     .inject_applied      (inject_applied),
-    .inject_pending      (inject_pending)
+    .inject_pending      (inject_pending),
+    .inject_bit          (inject_bit)
   );
 
 endmodule

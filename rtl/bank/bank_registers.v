@@ -17,7 +17,8 @@ module bank_registers (
   input  wire       uncorrectable_event,
   input  wire [3:0] parity_events,
   input  wire [2:0] inject_applied,
-  output reg  [2:0] inject_pending
+  output reg  [2:0] inject_pending,
+  output reg  [5:0] inject_bit
 );
 
   localparam [7:0] ADDRESS_ID            = 8'h00;
@@ -26,6 +27,7 @@ module bank_registers (
   localparam [7:0] ADDRESS_CORRECTED     = 8'h03;
   localparam [7:0] ADDRESS_UNCORRECTABLE = 8'h04;
   localparam [7:0] ADDRESS_PARITY        = 8'h05;
+  localparam [7:0] ADDRESS_INJECT_BIT    = 8'h07;
 
   wire [3:0]  strap_node;
 
@@ -34,6 +36,7 @@ module bank_registers (
   wire [7:0]  reg_write_data;
   reg  [7:0]  reg_read_data;
   reg         count_register;
+  reg  [5:0]  inject_bit_register;
 
   wire        write_launch;
   wire        unused_write_busy;
@@ -88,6 +91,17 @@ module bank_registers (
     end
   end
 
+  // Ring copy of INJECT_BIT
+  always @(posedge ring_clk) begin
+    if (ring_rst_n) begin
+      if (reg_write && reg_address == ADDRESS_INJECT_BIT) begin
+        inject_bit_register <= reg_write_data[5:0];
+      end
+    end else begin
+      inject_bit_register <= 6'd0;
+    end
+  end
+
   // Read back registers and core state
   always @* begin
     case (reg_address)
@@ -97,6 +111,7 @@ module bank_registers (
       ADDRESS_CORRECTED:     reg_read_data = mirror_ring[7:0];
       ADDRESS_UNCORRECTABLE: reg_read_data = mirror_ring[15:8];
       ADDRESS_PARITY:        reg_read_data = mirror_ring[23:16];
+      ADDRESS_INJECT_BIT:    reg_read_data = {2'd0, inject_bit_register};
       default:               reg_read_data = 8'd0;
     endcase
   end
@@ -104,7 +119,8 @@ module bank_registers (
   // Send writable registers to the core. The busy output is not needed,
   // because frames to one node are four ring cycles apart and the handshake
   // returns in three.
-  assign write_launch = reg_write && reg_address >= ADDRESS_CONTROL && reg_address <= ADDRESS_PARITY;
+  assign write_launch = reg_write && ((reg_address >= ADDRESS_CONTROL && reg_address <= ADDRESS_PARITY) ||
+                                      reg_address == ADDRESS_INJECT_BIT);
 
   cdc_handshake #(
     .WIDTH (11)
@@ -163,7 +179,7 @@ module bank_registers (
   );
 
   // Core copy of CONTROL
-  assign unused_write_data = &{1'b0, write_event[7:3]};
+  assign unused_write_data = &{1'b0, write_event[7:6]};
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -181,6 +197,15 @@ module bank_registers (
       inject_pending <= write_event[2:0];
     end else begin
       inject_pending <= inject_pending & ~inject_applied;
+    end
+  end
+
+  // Core copy of INJECT_BIT
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      inject_bit <= 6'd0;
+    end else if (write_arrival && write_event[10:8] == ADDRESS_INJECT_BIT[2:0]) begin
+      inject_bit <= write_event[5:0];
     end
   end
 

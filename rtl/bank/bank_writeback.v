@@ -27,6 +27,7 @@ module bank_writeback (
 
   input  wire [2:0]   inject_pending,
   output wire [2:0]   inject_applied,
+  input  wire [5:0]   inject_bit,
 
   output wire [6:0]   write_address,
   output wire [1:0]   tag_write_enable,
@@ -41,9 +42,9 @@ module bank_writeback (
 
   wire        odd_way;
   wire [21:0] tag7;
+  wire [22:0] tag_word;
   wire [22:0] tag_half;
   wire [63:0] bitmap_word;
-  wire [63:0] bitmap_error;
 
   reg         epoch;
   reg  [56:0] shadow0;
@@ -74,7 +75,8 @@ module bank_writeback (
   assign write_address = set7;
   assign odd_way = way7[1] || way7[3];
   assign tag7 = {vmid7, asid7[15:10]};
-  assign tag_half = {(^tag7) ^ inject_applied[0], tag7};
+  // The parity bit still carries the release 1.1 error of position 0
+  assign tag_word = {(^tag7) ^ inject_applied[0], tag7};
 
   assign tag_write_enable[0] = tag_write7 && (way7[0] || way7[1]);
   assign tag_write_enable[1] = tag_write7 && (way7[2] || way7[3]);
@@ -91,9 +93,16 @@ module bank_writeback (
   assign inject_applied[1] = bitmap_write7 && inject_pending[1];
   assign inject_applied[2] = bitmap_write7 && !inject_pending[1] && inject_pending[2];
 
-  assign bitmap_error = {62'd0, inject_applied[2], inject_applied[1] || inject_applied[2]};
   assign bitmap_write_enable = {4{bitmap_write7}} & way7;
-  assign bitmap_write_data = bitmap_word ^ bitmap_error;
+
+  bank_inject u_inject (
+    .position   (inject_bit),
+    .applied    (inject_applied),
+    .tag_in     (tag_word),
+    .bitmap_in  (bitmap_word),
+    .tag_out    (tag_half),
+    .bitmap_out (bitmap_write_data)
+  );
 
   // Decode the operation
   assign is_fill = op7 == `BANK_FILL;
