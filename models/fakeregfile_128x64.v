@@ -1,5 +1,27 @@
 // Register file macro, simulation model
 
+// Write records for a testbench
+// A testbench may not reach into the design, so the model hands each write out
+// through this package while recording is on. The path is the instance's %m.
+package fakeregfile_record_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    string     path;
+    bit [6:0]  address;
+    bit [63:0] data;
+    bit [63:0] mask;
+    bit [63:0] word;
+    realtime   time_ns;
+  } write_record;
+
+  bit          recording = 1'b0;
+  write_record writes[$];
+
+endpackage
+
 module fakeregfile_128x64 (
   input  wire        rclk,
   input  wire        ren_in,
@@ -12,7 +34,11 @@ module fakeregfile_128x64 (
   input  wire [63:0] wmask_in
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   reg [63:0] memory [0:127];
+  fakeregfile_record_pkg::write_record record;
 
   // Read the array as it stood before this edge's write
   always @(posedge rclk) begin
@@ -25,6 +51,19 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Record the write and the word that it leaves
+  always @(posedge wclk) begin
+    if (wen_in && fakeregfile_record_pkg::recording) begin
+      record.path = $sformatf("%m");
+      record.address = waddr_in;
+      record.data = wdata_in;
+      record.mask = wmask_in;
+      record.word = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      record.time_ns = $realtime;
+      fakeregfile_record_pkg::writes.push_back(record);
     end
   end
 

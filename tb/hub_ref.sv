@@ -114,6 +114,40 @@ package hub_ref_pkg;
     return {op, agent_field, vmid, asid, page, tag, 10'b0};
   endfunction
 
+  // Check bits of a bitmap word over data bits 56:0
+  localparam bit [56:0] CHECK_MASK [6] = '{57'h155555556AAAD5B, 57'h19999999B33366D, 57'h1E1E1E1E3C3C78E,
+                                           57'h1FE01FE03FC07F0, 57'h1FFFE0003FFF800, 57'h1FFFFFFFC000000};
+
+  // Encode a bitmap word: data in bits 56:0, check bit k in bit 57 + k, even parity in bit 63
+  function automatic bit [63:0] bitmap_code(bit [56:0] data);
+    bit [62:0] word;
+    word[56:0] = data;
+    for (int k = 0; k < 6; k++) begin
+      word[57 + k] = ^(data & CHECK_MASK[k]);
+    end
+    return {^word, word};
+  endfunction
+
+  // Bits that an injected error flips, by INJECT kind and INJECT_BIT position
+  function automatic bit [63:0] bitmap_flip_of(int kind, bit [5:0] position);
+    bit [5:0] next;
+    next = position + 6'd1;
+    case (kind)
+      INJECT_SINGLE: return 64'd1 << position;
+      INJECT_DOUBLE: return (64'd1 << position) | (64'd1 << next);
+      default:       return 64'd0;
+    endcase
+  endfunction
+
+  // Tag field bit flipped: position 0 and those above 22 take the parity bit (field bit 22),
+  // position n from 1 to 22 takes tag bit n - 1
+  function automatic bit [22:0] tag_flip_of(bit [5:0] position);
+    if (position == 0 || position > 22) begin
+      return 23'd1 << 22;
+    end
+    return 23'd1 << (position - 1);
+  endfunction
+
   function automatic string message_text(bit [127:0] data);
     return $sformatf("%s vmid %04h asid %04h page %09h targets %014h", op_name(data[127:124]),
                      data[123:108], data[107:92], data[91:56], data[55:0]);
@@ -147,6 +181,19 @@ package hub_ref_pkg;
       items = values;
     endfunction
   endclass
+
+  // A register file write as the model predicts it. Memories 0 and 1 hold the tags of
+  // ways 0 and 1 or 2 and 3, memories 2 to 5 the bitmaps of ways 0 to 3. A tag write
+  // gives the way's 23-bit field.
+  typedef struct {
+    int        bank;
+    int        memory;
+    int        set;
+    int        way;
+    bit [63:0] word;
+    bit [63:0] flip;
+    longint    cycle;
+  } sram_write;
 
   // Agents added to a bank's eviction shadow by one operation
   class shadow_entry;
@@ -225,12 +272,19 @@ package hub_ref_pkg;
     // Injected errors waiting in the SRAM copy
     int        inject_pending [BANKS];
     bit        tag_error      [BANKS][SETS][WAYS];
+    bit [22:0] tag_flip       [BANKS][SETS][WAYS];
+    bit [63:0] bitmap_flip    [BANKS][SETS][WAYS];
     longint    tag_error_cycle[BANKS][SETS][WAYS];
     int        bitmap_error   [BANKS][SETS][WAYS];
     longint    bitmap_error_cycle [BANKS][SETS][WAYS];
     int        parity_seen    [BANKS];
     int        corrected_seen [BANKS];
     int        uncorrectable_seen [BANKS];
+
+    // Error positions, and the register file writes predicted while recording
+    bit [5:0]  inject_bit     [BANKS];
+    bit        predict_writes;
+    sram_write predicted[$];
 
     // Core copies of the ring registers
     bit        filter;
@@ -303,6 +357,7 @@ package hub_ref_pkg;
           end
         end
         inject_pending[b] = 0;
+        inject_bit[b] = 0;
         parity_seen[b] = 0;
         corrected_seen[b] = 0;
         uncorrectable_seen[b] = 0;
@@ -512,6 +567,10 @@ package hub_ref_pkg;
       end else begin
         bitmap_error[b][s][w] = 0;
       end
+      bitmap_flip[b][s][w] = bitmap_flip_of(bitmap_error[b][s][w], inject_bit[b]);
+      if (predict_writes) begin
+        predicted.push_back('{b, 2 + w, s, w, bitmap_word(b, s, w), bitmap_flip[b][s][w], now});
+      end
     endfunction
 
     function void tag_written(int b, int s, int w);
@@ -519,9 +578,25 @@ package hub_ref_pkg;
         tag_error[b][s][w] = 1;
         tag_error_cycle[b][s][w] = now;
         inject_pending[b] &= ~INJECT_PARITY;
+        tag_flip[b][s][w] = tag_flip_of(inject_bit[b]);
       end else begin
         tag_error[b][s][w] = 0;
+        tag_flip[b][s][w] = 0;
       end
+      if (predict_writes) begin
+        predicted.push_back('{b, w / 2, s, w, 64'(tag_field(b, s, w)), 64'(tag_flip[b][s][w]), now});
+      end
+    endfunction
+
+    // Words as the register files must hold them after the last write of a way
+    function bit [63:0] bitmap_word(int b, int s, int w);
+      return bitmap_code({bcast[b][s][w], agents[b][s][w]}) ^ bitmap_flip[b][s][w];
+    endfunction
+
+    function bit [22:0] tag_field(int b, int s, int w);
+      bit [21:0] tag;
+      tag = {tag_vmid[b][s][w], tag_asid[b][s][w][15:10]};
+      return {^tag, tag} ^ tag_flip[b][s][w];
     endfunction
 
     // A poisoned way never hits

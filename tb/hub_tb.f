@@ -18,6 +18,7 @@ rtl/bank/bank_decide.v
 rtl/bank/bank_ecc_check.v
 rtl/bank/bank_ecc_correct.v
 rtl/bank/bank_ecc_encode.v
+rtl/bank/bank_inject.v
 rtl/bank/bank_input.v
 rtl/bank/bank_registers.v
 rtl/bank/bank_state.v

@@ -96,9 +96,11 @@ module hub_tb;
   mesh_model  mesh;
   agent_pool  pool;
   string      test_name;
+  string      test_list;
   int         seed_value;
   longint     cycle;
   longint     cycle_limit;
+  longint     test_start_cycle;
   longint     reset_assert_cycle;
   longint     rest_cycle;
   event       step_done;
@@ -183,8 +185,8 @@ module hub_tb;
     end
 
     // Watchdogs
-    if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog: run still going at cycle %0d", cycle));
+    if (cycle - test_start_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %s still going at cycle %0d", test_name, cycle));
       end_run();
     end
     if (model.unresolved() == 0) begin
@@ -2530,6 +2532,7 @@ module hub_tb;
   burst_entry_t burst[$];
   bit [7:0]     top_value [7];
   bit [7:0]     bank_value [BANKS][6];
+  bit [7:0]     inject_bit_value [BANKS];
 
   function automatic void burst_write(int node, bit [7:0] address, bit [7:0] data);
     burst.push_back({4'b1000, 4'(node), address, data, 8'h00});
@@ -2555,6 +2558,7 @@ module hub_tb;
         for (int address = 0; address < 6; address++) begin
           burst_read(1 + k, 8'(address), bank_value[k][address]);
         end
+        burst_read(1 + k, 8'h07, inject_bit_value[k]);
         if (unused) begin
           burst_read(1 + k, 8'h06, 8'h00);
           burst_read(1 + k, 8'hff, 8'h00);
@@ -2671,6 +2675,161 @@ module hub_tb;
         bank_value[k][kind == INJECT_SINGLE ? 3 : (kind == INJECT_DOUBLE ? 4 : 5)] += 1;
       end
     end
+  endtask
+
+  // Register file writes, as the macro model records them
+  typedef struct {
+    int        bank;
+    int        memory;
+    int        address;
+    bit [63:0] mask;
+    bit [63:0] word;
+    string     path;
+  } stored_write;
+
+  stored_write stored[$];
+  bit [63:0]   tag_words [BANKS][2][SETS];
+  bit          tag_words_known [BANKS][2][SETS];
+  int          words_checked;
+  int          errors_checked;
+
+  function automatic string memory_name(int memory);
+    return memory < 2 ? $sformatf("u_tag%0d", memory) : $sformatf("u_bitmap%0d", memory - 2);
+  endfunction
+
+  // Read the digit after a name in an instance path, or -1. A netlist gives the macro an
+  // escaped flat name such as \u_bitmap2.u_macro, which the search also finds.
+  function automatic int digit_after(string path, string name);
+    for (int i = 0; i + name.len() < path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name && path[i + name.len()] >= "0" && path[i + name.len()] <= "9") begin
+        return path[i + name.len()] - "0";
+      end
+    end
+    return -1;
+  endfunction
+
+  // Move the model's records into the bench's list
+  function automatic void take_writes();
+    stored_write entry;
+    foreach (fakeregfile_record_pkg::writes[i]) begin
+      entry.path = fakeregfile_record_pkg::writes[i].path;
+      entry.address = fakeregfile_record_pkg::writes[i].address;
+      entry.mask = fakeregfile_record_pkg::writes[i].mask;
+      entry.word = fakeregfile_record_pkg::writes[i].word;
+      entry.bank = digit_after(entry.path, "u_bank");
+      entry.memory = digit_after(entry.path, "u_bitmap");
+      entry.memory = entry.memory >= 0 ? 2 + entry.memory : digit_after(entry.path, "u_tag");
+      if (entry.bank < 0 || entry.memory < 0 || entry.memory > 5) begin
+        fail($sformatf("register file write from an instance that is not a bank's tag or bitmap memory: %s", entry.path));
+      end else begin
+        stored.push_back(entry);
+      end
+    end
+    fakeregfile_record_pkg::writes.delete();
+  endfunction
+
+  // Start or stop comparing register file writes with the model's
+  function automatic void record_writes(bit on);
+    fakeregfile_record_pkg::writes.delete();
+    fakeregfile_record_pkg::recording = on;
+    stored.delete();
+    model.predicted.delete();
+    model.predict_writes = on;
+  endfunction
+
+  // Each write that the model predicts must have been made, in order per word, and no other
+  function automatic void check_writes(string what);
+    sram_write expected;
+    stored_write found;
+    bit [63:0] mask;
+    bit [22:0] field;
+    bit [22:0] other;
+    bit [22:0] other_before;
+    int index;
+    take_writes();
+    while (model.predicted.size() > 0) begin
+      expected = model.predicted.pop_front();
+      index = -1;
+      foreach (stored[i]) begin
+        if (index < 0 && stored[i].bank == expected.bank && stored[i].memory == expected.memory &&
+            stored[i].address == expected.set) begin
+          index = i;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("%s: no write of %s of bank %0d at set %0d, predicted at cycle %0d", what,
+                       memory_name(expected.memory), expected.bank, expected.set, expected.cycle));
+        continue;
+      end
+      found = stored[index];
+      stored.delete(index);
+      words_checked++;
+      if (expected.flip != 0) begin
+        errors_checked++;
+      end
+
+      // Bitmap: the encoded word with exactly the injected bits flipped
+      if (expected.memory >= 2) begin
+        if (found.mask != {64{1'b1}} || found.word != expected.word) begin
+          fail($sformatf("%s: bank %0d %s set %0d stored %016h (mask %016h), expected %016h; bits %016h differ from the clean word, %016h expected",
+                         what, expected.bank, memory_name(expected.memory), expected.set, found.word, found.mask,
+                         expected.word, found.word ^ expected.word ^ expected.flip, expected.flip));
+        end
+        continue;
+      end
+
+      // Tag: the way's own field, with the other way's field and the unused bits as before
+      mask = expected.way % 2 ? {{18{1'b1}}, {23{1'b1}}, 23'd0} : {{18{1'b1}}, 23'd0, {23{1'b1}}};
+      field = expected.way % 2 ? found.word[45:23] : found.word[22:0];
+      other = expected.way % 2 ? found.word[22:0] : found.word[45:23];
+      other_before = expected.way % 2 ? tag_words[expected.bank][expected.memory][expected.set][22:0] :
+                                        tag_words[expected.bank][expected.memory][expected.set][45:23];
+      if (found.mask != mask || found.word[63:46] != 0) begin
+        fail($sformatf("%s: bank %0d %s set %0d for way %0d written with mask %016h, stored %016h", what, expected.bank,
+                       memory_name(expected.memory), expected.set, expected.way, found.mask, found.word));
+      end
+      if (field != expected.word[22:0]) begin
+        fail($sformatf("%s: bank %0d way %0d set %0d stored tag field %06h, expected %06h; bits %06h differ from the clean field, %06h expected",
+                       what, expected.bank, expected.way, expected.set, field, expected.word[22:0],
+                       field ^ expected.word[22:0] ^ expected.flip[22:0], expected.flip[22:0]));
+      end
+      if (tag_words_known[expected.bank][expected.memory][expected.set] && other != other_before) begin
+        fail($sformatf("%s: a tag write of bank %0d way %0d set %0d changed the other way's field from %06h to %06h", what,
+                       expected.bank, expected.way, expected.set, other_before, other));
+      end
+      tag_words[expected.bank][expected.memory][expected.set] = found.word;
+      tag_words_known[expected.bank][expected.memory][expected.set] = 1;
+    end
+    foreach (stored[i]) begin
+      fail($sformatf("%s: unexpected write of %s of bank %0d at set %0d, stored %016h", what, memory_name(stored[i].memory),
+                     stored[i].bank, stored[i].address, stored[i].word));
+    end
+    stored.delete();
+  endfunction
+
+  // Write INJECT_BIT through the ring; the core copy takes it once the write has crossed
+  task automatic set_inject_bit(input int node, input bit [5:0] position);
+    ring_write(node, 8'h07, {2'b00, position});
+    wait_cycles(40);
+    for (int b = 0; b < BANKS; b++) begin
+      if (node == 15 || node == 1 + b) begin
+        model.inject_bit[b] = position;
+      end
+    end
+  endtask
+
+  task automatic ring_reset_at_rest();
+    @(negedge ring_clk);
+    #(1.7);
+    ring_rst_n = 0;
+    ring_reset_cycle = ring_cycle;
+    repeat (5) @(negedge ring_clk);
+    #(2.3);
+    ring_rst_n = 1;
+    release_ring_cycle = ring_cycle;
+    model.ring_reset();
+    ring_frames.delete();
+    wait_ring_copies();
   endtask
 
   task automatic test_registers();
@@ -2845,17 +3004,7 @@ module hub_tb;
 
     // Reset the ring at rest, which keeps the core copies and the counters
     $display("cycle %0d: ring reset", cycle);
-    @(negedge ring_clk);
-    #(1.7);
-    ring_rst_n = 0;
-    ring_reset_cycle = ring_cycle;
-    repeat (5) @(negedge ring_clk);
-    #(2.3);
-    ring_rst_n = 1;
-    release_ring_cycle = ring_cycle;
-    model.ring_reset();
-    ring_frames.delete();
-    wait_ring_copies();
+    ring_reset_at_rest();
     top_value[2] = 8'h00;
     top_value[3] = 8'h00;
     read_back(1, 1, 1, "after a ring reset");
@@ -2863,25 +3012,313 @@ module hub_tb;
     bank_value[3][3] += 1;
     wait_cycles(60);
     read_back(1, 1, 0, "at the end");
+
+    // INJECT_BIT, in a process of its own
+    -> inject_bit_start;
+    @(inject_bit_done);
   endtask
 
-  // Run
-  initial begin
-    cycle_limit = 60000;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  // Read INJECT_BIT of every bank, and the same address of the top, which is unused
+  task automatic read_inject_bits(input string what);
+    $display("cycle %0d: reading back, %s", cycle, what);
+    burst_read(0, 8'h07, 8'h00);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_read(1 + k, 8'h07, inject_bit_value[k]);
     end
-    if (!$value$plusargs("seed=%d", seed_value)) begin
-      seed_value = 1;
+    burst_run(what);
+  endtask
+
+  // INJECT_BIT: ring and core copies, and the position that an error takes
+  task automatic inject_bit_registers();
+    bit [5:0] values [BANKS] = '{6'h3f, 6'h01, 6'h02, 6'h04, 6'h08, 6'h10, 6'h20, 6'h2a};
+
+    // Write each bank's own value with bits 7:6 set, then one value to node 15
+    $display("cycle %0d: INJECT_BIT of every bank", cycle);
+    for (int k = 0; k < BANKS; k++) begin
+      burst_write(1 + k, 8'h07, {2'b11, values[k]});
+      inject_bit_value[k] = {2'b00, values[k]};
     end
-    verbose = $test$plusargs("verbose");
-    random_seed(seed_value);
+    burst_run("INJECT_BIT writes");
+    wait_cycles(40);
+    read_inject_bits("INJECT_BIT written in every bank");
+    burst_write(15, 8'h07, 8'h95);
+    burst_run("INJECT_BIT write to node 15");
+    wait_cycles(40);
+    for (int k = 0; k < BANKS; k++) begin
+      inject_bit_value[k] = 8'h15;
+      model.inject_bit[k] = 6'h15;
+    end
+    read_inject_bits("INJECT_BIT written to node 15");
+    record_writes(1);
+
+    // INJECT_BIT written while an error waits: the error takes the new position
+    $display("cycle %0d: INJECT_BIT written between INJECT and the write that takes the error", cycle);
+    set_inject_bit(5, 6'd40);
+    inject(4, INJECT_PARITY | INJECT_SINGLE);
+    set_inject_bit(5, 6'd13);
+    inject_bit_value[4] = 8'd13;
+    ring_expect(5, 8'h02, 8'(INJECT_PARITY | INJECT_SINGLE), 8'h07, "INJECT after a write of INJECT_BIT");
+    void'(fill_at(filler_agent(4), 4, 60, 30, 0));
+    wait_quiet(5, 2000);
+    check_writes("error taken after INJECT_BIT changed from 40 to 13");
+
+    // A ring reset alone: INJECT_BIT reads 0, and the core keeps its position. The
+    // write sets bits 7:6, which the core must ignore too.
+    $display("cycle %0d: INJECT_BIT over a ring reset", cycle);
+    ring_write(3, 8'h07, 8'hd3);
+    wait_cycles(40);
+    model.inject_bit[2] = 6'd19;
+    ring_reset_at_rest();
+    for (int k = 0; k < BANKS; k++) begin
+      inject_bit_value[k] = 8'h00;
+    end
+    top_value[2] = 8'h00;
+    top_value[3] = 8'h00;
+    read_back(1, 1, 1, "INJECT_BIT after a ring reset");
+    inject(2, INJECT_SINGLE);
+    void'(fill_at(filler_agent(2), 2, 61, 30, 0));
+    wait_quiet(5, 2000);
+    check_writes("error at the core's position 19 after a ring reset");
+    expect_targets(14 * (2 % PORTS) + 12, OP_INV_PAGE, 2, 61, 30, 0, agent_bits(filler_agent(2)),
+                   "by page after an error at position 19");
+    wait_cycles(60);
+    bank_value[2][3] += 1;
+    ring_expect(3, 8'h03, bank_value[2][3], 8'hff, "CORRECTED after an error at position 19");
+    check_writes("correction of the error at position 19");
+
+    // A core reset alone: INJECT_BIT still reads its value, and the core takes position 0
+    $display("cycle %0d: INJECT_BIT over a core reset", cycle);
+    set_inject_bit(2, 6'd45);
+    inject_bit_value[1] = 8'd45;
+    ring_expect(2, 8'h07, 8'd45, 8'hff, "INJECT_BIT before a core reset");
+    assert_core_reset(6);
+    wait_restarted(2000);
+    wait_quiet(50, 4000);
+    repeat (70) @(negedge ring_clk);
+    ring_expect(2, 8'h07, 8'd45, 8'hff, "INJECT_BIT after a core reset alone");
+    inject(1, INJECT_SINGLE);
+    void'(fill_at(filler_agent(1), 1, 62, 30, 0));
+    wait_quiet(5, 2000);
+    check_writes("error at position 0 after a core reset");
+    expect_targets(14 * (1 % PORTS) + 12, OP_INV_PAGE, 1, 62, 30, 0, ALL_AGENTS, "by page after a core reset");
+    wait_cycles(60);
+    ring_expect(2, 8'h03, 8'd1, 8'hff, "CORRECTED after an error at position 0");
+    check_writes("correction of the error at position 0");
+    record_writes(0);
+    $display("cycle %0d: %0d register file writes checked, %0d of them with an injected error", cycle, words_checked,
+             errors_checked);
+  endtask
+
+  // Any-bit injection: every position in every way of bank 0, each fourth position in the others
+  localparam int SINGLE_SET = 5;
+  localparam int DOUBLE_SET = 9;
+  localparam int TAG_SETS = 64;
+
+  int expected_counts [BANKS][3];
+
+  function automatic int bank_port_agent(int bank, int n);
+    return 14 * (bank % PORTS) + 1 + n % 13;
+  endfunction
+
+  // Compare the error counters with the errors met since the last check, then clear them
+  task automatic check_error_counts(input string what);
+    wait_cycles(60);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 3; i++) begin
+        burst_read(1 + b, 8'h03 + 8'(i), 8'(expected_counts[b][i]));
+        expected_counts[b][i] = 0;
+      end
+    end
+    burst_run({what, ": CORRECTED, UNCORRECTABLE and PARITY"});
+    for (int i = 0; i < 3; i++) begin
+      burst_write(15, 8'h03 + 8'(i), 8'h00);
+    end
+    burst_run({what, ": counters cleared"});
+  endtask
+
+  // One error of each kind at one position, in one way of each bank that takes part
+  task automatic inject_round(input int position, input int way);
+    bit active [BANKS];
+    int tag_set;
+    tag_set = TAG_SETS + position;
+    for (int b = 0; b < BANKS; b++) begin
+      active[b] = b == 0 || position % 4 == b % 4;
+    end
+
+    // Arm one error of each kind in every bank, at the position of this round
+    if (way == 0) begin
+      burst_write(15, 8'h07, 8'(position));
+    end
+    burst_write(15, 8'h02, 8'(INJECT_PARITY | INJECT_SINGLE | INJECT_DOUBLE));
+    burst_run($sformatf("INJECT for position %0d way %0d", position, way));
+    wait_cycles(24);
+    for (int b = 0; b < BANKS; b++) begin
+      model.inject_bit[b] = 6'(position);
+      model.inject_pending[b] = INJECT_PARITY | INJECT_SINGLE | INJECT_DOUBLE;
+    end
+
+    // Single error by a hit in one set, double by a hit in another, tag by a miss in a third
+    for (int b = 0; b < BANKS; b++) begin
+      if (active[b]) begin
+        void'(fill_at(bank_port_agent(b, position + way), b, SINGLE_SET, way, 0));
+        void'(fill_at(bank_port_agent(b, position + way + 1), b, DOUBLE_SET, way, 0));
+        void'(fill_at(bank_port_agent(b, position), b, tag_set, 10 + way, 0));
+      end
+    end
+    wait_quiet(2, 2000);
+    for (int b = 0; b < BANKS; b++) begin
+      bit [31:0] context_id;
+      context_id = context_at(b, tag_set, 10 + way);
+      if (active[b] && (model.inject_pending[b] != 0 || model.find_way(b, tag_set, context_id[31:16], context_id[15:0]) != way)) begin
+        fail($sformatf("bank %0d position %0d way %0d: the fills did not take every error, or the tag went to another way", b,
+                       position, way));
+      end
+    end
+    check_writes($sformatf("injection at position %0d in way %0d", position, way));
+
+    // Lookups that meet each error: corrected, uncorrectable, poisoned
+    for (int b = 0; b < BANKS; b++) begin
+      if (active[b]) begin
+        void'(invalidate_at(14 * (b % PORTS), OP_INV_PAGE, b, SINGLE_SET, way, 0));
+        void'(invalidate_at(14 * (b % PORTS), OP_INV_PAGE, b, DOUBLE_SET, way, 0));
+        void'(invalidate_at(14 * (b % PORTS), OP_INV_PAGE, b, tag_set, 10 + way, 0));
+        expected_counts[b][0]++;
+        expected_counts[b][1]++;
+        expected_counts[b][2]++;
+      end
+    end
+    wait_quiet(2, 2000);
+    check_writes($sformatf("lookups after the injection at position %0d in way %0d", position, way));
+  endtask
+
+  task automatic test_inject_any();
+    int corrected_seen;
+    int uncorrectable_seen;
+    cycle_limit = 150000;
+    start_hub();
+    leave_broadcast(0);
+    record_writes(1);
+
+    // Four contexts in the sets that take the bitmap errors, one per way
+    for (int way = 0; way < WAYS; way++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        void'(fill_at(bank_port_agent(b, way), b, SINGLE_SET, way, 0));
+        void'(fill_at(bank_port_agent(b, way + 5), b, DOUBLE_SET, way, 0));
+      end
+      wait_quiet(2, 2000);
+    end
+    check_writes("contexts for the bitmap errors");
+
+    // Every position in every way
+    for (int position = 0; position < 64; position++) begin
+      if (position % 16 == 0) begin
+        $display("cycle %0d: positions %0d to %0d", cycle, position, position + 15);
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        inject_round(position, way);
+      end
+      if (position % 16 == 15) begin
+        check_error_counts($sformatf("positions up to %0d", position));
+      end
+    end
+
+    // Withdraw the errors still armed in banks that took no traffic
+    ring_write(15, 8'h02, 8'h00);
+    wait_cycles(40);
+    for (int b = 0; b < BANKS; b++) begin
+      model.inject_pending[b] = 0;
+    end
+    ring_expect(3, 8'h02, 8'h00, 8'hff, "INJECT after a write of 0 to node 15");
+
+    // A rewrite within three cycles of the corrupting write leaves a clean word. Both fills
+    // come from port 0 with a fill to bank 4 between them, so that they are two cycles apart at bank 0.
+    $display("cycle %0d: rewrite within three cycles at positions 37 and 50", cycle);
+    corrected_seen = model.corrected_seen[0];
+    uncorrectable_seen = model.uncorrectable_seen[0];
+    for (int kind = 0; kind < 2; kind++) begin
+      set_inject_bit(1, kind ? 6'd50 : 6'd37);
+      inject(0, kind ? INJECT_DOUBLE : INJECT_SINGLE);
+      void'(fill_at(1, 0, kind ? DOUBLE_SET : SINGLE_SET, 2, 0));
+      void'(fill_at(2, 4, 30, 0, 0));
+      void'(fill_at(3, 0, kind ? DOUBLE_SET : SINGLE_SET, 2, 0));
+      wait_quiet(2, 2000);
+      if (model.corrected_seen[0] != corrected_seen || model.uncorrectable_seen[0] != uncorrectable_seen) begin
+        fail($sformatf("the rewrite of the word with the %s error did not come within three cycles", kind ? "double" : "single"));
+      end
+      void'(invalidate_at(0, OP_INV_PAGE, 0, kind ? DOUBLE_SET : SINGLE_SET, 2, 0));
+      wait_quiet(2, 2000);
+    end
+    check_writes("rewrites within three cycles");
+    check_error_counts("rewrites within three cycles");
+
+    // Evict every way of the sets whose words were uncorrectable: each eviction goes to all agents
+    $display("cycle %0d: evictions of broadcast entries", cycle);
+    for (int n = 0; n < WAYS; n++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int victim;
+        victim = model.plru_victim(b, DOUBLE_SET);
+        if (!model.bcast[b][DOUBLE_SET][victim]) begin
+          fail($sformatf("bank %0d way %0d of set %0d does not hold the broadcast bit before its eviction", b, victim,
+                         DOUBLE_SET));
+        end
+        void'(fill_at(bank_port_agent(b, n), b, DOUBLE_SET, 20 + n, 0));
+      end
+      wait_quiet(2, 2000);
+    end
+    check_writes("evictions of broadcast entries");
     for (int p = 0; p < PORTS; p++) begin
-      req_valid[p] = 0;
-      req_data[p] = 0;
-      inv_credit[p] = 0;
-      cpl_credit[p] = 0;
+      void'(pool.send_sync(14 * p));
     end
+    wait_quiet(300, 4000);
+    settle_shadow();
+
+    check_writes("end of the test");
+    record_writes(0);
+    $display("cycle %0d: %0d register file writes checked, %0d of them with an injected error", cycle, words_checked,
+             errors_checked);
+  endtask
+
+  // The INJECT_BIT tests run in processes of their own. Verilator compiles each process
+  // into one function, and that of the main process, with every other test inlined,
+  // already takes the compiler many minutes.
+  event inject_any_start;
+  event inject_any_done;
+  event inject_bit_start;
+  event inject_bit_done;
+
+  initial begin
+    forever begin
+      @(inject_any_start);
+      test_inject_any();
+      -> inject_any_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(inject_bit_start);
+      inject_bit_registers();
+      -> inject_bit_done;
+    end
+  end
+
+  // Reset both domains between two tests of one run, and start again from fresh models
+  task automatic power_cycle();
+    @(step_done);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    reset_assert_cycle = cycle;
+    ring_reset_cycle = ring_cycle;
+    $display("cycle %0d: both resets asserted before the next test", cycle);
+    wait_cycles(20);
+    new_models();
+    ring_latency_check = 1;
+    cycle_limit = 60000;
+    test_start_cycle = cycle;
+  endtask
+
+  function automatic void new_models();
     model = new();
     mesh = new();
     pool = new();
@@ -2889,7 +3326,9 @@ module hub_tb;
     mesh.agents = pool;
     pool.mesh = mesh;
     pool.model = model;
+  endfunction
 
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2903,6 +3342,10 @@ module hub_tb;
       "bypass": test_bypass();
       "random": test_random();
       "registers": test_registers();
+      "inject_any": begin
+        -> inject_any_start;
+        @(inject_any_done);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2915,6 +3358,43 @@ module hub_tb;
       fail("agents still busy at the end of the run");
     end
     $display("cycle %0d: %s done, %0d requests, %0d messages", cycle, test_name, mesh.requests_sent, mesh.messages);
+  endtask
+
+  // Run each test of the list, as in +test=latency,inject_any
+  initial begin
+    string names[$];
+    int start;
+    cycle_limit = 60000;
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    verbose = $test$plusargs("verbose");
+    random_seed(seed_value);
+    for (int p = 0; p < PORTS; p++) begin
+      req_valid[p] = 0;
+      req_data[p] = 0;
+      inv_credit[p] = 0;
+      cpl_credit[p] = 0;
+    end
+    new_models();
+
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        power_cycle();
+      end
+      test_name = names[i];
+      run_test();
+    end
     end_run();
   end
 
