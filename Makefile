@@ -16,7 +16,7 @@ include eco/eco.mk
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: help designs bench ci signoff signoff-start
+.PHONY: help designs bench ci signoff
 
 help:
 	@echo "make bench        run every testbench run on the RTL"
@@ -26,8 +26,8 @@ help:
 	@echo "make ci           what CI runs on every landing"
 	@echo "make scan-shift   shift every scan chain of the final netlists"
 	@echo "make netlist-x    look for unknown outputs after reset in the final netlists"
-	@echo "make signoff      rebuild release 1.1, apply the release 1.2 ECO and sign both levels off"
-	@echo "make signoff-start  rebuild release 1.1 to GDS and sign it off"
+	@echo "make signoff      rebuild both levels from the RTL to GDS and sign them off"
+	@echo "make functional-eco ECO_PATCH=FILE  lay an RTL patch out on the routed bank (see doc/flow.rst)"
 	@echo "make measure-hub  flat timing and the targets that sign-off does not measure"
 	@echo "make handoff      write the hand-off views of both levels into build/handoff"
 
@@ -45,30 +45,11 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Release 1.2: the start rebuilt from its sources to GDS, the ECO on it,
-# then sign-off of both ECO levels and the project's own measurements
+# Every level from its sources to GDS, then sign-off and the project's own
+# measurements of both levels
 # Each step runs even after an earlier one fails, and the target fails when
 # any did.
 signoff: designs
-	@failed=0; \
-	for step in final-bank views-bank picture-bank final-hub picture-hub eco-start eco-designs \
-	    eco-bank-layout eco-hub-forward picture-bank-eco; do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
-	done; \
-	for level in bank-eco hub-eco; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_OUT)-$$level.log 2>&1; \
-	  tail -1 $(SIGNOFF_OUT)-$$level.log; \
-	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)-$$level.log || failed=1; \
-	done; \
-	for step in eco-measure eco-segment-table eco-scan-shift eco-netlist-x; do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
-	done; \
-	exit $$failed
-
-# Release 1.1: every level from its sources to GDS, then sign-off and the
-# project's own measurements of both levels
-signoff-start: designs
 	@failed=0; \
 	for step in final-bank views-bank picture-bank final-hub picture-hub; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \

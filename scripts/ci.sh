@@ -33,13 +33,6 @@ step designs make designs
 step function-bank signoff run signoff/bank.toml --only "$checks" -j 8 --out "$out/ci-bank-function"
 step function-hub signoff run signoff/hub.toml --only "$checks" -j 8 --out "$out/ci-hub-function"
 
-# Function of the release 1.2 ECO, on the patched copy of the sources
-# The bank's bench is the whole hub's, so the top's own run only checks its
-# lock and design description.
-step designs-eco make eco-designs
-step function-bank-eco signoff run signoff/bank-eco.toml --only "$checks" -j 8 --out "$out/ci-bank-eco-function"
-step function-hub-eco signoff run signoff/hub-eco.toml --only lock,design -j 8 --out "$out/ci-hub-eco-function"
-
 # Flow of the bank through placement, its checks and the equivalence proof
 step place-bank make place-bank check-place-bank check-floorplan-bank
 step equiv-bank make equiv-bank
@@ -49,11 +42,6 @@ step synth-hub make synth-hub
 step outline-hub make check-outline-hub
 step early-bank signoff run signoff/bank.toml --early "$bank_build/place.def" -j 8 --out "$out/ci-bank-early"
 step early-hub signoff run signoff/hub.toml --early "$hub_build/synth/synth.v" -j 8 --out "$out/ci-hub-early"
-
-# Constraints of the ECO levels on the patched bank's synthesis and the top's
-step synth-bank-eco make eco-synth-bank
-step early-bank-eco signoff run signoff/bank-eco.toml --early build/eco/bank/synth/synth.v -j 8 --out "$out/ci-bank-eco-early"
-step early-hub-eco signoff run signoff/hub-eco.toml --early "$hub_build/synth/synth.v" -j 8 --out "$out/ci-hub-eco-early"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
