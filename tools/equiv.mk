@@ -110,3 +110,22 @@ equiv-bank-eco: eco-bank-layout
 	cp -r $(ECO_BANK)/synth/stages $(ECO_BANK_EQUIV)/in/stages
 	$(call write_job,bank,$(ECO_BANK_EQUIV),free,scan_en: 0$(comma) test_mode: 0)
 	$(call run_equiv,bank,$(ECO_BANK_EQUIV))
+
+# Bank synthesis against another synthesis of the bank
+# OTHER_BANK_SYNTH names the other netlist, for example one written from an
+# earlier release's sources. The other netlist takes the reference's place.
+OTHER_BANK_SYNTH ?=
+SYNTH_BANK_EQUIV = $(BANK_BUILD)/equiv-synth
+
+.PHONY: equiv-synth-bank
+
+equiv-synth-bank: synth-bank
+	@test -f "$(OTHER_BANK_SYNTH)" || (echo "equiv-synth-bank: FAIL, OTHER_BANK_SYNTH names no file"; exit 1)
+	rm -rf $(SYNTH_BANK_EQUIV)
+	mkdir -p $(SYNTH_BANK_EQUIV)/in
+	cp $(BANK_BUILD)/synth/synth.v $(SYNTH_BANK_EQUIV)/in/bank.v
+	cp $(OTHER_BANK_SYNTH) $(SYNTH_BANK_EQUIV)/in/ref.v
+	: > $(SYNTH_BANK_EQUIV)/in/ref.v.boxes
+	cp -r $(BANK_BUILD)/synth/stages $(SYNTH_BANK_EQUIV)/in/stages
+	$(call write_job,bank,$(SYNTH_BANK_EQUIV),free,)
+	$(call run_equiv,bank,$(SYNTH_BANK_EQUIV))
