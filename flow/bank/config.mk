@@ -27,6 +27,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfi
 # Floorplan
 export BANK_UTILIZATION   = 0.52
 export BANK_GROWTH        = 1.28
+# Outline held since release 1.1, when chip integration fixed it
+export BANK_DIE_WIDTH     = 71.442
 # Register files stand in two columns of three, 0.54 um (two rows) apart.
 export BANK_STACK_GAP       = 0.54
 export BANK_LOGIC_MIN_WIDTH = 36.0

@@ -34,6 +34,18 @@ set column [expr {3 * $macro_height + 2 * $::env(BANK_STACK_GAP)}]
 set core_height [expr {ceil($column / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
+# Keep the outline that chip integration holds
+# The sized width is still reported, so that growth inside the held outline
+# shows in the log.
+set margin $::env(BANK_CORE_MARGIN)
+if {[info exists ::env(BANK_DIE_WIDTH)] && $::env(BANK_DIE_WIDTH) ne ""} {
+  puts [format "bank outline: %.1f um2 at %.0f%% would size the core %.3f um wide" \
+    $placed_area [expr {100 * $::env(BANK_UTILIZATION)}] $core_width]
+  set core_width [expr {round(($::env(BANK_DIE_WIDTH) - 2 * $margin) / $site_width) * $site_width}]
+  puts [format "bank outline: held at %.3f um, an estimated %.1f%% of the core" \
+    $::env(BANK_DIE_WIDTH) [expr {100 * $placed_area / ($core_width * $core_height)}]]
+}
+
 # Leave the logic between the columns wide enough for the pins
 set logic_width [expr {$core_width - 2 * ($macro_width + $::env(MACRO_ROWS_HALO_X))}]
 if {$logic_width < $::env(BANK_LOGIC_MIN_WIDTH)} {
@@ -42,7 +54,6 @@ if {$logic_width < $::env(BANK_LOGIC_MIN_WIDTH)} {
 }
 
 # Set the outline
-set margin $::env(BANK_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
