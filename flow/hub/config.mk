@@ -129,8 +129,9 @@ export BANK_SLOW_VIEW         = $(BANK_VIEWS)/bank_slow.lib
 # mean insertion at SS on the tree's estimates, the 43 ps of their clock
 # buffer's hold cell included. The routed wires add about 37 ps to the
 # top's tree that the estimates do not see, and flat timing judges the skew
-# on the routed design.
-export HUB_BANK_BALANCE       = 65
+# on the routed design. At 65.4 ps on the estimates the routed flat skew was
+# 82.0 ps at SS (layout fold-1), and at 59.4 ps it was 87.8 ps.
+export HUB_BANK_BALANCE       = 70
 # One buffer before each bank's clock pin, placed beside the pin after the
 # tree is built. The builder leaves the banks' registers 14 to 23 ps before
 # the top's on placement estimates, and the routed wires add about 37 ps to
@@ -146,7 +147,13 @@ export HUB_BANK_BALANCE       = 65
 # banks' inputs keep at least 58 ps of hold, and the response buses 140 ps
 # of setup at SS.
 export HUB_BANK_CLOCK_BUFFER  = HB4xp67_ASAP7_75t_L
-export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr none
+# The builder keeps a tree to one threshold family and picks it itself. Name
+# the SLVT buffers: with the LVT family, which it took once the bank's views
+# changed, the top's registers came 73 ps later at SS (CTS-0946).
+export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr none \
+                                -buf_list {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+                                BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 # Early derate of the banks' own delays in the repair after the tree: at
 # FF it takes 18 ps off a bank's clock-to-output of about 132 ps, the most
