@@ -476,7 +476,7 @@ that follow within three cycles of that write in the same set see the word as it
 meant to be written; later ones see the error. If one of those three operations
 rewrites the word, the injected error is gone.
 
-The bank's INJECT_BIT register, added by the release 1.2 ECO, selects the
+The bank's INJECT_BIT register selects the
 position N of the bit that the error flips, so you can place an error at any bit
 of a bitmap word or of a tag. The register map gives the numbering. The outcomes at the ports are the same
 at every position:
@@ -497,8 +497,9 @@ ring copy. A ring reset sets the ring copy to 0 and a core reset sets the core's
 copy to 0, and each leaves the other copy as it is. After a core reset alone a
 read still shows the last value written while the core uses position 0. After a
 ring reset alone a read shows 0 while the core keeps the old position. The two
-copies agree again after your next write of INJECT_BIT. With INJECT_BIT at 0 the
-errors are those of release 1.1.
+copies agree again after your next write of INJECT_BIT. With INJECT_BIT at 0 a
+single error flips bitmap bit 0, a double error bitmap bits 0 and 1, and a tag
+error the parity bit.
 
 A poisoned way never hits. A fill of a context whose only copy is in a poisoned way
 installs it again in another way, so a context can occupy a poisoned way and one

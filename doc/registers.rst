@@ -114,16 +114,13 @@ Node ``1 + k`` is bank ``k``. A write to node 15 reaches every bank node, and no
      - INJECT_BIT
      - read, write
      - 0x00
-     - Bits 5:0 N: the position of the bit that INJECT flips, taken when the word is written to the SRAM. In a bitmap word N is the stored bit, and a double error flips bits N and N + 1, with N = 63 flipping bits 63 and 0. In a tag, position 0 is the parity bit, position n from 1 to 22 is tag bit n - 1 of ``{VMID, ASID[15:10]}``, and positions 23 to 63 flip the parity bit. Added by the release 1.2 ECO.
+     - Bits 5:0 N: the position of the bit that INJECT flips, taken when the word is written to the SRAM. In a bitmap word N is the stored bit, and a double error flips bits N and N + 1, with N = 63 flipping bits 63 and 0. In a tag, position 0 is the parity bit, position n from 1 to 22 is tag bit n - 1 of ``{VMID, ASID[15:10]}``, and positions 23 to 63 flip the parity bit.
 
 Counters are core state: they are cleared by a core reset, not by a ring reset.
 INJECT_BIT follows the rule for registers and their core copies, so a read
 returns the ring copy, not the position that the core uses.
 
-Address 0x06 of a bank is unused and reads as 0. INJECT_BIT was placed at 0x07
-and not at 0x06 because the released register test writes 0xFF to 0x06 and
-expects 0 back, and the released testbench must pass unchanged on the patched
-RTL.
+Address 0x06 of a bank is unused and reads as 0.
 
 
 Bench coverage
@@ -199,13 +196,11 @@ write to every bank node at once.
      - ``registers`` (also node 15), ``inject_any`` (node 15)
      - ``registers``
 
-The INJECT_BIT row belongs to the release 1.2 testbench, which adds the test
-``inject_any`` (run ``test=latency,inject_any``).
+The test ``inject_any`` runs with ``latency`` as run ``test=latency,inject_any``.
 
 No register is left untouched. Without ``test=registers``, no run would read
 UNCORRECTABLE in banks 0 to 5, CONTROL in banks 3 to 7 or INJECT in banks 0
 and 1, and none would write a read-only register of the top. The unused
 addresses that the runs reach are 0x07 and 0xFF of the top and 0x06 and 0xFF of
 each bank (``registers``), 0x3C of the top (``ring_reset``) and 0x0B to 0x0D of
-bank 7 (``errors``). Address 0x07 of a bank is INJECT_BIT since release 1.2,
-and no run of the release 1.1 testbench reaches it.
+bank 7 (``errors``).

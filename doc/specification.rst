@@ -267,7 +267,7 @@ next bitmap word written, and bit 2 flips two neighbouring bits of it. If bits 1
 and 2 are both pending, the single error goes to the next bitmap write and the
 double error to the one after. A write of INJECT replaces the pending bits.
 
-The bank register INJECT_BIT, added by the release 1.2 ECO, holds the position N
+The bank register INJECT_BIT holds the position N
 (0 to 63) of the flipped bit. In a bitmap word N is the stored word bit, so a
 single error flips bit N and a double error flips bits N and N + 1. The double
 error wraps at the top of the word, and N = 63 flips bits 63 and 0. In a tag the
@@ -279,8 +279,8 @@ does, so a tag injection always makes a parity error. The bank takes N from the
 core copy of INJECT_BIT in the cycle in which it writes the word to the SRAM, at
 edge 8. A write of INJECT_BIT that reaches the core after a write of INJECT, but
 before the word that takes the error is written, therefore moves the error to the
-new position. With INJECT_BIT at 0 the errors fall on the bits that release 1.1
-used (bitmap bit 0, bitmap bits 0 and 1, and the tag's parity bit).
+new position. With INJECT_BIT at 0 the errors fall on bitmap bit 0, bitmap bits
+0 and 1, and the tag's parity bit.
 
 A core reset clears valid, poisoned and pseudo-LRU state, both shadow vectors, the
 open epoch (to 0), the counters and the core copies of INJECT, INJECT_BIT and
