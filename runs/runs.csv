@@ -39,3 +39,7 @@ eco-1d,2026-12-21,bank,ECO layout and partial sign-off,0.0304,0.0,0.0094,0,0,196
 bank-eco,2026-12-21,bank,signoff --record,0.0304,0.0,0.0094,0,0,1965.9,b438ba8,"SIGNOFF PASS with the patched bench; coverage 99.39% and 97.77%, mutants 29 of 30 and 18 of 20"
 hub-eco,2026-12-21,hub,signoff --record,0.0,0.0,0.0097,2,0,8324.9,b438ba8,"SIGNOFF PASS, the top carried forward; frozen 24 of 24; mutants 27 of 30 (one set aside) and 20 of 20; power 201.4 mW"
 release-1.2,2026-12-21,both,make signoff --release,0.0,0.0,0.0094,2,0,90310,02541a6,"make signoff from a fresh clone with an empty build folder: release 1.1 rebuilt and equal to its digests, the ECO applied, signoff run --release on both ECO levels: SIGNOFF PASS on bank-eco and hub-eco, flat timing, hold buffers (4.1% and 3.7%), scan shift and netlist checks pass; 2,879 s, then make eco-handoff"
+fold-1a,2026-12-21,both,top clock tree (stopped),,,,,,,1483959,"both levels from the RTL with INJECT_BIT; the bank sized 0.97 um wider from the new netlist moved every bank column; the top's LVT tree left the banks 71.1 ps from the top's registers (FLW-0952)"
+fold-1b,2026-12-21,both,final layout,0.0,0.0,0.0100,3,0,,7bb4caf,"bank outline held at 71.442 x 104.220 um; top tree on LVT buffers, top registers 508.7 ps at SS on the estimates (435.4 in release 1.1); flow reports"
+fold-1c,2026-12-21,hub,top clock tree (stopped),,,,,,,7bb4caf,"SLVT buffers named for the top's tree: top registers 416.2 ps, banks 65.4 ps after them, over the check of 65 ps"
+fold-1d,2026-12-21,both,final layout and timing sign-off,0.0,0.0,0.0022,1,0,,02b2634,"check at 70 ps; bank setup +25.1 ps and hold +9.8 ps (sign-off timing group), flat insertion 546.4 ps and skew 82.0 ps at SS, flat hold +2.2 ps at FF"
