@@ -97,10 +97,12 @@ equiv-hub: synth-hub
 do-equiv-hub:
 	$(call run_equiv,hub,$(HUB_EQUIV))
 
-# Bank after the release 1.2 ECO, against the patched RTL
+# Bank after a functional ECO, against the patched RTL
 # The hints are the patched RTL's own synthesis stages, from which the ECO's
 # new cells were copied.
 ECO_BANK_EQUIV = $(ECO_BANK)/equiv
+
+.PHONY: equiv-bank-eco
 
 equiv-bank-eco: eco-bank-layout
 	rm -rf $(ECO_BANK_EQUIV)
