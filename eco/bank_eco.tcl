@@ -138,7 +138,11 @@ global_route -start_incremental
 source $::env(ECO_CHANGE)
 note "change: [llength $eco::new_cells] cells and [llength $eco::new_nets] nets added,\
   [llength $eco::removals] cells to remove, [llength $eco::clock_requests] clock pins,\
-  [llength $eco::ties] tied pins, [dict size $eco::changed_start_cells] start cells rewired"
+  [llength $eco::ties] tied pins, [dict size $eco::changed_start_cells] start cells rewired,\
+  [llength $eco::renamed] registers renamed"
+foreach pair $eco::renamed {
+  note "renamed [lindex $pair 0] to [lindex $pair 1]"
+}
 
 # Remove the dead cells
 # A removed cell must drive nothing once the change is read.
@@ -663,8 +667,17 @@ foreach choice $choices {
 set channel [open $::env(ECO_START_CHAINS)]
 set chain_lines [split [string trimright [read $channel] \n] \n]
 close $channel
+
+# Take the new names of renamed registers
+set renamed [dict create]
+foreach pair $eco::renamed {
+  dict set renamed {*}$pair
+}
 set chains {}
 foreach line $chain_lines {
+  if {[dict exists $renamed $line]} {
+    set line [dict get $renamed $line]
+  }
   if {[lindex $line 0] eq "chain"} {
     lappend chains [list $line {}]
   } elseif {[llength $chains] == 0} {

@@ -14,6 +14,7 @@ namespace eval eco {
   variable removals {}
   variable changed_start_cells [dict create]
   variable rewired_pins {}
+  variable renamed {}
   variable tie_count 0
   variable tie_low ""
   variable tie_high ""
@@ -168,4 +169,29 @@ proc eco_remove_cell {inst_name} {
     utl::error FLW 1509 "eco: [$inst getName] is new and can't be removed"
   }
   lappend eco::removals [$inst getName]
+}
+
+# Give a start register the name that synthesis gave it anew
+# The cell stays in place and is still counted as a start cell.
+proc eco_rename_cell {inst_name new_name} {
+  set block [ord::get_db_block]
+  set inst [eco::find_inst $inst_name]
+  set old [$inst getName]
+  set new_name [eco::database_name $new_name]
+  if {[$block findInst $new_name] ne "NULL"} {
+    utl::error FLW 1516 "eco: cell $new_name exists already"
+  }
+  $inst rename $new_name
+  if {[dict exists $::start_cells $old]} {
+    dict set ::start_cells $new_name [dict get $::start_cells $old]
+    dict unset ::start_cells $old
+  }
+  if {[dict exists $eco::changed_start_cells $old]} {
+    dict unset eco::changed_start_cells $old
+    dict set eco::changed_start_cells $new_name 1
+  }
+  set eco::rewired_pins [lmap entry $eco::rewired_pins {
+    expr {[lindex $entry 0] eq $old ? [list $new_name [lindex $entry 1]] : $entry}
+  }]
+  lappend eco::renamed [list $old $new_name]
 }

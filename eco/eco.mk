@@ -1,16 +1,38 @@
-# Release 1.2 ECO on the release 1.1 layouts
+# Functional ECO on the routed bank
 
-ECO_BUILD   ?= build/eco
-ECO_SRC      = $(ECO_BUILD)/src
-ECO_PATCHES  = eco/rtl.patch $(wildcard eco/bench.patch)
-ECO_COPIED   = $(sort $(shell find rtl tb tests/cases models -type f))
-ECO_BANK     = $(ECO_BUILD)/bank
-ECO_HUB      = $(ECO_BUILD)/hub
+ECO_PATCH       ?=
+ECO_BENCH_PATCH ?=
+ECO_BUILD       ?= build/eco
+ECO_SRC          = $(ECO_BUILD)/src
+ECO_PATCHES      = $(ECO_PATCH) $(ECO_BENCH_PATCH)
+ECO_COPIED       = $(sort $(shell find rtl tb tests models -type f))
+ECO_BANK         = $(ECO_BUILD)/bank
+ECO_HUB          = $(ECO_BUILD)/hub
 
-.PHONY: eco-src eco-designs eco-start eco-start-record eco-synth-bank eco-diff-bank eco-bench
+.PHONY: functional-eco eco-patches eco-src do-eco-src eco-designs eco-synth-bank eco-diff-bank do-eco-diff-bank eco-bench
 
-# Copy the frozen sources and apply the patches
-eco-src:
+# Whole stage, from the patch to the hand-off views
+functional-eco: eco-designs eco-handoff
+	@echo "functional-eco: change list"
+	@grep -E "^(changed sinks|cells|registers|start pins|ties)" $(ECO_BANK)/change.txt | sed 's/^/  /'
+	@echo "functional-eco: layout of the bank"
+	@grep -m 1 "^before:" $(ECO_BANK)/eco_report.txt | sed 's/^/  /'
+	@grep -E "^(after|cells|nets|chains):" $(ECO_BANK)/eco_report.txt | sed 's/^/  /'
+	@echo "functional-eco: ECO bank in $(ECO_BANK)/final, top in $(ECO_HUB)/final, hand-off in $(ECO_BUILD)/handoff"
+	@echo "functional-eco: next, sign off signoff/bank-eco.toml and signoff/hub-eco.toml"
+
+# Check the patches named on the command line
+eco-patches:
+	@test -n "$(strip $(ECO_PATCH))" || \
+	  { echo "functional-eco: FAIL, no RTL patch (make functional-eco ECO_PATCH=FILE)"; exit 1; }
+	@for patch in $(ECO_PATCHES); do \
+	  test -f $$patch || { echo "functional-eco: FAIL, no patch file $$patch"; exit 1; }; \
+	done
+
+# Copy the current sources and apply the patches
+# Each patch is tried first, so that one which does not apply changes no
+# file. A patch that the sources already hold fails as well.
+eco-src: eco-patches
 	@$(STAGE) $(ECO_BUILD)/src.hash $(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-src
 
@@ -18,60 +40,46 @@ do-eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests models $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
+	@for patch in $(abspath $(ECO_PATCHES)); do \
 	  echo "eco-src: applying $$patch"; \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	  patch -p1 --dry-run --batch --forward -d $(ECO_SRC) -i $$patch > $(ECO_BUILD)/patch.log 2>&1 || \
+	    { sed 's/^/  /' $(ECO_BUILD)/patch.log; echo "eco-src: FAIL, $$patch does not apply to the current sources"; exit 1; }; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $$patch > $(ECO_BUILD)/patch.log 2>&1 || \
+	    { sed 's/^/  /' $(ECO_BUILD)/patch.log; exit 1; }; \
+	  sed 's/^/  /' $(ECO_BUILD)/patch.log; \
 	done
 
-# Design descriptions of the ECO levels, from the patched run list
+# Design descriptions of the ECO levels, for sign-off
 eco-designs: eco-src
-	python3 eco/make_designs.py $(ECO_SRC)
-
-# Check the rebuilt start against the release 1.1 databases
-# The digests cover the databases, netlists, parasitics, views and chain
-# lists. The GDS files carry the time they were written, so they are left out.
-# eco-start-record wrote eco/start.sha256 from a build of release 1.1.
-ECO_START_FILES = $(addprefix bank/final/bank.,odb def v spef) bank/views/bank.lef \
-  $(addprefix bank/views/bank_,slow.lib typical.lib fast.lib) bank/scan_chains.txt \
-  $(addprefix hub/final/hub.,odb def v spef) hub/scan_chains.txt
-
-eco-start-record: final-bank views-bank final-hub
-	cd build && sha256sum $(ECO_START_FILES) > $(CURDIR)/eco/start.sha256
-	@echo "eco-start-record: wrote eco/start.sha256"
-
-eco-start: final-bank views-bank final-hub
-	@mkdir -p $(ECO_BUILD)
-	@cd build && sha256sum --check --strict $(CURDIR)/eco/start.sha256 > $(CURDIR)/$(ECO_BUILD)/start.check 2>&1; \
-	  status=$$?; sed 's/^/eco-start: /' $(CURDIR)/$(ECO_BUILD)/start.check; \
-	  if [ $$status -ne 0 ]; then echo "eco-start: the start differs from release 1.1"; exit 1; fi
-	@echo "eco-start: the start equals release 1.1"
+	python3 eco/make_designs.py $(ECO_SRC) $(ECO_BUILD)
 
 # Synthesis of the patched bank, with the flow's own settings
 eco-synth-bank: eco-src
 	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) synth-bank BANK_BUILD=$(ECO_BANK) \
 	  BANK_RTL="$$(ls $(ECO_SRC)/rtl/bank/*.v | sort | tr '\n' ' ') $$(ls $(ECO_SRC)/rtl/common/*.v | sort | tr '\n' ' ')"
 
-# Change list from the start's netlist to the patched bank's
-ECO_DIFF_LIBS = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
-
-eco-diff-bank: eco-synth-bank eco-start
-	@$(STAGE) $(ECO_BANK)/diff.hash $(BANK_FINAL)/bank.v $(ECO_BANK)/synth/synth.v eco/netlist_diff.py \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-diff-bank
-
-do-eco-diff-bank:
-	python3 eco/netlist_diff.py --old $(BANK_FINAL)/bank.v --new $(ECO_BANK)/synth/synth.v \
-	  --liberty $(ECO_DIFF_LIBS) --macro fakeregfile_128x64 \
-	  --out $(ECO_BANK)/change.tcl --summary $(ECO_BANK)/change.txt
-	grep -E "^(changed sinks|cells|nets|start pins|ties|check)" $(ECO_BANK)/change.txt
-
-# Layout of the change on the start's routed database
-# Start database, its chains and the change
-# The start is the frozen flow's own bank unless ECO_START names another
-# build folder of it.
+# Start database, its chains and netlist
+# The start is the flow's own routed bank unless ECO_START names another
+# build folder of it, which is then taken as it stands.
 ECO_START        ?= $(BANK_BUILD)
 ECO_START_DB     ?= $(ECO_START)/final/bank.odb
 ECO_START_CHAINS ?= $(ECO_START)/scan_chains.txt
+ECO_START_NETLIST = $(ECO_START)/final/bank.v
+ECO_START_TARGET  = $(if $(filter $(BANK_BUILD),$(ECO_START)),final-bank)
 ECO_CHANGE       ?= $(ECO_BANK)/change.tcl
+
+# Change list from the start's netlist to the patched bank's
+ECO_DIFF_LIBS = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
+
+eco-diff-bank: eco-synth-bank $(ECO_START_TARGET)
+	@$(STAGE) $(ECO_BANK)/diff.hash $(ECO_START_NETLIST) $(ECO_BANK)/synth/synth.v eco/netlist_diff.py \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-diff-bank
+
+do-eco-diff-bank:
+	python3 eco/netlist_diff.py --old $(ECO_START_NETLIST) --new $(ECO_BANK)/synth/synth.v \
+	  --liberty $(ECO_DIFF_LIBS) --macro fakeregfile_128x64 \
+	  --out $(ECO_BANK)/change.tcl --summary $(ECO_BANK)/change.txt
+	grep -E "^(changed sinks|cells|registers|nets|start pins|ties|check)" $(ECO_BANK)/change.txt
 
 # New registers a clock leaf may take, in percent of its own
 ECO_LEAF_GROWTH ?= 100
@@ -112,13 +120,13 @@ do-eco-bank-layout:
 	grep "^eco:" $(ECO_BANK)/eco.log
 	$(MAKE) --no-print-directory do-final-bank BANK_BUILD=$(ECO_BANK)
 
-# Bank views for the hub, a corner a session
+# Bank views for the top, a corner a session
 eco-bank-views: eco-bank-layout
 	@$(STAGE) $(ECO_BANK)/views.hash $(ECO_BANK)/final/bank.odb $(ECO_BANK)/final/bank.spef \
 	  constraints/bank.sdc flow/scripts/bank_views.tcl tools/tools.mk \
 	  -- $(MAKE) --no-print-directory do-views-bank BANK_BUILD=$(ECO_BANK) THREADS=$(ECO_THREADS)
 
-# Released and new runs of the patched testbench on the patched RTL
+# Runs of the patched testbench on the patched RTL
 eco-bench: eco-src
 	cd $(ECO_SRC) && BENCH_BUILD=../bench sh tb/run_bench.sh
 
@@ -133,9 +141,9 @@ ECO_HUB_RESULTS = $(call orfs_results,hub,$(ECO_HUB))
 ECO_RELINK_LEFS = $(ASAP7_TECH_LEF) $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ECO_BANK)/views/bank.lef
 
-.PHONY: eco-hub-forward
+.PHONY: eco-hub-forward do-eco-hub-forward
 
-eco-hub-forward: final-hub eco-bank-views
+eco-hub-forward: eco-bank-views final-hub
 	@$(STAGE) $(ECO_HUB)/forward.hash $(addprefix $(HUB_FINAL)/hub.,odb def v sdc spef) \
 	  $(ECO_BANK)/final/bank.gds $(ECO_BANK)/views/bank.lef flow/hub/config.mk eco/eco.mk \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-hub-forward
@@ -156,6 +164,14 @@ do-eco-hub-forward:
 	ls -l $(ECO_HUB)/final/hub.gds
 	python3 eco/hub_chains.py $(HUB_BUILD)/scan_chains.txt $(ECO_BANK)/scan_chains.txt $(ECO_HUB)/scan_chains.txt
 
+# Hand-off views of the ECO bank and the carried-forward top
+# They go to a folder of their own, beside those of the release.
+.PHONY: eco-handoff
+
+eco-handoff: eco-hub-forward
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-handoff BANK_BUILD=$(ECO_BANK) HUB_BUILD=$(ECO_HUB) \
+	  HANDOFF_DIR=$(ECO_BUILD)/handoff
+
 # Measurements of the ECO levels, from their sign-off outputs
 # The top's own layout is the start's, so only the bank's files change.
 ECO_MEASURE = BANK_BUILD=$(ECO_BANK) FLAT_BANK_OUT=$(SIGNOFF_OUT)/bank-eco FLAT_HUB_OUT=$(SIGNOFF_OUT)/hub-eco \
@@ -170,7 +186,7 @@ eco-measure:
 	$(MAKE) --no-print-directory measure-hub $(ECO_MEASURE)
 
 eco-segment-table:
-	$(MAKE) --no-print-directory segment-table $(ECO_MEASURE) FLAT_RUN="layout hub-route-16, carried forward, with the ECO bank of run eco-1"
+	$(MAKE) --no-print-directory segment-table $(ECO_MEASURE) FLAT_RUN="the start's top, carried forward, with the ECO bank"
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift $(ECO_NETLISTS)
@@ -180,16 +196,9 @@ eco-netlist-x:
 
 # Picture of the bank after the ECO
 picture-bank-eco: eco-bank-layout
-	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BANK)/final/bank.def PICTURE_PNG=runs/bank_eco_layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BANK)/final/bank.def PICTURE_PNG=$(ECO_BANK)/layout.png \
 	  PICTURE_WIDTH=240 PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef" \
 	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(ECO_BANK)/picture.log 2>&1 || \
 	  (tail -20 $(ECO_BANK)/picture.log; exit 1)
-	ls -l runs/bank_eco_layout.png
-
-# Hand-off views of release 1.2: the ECO bank and the carried-forward top
-.PHONY: eco-handoff
-
-eco-handoff: eco-hub-forward
-	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-handoff BANK_BUILD=$(ECO_BANK) HUB_BUILD=$(ECO_HUB)
+	ls -l $(ECO_BANK)/layout.png

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
 # Top's chain list with the ECO bank's chain lengths
-#
-# The top's chains pass through each bank's chains, whose lengths the top's
-# list records. The ECO adds flops to the bank's chains alone, so only those
-# lengths and the totals of the top's chains change.
 
 import re
 import sys
@@ -23,6 +19,9 @@ if not bank_lengths:
     sys.exit("hub_chains: no chains in %s" % bank_path)
 
 # Renew each block entry and its chain's total
+# The top's list records the length of each bank chain that a top chain
+# passes through. The ECO adds flops to the bank's chains alone, so only
+# those lengths and the totals of the top's chains change.
 with open(top_path) as handle:
     lines = handle.read().splitlines()
 chains = []

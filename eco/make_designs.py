@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
 # Design descriptions of the ECO levels
-#
-# Each is the released level's description with its sources and bench taken
-# from the patched copy, and the runs of the patched run list.
 
 import json
 import os
@@ -10,7 +7,11 @@ import sys
 
 root = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 os.chdir(root)
-copy = sys.argv[1] if len(sys.argv) > 1 else "build/eco/src"
+if len(sys.argv) != 3:
+    sys.exit("usage: make_designs.py PATCHED_COPY OUTPUT_FOLDER")
+copy, out = sys.argv[1:]
+if not os.path.isdir(os.path.join(copy, "rtl")):
+    sys.exit("make_designs: FAIL, %s holds no patched sources" % copy)
 
 
 def patched(path):
@@ -33,19 +34,20 @@ with open(os.path.join(copy, "tests/cases/runs.txt")) as handle:
         if line and not line.startswith("#"):
             runs.append(line)
 if not runs:
-    sys.exit("make_designs: no runs in the patched run list")
+    sys.exit("make_designs: FAIL, no runs in the patched run list")
 
 common = sources("rtl/common")
 bank = sources("rtl/bank")
 hub = sources("rtl/hub")
 levels = {"bank": (common + bank, hub), "hub": (common + bank + hub, [])}
 
+# Take each level's own description, with the sources, bench and runs of the copy
 for level, (files, bench_sources) in levels.items():
     with open("designs/%s.json" % level) as handle:
         design = json.load(handle)
-    released = set(design["files"])
+    current = set(design["files"])
     for path in files:
-        if path not in released and not os.path.exists(path):
+        if path not in current:
             print("make_designs: %s is new in the patched sources" % path)
     design["files"] = [patched(path) for path in files]
     design["inc"] = [patched(path) for path in design["inc"]]
@@ -55,7 +57,8 @@ for level, (files, bench_sources) in levels.items():
     bench["inc"] = [patched(path) for path in bench["inc"]]
     bench["plusargs"] = runs
     design["model"] = patched(design["model"])
-    with open("designs/%s-eco.json" % level, "w") as handle:
+    target = os.path.join(out, "%s-eco.json" % level)
+    with open(target, "w") as handle:
         json.dump(design, handle, indent=4)
         handle.write("\n")
-    print("make_designs: wrote designs/%s-eco.json with %d runs" % (level, len(runs)))
+    print("make_designs: wrote %s with %d runs" % (target, len(runs)))

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Functional difference of two gate netlists as a change list
-#
-# Both netlists are simulated with the same random values on every port,
-# register output and macro output, taken by name. A net of the new
-# netlist whose value sequence equals one of the old netlist is taken from
-# there; the rest of the cone of each changed input is copied. The values
-# only choose the cut points: the equivalence check proves the result.
 
 import argparse
 import gzip
@@ -401,6 +395,42 @@ def main():
         raise SystemExit("netlist_diff: no Liberty view for %s" % sorted(set(missing) - set(physical)))
     log("%d old cells, %d new cells, %d masters" % (len(old_instances), len(new_instances), len(library)))
 
+    # Pair registers that synthesis named anew
+    # A register's name ends in the kind of flop that synthesis inferred
+    # ($_SDFFE_PP1P_, say), which a new reset value changes. A new register
+    # whose name before that suffix is that of exactly one start register
+    # missing from the new netlist is that start register, with a new input
+    # cone, so that the start's flop and its place in the chain stay.
+    def stem(name):
+        return name.rsplit("$_", 1)[0] if "$_" in name else name
+
+    def is_register(master):
+        cell = library.get(master)
+        return bool(cell and cell["sequential"] and not cell.get("macro"))
+
+    # The start's flop then takes the new name, which the equivalence check
+    # needs to pair it with the new reset value.
+    old_by_stem = defaultdict(list)
+    for name, (master, pins) in old_instances.items():
+        if name not in new_instances and is_register(master):
+            old_by_stem[stem(name)].append(name)
+    renamed = []
+    for name in sorted(new_instances):
+        if name in old_instances or not is_register(new_instances[name][0]):
+            continue
+        matches = old_by_stem.get(stem(name), [])
+        if len(matches) == 1:
+            new_instances[matches[0]] = new_instances.pop(name)
+            old_by_stem[stem(name)] = []
+            renamed.append((matches[0], name))
+            log("register %s of the new netlist is the start's %s" % (name, matches[0]))
+
+    # Simulate both netlists with the same values
+    # Every port, register output and macro output takes the same random
+    # values in both, by name. A net of the new netlist whose values equal a
+    # start net's is taken from the start, and the rest of each changed cone
+    # is copied. The values only choose the cut points, and the equivalence
+    # check proves the result.
     old = Netlist("old", old_ports, old_instances, library, arguments.width)
     new = Netlist("new", new_ports, new_instances, library, arguments.width)
     old_values = old.simulate(arguments.seed, arguments.rounds)
@@ -439,6 +469,10 @@ def main():
         if old_values[old_sinks[key]] != new_values[net]:
             changed.append(key)
     log("%d sinks compared, %d changed, %d new registers" % (len(new_sinks), len(changed), len(new_registers)))
+    if not changed and not new_registers and not renamed:
+        log("FAIL, the new netlist does what the start does at every register, macro and output, "
+            "so the patch changes no cell of the netlist")
+        sys.exit(1)
 
     # Copy each changed sink's cone down to nets that the start has
     commands = []
@@ -639,6 +673,8 @@ def main():
                 handle.write("eco_tie %s %s %s\n" % (instance, pin, target))
             else:
                 handle.write("eco_connect %s %s %s\n" % (instance, pin, tcl_word(db_name(target))))
+        for old_name, new_name in renamed:
+            handle.write("eco_rename_cell %s %s\n" % (tcl_word(db_name(old_name)), tcl_word(db_name(new_name))))
         for name in removed:
             handle.write("eco_remove_cell %s\n" % tcl_word(db_name(name)))
 
@@ -652,11 +688,14 @@ def main():
         handle.write("start pins reconnected %d\n" % sum(1 for c in connections if c[0] in old_instances))
         handle.write("ties %d\n" % tie_count)
         handle.write("cells removed %d\n" % len(removed))
+        handle.write("registers renamed %d\n" % len(renamed))
         handle.write("check mismatches %d\n" % len(mismatches))
         for key in changed:
             handle.write("changed %s/%s\n" % key)
         for name in new_registers:
             handle.write("register %s\n" % name)
+        for old_name, new_name in renamed:
+            handle.write("renamed %s %s\n" % (old_name, new_name))
         for name in removed:
             handle.write("removed %s %s\n" % (name, old_instances[name][0]))
         for master in sorted(masters_added):

@@ -43,3 +43,4 @@ fold-1a,2026-12-21,both,top clock tree (stopped),,,,,,,1483959,"both levels from
 fold-1b,2026-12-21,both,final layout,0.0,0.0,0.0100,3,0,,7bb4caf,"bank outline held at 71.442 x 104.220 um; top tree on LVT buffers, top registers 508.7 ps at SS on the estimates (435.4 in release 1.1); flow reports"
 fold-1c,2026-12-21,hub,top clock tree (stopped),,,,,,,7bb4caf,"SLVT buffers named for the top's tree: top registers 416.2 ps, banks 65.4 ps after them, over the check of 65 ps"
 fold-1d,2026-12-21,both,final layout and timing sign-off,0.0,0.0,0.0022,1,0,,02b2634,"check at 70 ps; bank setup +25.1 ps and hold +9.8 ps (sign-off timing group), flat insertion 546.4 ps and skew 82.0 ps at SS, flat hold +2.2 ps at FF"
+eco-stage-1,2026-12-21,both,functional-eco and partial sign-off,0.0259,0.0,0.0098,,0,,HEAD,"trial of make functional-eco: CONTROL.COUNT reset to 0 on the routed bank; 3 cells added, 3 removed, 2 flops renamed, none moved; bank frozen, equiv, rtl, timing and goals pass (WNS and hold of the bank, sign-off); top frozen 24 of 24, equiv and timing pass (setup 0 at the lockup latches, hold +9.6 ps)"

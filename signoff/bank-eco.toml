@@ -1,9 +1,9 @@
-# Bank partition after the release 1.2 ECO
+# Bank partition after a functional ECO
 # The ECO's layout is judged with the bank's own limits and feed points, and
-# against the release 1.1 layout, which it starts from.
+# against the routed bank of the current release, which it starts from.
 include = ["signoff/bank.limits.toml", "signoff/bank.power$row.toml"]
 name = "bank-eco"
-design = "designs/bank-eco.json"
+design = "build/eco/bank-eco.json"
 
 [vars]
 row = ""
@@ -29,7 +29,8 @@ reason = "the ECO changes the bank's function inside its released outline, pins 
 figure = "cells_moved"
 max = 0
 
-# Twice the estimate of the flow document's section on the ECO
+# Default bound on added cells
+# An ECO sets its own, twice the cells that it is estimated to add.
 [[goal]]
 figure = "cells_added"
 max = 1200

@@ -1,9 +1,9 @@
-# Top level with the banks of the release 1.2 ECO
-# The top's own layout is the release 1.1 layout, carried forward: only the
-# banks' views and GDS are new.
+# Top level over the banks of a functional ECO
+# The top's own layout is that of the current release, carried forward: only
+# the banks' views and GDS are new.
 include = ["signoff/hub.limits.toml", "signoff/hub.power.toml"]
 name = "hub-eco"
-design = "designs/hub-eco.json"
+design = "build/eco/hub-eco.json"
 # Give the larger runs of the top six times the default time
 # At three times, the mutation check's analysis of an unused read in the
 # steering ran out of time on a loaded machine and left the mutant as a
@@ -30,7 +30,7 @@ lib = { slow = "build/eco/bank/views/bank_slow.lib", typical = "build/eco/bank/v
 start = "build/hub/final/hub.def"
 keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the ECO changes the banks alone, and the top's database is carried forward from release 1.1"
+reason = "the ECO changes the banks alone, and the top's database is carried forward from the current release"
 
 [[mode]]
 name = "func"
