@@ -386,11 +386,13 @@ do-cts-hub:
 
 # Hub global and detailed routing
 # Detailed routing starts only from a global route with at most
-# HUB_OVERFLOW_LIMIT overflowing gcell edges. On the two-column banks 1 to 4
-# M2 edges stay a track short beside the spine's straps among the stations of
-# columns 0 and 1, and the detailed router clears them with no violation.
-# Five rows of stations, six rows at a wider pitch, a smaller M2 reserve and
-# staggered VDD and VSS stacks in the spine left 1 to 8 (run hub-route-5).
+# HUB_OVERFLOW_LIMIT overflowing gcell edges. The spine's M2 is used to
+# capacity over columns 0 and 1, and 1 to 4 edges there stay a track short in
+# and beside the station rows, whose scan flops hold most of their M2 tracks.
+# The detailed router clears them with no violation. Other station rows, a
+# smaller M2 reserve, other strap offsets and stacks, and repeaters kept off
+# the straps or out of the station rows left 0 to 8 (runs hub-route-5 and
+# hub-route-17), so the limit stays above the rule's 0.
 HUB_ROUTE_INPUTS = flow/hub/config.mk tools/tools.mk
 HUB_OVERFLOW_LIMIT ?= 4
 

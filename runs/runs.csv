@@ -43,4 +43,21 @@ fold-1a,2026-12-21,both,top clock tree (stopped),,,,,,,1483959,"both levels from
 fold-1b,2026-12-21,both,final layout,0.0,0.0,0.0100,3,0,,7bb4caf,"bank outline held at 71.442 x 104.220 um; top tree on LVT buffers, top registers 508.7 ps at SS on the estimates (435.4 in release 1.1); flow reports"
 fold-1c,2026-12-21,hub,top clock tree (stopped),,,,,,,7bb4caf,"SLVT buffers named for the top's tree: top registers 416.2 ps, banks 65.4 ps after them, over the check of 65 ps"
 fold-1d,2026-12-21,both,final layout and timing sign-off,0.0,0.0,0.0022,1,0,,02b2634,"check at 70 ps; bank setup +25.1 ps and hold +9.8 ps (sign-off timing group), flat insertion 546.4 ps and skew 82.0 ps at SS, flat hold +2.2 ps at FF"
-eco-stage-1,2026-12-21,both,functional-eco and partial sign-off,0.0259,0.0,0.0098,,0,,HEAD,"trial of make functional-eco: CONTROL.COUNT reset to 0 on the routed bank; 3 cells added, 3 removed, 2 flops renamed, none moved; bank frozen, equiv, rtl, timing and goals pass (WNS and hold of the bank, sign-off); top frozen 24 of 24, equiv and timing pass (setup 0 at the lockup latches, hold +9.6 ps)"
+eco-stage-1,2026-12-21,both,functional-eco and partial sign-off,0.0259,0.0,0.0098,,0,,c59a250,"trial of make functional-eco: CONTROL.COUNT reset to 0 on the routed bank; 3 cells added, 3 removed, 2 flops renamed, none moved; bank frozen, equiv, rtl, timing and goals pass (WNS and hold of the bank, sign-off); top frozen 24 of 24, equiv and timing pass (setup 0 at the lockup latches, hold +9.6 ps)"
+hub-route-17a,2026-12-21,hub,final layout and timing checks,0.0,0.0,0.0095,1,0,90310,21eebc3,"the flow as it stands (SLVT tree, bank outline held); one M2 edge over at the first column 0 north station (104.3 115.1); flat skew 82.0 ps at SS and 55.9 ps at FF, flat hold +2.2 ps at FF, hold buffers 4.42%; WNS and hold from sign-off run so-hub-timing-before"
+hub-route-17b,2026-12-21,hub,global route,,,,3,,90310,77cb808,"flow before the SLVT tree (77cb808), unchanged; 2 edges at the straps beside the first stations of columns 0 and 1, 1 in the column 0 north station"
+hub-route-17c,2026-12-21,hub,global route,,,,2,,90310,77cb808,"as 17b with the spine straps half a pitch over (M5 offset 3.0 um); the 2 edges stayed in the stations of columns 0 and 1"
+hub-route-17d,2026-12-21,hub,global route,,,,4,,90310,77cb808,"as 17b with hard blockages over the spine straps, 0.2 um each side, for movable cells; all 4 edges in or beside the first stations of columns 0 and 1"
+hub-route-17e,2026-12-21,hub,clock tree (stopped),,,,,,90310,77cb808,"as 17b with the stations kept clear of the spine straps; stopped at the tree's bank check, 70.4 ps against 65"
+hub-route-17f,2026-12-21,hub,global route,,,,1,,90310,77cb808,"as 17b with the spine's via stacks all but removed, to find the cause only; 1 edge in the column 0 south station rows"
+hub-route-17g,2026-12-21,hub,clock tree (stopped),,,,,,90310,77cb808,"as 17b with two rows beside each station kept free of cells; stopped at the tree's bank check, 66.3 ps against 65"
+hub-route-17h,2026-12-21,hub,global route,,,,1,,90310,21eebc3,"as 17a with the bus repeaters moved out of the station bands before detailed placement; the tree stage's repair put 1,278 buffers back there"
+hub-route-17i,2026-12-21,hub,final layout and timing checks,0.0,0.0,0.0095,0,0,90310,21eebc3,"as 17a with every buffer east of the strip, the banks' clock buffers among them, lifted out of the station bands before the tree stage's last legalization; flat skew 88.1 ps at SS, flat hold +6.6 ps at FF, hold buffers 3.98%; not kept, since 17j to 17p show the zero is not repeatable"
+hub-route-17j,2026-12-21,hub,global route,,,,2,,90310,21eebc3,"as 17i with the banks' clock buffers left under their pins; 2 edges inside the station rows of columns 0 and 1"
+hub-route-17k,2026-12-21,hub,global route,,,,0,,90310,77cb808,"17i's lift on the flow of 17b"
+hub-route-17l,2026-12-21,hub,global route,,,,1,,90310,77cb808,"17j's lift on the flow of 17b"
+hub-route-17m,2026-12-21,hub,global route,,,,7,,90310,21eebc3,"as 17j with every station on every other row and the moved stations after them; the middle band shrank to 7 rows"
+hub-route-17n,2026-12-21,hub,clock tree (stopped),,,,,,90310,21eebc3,"as 17j with the stations of columns 0 and 1 alone on every other row; stopped at the tree's bank check, 72.4 ps against 70"
+hub-route-17o,2026-12-21,hub,global route,,,,1,,90310,21eebc3,"as 17a with the stations of columns 1 and 3 in the second band of rows, so that column 1's buses pass column 0's stations in free rows"
+hub-route-17p,2026-12-21,hub,global route,,,,2,,90310,21eebc3,"17o with 17j's lift"
+hub-route-17q,2026-12-21,hub,global route,,,,4,,90310,21eebc3,"17o with 17i's lift"
