@@ -25,7 +25,7 @@
         "top"      : "hub_tb",
         "files"    : ["tb/hub_ref.sv","tb/hub_mesh.sv","tb/hub_tb.sv"],
         "inc"      : ["rtl/common","rtl/bank","rtl/hub"],
-        "plusargs" : ["+test=workload","+test=latency,inject_any","+test=syncs","+test=evict","+test=broadcast","+test=core_reset","+test=ring_reset","+test=errors","+test=race","+test=bypass","+test=random","+test=registers"],
+        "plusargs" : ["+test=workload","+test=latency,inject_any","+test=syncs,ports","+test=evict","+test=broadcast,replacement","+test=core_reset","+test=ring_reset,poison","+test=errors","+test=race,flush","+test=bypass,aliases","+test=random","+test=registers"],
         "seconds"  : 40
     },
     "spec"        : "doc/specification.rst",

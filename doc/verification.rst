@@ -47,9 +47,15 @@ Runs
 ----
 
 Each run is one line of ``tests/cases/runs.txt``. ``sh tb/run_bench.sh`` (or
-``make bench``) builds the bench with Verilator and runs them all. Together they
-take about 20 s, against the 40 s that the sign-off command allows for its twelve
-runs. Every run has a watchdog and ends with ``BENCH PASS``. You can give the
+``make bench``) builds the bench with Verilator and runs them all. A line can
+hold several tests separated by commas (``+test=bypass,aliases``). The bench runs
+them in order, and between two tests it asserts both resets and starts fresh
+models, so each test begins from power-on. The sign-off command's bench check
+ran the twelve lines in 17.8 s together on a loaded machine
+(``build/so-bench-hub``), against the 40 s that it allows. The longest lines were
+``ring_reset,poison`` (4.0 s), ``errors`` (3.1 s), ``registers`` (2.7 s),
+``latency,inject_any`` (2.6 s) and ``race,flush`` (2.2 s). Every run has a
+watchdog and ends with ``BENCH PASS``. You can give the
 script another list in ``BENCH_RUNS``. A list that is missing or holds no run
 fails, and so does a line that names an unknown test. The sign-off command's
 bench check takes the same runs, which ``make designs`` copies from the list
@@ -64,24 +70,25 @@ into ``designs/bank.json`` and ``designs/hub.json``.
      - sustained fills, each cycle from four ports to four distinct banks, and
        sustained invalidations; a stream of invalidations by ASID; gives the
        activity for power
-   * - ``test=latency``
+   * - ``test=latency,inject_any``
      - latency without contention at the nearest (0) and farthest (7) bank from
        ports 0 and 3; back-to-back fills to both from reset; fill acknowledgment
-       latency
-   * - ``test=syncs``
+       latency; then ``inject_any`` (section Any-bit injection)
+   * - ``test=syncs,ports``
      - syncs with slow agents, syncs of one port completing in order, the
        acknowledgment class with the tracker full, in-flight store full, a port's
-       order queue filled to 24 with INFLIGHT and TRACKER read back exactly
+       order queue filled to 24 with INFLIGHT and TRACKER read back exactly;
+       then ``ports`` (section Tests of the table and the port limits)
    * - ``test=evict``
      - evicting fills, epochs closed and cleared, hub syncs, shadow targets, an
        eviction during an unacknowledged fill with completions held back, and nine
        contexts in every set of every bank so that each pseudo-LRU victim walks
        through all four ways
-   * - ``test=broadcast``
+   * - ``test=broadcast,replacement``
      - broadcast mode after reset, syncs in broadcast mode, leaving it through an
        invalidate-all, its sync and a ring write, a seed change, and a flush under a
        stream of lookups to bank 0, so that lookups reach the bank one, two and
-       three cycles behind the flush
+       three cycles behind the flush; then ``replacement``
    * - ``test=core_reset``
      - a core reset alone in mid-traffic, the restart and its generation, two resets
        in a row, messages held in the mesh across the reset, an access in the first
@@ -89,10 +96,10 @@ into ``designs/bank.json`` and ``designs/hub.json``.
        state during a long core reset; a fill report right behind a restart
        acknowledgment of the previous generation; on one more reset, the restart
        rules of section Restart rules below
-   * - ``test=ring_reset``
+   * - ``test=ring_reset,poison``
      - a ring reset alone in mid-traffic, ring registers to their defaults with the
        core copies kept, short frames, node-15 writes, an access in the first ring
-       cycle after the reset ends
+       cycle after the reset ends; then ``poison``
    * - ``test=errors``
      - parity, single-bit and double-bit errors injected through the ring in each
        way and at distances one and two, counters and their clears, broadcast
@@ -101,13 +108,14 @@ into ``designs/bank.json`` and ``designs/hub.json``.
        sets that share a clock gate, with the fourth set written again between
        two rounds of lookups, so that a set that takes the state of a neighbour
        in its group fails
-   * - ``test=race``
+   * - ``test=race,flush``
      - the review's cross-port cases: by-ASID and by-page on two ports with one
        port's egress held back, fill and invalidation of one context from two
-       ports, requests from unknown agents or foreign ports
-   * - ``test=bypass``
+       ports, requests from unknown agents or foreign ports; then ``flush``
+   * - ``test=bypass,aliases``
      - two operations in one set at distances 1 to 4: fills of one context, evict
-       then invalidate, a shared tag word written by two fills one cycle apart
+       then invalidate, a shared tag word written by two fills one cycle apart;
+       then ``aliases``
    * - ``test=random``
      - random traffic of every kind with mesh stops of one to three credits
    * - ``test=registers``
@@ -115,6 +123,144 @@ into ``designs/bank.json`` and ``designs/hub.json``.
        through frames sent back to back, writes to read-only and unused
        addresses, the core's response to FILTER, COUNT, INJECT, FLUSH and the
        seed, node-15 writes, and a ring reset at rest
+
+Tests of the table and the port limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five tests run second on their lines. They reach every way of every set in all
+eight banks, every bit of the stored tags and bitmaps, and each port's own
+limits. The reference model predicts every message, completion and register
+read, as in the other tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checked
+   * - ``aliases``
+     - In each bank, 22 pairs of contexts in one set whose stored tags
+       (``{VMID, ASID[15:10]}``) differ in exactly one bit, each tag bit once,
+       the other bits random, each context filled by its own agent. In each way
+       of sets 40 and 41 of every bank, one context that holds the 28 even
+       agents and one that holds the 28 odd agents. Ways 1 to 3 of set 120
+       poisoned, then eight fills that each evict way 0 one, two, three or four
+       operations after its install, with tags of all ones but one bit or all
+       zeros but one bit.
+     - The targets of a lookup by page of every context, with random pages, and
+       the VMID, ASID and targets of every eviction. Two contexts that alias
+       through a lost compare bit share one entry, so the lookups of both give
+       targets that the model does not expect.
+   * - ``replacement``
+     - Fills in every bank, then a core reset alone. Four contexts in every set
+       of every bank, hits that differ between the four sets of each group
+       that share a clock gate, and five rounds of fills of new contexts, each
+       round over all sets. A bank takes all its fills from one port, so that
+       their order at the bank is known.
+     - Each victim, way by way, through the VMID, ASID and agent of its
+       eviction.
+   * - ``flush``
+     - A context in every set of every bank, and a tag with bad parity in set
+       0, the set that a flush request names, which no lookup reads. Four
+       flushes, each while ports 0 and 1 stream fills into one bank and ports 2
+       and 3 into another, so that a fill reaches those banks in every cycle
+       around the flush. At rest, a clean context in set 0 and a poisoned way
+       in set 1, whose lookup is the last one before one more flush. Then a
+       core reset, a ring reset alone and another core reset.
+     - After each flush, a lookup of every context of the two streamed banks
+       finds nothing. PARITY counts only the error of set 1, although the
+       memories still hold set 1's data when the flush passes set 0. The
+       restart generation after the ring reset is 1. A single error injected
+       after power-on and after the last core reset lands on bitmap bit 0, and
+       the stored words are compared as in section Stored words.
+   * - ``ports``
+     - On every port: fourteen rounds in which one agent acknowledges its sync
+       150 cycles after the other target, each agent once. All four ports
+       streaming fills into one bank, for each bank in turn. On every port: the
+       order queue filled behind held egress channels, as ``syncs`` does on
+       port 1; fourteen evicting fills behind an invalidation channel whose
+       fifteen credits are spent; ten fills that evict entries with no agents, behind a completion
+       channel whose credits are spent, so that they take every fill slot.
+     - No sync done before its last acknowledgment. Each port served 48 to 52
+       times in 200 cycles of contention, as the round-robin of the interface
+       document gives. INFLIGHT reads 8 with eight invalidations held, every
+       eviction message, and no message for an eviction of an empty entry.
+   * - ``poison``
+     - One tag parity error in every way of every set of every bank, placed by
+       512 writes of INJECT to node 15, each taken by a fill into the next free
+       way. Each fill also poisons the way that the round before filled. Then
+       two rounds of lookups of every set.
+     - PARITY of every bank after each round and each lookup round (0, then 128
+       three times, 128 and 0), cleared after each read. A way that forgets its
+       poisoned bit counts its error again.
+
+The bench can't tell in which cycle a flush reaches a bank, so ``flush`` does not
+look up the two contexts that it streams. It clears them with one more flush at
+rest before the counters are read.
+
+Each check of these tests was seen to fail on a copy of the RTL with one mutant
+of the draws of section Draws at seeds 1 to 4 switched on. The mutant is named
+by level, seed and its number in the draw's ``mutants.csv``. The failing runs
+are in ``build/mut-LEVEL-sN/mutants/runs`` and, rebuilt one by one, in
+``build/mutchk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mutant (level, seed, number)
+     - Outcome
+   * - ``aliases``, lookups of the pairs
+     - bank 2/5, ``VMID[12]`` stuck at 0 in the tag compare
+     - a fill of one context of a pair hits the other, and an eviction that the
+       model does not expect follows
+   * - ``aliases``, lookups of the bitmap patterns
+     - top 2/17, bit 47 of way 1's corrected bitmap in bank 0 stuck at 0
+     - the lookup of the odd agents in set 41 lacks agent 47
+   * - ``aliases``, evictions of way 0
+     - bank 3/18, bit 3 of the tag record two operations ahead stuck at 0
+     - the eviction names another context than the model's victim
+   * - ``replacement``
+     - bank 3/95 and 3/101, the write select of one set's pseudo-LRU bits
+       inverted or stuck at 1
+     - an eviction of another way than the model's
+   * - ``flush``, lookups after the flush
+     - bank 2/9, bank 2/24 and bank 4/108: the flush one ahead ignored, the
+       flush term of one group's clock gate inverted, the flush taken only in
+       a cycle without an operation
+     - contexts that the flush must clear are found again
+   * - ``flush``, PARITY
+     - bank 1/16, a flush decoded as a lookup by page at stage 6
+     - PARITY reads 2, not 1
+   * - ``flush``, generation
+     - top 2/26, the ring reset's clear of the generation lost
+     - generation 4 after the ring reset, not 1
+   * - ``flush``, default position
+     - top 4/7, reset value of the core copy of INJECT_BIT in bank 0 set to 2
+     - the stored word has bit 2 flipped instead of bit 0
+   * - ``ports``, syncs
+     - top 1/12, agent 12's bit of the tracker's clear inverted
+     - a sync done while agent 12 has not acknowledged
+   * - ``ports``, contention
+     - top 3/24, bit 1 of bank 5's round-robin pointer stuck at 1
+     - bank 5 serves port 0 no time in 200 cycles
+   * - ``ports``, order queue
+     - top 2/7, reset value of port 3's order count set to 5
+     - INFLIGHT reads 7 on port 3, not 8
+   * - ``ports``, evictions behind held credits
+     - top 4/0, entry 4 of port 0's eviction buffer always taken as free
+     - an eviction that names another context than the model's
+   * - ``ports``, empty evictions
+     - top 4/106, empty flag of port 3's fill slot 8 stuck at 0
+     - an eviction message with no targets on port 3
+   * - ``poison``
+     - bank 1/20, poisoned bit of way 3 in set 19 stuck at 0
+     - PARITY reads 1 after the second lookup round, not 0
+   * - ``inject_any`` in every bank
+     - top 1/9 and top 3/4: one syndrome compare of way 1 in bank 4, tag bit 6
+       of bank 1's injection stuck at 0
+     - a corrected lookup with a wrong agent, and a stored tag without the
+       injected flip
 
 Restart rules
 ~~~~~~~~~~~~~
@@ -460,10 +606,12 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants. Over all twelve runs
-the bench reaches 99.7% of the RTL's lines and 98.6% of its branches, against
-90% for each, in a coverage check of the top that counts the banks' RTL too.
-The bank's own check, which takes the same runs through the eight bank
-instances, gives 99.4% and 97.7%. The merge of a flush two cycles ahead into a
+the bench reaches 99.7% of the RTL's lines and 98.6% of its branches,
+against 90% for each, in a coverage check of the top that counts the banks' RTL
+too (``signoff run signoff/hub.toml --only coverage``, in
+``build/so-cov-hub``). The bank's own check, which takes the same runs through
+the eight bank instances, gives 99.4% and 97.8%
+(``build/so-cov-bank``). The merge of a flush two cycles ahead into a
 lookup's set state is reached by the flush under a stream of lookups in the
 ``broadcast`` run. The points left are the saturation of a bank's parity error
 counter, the ring node's byte count after a third byte, which only a frame
@@ -472,9 +620,9 @@ an epoch closes, the default arm of the epoch unit's state case, and else arms
 of registers that a clock gate loads only when one of their conditions holds.
 CI runs the coverage check of both levels on every landing.
 
-At the top the bench catches 26 of 30 mutants drawn over all modules, the
-least that the check accepts, and all 20 in control logic (``signoff run
-signoff/hub.toml --only mutants``). The command proved two mutants to change no
+On the default draw at the top, the bench of release 1.1 caught 26 of 30
+mutants over all modules, the least that the check accepts, and all 20 in
+control logic (``signoff run signoff/hub.toml --only mutants``). The command proved two mutants to change no
 output and drew others in their place: the enable of bank 4's record clock gate
 stuck at 1, and bank 3's uncorrectable event stuck at 1 in the load enable of
 its counters. It also set the mutant of bank 4's launch data aside as an unused
@@ -531,14 +679,181 @@ flipped a bit of ``u_bank0.u_bitmap0`` in this way failed the design check and
 did not build against the flattened top, so the bench keeps to the ports and
 the ring, and this mutant survives.
 
-In the bank's check the bench catches 29 of 30 and 18 of 20, against 26 and
-14. Its survivors are of the same kind: ``ASID`` bit 1 of the bank's stage 5,
+In the bank's default draw the bench of release 1.1 caught 29 of 30 and 18 of
+20, against 26 and 14. Its survivors are of the same kind: ``ASID`` bit 1 of the bank's stage 5,
 which reaches only the ASID field of a response that is not an eviction; the
 response valid stuck at 1, because the top times lookup results by the
 requests that it sent and the bank holds its last response, so a held answer
 can only end the flush bit of STATUS a few cycles early; and the ring node's
 first-byte decode while the ring is idle, whose capture the real first byte
 overwrites. CI runs the mutation check of both levels.
+
+Draws at seeds 1 to 4
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level was also checked on four more draws (``signoff run
+signoff/LEVEL.toml --only mutants --seed N``). The table gives the mutants
+caught of 30 over all modules and of 20 in control logic, with the bench of
+release 1.2 and with that of release 1.3, which adds the tests of section Tests
+of the table and the port limits and takes every bank through every position in
+``inject_any``. The bars are 26 and 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - All modules, release 1.2
+     - All modules, release 1.3
+     - Control logic, release 1.2
+     - Control logic, release 1.3
+   * - bank
+     - 1
+     - 23
+     - 25
+     - 18
+     - 18
+   * - bank
+     - 2
+     - 23
+     - 26
+     - 19
+     - 19
+   * - bank
+     - 3
+     - 29
+     - 30
+     - 18
+     - 20
+   * - bank
+     - 4
+     - 29
+     - 29
+     - 16
+     - 17
+   * - top
+     - 1
+     - 24
+     - 27
+     - 19
+     - 19
+   * - top
+     - 2
+     - 26
+     - 29
+     - 19
+     - 19
+   * - top
+     - 3
+     - 24
+     - 26
+     - 19
+     - 19
+   * - top
+     - 4
+     - 24
+     - 26
+     - 19
+     - 20
+
+The draws of the bench of release 1.2 are in ``build/mut-fold-LEVEL-sN`` and
+those of this bench in ``build/mut-LEVEL-sN``, both on the same RTL. Seven of
+the eight draws now pass both bars. The bank's draw at seed 1 stays at 25 of
+30, one short of the bar, because all five of its survivors over all modules
+are of the kinds in the two tables below.
+
+These survivors of the draws change nothing that any port of the level shows,
+in any cycle, in a simulation without delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draws)
+     - Why no port shows it
+   * - reset value of one set group's pseudo-LRU bits, or their reset lost
+       (bank 1 and 2, top 3 and 4)
+     - a victim is chosen only when all four ways are valid, and each way
+       became valid through a fill since the last core reset or flush. Each
+       fill writes the root bit and the bit of its own pair, so all three bits
+       have been written before any victim is read. A flush clears the valid
+       bits and keeps these bits, so the same holds after a flush.
+   * - write flag of a ring node taken inverted in every cycle without a first
+       byte (bank 1, top 2)
+     - the flag is read only at the third byte of a frame, which comes exactly
+       two cycles after the first because a gap restarts the byte count. By
+       then it has been inverted twice.
+   * - the lookup decode of stage 7 that also takes an epoch switch (bank 2)
+     - the match against the operation three ahead only selects that
+       operation's write-back record, and an epoch switch writes no tag and no
+       bitmap, so nothing is forwarded.
+   * - test pin of the stage 7 clock gate inverted, so that the gate is always
+       open (bank 2)
+     - stage 7 then loads stage 6 in every cycle. Stage 6 holds the last valid
+       operation between operations, which stage 7 already holds.
+   * - read clock gate of a bitmap register file always open, or its read
+       enable stuck at 1 (bank 1 and 4), write clock gate always open (top 4)
+     - the macro still samples its read or write enable pin, and a read that no
+       operation started is not taken by stage 6, whose registers load only
+       with a valid operation.
+   * - clock of one request buffer entry of port 0 inverted (top 1)
+     - the entry is written only while it is free, or while the buffer is empty
+       and the port register bypasses it, so taking its data half a cycle early
+       takes the same data and nothing reads it in that half cycle. In silicon
+       it is a hold hazard, which the timing checks cover.
+   * - reset of the register that starts port 3's restart message lost (top 4)
+     - the register takes the head's valid bit, which the core reset clears at
+       its first edge, so it is 0 from the second cycle of any core reset, and
+       the message stage behind it is reset too.
+   * - response valid of station 0 stuck at 1 (top 3)
+     - the capture then takes bank 0's held answer in every cycle. A held switch,
+       clear or flush answer can count only for an operation of the same kind,
+       and every bank answers that operation in the same cycle, so the close or
+       flush still ends when the real answers arrive.
+   * - settle count of the bank's core-running flag started at 4, or counting
+       12 steps instead of 16 (bank 1 and 4)
+     - the flag rises after 12 core cycles instead of 16, still longer than a
+       ring cycle, so the ring side sees every core reset as before.
+   * - the ASID field of a result that is not an eviction (top 1, 3 and 4)
+     - the top reads a result's VMID and ASID only for an eviction, whose ASID
+       comes from the victim's tag, the set and the bank number.
+   * - port 2's sync identifier store also written in a cycle that bypasses it
+       (top 3)
+     - a sync bypasses the store only when the store is empty, so the write
+       goes to the free slot at its write pointer, which the next stored sync
+       writes again before any read reaches it.
+
+The bench can't catch the following survivors, although a port shows each of
+them in some cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draws)
+     - Where it shows, and why no test can expect it
+   * - hit flag of the result stuck at 0 or at 1, kind bit 2 kept in cycles
+       without a result (bank 2, 4 and 1)
+     - only at the bank's ``rsp_data``. The top reads neither flag of bits 90:89
+       nor the kind of a cycle without a result, and the bench drives the bank
+       only through the top.
+   * - acknowledgment test of the copy-back crossing inverted, second stage of
+       its request synchronizer inverted, its settle count shortened (bank 1, 2
+       and 4)
+     - the bank's ring copies follow the core a few ring cycles sooner. The
+       register map gives no time for that refresh, so no read can expect the
+       old or the new value in those cycles. In silicon the ring side could
+       capture the held word while it changes.
+   * - STATUS bit 1 held only while the flush request waits, not while the
+       banks answer (top 1)
+     - the bit is set for about ten core cycles, fewer than a refresh of the
+       ring copy takes, so a read may or may not see it either way.
+   * - the round-robin pointer of the in-flight read arbiter moved in idle
+       cycles (top 1)
+     - it changes which port's message leaves first when several ports wait
+       after an idle cycle. The interface leaves that order free.
+   * - the epoch close that keeps its switch answers when no hub sync has to be
+       waited for (top 3)
+     - STATUS bit 3 clears a few cycles earlier. The clear still reaches every
+       bank ahead of the next switch, because the steering issues it first.
 
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as
@@ -620,7 +935,8 @@ the bench does not know fails the run.
    * - ``test=registers``
      - ``registers`` as in release 1.1, with the INJECT_BIT cases below at its end
    * - the ten other runs
-     - the test of the same name, as in release 1.1
+     - the test of the same name, as in release 1.1, five of them followed by
+       one of the tests of section Tests of the table and the port limits
 
 The new tests run in processes of their own, because the compiler takes many
 minutes over the main process, which holds every other test.
@@ -631,9 +947,8 @@ Any-bit injection
 ``inject_any`` works in filtering mode, with four contexts in sets 5 and 9 of
 every bank, one in each way. For each position ``N`` from 0 to 63 and each way
 ``w`` it writes INJECT with all three kinds to node 15, and INJECT_BIT to node 15
-when ``w`` is 0. Bank 0 takes part in all 256 rounds. Bank ``k`` from 1 to 7
-takes part when ``N`` and ``k`` are equal modulo 4, so it meets 16 positions in
-every way. Each bank that takes part sees, from its own port:
+when ``w`` is 0. Every bank takes part in all 256 rounds and sees, from the port
+of its number modulo 4:
 
 .. list-table::
    :header-rows: 1
@@ -661,13 +976,13 @@ every way. Each bank that takes part sees, from its own port:
      - all agents, the way poisoned
 
 After every 16 positions CORRECTED, UNCORRECTABLE and PARITY of every bank must
-each read the number of rounds since the last check (64 in bank 0 and 16 in the
-others), and a write to node 15 clears them. Then, at positions 37 (single) and
+each read the number of rounds since the last check (64), and a write to node 15
+clears them. Then, at positions 37 (single) and
 50 (double), bank 0 takes two fills of one context two cycles apart: the first
 word holds the error, the second is clean, and the lookup after them counts
 nothing. At the end each way of set 9 in every bank is evicted, each victim
 holding the broadcast bit, and the model expects each eviction to go to all 56
-agents. The run checks 4,423 stored words, 2,114 of them with an injected error.
+agents. The run checks 12,487 stored words, 6,146 of them with an injected error.
 
 INJECT_BIT in the registers test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,6 +1060,8 @@ All twelve runs pass on the RTL with both patches applied:
 
 The script's runs took 19.4 s on a loaded machine. The sign-off command's own
 build of the bench ran them in 16 to 19 s in the bank's check, against its 40 s.
+The figures of the present run list are in sections Runs and Coverage and
+mutants.
 The figures of the ``workload``, ``latency`` and ``evict`` runs are those of
 release 1.1. Building the bench with ``run_bench.sh`` took 16 minutes, against
 10 for release 1.1.
@@ -841,15 +1158,13 @@ on purpose:
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-- Stored words are compared only in ``inject_any`` and in the INJECT_BIT part of
-  ``registers``. The other runs check the ports and the ring, as in release 1.1.
-- Banks 1 to 7 meet only the positions that equal their number modulo 4, all
-  16 of them in every way.
+- Stored words are compared only in ``inject_any``, in the INJECT_BIT part of
+  ``registers`` and for the two single errors of ``flush``. The other runs check
+  the ports and the ring.
 - INJECT_BIT is always written at least 24 core cycles before the write that
   takes the error. A write that crosses in the cycle of that write, where either
   position is allowed, is not tried.
-- The double error at position 63 is met in the rounds of banks 0, 3 and 7 only,
-  and the rewrite within three cycles only at positions 37 and 50 in bank 0.
+- The rewrite within three cycles is tried only at positions 37 and 50 in bank 0.
 - An eviction of an uncorrectable way is checked only in set 9, once per way and
   bank, at the end of the run.
 - The four-state simulator was not run on the patched bench.

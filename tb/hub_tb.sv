@@ -115,6 +115,8 @@ module hub_tb;
   localparam int TRAFFIC_WALKERS = 5;
   localparam int TRAFFIC_SWEEP = 6;
   localparam int TRAFFIC_LOOKUPS = 7;
+  localparam int TRAFFIC_PLANNED = 8;
+  localparam int TRAFFIC_STREAM = 9;
   int         traffic_kind;
   bit [3:0]   traffic_op = OP_INV_PAGE;
   int         traffic_count [PORTS];
@@ -611,6 +613,8 @@ module hub_tb;
       TRAFFIC_WALKERS: traffic_walkers();
       TRAFFIC_SWEEP: traffic_sweep();
       TRAFFIC_LOOKUPS: traffic_lookups();
+      TRAFFIC_PLANNED: traffic_planned();
+      TRAFFIC_STREAM: traffic_stream();
       default: ;
     endcase
   endfunction
@@ -3109,7 +3113,7 @@ module hub_tb;
              errors_checked);
   endtask
 
-  // Any-bit injection: every position in every way of bank 0, each fourth position in the others
+  // Any-bit injection: every position in every way of every bank
   localparam int SINGLE_SET = 5;
   localparam int DOUBLE_SET = 9;
   localparam int TAG_SETS = 64;
@@ -3142,7 +3146,7 @@ module hub_tb;
     int tag_set;
     tag_set = TAG_SETS + position;
     for (int b = 0; b < BANKS; b++) begin
-      active[b] = b == 0 || position % 4 == b % 4;
+      active[b] = 1;
     end
 
     // Arm one error of each kind in every bank, at the position of this round
@@ -3278,6 +3282,695 @@ module hub_tb;
              errors_checked);
   endtask
 
+  // Requests planned ahead, sent in order from each agent's home port
+  typedef struct {
+    bit [3:0]  op;
+    int        agent;
+    bit [15:0] vmid;
+    bit [15:0] asid;
+    bit [35:0] page;
+  } planned_request;
+
+  planned_request planned [PORTS][$];
+  int             stream_bank [PORTS];
+  bit [31:0]      stream_contexts [BANKS][2];
+  int             stream_count [PORTS];
+
+  function automatic bit [31:0] context_of(int bank, int set, bit [21:0] tag);
+    return {tag[21:6], asid_for(bank, set, tag[21:6], tag[5:0], model.seed)};
+  endfunction
+
+  function automatic bit [21:0] random_tag();
+    return 22'(random_next());
+  endfunction
+
+  function automatic bit [35:0] random_page();
+    return {4'(random_next()), 32'(random_next())};
+  endfunction
+
+  function automatic void plan(bit [3:0] op, int agent, bit [31:0] context_id, bit [35:0] page);
+    planned[agent / 14].push_back('{op, agent, context_id[31:16], context_id[15:0], page});
+  endfunction
+
+  function automatic int planned_left();
+    int count;
+    count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      count += planned[p].size();
+    end
+    return count;
+  endfunction
+
+  function automatic void traffic_planned();
+    for (int p = 0; p < PORTS; p++) begin
+      while (mesh.request_queue[p].size() < 6 && planned[p].size() > 0) begin
+        planned_request item;
+        item = planned[p][0];
+        if (item.op == OP_FILL) begin
+          if (pool.outstanding_fills(item.agent) > 40) begin
+            break;
+          end
+          void'(pool.report_fill(item.agent, item.vmid, item.asid, item.page));
+        end else if (item.op == OP_SYNC) begin
+          void'(pool.send_sync(item.agent));
+        end else begin
+          void'(pool.send_invalidation(item.agent, item.op, item.vmid, item.asid, item.page));
+        end
+        void'(planned[p].pop_front());
+      end
+    end
+  endfunction
+
+  // Fills of two contexts in one set of a bank, from every agent of each port in turn
+  function automatic void traffic_stream();
+    for (int p = 0; p < PORTS; p++) begin
+      while (mesh.request_queue[p].size() < 4) begin
+        bit [31:0] context_id;
+        int a;
+        a = 14 * p + stream_count[p] % 14;
+        if (pool.outstanding_fills(a) > 40) begin
+          break;
+        end
+        context_id = stream_contexts[stream_bank[p]][stream_count[p] % 2];
+        stream_count[p]++;
+        void'(pool.report_fill(a, context_id[31:16], context_id[15:0], 36'(stream_count[p] % 4)));
+      end
+    end
+  endfunction
+
+  task automatic send_planned(input string what);
+    int waited;
+    waited = 0;
+    traffic_kind = TRAFFIC_PLANNED;
+    while (planned_left() > 0 && waited < 20000) begin
+      @(step_done);
+      waited++;
+    end
+    if (planned_left() > 0) begin
+      fail($sformatf("%s: %0d planned requests still waiting after %0d cycles", what, planned_left(), waited));
+      for (int p = 0; p < PORTS; p++) begin
+        planned[p].delete();
+      end
+    end
+    traffic_kind = TRAFFIC_NONE;
+    wait_quiet(5, 8000);
+  endtask
+
+  task automatic sync_every_port(input int offset);
+    for (int p = 0; p < PORTS; p++) begin
+      void'(pool.send_sync(14 * p + offset));
+    end
+    wait_quiet(50, 6000);
+    settle_shadow();
+  endtask
+
+  // Tag compare and the fields of every result
+  task automatic test_aliases();
+    bit [31:0] pairs [BANKS][22][2];
+    bit [31:0] patterns [BANKS][2][WAYS];
+    bit [31:0] chain [BANKS][8];
+    bit [31:0] poisoned_context [BANKS][WAYS];
+    bit [31:0] neighbour [BANKS];
+    int spacers [8] = '{0, 0, 1, 2, 0, 1, 2, 3};
+    cycle_limit = 100000;
+    start_hub();
+    leave_broadcast(0);
+
+    // Pairs of contexts whose stored tags differ in one bit, in one set of each bank
+    $display("cycle %0d: contexts that differ in one stored tag bit", cycle);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 0; t < 22; t++) begin
+        bit [21:0] tag;
+        tag = random_tag() & ~(22'd1 << t);
+        pairs[b][t][0] = context_of(b, 8 + t, tag);
+        pairs[b][t][1] = context_of(b, 8 + t, tag | (22'd1 << t));
+        plan(OP_FILL, (3 * b + t) % AGENTS, pairs[b][t][0], random_page());
+        plan(OP_FILL, (3 * b + t + 23) % AGENTS, pairs[b][t][1], random_page());
+      end
+    end
+    send_planned("fills of the pairs");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 0; t < 22; t++) begin
+        for (int k = 0; k < 2; k++) begin
+          plan(OP_INV_PAGE, (5 * b + t + 11 * k) % AGENTS, pairs[b][t][k], random_page());
+        end
+      end
+    end
+    send_planned("lookups of the pairs");
+
+    // Every agent bit set in one set and clear in another, in each way of every bank
+    $display("cycle %0d: bitmaps of every agent in every way", cycle);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int k = 0; k < 2; k++) begin
+          patterns[b][k][w] = context_of(b, 40 + k, random_tag());
+          plan(OP_FILL, 14 * (b % PORTS) + 2 * w + k, patterns[b][k][w], 0);
+        end
+      end
+    end
+    send_planned("first fill of each pattern");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int a = 0; a < AGENTS; a++) begin
+          if (a != 14 * (b % PORTS) + 2 * w + a % 2) begin
+            plan(OP_FILL, a, patterns[b][a % 2][w], random_page());
+          end
+        end
+      end
+    end
+    send_planned("agents of each pattern");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (model.find_way(b, 40 + k, patterns[b][k][w][31:16], patterns[b][k][w][15:0]) != w) begin
+            fail($sformatf("bank %0d set %0d: pattern %0d is not in way %0d", b, 40 + k, w, w));
+          end
+          plan(OP_INV_PAGE, (7 * b + 3 * w + k) % AGENTS, patterns[b][k][w], random_page());
+        end
+      end
+    end
+    send_planned("lookups of the patterns");
+
+    // Ways 1 to 3 of set 120 poisoned in every bank, so that every fill evicts way 0
+    $display("cycle %0d: evictions of way 0 one to four operations behind its install", cycle);
+    for (int b = 0; b < BANKS; b++) begin
+      poisoned_context[b][0] = context_of(b, 120, random_tag());
+      plan(OP_FILL, 14 * (b % PORTS), poisoned_context[b][0], 0);
+    end
+    send_planned("way 0 of set 120");
+    for (int w = 1; w < WAYS; w++) begin
+      ring_write(15, 8'h02, 8'(INJECT_PARITY));
+      wait_cycles(40);
+      for (int b = 0; b < BANKS; b++) begin
+        model.inject_pending[b] |= INJECT_PARITY;
+        poisoned_context[b][w] = context_of(b, 120, random_tag());
+        plan(OP_FILL, 14 * (b % PORTS) + w, poisoned_context[b][w], 0);
+      end
+      send_planned($sformatf("way %0d of set 120 with bad parity", w));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      plan(OP_FILL, 14 * (b % PORTS) + 5, poisoned_context[b][0], 0);
+      neighbour[b] = context_of(b, 121, random_tag());
+      for (int i = 0; i < 8; i++) begin
+        bit [21:0] tag;
+        tag = i % 2 ? ~(22'd1 << (3 * i)) : 22'd1 << (3 * i + 1);
+        chain[b][i] = context_of(b, 120, tag);
+      end
+    end
+    send_planned("lookups that poison ways 1 to 3");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 1; w < WAYS; w++) begin
+        if (!model.poisoned[b][120][w]) begin
+          fail($sformatf("bank %0d set 120 way %0d is not poisoned", b, w));
+        end
+      end
+    end
+
+    // Each port drives one bank at a time, with fills of a neighbouring set as spacers
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int b;
+        b = p + PORTS * half;
+        for (int i = 0; i < 8; i++) begin
+          for (int s = 0; s < spacers[i]; s++) begin
+            plan(OP_FILL, 14 * p + 6 + s, neighbour[b], 0);
+          end
+          plan(OP_FILL, 14 * p + 10 + i % 4, chain[b][i], 0);
+        end
+      end
+      send_planned("chains of evictions of way 0");
+    end
+    sync_every_port(1);
+  endtask
+
+  // Replacement order after a core reset, with a different history in each set of a group
+  task automatic test_replacement();
+    bit [31:0] contexts [BANKS][SETS][9];
+    cycle_limit = 100000;
+    start_hub();
+    leave_broadcast(0);
+
+    // Leave pseudo-LRU state behind in every bank, then reset the core alone
+    $display("cycle %0d: pseudo-LRU state before a core reset", cycle);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SETS; s += 3) begin
+        for (int n = 0; n < 1 + s % 3; n++) begin
+          plan(OP_FILL, 14 * (b % PORTS) + n, context_of(b, s, random_tag()), 0);
+        end
+      end
+    end
+    send_planned("fills before the core reset");
+    assert_core_reset(6);
+    wait_restarted(2000);
+    wait_quiet(20, 4000);
+    leave_broadcast(0);
+
+    // Contexts with random tags, distinct within each set
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int n = 0; n < 9; n++) begin
+          bit fresh;
+          do begin
+            contexts[b][s][n] = context_of(b, s, random_tag());
+            fresh = 1;
+            for (int m = 0; m < n; m++) begin
+              if (contexts[b][s][m] == contexts[b][s][n]) begin
+                fresh = 0;
+              end
+            end
+          end while (!fresh);
+        end
+      end
+    end
+
+    // Each bank takes its fills from one port, so that its order is known
+    $display("cycle %0d: four ways of every set", cycle);
+    for (int n = 0; n < WAYS; n++) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          plan(OP_FILL, 14 * (b % PORTS) + (s + n) % 14, contexts[b][s][n], 0);
+        end
+      end
+    end
+    send_planned("fills of four ways");
+
+    // Hits that differ between the four sets of a group
+    for (int s = 0; s < SETS; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int agent;
+        agent = 14 * (b % PORTS) + (s + 5) % 14;
+        case (s % 4)
+          0: plan(OP_FILL, agent, contexts[b][s][0], 1);
+          1: begin
+            plan(OP_FILL, agent, contexts[b][s][1], 1);
+            plan(OP_FILL, agent, contexts[b][s][3], 1);
+          end
+          2: plan(OP_FILL, agent, contexts[b][s][2], 1);
+          default: ;
+        endcase
+      end
+    end
+    send_planned("hits");
+
+    // Five rounds of evictions across all sets, each victim checked against the model
+    $display("cycle %0d: evictions, way by way", cycle);
+    for (int n = WAYS; n < 9; n++) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          plan(OP_FILL, 14 * (b % PORTS) + (s + n) % 14, contexts[b][s][n], 0);
+        end
+      end
+      send_planned($sformatf("eviction round %0d", n - WAYS));
+      for (int p = 0; p < PORTS; p++) begin
+        void'(pool.send_sync(14 * p + n));
+      end
+    end
+    sync_every_port(2);
+  endtask
+
+  // Flushes under a stream of fills, and an error left in the set that a flush names
+  task automatic test_flush();
+    bit [31:0] witness [BANKS][SETS];
+    cycle_limit = 100000;
+    start_hub();
+    leave_broadcast(0);
+
+    // A single error at the power-on position of INJECT_BIT
+    $display("cycle %0d: single errors at the default position", cycle);
+    injected_fills(2, "after power-on");
+
+    // One context in every set, and a tag with bad parity in set 0 that nothing looks up
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SETS; s++) begin
+        witness[b][s] = context_of(b, s, random_tag());
+        if (s > 0) begin
+          plan(OP_FILL, 14 * (b % PORTS) + s % 14, witness[b][s], 0);
+        end
+      end
+    end
+    send_planned("a context in every set");
+    ring_write(15, 8'h02, 8'(INJECT_PARITY));
+    wait_cycles(40);
+    for (int b = 0; b < BANKS; b++) begin
+      model.inject_pending[b] |= INJECT_PARITY;
+      plan(OP_FILL, 14 * (b % PORTS), witness[b][0], 0);
+    end
+    send_planned("a context with bad parity in set 0");
+
+    // Ports 0 and 1 stream fills into one bank, ports 2 and 3 into another
+    for (int round = 0; round < 4; round++) begin
+      int banks [2];
+      banks = '{round, round + 4};
+      $display("cycle %0d: flush under fills to banks %0d and %0d", cycle, banks[0], banks[1]);
+      if (round > 0) begin
+        for (int i = 0; i < 2; i++) begin
+          for (int s = 0; s < SETS; s++) begin
+            plan(OP_FILL, 14 * (banks[i] % PORTS) + s % 14, witness[banks[i]][s], 0);
+          end
+        end
+        send_planned("contexts refilled");
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        stream_bank[p] = banks[p / 2];
+        stream_count[p] = 0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        stream_contexts[banks[i]][0] = context_of(banks[i], 100, random_tag());
+        stream_contexts[banks[i]][1] = context_of(banks[i], 100, random_tag());
+      end
+      traffic_kind = TRAFFIC_STREAM;
+      wait_cycles(30);
+      model.mode_uncertain = 1;
+      ring_write(0, 8'h01, 8'h02);
+      wait_cycles(60);
+      traffic_kind = TRAFFIC_NONE;
+      wait_quiet(20, 4000);
+      model.flush();
+      model.mode_uncertain = 0;
+      ring_expect(0, 8'h04, 8'h01, 8'h03, "STATUS after a flush under fills");
+      leave_broadcast(0);
+
+      // The flush leaves no context of the two banks behind
+      for (int i = 0; i < 2; i++) begin
+        for (int s = 0; s < SETS; s++) begin
+          plan(OP_INV_PAGE, 14 * ((banks[i] + s) % PORTS) + 13, witness[banks[i]][s], random_page());
+        end
+      end
+      send_planned("lookups after the flush");
+    end
+
+    // A flush reads no register file, so the data of the last lookup stay at the
+    // memories' outputs: a way with bad parity in set 1, poisoned, beside a valid
+    // clean way 0 in set 0, the set that the flush names
+    $display("cycle %0d: flush after a lookup of a poisoned way", cycle);
+    for (int b = 0; b < BANKS; b++) begin
+      plan(OP_FILL, 14 * (b % PORTS) + 3, context_of(b, 0, random_tag()), 0);
+    end
+    send_planned("a clean context in set 0");
+    ring_write(15, 8'h02, 8'(INJECT_PARITY));
+    wait_cycles(40);
+    for (int b = 0; b < BANKS; b++) begin
+      model.inject_pending[b] |= INJECT_PARITY;
+      plan(OP_FILL, 14 * (b % PORTS) + 4, context_of(b, 1, random_tag()), 0);
+    end
+    send_planned("a context with bad parity in set 1");
+    for (int b = 0; b < BANKS; b++) begin
+      plan(OP_INV_PAGE, 14 * (b % PORTS) + 5, context_of(b, 1, random_tag()), 0);
+    end
+    send_planned("a lookup that poisons set 1");
+
+    // Clear the streamed contexts, which the model does not hold
+    flush_table();
+    leave_broadcast(0);
+
+    // Count only set 1's parity error and the single errors of the first check
+    wait_cycles(60);
+    for (int b = 0; b < BANKS; b++) begin
+      burst_read(1 + b, 8'h03, 8'(model.corrected_seen[b]));
+      burst_read(1 + b, 8'h05, 8'(model.parity_seen[b]));
+    end
+    burst_run("CORRECTED and PARITY after the flushes");
+
+    // A ring reset between two core resets clears the generation
+    $display("cycle %0d: generation after a ring reset", cycle);
+    assert_core_reset(6);
+    wait_restarted(2000);
+    wait_quiet(20, 4000);
+    ring_reset_at_rest();
+    assert_core_reset(6);
+    wait_restarted(2000);
+    wait_quiet(20, 4000);
+    if (!model.generation_seen || model.generation != 8'd1) begin
+      fail($sformatf("restart generation %0d after a ring reset and one core reset, expected 1", model.generation));
+    end
+    injected_fills(3, "after a core reset");
+  endtask
+
+  // Arm a single error in every bank and take it with a fill, comparing the stored words
+  task automatic injected_fills(input int set, input string what);
+    bit [31:0] context_id [BANKS];
+    record_writes(1);
+    ring_write(15, 8'h02, 8'(INJECT_SINGLE));
+    wait_cycles(40);
+    for (int b = 0; b < BANKS; b++) begin
+      model.inject_pending[b] |= INJECT_SINGLE;
+      context_id[b] = context_of(b, set, random_tag());
+      plan(OP_FILL, 14 * (b % PORTS) + 1, context_id[b], 0);
+    end
+    send_planned({"fills that take a single error ", what});
+    check_writes({"single error ", what});
+    for (int b = 0; b < BANKS; b++) begin
+      plan(OP_INV_PAGE, 14 * (b % PORTS) + 2, context_id[b], 0);
+    end
+    send_planned({"lookups of the single errors ", what});
+    check_writes({"correction ", what});
+    record_writes(0);
+  endtask
+
+  // Limits of each port: sync acknowledgments, order queue, eviction buffer, fill slots
+  task automatic test_ports();
+    sync_req held_syncs [$];
+    bit [31:0] emptied [10][WAYS];
+    cycle_limit = 100000;
+    start_hub();
+    leave_broadcast(0);
+
+    // Each agent in turn acknowledges last, long after the other targets
+    $display("cycle %0d: a sync that waits for each agent", cycle);
+    for (int i = 0; i < 14; i++) begin
+      sync_req syncs [PORTS];
+      bit [31:0] context_id [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        context_id[p] = context_of(2 * p + i % 2, 20 + i, random_tag());
+        void'(pool.report_fill(14 * p + i, context_id[p][31:16], context_id[p][15:0], 0));
+        void'(pool.report_fill(14 * p + (i + 3) % 14, context_id[p][31:16], context_id[p][15:0], 0));
+      end
+      wait_quiet(5, 2000);
+      for (int p = 0; p < PORTS; p++) begin
+        pool.ack_delay_min[14 * p + i] = 150;
+        pool.ack_delay_max[14 * p + i] = 150;
+        void'(pool.send_invalidation(14 * p + (i + 7) % 14, OP_INV_PAGE, context_id[p][31:16], context_id[p][15:0], 0));
+        syncs[p] = pool.send_sync(14 * p + (i + 7) % 14);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_sync(syncs[p], 2000);
+        pool.ack_delay_min[14 * p + i] = 1;
+        pool.ack_delay_max[14 * p + i] = 4;
+      end
+    end
+    wait_quiet(20, 4000);
+
+    // Four ports in contention for one bank take turns
+    for (int b = 0; b < BANKS; b++) begin
+      int acknowledged [PORTS];
+      stream_contexts[b][0] = context_of(b, 60, random_tag());
+      stream_contexts[b][1] = context_of(b, 61, random_tag());
+      for (int p = 0; p < PORTS; p++) begin
+        stream_bank[p] = b;
+        stream_count[p] = 0;
+        acknowledged[p] = 0;
+      end
+      traffic_kind = TRAFFIC_STREAM;
+      wait_cycles(100);
+      for (int c = 0; c < 200; c++) begin
+        @(step_done);
+        for (int p = 0; p < PORTS; p++) begin
+          if (cpl_valid[p] === 1'b1) begin
+            acknowledged[p]++;
+          end
+        end
+      end
+      traffic_kind = TRAFFIC_NONE;
+      wait_quiet(5, 4000);
+      for (int p = 0; p < PORTS; p++) begin
+        if (acknowledged[p] < 48 || acknowledged[p] > 52) begin
+          fail($sformatf("bank %0d served port %0d %0d times in 200 cycles of contention from four ports, not 50", b, p,
+                         acknowledged[p]));
+        end
+      end
+      $display("cycle %0d: bank %0d served the ports %0d, %0d, %0d and %0d times in 200 cycles", cycle, b,
+               acknowledged[0], acknowledged[1], acknowledged[2], acknowledged[3]);
+    end
+
+    // Order queue of each port filled behind its held egress
+    for (int p = 0; p < PORTS; p++) begin
+      int first_bank;
+      int second_bank;
+      $display("cycle %0d: order queue of port %0d full", cycle, p);
+      first_bank = (2 * p + 1) % BANKS;
+      second_bank = (2 * p + 3) % BANKS;
+      mesh.inv_hold[p] = 1;
+      mesh.cpl_hold[p] = 1;
+      for (int i = 0; i < 15; i++) begin
+        void'(pool.send_invalidation(14 * p + i % 14, OP_INV_ALL, 0, 0, 0));
+        void'(fill_at(14 * p + i % 14, first_bank, 80 + i, 0, 0));
+      end
+      wait_cycles(200);
+      for (int i = 0; i < 12; i++) begin
+        if (i < 8) begin
+          void'(invalidate_at(14 * p + i, OP_INV_PAGE, first_bank, 80 + i, 0, 0));
+        end
+        if (i < 9) begin
+          void'(fill_at(14 * p + 8 + i % 5, second_bank, 90 + i, 0, 0));
+        end
+        held_syncs.push_back(pool.send_sync(14 * p + i));
+      end
+      wait_cycles(300);
+      ring_expect(0, 8'h05, 8'd8, 8'hff, $sformatf("INFLIGHT with eight invalidations held on port %0d", p));
+      mesh.inv_hold[p] = 0;
+      mesh.cpl_hold[p] = 0;
+      wait_quiet(50, 6000);
+      foreach (held_syncs[i]) begin
+        if (!held_syncs[i].done) begin
+          fail($sformatf("a sync held behind port %0d never completed", p));
+        end
+      end
+      held_syncs.delete();
+    end
+    settle_shadow();
+
+    // Evictions wait behind a held invalidation channel
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] context_id;
+      $display("cycle %0d: evictions held on port %0d", cycle, p);
+      for (int s = 0; s < 4; s++) begin
+        for (int n = 0; n < WAYS; n++) begin
+          plan(OP_FILL, 14 * p + n, context_of(p + 4, 110 + s, random_tag()), 0);
+        end
+      end
+      send_planned("full sets");
+
+      // Spend the mesh stop's fifteen invalidation credits first
+      mesh.inv_hold[p] = 1;
+      for (int i = 0; i < 15; i++) begin
+        void'(pool.send_invalidation(14 * p + i % 14, OP_INV_ALL, 0, 0, 0));
+      end
+      wait_cycles(100);
+      for (int i = 0; i < 14; i++) begin
+        plan(OP_FILL, 14 * p + i, context_of(p + 4, 110 + i % 4, random_tag()), 0);
+      end
+      traffic_kind = TRAFFIC_PLANNED;
+      wait_cycles(300);
+      mesh.inv_hold[p] = 0;
+      send_planned("evicting fills");
+      sync_every_port(3);
+    end
+
+    // Fill slots taken by evictions of entries with no agents, acknowledgments held
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] context_id;
+      $display("cycle %0d: empty evictions in every fill slot of port %0d", cycle, p);
+      // Empty the entries only once every walk has ended, since an agent whose walk
+      // is cancelled reports the fill again
+      for (int s = 0; s < 10; s++) begin
+        for (int n = 0; n < WAYS; n++) begin
+          emptied[s][n] = context_of(p + 4, 114 + s, random_tag());
+          plan(OP_FILL, 14 * p + n, emptied[s][n], 0);
+        end
+      end
+      send_planned("entries to be emptied");
+      for (int s = 0; s < 10; s++) begin
+        for (int n = 0; n < WAYS; n++) begin
+          plan(OP_INV_ASID, 14 * p + 4 + n, emptied[s][n], 0);
+        end
+      end
+      send_planned("entries emptied by ASID");
+      sync_every_port(4);
+
+      // Spend the fifteen completion credits on fills that hit, then take every slot
+      mesh.cpl_hold[p] = 1;
+      context_id = context_of(p + 4, 124, random_tag());
+      for (int i = 0; i < 15; i++) begin
+        plan(OP_FILL, 14 * p + i % 14, context_id, 0);
+      end
+      traffic_kind = TRAFFIC_PLANNED;
+      wait_cycles(100);
+      for (int s = 0; s < 10; s++) begin
+        plan(OP_FILL, 14 * p + s, context_of(p + 4, 114 + s, random_tag()), 0);
+      end
+      traffic_kind = TRAFFIC_PLANNED;
+      wait_cycles(300);
+      mesh.cpl_hold[p] = 0;
+      send_planned("fills that evict empty entries");
+    end
+  endtask
+
+  // A tag parity error in every way of every set, each counted once
+  task automatic test_poison();
+    bit [31:0] context_id;
+    cycle_limit = 150000;
+    start_hub();
+    leave_broadcast(0);
+
+    // Round w installs a context with bad parity in way w of every set. Its fill
+    // poisons way w - 1, which every later lookup of the set must leave alone.
+    for (int way = 0; way < WAYS; way++) begin
+      $display("cycle %0d: tag parity in way %0d of every set", cycle, way);
+      for (int set = 0; set < SETS; set++) begin
+        ring_write(15, 8'h02, 8'(INJECT_PARITY));
+        wait_cycles(24);
+        for (int b = 0; b < BANKS; b++) begin
+          model.inject_pending[b] |= INJECT_PARITY;
+          context_id = context_of(b, set, random_tag());
+          void'(pool.report_fill(14 * (b % PORTS) + way + 4 * (b / PORTS), context_id[31:16], context_id[15:0], 0));
+        end
+
+        // Fills send no message, so a sync now and then lets the model retire them
+        if (set % 16 == 15) begin
+          for (int p = 0; p < PORTS; p++) begin
+            void'(pool.send_sync(14 * p + 13));
+          end
+        end
+      end
+      wait_quiet(2, 2000);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int set = 0; set < SETS; set++) begin
+          if (!model.tag_error[b][set][way] || !model.valid[b][set][way]) begin
+            fail($sformatf("bank %0d set %0d: the error of round %0d is not in way %0d", b, set, way, way));
+          end
+        end
+      end
+      poison_counts(way == 0 ? 0 : SETS, $sformatf("fills into way %0d", way));
+    end
+
+    // Two lookups of every set: the first poisons way 3, the second counts nothing
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          plan(OP_INV_PAGE, 14 * ((b + set) % PORTS) + 12, context_of(b, set, random_tag()), 0);
+        end
+      end
+      send_planned("lookups of the poisoned sets");
+      poison_counts(round == 0 ? SETS : 0, $sformatf("lookup round %0d", round));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (!model.poisoned[b][set][way]) begin
+            fail($sformatf("bank %0d set %0d way %0d is not poisoned in the model", b, set, way));
+          end
+        end
+      end
+    end
+    flush_table();
+  endtask
+
+  // PARITY of every bank against the model's count since the last check, then cleared
+  task automatic poison_counts(input int expected, input string what);
+    wait_cycles(60);
+    for (int b = 0; b < BANKS; b++) begin
+      if (model.parity_seen[b] != expected) begin
+        fail($sformatf("%s: the model counts %0d parity errors in bank %0d, expected %0d", what, model.parity_seen[b], b,
+                       expected));
+      end
+      burst_read(1 + b, 8'h05, 8'(model.parity_seen[b]));
+      model.parity_seen[b] = 0;
+    end
+    burst_run({what, ": PARITY"});
+    burst_write(15, 8'h05, 8'h00);
+    burst_run({what, ": PARITY cleared"});
+  endtask
+
   // The INJECT_BIT tests run in processes of their own. Verilator compiles each process
   // into one function, and that of the main process, with every other test inlined,
   // already takes the compiler many minutes.
@@ -3285,6 +3978,16 @@ module hub_tb;
   event inject_any_done;
   event inject_bit_start;
   event inject_bit_done;
+  event aliases_start;
+  event aliases_done;
+  event replacement_start;
+  event replacement_done;
+  event flush_start;
+  event flush_done;
+  event ports_start;
+  event ports_done;
+  event poison_start;
+  event poison_done;
 
   initial begin
     forever begin
@@ -3299,6 +4002,46 @@ module hub_tb;
       @(inject_bit_start);
       inject_bit_registers();
       -> inject_bit_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(aliases_start);
+      test_aliases();
+      -> aliases_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(replacement_start);
+      test_replacement();
+      -> replacement_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(flush_start);
+      test_flush();
+      -> flush_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(ports_start);
+      test_ports();
+      -> ports_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(poison_start);
+      test_poison();
+      -> poison_done;
     end
   end
 
@@ -3345,6 +4088,26 @@ module hub_tb;
       "inject_any": begin
         -> inject_any_start;
         @(inject_any_done);
+      end
+      "aliases": begin
+        -> aliases_start;
+        @(aliases_done);
+      end
+      "replacement": begin
+        -> replacement_start;
+        @(replacement_done);
+      end
+      "flush": begin
+        -> flush_start;
+        @(flush_done);
+      end
+      "ports": begin
+        -> ports_start;
+        @(ports_done);
+      end
+      "poison": begin
+        -> poison_start;
+        @(poison_done);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
