@@ -134,6 +134,16 @@ Bank response, 96 bits:
 An unused operation code gives no response. The top rebuilds the victim's full ASID
 from the index, since ``ASID[9:0] = index ^ VMID[9:0] ^ {4'b0, VMID[15:10]} ^ seed``.
 
+In a cycle without a response the kind is 0, and the other fields hold the last
+response. The top takes a response by its kind. It reads neither the error flag
+nor the hit flag, and it reads VMID and ASID only in a response of kind 2, where
+they name the victim. The bank still drives them because they belong to the bank
+channel's format, which was fixed with the plan before the top was designed, and
+they cost the bank only its output registers. At the bank's own port they show
+whether an operation hit and why it became a broadcast, for a test of the bank
+alone and for a top that counts hits or errors. The stations and the capture
+carry them with the rest of the word, and nothing behind the capture uses them.
+
 
 Bank
 ----
