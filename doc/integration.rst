@@ -5,11 +5,10 @@ The hub is one hard block of the die, built in ASAP7 at 1.1 GHz. It contains
 its eight bank partitions, so you place, supply and connect a single macro
 (``hub``) between the four mesh stops on its west side and the die's spine on
 its south side. What the hub does at its ports is specified in the interface
-document, and its registers in the register map. Release 1.2 of the hub and
-its bank is signed off (run release-1.2). It is release 1.1 with the bank
-register INJECT_BIT added as a functional ECO: the top's layout is that of
-release 1.1, and the bank has 670 more cells in the same outline, with the same
-pins. The items that remain open are listed at the end.
+document, and its registers in the register map. Release 1.3 of the hub and
+its bank is signed off (run release-1.3). Both levels were laid out again from
+an RTL that holds the bank register INJECT_BIT, in the outlines and with the
+pins of release 1.1. The items that remain open are listed at the end.
 
 Every figure that depends on the floorplan is kept in section Floorplan
 figures.
@@ -19,8 +18,7 @@ Pins
 ----
 
 The hub has pins on two edges only. The exact positions are in the hub's
-abstract, which ``make eco-handoff`` writes with the other hand-off views of
-release 1.2 (``make handoff`` writes those of release 1.1).
+abstract, which ``make handoff`` writes with the other hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -311,43 +309,43 @@ every bank faces the spine between the rows.
      - Run
    * - Setup at SS and hold at FF of the top, extracted, every mode
      - 0 or better
-     - setup 0 ps where the lockup latches borrow, +80.3 ps on register and
-       port paths with the latches left out; hold +9.7 ps
-     - release-1.2
+     - setup 0 ps where the lockup latches borrow, +80.5 ps on register and
+       port paths with the latches left out; hold +9.5 ps
+     - release-1.3
    * - ``core_clk`` insertion, flat over the hub and its banks, SS and FF
      - 595 ps
-     - 561.4 ps, 349.9 ps
-     - ``make eco-measure``, release-1.2
+     - 546.4 ps, 347.8 ps
+     - ``make measure-hub``, release-1.3
    * - ``core_clk`` skew, flat, SS and FF
      - 100 ps
-     - 87.8 ps, 61.5 ps
-     - ``make eco-measure``, release-1.2
+     - 82.0 ps, 55.9 ps
+     - ``make measure-hub``, release-1.3
    * - Flat setup at SS, hold at SS and FF, over the hub and its banks
      - 0 or better
-     - 0.0 ps where the lockup latches borrow, +30.2 ps with the latches left
-       out (the largest borrow 107.5 ps of 443.8 ps); +27.2 ps, +9.1 ps
-     - ``make eco-measure``, release-1.2
+     - 0.0 ps where the lockup latches borrow, +32.0 ps with the latches left
+       out (the largest borrow 70.2 ps of 421.6 ps); +27.9 ps, +2.2 ps
+     - ``make measure-hub``, release-1.3
    * - Outside share of bank 7's ring outputs, flat
      - 5.5 ns
-     - 4.67 to 4.82 ns
-     - ``make eco-measure``, release-1.2
+     - at most 4.38 ns on ``ring_out_valid`` and 4.62 ns on ``ring_out_data``
+     - ``make measure-hub``, release-1.3
    * - Hold buffers in the top and in each bank
      - none
-     - 1,799 of 49,144 standard cells, 532 of 12,874
-     - ``make eco-measure``, release-1.2
+     - 2,195 of 49,711 standard cells, 394 of 12,395
+     - ``make measure-hub``, release-1.3
    * - Power on the workload, TT
      - none
-     - 201.4 mW: 23.89 mW in each bank, 10.28 mW in the top's own cells
-     - release-1.2
+     - 201.7 mW: 23.88 mW in each bank, 10.65 mW in the top's own cells
+     - release-1.3
    * - Static drop of a bank at the top's landing points (every 8 um), VDD and
        VSS, north row and south row
      - 1%
-     - 0.440% and 0.447%, 0.445% and 0.446%
-     - release-1.2, the south row alone
+     - 0.379% and 0.528%, 0.382% and 0.530%
+     - release-1.3, the south row alone
    * - Static drop from the modeled bumps, VDD and VSS
      - 2%
-     - 1.7683% (12.4 mV at bank 3), 1.4457% (10.1 mV at bank 7)
-     - release-1.2
+     - 1.7711% (12.4 mV at the clock root), 1.5591% (10.9 mV at the clock root)
+     - release-1.3
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -360,21 +358,21 @@ every bank faces the spine between the rows.
      - ``scan_out``
    * - 0
      - ``core_clk``
-     - 3,699
+     - 3,696
      - 4, 0, 5
-     - 11,262
+     - 11,259
      - inverted
    * - 1
      - ``core_clk``
-     - 3,699
+     - 3,696
      - 1, 6, 2
-     - 11,262
+     - 11,259
      - inverted
    * - 2
      - ``core_clk``
-     - 6,209
+     - 6,215
      - 7, 3
-     - 11,251
+     - 11,257
      - true
    * - 3
      - ``ring_clk``
@@ -384,7 +382,7 @@ every bank faces the spine between the rows.
      - inverted
 
 Each bank adds 2,521 flops to a core clock chain and 73 to the ring clock
-chain (2,512 and 64 before the release 1.2 ECO). The stitch takes the banks of a chain by location, from west to east
+chain. The stitch takes the banks of a chain by location, from west to east
 and from south to north in a column. All four chains shift on the final
 netlists (``make scan-shift``).
 
@@ -392,8 +390,8 @@ netlists (``make scan-shift``).
 Open items
 ----------
 
-- Global routing of the top leaves 2 overflowing M2 edges against none. The
-  gcells that hold a spine strap and its via stacks, beside the stations of
-  columns 0 and 1, keep about half the M2 tracks of their neighbours. The flow
-  allows 4, and the detailed router clears them with no violation (layout
-  hub-route-16).
+- Global routing of the top leaves 1 overflowing M2 edge against none. The
+  spine's M2 over columns 0 and 1 is used to capacity, and the station rows'
+  scan flops hold most of the M2 tracks of their gcells. The flow allows 4,
+  and the detailed router clears the edge with no violation (layout
+  hub-route-17a).

@@ -859,21 +859,14 @@ The bench was run in the four-state simulator on the RTL, where it gives the sam
 results as in Verilator after the crossings were made to treat an unknown reset as
 asserted.
 
-Release 1.2 testbench
----------------------
+Tests of INJECT_BIT
+-------------------
 
-Release 1.2 adds the bank register INJECT_BIT, which moves an injected error to
-any bit of a bitmap word or of a tag field. The bench of release 1.1 stays as it
-is. The bench of release 1.2 is the patch ``eco/bench.patch``, which make
-applies after the RTL patch to a copy of the sources in ``build/eco/src``:
-
-.. code-block:: sh
-
-   make eco-bench
-
-The patch changes the register file model (``models/fakeregfile_128x64.v``),
-the reference model, the bench and its file list, which gains
-``rtl/bank/bank_inject.v``, and the run list.
+The bank register INJECT_BIT moves an injected error to any bit of a bitmap word
+or of a tag field. Release 1.2 added it, with the tests below, as a patch to a
+copy of the sources, and release 1.3 holds both in the RTL and the bench. For
+these tests the register file model (``models/fakeregfile_128x64.v``) hands
+each write to the bench, and the reference model predicts the stored words.
 
 Stored words
 ~~~~~~~~~~~~
@@ -1013,7 +1006,7 @@ address 0x06 included. At its end the test adds these cases:
 Results
 ~~~~~~~
 
-All twelve runs pass on the RTL with both patches applied:
+All twelve runs passed on the RTL and bench of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -1066,10 +1059,9 @@ The figures of the ``workload``, ``latency`` and ``evict`` runs are those of
 release 1.1. Building the bench with ``run_bench.sh`` took 16 minutes, against
 10 for release 1.1.
 
-The sign-off command's checks of the ECO levels (``signoff/bank-eco.toml`` and
-``signoff/hub-eco.toml``) run the bench on the patched RTL, on the patched
-bank's synthesis and on the ECO layout's final netlist, and measure coverage and
-mutants:
+In release 1.2 the sign-off command's checks of the ECO levels ran the bench on
+the patched RTL, on the patched bank's synthesis and on the ECO layout's final
+netlist, and measured coverage and mutants:
 
 .. list-table::
    :header-rows: 1
@@ -1167,4 +1159,4 @@ What is not checked
 - The rewrite within three cycles is tried only at positions 37 and 50 in bank 0.
 - An eviction of an uncorrectable way is checked only in set 9, once per way and
   bank, at the end of the run.
-- The four-state simulator was not run on the patched bench.
+- The four-state simulator was not run on the bench of release 1.2 or 1.3.
