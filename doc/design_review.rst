@@ -362,3 +362,10 @@ release 1.2 testbench.
      - The top keeps its base layers and every metal and via layer, carried
        forward from the start.
      - frozen check of the top's ECO sign-off
+
+Release 1.3 holds INJECT_BIT in the RTL and the bench and lays both levels out
+again from them, so the patches of E3 and the start's digests are gone. The
+ECO's scripts, its sign-off configurations and their ``[frozen]`` tables stay as
+the block's ECO stage (``make functional-eco``), which works on the current
+release's routed bank. Release 1.3 changes no part of the architecture, so it
+had no review round of its own.
