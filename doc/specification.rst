@@ -134,8 +134,8 @@ Bank response, 96 bits:
 An unused operation code gives no response. The top rebuilds the victim's full ASID
 from the index, since ``ASID[9:0] = index ^ VMID[9:0] ^ {4'b0, VMID[15:10]} ^ seed``.
 
-In a cycle without a response the kind is 0, and the other fields hold the last
-response. The top takes a response by its kind. It reads neither the error flag
+In a cycle without a response the kind and the shadow flag are 0, and the other
+fields hold the last response. The top takes a response by its kind. It reads neither the error flag
 nor the hit flag, and it reads VMID and ASID only in a response of kind 2, where
 they name the victim. The bank still drives them because they belong to the bank
 channel's format, which was fixed with the plan before the top was designed, and

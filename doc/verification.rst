@@ -4,8 +4,9 @@ Verification
 The hub is verified at the top level by a self-checking testbench that was written
 from the interface document and the register map, not from the RTL. Two protocol
 models, described in the protocol models document, checked the message protocol
-and the bank pipeline before the RTL was written. The bank partition has no bench
-of its own: it is tested where it stands, as the eight bank instances of the top.
+and the bank pipeline before the RTL was written. The bank partition is tested
+where it stands, as the eight bank instances of the top, and by a small bench of
+its own for the fields of its response that the top does not read.
 
 Testbench
 ---------
@@ -602,6 +603,119 @@ purpose. The scan runs used the top's placement with the joined chains.
 Both runs check function only. They carry no delays, so they say nothing about
 setup or hold in shift mode, which the sign-off command's timing checks cover.
 
+Bank testbench
+--------------
+
+The top reads only part of the bank's response (section Bank channel of the
+design specification), so a second bench (``tb/bank_tb.sv``, top module
+``bank_tb``) drives one bank alone and checks every field of ``rsp_data``. It
+instantiates ``bank`` as ``dut`` with the register file model
+``models/fakeregfile_128x64.v``, ties ``bank_id`` to 5 and holds the scan inputs
+and ``test_mode`` low. ``core_clk`` runs at the period that the sign-off command
+passes (0.909 ns) and ``ring_clk`` at 8 ns. Both resets are held low at the start,
+the ring reset is released first, and the core reset follows.
+
+The bench sends at most one request per cycle on ``req_valid`` and ``req_data``,
+in bursts with random gaps, and puts random data on ``req_data`` in every idle
+cycle. Most requests use six contexts in each of four sets (0, 127 and one random
+set in each half), so that fills hit, miss and evict, and two pairs of contexts in
+each set differ in one tag bit. One request in 16 goes to a random set. The agent
+is above 55 in one request of eight. Epoch switches, epoch clears of either epoch,
+flushes and the unused operation codes 6 and 7 are mixed in. To arm an error,
+the bench writes INJECT_BIT and INJECT of node 6 through the ring, checks that
+each frame comes back with done set and its data unchanged, and waits eight ring
+cycles before the next request.
+
+The reference model (``tb/bank_ref.sv``) was written from the sections Bank
+channel and Bank of the design specification and from the register map. It keeps
+the valid, poisoned and pseudo-LRU state, the tags, bitmaps and broadcast bits of
+128 sets of four ways, both shadow vectors and the open epoch. It also keeps
+which register file words hold an injected error and the cycle of each word's
+last write, because an error is seen only in a word that was last written four
+or more cycles before the read. The model applies each request in the cycle in
+which the bank's input register takes it and expects the response four cycles
+later.
+
+The bench checks the response port in every core cycle after the reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Check
+   * - a response is due
+     - ``rsp_valid`` is high, and all 96 bits of ``rsp_data`` equal the model's
+       response (kind, shadow, epoch, error and hit flags, VMID, ASID, bitmap and
+       broadcast)
+   * - no response is due
+     - ``rsp_valid`` is low, the kind and the shadow flag are 0, and bits 91:0
+       equal those of the last response
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=random +seed=1``
+     - 20,000 requests of random traffic, a core reset, and 20,000 more
+   * - ``test=errors +seed=2``
+     - a tag parity error that poisons the only way of a context, which a fill
+       then installs again in another way; all four ways of a set poisoned, so
+       that a fill records nothing and reports an error, until a flush; a
+       corrected bitmap; an uncorrectable bitmap met by a lookup by page, by a
+       fill that hits it, by a clear by ASID and as the victim of a fill; then
+       150 rounds of a random error armed at a random position and 60 random
+       requests
+
+The sign-off command takes both runs as ``[[extra_bench]]`` of
+``signoff/bank.toml``. Its coverage and mutation checks run them beside the
+bench of the top, and its bench check runs only the design's own bench. With
+both benches the bank's coverage stays at 99.4% of lines and 97.8% of branches
+(``build/so-bankbench``). Each run takes well under a second (0.14 s and
+0.08 s), and ``test=errors`` reaches 41 poisoned ways, 32 corrected and 31
+uncorrectable bitmap words. A run that names an unknown test fails.
+
+The bank testbench leaves some things to the bench of the top. It reads no
+register back, so the counters, the ring copies and the position that
+INJECT_BIT gives are not checked here, and no response shows the position. It
+applies no ring reset after power-on, and it compares no stored word.
+
+Each check was seen to fail on a copy of the RTL that was broken on purpose
+(``build/handmut``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Failing check
+   * - hit flag of the response fields at 0
+     - ``hit 0 (expected 1)`` in both runs
+   * - kind bits 1:0 kept in cycles without a response
+     - ``kind 1 with no response due`` in both runs
+   * - epoch flag at 0
+     - ``epoch 0 (expected 1)`` in both runs
+   * - error flag only for lookups, not for fills
+     - ``error 0 (expected 1)`` in ``test=errors``
+   * - VMID of an eviction taken from the request
+     - ``vmid`` in both runs
+   * - bank number left out of an eviction's ASID
+     - ``asid`` in both runs
+   * - bitmap not set to all ones with the broadcast bit
+     - ``bitmap`` in ``test=errors``
+   * - broadcast bit not set by an error
+     - ``bitmap`` and ``broadcast`` in ``test=errors``
+   * - shadow flag only in epoch 0
+     - ``shadow 0 (expected 1)`` in both runs
+   * - ``rsp_valid`` low for a flush, or high in every cycle
+     - ``rsp_valid low`` or ``rsp_valid high with no response due`` in both runs
+   * - response fields loaded in every cycle
+     - ``fields not held between responses`` in both runs
+   * - ring node that does not set done
+     - ``ring write of 07 returned byte 0 86`` in ``test=errors``
+   * - a watchdog of 2 us
+     - ``watchdog after 2198 cycles`` in both runs
+
+
 Coverage and mutants
 --------------------
 
@@ -686,7 +800,11 @@ response valid stuck at 1, because the top times lookup results by the
 requests that it sent and the bank holds its last response, so a held answer
 can only end the flush bit of STATUS a few cycles early; and the ring node's
 first-byte decode while the ring is idle, whose capture the real first byte
-overwrites. CI runs the mutation check of both levels.
+overwrites. With the bank testbench the default draw catches 30 of 30 and 19 of
+20 (``build/so-ci-bank``). Its ``test=errors`` catches the ASID bit of stage 5
+(mutant 31) and the response valid stuck at 1 (mutant 104), and the one survivor
+is the ring node's first-byte decode with its valid stuck at 1 (mutant 102). CI
+runs the mutation check of both levels.
 
 Draws at seeds 1 to 4
 ~~~~~~~~~~~~~~~~~~~~~
@@ -696,7 +814,8 @@ signoff/LEVEL.toml --only mutants --seed N``). The table gives the mutants
 caught of 30 over all modules and of 20 in control logic, with the bench of
 release 1.2 and with that of release 1.3, which adds the tests of section Tests
 of the table and the port limits and takes every bank through every position in
-``inject_any``. The bars are 26 and 14.
+``inject_any``. For the bank it also gives the counts with the bank testbench
+beside the bench of release 1.3. The bars are 26 and 14.
 
 .. list-table::
    :header-rows: 1
@@ -705,62 +824,86 @@ of the table and the port limits and takes every bank through every position in
      - Seed
      - All modules, release 1.2
      - All modules, release 1.3
+     - All modules, with the bank testbench
      - Control logic, release 1.2
      - Control logic, release 1.3
+     - Control logic, with the bank testbench
    * - bank
      - 1
      - 23
      - 25
+     - 26
+     - 18
      - 18
      - 18
    * - bank
      - 2
      - 23
      - 26
+     - 27
+     - 19
      - 19
      - 19
    * - bank
      - 3
      - 29
      - 30
+     - 30
      - 18
+     - 20
      - 20
    * - bank
      - 4
      - 29
      - 29
+     - 29
      - 16
      - 17
+     - 18
    * - top
      - 1
      - 24
      - 27
+     -
      - 19
      - 19
+     -
    * - top
      - 2
      - 26
      - 29
+     -
      - 19
      - 19
+     -
    * - top
      - 3
      - 24
      - 26
+     -
      - 19
      - 19
+     -
    * - top
      - 4
      - 24
      - 26
+     -
      - 19
      - 20
+     -
 
-The draws of the bench of release 1.2 are in ``build/mut-fold-LEVEL-sN`` and
-those of this bench in ``build/mut-LEVEL-sN``, both on the same RTL. Seven of
-the eight draws now pass both bars. The bank's draw at seed 1 stays at 25 of
-30, one short of the bar, because all five of its survivors over all modules
-are of the kinds in the two tables below.
+The draws of the bench of release 1.2 are in ``build/mut-fold-LEVEL-sN``, those
+of the bench of release 1.3 in ``build/mut-LEVEL-sN``, and those with the bank
+testbench in ``build/mut2-bank-sN``, all on the same RTL. With the bank testbench
+all eight draws pass both bars, and the bank's draw at seed 1 reaches 26 of 30.
+The bank testbench catches three survivors of the bench of release 1.3, each in
+``test=errors``: the kind's bit 2 kept in cycles without a response (seed 1,
+mutant 6), the hit flag of the response fields stuck at 0 (seed 2, mutant 19)
+and the hit flag of stage 7 stuck at 1 (seed 4, mutant 91). The other counts
+are those of release 1.3. The sign-off command notes that a release binds only the counts
+of the design's own bench, which are those of release 1.3, so the bank's draw at
+seed 1 stays one short of the bar there.
 
 These survivors of the draws change nothing that any port of the level shows,
 in any cycle, in a simulation without delays:
@@ -822,7 +965,7 @@ in any cycle, in a simulation without delays:
        goes to the free slot at its write pointer, which the next stored sync
        writes again before any read reaches it.
 
-The bench can't catch the following survivors, although a port shows each of
+Neither bench can catch the following survivors, although a port shows each of
 them in some cycle:
 
 .. list-table::
@@ -830,11 +973,6 @@ them in some cycle:
 
    * - Mutant (draws)
      - Where it shows, and why no test can expect it
-   * - hit flag of the result stuck at 0 or at 1, kind bit 2 kept in cycles
-       without a result (bank 2, 4 and 1)
-     - only at the bank's ``rsp_data``. The top reads neither flag of bits 90:89
-       nor the kind of a cycle without a result, and the bench drives the bank
-       only through the top.
    * - acknowledgment test of the copy-back crossing inverted, second stage of
        its request synchronizer inverted, its settle count shortened (bank 1, 2
        and 4)

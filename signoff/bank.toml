@@ -104,3 +104,9 @@ reason = "held while the request toggle crosses, and captured only when the sync
 scheme = "static"
 from = ["bank_id"]
 reason = "tied off beside each partition copy, so it never changes"
+
+# Bank alone, for every field of its response port
+[[extra_bench]]
+top = "bank_tb"
+files = ["models/fakeregfile_128x64.v", "tb/bank_ref.sv", "tb/bank_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=errors +seed=2"]
