@@ -8,19 +8,19 @@ bank,bench_invals_per_cycle,1
 bank,bench_latency_far_cycles,11
 bank,bench_latency_near_cycles,11
 bank,bench_targets_per_invalidation,9.14
-bank,cell_area_um2,1880.06
+bank,cell_area_um2,1913.79
 bank,core_area_um2,4546.77
 bank,die_area_um2,7445.69
-bank,excepted_endpoints,168
+bank,excepted_endpoints,180
 bank,exceptions,8
-bank,hold_slack_ns,0.009373
+bank,hold_slack_ns,0.00978
 bank,max_delays_ns,10.909
 bank,period_ns,0.909
-bank,power_mw,23.8458
-bank,setup_slack_ns,0.033077
-bank,synth_cells,10646
-bank,timed_endpoints,11708
-bank,wire_length_um,95511.5
+bank,power_mw,23.8759
+bank,setup_slack_ns,0.025075
+bank,synth_cells,10879
+bank,timed_endpoints,11780
+bank,wire_length_um,97214.2
 bank-eco,bench_asid_invals_per_cycle,0.94
 bank-eco,bench_evict_fills_per_cycle,1.901
 bank-eco,bench_fill_ack_cycles,12
@@ -52,20 +52,20 @@ hub,bench_invals_per_cycle,1
 hub,bench_latency_far_cycles,11
 hub,bench_latency_near_cycles,11
 hub,bench_targets_per_invalidation,9.14
-hub,cell_area_um2,8324.9
+hub,cell_area_um2,8380.41
 hub,core_area_um2,88957.8
 hub,die_area_um2,90310
 hub,excepted_endpoints,4470
 hub,exceptions,12
-hub,hold_slack_ns,0.009703
+hub,hold_slack_ns,0.009529
 hub,latency_spread_cycles,0
 hub,max_delays_ns,18.909
 hub,period_ns,0.909
-hub,power_mw,201.601
+hub,power_mw,201.664
 hub,setup_slack_ns,0
 hub,synth_cells,39341
 hub,timed_endpoints,57578
-hub,wire_length_um,664153
+hub,wire_length_um,675939
 hub-eco,bench_asid_invals_per_cycle,0.94
 hub-eco,bench_evict_fills_per_cycle,1.901
 hub-eco,bench_fill_ack_cycles,12
