@@ -79,10 +79,11 @@ budget at SS, and a minimum at or above it at FF.
 .. begin generated segment table
 
 The tables below are written by ``make segment-table`` from flat timing of
-layout hub-route-16, carried forward, with the ECO bank of run eco-1, as run
-release-1.2 judged them (commit 02541a6), with the top's SPEF of 20:44:13
-Monday December 21, 2026 and the bank's of 20:33:52 Monday December 21, 2026. Paths through the register files rest on their
-typical-only timing view, so their figures are estimates.
+layouts fold-1d (bank) and hub-route-17a (top), as run release-1.3 judged them
+(commit ef319d2), with the top's SPEF of 00:58:00 Tuesday December 22, 2026
+and the bank's of 00:48:21 Tuesday December 22, 2026. Paths through the
+register files rest on their typical-only timing view, so their figures are
+estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -93,45 +94,45 @@ typical-only timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 522.0
-     - 568.6
-     - 393.8
-     - 459.8
+     - 464.3
+     - 569.7
+     - 397.5
+     - 432.5
    * - 1
-     - 366.5
-     - 585.1
-     - 365.6
-     - 366.7
+     - 389.1
+     - 534.9
+     - 393.2
+     - 324.0
    * - 2
-     - 309.2
-     - 593.8
-     - 414.5
-     - 253.3
+     - 325.3
+     - 587.5
+     - 412.0
+     - 233.9
    * - 3
-     - 244.3
-     - 578.9
-     - 405.3
-     - 147.6
+     - 212.7
+     - 581.8
+     - 427.8
+     - 170.1
    * - 4
-     - 538.9
-     - 590.3
-     - 431.1
-     - 455.3
+     - 466.6
+     - 577.5
+     - 405.1
+     - 495.3
    * - 5
-     - 338.5
-     - 562.6
-     - 385.4
-     - 191.1
+     - 376.9
+     - 516.1
+     - 375.4
+     - 269.0
    * - 6
-     - 303.2
-     - 623.8
-     - 406.9
-     - 191.3
+     - 300.8
+     - 631.1
+     - 417.2
+     - 180.6
    * - 7
-     - 245.1
-     - 575.9
-     - 395.1
-     - 168.0
+     - 216.9
+     - 593.2
+     - 425.1
+     - 155.1
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -142,45 +143,45 @@ typical-only timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 35.0
-     - 21.0
-     - 23.8
-     - 41.8
-   * - 1
-     - 85.0
      - 17.8
-     - 28.7
-     - 70.4
+     - 33.8
+     - 20.6
+     - 41.9
+   * - 1
+     - 61.9
+     - 39.4
+     - 11.5
+     - 81.9
    * - 2
-     - 135.3
-     - 15.6
-     - 38.9
-     - 21.5
+     - 119.3
+     - 17.8
+     - 45.8
+     - 10.6
    * - 3
-     - 145.0
-     - 20.8
-     - 47.3
-     - 19.2
+     - 144.3
+     - 30.8
+     - 57.0
+     - 14.0
    * - 4
-     - 33.1
-     - 21.8
-     - 24.6
-     - 36.4
+     - 18.9
+     - 33.9
+     - 18.6
+     - 39.7
    * - 5
-     - 89.4
-     - 18.8
-     - 36.7
-     - 52.7
+     - 48.0
+     - 39.0
+     - 9.7
+     - 63.7
    * - 6
-     - 152.3
-     - 15.5
-     - 38.3
-     - 13.9
+     - 119.8
+     - 16.9
+     - 39.5
+     - 9.6
    * - 7
-     - 177.8
-     - 20.4
-     - 43.9
-     - 15.1
+     - 158.4
+     - 34.2
+     - 57.7
+     - 11.0
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -193,123 +194,123 @@ typical-only timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 208.9
+     - 186.0
      - 700.0
-     - 1
+     - 4
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 16.1
+     - 34.9
      - 0.0
-     - 7
+     - 6
      - kept
    * - ``req_data``
      - max, SS
-     - 142.6
+     - 177.2
      - 700.0
      - 5
      - kept
    * - ``req_data``
      - min, FF
-     - 9.9
+     - 9.4
+     - 0.0
+     - 6
+     - kept
+   * - ``req_valid``
+     - max, SS
+     - 172.0
+     - 700.0
+     - 1
+     - kept
+   * - ``req_valid``
+     - min, FF
+     - 20.2
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_in_data``
+     - max, SS
+     - 1074.0
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_data``
+     - min, FF
+     - 90.2
+     - 0.0
+     - 0
+     - kept
+   * - ``ring_in_valid``
+     - max, SS
+     - 485.5
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_valid``
+     - min, FF
+     - 82.0
+     - 0.0
+     - 0
+     - kept
+   * - ``ring_out_data``
+     - max, SS
+     - 4622.8
+     - 5500.0
+     - 7
+     - kept
+   * - ``ring_out_data``
+     - min, FF
+     - 85.5
      - 0.0
      - 2
      - kept
-   * - ``req_valid``
-     - max, SS
-     - 134.0
-     - 700.0
-     - 0
-     - kept
-   * - ``req_valid``
-     - min, FF
-     - 26.8
-     - 0.0
-     - 6
-     - kept
-   * - ``ring_in_data``
-     - max, SS
-     - 902.3
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_data``
-     - min, FF
-     - 75.0
-     - 0.0
-     - 0
-     - kept
-   * - ``ring_in_valid``
-     - max, SS
-     - 428.7
-     - 4000.0
-     - 4
-     - kept
-   * - ``ring_in_valid``
-     - min, FF
-     - 72.6
-     - 0.0
-     - 0
-     - kept
-   * - ``ring_out_data``
-     - max, SS
-     - 4823.1
-     - 5500.0
-     - 7
-     - kept
-   * - ``ring_out_data``
-     - min, FF
-     - 64.8
-     - 0.0
-     - 6
-     - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4674.5
+     - 4381.8
      - 5500.0
      - 7
      - kept
    * - ``ring_out_valid``
      - min, FF
-     - 65.2
+     - 85.1
      - 0.0
      - 6
      - kept
    * - ``ring_rst_n``
      - max, SS
-     - 455.8
+     - 675.7
      - 4000.0
      - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 86.2
+     - 140.9
      - 0.0
      - 4
      - kept
    * - ``rsp_data``
      - max, SS
-     - 345.7
+     - 332.1
      - 700.0
-     - 1
+     - 5
      - kept
    * - ``rsp_data``
      - min, FF
-     - 32.7
+     - 12.4
      - 0.0
-     - 0
+     - 5
      - kept
    * - ``rsp_valid``
      - max, SS
-     - 189.2
+     - 160.6
      - 700.0
-     - 7
+     - 3
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 57.5
+     - 18.2
      - 0.0
-     - 0
+     - 5
      - kept
 
 Every segment meets setup and hold in this run. Every bank port keeps its

@@ -61,3 +61,4 @@ hub-route-17n,2026-12-21,hub,clock tree (stopped),,,,,,90310,21eebc3,"as 17j wit
 hub-route-17o,2026-12-21,hub,global route,,,,1,,90310,21eebc3,"as 17a with the stations of columns 1 and 3 in the second band of rows, so that column 1's buses pass column 0's stations in free rows"
 hub-route-17p,2026-12-21,hub,global route,,,,2,,90310,21eebc3,"17o with 17j's lift"
 hub-route-17q,2026-12-21,hub,global route,,,,4,,90310,21eebc3,"17o with 17i's lift"
+release-1.3,2026-12-22,both,make signoff --release,0.0,0.0,0.0095,1,0,90310,ef319d2,"make signoff from a fresh clone with an empty build folder: both levels laid out from the RTL with INJECT_BIT (layouts fold-1d and hub-route-17a, equal byte for byte), signoff run --release: SIGNOFF PASS on bank and hub, flat timing, hold buffers (3.2% and 4.4%), scan shift and netlist checks pass; 2,617 s, then make handoff"
