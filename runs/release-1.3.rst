@@ -164,6 +164,26 @@ them hold buffers of its ECO round, and its tree is on SLVT buffers as in
 release 1.1 (run fold-1). The top's global route leaves 1 M2 edge over,
 which the detailed router clears (run hub-route-17); that item stays open.
 
+Overflow
+--------
+
+The top's global route of the release leaves 1 M2 edge over, at the first
+registers of the column 0 north station::
+
+    route-hub: global route overflow 1
+
+Run hub-route-17 traced it to the station rows' scan flops, which hold most
+of the M2 tracks of their gcells in a spine whose M2 is used to capacity over
+columns 0 and 1. The maps below show the M2 use of each gcell there, blockages
+included, in the release's layout (hub-route-17a, before) and in the only
+routed attempt that reached zero (hub-route-17i, after), whose change did not
+hold in a second layout and was not kept. The detailed router clears the edge
+with no violation, and the item stays in ``signoff/pending``.
+
+.. image:: hub-route-17_m2_before.png
+
+.. image:: hub-route-17_m2_after.png
+
 What was not run
 ----------------
 
