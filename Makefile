@@ -4,16 +4,18 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 .DEFAULT_GOAL := help
 
+include flow/grade.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include tools/equiv.mk
 include model/model.mk
 include scripts/measure.mk
+include scripts/classes.mk
 include tools/sim.mk
 include tb/netlist.mk
 include eco/eco.mk
 
-SIGNOFF_OUT   ?= build/signoff
+SIGNOFF_OUT   ?= $(GRADE_BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: help designs bench ci signoff
@@ -27,19 +29,22 @@ help:
 	@echo "make scan-shift   shift every scan chain of the final netlists"
 	@echo "make netlist-x    look for unknown outputs after reset in the final netlists"
 	@echo "make signoff      rebuild both levels from the RTL to GDS and sign them off"
+	@echo "                  (GRADE=1200 for the 1.2 GHz grade, in build/grade-1200)"
 	@echo "make functional-eco ECO_PATCH=FILE  lay an RTL patch out on the routed bank (see doc/flow.rst)"
 	@echo "make measure-hub  flat timing and the targets that sign-off does not measure"
-	@echo "make handoff      write the hand-off views of both levels into build/handoff"
+	@echo "make handoff      write the hand-off views of both levels into build/handoff (or the grade's folder)"
 
 # Design descriptions for sign-off
-designs: designs/bank.json designs/hub.json
+DESIGNS = designs/bank.json designs/hub.json designs/bank-1200.json designs/hub-1200.json
 
-designs/bank.json designs/hub.json: scripts/make_designs.tcl tests/cases/runs.txt $(wildcard rtl/*/*.v)
+designs: $(DESIGNS)
+
+$(DESIGNS): scripts/make_designs.tcl tests/cases/runs.txt $(wildcard rtl/*/*.v)
 	tclsh scripts/make_designs.tcl
 
 # Testbench on the RTL
 bench:
-	sh tb/run_bench.sh
+	BENCH_BUILD=$(GRADE_BUILD)/bench BENCH_PERIOD_NS=$(CORE_PERIOD_NS) sh tb/run_bench.sh
 
 # Every step of CI, with one verdict line each
 ci:
@@ -55,7 +60,7 @@ signoff: designs
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
 	done; \
 	for level in bank hub; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) \
+	  signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT)-$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)-$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)-$$level.log || failed=1; \

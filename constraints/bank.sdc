@@ -11,12 +11,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set timing_mode flow
 }
 
+# Read the speed grade
+# The build's grade sets the core period and bus budget in every mode, so that
+# the layout is sized for the period that sign-off judges.
+foreach grade_variable {CORE_PERIOD_PS BANK_BUS_PS} {
+  if {![info exists ::env($grade_variable)]} {
+    error "bank.sdc: $grade_variable is not set; the speed grade sets it"
+  }
+}
+
 # Clocks
 if {$timing_mode eq "shift"} {
   set core_period 10000
   set ring_period 10000
 } else {
-  set core_period 909
+  set core_period $::env(CORE_PERIOD_PS)
   set ring_period 8000
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -71,9 +80,9 @@ if {$timing_mode eq "shift"} {
   set test_in 4000
   set test_out 4000
 } else {
-  set bus_in 700
-  set bus_out 700
-  set reset_in 700
+  set bus_in $::env(BANK_BUS_PS)
+  set bus_out $::env(BANK_BUS_PS)
+  set reset_in $::env(BANK_BUS_PS)
   set strap_in 200
   set ring_in 4000
   # The last bank drives the top's ring output port, whose own budget is

@@ -11,12 +11,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set timing_mode flow
 }
 
+# Read the speed grade
+# The build's grade sets the core period in every mode, so that
+# the layout is sized for the period that sign-off judges.
+foreach grade_variable {CORE_PERIOD_PS} {
+  if {![info exists ::env($grade_variable)]} {
+    error "hub.sdc: $grade_variable is not set; the speed grade sets it"
+  }
+}
+
 # Clocks
 if {$timing_mode eq "shift"} {
   set core_period 10000
   set ring_period 10000
 } else {
-  set core_period 909
+  set core_period $::env(CORE_PERIOD_PS)
   set ring_period 8000
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -193,13 +193,113 @@ Clock crossings
 ---------------
 
 ``core_clk`` and ``ring_clk`` are asynchronous. Every path between them ends
-in a synchronizer and is bounded by one core period (909 ps, or 10 ns in
-shift) with ``set_max_delay -ignore_clock_latency``, and its hold check is
-dropped. The ``bank_id`` strap is timed on the core clock, and the ring node
-reads it across this bound, which is why its outside delay is kept short.
+in a synchronizer and is bounded by one core period (909 ps at 1.1 GHz, or
+10 ns in shift) with ``set_max_delay -ignore_clock_latency``, and its hold
+check is dropped. The ``bank_id`` strap is timed on the ring clock with a
+short outside delay, since the ring node reads it, and its readers in the
+core domain are held by this bound.
 
 Derates
 -------
 
 Cells and wires are derated by 5%, early and late. The register-file macros
 have only a typical view, so their cell delays are derated by 10%.
+
+Core clock at the bank, 1.2 GHz grade
+-------------------------------------
+
+A second speed grade runs the core clock at 1.2 GHz (833 ps), which leaves
+806 ps after the setup uncertainty. You select it with ``GRADE=1200``, and its
+levels are bank-1200 and hub-1200. The RTL, the cycle counts, the floorplan,
+the outlines and the pins are those of the 1.1 GHz grade, and so are the
+uncertainties and the derates. The cells and wires on each side of a bank port
+keep their delays, and only the split of the shorter cycle is derived again.
+
+The split starts from what release 1.3 measured at 1.1 GHz. Flat timing finds
+at most 186.0 ps outside the bank on the request entry (``core_rst_n`` of
+bank 4, and 177.2 ps on ``req_data``) and 332.1 ps on the response bus
+(``rsp_data`` of bank 5), as the bus plan shows. The worst port path inside
+the bank, +25.1 ps against its 182 ps, is a request bit through the port
+buffer and a hold cell, so the inside uses about 157 ps. The 700 ps of the
+1.1 GHz grade would leave only 833 - 700 - 27 = 106 ps inside, about 51 ps
+short.
+
+.. list-table:: Request and response bus budget at 1.2 GHz (ps)
+   :header-rows: 1
+
+   * - Item
+     - Request (edge 3 to 4)
+     - Response (edge 8 to 9)
+   * - Station or bank register clock to output
+     - 60 (outside)
+     - 60 (inside)
+   * - Repeated M6 wire, up to 200 um, with its driver
+     - 100 (outside)
+     - 100 (outside)
+   * - Port buffer and wire inside the bank
+     - 40 (inside)
+     - 40 (inside)
+   * - Setup of the capturing register
+     - 25 (inside)
+     - 25 (outside)
+   * - Flat clock skew between station and bank
+     - 100 (outside)
+     - 100 (outside)
+   * - Derates of 5% on the above
+     - 15
+     - 15
+   * - Outside share measured at 1.1 GHz, worst bank
+     - 186.0
+     - 332.1
+   * - Inside used at 1.1 GHz, worst port path
+     - about 157
+     - at most 157
+   * - Delay given to the outside (SDC)
+     - 620
+     - 620
+   * - Left to the inside (833 - 620 - 27)
+     - 186
+     - 186
+
+The inside needs its 157 ps and at least the 25 ps of margin that it kept at
+1.1 GHz, so the outside can have at most 806 - 157 - 25 = 624 ps. It gets
+620 ps. The inside then keeps about 29 ps over its worst port path
+(186 - 157), and the outside keeps about 288 ps over the response bus's
+measured share (620 - 332.1) and 434 ps over the request entry's
+(620 - 186.0). The hub must not spend more than 620 ps from its station to the
+bank's pin.
+
+.. list-table:: Bank ports on the core clock at 1.2 GHz
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside, max (ps)
+     - Outside, min (ps)
+   * - ``req_valid``, ``req_data``
+     - in
+     - 620
+     - 0
+   * - ``core_rst_n``
+     - in
+     - 620
+     - 0
+   * - ``rsp_valid``, ``rsp_data``
+     - out
+     - 620
+     - 0
+
+``core_rst_n`` comes through the request station and is registered at the port
+like the request bus, so it takes the request entry's budget. ``GRADE=1200``
+sets the core period (``CORE_PERIOD_PS``, 833) and this budget
+(``BANK_BUS_PS``, 620) for synthesis, the layout flow, the timing views and
+sign-off alike, and ``constraints/bank.sdc`` reads both in every mode, the
+flow's included. Scan shift keeps its own 10 ns.
+
+Every other budget is the same in both grades: the ``bank_id`` strap at
+200 ps, the test ports at 410 ps, the ring ports at 4000 ps in and 5500 ps
+out, the hub's mesh ports at 410 ps, and 4 ns at 10 ns in scan shift. Every
+minimum stays at 0. The mesh ports' 410 ps is now 49% of the cycle instead of
+45%, which leaves 396 ps inside the hub (833 - 410 - 27). The crossings
+between ``core_clk`` and ``ring_clk``, like the hub's core reset, are bounded
+by one core period of the grade, 833 ps.

@@ -322,3 +322,17 @@ Bank 7's ring output drives the top's ``ring_out`` port without a register,
 so its outside share is the top's own 4 ns port budget plus the wire across
 the top. The bank's ring outputs therefore have a budget of 5.5 ns in every
 copy, where its ring inputs have 4 ns (see the budgets document).
+
+Segments at the 1.2 GHz grade
+-----------------------------
+
+The 1.2 GHz grade has the same stations, layers and feedthroughs, and the
+bank's request and response entry gives 620 ps to the outside (see the
+budgets document). You rebuild its tables with ``make flat-timing GRADE=1200``
+and then ``make segment-table GRADE=1200``.
+
+.. begin generated segment table-1200
+
+No flat timing of the grade has been written here yet.
+
+.. end generated segment table-1200

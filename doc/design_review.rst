@@ -369,3 +369,87 @@ ECO's scripts, its sign-off configurations and their ``[frozen]`` tables stay as
 the block's ECO stage (``make functional-eco``), which works on the current
 release's routed bank. Release 1.3 changes no part of the architecture, so it
 had no review round of its own.
+
+
+Review of the 1.2 GHz grade plan
+--------------------------------
+
+The 1.2 GHz grade runs the same RTL, floorplan and pins as the released block
+with a core period of 833 ps (see the budgets document, section Core clock at
+the bank, 1.2 GHz grade). Its plan was reviewed before the grade's work in the
+same way, from the requirements, the released documents and the plan, with
+cases worked at the shorter period. That gave the cases G1 to G5. The runs
+named in the last column are runs of the grade's layout flow, measurements and
+sign-off at the levels bank-1200 and hub-1200.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The period is a variable of the sign-off modes and never reaches the
+       layout. The constraints set a core period of 909 ps and a bank bus
+       budget of 700 ps in every mode but shift, the layout flow reads them
+       without a mode, and the design descriptions carry 0.909. Placement, the
+       clock tree and repair then size the bank for 909 ps while sign-off
+       judges 833 ps, and the bank's write data goes from +32.5 to -43.5 ps.
+     - high
+     - One make variable, ``GRADE``, sets the period and the bank's budget for
+       synthesis, the layout flow, the timing views, the design descriptions
+       and the sign-off modes. The constraints read both in every mode.
+     - the grade's flow log and the SDC that the flow writes, both at 833 ps
+       (run speed-1); the grade's sign-off
+   * - G2
+     - The compare stage after the register file read was not computed again.
+       The register file's 218 ps clock to output with its 10% derate, 50 ps
+       of setup and 27 ps of uncertainty take a fixed 317 ps of the cycle. At
+       833 ps the stage's logic has 516 ps instead of 592 ps, so any path
+       of the stage with less than 76 ps of slack at 909 ps must get faster
+       logic, and a Vt swap can't shorten the fixed part.
+     - high
+     - The release's measured slack on the paths from the read to stage 6
+       decides at the grade's first placement whether the stage must change
+       inside.
+     - the grade's first placement, its path report by class (run speed-1)
+   * - G3
+     - A port path was counted as internal, and the reset kept its 700 ps
+       budget. The bank's worst path at 1.1 GHz, +25.1 ps, is a request bit
+       through the port buffer and a hold cell. ``core_rst_n`` shares the
+       request entry, and at 700 ps outside it would get 106 ps inside against
+       the 157 ps that it uses.
+     - high
+     - The whole entry (``req_*``, ``core_rst_n``, ``rsp_*``) is derived
+       again, to 620 ps outside and 186 ps inside.
+     - the port budgets of the bank-1200 sign-off; the 1.2 GHz budget table
+       of the budgets document
+   * - G4
+     - The hold buffers have little room under their 5% cap once the cones
+       into the register files get faster. The top has 2,195 of 49,711 placed
+       cells (4.42%), and SLVT on the write-data cone also shortens the short
+       paths into pins that need 108 ps of hold.
+     - medium
+     - SLVT only past the point where the short paths branch off, a budget of
+       hold cells for each level, and hold split by stage and endpoint on the
+       grade's first layout.
+     - ``make hold-split`` on the grade's first layout; the hold-buffer
+       measurement of each grade
+   * - G5
+     - The top's drop was estimated too low. Its worst node is the clock root
+       on the ungated SLVT tree, whose 1.7711% grows with the clock rate to
+       1.7711% x 1.091 = 1.93% of the top's 2.0% share.
+     - medium
+     - The plan takes 1.93%. If the drop passes the share, the grid near the
+       clock root is strengthened first.
+     - the drop check of hub-1200
+
+The review found that the rest of the plan holds at 833 ps. The worst bus
+segment keeps about +79 ps, and the top's own register and port paths keep
+about +4.5 ps. The bank's split of 620 ps outside and 186 ps inside fits both
+sides, and the mesh ports keep 396 ps inside the hub. The borrow of the lockup
+latches, the clock insertion and skew, and the SLVT share stay within their
+limits.

@@ -2,7 +2,7 @@
 
 ECO_PATCH       ?=
 ECO_BENCH_PATCH ?=
-ECO_BUILD       ?= build/eco
+ECO_BUILD       ?= $(GRADE_BUILD)/eco
 ECO_SRC          = $(ECO_BUILD)/src
 ECO_PATCHES      = $(ECO_PATCH) $(ECO_BENCH_PATCH)
 ECO_COPIED       = $(sort $(shell find rtl tb tests models -type f))
@@ -34,7 +34,7 @@ eco-patches:
 # file. A patch that the sources already hold fails as well.
 eco-src: eco-patches
 	@$(STAGE) $(ECO_BUILD)/src.hash $(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-src
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-eco-src
 
 do-eco-src:
 	rm -rf $(ECO_SRC)
@@ -55,7 +55,7 @@ eco-designs: eco-src
 
 # Synthesis of the patched bank, with the flow's own settings
 eco-synth-bank: eco-src
-	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) synth-bank BANK_BUILD=$(ECO_BANK) \
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) synth-bank BANK_BUILD=$(ECO_BANK) \
 	  BANK_RTL="$$(ls $(ECO_SRC)/rtl/bank/*.v | sort | tr '\n' ' ') $$(ls $(ECO_SRC)/rtl/common/*.v | sort | tr '\n' ' ')"
 
 # Start database, its chains and netlist
@@ -73,7 +73,7 @@ ECO_DIFF_LIBS = $(SLOW_LIBS) $(SYNTH_MACRO_LIBS)
 
 eco-diff-bank: eco-synth-bank $(ECO_START_TARGET)
 	@$(STAGE) $(ECO_BANK)/diff.hash $(ECO_START_NETLIST) $(ECO_BANK)/synth/synth.v eco/netlist_diff.py \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-diff-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-eco-diff-bank
 
 do-eco-diff-bank:
 	python3 eco/netlist_diff.py --old $(ECO_START_NETLIST) --new $(ECO_BANK)/synth/synth.v \
@@ -146,7 +146,7 @@ ECO_RELINK_LEFS = $(ASAP7_TECH_LEF) $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc
 eco-hub-forward: eco-bank-views final-hub
 	@$(STAGE) $(ECO_HUB)/forward.hash $(addprefix $(HUB_FINAL)/hub.,odb def v sdc spef) \
 	  $(ECO_BANK)/final/bank.gds $(ECO_BANK)/views/bank.lef flow/hub/config.mk eco/eco.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-hub-forward
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-eco-hub-forward
 
 do-eco-hub-forward:
 	rm -rf $(ECO_HUB)
@@ -169,16 +169,16 @@ do-eco-hub-forward:
 .PHONY: eco-handoff
 
 eco-handoff: eco-hub-forward
-	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-handoff BANK_BUILD=$(ECO_BANK) HUB_BUILD=$(ECO_HUB) \
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-handoff BANK_BUILD=$(ECO_BANK) HUB_BUILD=$(ECO_HUB) \
 	  HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 # Measurements of the ECO levels, from their sign-off outputs
 # The top's own layout is the start's, so only the bank's files change.
 ECO_MEASURE = BANK_BUILD=$(ECO_BANK) FLAT_BANK_OUT=$(SIGNOFF_OUT)/bank-eco FLAT_HUB_OUT=$(SIGNOFF_OUT)/hub-eco \
-  MEASURE_OUT=build/measure-eco
+  MEASURE_OUT=$(GRADE_BUILD)/measure-eco
 ECO_NETLISTS = BANK_FINAL_NETLIST=$(ECO_BANK)/final/bank.v BANK_EXPORT_NETLIST=$(SIGNOFF_OUT)/bank-eco/layout/final.v \
   BANK_CHAIN_FILE=$(ECO_BANK)/scan_chains.txt HUB_CHAIN_FILE=$(ECO_HUB)/scan_chains.txt REGFILE_MODEL=$(ECO_SRC)/models/fakeregfile_128x64.v \
-  NETLIST_SIM_BUILD=build/netlist-sim-eco
+  NETLIST_SIM_BUILD=$(GRADE_BUILD)/netlist-sim-eco
 
 .PHONY: eco-measure eco-segment-table eco-scan-shift eco-netlist-x picture-bank-eco
 

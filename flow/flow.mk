@@ -7,6 +7,9 @@ FLOW_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 ifndef run_synthesis
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
+ifndef GRADE_SETTINGS
+include $(PROJECT_ROOT)/flow/grade.mk
+endif
 
 # Kit
 ASAP7_DIR      = $(FLOW_HOME)/platforms/asap7
@@ -24,8 +27,8 @@ BANK_RTL  ?= $(sort $(wildcard rtl/bank/*.v rtl/bank/*.sv)) $(COMMON_RTL)
 HUB_RTL   ?= $(sort $(wildcard rtl/hub/*.v rtl/hub/*.sv)) $(sort $(wildcard rtl/bank/*.v rtl/bank/*.sv)) $(COMMON_RTL)
 
 # Build folders
-BANK_BUILD ?= build/bank
-HUB_BUILD  ?= build/hub
+BANK_BUILD ?= $(GRADE_BUILD)/bank
+HUB_BUILD  ?= $(GRADE_BUILD)/hub
 STAGE       = flow/stage.sh
 
 # Run the stock flow on one level
@@ -57,7 +60,7 @@ endef
 synth-bank:
 	@test -n "$(filter %/bank.v %/bank.sv,$(BANK_RTL))" || (echo "synth-bank: no bank.v among the sources"; exit 1)
 	@$(STAGE) $(BANK_BUILD)/synth.hash $(BANK_RTL) constraints/bank.sdc tools/synth.tcl tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-synth-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-synth-bank
 
 do-synth-bank:
 	$(call run_synthesis,bank,$(BANK_BUILD)/synth,$(BANK_RTL),,constraints/bank.sdc)
@@ -65,7 +68,7 @@ do-synth-bank:
 synth-hub:
 	@test -n "$(filter %/hub.v %/hub.sv,$(HUB_RTL))" || (echo "synth-hub: no hub.v among the sources"; exit 1)
 	@$(STAGE) $(HUB_BUILD)/synth.hash $(HUB_RTL) constraints/hub.sdc tools/synth.tcl tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-synth-hub
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-synth-hub
 
 do-synth-hub:
 	$(call run_synthesis,hub,$(HUB_BUILD)/synth,$(HUB_RTL),bank,constraints/hub.sdc)
@@ -77,7 +80,7 @@ BANK_FLOORPLAN_INPUTS = flow/flow.mk constraints/bank.sdc flow/bank/config.mk fl
 
 floorplan-bank: synth-bank
 	@$(STAGE) $(BANK_BUILD)/floorplan.hash $(BANK_BUILD)/synth/synth.v $(BANK_FLOORPLAN_INPUTS) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-floorplan-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-floorplan-bank
 
 do-floorplan-bank:
 	rm -rf $(BANK_BUILD)/orfs
@@ -91,7 +94,7 @@ do-floorplan-bank:
 place-bank: floorplan-bank
 	@$(STAGE) $(BANK_BUILD)/place.hash $(BANK_BUILD)/floorplan.odb flow/bank/config.mk \
 	  flow/scripts/scan_stitch.tcl tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-place-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-place-bank
 
 do-place-bank:
 	$(call run_orfs,bank,$(BANK_BUILD),do-place)
@@ -153,7 +156,7 @@ check-outline-hub: abstract-bank synth-hub
 abstract-bank: place-bank
 	@$(STAGE) $(BANK_BUILD)/abstract.hash $(BANK_BUILD)/place.odb constraints/bank.sdc \
 	  flow/scripts/bank_abstract.tcl tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-abstract-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-abstract-bank
 
 do-abstract-bank:
 	LEVEL_VIEWS=1 SIGNOFF_MODE=flow REPORT_DB=$(BANK_BUILD)/place.odb REPORT_SDC=constraints/bank.sdc \
@@ -188,7 +191,7 @@ BANK_CTS_INPUTS = constraints/bank.sdc flow/bank/config.mk flow/scripts/bank_cts
 
 cts-bank: place-bank
 	@$(STAGE) $(BANK_BUILD)/cts.hash $(BANK_BUILD)/place.odb $(BANK_CTS_INPUTS) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-cts-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-cts-bank
 
 do-cts-bank:
 	cp $(BANK_BUILD)/place.odb $(BANK_RESULTS)/3_place.odb
@@ -207,7 +210,7 @@ BANK_OVERFLOW_LIMIT ?= 0
 
 route-bank: cts-bank
 	@$(STAGE) $(BANK_BUILD)/route.hash $(BANK_BUILD)/cts.odb $(BANK_ROUTE_INPUTS) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-route-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-route-bank
 
 do-route-bank:
 	cp $(BANK_BUILD)/cts.odb $(BANK_RESULTS)/4_cts.odb
@@ -229,7 +232,7 @@ do-route-bank:
 eco-bank: route-bank
 	@$(STAGE) $(BANK_BUILD)/eco.hash $(BANK_BUILD)/route.odb $(BANK_BUILD)/route.sdc \
 	  flow/scripts/eco.tcl flow/bank/config.mk tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-eco-bank
 
 do-eco-bank:
 	$(call run_orfs,bank,$(BANK_BUILD),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl \
@@ -242,7 +245,7 @@ do-eco-bank:
 final-bank: eco-bank
 	@$(STAGE) $(BANK_BUILD)/final.hash $(BANK_BUILD)/eco.odb $(BANK_BUILD)/route.sdc \
 	  constraints/bank.sdc flow/bank/config.mk flow/scripts/report_timing.tcl tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-final-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-final-bank
 
 do-final-bank:
 	cp $(BANK_BUILD)/eco.odb $(BANK_RESULTS)/5_2_route.odb
@@ -260,7 +263,7 @@ do-final-bank:
 views-bank: final-bank
 	@$(STAGE) $(BANK_BUILD)/views.hash $(BANK_FINAL)/bank.odb $(BANK_FINAL)/bank.spef \
 	  constraints/bank.sdc flow/scripts/bank_views.tcl tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-views-bank
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-views-bank
 
 do-views-bank:
 	mkdir -p $(BANK_BUILD)/views
@@ -281,12 +284,12 @@ endef
 # Picture of the routed bank
 picture-bank: final-bank
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BANK_FINAL)/bank.def PICTURE_PNG=runs/bank_layout.png PICTURE_WIDTH=240 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BANK_FINAL)/bank.def PICTURE_PNG=runs/bank_layout$(GRADE_SUFFIX).png PICTURE_WIDTH=240 \
 	  PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef" \
 	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 || \
 	  (tail -20 $(BANK_BUILD)/picture.log; exit 1)
-	ls -l runs/bank_layout.png
+	ls -l runs/bank_layout$(GRADE_SUFFIX).png
 
 # Hub floorplan, banks, taps and grid
 # The hub reads the routed bank's abstract and timing views at every stage.
@@ -303,7 +306,7 @@ HUB_FLOORPLAN_INPUTS = flow/flow.mk constraints/hub.sdc flow/hub/config.mk flow/
 floorplan-hub: synth-hub views-bank
 	@$(STAGE) $(HUB_BUILD)/floorplan.hash $(HUB_BUILD)/synth/synth.v $(BANK_VIEWS)/bank.lef \
 	  $(BANK_VIEWS)/bank_slow.lib $(BANK_VIEWS)/bank_fast.lib $(HUB_FLOORPLAN_INPUTS) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-floorplan-hub
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-floorplan-hub
 
 do-floorplan-hub:
 	rm -rf $(HUB_BUILD)/orfs
@@ -336,7 +339,7 @@ place-hub: floorplan-hub
 	@$(STAGE) $(HUB_BUILD)/place.hash $(HUB_BUILD)/floorplan.odb $(BANK_CHAINS) flow/hub/config.mk \
 	  flow/scripts/hub_stations.tcl flow/scripts/hub_detail_place_pre.tcl flow/scripts/scan_stitch.tcl \
 	  tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-place-hub
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-place-hub
 
 do-place-hub:
 	$(call run_orfs,hub,$(HUB_BUILD),do-place $(HUB_VIEWS))
@@ -373,7 +376,7 @@ HUB_CTS_INPUTS = constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_cts_pre
 cts-hub: place-hub
 	@$(STAGE) $(HUB_BUILD)/cts.hash $(HUB_BUILD)/place.odb $(BANK_VIEWS)/bank_slow.lib \
 	  $(BANK_VIEWS)/bank_fast.lib $(HUB_CTS_INPUTS) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-cts-hub
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-cts-hub
 
 do-cts-hub:
 	cp $(HUB_BUILD)/place.odb $(HUB_RESULTS)/3_place.odb
@@ -398,7 +401,7 @@ HUB_OVERFLOW_LIMIT ?= 4
 
 route-hub: cts-hub
 	@$(STAGE) $(HUB_BUILD)/route.hash $(HUB_BUILD)/cts.odb $(HUB_ROUTE_INPUTS) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-route-hub
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-route-hub
 
 do-route-hub:
 	cp $(HUB_BUILD)/cts.odb $(HUB_RESULTS)/4_cts.odb
@@ -420,7 +423,7 @@ eco-hub: route-hub
 	@$(STAGE) $(HUB_BUILD)/eco.hash $(HUB_BUILD)/route.odb $(HUB_BUILD)/route.sdc \
 	  $(BANK_VIEWS)/bank_slow.lib $(BANK_VIEWS)/bank_fast.lib \
 	  flow/scripts/eco.tcl flow/hub/config.mk tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-eco-hub
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-eco-hub
 
 do-eco-hub:
 	$(call run_orfs,hub,$(HUB_BUILD),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl \
@@ -434,7 +437,7 @@ final-hub: eco-hub
 	@$(STAGE) $(HUB_BUILD)/final.hash $(HUB_BUILD)/eco.odb $(HUB_BUILD)/route.sdc $(BANK_GDS) \
 	  constraints/hub.sdc flow/hub/config.mk flow/scripts/hub_final_pre.tcl \
 	  flow/scripts/report_timing.tcl tools/tools.mk \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-final-hub
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-final-hub
 
 do-final-hub:
 	cp $(HUB_BUILD)/eco.odb $(HUB_RESULTS)/5_2_route.odb
@@ -449,9 +452,9 @@ do-final-hub:
 # Picture of the routed hub
 picture-hub: final-hub
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(HUB_FINAL)/hub.def PICTURE_PNG=runs/hub_layout.png PICTURE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(HUB_FINAL)/hub.def PICTURE_PNG=runs/hub_layout$(GRADE_SUFFIX).png PICTURE_WIDTH=480 \
 	  PICTURE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(BANK_VIEWS)/bank.lef" \
 	  $(PICTURE_TOOL) -exit flow/scripts/picture.tcl > $(HUB_BUILD)/picture.log 2>&1 || \
 	  (tail -20 $(HUB_BUILD)/picture.log; exit 1)
-	ls -l runs/hub_layout.png
+	ls -l runs/hub_layout$(GRADE_SUFFIX).png

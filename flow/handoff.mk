@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-HANDOFF_DIR  ?= build/handoff
+HANDOFF_DIR  ?= $(GRADE_BUILD)/handoff
 HANDOFF_BANK  = $(HANDOFF_DIR)/bank
 HANDOFF_HUB   = $(HANDOFF_DIR)/hub
 HANDOFF_LOGS  = $(HANDOFF_DIR)/logs
@@ -37,7 +37,7 @@ HANDOFF_HUB_CORNER_REACH   = 10.0
 # Hand-off from the routed layouts, which are rebuilt first where their
 # sources changed
 handoff: final-bank views-bank final-hub
-	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-handoff
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) do-handoff
 
 # Hand-off from the routed layouts as they stand
 do-handoff: handoff-bank handoff-hub
@@ -61,7 +61,7 @@ do-handoff: handoff-bank handoff-hub
 # $(1) stamp, $(2) outputs, $(3) inputs, $(4) target that writes the outputs
 define handoff_stage
 	@for output in $(2); do [ -s $$output ] || rm -f $(1); done
-	@$(STAGE) $(1) $(3) -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(4)
+	@$(STAGE) $(1) $(3) -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(GRADE_SETTINGS) $(4)
 endef
 
 # Extract one corner and write its timing model

@@ -43,5 +43,15 @@ step outline-hub make check-outline-hub
 step early-bank signoff run signoff/bank.toml --early "$bank_build/place.def" -j 8 --out "$out/ci-bank-early"
 step early-hub signoff run signoff/hub.toml --early "$hub_build/synth/synth.v" -j 8 --out "$out/ci-hub-early"
 
+# Constraints of the 1.2 GHz grade before routing, on its placed bank and
+# its top's netlist
+grade_build=build/grade-1200
+step place-bank-1200 make place-bank GRADE=1200
+step early-bank-1200 signoff run signoff/bank-1200.toml --early "$grade_build/bank/place.def" -j 8 \
+  --out "$grade_build/signoff/ci-bank-early"
+step synth-hub-1200 make synth-hub GRADE=1200
+step early-hub-1200 signoff run signoff/hub-1200.toml --early "$grade_build/hub/synth/synth.v" -j 8 \
+  --out "$grade_build/signoff/ci-hub-early"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -423,21 +423,25 @@ dict for {segment sides} $segment_worst {
 # Read the bank's port budgets in the functional mode
 # Each [[timing.port]] table gives port patterns and the least and largest
 # outside delay in ns. A table without modes holds in every mode.
+# The grade's configuration comes first, so that its bus entries are found
+# ahead of the shared ones.
 set entries {}
-set entry ""
-set channel [open $::env(FLAT_PORT_BUDGETS)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*\[} $line]} {
-    lappend entries $entry
-    set entry [expr {[regexp {^\s*\[\[timing\.port\]\]} $line] ? [dict create modes func] : ""}]
-  } elseif {$entry ne "" && [regexp {^\s*(name|modes)\s*=\s*\[(.*)\]} $line -> key value]} {
-    dict set entry $key [regexp -all -inline {[^\s",]+} $value]
-  } elseif {$entry ne "" && [regexp {^\s*(input|output)_ns\s*=\s*\[\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line -> key low high]} {
-    dict set entry $key [list [expr {$low * 1000.0}] [expr {$high * 1000.0}]]
+foreach file $::env(FLAT_PORT_BUDGETS) {
+  set entry ""
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*\[} $line]} {
+      lappend entries $entry
+      set entry [expr {[regexp {^\s*\[\[timing\.port\]\]} $line] ? [dict create modes func] : ""}]
+    } elseif {$entry ne "" && [regexp {^\s*(name|modes)\s*=\s*\[(.*)\]} $line -> key value]} {
+      dict set entry $key [regexp -all -inline {[^\s",]+} $value]
+    } elseif {$entry ne "" && [regexp {^\s*(input|output)_ns\s*=\s*\[\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line -> key low high]} {
+      dict set entry $key [list [expr {$low * 1000.0}] [expr {$high * 1000.0}]]
+    }
   }
+  lappend entries $entry
+  close $channel
 }
-lappend entries $entry
-close $channel
 set budgets [lmap entry $entries {expr {[dict exists $entry name] && "func" in [dict get $entry modes] ? $entry : [continue]}}]
 if {[llength $budgets] == 0} {
   stop "no functional port budgets in $::env(FLAT_PORT_BUDGETS)"

@@ -41,15 +41,16 @@ proc reset {port sync} {
   json::write object port [json::write string $port] active [json::write string low] sync $sync
 }
 
-# Write one level's description
-proc level {name top files bench_files bench_instance sdc macros} {
+# Write one level's description at one grade's core period
+proc level {name period top files bench_files bench_instance sdc macros} {
   global includes runs
+  set plusargs [lmap run $runs {string cat $run " +period_ns=" $period}]
   set bench [list top [json::write string hub_tb] files [strings $bench_files] inc [strings $includes] \
-    plusargs [strings $runs] seconds 40]
+    plusargs [strings $plusargs] seconds 40]
   if {$bench_instance ne ""} {
     lappend bench instance [json::write string $bench_instance]
   }
-  if {$name eq "hub"} {
+  if {[string match hub* $name]} {
     set reset_sync false
   } else {
     set reset_sync true
@@ -58,7 +59,7 @@ proc level {name top files bench_files bench_instance sdc macros} {
     top [json::write string $top] \
     files [strings $files] \
     inc [strings $includes] \
-    clocks [json::write array [clock core_clk 0.909] [clock ring_clk 8.0]] \
+    clocks [json::write array [clock core_clk $period] [clock ring_clk 8.0]] \
     reset [reset core_rst_n $reset_sync] \
     more_resets [json::write array [reset ring_rst_n $reset_sync]] \
     bench [json::write object {*}$bench] \
@@ -66,7 +67,7 @@ proc level {name top files bench_files bench_instance sdc macros} {
     model [json::write string tb/hub_ref.sv] \
     macros [strings $macros] \
     platform [json::write string asap7] \
-    flow [json::write object config [json::write string flow/$name/config.mk] sdc [strings $sdc]] \
+    flow [json::write object config [json::write string flow/$top/config.mk] sdc [strings $sdc]] \
     goal [json::write object figure null claimed null] \
     lineage [json::write object kind [json::write string own] documents [json::write array]]]
   set handle [open designs/$name.json w]
@@ -75,7 +76,10 @@ proc level {name top files bench_files bench_instance sdc macros} {
   puts "make_designs: wrote designs/$name.json"
 }
 
-level bank bank [concat $common $bank_rtl] \
-  [concat $hub_rtl $bench_files] dut.u_bank0 constraints/bank.sdc fakeregfile_128x64
-level hub hub [concat $common $bank_rtl $hub_rtl] \
-  $bench_files "" constraints/hub.sdc {fakeregfile_128x64 bank}
+# Write both levels of each speed grade
+foreach {suffix period} {"" 0.909 -1200 0.833} {
+  level bank$suffix $period bank [concat $common $bank_rtl] \
+    [concat $hub_rtl $bench_files] dut.u_bank0 constraints/bank.sdc fakeregfile_128x64
+  level hub$suffix $period hub [concat $common $bank_rtl $hub_rtl] \
+    $bench_files "" constraints/hub.sdc {fakeregfile_128x64 bank}
+}

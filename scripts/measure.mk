@@ -1,9 +1,9 @@
 # Measurements across both levels
 
-MEASURE_OUT     ?= build/measure
+MEASURE_OUT     ?= $(GRADE_BUILD)/measure
 MEASURE_THREADS ?= 4
-FLAT_BANK_OUT   ?= build/signoff/bank
-FLAT_HUB_OUT    ?= build/signoff/hub
+FLAT_BANK_OUT   ?= $(GRADE_BUILD)/signoff/bank
+FLAT_HUB_OUT    ?= $(GRADE_BUILD)/signoff/hub
 FLAT_CORNERS    ?= SS FF
 
 # Limits of the specification
@@ -33,7 +33,7 @@ MEASURE_LEFS  = $(ASAP7_TECH_LEF) $(foreach vt,L SL R,$(ASAP7_LEF_DIR)/asap7sc7p
 # The split runs in OpenROAD on the DEF, since its solver gives the sign-off
 # figure. It draws each bank pin's current at the pin's centre, where the
 # layout tool's spreads it over the landing points.
-IR_SPLIT_OUT     ?= build/irsplit
+IR_SPLIT_OUT     ?= $(GRADE_BUILD)/irsplit
 IR_SPLIT_TOOL    ?= openroad
 IR_SPLIT_NETS    ?= VDD VSS
 IR_SPLIT_SOURCES ?= signoff/hub.power.toml
@@ -84,7 +84,8 @@ flat-timing-%:
 
 # Segment slacks and port budgets into the bus plan, from the last flat run
 segment-table:
-	@FLAT_OUT=$(MEASURE_OUT)/flat SEGMENT_DOC=doc/bus_plan.rst FLAT_RUN="$(FLAT_RUN)" tclsh scripts/segment_table.tcl
+	@FLAT_OUT=$(MEASURE_OUT)/flat SEGMENT_DOC=doc/bus_plan.rst SEGMENT_GRADE=$(GRADE_SUFFIX) FLAT_RUN="$(FLAT_RUN)" \
+	  tclsh scripts/segment_table.tcl
 
 # SLVT share of both levels' final netlists
 measure-vt:
@@ -99,8 +100,8 @@ measure-floorplan:
 # session of its own, for the names of their hold buffers. The top is timed
 # with the bank's own views from the same build.
 SPLIT_LEVEL ?= hub
-SPLIT_BUILD ?= build
-SPLIT_OUT   ?= build/split
+SPLIT_BUILD ?= $(GRADE_BUILD)
+SPLIT_OUT   ?= $(GRADE_BUILD)/split
 SPLIT_FROM   = $(SPLIT_BUILD)/$(SPLIT_LEVEL)
 SPLIT_STEM   = $(SPLIT_OUT)/$(SPLIT_LEVEL)
 split_view   = $(if $(filter hub,$(SPLIT_LEVEL)),$(SPLIT_BUILD)/bank/views/bank_$(1).lib,$(SYNTH_MACRO_LIBS))
@@ -162,7 +163,7 @@ ir-split:
 export FLAT_BANK_OUT FLAT_HUB_OUT FLAT_UNANNOTATED_LIMIT FLAT_INSERTION_LIMIT FLAT_SKEW_LIMIT
 export SLVT_LIMIT BANK_UTILIZATION_PCT BANK_UTILIZATION_BAND CHANNEL_LIMIT HOLD_BUFFER_LIMIT
 export FLAT_SDC = constraints/hub.sdc
-export FLAT_PORT_BUDGETS = signoff/bank.toml
+export FLAT_PORT_BUDGETS = signoff/bank$(GRADE_SUFFIX).toml signoff/bank.common.toml
 export MEASURE_BANK_DEF = $(FLAT_BANK_OUT)/layout/final.def
 export MEASURE_HUB_DEF = $(FLAT_HUB_OUT)/layout/final.def
 
@@ -170,8 +171,8 @@ export MEASURE_HUB_DEF = $(FLAT_HUB_OUT)/layout/final.def
 # The tree stage is timed on placement estimates, the routed database before
 # the ECO round on extracted wires, each in a session of its own.
 MARGIN_LEVEL ?= hub
-MARGIN_BUILD ?= build
-MARGIN_OUT   ?= build/margin/$(MARGIN_LEVEL)
+MARGIN_BUILD ?= $(GRADE_BUILD)
+MARGIN_OUT   ?= $(GRADE_BUILD)/margin/$(MARGIN_LEVEL)
 margin_view   = $(if $(filter hub,$(MARGIN_LEVEL)),$(MARGIN_BUILD)/bank/views/bank_fast.lib,$(SYNTH_MACRO_LIBS))
 MARGIN_SETTINGS = MARGIN_OUT=$(MARGIN_OUT) MARGIN_SDC=$(MARGIN_BUILD)/$(MARGIN_LEVEL)/route.sdc \
   MARGIN_LIBS="$(call corner_libs,FF) $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(margin_view)" \

@@ -3,8 +3,9 @@
 set reports $::env(FLAT_OUT)
 set document $::env(SEGMENT_DOC)
 set run $::env(FLAT_RUN)
-set begin ".. begin generated segment table"
-set end ".. end generated segment table"
+set grade [expr {[info exists ::env(SEGMENT_GRADE)] ? $::env(SEGMENT_GRADE) : ""}]
+set begin ".. begin generated segment table$grade"
+set end ".. end generated segment table$grade"
 
 proc progress {message} {
   puts "segment_table: $message"
@@ -126,7 +127,7 @@ proc join_and {items} {
 }
 
 set text "$begin\n\n"
-append text [paragraph "The tables below are written by ``make segment-table`` from flat timing\
+append text [paragraph "The tables below are written by ``make segment-table[expr {$grade eq "" ? "" : " GRADE=[string trimleft $grade -]"}]`` from flat timing\
   of $run, with the top's SPEF of [dict get $slow hub_spef_date] and the bank's of\
   [dict get $slow bank_spef_date]. Paths through the register files rest on their\
   typical-only timing view, so their figures are estimates."]

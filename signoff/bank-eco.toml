@@ -35,13 +35,16 @@ max = 0
 figure = "cells_added"
 max = 1200
 
+# The ECO works on the 1.1 GHz grade's layout
 [[mode]]
 name = "func"
 sdc = ["constraints/bank.sdc"]
+vars = { CORE_PERIOD_PS = "909", BANK_BUS_PS = "700" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bank.sdc"]
+vars = { CORE_PERIOD_PS = "909", BANK_BUS_PS = "700" }
 
 # Request bus and the reset, both launched by the stations of the top
 [[timing.port]]

@@ -32,13 +32,16 @@ keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order"
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the ECO changes the banks alone, and the top's database is carried forward from the current release"
 
+# The ECO works on the 1.1 GHz grade's layout
 [[mode]]
 name = "func"
 sdc = ["constraints/hub.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hub.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
 
 # Clock and reset pins, driven from the die's spine
 [[timing.port]]

@@ -1,12 +1,12 @@
 # Netlist simulations: scan shift and unknowns after reset
 
-NETLIST_SIM_BUILD   ?= build/netlist-sim
+NETLIST_SIM_BUILD   ?= $(GRADE_BUILD)/netlist-sim
 NETLIST_SIM_TIMEOUT ?= 1800
-BANK_FINAL_NETLIST  ?= build/bank/final/bank.v
-HUB_FINAL_NETLIST   ?= build/hub/final/hub.v
-BANK_EXPORT_NETLIST ?= build/signoff/bank/layout/final.v
-BANK_CHAIN_FILE     ?= build/bank/scan_chains.txt
-HUB_CHAIN_FILE      ?= build/hub/scan_chains.txt
+BANK_FINAL_NETLIST  ?= $(GRADE_BUILD)/bank/final/bank.v
+HUB_FINAL_NETLIST   ?= $(GRADE_BUILD)/hub/final/hub.v
+BANK_EXPORT_NETLIST ?= $(GRADE_BUILD)/signoff/bank/layout/final.v
+BANK_CHAIN_FILE     ?= $(GRADE_BUILD)/bank/scan_chains.txt
+HUB_CHAIN_FILE      ?= $(GRADE_BUILD)/hub/scan_chains.txt
 REGFILE_MODEL       ?= models/fakeregfile_128x64.v
 CELL_MODEL_DIR      ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS         ?= $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \

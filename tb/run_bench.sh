@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 runs=${BENCH_RUNS:-tests/cases/runs.txt}
-period_ns=0.909
+period_ns=${BENCH_PERIOD_NS:-0.909}
 mkdir -p "$build"
 
 # Fail on a missing or empty run list, since no runs would end in a pass
