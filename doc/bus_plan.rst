@@ -333,6 +333,241 @@ and then ``make segment-table GRADE=1200``.
 
 .. begin generated segment table-1200
 
-No flat timing of the grade has been written here yet.
+The tables below are written by ``make segment-table GRADE=1200`` from flat
+timing of the first layouts of the 1.2 GHz grade (run speed-1), with the top's
+SPEF of 02:50:55 Tuesday December 22, 2026 and the bank's of 02:27:39 Tuesday
+December 22, 2026. Paths through the register files rest on their typical-only
+timing view, so their figures are estimates.
+
+.. list-table:: Setup slack at SS (ps)
+   :header-rows: 1
+
+   * - Bank
+     - 1, request
+     - 2, request
+     - 3, response
+     - 4, response
+   * - 0
+     - 363.9
+     - 515.6
+     - 330.8
+     - 434.9
+   * - 1
+     - 258.7
+     - 473.5
+     - 367.2
+     - 307.7
+   * - 2
+     - 250.0
+     - 527.6
+     - 349.4
+     - 139.6
+   * - 3
+     - 209.3
+     - 450.8
+     - 347.4
+     - 122.1
+   * - 4
+     - 295.2
+     - 551.8
+     - 327.4
+     - 335.9
+   * - 5
+     - 169.6
+     - 436.8
+     - 357.7
+     - 182.0
+   * - 6
+     - 243.6
+     - 521.8
+     - 349.9
+     - 198.0
+   * - 7
+     - 182.8
+     - 460.5
+     - 368.5
+     - 204.6
+
+.. list-table:: Hold slack at FF (ps)
+   :header-rows: 1
+
+   * - Bank
+     - 1, request
+     - 2, request
+     - 3, response
+     - 4, response
+   * - 0
+     - 30.4
+     - 36.3
+     - 18.6
+     - 50.6
+   * - 1
+     - 78.8
+     - 27.9
+     - 30.2
+     - 71.4
+   * - 2
+     - 102.8
+     - 36.3
+     - 21.9
+     - 19.9
+   * - 3
+     - 140.7
+     - 53.5
+     - 30.7
+     - 15.5
+   * - 4
+     - 26.1
+     - 36.8
+     - 18.8
+     - 47.3
+   * - 5
+     - 58.3
+     - 27.5
+     - 29.0
+     - 52.1
+   * - 6
+     - 108.4
+     - 37.3
+     - 17.9
+     - 14.2
+   * - 7
+     - 138.9
+     - 57.0
+     - 29.2
+     - 16.1
+
+.. list-table:: Outside share of each bank port, worst bank (ps)
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Measured
+     - Budget
+     - Bank
+     - Result
+   * - ``core_rst_n``
+     - max, SS
+     - 244.6
+     - 620.0
+     - 5
+     - kept
+   * - ``core_rst_n``
+     - min, FF
+     - 30.3
+     - 0.0
+     - 7
+     - kept
+   * - ``req_data``
+     - max, SS
+     - 181.7
+     - 620.0
+     - 5
+     - kept
+   * - ``req_data``
+     - min, FF
+     - 20.2
+     - 0.0
+     - 1
+     - kept
+   * - ``req_valid``
+     - max, SS
+     - 162.7
+     - 620.0
+     - 7
+     - kept
+   * - ``req_valid``
+     - min, FF
+     - 32.0
+     - 0.0
+     - 4
+     - kept
+   * - ``ring_in_data``
+     - max, SS
+     - 910.2
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_data``
+     - min, FF
+     - 67.2
+     - 0.0
+     - 0
+     - kept
+   * - ``ring_in_valid``
+     - max, SS
+     - 507.5
+     - 4000.0
+     - 4
+     - kept
+   * - ``ring_in_valid``
+     - min, FF
+     - 82.6
+     - 0.0
+     - 0
+     - kept
+   * - ``ring_out_data``
+     - max, SS
+     - 4797.5
+     - 5500.0
+     - 7
+     - kept
+   * - ``ring_out_data``
+     - min, FF
+     - 76.8
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_out_valid``
+     - max, SS
+     - 4598.3
+     - 5500.0
+     - 7
+     - kept
+   * - ``ring_out_valid``
+     - min, FF
+     - 85.3
+     - 0.0
+     - 6
+     - kept
+   * - ``ring_rst_n``
+     - max, SS
+     - 677.4
+     - 4000.0
+     - 7
+     - kept
+   * - ``ring_rst_n``
+     - min, FF
+     - 161.5
+     - 0.0
+     - 4
+     - kept
+   * - ``rsp_data``
+     - max, SS
+     - 302.0
+     - 620.0
+     - 4
+     - kept
+   * - ``rsp_data``
+     - min, FF
+     - 22.9
+     - 0.0
+     - 6
+     - kept
+   * - ``rsp_valid``
+     - max, SS
+     - 133.5
+     - 620.0
+     - 5
+     - kept
+   * - ``rsp_valid``
+     - min, FF
+     - 40.6
+     - 0.0
+     - 6
+     - kept
+
+Every segment meets setup and hold in this run. Every bank port keeps its
+budget.
 
 .. end generated segment table-1200

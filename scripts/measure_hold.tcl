@@ -21,6 +21,13 @@ foreach file [list $bank_def $hub_def {*}$::env(MEASURE_LEFS)] {
 if {![string is double -strict $limit]} {
   stop "HOLD_BUFFER_LIMIT is '$limit', not a number"
 }
+foreach level {bank hub} {
+  set variable HOLD_BUFFER_BUDGET_[string toupper $level]
+  if {![info exists ::env($variable)] || ![string is integer -strict $::env($variable)]} {
+    stop "$variable is not set to a count of cells"
+  }
+  set budget($level) $::env($variable)
+}
 
 # Read the cells' classes and sizes
 foreach lef $::env(MEASURE_LEFS) {
@@ -141,5 +148,13 @@ foreach {level counts} [list bank $bank hub $hub] {
   }
   puts [format "measure_hold: %s %s hold buffers %.2f%% (%d of %d placed cells) (limit %s%%)" \
     [expr {$pass ? "PASS" : "FAIL"}] $level $share [expr {$hold + $eco_hold}] $placed $limit]
+
+  # Hold the level to the grade's own budget, which is below the limit
+  set pass [expr {$hold + $eco_hold <= $budget($level)}]
+  if {!$pass} {
+    incr failures
+  }
+  puts [format "measure_hold: %s %s hold buffers %d against the grade's budget of %d" \
+    [expr {$pass ? "PASS" : "FAIL"}] $level [expr {$hold + $eco_hold}] $budget($level)]
 }
 exit [expr {$failures > 0}]

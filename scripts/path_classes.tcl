@@ -120,9 +120,10 @@ if {$level eq "flat"} {
       stop "the flat run timed core_clk at [ps $flat_period] ps, the levels at $period ps"
     }
 
-    # Take the worst setup of the segments through the bank pins
-    # Segment 2 runs from the request station into the bank and segment 3
-    # from the bank to the response station.
+    # Take the worst setup of the four segments of every bus
+    # Segments 1 and 4 run between the strip and the stations, segment 2
+    # from the request station into the bank and segment 3 from the bank to
+    # the response station.
     set segments [dict create]
     set table [read_table $reports/segments.tsv]
     if {[lindex $table 0] ne {bank segment side slack_ps startpoint endpoint}} {
@@ -130,20 +131,26 @@ if {$level eq "flat"} {
     }
     foreach row [lrange $table 1 end] {
       lassign $row bank segment side slack start end
-      if {$side ne "max" || $segment ni {2 3}} {
+      if {$side ne "max"} {
         continue
       }
       if {![dict exists $segments $segment] || $slack < [lindex [dict get $segments $segment] 0]} {
         dict set segments $segment [list $slack $start $end $bank]
       }
     }
-    if {[lsort [dict keys $segments]] ne {2 3}} {
-      stop "no setup slack of segments 2 and 3 in $reports/segments.tsv"
+    if {[lsort [dict keys $segments]] ne {1 2 3 4}} {
+      stop "no setup slack of segments 1 to 4 in $reports/segments.tsv"
     }
-    lassign [lsort -real -index 0 [list [dict get $segments 2] [dict get $segments 3]]] worst other
-    set segment [expr {$worst eq [dict get $segments 2] ? 2 : 3}]
+    set worst_segment 1
+    foreach segment {2 3 4} {
+      if {[lindex [dict get $segments $segment] 0] < [lindex [dict get $segments $worst_segment] 0]} {
+        set worst_segment $segment
+      }
+    }
+    set worst [dict get $segments $worst_segment]
+    set others [lmap segment {1 2 3 4} {expr {$segment == $worst_segment ? [continue] : "$segment: [lindex [dict get $segments $segment] 0]"}}]
     record 5 "bus segments" $period {*}[lrange $worst 0 2] \
-      "segment $segment of [lindex $worst 3], segment [expr {5 - $segment}] worst [lindex $other 0] ps at [lindex $other 3]"
+      "segment $worst_segment of [lindex $worst 3]; the other segments' worst: [join $others {, }] ps"
 
     # Take the latch-free setup of the whole design
     set summary [dict create]
