@@ -272,6 +272,50 @@ while the hub filters has no defined outcome. A write reaches the core a few
 core cycles after the frame passes its node.
 
 
+Speed grades
+------------
+
+The hub comes in two speed grades, 1.1 GHz and 1.2 GHz, which fit the same
+slot. ``make handoff`` writes the 1.1 GHz views into ``build/handoff/`` and
+``make handoff GRADE=1200`` the 1.2 GHz views into
+``build/grade-1200/handoff/``. Both have the same 20 files.
+
+The abstracts (``hub.lef`` and ``bank.lef``) of the two grades are the same
+file, so the outline, the pins, their order and layers, the supply pins and
+the obstructions do not change. The port budgets of the section above hold at
+both grades, and the mesh ports keep 410 ps outside, which is 49% of the
+1.2 GHz cycle. Everything else is written from each grade's own layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - SDC, ``core_clk``
+     - 909 ps
+     - 833 ps
+   * - SDC of the bank, ``req_*``, ``core_rst_n`` and ``rsp_*`` outside
+     - 700 ps
+     - 620 ps
+   * - SDC, bound on ``core_rst_n`` and the clock crossings
+     - 909 ps
+     - 833 ps
+   * - Liberty, SPEF, netlist and GDS
+     - the 1.1 GHz layout
+     - the 1.2 GHz layout, with other cell sizes, repair and hold buffers
+       inside the same outline
+
+You must not mix the views of the two grades. A 1.1 GHz Liberty model does
+not time the 1.2 GHz layout, and the bank views of one grade belong only to
+the top of the same grade. The clock arrives later in the 1.2 GHz grade:
+sign-off's clock latency of the top's own registers at SS is 455.5 ps at
+1.1 GHz and 474.3 ps at 1.2 GHz, and the flat insertion 546.4 ps and
+572.6 ps (run speed-1). You therefore balance the die's clock at the mesh
+stops against each grade's own figure. The power on the workload is
+201.7 mW and 204.8 mW. The figures of the section below are those of the
+1.1 GHz grade.
+
 Floorplan figures
 -----------------
 

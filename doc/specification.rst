@@ -2,7 +2,8 @@ Design specification of the TLB invalidation hub
 ================================================
 
 The hub is built as eight copies of one hardened bank partition (``bank``) under a
-top level (``hub``), in ASAP7 at 1.1 GHz. Each bank holds one eighth of the context
+top level (``hub``), in ASAP7 at 1.1 GHz, and in a second speed grade at 1.2 GHz
+with the same RTL, cycle counts, floorplan and pins. Each bank holds one eighth of the context
 table in six 128 x 64 SRAMs and performs one lookup per cycle. The top receives the
 mesh traffic on the west edge, steers each context operation to its bank, merges the
 results back into each port's order, tracks syncs and runs the register ring. What
@@ -447,7 +448,7 @@ Clocks and resets
      - Source
      - Sinks
    * - ``core_clk``
-     - 0.909 ns (1.1 GHz)
+     - 0.909 ns (1.1 GHz), or 0.833 ns in the 1.2 GHz grade
      - southeast corner, from the die's spine
      - every flop of the top and the banks, every SRAM
    * - ``ring_clk``
@@ -626,7 +627,7 @@ Budgets
    * - Budget
      - Value
    * - period less setup uncertainty
-     - 909 - 27 = 882 ps
+     - 909 - 27 = 882 ps (833 - 27 = 806 ps in the 1.2 GHz grade)
    * - longest bus segment at SS (clock to output, 230 um of repeated M6, setup, skew)
      - about 350 ps, which leaves about 530 ps
    * - SRAM clock to output (typical view, 10% derate)

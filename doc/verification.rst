@@ -997,6 +997,46 @@ The bench was run in the four-state simulator on the RTL, where it gives the sam
 results as in Verilator after the crossings were made to treat an unknown reset as
 asserted.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade runs the same bench with ``+period_ns=0.833``, which its
+design descriptions set, while ``ring_clk`` stays at 8 ns. Every run passes
+there except ``errors``, which stops at its own watchdog of 60,000 core
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of ``errors``
+     - Core cycle at 909 ps
+     - Core cycle at 833 ps
+   * - restart generation 0
+     - 35
+     - 37
+   * - tag parity in every set
+     - 25,179
+     - 26,676
+   * - counters against writes to other registers
+     - 50,129
+     - 53,086
+   * - CORRECTED of every bank cleared through node 15
+     - 53,294
+     - 56,539
+   * - end of the run
+     - 56,884
+     - stopped at 60,001
+
+Each step is paced by register accesses over the ring, and a ring cycle
+takes 9.6 core cycles at 833 ps against 8.8 at 909 ps, so every step takes
+about 6% more core cycles. Every check of the run passed up to the watchdog.
+The bench is frozen for this release and the RTL can't change the ring's
+cycle counts, so the run stays in as a miss (``signoff/pending``). Because
+coverage and the mutant draw need every run to pass, the sign-off command
+judges neither at 1.2 GHz. The RTL is the same in both grades, and only the
+ratio of the two clocks differs, so the coverage and mutant figures above,
+taken at 1.1 GHz, are the only ones for this RTL.
+
 Tests of INJECT_BIT
 -------------------
 

@@ -62,3 +62,5 @@ hub-route-17o,2026-12-21,hub,global route,,,,1,,90310,21eebc3,"as 17a with the s
 hub-route-17p,2026-12-21,hub,global route,,,,2,,90310,21eebc3,"17o with 17j's lift"
 hub-route-17q,2026-12-21,hub,global route,,,,4,,90310,21eebc3,"17o with 17i's lift"
 release-1.3,2026-12-22,both,make signoff --release,0.0,0.0,0.0095,1,0,90310,ef319d2,"make signoff from a fresh clone with an empty build folder: both levels laid out from the RTL with INJECT_BIT (layouts fold-1d and hub-route-17a, equal byte for byte), signoff run --release: SIGNOFF PASS on bank and hub, flat timing, hold buffers (3.2% and 4.4%), scan shift and netlist checks pass; 2,617 s, then make handoff"
+speed-1-bank,2026-12-22,bank,final layout and sign-off,0.0272,0.0,0.0076,0,0,1936.3,786b10b,"1.2 GHz grade (GRADE=1200, 833 ps, bank bus budget 620 ps) with release 1.3's flow settings; every path class met; WNS at SS and hold at FF from sign-off of bank-1200, which failed only the bench run test=errors at its 60,000-cycle watchdog and what depends on it"
+speed-1-hub,2026-12-22,hub,final layout and sign-off,0.0,0.0,0.0076,4,0,90310,786b10b,"1.2 GHz grade top on the speed-1 bank; setup 0.0 where the lockup latches borrow, flat +29.0 ps without them, insertion 572.6 ps and skew 90.2 ps at SS, IR 1.79%, hold buffers 3.1%; sign-off of hub-1200 failed only the bench run test=errors and what depends on it"
