@@ -21,6 +21,28 @@ bank,setup_slack_ns,0.025075
 bank,synth_cells,10879
 bank,timed_endpoints,11780
 bank,wire_length_um,97214.2
+bank-1200,bench_asid_invals_per_cycle,0.94
+bank-1200,bench_evict_fills_per_cycle,1.901
+bank-1200,bench_fill_ack_cycles,12
+bank-1200,bench_fills_per_cycle,4
+bank-1200,bench_holders_per_invalidation,1.14
+bank-1200,bench_invals_per_cycle,1
+bank-1200,bench_latency_far_cycles,11
+bank-1200,bench_latency_near_cycles,11
+bank-1200,bench_targets_per_invalidation,9.14
+bank-1200,cell_area_um2,1936.25
+bank-1200,core_area_um2,4546.77
+bank-1200,die_area_um2,7445.69
+bank-1200,excepted_endpoints,180
+bank-1200,exceptions,8
+bank-1200,hold_slack_ns,0.007639
+bank-1200,max_delays_ns,10.833
+bank-1200,period_ns,0.833
+bank-1200,power_mw,24.2141
+bank-1200,setup_slack_ns,0.027194
+bank-1200,synth_cells,11129
+bank-1200,timed_endpoints,11780
+bank-1200,wire_length_um,96747.1
 bank-eco,bench_asid_invals_per_cycle,0.94
 bank-eco,bench_evict_fills_per_cycle,1.901
 bank-eco,bench_fill_ack_cycles,12
@@ -66,6 +88,29 @@ hub,setup_slack_ns,0
 hub,synth_cells,39341
 hub,timed_endpoints,57578
 hub,wire_length_um,675939
+hub-1200,bench_asid_invals_per_cycle,0.94
+hub-1200,bench_evict_fills_per_cycle,1.901
+hub-1200,bench_fill_ack_cycles,12
+hub-1200,bench_fills_per_cycle,4
+hub-1200,bench_holders_per_invalidation,1.14
+hub-1200,bench_invals_per_cycle,1
+hub-1200,bench_latency_far_cycles,11
+hub-1200,bench_latency_near_cycles,11
+hub-1200,bench_targets_per_invalidation,9.14
+hub-1200,cell_area_um2,8279.11
+hub-1200,core_area_um2,88957.8
+hub-1200,die_area_um2,90310
+hub-1200,excepted_endpoints,4470
+hub-1200,exceptions,12
+hub-1200,hold_slack_ns,0.007622
+hub-1200,latency_spread_cycles,0
+hub-1200,max_delays_ns,18.833
+hub-1200,period_ns,0.833
+hub-1200,power_mw,204.758
+hub-1200,setup_slack_ns,0
+hub-1200,synth_cells,39136
+hub-1200,timed_endpoints,57578
+hub-1200,wire_length_um,665083
 hub-eco,bench_asid_invals_per_cycle,0.94
 hub-eco,bench_evict_fills_per_cycle,1.901
 hub-eco,bench_fill_ack_cycles,12

@@ -152,9 +152,9 @@ record check because the grade had no row yet.
    * - Bank utilization
      - 51.3%
      - 51.6%
-   * - Static IR drop, bank and top
-     - 0.528% and 1.7711%
-     - 0.638% and 1.7926%
+   * - Static IR drop, bank (VDD, VSS) and top (VDD)
+     - 0.379%, 0.528% and 1.7711%
+     - 0.638%, 0.557% and 1.7926%
    * - Power on the workload, top (bank)
      - 201.7 mW (23.88 mW)
      - 204.8 mW (24.21 mW)
@@ -213,5 +213,6 @@ What failed or was not checked
   three of them at the first station band of column 0, where the 1.1 GHz
   edge lies, and one at column 1's. The flow allows 4, and the detailed
   router cleared them with no violation.
-- The bank's drop with the feed points of the mirrored south row was not
-  run on this layout.
+- The bank's drop with the feed points of the mirrored south row was run
+  alone on the same layout (``-D row=-south --only ir``): 0.636% on VDD and
+  0.558% on VSS, at the same clock buffers as in the north row.

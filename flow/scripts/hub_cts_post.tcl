@@ -142,9 +142,91 @@ estimate_parasitics -placement
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 set_timing_derate -early -cell_delay $::env(HUB_EARLY_DERATE) $banks
+
+# Move buffers out of the station rows
+# A station register holds most of the M2 tracks of its gcell, and a
+# repeater in a station row pulls its bus segment along that row. Each buffer
+# on a signal net in the spine east of the strip that stands in one of the
+# HUB_BUFFER_FREE_ROWS rows next to a bank edge is moved to the first row
+# beyond them, and the legalization below places it there. The tree's
+# buffers and the banks' clock buffers stay where they are.
+set free_rows [expr {[info exists ::env(HUB_BUFFER_FREE_ROWS)] ? $::env(HUB_BUFFER_FREE_ROWS) : 0}]
+if {$free_rows > 0} {
+  set east 1e9
+  set spine_low 0
+  set spine_high 1e12
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set east [expr {min($east, [$box xMin])}]
+    if {[$inst getOrient] eq "MX"} {
+      set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+      set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+  }
+  set spine_rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $spine_low && [$row_box yMax] <= $spine_high && [$row_box xMax] > $east} {
+      lappend spine_rows [$row_box yMin]
+    }
+  }
+  set spine_rows [lsort -integer -unique $spine_rows]
+  if {[llength $spine_rows] <= 2 * $free_rows} {
+    utl::error FLW 954 "cts: [llength $spine_rows] spine rows, too few to keep $free_rows free at each edge"
+  }
+  set south_last [lindex $spine_rows [expr {$free_rows - 1}]]
+  set south_target [lindex $spine_rows $free_rows]
+  set north_first [lindex $spine_rows end-[expr {$free_rows - 1}]]
+  set north_target [lindex $spine_rows end-$free_rows]
+  set lifted {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set signal 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set signal 1
+      }
+    }
+    if {!$signal} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $east || $y < [lindex $spine_rows 0] || $y > [lindex $spine_rows end]} {
+      continue
+    }
+    if {$y <= $south_last} {
+      $inst setLocation $x $south_target
+    } elseif {$y >= $north_first} {
+      $inst setLocation $x $north_target
+    } else {
+      continue
+    }
+    lappend lifted $inst
+  }
+  puts "cts: [llength $lifted] buffers moved out of the $free_rows rows next to each bank edge"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Count the moved buffers that legalization put back
+if {$free_rows > 0} {
+  set back 0
+  foreach inst $lifted {
+    set y [lindex [$inst getLocation] 1]
+    if {$y <= $south_last || $y >= $north_first} {
+      incr back
+    }
+  }
+  puts "cts: $back of the moved buffers legalized back into those rows"
+}
 
 # Give the core clock trunk its routing rule
 # The trunk is every net of the tree that drives only buffers, inverters and
