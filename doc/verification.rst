@@ -1030,6 +1030,9 @@ cycles:
 Each step is paced by register accesses over the ring, and a ring cycle
 takes 9.6 core cycles at 833 ps against 8.8 at 909 ps, so every step takes
 about 6% more core cycles. Every check of the run passed up to the watchdog.
+A copy of the bench with a longer watchdog, kept outside the project, passes
+the run at 833 ps: it ends at cycle 60,438, with the same 4,318 requests and
+4,364 messages as at 909 ps.
 The bench is frozen for this release and the RTL can't change the ring's
 cycle counts, so the run stays in as a miss (``signoff/pending``). Because
 coverage and the mutant draw need every run to pass, the sign-off command

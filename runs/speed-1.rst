@@ -104,7 +104,9 @@ stops at the bench's own watchdog of 60,000 core cycles. Its steps are
 paced by register accesses over the ring, which stays at 8 ns, so a ring
 cycle takes 9.6 core cycles instead of 8.8. The test ends at cycle 56,884 at
 909 ps and had reached its last step at cycle 56,539 when the watchdog
-stopped it at 833 ps. The same run fails on both netlists, and coverage and
+stopped it at 833 ps. A copy of the bench with a longer watchdog, outside
+the project, passes the run at 833 ps and ends it at cycle 60,438. The same
+run fails on both netlists, and coverage and
 the mutant draw, which need every run to pass, could not be judged. The
 bench is frozen for this release, so the run stays in as a miss, listed in
 ``signoff/pending``. The hub's levels check failed on the bank's run, and the
