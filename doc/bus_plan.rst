@@ -334,10 +334,11 @@ and then ``make segment-table GRADE=1200``.
 .. begin generated segment table-1200
 
 The tables below are written by ``make segment-table GRADE=1200`` from flat
-timing of the first layouts of the 1.2 GHz grade (run speed-1), with the top's
-SPEF of 02:50:55 Tuesday December 22, 2026 and the bank's of 02:27:39 Tuesday
-December 22, 2026. Paths through the register files rest on their typical-only
-timing view, so their figures are estimates.
+timing of layouts speed-1 (bank) and speed-2a (top), as run release-1.4 judged
+them (commit d88fe4a), with the top's SPEF of 04:56:02 Tuesday December 22,
+2026 and the bank's of 04:48:09 Tuesday December 22, 2026. Paths through the
+register files rest on their typical-only timing view, so their figures are
+estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -348,45 +349,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 363.9
-     - 515.6
-     - 330.8
-     - 434.9
+     - 362.9
+     - 512.3
+     - 310.5
+     - 383.3
    * - 1
-     - 258.7
-     - 473.5
-     - 367.2
-     - 307.7
+     - 282.2
+     - 458.7
+     - 306.6
+     - 230.7
    * - 2
-     - 250.0
-     - 527.6
-     - 349.4
-     - 139.6
+     - 226.6
+     - 525.8
+     - 351.5
+     - 166.0
    * - 3
-     - 209.3
-     - 450.8
-     - 347.4
-     - 122.1
+     - 187.5
+     - 435.2
+     - 338.6
+     - 147.1
    * - 4
-     - 295.2
-     - 551.8
-     - 327.4
-     - 335.9
+     - 300.7
+     - 532.0
+     - 323.9
+     - 376.8
    * - 5
-     - 169.6
-     - 436.8
-     - 357.7
-     - 182.0
+     - 162.2
+     - 456.9
+     - 282.5
+     - 178.9
    * - 6
-     - 243.6
-     - 521.8
-     - 349.9
-     - 198.0
+     - 222.2
+     - 534.2
+     - 359.4
+     - 210.6
    * - 7
-     - 182.8
-     - 460.5
-     - 368.5
-     - 204.6
+     - 159.4
+     - 467.9
+     - 364.5
+     - 217.5
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -397,45 +398,45 @@ timing view, so their figures are estimates.
      - 3, response
      - 4, response
    * - 0
-     - 30.4
-     - 36.3
+     - 27.6
+     - 37.1
      - 18.6
-     - 50.6
-   * - 1
-     - 78.8
-     - 27.9
-     - 30.2
-     - 71.4
-   * - 2
-     - 102.8
-     - 36.3
-     - 21.9
-     - 19.9
-   * - 3
-     - 140.7
-     - 53.5
-     - 30.7
-     - 15.5
-   * - 4
-     - 26.1
-     - 36.8
-     - 18.8
      - 47.3
+   * - 1
+     - 75.3
+     - 26.8
+     - 29.1
+     - 74.7
+   * - 2
+     - 110.3
+     - 34.8
+     - 24.7
+     - 21.0
+   * - 3
+     - 144.4
+     - 52.7
+     - 32.8
+     - 18.4
+   * - 4
+     - 23.8
+     - 37.2
+     - 20.1
+     - 49.1
    * - 5
-     - 58.3
-     - 27.5
-     - 29.0
-     - 52.1
+     - 60.0
+     - 27.2
+     - 35.6
+     - 45.9
    * - 6
-     - 108.4
-     - 37.3
-     - 17.9
-     - 14.2
+     - 111.6
+     - 34.6
+     - 20.2
+     - 17.0
    * - 7
-     - 138.9
-     - 57.0
-     - 29.2
-     - 16.1
+     - 149.9
+     - 52.4
+     - 33.7
+     - 15.4
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -448,121 +449,121 @@ timing view, so their figures are estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 244.6
+     - 254.0
      - 620.0
      - 5
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 30.3
+     - 27.4
      - 0.0
      - 7
      - kept
    * - ``req_data``
      - max, SS
-     - 181.7
+     - 194.2
      - 620.0
-     - 5
+     - 3
      - kept
    * - ``req_data``
      - min, FF
-     - 20.2
+     - 19.4
      - 0.0
      - 1
      - kept
    * - ``req_valid``
      - max, SS
-     - 162.7
+     - 174.0
      - 620.0
-     - 7
+     - 1
      - kept
    * - ``req_valid``
      - min, FF
-     - 32.0
+     - 31.8
      - 0.0
      - 4
      - kept
    * - ``ring_in_data``
      - max, SS
-     - 910.2
+     - 931.6
      - 4000.0
      - 4
      - kept
    * - ``ring_in_data``
      - min, FF
-     - 67.2
+     - 66.3
      - 0.0
      - 0
      - kept
    * - ``ring_in_valid``
      - max, SS
-     - 507.5
+     - 500.8
      - 4000.0
      - 4
      - kept
    * - ``ring_in_valid``
      - min, FF
-     - 82.6
+     - 79.9
      - 0.0
      - 0
      - kept
    * - ``ring_out_data``
      - max, SS
-     - 4797.5
+     - 4801.1
      - 5500.0
      - 7
      - kept
    * - ``ring_out_data``
      - min, FF
-     - 76.8
+     - 77.0
      - 0.0
      - 6
      - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4598.3
+     - 4632.9
      - 5500.0
      - 7
      - kept
    * - ``ring_out_valid``
      - min, FF
-     - 85.3
+     - 79.5
      - 0.0
      - 6
      - kept
    * - ``ring_rst_n``
      - max, SS
-     - 677.4
+     - 686.1
      - 4000.0
      - 7
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 161.5
+     - 169.5
      - 0.0
      - 4
      - kept
    * - ``rsp_data``
      - max, SS
-     - 302.0
+     - 347.2
      - 620.0
-     - 4
+     - 5
      - kept
    * - ``rsp_data``
      - min, FF
-     - 22.9
+     - 22.1
      - 0.0
-     - 6
+     - 0
      - kept
    * - ``rsp_valid``
      - max, SS
-     - 133.5
+     - 142.9
      - 620.0
      - 5
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 40.6
+     - 42.3
      - 0.0
      - 6
      - kept

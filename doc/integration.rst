@@ -1,14 +1,16 @@
 Integration notes
 =================
 
-The hub is one hard block of the die, built in ASAP7 at 1.1 GHz. It contains
-its eight bank partitions, so you place, supply and connect a single macro
-(``hub``) between the four mesh stops on its west side and the die's spine on
-its south side. What the hub does at its ports is specified in the interface
-document, and its registers in the register map. Release 1.3 of the hub and
-its bank is signed off (run release-1.3). Both levels were laid out again from
-an RTL that holds the bank register INJECT_BIT, in the outlines and with the
-pins of release 1.1. The items that remain open are listed at the end.
+The hub is one hard block of the die, built in ASAP7 at 1.1 GHz, and in a
+second speed grade at 1.2 GHz that fits the same slot. It contains its eight
+bank partitions, so you place, supply and connect a single macro (``hub``)
+between the four mesh stops on its west side and the die's spine on its south
+side. What the hub does at its ports is specified in the interface document,
+and its registers in the register map. In release 1.4 the 1.1 GHz grade is
+signed off, with the layouts of release 1.3, and the 1.2 GHz grade is not: a
+bench run stops at its own watchdog there (run release-1.4). Both grades keep
+the outlines and the pins of release 1.1. The items that remain open are
+listed at the end.
 
 Every figure that depends on the floorplan is kept in section Floorplan
 figures.
@@ -310,8 +312,8 @@ You must not mix the views of the two grades. A 1.1 GHz Liberty model does
 not time the 1.2 GHz layout, and the bank views of one grade belong only to
 the top of the same grade. The clock arrives later in the 1.2 GHz grade:
 sign-off's clock latency of the top's own registers at SS is 455.5 ps at
-1.1 GHz and 474.3 ps at 1.2 GHz, and the flat insertion 546.4 ps and
-572.6 ps (run speed-1). You therefore balance the die's clock at the mesh
+1.1 GHz and 473.4 ps at 1.2 GHz, and the flat insertion 546.4 ps and
+573.2 ps (run release-1.4). You therefore balance the die's clock at the mesh
 stops against each grade's own figure. The power on the workload is
 201.7 mW and 204.8 mW. The figures of the section below are those of the
 1.1 GHz grade.
@@ -434,8 +436,13 @@ netlists (``make scan-shift``).
 Open items
 ----------
 
-- Global routing of the top leaves 1 overflowing M2 edge against none. The
-  spine's M2 over columns 0 and 1 is used to capacity, and the station rows'
-  scan flops hold most of the M2 tracks of their gcells. The flow allows 4,
-  and the detailed router clears the edge with no violation (layout
-  hub-route-17a).
+- The 1.2 GHz grade is not signed off. Its bench run ``errors`` stops at the
+  bench's own watchdog of 60,000 core cycles, since its ring accesses take
+  about 6% more core cycles at 833 ps, so coverage and the mutant draw are
+  not judged at that grade. Every other check of sign-off and
+  every measurement of the project passes there.
+- Global routing of the top leaves 1 overflowing M2 edge against none, in
+  each grade. The spine's M2 over columns 0 and 1 is used to capacity, and
+  the station rows' scan flops hold most of the M2 tracks of their gcells.
+  The flow allows 4, and the detailed router clears the edge with no
+  violation (layouts hub-route-17a and speed-2a).

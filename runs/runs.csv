@@ -64,3 +64,6 @@ hub-route-17q,2026-12-21,hub,global route,,,,4,,90310,21eebc3,"17o with 17i's li
 release-1.3,2026-12-22,both,make signoff --release,0.0,0.0,0.0095,1,0,90310,ef319d2,"make signoff from a fresh clone with an empty build folder: both levels laid out from the RTL with INJECT_BIT (layouts fold-1d and hub-route-17a, equal byte for byte), signoff run --release: SIGNOFF PASS on bank and hub, flat timing, hold buffers (3.2% and 4.4%), scan shift and netlist checks pass; 2,617 s, then make handoff"
 speed-1-bank,2026-12-22,bank,final layout and sign-off,0.0272,0.0,0.0076,0,0,1936.3,786b10b,"1.2 GHz grade (GRADE=1200, 833 ps, bank bus budget 620 ps) with release 1.3's flow settings; every path class met; WNS at SS and hold at FF from sign-off of bank-1200, which failed only the bench run test=errors at its 60,000-cycle watchdog and what depends on it"
 speed-1-hub,2026-12-22,hub,final layout and sign-off,0.0,0.0,0.0076,4,0,90310,786b10b,"1.2 GHz grade top on the speed-1 bank; setup 0.0 where the lockup latches borrow, flat +29.0 ps without them, insertion 572.6 ps and skew 90.2 ps at SS, IR 1.79%, hold buffers 3.1%; sign-off of hub-1200 failed only the bench run test=errors and what depends on it"
+speed-2a,2026-12-22,hub,final layout,0.0,0.0,0.0089,1,0,90310,d0a087a,"1.2 GHz top with signal buffers moved out of the 5 spine rows next to each bank edge (HUB_BUFFER_FREE_ROWS); overflow 4 to 1; 10 rows and a spread over rows 5 to 9 both gave 5 (speed-2b, speed-2c); hold at FF from sign-off of release-1.4"
+release-1.4-1100,2026-12-22,both,make signoff --release,0.0,0.0,0.0095,1,0,90310,d88fe4a,"1.1 GHz grade from a fresh clone with an empty build folder: layouts equal release 1.3's byte for byte, SIGNOFF PASS on bank and hub with the release bars, every measurement passes; 2,619 s, then make handoff"
+release-1.4-1200,2026-12-22,both,make signoff --release,0.0,0.0,0.0076,1,0,90310,d88fe4a,"1.2 GHz grade from a fresh clone with an empty build folder (layouts speed-1 and speed-2a): SIGNOFF FAIL on bank-1200 and hub-1200, on the bench run test=errors at its watchdog and the checks that need every run; every other check and every measurement passes; 2,264 s, then make handoff"

@@ -6,55 +6,58 @@ and it sends each invalidation only to those agents, as a multicast bitmap on th
 mesh port that the request came in on. A sync completes once every agent that its
 port targeted before it has acknowledged. The design is built in ASAP7 at 1.1 GHz
 as eight copies of one hardened bank partition (`bank`, six 128 x 64 register files
-each) under a top level (`hub`). Release 1.3 lays both levels out again from an RTL
-that holds the bank register INJECT_BIT, which places an injected error on any bit
-of a bitmap word or a tag.
+each) under a top level (`hub`). Release 1.4 adds a second speed grade at 1.2 GHz,
+built from the same RTL into the same slot, with the same floorplan, outlines, pins
+and cycle counts (`GRADE=1200`, see `doc/flow.rst`, section Speed grades).
 
 ![Routed top level](runs/hub_layout.png)
 
-The routed top of release 1.3 (layout hub-route-17a), without its M8 and M9
-supply straps: the west logic strip with the mesh ports on the west edge, the
-eight bank partitions in two rows, and the spine between the rows where the bus
-stations stand. The routed bank, with its register files in two columns, is in
-`runs/bank_layout.png`.
+The routed top of the 1.1 GHz grade (layout hub-route-17a, the same in releases
+1.3 and 1.4), without its M8 and M9 supply straps: the west logic strip with the
+mesh ports on the west edge, the eight bank partitions in two rows, and the spine
+between the rows where the bus stations stand. The routed bank, with its register
+files in two columns, is in `runs/bank_layout.png`, and the 1.2 GHz grade's
+layouts in `runs/hub_layout-1200.png` and `runs/bank_layout-1200.png`.
 
 ## Targets and results
 
-The layout figures come from commit `ef319d2`, which run release-1.3 rebuilt
-from an empty build folder and signed off (bank layout fold-1d, top layout
-hub-route-17a), the bench figures from the same commit. Each row names its
-run, and `runs/runs.csv` gives the commit of each run. Figures on paths
-through the register files rest on their typical-only timing view and are
-estimates; so are power and drop, which add 3 mW to each register file's own
-figure.
+The figures come from commit `d88fe4a`, which run release-1.4 rebuilt in both
+grades from an empty build folder. The 1.1 GHz grade's layouts are those of
+release 1.3 (bank fold-1d, top hub-route-17a), byte for byte, and the 1.2 GHz
+grade's are speed-1 (bank) and speed-2a (top). The specification's targets are
+the same at both grades but the period. Each row names its run, and
+`runs/runs.csv` gives the commit of each run. Figures on paths through the
+register files rest on their typical-only timing view and are estimates; so are
+power and drop, which add 3 mW to each register file's own figure.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Latency, nearest bank (0) | at most 13 cycles | 11 | bench `test=latency` |
-| Latency, farthest bank (7) | at most 13, same as nearest | 11 | bench `test=latency` |
-| Fills per cycle, contexts spread over banks | 4 | 4.000 | bench `test=workload` |
-| Invalidations per cycle | 1 | 1.000 | bench `test=workload` |
-| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +25.1 ps on the request bus from its port; +32.5 ps on the bitmap write data (estimate) | release-1.3 |
-| Bank hold at FF | 0 or better | +9.8 ps | release-1.3 |
-| Top setup and hold, every corner and mode, extracted | 0 or better | setup 0.0 ps where the lockup latches borrow, +80.5 ps on register and port paths with the latches left out (`make measure-setup`); hold +9.5 ps | release-1.3 |
-| Flat setup and hold, top and eight banks | 0 or better | setup 0.0 ps where the lockup latches borrow, +32.0 ps with the latches left out, largest borrow 70.2 ps of the 421.6 ps allowed; hold +27.9 ps at SS and +2.2 ps at FF | `make measure-hub`, release-1.3 |
-| Flat clock insertion, every flop and register file | at most 595 ps | 546.4 ps at SS, 347.8 ps at FF | `make measure-hub`, release-1.3 |
-| Flat clock skew | at most 100 ps | 82.0 ps at SS, 55.9 ps at FF | `make measure-hub`, release-1.3 |
-| Bus segments, worst setup at SS and hold at FF | 0 or better | +155.1 ps setup, +9.6 ps hold | `doc/bus_plan.rst`, release-1.3 |
-| Static IR drop | bank 1%, top 2%, 3% in sum | bank 0.379% VDD, 0.528% VSS (0.382% and 0.530% at the south row's landing points); top 1.7711% VDD (12.4 mV at the clock root), 1.5591% VSS | release-1.3, the bank's south row alone (`-D row=-south --only ir` on the same layout) |
-| Bank utilization | 52% | 51.3% | `make measure-hub`, release-1.3 |
-| Channels between partitions | at most 12 um | 10 um between columns, 12 um spine | `make measure-hub`, release-1.3 |
-| SLVT share | at most 25% of cells | 2.77% of 148,871 cells, both levels | `make measure-hub`, release-1.3 |
-| Bank cells | about 22,000 (estimate) | 10,879 synthesized, 12,395 placed, of which 394 hold buffers (3.2%) | release-1.3 |
-| Top cells | about 16,000 (estimate) | 39,341 synthesized, 49,711 placed, of which 2,195 hold buffers (4.4%) | release-1.3 |
-| Power on the workload | none given | 201.7 mW: each bank 23.88 mW (estimate) | release-1.3 |
-| In-flight store depth | 16 planned, 8 to 32 accepted | 9 | bench `test=workload` |
-| Coverage, lines and branches | 90% each | bank 99.39%, 97.77%; top 99.66%, 98.59% | release-1.3 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; bank 29 of 30, 18 of 20 | release-1.3; draws at seeds 1 to 4 in `doc/verification.rst` |
-| Outline | about 2:1, long east-west, at most 91,000 um2 | 405.4 x 222.8 um (1.82:1), 90,310 um2 | `make check-outline-hub` |
-| Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,259, 11,259, 11,257 and 688 flops, banks included, the top's flops in order of clock branch, all shift | `make scan-shift`, release-1.3 |
-| Control outputs after reset | never unknown | known at both levels | `make netlist-x`, release-1.3 |
-| Global route overflow at the top | none | 1 M2 edge, cleared by the detailed router (open) | release-1.3, run hub-route-17 |
+| Target | Specification | 1.1 GHz grade (909 ps) | 1.2 GHz grade (833 ps) | Run |
+| --- | --- | --- | --- | --- |
+| Latency, nearest bank (0) | at most 13 cycles | 11 | 11 | bench `test=latency` |
+| Latency, farthest bank (7) | at most 13, same as nearest | 11 | 11 | bench `test=latency` |
+| Fills per cycle, contexts spread over banks | 4 | 4.000 | 4.000 | bench `test=workload` |
+| Invalidations per cycle | 1 | 1.000 | 1.000 | bench `test=workload` |
+| Bank setup at SS, 5% OCV, 27 ps uncertainty | 0 or better | +25.1 ps on the request bus from its port; +28.2 ps on the write data (estimate) | +27.2 ps; +21.9 ps on the write data (estimate) | release-1.4; `make path-classes` |
+| Bank hold at FF | 0 or better | +9.8 ps | +7.6 ps | release-1.4 |
+| Top setup and hold, every corner and mode, extracted | 0 or better | setup 0.0 ps where the lockup latches borrow, +80.5 ps with the latches left out (`make measure-setup`); hold +9.5 ps | setup 0.0 ps, +89.9 ps without the latches; hold +8.9 ps | release-1.4 |
+| Flat setup and hold, top and eight banks | 0 or better | setup 0.0 ps where the lockup latches borrow, +32.0 ps with the latches left out; hold +27.9 ps at SS and +2.2 ps at FF | setup 0.0 ps, +29.0 ps without the latches; hold +26.6 ps at SS and +6.1 ps at FF | `make measure-hub`, release-1.4 |
+| Flat clock insertion, every flop and register file | at most 595 ps | 546.4 ps at SS, 347.8 ps at FF | 573.2 ps at SS, 355.7 ps at FF | `make measure-hub`, release-1.4 |
+| Flat clock skew | at most 100 ps | 82.0 ps at SS, 55.9 ps at FF | 91.5 ps at SS, 57.4 ps at FF | `make measure-hub`, release-1.4 |
+| Bus segments, worst setup at SS and hold at FF | 0 or better | +155.1 ps setup, +9.6 ps hold | +147.1 ps setup, +15.4 ps hold | `doc/bus_plan.rst`, release-1.4 |
+| Static IR drop | bank 1%, top 2%, 3% in sum | bank 0.379% VDD, 0.528% VSS (0.382% and 0.530% at the south row's landing points); top 1.7711% VDD, 1.5591% VSS | bank 0.638% VDD, 0.557% VSS (0.636% and 0.558% at the south row's); top 1.7926% VDD, 1.4656% VSS | release-1.4; the south rows alone (`-D row=-south --only ir`) in release-1.3 and speed-1 |
+| Bank utilization | 52% | 51.3% | 51.6% | `make measure-hub`, release-1.4 |
+| Channels between partitions | at most 12 um | 10 um between columns, 12 um spine | the same | `make measure-hub`, release-1.4 |
+| SLVT share | at most 25% of cells | 2.77% of 148,871 cells, both levels | 3.43% of 148,861 | `make measure-hub`, release-1.4 |
+| Bank cells | about 22,000 (estimate) | 10,879 synthesized, 12,395 placed, of which 394 hold buffers (3.2%) | 11,129 synthesized, 12,584 placed, 378 hold buffers (3.0%) | release-1.4 |
+| Top cells | about 16,000 (estimate) | 39,341 synthesized, 49,711 placed, of which 2,195 hold buffers (4.4%) | 39,136 synthesized, 48,189 placed, 1,492 hold buffers (3.1%) | release-1.4 |
+| Power on the workload | none given | 201.7 mW: each bank 23.88 mW (estimate) | 204.8 mW: each bank 24.21 mW (estimate) | release-1.4 |
+| In-flight store depth | 16 planned, 8 to 32 accepted | 9 | 9 | bench `test=workload` |
+| Coverage, lines and branches | 90% each | bank 99.39%, 97.77%; top 99.66%, 98.59% | not judged: the run `errors` stops at its watchdog (open) | release-1.4 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 27 of 30, 20 of 20; bank 29 of 30, 18 of 20 | not judged, as coverage (open) | release-1.3, release-1.4; draws at seeds 1 to 4 in `doc/verification.rst` |
+| Bench runs | every run passes | 12 of 12 | 11 of 12: `errors` stops at its watchdog of 60,000 cycles (open) | release-1.4 |
+| Outline | about 2:1, long east-west, at most 91,000 um2 | 405.4 x 222.8 um (1.82:1), 90,310 um2 | the same | `make check-outline-hub` |
+| Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,259, 11,259, 11,257 and 688 flops, banks included, the top's flops in order of clock branch, all shift | the same chains, all shift | `make scan-shift`, release-1.4 |
+| Control outputs after reset | never unknown | known at both levels | known at both levels | `make netlist-x`, release-1.4 |
+| Global route overflow at the top | none | 1 M2 edge, cleared by the detailed router (open) | 1 M2 edge (open) | release-1.4, runs hub-route-17 and speed-2 |
 
 ## Releases
 
@@ -67,56 +70,58 @@ an empty build folder.
 | 1.1 | `bf13451` | scan order by clock branch, hold cells for the repair, a hold cell before each bank's clock pin, new repair margins: hold buffers from 32% and 16% to under 4% | `runs/release-1.1.rst` |
 | 1.2 | `02541a6` | the bank register INJECT_BIT, as a functional ECO on release 1.1's layouts (`make signoff` there rebuilds 1.1, checks it against its digests and applies the ECO) | `runs/release-1.2.rst` |
 | 1.3 | `ef319d2` | INJECT_BIT and its tests folded into the RTL and the bench; stronger tests against the mutant draws at four seeds; both levels laid out again from the RTL with the bank outline held and the top's clock tree on SLVT buffers; the ECO scripts kept as a stage of their own (`make functional-eco`) | `runs/release-1.3.rst` |
+| 1.4 | `d88fe4a` | the 1.2 GHz grade (`GRADE=1200`) beside the 1.1 GHz grade, whose layouts and hand-off are those of 1.3; the grade's period and bank budget reach every step of the flow and sign-off; the 1.2 GHz top keeps its buffers out of the station rows | `runs/release-1.4.rst` |
 
 ## Status
 
-The design is signed off at release 1.3. `make signoff` from a fresh clone of
-commit `ef319d2` with an empty build folder laid both levels out from the RTL
-and, with the sign-off command's release bars, gave SIGNOFF PASS on the bank
-(`signoff/bank.toml`) and on the top (`signoff/hub.toml`); every measurement of
-the project passed (run release-1.3, 2,617 s). `make handoff` in that clone
-wrote the hand-off views.
+Release 1.4 (commit `d88fe4a`, run release-1.4) signs off the 1.1 GHz grade
+and not the 1.2 GHz grade. `make signoff` from a fresh clone with an empty
+build folder laid both levels out from the RTL and gave SIGNOFF PASS with the
+sign-off command's release bars on the bank (`signoff/bank.toml`) and the top
+(`signoff/hub.toml`); every measurement passed (2,619 s). Its layouts and
+hand-off views are those of release 1.3, byte for byte but for the dates in
+the GDS files. `make signoff GRADE=1200` in a second fresh clone gave SIGNOFF
+FAIL on `signoff/bank-1200.toml` and `signoff/hub-1200.toml`, on the bench
+run `errors` alone and the checks that need every run; every other check and
+every measurement passed (2,264 s). `make handoff` passed in both clones.
 
 Closed:
 
-- The RTL and the bench hold INJECT_BIT. The bank's synthesis of the RTL equals
-  release 1.2's synthesis of the patched copy, byte for byte, and the
-  equivalence checker proves the two equal (`make equiv-synth-bank`). The top's
-  RTL is that of release 1.1. Every run of release 1.2's bench passes
-  unchanged.
-- Both levels are laid out again from the RTL by the flow, in the outlines and
-  with the pins and pin order of release 1.1 (the bank's outline is now held,
-  run fold-1). The top's clock tree is on SLVT buffers again, so flat skew is
-  82.0 ps at SS (87.8 ps in release 1.2) and insertion 546.4 ps.
-- The bank's bitmap write data now goes through synthesis with the error gate:
-  +32.5 ps at SS, against +33.1 ps in release 1.1 and +30.4 ps in release 1.2
-  (estimates). The bank's worst path is now the request bus from its port,
-  +25.1 ps.
-- The bench has five more tests (aliases, replacement, flush, ports, poison),
-  and `inject_any` takes every bank through all 64 positions, in twelve runs
-  of 17.8 s. A bench of the bank alone checks every field of its response
-  port. All eight mutant draws at seeds 1 to 4 pass both bars (bank 26, 27,
-  30, 29 of 30; top 27, 29, 26, 26 of 30), and each survivor is argued or
-  listed in `doc/verification.rst`. Coverage is 99.4% and 97.8% at the bank,
-  99.7% and 98.6% at the top.
-- The functional-ECO scripts are the block's ECO stage (`make
-  functional-eco`), tried once on the release's bank (run eco-stage-1).
-- Hold buffers are 3.2% of the bank's placed cells (394 of 12,395) and 4.4% of
-  the top's (2,195 of 49,711).
-- Static drop: the bank 0.53% at most at the landing points of both rows, the
-  top 1.7711% on VDD and 1.5591% on VSS.
-- Scan chains shift at both levels (`make scan-shift`), and no control output
-  is unknown after reset (`make netlist-x`).
+- One make variable, `GRADE`, selects the grade and its build folder
+  (`build/grade-1200/` for 1.2 GHz), and sets the core period and the bank's
+  bus and reset budget (833 ps and 620 ps at 1.2 GHz) for synthesis, layout,
+  the ECO round, the views and hand-off constraints, the design descriptions
+  and the sign-off modes. Both constraint files read them in every mode and
+  stop without them. The bank's budgets for 1.2 GHz are derived in
+  `doc/budgets.rst`.
+- Every path class meets 833 ps with the release's flow settings (run
+  speed-1): bank write data +21.9 ps, the read to stage 6 +110.2 ps (+164.9 ps
+  at 909 ps, so no change inside the stage was needed), flat without the
+  latches +29.0 ps. No RTL changed.
+- At 1.2 GHz the top's tree stage moves signal buffers out of the station
+  rows, which brings the top's overflow from 4 M2 edges to 1, as at 1.1 GHz
+  (run speed-2). The 1.1 GHz layouts do not change.
+- Hold buffers are 3.0% and 3.1% of the placed cells at 1.2 GHz, within the
+  grade's budgets of 450 (bank) and 1,900 (top); at 1.1 GHz 3.2% and 4.4%,
+  within 450 and 2,400 (`make measure-hold`).
+- Insertion (573.2 ps) and skew (91.5 ps) at 1.2 GHz stay under 595 ps and
+  100 ps, and the top's drop (1.7926%) under its 2.0% share.
+- CI runs the sign-off command's early checks on both levels of both grades.
 
 Open:
 
-- The top's global route leaves 1 M2 edge a track short, against none. The
-  cause is the spine's M2 over columns 0 and 1, which is used to capacity, and
-  the station rows' scan flops, which hold most of the M2 tracks of their
-  gcells; the straps take M4, not M2. Fifteen layouts (run hub-route-17)
-  moved the straps, lifted the repeaters out of the station rows and moved
-  the stations, and gave 0 to 7 edges; the two zeros did not hold when the
-  banks' clock buffers stayed under their pins. The flow allows 4
+- The 1.2 GHz grade is not signed off. The bench's run `errors` stops at its
+  own watchdog of 60,000 core cycles at 833 ps, after its last step has
+  begun: its steps are paced by register accesses over the ring, which stays
+  at 8 ns, so the run needs about 6% more core cycles than at 909 ps. A copy
+  of the bench with a longer watchdog, outside the project, passes the run at
+  cycle 60,438. The bench is frozen for this release, so the run stays in as
+  a miss, and coverage and the mutant draw, which need every run to pass,
+  are not judged at 1.2 GHz (`signoff/pending`, `doc/verification.rst`).
+- The top's global route leaves 1 M2 edge a track short in each grade,
+  against none. The cause is the spine's M2 over columns 0 and 1, which is
+  used to capacity, and the station rows' scan flops, which hold most of the
+  M2 tracks of their gcells (runs hub-route-17 and speed-2). The flow allows 4
   (`HUB_OVERFLOW_LIMIT`), the detailed router clears the edge with no
   violation, and the row stands in `signoff/pending`.
 - At a release only the design's own bench counts, and by that count the
@@ -126,7 +131,8 @@ Open:
   documents leave them free: the time the bank's ring copies take to follow
   the core, two STATUS bits that clear a few cycles sooner, and the order
   between ports of the in-flight store's reads.
-- The flat hold at FF is +2.2 ps, on the top's ring input into its ring node.
+- The flat hold at FF of the 1.1 GHz grade is +2.2 ps, on the top's ring
+  input into its ring node.
 - The bank's two scan chains are one per clock (2,521 flops on `core_clk`, 73
   on `ring_clk`), so they can't be balanced within a few flops.
 - The limits add 3 mW to each register file's own Liberty power, so each counts
@@ -135,43 +141,41 @@ Open:
 - The register files keep 58 ps of extra hold in the bank's repair after the
   tree, although their inputs lost at most 9 ps to the routed wires, because a
   check into them that the flow's margin alone met once failed at sign-off.
+- The functional-ECO configurations (`signoff/bank-eco.toml`,
+  `signoff/hub-eco.toml`) serve the 1.1 GHz grade only.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 holds release 1.2's change in the RTL and the bench and lays both
-levels out again from them with the flow. The bank register INJECT_BIT (address
-0x07) places an injected error on any of the 64 bits of a stored bitmap word or
-any of the 23 bits of a tag field; the register map and the specification
-describe it. Besides the fold, the release changes:
+Release 1.4 builds the block in two speed grades from one commit. The 1.2 GHz
+grade keeps the RTL, the bench, the cycle counts (latency 11 at the nearest
+and farthest bank), the floorplan, the outlines, the pins and their order, and
+every limit but the period. Its levels are `bank-1200` and `hub-1200`.
 
-- The bank's outline is held at release 1.1's 71.442 x 104.220 um, so the
-  top's floorplan, pins and pin order are unchanged (run fold-1).
-- The top's clock tree names its SLVT buffers, since the tree builder had
-  taken the LVT family for the new bank views and put the top's registers
-  73 ps later (run fold-1).
-- Five new tests and a bench of the bank alone (section Status).
-- The ECO scripts are a stage of their own (section Functional ECOs), and
-  release 1.2's patches and digests are gone.
-
-| Figure | Bank, 1.2 | Bank, 1.3 | Top, 1.2 | Top, 1.3 |
+| Figure | Bank, 1.1 GHz | Bank, 1.2 GHz | Top, 1.1 GHz | Top, 1.2 GHz |
 | --- | --- | --- | --- | --- |
-| Placed cells | 12,874 | 12,395 | 49,144 | 49,711 |
-| Hold buffers | 532 (4.1%) | 394 (3.2%) | 1,799 (3.7%) | 2,195 (4.4%) |
-| Standard-cell area | 1,965.9 um2 | 1,913.8 um2 | 8,324.9 um2 | 8,380.4 um2 |
-| Setup at SS (estimate) | +30.4 ps | +25.1 ps (write data +32.5 ps) | 0.0 ps (latches borrow), flat +30.2 ps without them | 0.0 ps, flat +32.0 ps |
-| Hold at FF | +9.4 ps | +9.8 ps | +9.7 ps, flat +9.1 ps | +9.5 ps, flat +2.2 ps |
-| Flat insertion and skew at SS | | | 561.4 ps, 87.8 ps | 546.4 ps, 82.0 ps |
-| Power on the workload, TT (estimate) | 23.89 mW | 23.88 mW | 201.4 mW in all | 201.7 mW in all |
-| Wire length | 110,183 um | 97,214 um | 664,153 um | 675,939 um |
-| Global route overflow | 0 | 0 | 2 | 1 |
+| Placed cells | 12,395 | 12,584 | 49,711 | 48,189 |
+| Hold buffers | 394 (3.2%) | 378 (3.0%) | 2,195 (4.4%) | 1,492 (3.1%) |
+| Standard-cell area | 1,913.8 um2 | 1,936.3 um2 | 8,380.4 um2 | 8,279.7 um2 |
+| Setup at SS (estimate) | +25.1 ps | +27.2 ps | 0.0 ps (latches borrow), flat +32.0 ps without them | 0.0 ps, flat +29.0 ps |
+| Hold at FF | +9.8 ps | +7.6 ps | +9.5 ps, flat +2.2 ps | +8.9 ps, flat +6.1 ps |
+| Flat insertion and skew at SS | | | 546.4 ps, 82.0 ps | 573.2 ps, 91.5 ps |
+| Power on the workload, TT (estimate) | 23.88 mW | 24.21 mW | 201.7 mW in all | 204.8 mW in all |
+| Static IR drop, worst rail | 0.528% | 0.638% | 1.7711% | 1.7926% |
+| Wire length | 97,214 um | 96,747 um | 675,939 um | 668,617 um |
+| Global route overflow | 0 | 0 | 1 | 1 |
 
-`runs/release-1.3.rst` gives the time, verdicts and excerpts of the release
-run. Earlier releases are described in their own run records and in the
-README of their commits.
+`runs/release-1.4.rst` gives the time, verdicts, the path classes of both
+grades and excerpts of the release runs, and `runs/speed-1.rst` and
+`runs/speed-2.rst` the grade's first layouts and its overflow. Earlier
+releases are described in their own run records and in the README of their
+commits.
 
 ## Hand-off
 
-`make handoff` writes what chip integration takes into `build/handoff/`.
+`make handoff` writes what chip integration takes into `build/handoff/`, and
+`make handoff GRADE=1200` the 1.2 GHz grade's views into
+`build/grade-1200/handoff/`. The two grades share their abstracts, and the
+integration notes say what else differs.
 `build/handoff/bank/` holds the bank's GDS, its abstract (`bank.lef`), its final
 netlist with scan (`bank.v`), a Liberty model and SPEF for each of SS, TT and FF
 (`bank_ss.lib`, `bank_ss.spef` and so on), and the constraints of the
@@ -202,7 +206,7 @@ not run in `make signoff`.
 The RTL was frozen at commit `892e3ad`, whose reset synchronizer change was the
 last one that a report called for (the sign-off crossing search). After that
 point an RTL change needs a reason from a report, a review or a failing test.
-Changes since the freeze:
+Changes since the freeze (release 1.4's 1.2 GHz grade changed no RTL):
 
 | Change | Reason |
 | --- | --- |
@@ -226,7 +230,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, mutation and coverage checks on
 both levels, the flow through placement of the bank with its checks and the
 equivalence proof, and the sign-off command's early checks of the constraints
-of both levels. It closes with a count of passed and failed steps. Other targets:
+of both levels in both grades (the 1.2 GHz bank placed, its top synthesized).
+It closes with a count of passed and failed steps (13 steps, 985 s on a clean
+clone with an empty home folder, beside a release run). Every target takes `GRADE=1200` for the
+1.2 GHz grade. Other targets:
 
 | Command | What it does |
 | --- | --- |
@@ -238,12 +245,13 @@ of both levels. It closes with a count of passed and failed steps. Other targets
 | `make feed-points` | the supply feed points of both levels for sign-off |
 | `make scan-shift`, `make netlist-x` | scan shift and unknowns after reset on the final netlists |
 | `make measure-hub`, `make segment-table` | flat timing of both levels, the bus segments and the measured targets |
-| `make signoff` | every level from the RTL to GDS, sign-off of the bank and the top, and the measurements (44 minutes from an empty build folder, run release-1.3) |
+| `make signoff` | every level from the RTL to GDS, sign-off of the bank and the top, and the measurements (44 minutes from an empty build folder at 1.1 GHz, 38 at 1.2 GHz, run release-1.4) |
 | `make handoff` | the hand-off views of both levels |
 | `make equiv-bank`, `make equiv-hub` | the placed bank and the synthesized top proved equal to their RTL |
 | `make equiv-synth-bank OTHER_BANK_SYNTH=FILE` | the bank's synthesis proved equal to another synthesis of it |
 | `make functional-eco ECO_PATCH=FILE` | an RTL patch laid out as an ECO on the routed bank (section Functional ECOs) |
 | `make hold-split`, `make hold-margin` | one level's hold buffers by stage and endpoint, and its hold at FF after the tree against the routed wires |
+| `make path-classes` | the worst setup path of each path class of both levels and the flat design |
 
 `build/` holds every result. Each stage is redone only when the content of its
 inputs changes.
