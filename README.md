@@ -8,7 +8,8 @@ port targeted before it has acknowledged. The design is built in ASAP7 at 1.1 GH
 as eight copies of one hardened bank partition (`bank`, six 128 x 64 register files
 each) under a top level (`hub`). Release 1.4 adds a second speed grade at 1.2 GHz,
 built from the same RTL into the same slot, with the same floorplan, outlines, pins
-and cycle counts (`GRADE=1200`, see `doc/flow.rst`, section Speed grades).
+and cycle counts (`GRADE=1200`, see the layout flow document, section Speed
+grades).
 
 ![Routed top level](runs/hub_layout.png)
 
