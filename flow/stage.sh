@@ -34,6 +34,19 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   exit 0
 fi
 
+# Stamp nothing under make -n
+# Make runs a recipe line that names $(MAKE) even in a dry run, so this
+# script runs too, and a stamp written here would claim a stage that never
+# ran. The single-letter flags stand first in MAKEFLAGS, without a dash.
+flags=${MAKEFLAGS%% *}
+case $flags in
+  -*|*=*) ;;
+  *n*)
+    echo "stage: $(basename "$stamp" .hash) would run (dry run, no stamp)"
+    exec "$@"
+    ;;
+esac
+
 # Run it, and stamp it only once it passes
 echo "stage: running $(basename "$stamp" .hash)"
 rm -f "$stamp"
