@@ -105,4 +105,10 @@ module cdc_handshake #(
     end
   end
 
+  // The held word must stay as launched from the first destination edge
+  // that can sample the request toggle until the capture two edges later.
+  // A change inside that window could be captured half old and half new.
+  held_word_stable: assert property (@(posedge dst_clk) disable iff (!dst_rst_n || !src_rst_n)
+    arrival |-> (hold_data == $past(hold_data, 1)) && (hold_data == $past(hold_data, 2)));
+
 endmodule
