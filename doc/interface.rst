@@ -653,5 +653,7 @@ node with done set but has no effect. Bytes after the third pass unchanged. The
 register map lists the registers of each node.
 
 A write takes effect in the core domain a few core cycles after the frame passes
-the node, and a read returns a copy of core state that is at most a few ring
-cycles old.
+the node. A read returns a copy of core state that is
+between 3 and 7 ring cycles old at a bank node, and between 4 and 8 at the top
+node, at both speed grades. The register map gives the exact rule, section Ring
+copies of core state, and the core edges at which each register changes.

@@ -12,9 +12,107 @@ returns the registers to their defaults and leaves the core copies as they are. 
 core reset returns the core copies to their defaults and leaves the registers as
 they are, so the two can differ until the next write.
 
-Counters and status are core state. Their ring copies are refreshed continuously,
-every few ring cycles. After a reset of either domain a copy reads 0 until its first
-refresh, which comes at most 64 ring cycles after both resets have ended.
+Counters and status are core state, and a read returns a ring copy of them (section
+Ring copies of core state).
+
+Ring copies of core state
+-------------------------
+
+Each node copies all of its core state (the top's CONTROL copy, STATUS, INFLIGHT
+and TRACKER, or a bank's INJECT, CORRECTED, UNCORRECTABLE and PARITY) to the ring
+domain as one word. The word is taken at one core clock edge and held unchanged
+until the ring side has stored it, so a copy is never a mix of two words. The
+handshake repeats every third ring cycle.
+
+A read returns the copy at the rising edge of ``ring_clk`` at which its node takes
+byte 2 of the frame. The top node takes a byte at the first edge at which
+``ring_in_*`` carries it, and node ``n`` takes it ``n`` ring cycles later. A change
+of core state made at a core clock edge shows in every read taken at least the
+largest age after that edge, and in no read taken less than the smallest age after
+it. Between the two, a read returns either value. The top node registers its copy
+once more, so its ages are one ring cycle longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Smallest age
+     - Largest age
+     - Range at 1.1 GHz
+     - Range at 1.2 GHz
+   * - banks (nodes 1 to 8)
+     - 3 ring cycles
+     - 7 ring cycles
+     - 3.77 to 6.77 ring cycles
+     - 3.79 to 6.79 ring cycles
+   * - top (node 0)
+     - 4 ring cycles
+     - 8 ring cycles
+     - 4.77 to 7.77 ring cycles
+     - 4.79 to 7.79 ring cycles
+
+The ranges are those of the design, four (top five) and seven (top eight) ring
+cycles less two core cycles. The limits in the second and third columns hold at
+both speed grades.
+
+After a reset of either domain a copy reads 0 until its first refresh, which comes
+at most 64 ring cycles after both resets have ended. From the first refresh on, the
+ages hold for every change, including a change made while the ring was in reset, so
+no read returns a copy taken before the reset ended.
+
+Core state changes at these edges, counted from the edge at which the request
+passes the ingress port register (edge 0, as in the specification's pipeline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Changes
+   * - bank CORRECTED, UNCORRECTABLE, PARITY
+     - at edge 8 of the lookup that finds the error
+   * - bank INJECT
+     - a pending bit clears at edge 8 of the operation that writes its error
+   * - top INFLIGHT
+     - rises at edge 3 of an invalidation and falls at the edge at which its
+       message enters the egress port register (edge 11 without contention)
+   * - top TRACKER
+     - rises at edge 3 of a sync and falls four edges after its last
+       acknowledgment passes the ingress port register, at the edge at which the
+       sync's completion enters the egress port register
+   * - top STATUS
+     - as listed below
+
+The bits of STATUS change at these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set
+     - Cleared
+   * - 0, broadcast mode
+     - by a core reset, and when a write of CONTROL with FILTER 0 or FLUSH 1
+       reaches the core
+     - when a write of CONTROL with FILTER 1 and FLUSH 0 reaches the core
+   * - 1, flush in progress
+     - when the write of CONTROL with FLUSH 1 reaches the core
+     - when the last bank has answered the flush, 11 core cycles later
+   * - 2, restart not answered
+     - at the end of a core reset
+     - when the last agent's restart acknowledgment has been taken
+   * - 3, epoch being closed
+     - at edge 11 of the first fill of the epoch whose bank evicts a context
+     - when the last bank has answered the epoch clear, which the hub sends when
+       the epoch's last hub sync has completed, 11 core cycles later
+
+A write of CONTROL reaches the core two ring cycles and two to three core cycles
+after the top node takes its byte 2, when bit 0 changes, and a flush sets bit 1
+two core cycles later. A copy taken at any core edge from the set to the
+clear shows the bit set. Bit 1 stays set for 11 core cycles (10.0 ns at 1.1 GHz,
+9.2 ns at 1.2 GHz), shorter than the three ring cycles (24 ns) between two copies,
+so a read may miss a flush altogether. Bit 3 stays set while the agents
+acknowledge the hub syncs, so a close whose acknowledgments take longer than the
+largest age is seen by a read.
 
 
 Top node (node 0)
