@@ -202,12 +202,15 @@ module hub_regs (
   );
 
   // Mirror the core state into the ring domain
+  // The first word after a core reset waits for the settled flag. The reset
+  // toggles the request back to zero, and the ring side must take that toggle
+  // while nothing is held, or it captures a word launched on the same edge.
   cdc_handshake #(
     .WIDTH (21)
   ) u_status_crossing (
     .src_clk   (core_clk),
     .src_rst_n (core_rst_n),
-    .src_valid (~status_busy),
+    .src_valid (~status_busy & core_settled),
     .src_data  ({filter, status, inflight_count, tracker_count}),
     .src_busy  (status_busy),
     .dst_clk   (ring_clk),
