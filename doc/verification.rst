@@ -769,8 +769,9 @@ against the interface document and the register map:
        no port can place either error.
    * - bit 3 of bank 0's settle counter stuck at 1, so that the count goes from
        0 to 9
-     - the core-running flag stays low for 8 core cycles after the bank's reset
-       instead of 16, nine or more with the reset itself, which is longer than
+     - in release 1.4's RTL, whose count was 16 (it is 32 since the copy-back
+       fix of release 1.5), the core-running flag stays low for 8 core cycles
+       after the bank's reset instead of 16, nine or more with the reset itself, which is longer than
        one ring cycle. Every core reset still resets the ring side of the
        copy-back crossing, for one ring cycle instead of two, and the bank's
        ring copies read 0 after a core reset in any case, because the reset
@@ -954,8 +955,11 @@ in any cycle, in a simulation without delays:
        flush still ends when the real answers arrive.
    * - settle count of the bank's core-running flag started at 4, or counting
        12 steps instead of 16 (bank 1 and 4)
-     - the flag rises after 12 core cycles instead of 16, still longer than a
-       ring cycle, so the ring side sees every core reset as before.
+     - in release 1.4's RTL, whose count was 16, the flag rises after 12 core
+       cycles instead of 16, still longer than a ring cycle, so the ring side
+       sees every core reset as before. Release 1.5 counts to 32, since the
+       copy-back must also wait for the ring side to take the request in flight
+       at the reset.
    * - the ASID field of a result that is not an eviction (top 1, 3 and 4)
      - the top reads a result's VMID and ASID only for an eviction, whose ASID
        comes from the victim's tag, the set and the bank number.

@@ -51,7 +51,7 @@ reason = "scan flops are swapped and stitched after placement"
 # Handshake toggles and the core-running flag, each into a two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.u_write_crossing.request", "u_registers.u_write_crossing.acknowledge", "u_registers.u_mirror_crossing.request", "u_registers.u_mirror_crossing.acknowledge", "u_registers.core_settle_count[4]"]
+from = ["u_registers.u_write_crossing.request", "u_registers.u_write_crossing.acknowledge", "u_registers.u_mirror_crossing.request", "u_registers.u_mirror_crossing.acknowledge", "u_registers.core_settle_count[5]"]
 gated_by = ["u_registers.u_core_running_sync.stage2"]
 reason = "toggle request and acknowledgment of the ring write and copy-back handshakes, and the flag that holds the copy-back in reset after a core reset; that synchronized flag clears the copy-back's ring-side synchronizer"
 

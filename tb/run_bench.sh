@@ -15,9 +15,9 @@ if ! grep -q '^+' "$runs" 2>/dev/null; then
   exit 1
 fi
 
-# Build with four threads at most
+# Build with four threads unless BENCH_JOBS says otherwise
 echo "building the testbench in $build"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
+if ! verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
     --top-module hub_tb -Mdir "$build" -f tb/hub_tb.f -o hub_tb > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "0 passed, 1 failed"

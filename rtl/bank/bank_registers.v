@@ -48,7 +48,7 @@ module bank_registers (
   wire        mirror_busy;
   wire [26:0] mirror_core;
   wire [26:0] mirror_ring;
-  reg  [4:0]  core_settle_count;
+  reg  [5:0]  core_settle_count;
   wire        core_running;
   wire        core_running_ring;
   wire        mirror_rst_n;
@@ -136,18 +136,19 @@ module bank_registers (
     .dst_data  (write_event)
   );
 
-  // Hold the core running flag low for 16 core cycles after a core reset.
-  // That is longer than one ring cycle, so the ring side sees even the
-  // shortest core reset.
+  // Hold the core running flag low for 32 core cycles after a core reset.
+  // That is longer than three ring cycles, so the ring side sees even the
+  // shortest core reset, and has taken the request that was in flight
+  // before the copy-back launches again.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_settle_count <= 5'd0;
-    end else if (!core_settle_count[4]) begin
-      core_settle_count <= core_settle_count + 5'd1;
+      core_settle_count <= 6'd0;
+    end else if (!core_settle_count[5]) begin
+      core_settle_count <= core_settle_count + 6'd1;
     end
   end
 
-  assign core_running = core_settle_count[4];
+  assign core_running = core_settle_count[5];
 
   sync_2ff #(
     .RESET_VALUE (1'b0)
@@ -169,7 +170,7 @@ module bank_registers (
   ) u_mirror_crossing (
     .src_clk   (core_clk),
     .src_rst_n (core_rst_n),
-    .src_valid (!mirror_busy),
+    .src_valid (!mirror_busy && core_running),
     .src_data  (mirror_core),
     .src_busy  (mirror_busy),
     .dst_clk   (ring_clk),
