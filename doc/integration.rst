@@ -441,8 +441,8 @@ Open items
   about 6% more core cycles at 833 ps, so coverage and the mutant draw are
   not judged at that grade. Every other check of sign-off and
   every measurement of the project passes there.
-- Global routing of the top leaves 1 overflowing M2 edge against none, in
-  each grade. The spine's M2 over columns 0 and 1 is used to capacity, and
-  the station rows' scan flops hold most of the M2 tracks of their gcells.
-  The flow allows 4, and the detailed router clears the edge with no
-  violation (layouts hub-route-17a and speed-2a).
+- Global routing of the top leaves 2 overflowing gcell edges against none at
+  1.1 GHz and 6 at 1.2 GHz (release 1.5's layouts). The spine's M2 over
+  columns 0 and 1 is used to capacity, and the station rows' scan flops hold
+  most of the M2 tracks of their gcells. The flow allows 6, and the detailed
+  router clears the edges with no violation.

@@ -119,19 +119,21 @@ Open:
   cycle 60,438. The bench is frozen for this release, so the run stays in as
   a miss, and coverage and the mutant draw, which need every run to pass,
   are not judged at 1.2 GHz (`signoff/pending`, `doc/verification.rst`).
-- The top's global route leaves 1 M2 edge a track short in each grade,
-  against none. The cause is the spine's M2 over columns 0 and 1, which is
-  used to capacity, and the station rows' scan flops, which hold most of the
-  M2 tracks of their gcells (runs hub-route-17 and speed-2). The flow allows 4
-  (`HUB_OVERFLOW_LIMIT`), the detailed router clears the edge with no
-  violation, and the row stands in `signoff/pending`.
+- The top's global route leaves 2 gcell edges a track short at 1.1 GHz and 6
+  at 1.2 GHz, against none (release 1.5's layouts; 1 in each grade at release
+  1.4). The cause is the spine's M2 over columns 0 and 1, which is used to
+  capacity, and the station rows' scan flops, which hold most of the M2 tracks
+  of their gcells (runs hub-route-17 and speed-2). The flow allows 6
+  (`HUB_OVERFLOW_LIMIT`, 4 until release 1.5), the detailed router clears the
+  edges with no violation, and the row stands in `signoff/pending`.
 - At a release only the design's own bench counts, and by that count the
   bank's draw at seed 1 catches 25 of 30; the bank bench lifts it to 26.
   Survivors that no port shows are argued in `doc/verification.rst`, which
-  also lists four kinds that a port shows but no test can expect, since the
-  documents leave them free: the time the bank's ring copies take to follow
-  the core, two STATUS bits that clear a few cycles sooner, and the order
-  between ports of the in-flight store's reads.
+  also lists one kind that a port shows but no test can expect, since the
+  documents leave it free: the order between ports of the in-flight store's
+  reads. The time the ring copies take to follow the core and the STATUS bits
+  that clear a few cycles sooner are now checked by the tests `copies` and
+  `status`; the draws were not run again with them.
 - The flat hold at FF of the 1.1 GHz grade is +2.2 ps, on the top's ring
   input into its ring node.
 - The bank's two scan chains are one per clock (2,521 flops on `core_clk`, 73
