@@ -18,10 +18,11 @@ include eco/eco.mk
 SIGNOFF_OUT   ?= $(GRADE_BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: help designs bench ci signoff
+.PHONY: help designs bench bench-hang ci signoff
 
 help:
 	@echo "make bench        run every testbench run on the RTL"
+	@echo "make bench-hang   the hung runs, each of which must stop on its watchdog"
 	@echo "make model        check the protocol models (outside CI)"
 	@echo "make place-bank   synthesize, floorplan and place the bank"
 	@echo "make place-hub    the same for the top, with the bank's views"
@@ -45,6 +46,10 @@ $(DESIGNS): scripts/make_designs.tcl tests/cases/runs.txt $(wildcard rtl/*/*.v)
 # Testbench on the RTL
 bench:
 	BENCH_BUILD=$(GRADE_BUILD)/bench BENCH_PERIOD_NS=$(CORE_PERIOD_NS) sh tb/run_bench.sh
+
+# Hung runs on the RTL, outside the run list
+bench-hang:
+	BENCH_BUILD=$(GRADE_BUILD)/bench BENCH_PERIOD_NS=$(CORE_PERIOD_NS) sh tb/run_hang.sh
 
 # Every step of CI, with one verdict line each
 ci:

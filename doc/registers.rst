@@ -230,7 +230,11 @@ every register back. It checks the defaults after power-on and after a ring
 reset, the value of each write, the fields that ignore writes, and that each
 write reaches the core where this map says it does: FILTER and FLUSH, the seed,
 COUNT and INJECT in every bank, and the clearing write of each counter. The
-other runs reach the registers as their own tests need. A bank register is
+tests ``copies`` and ``status`` check when the ring copies follow the core
+(section Ring copies of core state): INJECT and CORRECTED of every bank and
+TRACKER against the edges at which they change, every node after a ring reset,
+and bits 1 and 3 of STATUS against their windows. The other runs reach the
+registers as their own tests need. A bank register is
 reached in all eight banks unless the table names banks, and node 15 marks a
 write to every bank node at once.
 
@@ -247,7 +251,7 @@ write to every bank node at once.
      - ``registers``, ``ring_reset``
    * - top
      - CONTROL
-     - every run
+     - every run (24 flushes in ``status``)
      - every run
    * - top
      - SEED_LOW
@@ -260,11 +264,15 @@ write to every bank node at once.
    * - top
      - STATUS
      - ``registers``
-     - every run
+     - every run; bits 1 and 3 timed in ``status``
    * - top
-     - INFLIGHT, TRACKER
+     - INFLIGHT
      - ``registers``
      - ``registers``, ``syncs``
+   * - top
+     - TRACKER
+     - ``registers``
+     - ``registers``, ``syncs``, ``copies`` (timed, and after a ring reset)
    * - bank
      - ID
      - ``registers``, ``ring_reset`` (bank 1), ``errors`` (bank 7)
@@ -275,12 +283,12 @@ write to every bank node at once.
      - ``registers``, ``ring_reset`` (banks 0 to 2)
    * - bank
      - INJECT
-     - ``registers``, ``errors`` (banks 4 to 7, node 15), ``core_reset`` (banks 3 and 5, node 15), ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6)
-     - ``registers``, ``errors`` (banks 4 to 7), ``core_reset`` (banks 3 and 5), ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6)
+     - ``registers``, ``errors`` (banks 4 to 7, node 15), ``core_reset`` (banks 3 and 5, node 15), ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6), ``copies`` (node 15)
+     - ``registers``, ``errors`` (banks 4 to 7), ``core_reset`` (banks 3 and 5), ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6), ``copies`` (timed)
    * - bank
      - CORRECTED
      - ``registers``, ``errors`` (banks 5 and 7, node 15), ``ring_reset`` (node 15)
-     - ``registers``, ``errors``, ``core_reset``, ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6)
+     - ``registers``, ``errors``, ``core_reset``, ``ring_reset`` (banks 2 to 4), ``broadcast`` (bank 6), ``copies`` (timed, and after a ring reset)
    * - bank
      - UNCORRECTABLE
      - ``registers``, ``errors`` (bank 7)

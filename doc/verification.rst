@@ -80,11 +80,12 @@ into ``designs/bank.json`` and ``designs/hub.json``.
        acknowledgment class with the tracker full, in-flight store full, a port's
        order queue filled to 24 with INFLIGHT and TRACKER read back exactly;
        then ``ports`` (section Tests of the table and the port limits)
-   * - ``test=evict``
+   * - ``test=evict,copies``
      - evicting fills, epochs closed and cleared, hub syncs, shadow targets, an
        eviction during an unacknowledged fill with completions held back, and nine
        contexts in every set of every bank so that each pseudo-LRU victim walks
-       through all four ways
+       through all four ways; then ``copies`` (section Ring copies and STATUS
+       timing)
    * - ``test=broadcast,replacement``
      - broadcast mode after reset, syncs in broadcast mode, leaving it through an
        invalidate-all, its sync and a ring write, a seed change, and a flush under a
@@ -117,8 +118,9 @@ into ``designs/bank.json`` and ``designs/hub.json``.
      - two operations in one set at distances 1 to 4: fills of one context, evict
        then invalidate, a shared tag word written by two fills one cycle apart;
        then ``aliases``
-   * - ``test=random``
-     - random traffic of every kind with mesh stops of one to three credits
+   * - ``test=random,status``
+     - random traffic of every kind with mesh stops of one to three credits;
+       then ``status`` (section Ring copies and STATUS timing)
    * - ``test=registers``
      - every register of every node read after power-on, written and read back
        through frames sent back to back, writes to read-only and unused
@@ -263,6 +265,207 @@ are in ``build/mut-LEVEL-sN/mutants/runs`` and, rebuilt one by one, in
      - a corrected lookup with a wrong agent, and a stored tag without the
        injected flip
 
+Ring copies and STATUS timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each node copies its core state to the ring domain as one word every third ring
+cycle, and a read returns the copy that its node holds at the ring edge at which it
+takes byte 2 of the frame. The register map (section Ring copies of core state)
+bounds the age of that copy and gives the core edge at which each copied register
+changes. The tests ``copies`` and ``status`` check both. They send frames back to
+back, one every four ring cycles, and time each read from the edge at which its
+node takes byte 2, which the bench derives from the time the frame's first byte
+left. They time each change from the edge at which its request passes the ingress
+port register. A read taken less than the smallest age after a change must show
+the old value, a read taken at least the largest age after it must show the new
+value, and a read in between may show either but nothing else. The smallest and
+largest ages are 3 and 7 ring cycles at a bank node and 4 and 8 at the top.
+
+``copies`` places every change at its own phase against the ring clock. The phase
+moves by the golden ratio of four ring cycles from one change to the next, and
+each stream starts in the next of the three ring cycles of the refresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Changes
+     - Reads
+   * - INJECT, four rounds
+     - a write of INJECT (single error) to node 15, then in each bank a fill
+       whose edge 8 writes the error and clears the pending bit
+     - INJECT of that bank, five frames around its fill
+   * - CORRECTED
+     - four lookups by page in each bank, five ring cycles apart, each
+       correcting one of the errors above at its edge 8
+     - CORRECTED of that bank, ten frames
+   * - TRACKER, two rounds
+     - twelve syncs of port 1 in broadcast mode, each adding an entry at its
+       edge 3, while agent 50 holds its acknowledgments, then agent 50's
+       acknowledgments released one at a time, each freeing an entry four edges
+       after it passes the ingress port register
+     - TRACKER, 19 frames for the syncs and 19 for the releases
+   * - ring reset, two rounds
+     - a ring reset of six or seven ring cycles, during which a lookup in every
+       bank corrects an error and agent 50 releases one of two held
+       acknowledgments
+     - CORRECTED of banks 2 to 0 and TRACKER from three ring cycles after the
+       release, then every node three times
+
+After the ring reset every read must show 0, which is the copy before its first
+refresh, or the current value. A read of the value from before the reset fails, a
+read of 0 after the current value fails, and from 64 ring cycles after the release
+every read must show the current value. The first read, of bank 2 at 8.2 ring
+cycles after the release, comes while the banks' copies still read 0.
+
+``status`` holds STATUS bit 3 open and flushes at every ring phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+     - Expected
+   * - epoch closes, nine rounds
+     - set 30 of bank 2 filled with four contexts of agent 5, then in each round
+       a fill of a new context that evicts. Agent 5 holds its acknowledgment of
+       the hub sync for 20 reads in the first round and 6 in the others. It
+       releases it so that one read comes 0.5 to 3.5 core cycles less than the
+       smallest age after the clear, with that read's frame in each of the three
+       ring cycles of the refresh in turn.
+     - bit 3 set from edge 11 of the evicting fill and cleared 15 core cycles
+       after agent 5's acknowledgment passes the ingress port register: four to
+       complete the hub sync and 11 for the banks' answers to the epoch clear
+   * - flushes, 24
+     - writes of CONTROL with FLUSH 1, each starting in one of the three ring
+       cycles of the refresh and followed 0 to 3 ring cycles later by three
+       reads of STATUS
+     - bit 1 set two core cycles after the write reaches the core (two ring
+       cycles and two to three core cycles after the top node takes byte 2) and
+       cleared 11 core cycles later
+
+No port can hold bit 1 open, because the register map fixes its window at 11 core
+cycles (10.0 ns at 1.1 GHz, 9.2 ns at 1.2 GHz) whatever the traffic. The copy is
+taken once in three ring cycles (24 ns), so one read can miss a flush. The map's
+figures still make a set of flushes certain to be seen. Because the word is taken
+at one core edge every third ring cycle, one unknown phase places every copy of the
+test. The bench takes each copy at the first core edge at or after its phase plus a
+multiple of three ring cycles, or at the edge after that one, to allow for a
+synchronizer. Where only one copy can lie between the largest and the smallest age
+before a read, the read must return that copy, and whether the copy lies inside a
+window of bit 1 or bit 3 tells what it must show. The bench enumerates every class
+of phases between the points at which a copy moves to the next core edge. It fails
+when a class has no read that must show bit 1 (which would be a fault of the
+flushes' placement), when no read of the 24 flushes shows bit 1, and when no class
+agrees with every read of bits 1 and 3 over the test.
+
+Results on the RTL (``build/bench/hub_tb +test=copies +period_ns=0.909``, the same
+with ``+test=status`` and with ``+period_ns=0.833``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+     - Register map
+   * - ``copy_bank_new_min_rc``, smallest age at which a bank read showed the new value
+     - 3.78
+     - 3.82
+     - at least 3; the design's 3.77 and 3.79
+   * - ``copy_bank_old_max_rc``, largest age at which a bank read showed the old value
+     - 5.61
+     - 5.63
+     - less than 7
+   * - ``copy_top_new_min_rc``
+     - 4.90
+     - 4.79
+     - at least 4; the design's 4.77 and 4.79
+   * - ``copy_top_old_max_rc``
+     - 6.75
+     - 6.75
+     - less than 8
+   * - changes checked (banks, top)
+     - 64, 48
+     - 64, 48
+     -
+   * - after a ring reset, last read of 0 and first of the current value
+     - 8.21, 11.21 ring cycles
+     - 8.21, 11.21 ring cycles
+     - current from 64 ring cycles
+   * - ``status_flushes_seen``, flushes with a read of bit 1
+     - 6 of 24
+     - 6 of 24
+     - at least 1
+   * - phase classes, each with at least two reads that must show bit 1
+     - 2,400
+     - 4,000
+     -
+   * - phase classes that agree with every read
+     - 367
+     - 617
+     - at least 1
+
+The old value is last seen about one ring cycle below the design's largest age
+(6.77 at a bank, 7.77 at the top). A copy reaches its node at a ring edge and is
+replaced three ring cycles later, and the reads fall on ring edges too, so the
+last read of a copy comes one ring cycle before the copy is replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Core cycles at 1.1 GHz
+     - Ring cycles at 1.1 GHz
+     - Core cycles at 1.2 GHz
+     - Ring cycles at 1.2 GHz
+   * - ``copies``
+     - 16,391
+     - 1,864
+     - 17,768
+     - 1,852
+   * - ``status``
+     - 10,712
+     - 1,218
+     - 11,629
+     - 1,212
+
+Both tests are paced by the ring, so their core cycles grow with the core clock.
+Each has a limit in ring cycles (section Watchdogs).
+
+Each check was seen to fail on a copy of the RTL with one mutant of the copy-back
+crossing (``cdc_handshake``, every instance) or of the epoch and flush control
+(``hub_epoch``), built with assertions off. Both tests pass on the RTL at both
+grades, and each mutant gives the same outcome at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - ``copies``
+     - ``status``
+   * - arrival taken when the synchronized request equals the acknowledgment
+     - fails: a bank's INJECT still reads the armed error 9.9 ring cycles after
+       the fill that cleared it
+     - fails: bit 3 reads clear 3.8 ring cycles after the close, and bit 1 still
+       reads set 10.2 ring cycles after the flush ended
+   * - second stage of the request synchronizer inverted
+     - fails: INJECT reads 0 while the error is armed, and the cleared value
+       1.9 ring cycles after the fill
+     - fails: bit 3 reads clear 3.8 ring cycles after the close
+   * - settle count shortened (settled at count 1, or the count starting at 2)
+     - fails: after each ring reset bank 2 reads its CORRECTED from before the
+       reset
+     - passes, since it has no ring reset
+   * - flush busy flag stuck at 0, so that bit 1 is set only while the flush
+       request waits
+     - passes
+     - fails: no flush seen, and no phase class agrees with the reads
+   * - switch answers kept into the clear phase of the epoch close
+     - passes
+     - fails in rounds 3 and 6: bit 3 reads clear 3.8 and 3.6 ring cycles after
+       the clear
+
 Restart rules
 ~~~~~~~~~~~~~
 
@@ -383,11 +586,25 @@ Figures
      - ``test=latency``
      - 12
    * - ``evict_fills_per_cycle``
-     - ``test=evict``
+     - ``test=evict,copies``
      - 1.901
+   * - ``copy_bank_new_min_rc``, ``copy_bank_old_max_rc``
+     - ``test=evict,copies``
+     - 3.78, 5.61
+   * - ``copy_top_new_min_rc``, ``copy_top_old_max_rc``
+     - ``test=evict,copies``
+     - 4.90, 6.75
+   * - ``status_flushes_seen``
+     - ``test=random,status``
+     - 6
+   * - ``status_top_new_min_rc``, ``status_top_old_max_rc``
+     - ``test=random,status``
+     - 5.50, 6.22
 
 Latency counts core clock edges from the edge that loads the ingress port register
-to the edge that loads the egress port register. Fills per cycle and invalidations
+to the edge that loads the egress port register. The ages (``_rc``, in ring cycles)
+are those of section Ring copies and STATUS timing, at 1.1 GHz; the ``status`` ones
+are taken over the changes of bits 1 and 3. Fills per cycle and invalidations
 per cycle are measured over a steady-state window of the workload run.
 
 Netlist simulations
@@ -743,8 +960,10 @@ its counters. It also set the mutant of bank 4's launch data aside as an unused
 read and drew another, an AND of bank 7's match of a flush ahead stuck at 1,
 which the ``latency`` run catches. That step is not repeatable: an earlier run
 of the same bench and RTL kept the launch data mutant as a survivor and gave
-25. None of these five mutants changes what the ports and the ring show
-against the interface document and the register map:
+25. None of the first four mutants below changes what the ports and the ring
+show against the interface document and the register map. The fifth did until
+the register map gave the age of the ring copies, and ``copies`` now catches it
+(section Ring copies and STATUS timing):
 
 .. list-table::
    :header-rows: 1
@@ -780,9 +999,8 @@ against the interface document and the register map:
        inverted
      - the acknowledgment comes back as the inverse of the request, so the core
        side starts the next copy as soon as it has started one, without waiting
-       for the handshake. The ring copies are refreshed more often, not less.
-       In silicon the held word could change while the ring side captures it,
-       which a simulation without delays never shows.
+       for the handshake. The ring copies are refreshed more often and show a
+       change sooner than the smallest age, which ``copies`` reads.
 
 The mutant of the correction needs a bitmap word with one flipped bit at a
 chosen position. The bench could only place it by writing the register file
@@ -969,33 +1187,27 @@ in any cycle, in a simulation without delays:
        goes to the free slot at its write pointer, which the next stored sync
        writes again before any read reaches it.
 
-Neither bench can catch the following survivors, although a port shows each of
-them in some cycle:
+Neither bench can catch the following survivor, although a port shows it in some
+cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant (draws)
      - Where it shows, and why no test can expect it
-   * - acknowledgment test of the copy-back crossing inverted, second stage of
-       its request synchronizer inverted, its settle count shortened (bank 1, 2
-       and 4)
-     - the bank's ring copies follow the core a few ring cycles sooner. The
-       register map gives no time for that refresh, so no read can expect the
-       old or the new value in those cycles. In silicon the ring side could
-       capture the held word while it changes.
-   * - STATUS bit 1 held only while the flush request waits, not while the
-       banks answer (top 1)
-     - the bit is set for about ten core cycles, fewer than a refresh of the
-       ring copy takes, so a read may or may not see it either way.
    * - the round-robin pointer of the in-flight read arbiter moved in idle
        cycles (top 1)
      - it changes which port's message leaves first when several ports wait
        after an idle cycle. The interface leaves that order free.
-   * - the epoch close that keeps its switch answers when no hub sync has to be
-       waited for (top 3)
-     - STATUS bit 3 clears a few cycles earlier. The clear still reaches every
-       bank ahead of the next switch, because the steering issues it first.
+
+Three more kinds survived these draws while the register map gave no time for
+the ring copies: the acknowledgment test of the copy-back crossing inverted, the
+second stage of its request synchronizer inverted and its settle count shortened
+(bank 1, 2 and 4), STATUS bit 1 held only while the flush request waits (top 1),
+and the epoch close that keeps its switch answers (top 3). The map now gives
+those times, and ``copies`` and ``status`` fail on hand-made copies of each of
+them (section Ring copies and STATUS timing). The draws themselves were not run
+again with these tests.
 
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as
@@ -1006,43 +1218,207 @@ The 1.2 GHz grade
 
 The 1.2 GHz grade runs the same bench with ``+period_ns=0.833``, which its
 design descriptions set, while ``ring_clk`` stays at 8 ns. Every run passes
-there except ``errors``, which stops at its own watchdog of 60,000 core
-cycles:
+at both grades with the watchdogs below (section Watchdogs). Until release
+1.5 each test had one limit of 60,000 core cycles, or a larger one of its
+own, and the run ``errors`` stopped at it at 833 ps (cycle 60,001; it needs
+60,438), since its steps are paced by register accesses over the ring and a
+ring cycle takes 9.6 core cycles at 833 ps against 8.8 at 909 ps.
+
+Watchdogs
+~~~~~~~~~
+
+A test's limit guards against a hung run and checks nothing else. Each test
+has one limit, counted from the start of the test: in ring cycles where the
+test is paced by ring accesses, in core cycles where it is paced by the core,
+so that it holds the same bound at both grades. Each limit is about 1.5 times
+the test's longest measured length in its own unit, rounded up. The lengths
+were measured on the RTL with the bench of release 1.5, at 909 and 833 ps
+(``tb/run_bench.sh`` with ``BENCH_PERIOD_NS``; each run's log prints
+``took N core cycles and M ring cycles``). The margin column divides the
+limit by the larger of the two lengths in the limit's unit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step of ``errors``
-     - Core cycle at 909 ps
-     - Core cycle at 833 ps
-   * - restart generation 0
-     - 35
-     - 37
-   * - tag parity in every set
-     - 25,179
-     - 26,676
-   * - counters against writes to other registers
-     - 50,129
-     - 53,086
-   * - CORRECTED of every bank cleared through node 15
-     - 53,294
-     - 56,539
-   * - end of the run
-     - 56,884
-     - stopped at 60,001
+   * - Test
+     - Limit
+     - Core / ring cycles at 909 ps
+     - Core / ring cycles at 833 ps
+     - Margin
+   * - ``workload``
+     - 9,000 core cycles
+     - 5,841 / 664
+     - 5,942 / 619
+     - 1.51
+   * - ``latency``
+     - 2,000 core cycles
+     - 942 / 106
+     - 980 / 102
+     - 2.04
+   * - ``syncs``
+     - 15,000 core cycles
+     - 9,653 / 1,097
+     - 9,808 / 1,022
+     - 1.53
+   * - ``ports``
+     - 26,000 core cycles
+     - 16,852 / 1,917
+     - 16,988 / 1,771
+     - 1.53
+   * - ``evict``
+     - 14,000 core cycles
+     - 8,808 / 1,001
+     - 8,909 / 928
+     - 1.57
+   * - ``race``
+     - 11,000 core cycles
+     - 6,889 / 783
+     - 6,999 / 729
+     - 1.57
+   * - ``bypass``
+     - 10,000 core cycles
+     - 5,905 / 671
+     - 6,006 / 625
+     - 1.67
+   * - ``aliases``
+     - 8,000 core cycles
+     - 4,556 / 519
+     - 4,702 / 490
+     - 1.70
+   * - ``random``
+     - 10,000 core cycles
+     - 6,267 / 712
+     - 6,368 / 663
+     - 1.57
+   * - ``replacement``
+     - 9,000 core cycles
+     - 5,814 / 662
+     - 5,962 / 622
+     - 1.51
+   * - ``broadcast``
+     - 1,300 ring cycles
+     - 7,488 / 851
+     - 7,892 / 822
+     - 1.53
+   * - ``core_reset``
+     - 2,400 ring cycles
+     - 14,045 / 1,597
+     - 14,702 / 1,532
+     - 1.50
+   * - ``ring_reset``
+     - 1,900 ring cycles
+     - 10,915 / 1,241
+     - 11,786 / 1,228
+     - 1.53
+   * - ``errors``
+     - 9,800 ring cycles
+     - 56,884 / 6,470
+     - 60,438 / 6,300
+     - 1.51
+   * - ``registers``
+     - 10,300 ring cycles
+     - 59,873 / 6,810
+     - 65,186 / 6,795
+     - 1.51
+   * - ``inject_any``
+     - 11,300 ring cycles
+     - 65,743 / 7,478
+     - 69,440 / 7,239
+     - 1.51
+   * - ``flush``
+     - 1,800 ring cycles
+     - 10,071 / 1,146
+     - 10,627 / 1,108
+     - 1.57
+   * - ``poison``
+     - 13,600 ring cycles
+     - 79,364 / 9,028
+     - 86,329 / 9,000
+     - 1.51
+   * - ``copies``
+     - 3,000 ring cycles
+     - 16,497 / 1,876
+     - 17,849 / 1,861
+     - 1.60
+   * - ``status``
+     - 2,000 ring cycles
+     - 10,827 / 1,231
+     - 11,757 / 1,226
+     - 1.62
 
-Each step is paced by register accesses over the ring, and a ring cycle
-takes 9.6 core cycles at 833 ps against 8.8 at 909 ps, so every step takes
-about 6% more core cycles. Every check of the run passed up to the watchdog.
-A copy of the bench with a longer watchdog, kept outside the project, passes
-the run at 833 ps: it ends at cycle 60,438, with the same 4,318 requests and
-4,364 messages as at 909 ps.
-The bench is frozen for this release and the RTL can't change the ring's
-cycle counts, so the run stays in as a miss (``signoff/pending``). Because
-coverage and the mutant draw need every run to pass, the sign-off command
-judges neither at 1.2 GHz. The RTL is the same in both grades, and only the
-ratio of the two clocks differs, so the coverage and mutant figures above,
-taken at 1.1 GHz, are the only ones for this RTL.
+A core-paced test still takes a few more core cycles at 833 ps (up to 3%),
+from its register writes over the ring; a ring-paced test takes a few fewer
+ring cycles (up to 7%), since its core steps are shorter in ring time.
+
+The watchdog on a hub that stays silent, 4,000 core cycles without a message
+while a request waits, stays in core cycles. Every request is answered by
+the core clock's pipelines, and the ring only delays an answer where a test
+holds it on purpose. The longest such wait measured was 1,496 core cycles
+(``syncs``) at both periods; the longest that a ring access paces,
+in ``copies``, grew from 1,234 core cycles at 909 ps to 1,347 at 833 ps. The
+limit leaves 2.7 times the longest wait at both grades.
+
+The bank bench (``tb/bank_tb.sv``) had one limit of 200 us of simulated
+time. It now gives ``random`` a limit of 84,000 core cycles and ``errors``
+one of 6,000 ring cycles, and any other test 10,000 core cycles. These
+limits are not yet derived from measured lengths at both periods: that
+measurement was not run, and stays open.
+
+Three hung runs, each outside the run list (``tests/cases/hangs.txt``,
+``make bench-hang``, ``tb/run_hang.sh``), show each kind of watchdog firing
+at both periods. A run counts as expected when the named watchdog is its one
+error and it ends in BENCH FAIL. CI runs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hang
+     - Watchdog that stops it
+   * - ``hang_credits``
+     - port 0's mesh stop holds its invalidation channel, so twenty
+       invalidations of port 1 wait on a credit that never returns
+     - no message from the hub for 4,000 core cycles (cycle 4,918 at 909 ps
+       and 4,989 at 833 ps)
+   * - ``hang_idle``
+     - the test waits for a fill acknowledgment with no fill sent
+     - its limit of 10,000 core cycles
+   * - ``hang_ring``
+     - the test polls CORRECTED of bank 0 for an error that was never
+       injected
+     - its limit of 2,000 ring cycles (cycle 17,592 at 909 ps and 19,195 at
+       833 ps)
+
+A first form of ``hang_idle`` sent random fills while it waited for a sweep
+that they never take: it took over 100 s of simulation for 10,000 core cycles
+and was replaced by the idle wait before the bench landed.
+
+Changes of the bench since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check was removed or loosened, and none is behind a plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``cdc_handshake``: assertion ``held_word_stable``, every instance
+     - a held word must not change while the ring side captures it; it found
+       the two crossing faults of release 1.5
+   * - tests ``copies`` and ``status``, in the runs ``evict,copies`` and
+       ``random,status``
+     - the register map's bounds on the age of the ring copies and on STATUS
+       bits 1 and 3 (section Ring copies and STATUS timing)
+   * - a limit per test in core or ring cycles, in place of 60,000 core cycles
+       or a test's own larger limit; the bank bench's limits per test in place
+       of 200 us
+     - a limit that holds at both grades (section Watchdogs)
+   * - hung runs and ``make bench-hang``
+     - each watchdog seen to fire
+   * - each run prints its length in core and ring cycles and its longest
+       wait for a message
+     - the figures of section Watchdogs
 
 Tests of INJECT_BIT
 -------------------

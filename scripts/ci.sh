@@ -9,14 +9,13 @@ mkdir -p build/ci
 passed=0
 failed=0
 
-# Run one step and count its verdict
-step() {
+# Count the verdict of a step from its exit status and its log
+verdict() {
   local name=$1
-  shift
+  local status=$2
+  local start=$3
   local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "ci: running $name"
-  if "$@" > "$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
@@ -26,6 +25,25 @@ step() {
   fi
   grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF " "$log" | sed 's/^/    /' || true
 }
+
+# Run one step and count its verdict
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: running $name"
+  "$@" > "build/ci/$name.log" 2>&1
+  verdict "$name" $? "$start"
+}
+
+# Start the hung runs of the bench in the background
+# Their own build of the bench takes longer than any other step, and mostly
+# one core, so it runs beside the steps below (at most four threads beside
+# the eight of the sign-off command) and is counted at the end.
+echo "ci: starting bench-hang in the background"
+hang_start=$SECONDS
+make bench-hang > build/ci/bench-hang.log 2>&1 &
+hang_pid=$!
 
 # Function and coverage of both levels
 checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
@@ -52,6 +70,11 @@ step early-bank-1200 signoff run signoff/bank-1200.toml --early "$grade_build/ba
 step synth-hub-1200 make synth-hub GRADE=1200
 step early-hub-1200 signoff run signoff/hub-1200.toml --early "$grade_build/hub/synth/synth.v" -j 8 \
   --out "$grade_build/signoff/ci-hub-early"
+
+# Wait for the hung runs
+echo "ci: waiting for bench-hang"
+wait "$hang_pid"
+verdict bench-hang $? "$hang_start"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -52,6 +52,9 @@ module bank_tb;
   string     tests;
   int        failures;
   longint    cycle;
+  longint    ring_cycle;
+  longint    cycle_limit;
+  longint    ring_cycle_limit;
   bit        judging;
   bit        held_known;
   bit [95:0] held;
@@ -105,6 +108,10 @@ module bank_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
   end
 
   // Check every field of the response in every cycle
@@ -389,12 +396,24 @@ module bank_tb;
     end
   endtask
 
-  // Watchdog
-  initial begin
-    #200us;
-    $display("ERROR: watchdog after %0d cycles", cycle);
+  // Watchdogs, one limit per test in core or in ring cycles
+  function automatic void watchdog(longint limit, string unit);
+    $display("ERROR cycle %0d: watchdog: %s ran past its limit of %0d %s (ring cycle %0d)", cycle, tests, limit, unit,
+             ring_cycle);
     $display("BENCH FAIL");
     $finish;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (cycle_limit > 0 && cycle > cycle_limit) begin
+      watchdog(cycle_limit, "core cycles");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_cycle_limit > 0 && ring_cycle > ring_cycle_limit) begin
+      watchdog(ring_cycle_limit, "ring cycles");
+    end
   end
 
   initial begin
@@ -406,6 +425,14 @@ module bank_tb;
       seed = 1;
     end
     random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+
+    // Random traffic is paced by the core, the errors mostly by the ring
+    // writes that arm them
+    case (tests)
+      "random": cycle_limit = 84000;
+      "errors": ring_cycle_limit = 6000;
+      default: cycle_limit = 10000;
+    endcase
     model = new(BANK_ID);
     make_pool();
 
@@ -442,6 +469,7 @@ module bank_tb;
     $display("%0d requests, %0d responses: %0d hits, %0d evictions, %0d errors, %0d poisoned ways, %0d corrected, %0d uncorrectable",
              requests, responses, model.hits, model.evictions, model.errors, model.poisonings,
              model.corrections, model.uncorrectables);
+    $display("%s took %0d core cycles and %0d ring cycles", tests, cycle, ring_cycle);
     $display("FIGURE cycles %0d", cycle);
     if (failures != 0) begin
       $display("BENCH FAIL");

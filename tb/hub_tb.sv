@@ -100,7 +100,11 @@ module hub_tb;
   int         seed_value;
   longint     cycle;
   longint     cycle_limit;
+  longint     ring_cycle_limit;
   longint     test_start_cycle;
+  longint     test_start_ring_cycle;
+  longint     longest_quiet;
+  longint     longest_quiet_cycle;
   longint     reset_assert_cycle;
   longint     rest_cycle;
   event       step_done;
@@ -147,7 +151,14 @@ module hub_tb;
     -> step_done;
   end
 
+  function automatic longint max3(longint a, longint b, longint c);
+    longint value;
+    value = a > b ? a : b;
+    return value > c ? value : c;
+  endfunction
+
   function automatic void step();
+    longint quiet;
     for (int p = 0; p < PORTS; p++) begin
       mesh.in_req_credit[p] = req_credit[p];
       mesh.in_ack_credit[p] = ack_credit[p];
@@ -187,16 +198,21 @@ module hub_tb;
     end
 
     // Watchdogs
-    if (cycle - test_start_cycle > cycle_limit) begin
-      fail($sformatf("watchdog: %s still going at cycle %0d", test_name, cycle));
+    if (cycle_limit > 0 && cycle - test_start_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %s ran past its limit of %0d core cycles (cycle %0d)", test_name, cycle_limit, cycle));
       end_run();
     end
     if (model.unresolved() == 0) begin
       rest_cycle = cycle;
     end
-    if (model.unresolved() > 0 && cycle > mesh.last_output_cycle + 4000 && cycle > rest_cycle + 4000 &&
-        cycle > reset_assert_cycle + 4000) begin
-      fail($sformatf("watchdog: no message from the hub for 4000 cycles while requests wait (%s)", model.waiting_text()));
+    quiet = cycle - max3(mesh.last_output_cycle, rest_cycle, reset_assert_cycle);
+    if (model.unresolved() > 0 && quiet > longest_quiet) begin
+      longest_quiet = quiet;
+      longest_quiet_cycle = cycle;
+    end
+    if (model.unresolved() > 0 && quiet > 4000) begin
+      fail($sformatf("watchdog: no message from the hub for 4000 core cycles while requests wait (%s)",
+                     model.waiting_text()));
       end_run();
     end
     if (error_count > error_limit) begin
@@ -233,11 +249,18 @@ module hub_tb;
   int          collect_length;
   bit [31:0]   collect_bytes;
   int          collect_cycle;
+  bit          ring_start_record;
+  real         ring_start_times[$];
 
   always @(negedge ring_clk) begin
     bit [9:0] entry;
     ring_frame_t frame;
     ring_cycle++;
+    if (!finished && ring_cycle_limit > 0 && ring_cycle - test_start_ring_cycle > ring_cycle_limit) begin
+      fail($sformatf("watchdog: %s ran past its limit of %0d ring cycles (ring cycle %0d, cycle %0d)", test_name,
+                     ring_cycle_limit, ring_cycle, cycle));
+      end_run();
+    end
     if (ring_rst_n !== 1'b1) begin
       if (ring_cycle > ring_reset_cycle + 1 && ring_out_valid === 1'b1) begin
         fail("ring_out_valid high during ring reset");
@@ -269,6 +292,9 @@ module hub_tb;
     ring_in_data = entry[7:0];
     if (entry[9]) begin
       ring_start_cycle = ring_cycle;
+    end
+    if (entry[9] && ring_start_record) begin
+      ring_start_times.push_back($realtime);
     end
     if (verbose && (ring_in_valid || ring_out_valid === 1'b1)) begin
       $display("ring cycle %0d: in %0d %02h out %0d %02h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
@@ -2525,6 +2551,59 @@ module hub_tb;
              cycle, mesh.fill_acks, mesh.invalidations, mesh.evictions, pool.cancels, pool.checks_made);
   endtask
 
+  // Hung tests, each stopped by a watchdog
+  task automatic test_hang_credits();
+    start_hub();
+
+    // Port 0's mesh stop holds its invalidation channel and so returns no credit
+    $display("cycle %0d: port 0 holds its invalidation channel", cycle);
+    mesh.inv_hold[0] = 1;
+    for (int i = 0; i < 20; i++) begin
+      void'(invalidate_at(1, OP_INV_PAGE, i % BANKS, i, 0, 0));
+    end
+    wait_quiet(20, 10000);
+    fail("the hub came to rest with port 0's invalidation channel held");
+  endtask
+
+  task automatic test_hang_idle();
+    start_hub();
+
+    // Wait for a fill acknowledgment that no request asks for
+    $display("cycle %0d: waiting for a fill acknowledgment with no fill sent", cycle);
+    while (mesh.fill_acks == 0) begin
+      wait_cycles(100);
+    end
+    fail("a fill acknowledgment came with no fill sent");
+  endtask
+
+  task automatic test_hang_ring();
+    bit [7:0] value;
+    start_hub();
+
+    // Poll CORRECTED of bank 0, which no error counts up
+    $display("cycle %0d: polling CORRECTED of bank 0 for an error that was never injected", cycle);
+    do begin
+      ring_read(1, 8'h03, value);
+    end while (value == 0);
+    fail("CORRECTED of bank 0 counts an error that was never injected");
+  endtask
+
+  event hang_start;
+  event hang_done;
+
+  initial begin
+    forever begin
+      @(hang_start);
+      case (test_name)
+        "hang_credits": test_hang_credits();
+        "hang_idle": test_hang_idle();
+        "hang_ring": test_hang_ring();
+        default: ;
+      endcase
+      -> hang_done;
+    end
+  end
+
   // Write and read every register of every node through the ring
   typedef struct packed {
     bit [7:0] byte0;
@@ -2839,7 +2918,6 @@ module hub_tb;
   task automatic test_registers();
     ring_frame_t result;
     bit received;
-    cycle_limit = 120000;
     start_hub();
 
     // Check the defaults after power-on
@@ -3198,7 +3276,6 @@ module hub_tb;
   task automatic test_inject_any();
     int corrected_seen;
     int uncorrectable_seen;
-    cycle_limit = 150000;
     start_hub();
     leave_broadcast(0);
     record_writes(1);
@@ -3392,7 +3469,6 @@ module hub_tb;
     bit [31:0] poisoned_context [BANKS][WAYS];
     bit [31:0] neighbour [BANKS];
     int spacers [8] = '{0, 0, 1, 2, 0, 1, 2, 3};
-    cycle_limit = 100000;
     start_hub();
     leave_broadcast(0);
 
@@ -3506,7 +3582,6 @@ module hub_tb;
   // Replacement order after a core reset, with a different history in each set of a group
   task automatic test_replacement();
     bit [31:0] contexts [BANKS][SETS][9];
-    cycle_limit = 100000;
     start_hub();
     leave_broadcast(0);
 
@@ -3591,7 +3666,6 @@ module hub_tb;
   // Flushes under a stream of fills, and an error left in the set that a flush names
   task automatic test_flush();
     bit [31:0] witness [BANKS][SETS];
-    cycle_limit = 100000;
     start_hub();
     leave_broadcast(0);
 
@@ -3731,7 +3805,6 @@ module hub_tb;
   task automatic test_ports();
     sync_req held_syncs [$];
     bit [31:0] emptied [10][WAYS];
-    cycle_limit = 100000;
     start_hub();
     leave_broadcast(0);
 
@@ -3898,7 +3971,6 @@ module hub_tb;
   // A tag parity error in every way of every set, each counted once
   task automatic test_poison();
     bit [31:0] context_id;
-    cycle_limit = 150000;
     start_hub();
     leave_broadcast(0);
 
@@ -3971,6 +4043,955 @@ module hub_tb;
     burst_run({what, ": PARITY cleared"});
   endtask
 
+  // Ring copies of core state and STATUS timing
+  //
+  // A stream is a list of frames sent back to back. The bench takes the time at which
+  // each frame's first byte leaves and derives from it the ring edge at which a node
+  // takes byte 2, which is the instant that a read samples its copy (register map,
+  // section Ring copies of core state). Changes of core state are timed from the
+  // core edge at which their request passes the ingress port register.
+
+  localparam real RING_NS = 8.0;
+  localparam int  HOLDER = 50;
+  localparam int  EVICTER = 5;
+
+  // Copy edges that the phase analysis allows for one refresh: the first core edge at
+  // or after its instant, or that many edges later
+  localparam int  REFRESH_SPREAD = 1;
+
+  localparam int  CHANGE_FILL = 0;
+  localparam int  CHANGE_LOOKUP = 1;
+  localparam int  CHANGE_SYNC = 2;
+  localparam int  CHANGE_RELEASE = 3;
+
+  typedef struct {
+    bit       write;
+    int       node;
+    bit [7:0] address;
+    bit [7:0] data;
+    int       gap;
+  } stream_frame_t;
+
+  typedef struct {
+    real      at;
+    int       node;
+    bit [7:0] address;
+    bit [7:0] value;
+  } stream_read_t;
+
+  typedef struct {
+    real early;
+    real late;
+    int  value;
+  } copy_change_t;
+
+  typedef struct {
+    int       node;
+    bit [7:0] address;
+    bit [7:0] mask;
+    int       kind;
+    int       bank;
+    int       set;
+    int       count;
+    int       first_value;
+    int       step_value;
+    int       first_frame;
+    int       frames;
+    real      from;
+    real      to;
+  } copy_segment_t;
+
+  typedef struct {
+    int  bit_index;
+    real set_early;
+    real set_late;
+    real clear_early;
+    real clear_late;
+  } status_window_t;
+
+  stream_frame_t  stream_plan[$];
+  int             stream_offset[$];
+  stream_read_t   stream_reads[$];
+  real            stream_first;
+  real            core_period;
+  real            core_edge_base;
+  real            age_new_min [2];
+  real            age_old_max [2];
+  int             age_changes [2];
+  int             phase_index;
+  stream_read_t   status_reads[$];
+  status_window_t status_windows[$];
+  copy_segment_t  segments[$];
+
+  function automatic void plan_frame(bit write, int node, bit [7:0] address, bit [7:0] data, int gap);
+    stream_frame_t frame;
+    frame.write = write;
+    frame.node = node;
+    frame.address = address;
+    frame.data = data;
+    frame.gap = gap;
+    if (stream_plan.size() == 0) begin
+      stream_offset.push_back(0);
+    end else begin
+      stream_offset.push_back(stream_offset[$] + 4 + gap);
+    end
+    stream_plan.push_back(frame);
+  endfunction
+
+  // Ring edge at which a node takes byte 2 of a planned frame
+  function automatic real byte2_time(int f, int node);
+    return stream_first + RING_NS * (real'(stream_offset[f]) + 2.5 + real'(node));
+  endfunction
+
+  task automatic stream_send();
+    while (ring_tx.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    ring_frames.delete();
+    ring_start_times.delete();
+    stream_reads.delete();
+    ring_start_record = 1;
+    foreach (stream_plan[f]) begin
+      repeat (stream_plan[f].gap) ring_tx.push_back(10'b0);
+      ring_tx.push_back({2'b11, stream_plan[f].write, 3'b000, 4'(stream_plan[f].node)});
+      ring_tx.push_back({2'b01, stream_plan[f].address});
+      ring_tx.push_back({2'b01, stream_plan[f].data});
+      ring_tx.push_back(10'b0);
+    end
+    while (ring_start_times.size() == 0) begin
+      @(posedge ring_clk);
+    end
+    stream_first = ring_start_times[0];
+  endtask
+
+  // Collect the stream's reads with their sampling times
+  task automatic stream_collect(input string what);
+    int count;
+    int waited;
+    ring_frame_t frame;
+    count = stream_plan.size();
+    while (ring_tx.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    waited = 0;
+    while (ring_frames.size() < count && waited < 24) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    #1;
+    ring_start_record = 0;
+    if (ring_frames.size() != count || ring_start_times.size() != count) begin
+      fail($sformatf("%s: %0d frames planned, %0d sent and %0d came back", what, count, ring_start_times.size(),
+                     ring_frames.size()));
+    end
+    foreach (ring_start_times[f]) begin
+      if (f < count && (ring_start_times[f] > stream_first + RING_NS * stream_offset[f] + 0.001 ||
+                        ring_start_times[f] < stream_first + RING_NS * stream_offset[f] - 0.001)) begin
+        fail($sformatf("%s: frame %0d left at %0.3f ns, not back to back", what, f, ring_start_times[f]));
+      end
+    end
+    for (int f = 0; f < count && ring_frames.size() > 0; f++) begin
+      stream_read_t read;
+      bit [7:0] byte0;
+      frame = ring_frames.pop_front();
+      byte0 = {stream_plan[f].write, 3'b000, 4'(stream_plan[f].node)};
+      if (frame.length != 3 || frame.bytes[31:24] != (byte0 | 8'h40) || frame.bytes[23:16] != stream_plan[f].address) begin
+        fail($sformatf("%s: frame %0d %02h %02h came back as %0d bytes %08h", what, f, byte0, stream_plan[f].address,
+                       frame.length, frame.bytes));
+      end else if (stream_plan[f].write) begin
+        if (frame.bytes[15:8] != stream_plan[f].data) begin
+          fail($sformatf("%s: write of node %0d address %02h changed its data byte to %02h", what, stream_plan[f].node,
+                         stream_plan[f].address, frame.bytes[15:8]));
+        end
+      end else begin
+        read.at = byte2_time(f, stream_plan[f].node);
+        read.node = stream_plan[f].node;
+        read.address = stream_plan[f].address;
+        read.value = frame.bytes[15:8];
+        stream_reads.push_back(read);
+      end
+    end
+    stream_plan.delete();
+    stream_offset.delete();
+  endtask
+
+  // Core clock edges as the bench drives them
+  task automatic measure_core_clock();
+    real first;
+    @(step_done);
+    first = $realtime;
+    @(step_done);
+    core_period = $realtime - first;
+    core_edge_base = $realtime + core_period / 2.0;
+  endtask
+
+  function automatic real edge_at_or_after(real t);
+    return core_edge_base + core_period * $ceil((t - core_edge_base) / core_period - 1.0e-6);
+  endfunction
+
+  // Ingress edge of a sent message
+  task automatic ingress_edge(input ingress_msg m, output real instant);
+    @(step_done);
+    while (m.sent_cycle == 0) begin
+      @(step_done);
+    end
+    instant = $realtime - core_period * real'(cycle - m.sent_cycle) + core_period / 2.0;
+  endtask
+
+  // Wait until a message queued now reaches its edge `stage` at a time
+  task automatic wait_for_edge(input real target, input int stage);
+    @(step_done);
+    while ($realtime + core_period * (1.5 + stage) < target - 1.0e-6) begin
+      @(step_done);
+    end
+  endtask
+
+  task automatic align_ring(input int residue);
+    @(posedge ring_clk);
+    while (ring_cycle % 3 != residue) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  function automatic ingress_msg held_ack(int agent);
+    int p;
+    p = agent / 14;
+    foreach (mesh.ack_queue[p].items[i]) begin
+      if (mesh.ack_queue[p].items[i].agent == agent && mesh.ack_queue[p].items[i].held) begin
+        return mesh.ack_queue[p].items[i];
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic int held_count(int agent);
+    int count;
+    int p;
+    count = 0;
+    p = agent / 14;
+    foreach (mesh.ack_queue[p].items[i]) begin
+      if (mesh.ack_queue[p].items[i].agent == agent && mesh.ack_queue[p].items[i].held) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_held(input int agent, input int count, input string what);
+    int waited;
+    waited = 0;
+    while (held_count(agent) < count && waited < 600) begin
+      @(step_done);
+      waited++;
+    end
+    if (held_count(agent) < count) begin
+      fail($sformatf("%s: agent %0d holds %0d acknowledgments, expected %0d", what, agent, held_count(agent), count));
+    end
+  endtask
+
+  // Check each read of one register against its changes. A change shows in no read
+  // taken less than the smallest age after it and in every read taken at least the
+  // largest age after it. The ages at which a change was or was not yet seen are
+  // gathered for the figures.
+  function automatic void check_ages(string what, int node, bit [7:0] address, bit [7:0] mask,
+                                     copy_change_t changes[$], real from, real to);
+    real smallest;
+    real largest;
+    int kind;
+    kind = node == 0 ? 1 : 0;
+    smallest = RING_NS * (node == 0 ? 4.0 : 3.0);
+    largest = RING_NS * (node == 0 ? 8.0 : 7.0);
+    foreach (stream_reads[r]) begin
+      int matched[$];
+      string expected;
+      real since;
+      if (stream_reads[r].node != node || stream_reads[r].address != address || stream_reads[r].at < from ||
+          stream_reads[r].at > to) begin
+        continue;
+      end
+      expected = "";
+      since = -1.0;
+      for (int i = 0; i < changes.size(); i++) begin
+        if (i > 0 && stream_reads[r].at >= changes[i].early) begin
+          since = (stream_reads[r].at - changes[i].early) / RING_NS;
+        end
+        if ((i == 0 || stream_reads[r].at - changes[i].early >= smallest) &&
+            (i == changes.size() - 1 || stream_reads[r].at - changes[i + 1].late < largest)) begin
+          expected = {expected, $sformatf(" %02h", changes[i].value)};
+          if ((stream_reads[r].value & mask) == changes[i].value) begin
+            matched.push_back(i);
+          end
+        end
+      end
+      if (matched.size() == 0) begin
+        fail($sformatf("%s: node %0d register %02h reads %02h (mask %02h) %s, expected%s", what, node, address,
+                       stream_reads[r].value, mask,
+                       since < 0.0 ? "before the first change" : $sformatf("%0.2f ring cycles after the last change", since),
+                       expected));
+        continue;
+      end
+      if (matched.size() == 1) begin
+        for (int j = 1; j < changes.size(); j++) begin
+          real age;
+          age = (stream_reads[r].at - changes[j].early) / RING_NS;
+          if (changes[j].value == changes[j - 1].value || changes[j].early != changes[j].late || age < 0.0) begin
+            continue;
+          end
+          if (matched[0] >= j) begin
+            if (age < age_new_min[kind]) begin
+              age_new_min[kind] = age;
+            end
+          end else if (age > age_old_max[kind]) begin
+            age_old_max[kind] = age;
+          end
+        end
+      end
+    end
+    age_changes[kind] += changes.size() - 1;
+  endfunction
+
+  // Plan reads of one register around `count` changes, five ring cycles apart
+  function automatic void plan_segment(int node, bit [7:0] address, bit [7:0] mask, int kind, int bank, int set,
+                                       int count, int first_value, int step_value);
+    copy_segment_t segment;
+    segment.node = node;
+    segment.address = address;
+    segment.mask = mask;
+    segment.kind = kind;
+    segment.bank = bank;
+    segment.set = set;
+    segment.count = count;
+    segment.first_value = first_value;
+    segment.step_value = step_value;
+    segment.first_frame = stream_plan.size();
+    segment.frames = (13 + 5 * count) / 4 + 1;
+    for (int i = 0; i < segment.frames; i++) begin
+      plan_frame(0, node, address, 8'h00, 0);
+    end
+    segments.push_back(segment);
+  endfunction
+
+  // Run the planned segments as one stream
+  task automatic copy_segments(input string what);
+    ingress_msg sent[$];
+    int stages[$];
+    int owners[$];
+    real instant;
+    align_ring(phase_index % 3);
+    stream_send();
+    foreach (segments[s]) begin
+      segments[s].from = byte2_time(segments[s].first_frame, segments[s].node);
+      segments[s].to = byte2_time(segments[s].first_frame + segments[s].frames - 1, segments[s].node);
+    end
+    foreach (segments[s]) begin
+      for (int j = 0; j < segments[s].count; j++) begin
+        real phase;
+        real target;
+        int stage;
+        ingress_msg m;
+        phase = 4.0 * RING_NS * (real'(phase_index) * 0.6180339887 - $floor(real'(phase_index) * 0.6180339887));
+        phase_index++;
+        stage = segments[s].kind == CHANGE_SYNC ? 3 : (segments[s].kind == CHANGE_RELEASE ? 4 : 8);
+        target = segments[s].from + RING_NS * (2.0 + 5.0 * j) + phase;
+        wait_for_edge(target, stage);
+        m = null;
+        case (segments[s].kind)
+          CHANGE_FILL: begin
+            void'(fill_at(filler_agent(segments[s].bank), segments[s].bank, segments[s].set + j, 0, 0));
+            m = pool.last_message;
+          end
+          CHANGE_LOOKUP: begin
+            void'(invalidate_at(14 * (segments[s].bank % PORTS) + 12, OP_INV_PAGE, segments[s].bank,
+                                segments[s].set + j, 0, 0));
+            m = pool.last_message;
+          end
+          CHANGE_SYNC: begin
+            void'(pool.send_sync(16 + j));
+            m = pool.last_message;
+          end
+          default: begin
+            m = held_ack(HOLDER);
+            if (m == null) begin
+              fail($sformatf("%s: agent %0d holds no acknowledgment to release", what, HOLDER));
+            end else begin
+              m.held = 0;
+            end
+          end
+        endcase
+        if (m != null) begin
+          sent.push_back(m);
+          stages.push_back(stage);
+          owners.push_back(s);
+        end
+      end
+    end
+    stream_collect(what);
+    foreach (segments[s]) begin
+      copy_change_t changes[$];
+      copy_change_t change;
+      int steps;
+      change.early = -1.0e9;
+      change.late = -1.0e9;
+      change.value = segments[s].first_value;
+      changes.push_back(change);
+      steps = 0;
+      foreach (sent[i]) begin
+        if (owners[i] == s) begin
+          ingress_edge(sent[i], instant);
+          steps++;
+          change.early = instant + core_period * stages[i];
+          change.late = change.early;
+          change.value = segments[s].first_value + steps * segments[s].step_value;
+          changes.push_back(change);
+        end
+      end
+      check_ages($sformatf("%s, node %0d register %02h", what, segments[s].node, segments[s].address),
+                 segments[s].node, segments[s].address, segments[s].mask, changes, segments[s].from - 0.01,
+                 segments[s].to + 0.01);
+    end
+    segments.delete();
+  endtask
+
+  // After a ring reset a copy reads 0 until its first refresh and then the current
+  // value, never the value from before the reset, and the current value from 64 ring
+  // cycles after the release on
+  function automatic void check_ring_reset(string what, real released, bit [7:0] prior [9], bit [7:0] current [9]);
+    bit current_seen [9];
+    bit late_read [9];
+    real first_current;
+    real last_zero;
+    first_current = 1.0e9;
+    last_zero = 0.0;
+    foreach (stream_reads[r]) begin
+      int n;
+      real since;
+      n = stream_reads[r].node;
+      since = (stream_reads[r].at - released) / RING_NS;
+      if (stream_reads[r].value == current[n]) begin
+        if (since < first_current) begin
+          first_current = since;
+        end
+        current_seen[n] = 1;
+      end else if (stream_reads[r].value == 0 && !current_seen[n] && since < 64.0) begin
+        if (since > last_zero) begin
+          last_zero = since;
+        end
+      end else if (stream_reads[r].value == prior[n]) begin
+        fail($sformatf("%s: node %0d reads %02h, its value from before the reset, %0.2f ring cycles after the release",
+                       what, n, stream_reads[r].value, since));
+      end else begin
+        fail($sformatf("%s: node %0d reads %02h %0.2f ring cycles after the release, expected %s%02h", what, n,
+                       stream_reads[r].value, since, (current_seen[n] || since >= 64.0) ? "" : "00 or ", current[n]));
+      end
+      if (since >= 64.0) begin
+        late_read[n] = 1;
+      end
+    end
+    for (int n = 0; n < 9; n++) begin
+      if (!late_read[n]) begin
+        fail($sformatf("%s: no read of node %0d 64 ring cycles after the release", what, n));
+      end
+    end
+    $display("cycle %0d: %s: last read of 0 at %0.2f and first read of the current value at %0.2f ring cycles after the release",
+             cycle, what, last_zero, first_current);
+  endfunction
+
+  task automatic test_copies();
+    int corrected [BANKS];
+    longint start_cycle;
+    int start_ring;
+    start_cycle = cycle;
+    start_ring = ring_cycle;
+    start_hub();
+    measure_core_clock();
+    for (int k = 0; k < 2; k++) begin
+      age_new_min[k] = 1.0e9;
+      age_old_max[k] = -1.0e9;
+      age_changes[k] = 0;
+    end
+    phase_index = 0;
+
+    // Bank INJECT clears at edge 8 of the fill that writes the error
+    for (int round = 0; round < 4; round++) begin
+      $display("cycle %0d: INJECT of every bank against the fill that takes its error, round %0d", cycle, round);
+      ring_write(15, 8'h02, 8'(INJECT_SINGLE));
+      wait_cycles(40);
+      for (int b = 0; b < BANKS; b++) begin
+        model.inject_pending[b] |= INJECT_SINGLE;
+        plan_segment(1 + b, 8'h02, 8'h07, CHANGE_FILL, b, 20 + round, 1, INJECT_SINGLE, -INJECT_SINGLE);
+      end
+      copy_segments($sformatf("INJECT, round %0d", round));
+    end
+
+    // Bank CORRECTED counts at edge 8 of each lookup that corrects one of those errors
+    $display("cycle %0d: CORRECTED of every bank against four lookups", cycle);
+    for (int b = 0; b < BANKS; b++) begin
+      plan_segment(1 + b, 8'h03, 8'hff, CHANGE_LOOKUP, b, 20, 4, 0, 1);
+      corrected[b] = 4;
+    end
+    copy_segments("CORRECTED");
+
+    // Top TRACKER rises at edge 3 of each sync and falls four edges after the
+    // acknowledgment that completes it
+    pool.hold_acks[HOLDER] = 1;
+    for (int round = 0; round < 2; round++) begin
+      $display("cycle %0d: TRACKER against twelve syncs and their last acknowledgments, round %0d", cycle, round);
+      plan_segment(0, 8'h06, 8'hff, CHANGE_SYNC, 0, 0, 12, 0, 1);
+      plan_segment(0, 8'h06, 8'hff, CHANGE_RELEASE, 0, 0, 12, 12, -1);
+      copy_segments($sformatf("TRACKER, round %0d", round));
+      wait_cycles(20);
+    end
+    pool.hold_acks[HOLDER] = 0;
+    wait_quiet(20, 4000);
+
+    // A ring reset alone while every node's core state changes
+    for (int round = 0; round < 2; round++) begin
+      bit [7:0] prior [9];
+      bit [7:0] current [9];
+      ingress_msg lookups [BANKS];
+      ingress_msg ack;
+      real released;
+      real instant;
+      $display("cycle %0d: ring reset while the core state changes, round %0d", cycle, round);
+      ring_write(15, 8'h02, 8'(INJECT_SINGLE));
+      wait_cycles(40);
+      for (int b = 0; b < BANKS; b++) begin
+        model.inject_pending[b] |= INJECT_SINGLE;
+        void'(fill_at(filler_agent(b), b, 40 + round, 0, 0));
+      end
+      wait_quiet(5, 2000);
+      pool.hold_acks[HOLDER] = 1;
+      void'(pool.send_sync(22));
+      void'(pool.send_sync(23));
+      wait_held(HOLDER, 2, "syncs held over the ring reset");
+      wait_cycles(100);
+      prior[0] = 2;
+      current[0] = 1;
+      for (int b = 0; b < BANKS; b++) begin
+        prior[1 + b] = 8'(corrected[b]);
+        current[1 + b] = 8'(corrected[b] + 1);
+      end
+
+      @(negedge ring_clk);
+      #(1.7);
+      ring_rst_n = 0;
+      ring_reset_cycle = ring_cycle;
+      repeat (2) @(negedge ring_clk);
+      for (int b = 0; b < BANKS; b++) begin
+        void'(invalidate_at(14 * (b % PORTS) + 12, OP_INV_PAGE, b, 40 + round, 0, 0));
+        lookups[b] = pool.last_message;
+      end
+      ack = held_ack(HOLDER);
+      ack.held = 0;
+      repeat (4 + round) @(negedge ring_clk);
+      #(2.3);
+      ring_rst_n = 1;
+      released = $realtime;
+      release_ring_cycle = ring_cycle;
+      model.ring_reset();
+      ring_frames.delete();
+
+      // Read three banks early, then every node three times
+      plan_frame(0, 3, 8'h03, 8'h00, 2);
+      plan_frame(0, 2, 8'h03, 8'h00, 0);
+      plan_frame(0, 1, 8'h03, 8'h00, 0);
+      plan_frame(0, 0, 8'h06, 8'h00, 0);
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int n = 8; n >= 0; n--) begin
+          plan_frame(0, n, n == 0 ? 8'h06 : 8'h03, 8'h00, 0);
+        end
+      end
+      stream_send();
+      stream_collect($sformatf("ring reset, round %0d", round));
+      for (int b = 0; b < BANKS; b++) begin
+        ingress_edge(lookups[b], instant);
+        if (instant + 8.0 * core_period >= released) begin
+          fail($sformatf("ring reset, round %0d: the lookup of bank %0d changed CORRECTED after the release", round, b));
+        end
+      end
+      ingress_edge(ack, instant);
+      if (instant + 4.0 * core_period >= released) begin
+        fail($sformatf("ring reset, round %0d: TRACKER fell after the release", round));
+      end
+      check_ring_reset($sformatf("ring reset, round %0d", round), released, prior, current);
+      for (int b = 0; b < BANKS; b++) begin
+        corrected[b]++;
+      end
+      ack = held_ack(HOLDER);
+      pool.hold_acks[HOLDER] = 0;
+      if (ack != null) begin
+        ack.held = 0;
+      end
+      wait_quiet(5, 2000);
+    end
+
+    $display("cycle %0d: %0d bank and %0d top changes checked", cycle, age_changes[0], age_changes[1]);
+    $display("FIGURE copy_bank_new_min_rc %0.2f", age_new_min[0]);
+    $display("FIGURE copy_bank_old_max_rc %0.2f", age_old_max[0]);
+    $display("FIGURE copy_top_new_min_rc %0.2f", age_new_min[1]);
+    $display("FIGURE copy_top_old_max_rc %0.2f", age_old_max[1]);
+    $display("cycle %0d: copies took %0d core cycles and %0d ring cycles", cycle, cycle - start_cycle,
+             ring_cycle - start_ring);
+  endtask
+
+  // STATUS while an epoch close waits for the agent that evicted, whose acknowledgment
+  // of the hub sync is released at a chosen phase against the reads
+  task automatic status_close(input int round);
+    copy_change_t changes[$];
+    copy_change_t change;
+    ingress_msg fill_message;
+    ingress_msg ack;
+    status_window_t window;
+    int held_reads;
+    int release_read;
+    real instant;
+    int waited;
+    held_reads = round == 0 ? 20 : 6;
+    release_read = 3 + held_reads;
+    align_ring(round % 3);
+    for (int i = 0; i < release_read + 4; i++) begin
+      plan_frame(0, 0, 8'h04, 8'h00, 0);
+    end
+    stream_send();
+
+    // The fill of a fifth context evicts, and its edge 11 sets bit 3
+    wait_for_edge(byte2_time(0, 0) + 6.0 * RING_NS, 11);
+    void'(fill_at(EVICTER, 2, 30, 4 + round, 0));
+    fill_message = pool.last_message;
+    waited = 0;
+    while (held_ack(EVICTER) == null && waited < 600) begin
+      @(step_done);
+      waited++;
+    end
+    wait_for_edge(byte2_time(release_read, 0) - 4.0 * RING_NS - 15.0 * core_period +
+                  (real'(round / 3) + 0.5) * core_period, 0);
+    ack = held_ack(EVICTER);
+    if (ack == null) begin
+      fail($sformatf("epoch close %0d: agent %0d holds no acknowledgment of the hub sync", round, EVICTER));
+    end else begin
+      ack.held = 0;
+    end
+    stream_collect($sformatf("epoch close %0d", round));
+
+    change.early = -1.0e9;
+    change.late = -1.0e9;
+    change.value = 8'h01;
+    changes.push_back(change);
+    ingress_edge(fill_message, instant);
+    change.early = instant + 11.0 * core_period;
+    change.late = change.early;
+    change.value = 8'h09;
+    changes.push_back(change);
+    window.bit_index = 3;
+    window.set_early = change.early;
+    window.set_late = change.late;
+    if (ack != null) begin
+      ingress_edge(ack, instant);
+      change.early = instant + 15.0 * core_period;
+      change.late = change.early;
+      change.value = 8'h01;
+      changes.push_back(change);
+      window.clear_early = change.early;
+      window.clear_late = change.late;
+      status_windows.push_back(window);
+    end
+    check_ages($sformatf("epoch close %0d", round), 0, 8'h04, 8'h0f, changes, -1.0e9, 1.0e18);
+    foreach (stream_reads[r]) begin
+      status_reads.push_back(stream_reads[r]);
+    end
+  endtask
+
+  // Flushes at every phase against the ring and the reads. A write of CONTROL reaches
+  // the core two ring cycles and two to three core cycles after the top node takes
+  // byte 2, and bit 1 is set from two core cycles later for 11 core cycles.
+  task automatic status_flushes(input int count);
+    copy_change_t changes[$];
+    copy_change_t change;
+    status_window_t window;
+    int writes[$];
+    real byte2[$];
+    int seen;
+    align_ring(0);
+    for (int j = 0; j < count; j++) begin
+      int next;
+      int gap;
+      next = stream_plan.size() == 0 ? 0 : stream_offset[$] + 4;
+      gap = ((j % 3) - next % 3 + 3) % 3;
+      writes.push_back(stream_plan.size());
+      plan_frame(1, 0, 8'h01, 8'h02, gap);
+      plan_frame(0, 0, 8'h04, 8'h00, (j / 3) % 4);
+      plan_frame(0, 0, 8'h04, 8'h00, 0);
+      plan_frame(0, 0, 8'h04, 8'h00, 0);
+    end
+    stream_send();
+    foreach (writes[j]) begin
+      byte2.push_back(byte2_time(writes[j], 0));
+    end
+    stream_collect("flushes");
+    model.flush();
+
+    change.early = -1.0e9;
+    change.late = -1.0e9;
+    change.value = 8'h01;
+    changes.push_back(change);
+    foreach (byte2[j]) begin
+      real reach_early;
+      real reach_late;
+      reach_early = edge_at_or_after(byte2[j] + 2.0 * RING_NS + 2.0 * core_period);
+      reach_late = edge_at_or_after(byte2[j] + 2.0 * RING_NS + 3.0 * core_period);
+      if (reach_late > byte2[j] + 2.0 * RING_NS + 3.0 * core_period + 1.0e-6) begin
+        reach_late -= core_period;
+      end
+      window.bit_index = 1;
+      window.set_early = reach_early + 2.0 * core_period;
+      window.set_late = reach_late + 2.0 * core_period;
+      window.clear_early = window.set_early + 11.0 * core_period;
+      window.clear_late = window.set_late + 11.0 * core_period;
+      status_windows.push_back(window);
+      change.early = window.set_early;
+      change.late = window.set_late;
+      change.value = 8'h03;
+      changes.push_back(change);
+      change.early = window.clear_early;
+      change.late = window.clear_late;
+      change.value = 8'h01;
+      changes.push_back(change);
+    end
+    check_ages("flushes", 0, 8'h04, 8'h0f, changes, -1.0e9, 1.0e18);
+    seen = 0;
+    foreach (byte2[j]) begin
+      bit shown;
+      shown = 0;
+      foreach (stream_reads[r]) begin
+        if (stream_reads[r].value[1] && stream_reads[r].at > byte2[j] && (j + 1 == byte2.size() ||
+            stream_reads[r].at < byte2[j + 1])) begin
+          shown = 1;
+        end
+      end
+      seen += shown;
+    end
+    $display("cycle %0d: %0d of %0d flushes seen in STATUS bit 1", cycle, seen, count);
+    $display("FIGURE status_flushes_seen %0d", seen);
+    if (seen == 0) begin
+      fail($sformatf("none of %0d flushes at every ring phase was seen in STATUS bit 1", count));
+    end
+    foreach (stream_reads[r]) begin
+      status_reads.push_back(stream_reads[r]);
+    end
+  endtask
+
+  // What a read of STATUS must show of one bit if the copies are taken at the core
+  // edges that follow base + g + 3k ring cycles: 1 or 0, or -1 where the read may
+  // return either of two copies or the copy's edge is not certain against the windows
+  function automatic int predicted_bit(real g, real at, int bit_index, int windows[$]);
+    real smallest;
+    real largest;
+    int found;
+    real low;
+    real high;
+    int first;
+    int last;
+    smallest = 4.0 * RING_NS;
+    largest = 8.0 * RING_NS;
+    first = int'($floor((at - largest - core_edge_base - g) / (3.0 * RING_NS))) - 1;
+    last = int'($ceil((at - smallest - core_edge_base - g) / (3.0 * RING_NS))) + 1;
+    found = 0;
+    low = 0.0;
+    high = 0.0;
+    for (int k = first; k <= last; k++) begin
+      real early;
+      real late;
+      early = edge_at_or_after(core_edge_base + g + 3.0 * RING_NS * k);
+      late = early + core_period * REFRESH_SPREAD;
+      if (early >= at - largest - 1.0e-6 && late <= at - smallest + 1.0e-6) begin
+        if (found > 0) begin
+          return -1;
+        end
+        found = 1;
+        low = early;
+        high = late;
+      end else if (late >= at - largest - 1.0e-6 && early <= at - smallest + 1.0e-6) begin
+        return -1;
+      end
+    end
+    if (found == 0) begin
+      return -1;
+    end
+    foreach (windows[i]) begin
+      status_window_t w;
+      w = status_windows[windows[i]];
+      if (w.bit_index != bit_index) begin
+        continue;
+      end
+      if (low >= w.set_late - 1.0e-6 && high < w.clear_early - 1.0e-6) begin
+        return 1;
+      end
+      if (high >= w.set_early - 1.0e-6 && low < w.clear_late - 1.0e-6) begin
+        return -1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The refresh repeats every third ring cycle, so one phase g in three ring cycles
+  // places every copy of the test. For each phase class the certain reads are
+  // predicted; the flushes must give every class a read that must show bit 1, and
+  // some class must agree with every read of bits 1 and 3.
+  task automatic status_phases();
+    real breaks[$];
+    real classes[$];
+    int piece_first[$];
+    int piece_count[$];
+    real piece_start[$];
+    int piece_value[$];
+    int pointer[$];
+    int covered_least;
+    real covered_phase;
+    int agreeing;
+    int best_disagree;
+    real best_phase;
+    real span;
+    span = 3.0 * RING_NS;
+
+    // Each read's predictions are constant between the phases at which one of its
+    // copies moves to the next core edge
+    foreach (status_reads[r]) begin
+      int windows[$];
+      real read_breaks[$];
+      int first;
+      int last;
+      foreach (status_windows[w]) begin
+        if (status_windows[w].clear_late > status_reads[r].at - 9.0 * RING_NS &&
+            status_windows[w].set_early < status_reads[r].at - 3.0 * RING_NS) begin
+          windows.push_back(w);
+        end
+      end
+      first = int'($floor((status_reads[r].at - 8.0 * RING_NS - core_edge_base - span) / span)) - 1;
+      last = int'($ceil((status_reads[r].at - 4.0 * RING_NS - core_edge_base) / span)) + 1;
+      for (int k = first; k <= last; k++) begin
+        real instant;
+        instant = edge_at_or_after(core_edge_base + span * k);
+        while (instant < core_edge_base + span * (k + 1)) begin
+          read_breaks.push_back(instant - core_edge_base - span * k);
+          instant += core_period;
+        end
+      end
+      read_breaks.push_back(0.0);
+      read_breaks.sort();
+      piece_first.push_back(piece_start.size());
+      for (int i = 0; i < read_breaks.size(); i++) begin
+        real middle;
+        if (i > 0 && read_breaks[i] - read_breaks[i - 1] < 1.0e-5) begin
+          continue;
+        end
+        middle = i + 1 < read_breaks.size() ? (read_breaks[i] + read_breaks[i + 1]) / 2.0 : (read_breaks[i] + span) / 2.0;
+        piece_start.push_back(read_breaks[i]);
+        piece_value.push_back(predicted_bit(middle, status_reads[r].at, 1, windows) * 4 +
+                              predicted_bit(middle, status_reads[r].at, 3, windows) + 5);
+        breaks.push_back(read_breaks[i]);
+      end
+      piece_count.push_back(piece_start.size() - piece_first[$]);
+      pointer.push_back(piece_first[$]);
+    end
+    breaks.sort();
+    for (int i = 0; i < breaks.size(); i++) begin
+      if (i + 1 < breaks.size() && breaks[i + 1] - breaks[i] < 1.0e-5) begin
+        continue;
+      end
+      classes.push_back(i + 1 < breaks.size() ? (breaks[i] + breaks[i + 1]) / 2.0 : (breaks[i] + span) / 2.0);
+    end
+
+    // Walk the classes in order of phase
+    covered_least = 1 << 30;
+    covered_phase = 0.0;
+    agreeing = 0;
+    best_disagree = 1 << 30;
+    best_phase = 0.0;
+    foreach (classes[c]) begin
+      int covered;
+      int disagree;
+      covered = 0;
+      disagree = 0;
+      foreach (status_reads[r]) begin
+        int value;
+        int bit1;
+        int bit3;
+        while (pointer[r] + 1 < piece_first[r] + piece_count[r] && piece_start[pointer[r] + 1] <= classes[c]) begin
+          pointer[r]++;
+        end
+        value = piece_value[pointer[r]] - 5;
+        bit1 = value >= 2 ? 1 : (value <= -2 ? -1 : 0);
+        bit3 = value - 4 * bit1;
+        if (bit1 == 1) begin
+          covered++;
+        end
+        if ((bit1 >= 0 && bit1 != status_reads[r].value[1]) || (bit3 >= 0 && bit3 != status_reads[r].value[3])) begin
+          disagree++;
+        end
+      end
+      if (covered < covered_least) begin
+        covered_least = covered;
+        covered_phase = classes[c];
+      end
+      if (disagree == 0) begin
+        agreeing++;
+      end
+      if (disagree < best_disagree) begin
+        best_disagree = disagree;
+        best_phase = classes[c];
+      end
+    end
+    $display("cycle %0d: %0d reads, %0d phase classes of the refresh; each has at least %0d reads that must show bit 1, %0d agree with every read",
+             cycle, status_reads.size(), classes.size(), covered_least, agreeing);
+    if (covered_least == 0) begin
+      fail($sformatf("the flushes leave the refresh phase %0.3f ns with no read that must show STATUS bit 1",
+                     covered_phase));
+    end
+    if (agreeing == 0) begin
+      fail($sformatf("no phase of a refresh every third ring cycle agrees with the STATUS reads; the closest, %0.3f ns, disagrees with %0d",
+                     best_phase, best_disagree));
+    end
+  endtask
+
+  task automatic test_status();
+    longint start_cycle;
+    int start_ring;
+    start_cycle = cycle;
+    start_ring = ring_cycle;
+    start_hub();
+    measure_core_clock();
+    for (int k = 0; k < 2; k++) begin
+      age_new_min[k] = 1.0e9;
+      age_old_max[k] = -1.0e9;
+      age_changes[k] = 0;
+    end
+    status_reads.delete();
+    status_windows.delete();
+
+    // Four contexts of one agent fill set 30 of bank 2, so that every later fill evicts
+    $display("cycle %0d: epoch closes held open by the acknowledgments of agent %0d", cycle, EVICTER);
+    for (int n = 0; n < 4; n++) begin
+      void'(fill_at(EVICTER, 2, 30, n, 0));
+      wait_quiet(5, 1000);
+    end
+    pool.hold_acks[EVICTER] = 1;
+    for (int round = 0; round < 9; round++) begin
+      status_close(round);
+    end
+    pool.hold_acks[EVICTER] = 0;
+    wait_quiet(20, 4000);
+    settle_shadow();
+
+    $display("cycle %0d: flushes at every ring phase", cycle);
+    status_flushes(24);
+    wait_quiet(20, 4000);
+    status_phases();
+    $display("FIGURE status_top_new_min_rc %0.2f", age_new_min[1]);
+    $display("FIGURE status_top_old_max_rc %0.2f", age_old_max[1]);
+    $display("cycle %0d: status took %0d core cycles and %0d ring cycles", cycle, cycle - start_cycle,
+             ring_cycle - start_ring);
+  endtask
+
   // The INJECT_BIT tests run in processes of their own. Verilator compiles each process
   // into one function, and that of the main process, with every other test inlined,
   // already takes the compiler many minutes.
@@ -3988,6 +5009,10 @@ module hub_tb;
   event ports_done;
   event poison_start;
   event poison_done;
+  event copies_start;
+  event copies_done;
+  event status_start;
+  event status_done;
 
   initial begin
     forever begin
@@ -4045,6 +5070,22 @@ module hub_tb;
     end
   end
 
+  initial begin
+    forever begin
+      @(copies_start);
+      test_copies();
+      -> copies_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(status_start);
+      test_status();
+      -> status_done;
+    end
+  end
+
   // Reset both domains between two tests of one run, and start again from fresh models
   task automatic power_cycle();
     @(step_done);
@@ -4057,9 +5098,47 @@ module hub_tb;
     wait_cycles(20);
     new_models();
     ring_latency_check = 1;
-    cycle_limit = 60000;
-    test_start_cycle = cycle;
   endtask
+
+  // Start the watchdogs of a test
+  // A test whose steps wait mostly on ring accesses is held to a limit in
+  // ring cycles, any other to one in core cycles, so that each limit holds at
+  // 909 and 833 ps. A hung test never ends, and its limit lies well past the
+  // start of the hub.
+  function automatic void start_limits();
+    cycle_limit = 0;
+    ring_cycle_limit = 0;
+    test_start_cycle = cycle;
+    test_start_ring_cycle = ring_cycle;
+    longest_quiet = 0;
+    longest_quiet_cycle = 0;
+    case (test_name)
+      "workload": cycle_limit = 9000;
+      "latency": cycle_limit = 2000;
+      "syncs": cycle_limit = 15000;
+      "evict": cycle_limit = 14000;
+      "broadcast": ring_cycle_limit = 1300;
+      "core_reset": ring_cycle_limit = 2400;
+      "ring_reset": ring_cycle_limit = 1900;
+      "errors": ring_cycle_limit = 9800;
+      "race": cycle_limit = 11000;
+      "bypass": cycle_limit = 10000;
+      "random": cycle_limit = 10000;
+      "registers": ring_cycle_limit = 10300;
+      "inject_any": ring_cycle_limit = 11300;
+      "aliases": cycle_limit = 8000;
+      "replacement": cycle_limit = 9000;
+      "flush": ring_cycle_limit = 1800;
+      "ports": cycle_limit = 26000;
+      "poison": ring_cycle_limit = 13600;
+      "copies": ring_cycle_limit = 3000;
+      "status": ring_cycle_limit = 2000;
+      "hang_credits": cycle_limit = 10000;
+      "hang_idle": cycle_limit = 10000;
+      "hang_ring": ring_cycle_limit = 2000;
+      default: fail($sformatf("watchdog: no limit for test %s", test_name));
+    endcase
+  endfunction
 
   function automatic void new_models();
     model = new();
@@ -4072,6 +5151,7 @@ module hub_tb;
   endfunction
 
   task automatic run_test();
+    start_limits();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -4085,6 +5165,10 @@ module hub_tb;
       "bypass": test_bypass();
       "random": test_random();
       "registers": test_registers();
+      "hang_credits", "hang_idle", "hang_ring": begin
+        -> hang_start;
+        @(hang_done);
+      end
       "inject_any": begin
         -> inject_any_start;
         @(inject_any_done);
@@ -4109,6 +5193,14 @@ module hub_tb;
         -> poison_start;
         @(poison_done);
       end
+      "copies": begin
+        -> copies_start;
+        @(copies_done);
+      end
+      "status": begin
+        -> status_start;
+        @(status_done);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -4121,13 +5213,15 @@ module hub_tb;
       fail("agents still busy at the end of the run");
     end
     $display("cycle %0d: %s done, %0d requests, %0d messages", cycle, test_name, mesh.requests_sent, mesh.messages);
+    $display("cycle %0d: %s took %0d core cycles and %0d ring cycles, longest wait for a message %0d core cycles at cycle %0d",
+             cycle, test_name, cycle - test_start_cycle, ring_cycle - test_start_ring_cycle, longest_quiet,
+             longest_quiet_cycle);
   endtask
 
   // Run each test of the list, as in +test=latency,inject_any
   initial begin
     string names[$];
     int start;
-    cycle_limit = 60000;
     if (!$value$plusargs("test=%s", test_list)) begin
       test_list = "workload";
     end

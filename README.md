@@ -111,14 +111,18 @@ Closed:
 
 Open:
 
-- The 1.2 GHz grade is not signed off. The bench's run `errors` stops at its
-  own watchdog of 60,000 core cycles at 833 ps, after its last step has
-  begun: its steps are paced by register accesses over the ring, which stays
-  at 8 ns, so the run needs about 6% more core cycles than at 909 ps. A copy
-  of the bench with a longer watchdog, outside the project, passes the run at
-  cycle 60,438. The bench is frozen for this release, so the run stays in as
-  a miss, and coverage and the mutant draw, which need every run to pass,
-  are not judged at 1.2 GHz (`signoff/pending`, `doc/verification.rst`).
+- Release 1.5 is not built yet. Since release 1.4 the RTL changed: the
+  held-word assertion of the clock-domain handshake found two copy-back
+  crossing faults (the top's first STATUS copy after a core reset, and the
+  bank's copy-back after a core reset, run `race,flush` at 833 ps), both
+  fixed. The bench has per-test watchdogs in core or ring cycles, hung runs,
+  and the tests `copies` and `status`; all 12 runs pass at 909 and 833 ps on
+  the RTL, and the hub's bench check of the sign-off command passes at
+  1.1 GHz (43 s in all, over its 40 s note while a layout ran beside it).
+  Both grades were laid out again with the fixes (routed with no violation),
+  but neither grade has been signed off from one commit with empty build
+  folders, the mutant draws at seeds 1 to 4 were not rerun, and the bank
+  bench's limits are not derived from measured lengths.
 - The top's global route leaves 2 gcell edges a track short at 1.1 GHz and 6
   at 1.2 GHz, against none (release 1.5's layouts; 1 in each grade at release
   1.4). The cause is the spine's M2 over columns 0 and 1, which is used to
