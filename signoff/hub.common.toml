@@ -51,7 +51,7 @@ reason = "the ring reset pin clears the two stages of the ring reset synchronize
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_reset.stage2"]
-reason = "the synchronized ring reset passes through a synchronizer of its own into the core domain, where it clears the restart generation"
+reason = "the synchronized ring reset passes through a synchronizer of its own into the core domain, where it resets the core side of the ring write crossing"
 
 # Handshake toggles and the settled flag
 [[crossing]]

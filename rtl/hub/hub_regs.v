@@ -100,6 +100,22 @@ module hub_regs (
     end
   end
 
+  // Bring the ring reset into the core domain
+  wire ring_reset_core_n;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_ring_reset_core (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (ring_rst_n),
+    .data_out (ring_reset_core_n)
+  );
+
+  // The ring reset resets both sides of the write crossing, and a core reset
+  // neither. A write made during a core reset therefore crosses at once, and
+  // the reset of the core copies below discards it, so it never waits for the
+  // end of the reset.
   cdc_handshake #(
     .WIDTH (10)
   ) u_write_crossing (
@@ -109,7 +125,7 @@ module hub_regs (
     .src_data  (write_word),
     .src_busy  (write_busy),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n),
+    .dst_rst_n (ring_reset_core_n),
     .dst_valid (core_write),
     .dst_data  (core_word)
   );
@@ -138,22 +154,10 @@ module hub_regs (
     end
   end
 
-  // Bring the ring reset into the core domain
-  wire ring_reset_core_n;
-
-  sync_2ff #(
-    .RESET_VALUE (1'b0)
-  ) u_ring_reset_core (
-    .clk      (core_clk),
-    .rst_n    (1'b1),
-    .data_in  (ring_rst_n),
-    .data_out (ring_reset_core_n)
-  );
-
   // Advance the restart generation at the end of each core reset
-  // The core reset leaves these flops alone, so two core resets in a row
-  // give different generations. The ring reset clears them from the else
-  // branch, so that an unknown level after power-on clears them too.
+  // No reset clears these flops, so that no combination of the two resets
+  // gives a restart the generation of the one before. After power-on the
+  // generation holds whatever value its flops take; the agents only echo it.
   reg core_reset_seen;
 
   always @(posedge core_clk) begin
@@ -163,12 +167,8 @@ module hub_regs (
   wire core_reset_end = core_rst_n & ~core_reset_seen;
 
   always @(posedge core_clk) begin
-    if (ring_reset_core_n) begin
-      if (core_reset_end) begin
-        generation <= generation + 8'd1;
-      end
-    end else begin
-      generation <= 8'd0;
+    if (core_reset_end) begin
+      generation <= generation + 8'd1;
     end
   end
 
