@@ -614,7 +614,13 @@ Two short runs of the four-state simulator check the final netlists of both
 levels where the sign-off command does not look: a scan shift through every
 chain, and the control outputs after reset. They take the cells from the PDK's
 Verilog models, with timing off, and the register file from its own model in
-``models/``. Every flop, latch, memory and net starts unknown.
+``models/``. Every flop, latch, memory and net starts unknown, but the top's
+restart generation. Its eight flops have no reset, so that no combination of
+resets repeats a generation, and an unknown start would make every restart
+answer and every bitmap behind it unknown. The top's testbench therefore
+forces their data pins to 0x5a for one core edge early in the reset, as a
+power-on value. ``tb/netlist_prepare.sh`` finds the flops by name in the
+netlist, and the level can't run if it does not find all eight.
 
 .. code-block:: sh
 
@@ -812,6 +818,16 @@ purpose. The scan runs used the top's placement with the joined chains.
        its reset (its reset gate's input tied high)
      - the top fails with ``mesh0_inv_valid`` unknown from the last cycles of the
        reset on (4,622 unknown samples), and no port completes its traffic
+   * - ``netlist-x``
+     - the top's synthesized netlist with the restart generation left unknown
+       (the forcing task emptied)
+     - the top fails with every request credit unknown from the first cycles
+       after the release (7,040 unknown samples), and no port completes its
+       traffic
+   * - ``netlist-x``
+     - the bank's netlist given as the top's, so no restart generation flops
+       are found
+     - the top can't run and fails
    * - both
      - a missing netlist, a missing cell model, a netlist cut short, a time-out
        of 2 s

@@ -57,8 +57,36 @@ for flavor in L SL; do
       -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.02) (\2, /' $CELL_MODELS
 done > "$folder/cells.v"
 
+# Start the top's restart generation, which has no reset, from 0x5a
+# The four-state simulation would otherwise carry its unknown power-on value
+# into the restart answers and every bitmap behind them. The task forces the
+# flops' data pins for one core edge during the reset.
+flops=""
+if [ "$level" = hub ]; then
+  flops=$(grep -o '\\u_regs\.generation\[[0-7]\][^ ]* ' "$netlist" | sort -u)
+  [ "$(printf '%s\n' "$flops" | grep -c .)" -eq 8 ] || give_up "expected 8 restart generation flops in $netlist"
+fi
+set -f
+{
+  echo "task automatic start_unreset_flops();"
+  if [ -n "$flops" ]; then
+    for flop in $flops; do
+      bit=$(printf '%s\n' "$flop" | sed 's/.*generation\[\([0-7]\)\].*/\1/')
+      printf "  force dut.%s .D = 1'b%d;\n" "$flop" $(( (0x5a >> bit) & 1 ))
+    done
+    echo "  @(posedge core_clk);"
+    echo "  #0.1;"
+    for flop in $flops; do
+      printf '  release dut.%s .D;\n' "$flop"
+    done
+  fi
+  echo "endtask"
+} > "$folder/unreset_start.svh"
+set +f
+
 # List the sources
 {
+  echo "+incdir+$folder"
   echo "$folder/cells.v"
   echo "$REGFILE_MODEL"
   echo "$netlist"

@@ -416,14 +416,20 @@ module hub_x_tb;
     ring_in_data = 0;
   endtask
 
+  `include "unreset_start.svh"
+
   initial begin
     if (!$value$plusargs("level=%s", level)) begin
       level = "hub";
     end
-    $display("%s: both resets asserted from time 0, every flop and memory starts unknown", level);
+    $display("%s: both resets asserted from time 0, every flop and memory starts unknown but the restart generation, which has no reset and starts at 0x5a", level);
+
+    // Give the restart generation its power-on value
+    repeat (4) @(negedge core_clk);
+    start_unreset_flops();
 
     // Check the last cycles of the reset
-    repeat (RESET_CYCLES - CHECK_CYCLES) @(negedge core_clk);
+    repeat (RESET_CYCLES - CHECK_CYCLES - 5) @(negedge core_clk);
     checking = 1;
     repeat (CHECK_CYCLES) @(negedge core_clk);
 
