@@ -49,7 +49,7 @@ and M9 for its supply straps. Port ``N`` of the hub connects to the mesh stop
 of port ``N``, and agent ``a`` must reach the hub through port ``a / 14``. A
 mesh stop may give the hub up to 15 credits on its invalidation channel and as
 many on its completion channel. Data is defined only in a cycle with valid
-high, and between transfers the hub's outputs hold the last value sent.
+high, and ``inv_data`` can change while ``inv_valid`` is low.
 
 
 Clocks

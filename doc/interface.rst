@@ -111,11 +111,12 @@ Flow control
 ------------
 
 Every mesh channel is a valid signal with data, and a credit return in the opposite
-direction. Data is defined only in a cycle with valid high, and between transfers
-the hub's outputs hold the last value sent. A pulse of one cycle on a credit output returns one credit. A sender holds
-one credit for each entry of the receiver's buffer and sends only while it holds a
-credit. A message sent without a credit is a protocol violation and its outcome is
-undefined.
+direction. Data is defined only in a cycle with valid high. Between transfers
+``meshN_cpl_data`` holds the last completion sent, but ``meshN_inv_data`` can change
+while ``meshN_inv_valid`` is low. A pulse of one cycle on a credit output returns
+one credit. A sender holds one credit for each entry of the receiver's buffer and
+sends only while it holds a credit. A message sent without a credit is a protocol
+violation and its outcome is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +128,16 @@ undefined.
    * - Ingress, request class
      - hub
      - 4 per port
-     - the request leaves the port's request buffer
+     - the request leaves the port's request buffer. A request that is dropped or
+       carries a reserved code never enters the buffer, and its credit is returned
+       without waiting for the requests ahead of it (at most one credit pulse per
+       cycle).
    * - Ingress, acknowledgment class
      - hub
      - 4 per port
-     - the acknowledgment is processed, in the cycle after the port register took it
+     - the acknowledgment is processed. An acknowledgment on ``meshN_req_valid`` in
+       the cycle ending at edge ``t`` gives ``meshN_ack_credit`` high in the cycle
+       after edge ``t + 2``.
    * - Invalidation
      - mesh stop
      - set by the mesh stop
@@ -264,10 +270,10 @@ the acknowledgment class.
      - Marks the agent as restarted, see section Core reset.
    * - others
      - reserved
-     - The message is taken from the buffer, its credit is returned, and nothing else happens.
+     - The message never enters the buffer. Its credit is returned, and nothing else happens.
 
-A request-class message is dropped in the same way (taken, credit returned, nothing
-else) when its agent is above 55, when it arrives on a port other than its agent's
+A request-class message is dropped in the same way (credit returned, nothing else)
+when its agent is above 55, when it arrives on a port other than its agent's
 home port, or when its agent's restart acknowledgment of the current generation has
 not arrived since the last core reset (section Core reset). The last test is made as
 the message passes the ingress port register, in the agent's own order, so a
@@ -347,8 +353,9 @@ earlier operations of that port cause:
   fill acknowledgment, which leaves on the completion channel,
 - the sync of a sync request.
 
-The two channels of a port are ordered separately, each in that port's order. A
-sync done is sent as soon as its sync completes (section Syncs).
+Sync dones apart, a port's messages leave in one order over both channels, so a
+message that waits for a credit on one channel holds back the other. A sync done is
+sent as soon as its sync completes (section Syncs).
 
 An invalidation, eviction or sync whose target bitmap is empty is not sent; it
 keeps its place in order and leaves nothing. It still waits at the head of its
@@ -392,17 +399,19 @@ Syncs
 
 The hub keeps a 56-bit accumulated target bitmap ``T[p]`` for each port ``p``. Every
 invalidation and eviction sent on port ``p`` ORs its targets into ``T[p]``, in the
-order of sending. When a sync reaches the head of its port's order, the
-hub sends it on port ``p`` with targets ``T[p]``, takes ``T[p]`` as the sync's pending
-bitmap, and clears ``T[p]``. In broadcast mode the sync is sent to all 56 agents, and
-all 56 are its pending bitmap: a sync's pending bitmap is always its target bitmap. Each sync acknowledgment clears its agent's bit. A sync
-completes when its pending bitmap is empty and every earlier sync of its port has
-completed. Syncs of one port therefore complete in order, so a sync can wait for
+order of sending. A restart does not enter ``T[p]``. When a sync reaches the head of
+its port's order, the hub sends it on port ``p`` with targets ``T[p]``, takes
+``T[p]`` as the sync's pending bitmap, and clears ``T[p]``. In broadcast mode the
+sync is sent to all 56 agents, and all 56 are its pending bitmap: a sync's pending
+bitmap is always its target bitmap. Each sync acknowledgment clears its agent's bit.
+A sync completes when its pending bitmap is empty and every earlier sync of its port
+has completed. Syncs of one port therefore complete in order, so a sync can wait for
 agents that other requesters of its port targeted since the previous sync. The sync
 done carries the requester's agent and tag.
 
-A sync with an empty pending bitmap is not sent and completes as soon as the
-earlier syncs of its port have completed.
+A sync with an empty pending bitmap is not sent. It completes once it has passed the
+head of its port's order, which waits for an invalidation credit, and the earlier
+syncs of its port have completed.
 
 The tracker has 16 entries. Entries 0 to 11 serve requesters; the sync identifier
 is the entry number. Entries 12 to 15 serve the hub's own syncs, one per port
@@ -463,12 +472,14 @@ Errors
 ------
 
 Each way's tag has a parity bit, and each bitmap word a SEC-DED code. A tag parity
-error in a valid way marks that way poisoned, and an operation on a set that has a
-poisoned way is a broadcast. Replacement skips poisoned ways until a flush. A
-single-bit error in the bitmap of the way that an operation uses is corrected,
-written back and counted. An uncorrectable bitmap error makes the operation a
-broadcast, and the word is written back with the broadcast bit set and the bitmap
-cleared. An eviction of such a way targets all 56 agents.
+error in a valid way marks that way poisoned, and an invalidation by page or by ASID
+in a set that has a poisoned way is a broadcast. A fill in a set with a poisoned way
+is recorded as usual, and its eviction targets the victim's agents. Replacement
+skips poisoned ways until a flush. A single-bit error in the bitmap of the way that
+an operation uses is corrected, written back and counted. An uncorrectable bitmap
+error makes the operation a broadcast, and the word is written back with the
+broadcast bit set and the bitmap cleared. An eviction of such a way targets all 56
+agents.
 
 Errors are injected through the bank's INJECT register. The selected error is
 applied to the next tag or bitmap word that the bank writes to its SRAM. Operations
@@ -503,12 +514,12 @@ error the parity bit.
 
 A poisoned way never hits. A fill of a context whose only copy is in a poisoned way
 installs it again in another way, so a context can occupy a poisoned way and one
-other way; every lookup of that set is a broadcast in any case. The pseudo-LRU tree
-of a set has a root bit (1 points at ways 2 and 3) and one bit for each half (1
-points at the odd way). A fill that records its context in way ``w`` points the root
-at the other half and that half's bit at the other way. The victim is found from the
-root down; at each node the walk takes the half or way that the bit points at, unless
-every way there is poisoned.
+other way. Every invalidation by page or by ASID in that set is a broadcast in any
+case. The pseudo-LRU tree of a set has a root bit (1 points at ways 2 and 3) and one
+bit for each half (1 points at the odd way). A fill that records its context in way
+``w`` points the root at the other half and that half's bit at the other way. The
+victim is found from the root down; at each node the walk takes the half or way that
+the bit points at, unless every way there is poisoned.
 
 
 Agent contract
@@ -534,13 +545,14 @@ The hub's function relies on these rules of the agents and their mesh stops.
 Core reset
 ----------
 
-``core_rst_n`` resets the hub and its four mesh stops together. While it is asserted,
-and until the synchronizer releases it, no port accepts a transfer: the credit
-outputs and the valid outputs are low. The reset clears the table, the shadow, the
-tracker, the order queues and all credits, sets broadcast mode, and resets the error
-counters. The ring registers keep their values, but the core's copies of them
-return to their defaults until the first ring write of each register after the
-reset ends. A ring write made during the core reset is lost.
+``core_rst_n`` resets the hub and its four mesh stops together. The hub's flops are
+reset synchronously, so from the first ``core_clk`` edge after ``core_rst_n`` falls
+until the synchronizer releases the reset, no port accepts a transfer and the credit
+and valid outputs are low. The reset clears the table, the shadow, the tracker, the
+order queues and all credits, sets broadcast mode, and resets the error counters.
+The ring registers keep their values, but the core's copies of them return to their
+defaults until the first ring write of each register after the reset ends. A ring
+write made during the core reset is lost.
 
 Some messages of the agents are lost in the reset, and others are still in the mesh.
 An invalidation that a requester sent before the reset may be lost, so a restart
@@ -577,11 +589,11 @@ a translation from before the reset.
 Ring reset
 ----------
 
-``ring_rst_n`` resets the register ring alone. While it is asserted and until the
-synchronizer releases it, the ring neither takes nor sends bytes
-(``ring_out_valid`` is low). The ring registers return to their defaults, and the
-core's copies keep their values until the next ring write. Core traffic is not
-affected.
+``ring_rst_n`` resets the register ring alone. From the first ``ring_clk`` edge after
+``ring_rst_n`` falls until the synchronizer releases the reset, the ring neither
+takes nor sends bytes, and ``ring_out_valid`` is low. The ring registers return to
+their defaults, and the core's copies keep their values until the next ring write.
+Core traffic is not affected.
 
 
 Latency and throughput

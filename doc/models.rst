@@ -204,7 +204,10 @@ rule that the hub or an agent must follow.
 * A request that fails the drop test is dropped at the port register and
   never occupies the request buffer.
 * RESTART counts as a multicast to all agents, so after a reset the first
-  sync of each port waits for every agent.
+  sync of each port waits for every agent. In this the model differs from
+  the hub, which adds no restart to a port's accumulated targets, so that
+  the hub's first sync of a port after a reset waits for every agent only
+  while the hub is in broadcast mode.
 * A core reset loses the requests in the ingress buffers and the messages
   still inside the hub, and keeps those already in the mesh.
 * In broadcast mode every sync, the hub's own included, goes to and waits

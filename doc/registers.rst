@@ -74,7 +74,8 @@ passes the ingress port register (edge 0, as in the specification's pipeline):
      - a pending bit clears at edge 8 of the operation that writes its error
    * - top INFLIGHT
      - rises at edge 3 of an invalidation and falls at the edge at which its
-       message enters the egress port register (edge 11 without contention)
+       message enters the egress port register (edge 11 without contention). A
+       message that waits for an invalidation credit stays counted.
    * - top TRACKER
      - rises at edge 3 of a sync and falls four edges after its last
        acknowledgment passes the ingress port register, at the edge at which the
@@ -101,7 +102,10 @@ The bits of STATUS change at these events:
      - at the end of a core reset
      - when the last agent's restart acknowledgment has been taken
    * - 3, epoch being closed
-     - at edge 11 of the first fill of the epoch whose bank evicts a context
+     - at edge 11 of the first operation of the epoch that moves agents into the
+       shadow: a fill that evicts a context with agents or its broadcast bit, or an
+       invalidation by ASID of such an entry. An eviction of a context without
+       either does not set it.
      - when the last bank has answered the epoch clear, which the hub sends when
        the epoch's last hub sync has completed, 11 core cycles later
 

@@ -258,14 +258,14 @@ Operations
 
 A tag parity error in a valid way read from the SRAM, not installed by one of the
 three operations ahead and not yet poisoned, sets that way's poisoned bit and counts
-once in PARITY. Bad parity in an invalid way is ignored. Any poisoned way in the set,
-old or new, makes a lookup a broadcast with the error flag. A fill sets the error flag
-only when all four ways are poisoned (it is then not recorded) or when its victim's
-bitmap is uncorrectable. CORRECTED and UNCORRECTABLE count only the way that the
-operation uses (the hit way or the victim), and only when its word came from the
-SRAM. A fill that hits an uncorrectable way writes back the broadcast bit and its
-agent's bit. A by-ASID clear of an uncorrectable way writes the cleared word and
-puts the broadcast bit into the shadow.
+once in PARITY. Bad parity in an invalid way is ignored. Any poisoned way in the
+set, old or new, makes an invalidation a broadcast with the error flag. A fill sets
+the error flag only when all four ways are poisoned (it is then not recorded) or
+when its victim's bitmap is uncorrectable. CORRECTED and UNCORRECTABLE count only
+the way that the operation uses (the hit way or the victim), and only when its word
+came from the SRAM. A fill that hits an uncorrectable way writes back the broadcast
+bit and its agent's bit. A by-ASID clear of an uncorrectable way writes the cleared
+word and puts the broadcast bit into the shadow.
 
 When the broadcast bit of a response is set, its bitmap field is all ones. A fill
 without an eviction returns a bitmap of zero. Kind 2 is returned for every valid
@@ -358,8 +358,10 @@ Sizing
 
 A request takes its resources at edge 2. An in-flight entry is read for its message
 when the message is taken into its port's egress stage at edge 10, and is free
-again from then on, so one invalidation per cycle needs at least nine entries. Each
-egress stage holds one message, so at most four messages wait outside the store. A
+again from then on, so one invalidation per cycle needs at least nine entries. A
+message enters its port's egress stage only with a credit for its channel and leaves
+it in the next cycle. Until then it stays in the in-flight store, its fill slot or
+its eviction entry, and INFLIGHT counts an invalidation that waits there. A
 fill slot is held until its acknowledgment is taken into the egress stage, and ten
 slots per port sustain one fill per cycle on a port; the acknowledgment itself is
 loaded into the egress register one cycle later than an invalidation. An
@@ -378,7 +380,7 @@ The depth of the in-flight store moves the top's size most. The plan put it at 1
 with 8 to 32 accepted; it is set to 9, the smallest depth at which the sustained
 workload still measures one invalidation per cycle (at 8 the rate falls to 0.89),
 because the top stands far above its cell estimate. A depth of 9 also bounds the
-invalidations in flight hub-wide to 9, plus one waiting in each port's egress
+invalidations in flight hub-wide to 9, plus at most one passing each port's egress
 stage.
 
 At most one invalidation request and one sync request issue per cycle across the
@@ -475,28 +477,34 @@ clock pin, makes up for the delay that the routed wires add to the top's own
 leaves, which the tree builder does not see.
 
 Both resets are asserted asynchronously and released through a two-stage reset
-synchronizer in the top. The ring node, the crossings and the synchronizers treat
-an unknown reset level as asserted. The restart generation (an 8-bit count in the
-top) is held in flops that the core reset does not clear; the ring reset, brought
-into the core domain through a synchronizer, clears it, and it advances when a core
-reset ends. A core reset can be shorter than one ring cycle, so a flag in the core
-domain stays low after it (32 core cycles in the top, 16 in each bank, both
-longer than one ring cycle) and holds the ring side of the
-copy-back crossings in reset through a synchronizer; the ring copies of core state
-then read 0 until their first refresh. Every other flop is reset synchronously, because the
-ASAP7 scan flops have no asynchronous reset. The synchronized core reset reaches
-each bank through the request station, so the banks see a synchronous reset a
-few cycles after the top. The top does not send a bank request during that time,
-because its credits have not been returned yet.
+synchronizer in the top. The ring node, the crossings and the synchronizers treat an
+unknown reset level as asserted. The restart generation (an 8-bit count in the top)
+is held in flops that the core reset does not clear; the ring reset, brought into
+the core domain through a synchronizer, clears it, and it advances when a core reset
+ends. A core reset can be shorter than one ring cycle, so a flag in the core domain
+stays low for 32 core cycles after it, in the top and in each bank. The flag holds
+the ring side of the copy-back crossing in reset through a synchronizer, and the
+core side launches no word until it rises. The count must cover the ring side's
+capture of the copy-back request that was in flight at the reset, which can take
+three ring cycles (24 ns), and 32 core cycles are 29.1 ns at 1.1 GHz and 26.7 ns at
+1.2 GHz. The ring copies of core state read 0 until their first refresh. Every other
+flop is reset synchronously, because the ASAP7 scan flops have no asynchronous
+reset. The synchronized core reset reaches each bank through the request station, so
+the banks see a synchronous reset a few cycles after the top. The top does not send
+a bank request during that time, because its credits have not been returned yet.
 
 Clock gating
 ~~~~~~~~~~~~
 
-A register group that loads on an enable and holds otherwise takes its clock
-through a clock gate, whose enable is that load enable. The gate changes no
-value that a port or memory sees while its valid is high. Data fields of the
-bank's response and of the mesh channels now hold the last transfer while
-their valid is low, where they were cleared before.
+A register group that loads on an enable and holds otherwise takes its clock through
+a clock gate, whose enable is that load enable. The gate changes no value that a
+port or memory sees while its valid is high. The bank response's fields other than
+the kind and the shadow flag, and the data of the completion channels, hold the last
+transfer while their valid is low. The data of an invalidation channel are loaded
+for every operation that passes its port's egress stage, also for one that sends
+nothing, so they can change while the channel's valid is low. After a fill report
+without an eviction they read all zero, and after an invalidation, eviction or sync
+with an empty target bitmap they hold that message with targets 0.
 
 .. list-table::
    :header-rows: 1
