@@ -12,7 +12,8 @@ specification; the ring registers are listed in the register map.
 Agent ``a`` has the home mesh port ``a / 14`` (integer division). Its requests
 arrive on its home port and its completions leave on it. The mesh delivers the
 messages of one hub port to one agent in order, and the messages of one agent to its
-home port in order. It gives no order between hub ports.
+home port in order, except that a sync acknowledgment may pass its agent's requests
+while they wait for a request credit. It gives no order between hub ports.
 
 
 Ports
@@ -114,9 +115,10 @@ Every mesh channel is a valid signal with data, and a credit return in the oppos
 direction. Data is defined only in a cycle with valid high. Between transfers
 ``meshN_cpl_data`` holds the last completion sent, but ``meshN_inv_data`` can change
 while ``meshN_inv_valid`` is low. A pulse of one cycle on a credit output returns
-one credit. A sender holds one credit for each entry of the receiver's buffer and
-sends only while it holds a credit. A message sent without a credit is a protocol
-violation and its outcome is undefined.
+one credit. On ``meshN_inv_credit`` and ``meshN_cpl_credit``, every cycle with the
+input high returns one credit. A sender holds one credit for each entry of the
+receiver's buffer and sends only while it holds a credit. A message sent without a
+credit is a protocol violation and its outcome is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +149,13 @@ violation and its outcome is undefined.
      - set by the mesh stop
      - set by the mesh stop
 
-After a core reset, the hub returns its initial credits one per cycle on each credit
-output, starting in the first cycle after the reset is released. It holds no credits
-for its own outputs until the mesh stop returns them. The hub accepts up to 15
-credits on each output channel. Acknowledgments are drained every cycle, so they
-never wait for requests to make progress.
+After ``core_rst_n`` rises, the hub's first credit pulse is in the cycle after the
+third ``core_clk`` edge, and from that cycle on the hub takes credits on
+``meshN_inv_credit`` and ``meshN_cpl_credit``. The hub returns its initial credits
+one per cycle on each credit output. It holds no credits for its own outputs until
+the mesh stop returns them. The hub accepts up to 15 credits on each output channel.
+Acknowledgments are drained every cycle, so they never wait for requests to make
+progress.
 
 
 Message formats
@@ -184,7 +188,9 @@ Ingress message, 96 bits:
      - virtual page number (48-bit address, 4 KB pages)
    * - 17:10
      - tag
-     - requester's tag; for an acknowledgment, the sync identifier in bits 13:10
+     - requester's tag. In a sync acknowledgment, the sync identifier in bits 13:10,
+       and bits 17:14 are ignored. In a restart acknowledgment, the restart
+       generation.
    * - 9:0
      - spare
      - ignored
@@ -589,11 +595,12 @@ a translation from before the reset.
 Ring reset
 ----------
 
-``ring_rst_n`` resets the register ring alone. From the first ``ring_clk`` edge after
-``ring_rst_n`` falls until the synchronizer releases the reset, the ring neither
-takes nor sends bytes, and ``ring_out_valid`` is low. The ring registers return to
-their defaults, and the core's copies keep their values until the next ring write.
-Core traffic is not affected.
+``ring_rst_n`` resets the register ring alone. From the first ``ring_clk`` edge
+after ``ring_rst_n`` falls until the synchronizer releases the reset, the ring
+neither takes nor sends bytes, and ``ring_out_valid`` is low. The ring takes bytes
+again from the third ``ring_clk`` edge after ``ring_rst_n`` rises. The ring
+registers return to their defaults, and the core's copies keep their values until
+the next ring write. Core traffic is not affected.
 
 
 Latency and throughput
@@ -604,9 +611,9 @@ register 11 core cycles after the ingress port register took the request, for ev
 bank. If the request is on ``meshN_req_valid`` in the cycle ending at edge ``t``,
 ``meshN_inv_valid`` is high in the cycle after edge ``t + 11``. The requirement is
 13 cycles at most. A fill acknowledgment without contention leaves one cycle later,
-12 cycles after the ingress register took the fill report. Invalidations by VMID
-and all contexts and syncs need no bank, and leave as soon as their port's order
-allows.
+12 cycles after the ingress register took the fill report. An eviction leaves in the
+same cycle as its fill's acknowledgment. Invalidations by VMID and all contexts and
+syncs need no bank, and leave as soon as their port's order allows.
 
 Each bank takes one lookup per cycle. The four ports together sustain four fill
 reports per cycle when their contexts lie in different banks, and one invalidation
@@ -614,10 +621,10 @@ per cycle, given the credits of the ingress and invalidation channels. These rat
 assume that a mesh stop can send a message in the cycle after a credit pulse, so
 that four credits cover the loop. A stream of invalidations by ASID of entries with
 agents closes an epoch every few dozen cycles, and each close takes two bank cycles
-and one message slot on each port concerned, so such a stream runs a few per cent
-below one per cycle. A fill that
-evicts sends an eviction on its port's invalidation channel, which it shares with
-invalidations.
+and one message slot on each port concerned. In the testbench's workload run at
+909 ps, with agents that acknowledge a sync 1 to 4 core cycles after it arrives,
+such a stream runs at 0.94 invalidations per cycle. A fill that evicts sends an
+eviction on its port's invalidation channel, which it shares with invalidations.
 
 
 Register ring
