@@ -103,32 +103,34 @@ alone.
      - While asserted
      - After release
    * - ``core_rst_n``
-     - No mesh port accepts a transfer, and every credit and valid output is
-       low. The table, the eviction shadow, the sync tracker, the order queues,
-       the credits and the error counters are cleared. The core's copies of
-       the ring registers return to their defaults, and a ring write is lost.
-       The ring registers keep their values.
+     - From the first ``core_clk`` edge, no mesh port accepts a transfer, and
+       every credit and valid output is low. The table, the eviction shadow,
+       the sync tracker, the order queues, the credits and the error counters
+       are cleared. The core's copies of the ring registers return to their
+       defaults, and a ring write is lost, except that one within three ring
+       cycles of the release may take effect. The ring registers keep their
+       values.
      - The hub returns its initial credits one per cycle on each credit output.
        It sends a restart message as the first message of every port, with a
-       generation that advances at every core reset, and drops each agent's
-       requests until that agent acknowledges the restart. The hub is in
-       broadcast mode.
+       generation that advances by one at the end of every core reset and
+       changes at no other time, and drops each agent's requests until that
+       agent acknowledges the restart. The hub is in broadcast mode.
    * - ``ring_rst_n``
-     - The ring neither takes nor sends bytes, and ``ring_out_valid`` is low.
-       Core traffic goes on.
+     - From the first ``ring_clk`` edge, the ring neither takes nor sends
+       bytes, and ``ring_out_valid`` is low. Core traffic goes on.
      - The ring registers are at their defaults, and the core keeps its copies
-       until the next ring write. The restart generation is cleared. The ring
-       copies of core state read 0 until their first refresh, at most 64 ring
-       cycles after both resets have ended.
+       until the next ring write. The ring copies of core state read 0 until
+       their first refresh, at most 64 ring cycles after both resets have
+       ended.
 
 Note these rules for the die:
 
 - ``core_rst_n`` must reset the four mesh stops together with the hub, so that
   both ends of every channel restart with matching credits.
-- After power-on, assert both resets. The first restart generation is then 0.
-- Assert ``ring_rst_n`` alone only while STATUS bit 2 is clear. Restart
-  acknowledgments still on their way would otherwise be stale, and their
-  agents would stay dropped until the next core reset.
+- After power-on, assert both resets and release them in either order. The
+  first restart generation is then arbitrary, and agents only echo it.
+- You may assert ``ring_rst_n`` alone at any time. It leaves the restart
+  generation and the agents' restart acknowledgments as they are.
 - After a core reset alone, the core uses the default seed and the default
   COUNT bits, although the ring registers still read the values written
   before. Write them again (section Register ring).
@@ -263,8 +265,9 @@ register map lists the registers of each node.
 
 After power-on or a core reset, bring the hub into filtering mode as follows:
 
-1. After a core reset, write SEED_LOW, SEED_HIGH and the CONTROL register of
-   every bank node again wherever they differ from their defaults.
+1. After a core reset, wait until ``core_rst_n`` has been high for more than
+   three ring cycles, then write SEED_LOW, SEED_HIGH and the CONTROL register
+   of every bank node again wherever they differ from their defaults.
 2. Have an agent send an invalidate-all and a sync, and wait for its sync done.
 3. Write CONTROL of node 0 with FILTER set. CONTROL bit 0 reads the core's mode,
    so you can read it back to see that the write has taken effect.

@@ -558,19 +558,19 @@ and valid outputs are low. The reset clears the table, the shadow, the tracker, 
 order queues and all credits, sets broadcast mode, and resets the error counters.
 The ring registers keep their values, but the core's copies of them return to their
 defaults until the first ring write of each register after the reset ends. A ring
-write made during the core reset is lost.
+write whose frame passes its node during the core reset, more than three ring cycles
+before ``core_rst_n`` rises, is lost. One that passes its node more than three ring
+cycles after ``core_rst_n`` rises takes effect, and one in between may do either.
 
 Some messages of the agents are lost in the reset, and others are still in the mesh.
 An invalidation that a requester sent before the reset may be lost, so a restart
 acts as an invalidate-all at every agent. After the reset the hub sends a restart
-message on each of the four ports, each as that port's first message, with the
-hub's restart generation in the low eight bits of the page field (message bits 63:56). The generation is
-cleared by a ring reset and advances by one at the end of every core reset, so two
-core resets in a row have different generations. A ring reset while some agent
-has not answered the restart (STATUS bit 2) makes the answers still on their way
-stale, and those agents stay dropped until the next core reset, so software resets
-the ring alone only while STATUS bit 2 is clear. After power-on, with both resets
-asserted, the first generation is 0.
+message on each of the four ports, each as that port's first message, with the hub's
+restart generation in the low eight bits of the page field (message bits 63:56). The
+generation advances by one at the end of every core reset, and nothing else changes
+it, so no two successive restarts carry the same generation, whatever the resets.
+After power-on it holds an arbitrary value, for either release order of the two
+resets. Agents only echo it.
 
 An agent that receives a restart drops every translation and cancels every install
 and walk, as for an invalidate-all. It drops every acknowledgment that it has not
@@ -600,7 +600,9 @@ after ``ring_rst_n`` falls until the synchronizer releases the reset, the ring
 neither takes nor sends bytes, and ``ring_out_valid`` is low. The ring takes bytes
 again from the third ``ring_clk`` edge after ``ring_rst_n`` rises. The ring
 registers return to their defaults, and the core's copies keep their values until
-the next ring write. Core traffic is not affected.
+the next ring write. Core traffic, the restart generation and the agents' restart
+acknowledgments are not affected, so you may assert ``ring_rst_n`` alone at any
+time.
 
 
 Latency and throughput
