@@ -307,16 +307,14 @@ domain. Ring writes cross to the core as events through a toggle handshake behin
 synchronizer wrappers, one transfer per write, so a ring reset alone never changes
 the core copies. The counters and the pending INJECT bits cross back continuously as
 held values with a toggle handshake, so a read never waits. A reset of the source
-domain alone delivers no transfer. The core side of the write crossing is reset by
-the core reset, and it takes no write made during the reset. The ring side drops a
-write that finds the handshake busy, which does not happen in normal operation,
-because frames to one node are four ring cycles apart and the handshake returns in
-three. A core reset clears the core side's acknowledgment, however. If the request
-toggle stands at 1 at that time, as it does after an odd number of writes since the
-last ring reset, the handshake stays busy until the core side has settled and its
-acknowledgment has crossed back. A write whose frame passes the node up to about two
-ring cycles after the reset ends is then lost. The interface document gives the
-resulting window for writes near the end of a core reset (section Core reset).
+domain alone delivers no transfer. Both sides of the write crossing are reset by
+the ring reset, the core side through a synchronizer of its own, and a core reset
+resets neither. A write made during a core reset therefore crosses at once, and the
+reset of the core copies discards it. The ring side drops a write that finds the
+handshake busy, which does not happen in normal operation, because frames to one
+node are four ring cycles apart and the handshake returns in three. The interface
+document gives the window for writes near the end of a core reset (section Core
+reset).
 
 INJECT_BIT is held like CONTROL. Its ring copy is ring state, which a ring reset
 sets to 0 and a read returns. Each write crosses to the core as one event through
@@ -490,10 +488,10 @@ unknown reset level as asserted. The restart generation (an 8-bit count in the t
 is held in flops without a reset, so it takes an arbitrary value at power-on. It
 advances by one when a core reset ends, and nothing else changes it, so no two
 successive restarts carry the same generation, whatever the resets. The ring reset
-reaches the core domain through a synchronizer only at the top node's write
-crossing, which the ring reset alone resets on both sides. A top-node write made
-during a core reset therefore crosses at once and is discarded by the reset of the
-core copies. A core reset can be shorter than one ring cycle, so a flag in the core
+reaches the core domain through a synchronizer only at the write crossings of the
+ring nodes, the top's and each bank's, which the ring reset alone resets on both
+sides. A ring write made during a core reset therefore crosses at once and is
+discarded by the reset of the core copies. A core reset can be shorter than one ring cycle, so a flag in the core
 domain stays low for 32 core cycles after it, in the top and in each bank. The flag
 holds the ring side of the copy-back crossing in reset through a synchronizer, and
 the core side launches no word until it rises. The count must cover the ring side's
@@ -501,8 +499,8 @@ capture of the copy-back request that was in flight at the reset, which can take
 three ring cycles (24 ns), and 32 core cycles are 29.1 ns at 1.1 GHz and 26.7 ns at
 1.2 GHz. The ring copies of core state read 0 until their first refresh. Every other
 reset is synchronous, because the ASAP7 scan flops have no asynchronous reset. The
-synchronized core reset reaches each bank through the request station, so the banks
-see a synchronous reset a few cycles after the top. The top does not send a bank
+synchronized core reset reaches each bank through one register in the top and one
+in the bank, so the banks see a synchronous reset two cycles after the top. The top does not send a bank
 request during that time, because its credits have not been returned yet.
 
 Clock gating

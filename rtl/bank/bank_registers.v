@@ -38,6 +38,7 @@ module bank_registers (
   reg         count_register;
   reg  [5:0]  inject_bit_register;
 
+  wire        ring_reset_core_n;
   wire        write_launch;
   wire        unused_write_busy;
   wire        unused_mirror_valid;
@@ -116,9 +117,23 @@ module bank_registers (
     endcase
   end
 
+  // Bring the ring reset into the core domain
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_ring_reset_core (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (ring_rst_n),
+    .data_out (ring_reset_core_n)
+  );
+
   // Send writable registers to the core. The busy output is not needed,
   // because frames to one node are four ring cycles apart and the handshake
-  // returns in three.
+  // returns in three. The ring reset resets both sides of the crossing, and a
+  // core reset neither: a core reset would clear the acknowledgment, and the
+  // crossing would then stay busy and drop writes for up to two ring cycles
+  // after the reset ends. A write made during a core reset crosses at once,
+  // and the reset of the core copies discards it.
   assign write_launch = reg_write && ((reg_address >= ADDRESS_CONTROL && reg_address <= ADDRESS_PARITY) ||
                                       reg_address == ADDRESS_INJECT_BIT);
 
@@ -131,7 +146,7 @@ module bank_registers (
     .src_data  ({reg_address[2:0], reg_write_data}),
     .src_busy  (unused_write_busy),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n),
+    .dst_rst_n (ring_reset_core_n),
     .dst_valid (write_arrival),
     .dst_data  (write_event)
   );
