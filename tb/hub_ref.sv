@@ -308,12 +308,13 @@ package hub_ref_pkg;
     bit        restarted[AGENTS];
     int        serial;
 
-    // Restart generation of the current core reset and of the one before
+    // Restart generation of the current core reset, the last one seen before it,
+    // and the core resets since that one
     bit        generation_seen;
     bit [7:0]  generation;
     bit        previous_known;
     bit [7:0]  previous_generation;
-    bit        ring_reset_since;
+    int        resets_since;
     longint    dropped_requests;
 
     op_rec     recent[$];
@@ -384,16 +385,26 @@ package hub_ref_pkg;
       mode_uncertain = 0;
       seed = 0;
 
-      // The generation advances at the end of every core reset
-      previous_known = generation_seen && !ring_reset_since;
-      previous_generation = generation;
+      // The generation advances at the end of every core reset, and no reset clears it
+      if (generation_seen) begin
+        previous_known = 1;
+        previous_generation = generation;
+        resets_since = 0;
+      end
+      resets_since++;
       generation_seen = 0;
-      ring_reset_since = 0;
     endfunction
 
-    // A ring reset clears the generation
-    function void ring_reset();
-      ring_reset_since = 1;
+    // Continue the generation of a model that both resets replaced
+    function void continue_generation(hub_ref previous);
+      previous_known = previous.generation_seen || previous.previous_known;
+      if (previous.generation_seen) begin
+        previous_generation = previous.generation;
+        resets_since = 1;
+      end else begin
+        previous_generation = previous.previous_generation;
+        resets_since = previous.resets_since + 1;
+      end
     endfunction
 
     // Clear valid and poisoned bits and return to broadcast mode, as a flush does
@@ -1008,9 +1019,9 @@ package hub_ref_pkg;
       generation_seen = 1;
       generation = value;
       $display("cycle %0d: restart generation %0d", now, value);
-      if (previous_known && value != previous_generation + 8'd1) begin
+      if (previous_known && value != previous_generation + 8'(resets_since)) begin
         fail($sformatf("port %0d: restart of generation %0d after generation %0d, expected %0d",
-                       p, value, previous_generation, previous_generation + 8'd1));
+                       p, value, previous_generation, previous_generation + 8'(resets_since)));
       end
     endfunction
 

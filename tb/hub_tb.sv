@@ -1897,7 +1897,6 @@ module hub_tb;
     #(2.3);
     ring_rst_n = 1;
     release_ring_cycle = ring_cycle;
-    model.ring_reset();
     ring_frames.delete();
 
     // An access in the first ring cycle after the release, then one after the synchronizer
@@ -2910,7 +2909,6 @@ module hub_tb;
     #(2.3);
     ring_rst_n = 1;
     release_ring_cycle = ring_cycle;
-    model.ring_reset();
     ring_frames.delete();
     wait_ring_copies();
   endtask
@@ -3666,6 +3664,7 @@ module hub_tb;
   // Flushes under a stream of fills, and an error left in the set that a flush names
   task automatic test_flush();
     bit [31:0] witness [BANKS][SETS];
+    bit [7:0] before_ring_reset;
     start_hub();
     leave_broadcast(0);
 
@@ -3765,17 +3764,19 @@ module hub_tb;
     end
     burst_run("CORRECTED and PARITY after the flushes");
 
-    // A ring reset between two core resets clears the generation
-    $display("cycle %0d: generation after a ring reset", cycle);
+    // A ring reset between two core resets leaves the generation to advance
+    $display("cycle %0d: generation over a ring reset", cycle);
     assert_core_reset(6);
     wait_restarted(2000);
     wait_quiet(20, 4000);
+    before_ring_reset = model.generation;
     ring_reset_at_rest();
     assert_core_reset(6);
     wait_restarted(2000);
     wait_quiet(20, 4000);
-    if (!model.generation_seen || model.generation != 8'd1) begin
-      fail($sformatf("restart generation %0d after a ring reset and one core reset, expected 1", model.generation));
+    if (!model.generation_seen || model.generation != before_ring_reset + 8'd1) begin
+      fail($sformatf("restart generation %0d after a ring reset and one core reset, expected %0d", model.generation,
+                     before_ring_reset + 8'd1));
     end
     injected_fills(3, "after a core reset");
   endtask
@@ -4588,7 +4589,6 @@ module hub_tb;
       ring_rst_n = 1;
       released = $realtime;
       release_ring_cycle = ring_cycle;
-      model.ring_reset();
       ring_frames.delete();
 
       // Read three banks early, then every node three times
@@ -5141,7 +5141,12 @@ module hub_tb;
   endfunction
 
   function automatic void new_models();
+    hub_ref previous;
+    previous = model;
     model = new();
+    if (previous != null) begin
+      model.continue_generation(previous);
+    end
     mesh = new();
     pool = new();
     mesh.model = model;
