@@ -251,6 +251,7 @@ module hub_tb;
   int          collect_cycle;
   bit          ring_start_record;
   real         ring_start_times[$];
+  int          top_writes;
 
   always @(negedge ring_clk) begin
     bit [9:0] entry;
@@ -266,6 +267,7 @@ module hub_tb;
         fail("ring_out_valid high during ring reset");
       end
       collect_length = 0;
+      top_writes = 0;
     end else if (ring_out_valid === 1'b1) begin
       if (collect_length == 0) begin
         collect_bytes = 0;
@@ -346,6 +348,9 @@ module hub_tb;
     bit received;
     bit [7:0] byte0;
     byte0 = {write, 3'b000, node[3:0]};
+    if (write && node == 0 && address >= 8'h01 && address <= 8'h03) begin
+      top_writes++;
+    end
     ring_frame(byte0, address, data, 3, result, received);
     value = 0;
     if (!received) begin
@@ -490,7 +495,7 @@ module hub_tb;
     mesh.reset_released(cycle);
   endtask
 
-  task automatic assert_core_reset(input int low_cycles);
+  task automatic begin_core_reset();
     @(step_done);
     #(period_ns * 0.3);
     core_rst_n = 0;
@@ -499,6 +504,10 @@ module hub_tb;
     model.core_reset();
     mesh.core_reset();
     pool.core_reset();
+  endtask
+
+  task automatic assert_core_reset(input int low_cycles);
+    begin_core_reset();
     wait_cycles(low_cycles);
     release_core_reset();
     $display("cycle %0d: core reset released", cycle);
@@ -1948,6 +1957,473 @@ module hub_tb;
     expect_targets(30, OP_INV_PAGE, 2, 70, 0, 0, agent_bits(30, 31), "corrected bitmap in bank 2 counted");
     wait_cycles(60);
     ring_expect(3, 8'h03, 8'h01, 8'hff, "CORRECTED of bank 2 with counting on");
+  endtask
+
+  // Old messages of one agent, held in the mesh over the last reset of a route
+  ingress_msg old_answer;
+  ingress_msg old_ack;
+  ingress_msg old_report;
+  fill_rec    old_fill;
+  op_rec      old_request;
+  bit [7:0]   old_generation;
+
+  // Assert both resets together and release them one after the other
+  task automatic assert_both_resets(input bit ring_first, input int first_cycles, input int gap_cycles);
+    @(step_done);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    reset_assert_cycle = cycle;
+    ring_reset_cycle = ring_cycle;
+    $display("cycle %0d: both resets asserted, the %s reset released %0d core cycles later and the other %0d after it",
+             cycle, ring_first ? "ring" : "core", first_cycles, gap_cycles);
+    model.core_reset();
+    mesh.core_reset();
+    pool.core_reset();
+    for (int step = 0; step < 2; step++) begin
+      wait_cycles(step == 0 ? first_cycles : gap_cycles);
+      if (ring_first == (step == 0)) begin
+        @(step_done);
+        #(period_ns * 0.6);
+        ring_rst_n = 1;
+        release_ring_cycle = ring_cycle;
+        ring_frames.delete();
+      end else begin
+        release_core_reset();
+      end
+    end
+  endtask
+
+  // Wait until the hub has taken the restart acknowledgment of every agent but one
+  task automatic wait_others_restarted(input int agent, input string what);
+    bit others;
+    for (int c = 0; c < 2000; c++) begin
+      others = 1;
+      for (int a = 0; a < AGENTS; a++) begin
+        if (a != agent && !model.restarted[a]) begin
+          others = 0;
+        end
+      end
+      if (others) begin
+        break;
+      end
+      @(step_done);
+    end
+    if (!others) begin
+      fail($sformatf("%s: the agents other than %0d did not all answer the restart", what, agent));
+    end
+  endtask
+
+  // The agent has answered the restart, and its answer waits in the mesh with a sync
+  // acknowledgment and a fill report behind it, all three kept over the next reset
+  task automatic keep_old_messages(input int agent, input int set, input string what);
+    wait_others_restarted(agent, what);
+    for (int c = 0; c < 200 && pool.last_answer[agent] == null; c++) begin
+      @(step_done);
+    end
+    old_answer = pool.last_answer[agent];
+    if (old_answer == null || !old_answer.held) begin
+      fail($sformatf("%s: agent %0d's restart acknowledgment is not held in the mesh", what, agent));
+      old_answer = new();
+    end
+    old_generation = model.generation;
+    pool.send_raw(agent, ingress_word(OP_SYNC_ACK, agent, 0, 0, 0, 8'h00), 1);
+    old_ack = pool.last_message;
+    old_ack.held = 1;
+    old_fill = fill_at(agent, 1, set, 0, 0);
+    old_report = pool.last_message;
+    old_request = old_fill.request;
+    old_report.held = 1;
+    old_answer.survives_reset = 1;
+    old_ack.survives_reset = 1;
+    old_report.survives_reset = 1;
+    pool.hold_acks[agent] = 0;
+    pool.restart_delay[agent] = 250;
+    $display("cycle %0d: %s: agent %0d's answer of generation %0d, a sync acknowledgment and a fill report held in the mesh",
+             cycle, what, agent, old_generation);
+  endtask
+
+  // After the last reset of a route the old messages arrive ahead of the agent's new
+  // answer. The restart must carry a new generation, the requester's sync must wait
+  // for the agent, and the old fill report must not be acknowledged.
+  task automatic old_messages_dropped(input int agent, input int requester, input string what);
+    sync_req waiting;
+    int id;
+    wait_others_restarted(agent, what);
+    $display("cycle %0d: %s: restart generation %0d after generation %0d", cycle, what, model.generation, old_generation);
+    if (!model.generation_seen || model.generation == old_generation) begin
+      fail($sformatf("%s: the restart repeated generation %0d", what, old_generation));
+    end
+
+    // The requester's sync, sent in broadcast mode, waits for the agent
+    waiting = pool.send_sync(requester);
+    for (int c = 0; c < 200 && waiting.request.sync == null; c++) begin
+      @(step_done);
+    end
+    id = 0;
+    if (waiting.request.sync == null) begin
+      fail($sformatf("%s: the sync of agent %0d was not sent", what, requester));
+    end else begin
+      id = waiting.request.sync.id;
+      if (!waiting.request.sync.pending[agent]) begin
+        fail($sformatf("%s: the pending bitmap of sync %0d lacks agent %0d", what, id, agent));
+      end
+    end
+
+    // Release the old answer, an acknowledgment of that sync and the old fill report
+    old_ack.data[13:10] = 4'(id);
+    old_answer.held = 0;
+    old_ack.held = 0;
+    old_report.held = 0;
+    for (int c = 0; c < 100 && old_report.sent_cycle == 0; c++) begin
+      @(step_done);
+    end
+    wait_cycles(40);
+    $display("cycle %0d: %s: old answer, acknowledgment of sync %0d and fill report taken at cycles %0d, %0d and %0d",
+             cycle, what, id, old_answer.sent_cycle, old_ack.sent_cycle, old_report.sent_cycle);
+    if (old_answer.sent_cycle == 0 || old_ack.sent_cycle <= old_answer.sent_cycle ||
+        old_report.sent_cycle <= old_ack.sent_cycle || pool.answered[agent]) begin
+      fail($sformatf("%s: agent %0d's old messages did not reach the hub in order ahead of its new answer", what, agent));
+    end
+    if (waiting.done) begin
+      fail($sformatf("%s: sync done to agent %0d on an acknowledgment that agent %0d sent before the reset", what,
+                     requester, agent));
+    end
+
+    // The sync completes once the agent has answered and acknowledged
+    wait_sync(waiting, 2000);
+    if (waiting.done && pool.last_answer[agent] != null && waiting.done_cycle <= pool.last_answer[agent].sent_cycle) begin
+      fail($sformatf("%s: sync done to agent %0d before agent %0d's new answer", what, requester, agent));
+    end
+    wait_quiet(20, 4000);
+    if (!old_request.dispatched || old_request.cpl_done) begin
+      fail($sformatf("%s: the hub %s agent %0d's fill report from before the reset", what,
+                     old_request.dispatched ? "acknowledged" : "never took", agent));
+    end
+    if (!old_fill.retired) begin
+      fail($sformatf("%s: agent %0d did not walk after its repeated fill report", what, agent));
+    end
+    pool.restart_delay[agent] = 2;
+  endtask
+
+  // Three routes to two core resets with a ring reset beside them or held under them.
+  // Agent 33 keeps its old answer in the mesh, agent 5 sends the sync.
+  task automatic test_generations();
+    int agent = 33;
+    int requester = 5;
+
+    // Route A: power-on with the core reset released first
+    $display("cycle %0d: route A, power-on with the core reset released first", cycle);
+    mesh.core_reset();
+    pool.core_reset();
+    reset_assert_cycle = 0;
+    pool.hold_acks[agent] = 1;
+    wait_cycles(4);
+    release_core_reset();
+    repeat (3) @(posedge ring_clk);
+    #(1.1);
+    ring_rst_n = 1;
+    release_ring_cycle = ring_cycle;
+    keep_old_messages(agent, 10, "route A");
+    assert_both_resets(0, random_range(4, 12), random_range(30, 60));
+    old_messages_dropped(agent, requester, "route A");
+
+    // Route B: both resets with the ring reset released first, a core reset alone,
+    // then both resets again
+    $display("cycle %0d: route B, a core reset alone between two resets of both domains", cycle);
+    assert_both_resets(1, 30, 3);
+    wait_restarted(2000);
+    wait_quiet(20, 4000);
+    pool.hold_acks[agent] = 1;
+    assert_core_reset(6);
+    keep_old_messages(agent, 11, "route B");
+    assert_both_resets(1, random_range(4, 12), random_range(30, 60));
+    old_messages_dropped(agent, requester, "route B");
+
+    // Route C: two core resets under a ring reset held from a time with every answer in
+    $display("cycle %0d: route C, two core resets under a held ring reset", cycle);
+    wait_ring_copies();
+    ring_expect(0, 8'h04, 8'h00, 8'h04, "route C: STATUS bit 2 before the ring reset");
+    @(negedge ring_clk);
+    #(1.7);
+    ring_rst_n = 0;
+    ring_reset_cycle = ring_cycle;
+    pool.hold_acks[agent] = 1;
+    assert_core_reset(6);
+    keep_old_messages(agent, 12, "route C");
+    assert_core_reset(6);
+    old_messages_dropped(agent, requester, "route C");
+    @(negedge ring_clk);
+    #(2.3);
+    ring_rst_n = 1;
+    release_ring_cycle = ring_cycle;
+    ring_frames.delete();
+    wait_ring_copies();
+    ring_expect(0, 8'h04, 8'h01, 8'h05, "route C: STATUS after the ring reset");
+  endtask
+
+  // Make the count of top-node writes since the ring reset odd or even, with a
+  // CONTROL write that keeps the mode
+  task automatic top_writes_parity(input bit odd);
+    if (top_writes % 2 != int'(odd)) begin
+      ring_write(0, 8'h01, {7'b0, model.filter});
+      wait_cycles(40);
+    end
+  endtask
+
+  // The seed in use, seen through targets. Agent 20 filled a context of bank 3 set 44
+  // under the expected seed, and an injected double error marks the bitmap of the
+  // context that the expected seed puts in bank 6, so its lookup is a broadcast.
+  task automatic seed_targets(input bit [7:0] written, input string what);
+    bit [31:0] aliased;
+    op_rec lookup;
+    inject(6, INJECT_DOUBLE);
+    void'(fill_at(21, 6, 45, 0, 0));
+    wait_quiet(20, 2000);
+    leave_broadcast(2);
+    expect_targets(2, OP_INV_PAGE, 3, 44, 0, 0, agent_bits(20), {what, ": by page of the context filled first"});
+    aliased = context_at(3, 44, 0);
+    aliased[9:0] ^= {2'b00, written};
+    lookup = pool.send_invalidation(2, OP_INV_PAGE, aliased[31:16], aliased[15:0], 0);
+    wait_quiet(5, 3000);
+    if (lookup.message_seen) begin
+      fail($sformatf("%s: by page of the context whose ASID bits 9:0 differ by %02h sent to %014h", what, written,
+                     lookup.targets_seen));
+    end
+    expect_targets(2, OP_INV_PAGE, 6, 45, 0, 0, ALL_AGENTS, {what, ": by page of the context with a double error"});
+    sync_and_wait(2);
+  endtask
+
+  // A write of SEED_LOW 10 core cycles into a core reset, which ends 60 core cycles
+  // after the frame has left the ring, and agent 20's fill right behind its answer
+  task automatic seed_in_reset(input bit odd, input bit [7:0] value, input string what);
+    top_writes_parity(odd);
+    $display("cycle %0d: SEED_LOW written during a core reset %s (%0d top-node writes since the ring reset)", cycle,
+             what, top_writes);
+    begin_core_reset();
+    wait_cycles(10);
+    ring_write(0, 8'h02, value);
+    wait_cycles(60);
+    release_core_reset();
+    $display("cycle %0d: core reset released", cycle);
+    void'(fill_at(20, 3, 44, 0, 0));
+    wait_restarted(2000);
+    wait_quiet(20, 2000);
+    seed_targets(value, {"seed written during a core reset ", what});
+  endtask
+
+  // Top-node writes made during a core reset are lost, one made just after it is not
+  task automatic test_reset_writes();
+    start_hub();
+    ring_write(0, 8'h02, 8'h00);
+    seed_in_reset(1, 8'h7d, "after an odd number of writes");
+    seed_in_reset(0, 8'h5a, "after an even number of writes");
+
+    // A write whose frame starts in the ring cycle after the release takes effect
+    $display("cycle %0d: SEED_LOW written just after a core reset", cycle);
+    begin_core_reset();
+    wait_cycles(20);
+    release_core_reset();
+    ring_write(0, 8'h02, 8'h63);
+    wait_cycles(40);
+    model.seed = 10'h063;
+    wait_restarted(2000);
+    void'(fill_at(20, 3, 44, 0, 0));
+    wait_quiet(20, 2000);
+    seed_targets(8'h63, "seed written just after a core reset");
+  endtask
+
+  // Ring writes timed against the rise of core_rst_n
+  real window_offsets[$];
+  bit  window_taken[$];
+  int  window_release;
+
+  // Queue a write frame and release the core reset so that the node takes byte 2
+  // of the frame offset ring cycles after the rise (a negative offset is before it)
+  task automatic timed_write(input int node, input bit [7:0] address, input bit [7:0] data, input real offset,
+                             output real phase);
+    real base;
+    real earliest;
+    real queued;
+    real passed;
+    real rise;
+    int  edges;
+    @(negedge ring_clk);
+    base = $realtime;
+    begin_core_reset();
+    wait_cycles(12);
+
+    // The frame goes out at the ring negedge after it is queued, so byte 2 passes
+    // the top node 28 ns after the negedge before the queueing, and node n 8n ns later
+    earliest = $realtime + 0.5;
+    if (offset * 8.0 - 28.0 - 8.0 * node > 0.0) begin
+      earliest += offset * 8.0 - 28.0 - 8.0 * node;
+    end
+    edges = int'($ceil((earliest - base) / 8.0));
+    queued = base + 8.0 * edges + 1.0;
+    passed = queued - 1.0 + 28.0 + 8.0 * node;
+    rise = passed - offset * 8.0;
+    phase = (passed - period_ns / 2.0) / period_ns;
+    phase -= $floor(phase);
+    fork
+      begin
+        #(rise - $realtime);
+        core_rst_n = 1;
+        mesh.reset_released(cycle);
+        window_release = ring_cycle;
+      end
+      begin
+        #(queued - $realtime);
+        ring_frames.delete();
+        ring_tx.push_back({2'b11, 1'b1, 3'b000, node[3:0]});
+        ring_tx.push_back({2'b01, address});
+        ring_tx.push_back({2'b01, data});
+        ring_tx.push_back(10'b0);
+      end
+    join
+    for (int c = 0; c < 30 && ring_frames.size() == 0; c++) begin
+      @(negedge ring_clk);
+    end
+    if (ring_frames.size() == 0 || ring_frames[0].bytes[31:24] != ({1'b1, 3'b000, node[3:0]} | 8'h40)) begin
+      fail($sformatf("timed write to node %0d: the frame did not come back with done set", node));
+    end
+    ring_frames.delete();
+  endtask
+
+  // SEED_LOW written around the rise, seen through the targets of a lookup: the
+  // written seed 0x05 puts agent 21's context in bank 6, whose next bitmap word takes
+  // a double error, while seed 0 puts it in bank 3. The model keeps seed 0 and takes
+  // either outcome of the lookup.
+  task automatic top_window_sample(input real offset, output bit taken, output real phase);
+    bit [31:0] probe;
+    bit [7:0] value;
+    op_rec lookup;
+    timed_write(0, 8'h02, 8'h05, offset, phase);
+    wait_restarted(2000);
+    wait_quiet(20, 2000);
+    ring_write(7, 8'h02, 8'(INJECT_DOUBLE));
+    value = 0;
+    while (!value[2] && ring_cycle < window_release + 70) begin
+      ring_read(7, 8'h02, value);
+    end
+    if (!value[2]) begin
+      fail($sformatf("write window: INJECT of bank 6 reads %02h 70 ring cycles after the reset, not the double error", value));
+    end
+    model.inject_pending[6] |= INJECT_DOUBLE;
+    probe = {16'h0040, asid_for(6, 45, 16'h0040, 6'd1, 10'h005)};
+    void'(pool.report_fill(21, probe[31:16], probe[15:0], 0));
+    wait_quiet(20, 2000);
+    void'(pool.send_invalidation(2, OP_INV_ALL, 0, 0, 0));
+    sync_and_wait(2);
+    ring_write(0, 8'h01, 8'h01);
+    wait_cycles(40);
+    model.filter = 1;
+    model.mode_uncertain = 1;
+    lookup = pool.send_invalidation(2, OP_INV_PAGE, probe[31:16], probe[15:0], 0);
+    wait_quiet(5, 3000);
+    model.mode_uncertain = 0;
+    taken = lookup.targets_seen == ALL_AGENTS;
+    if (!lookup.message_seen || (!taken && lookup.targets_seen != agent_bits(21))) begin
+      fail($sformatf("write window: lookup of the probe context sent to %014h", lookup.targets_seen));
+    end
+  endtask
+
+  // INJECT of bank 0 written around the rise, seen in the ring copy of its pending
+  // bits. A ring reset first brings the write crossing's request to 0, and one more
+  // write of bank 0 makes the count of its writes odd.
+  task automatic bank_window_sample(input bit odd, input real offset, output bit taken, output real phase);
+    bit [7:0] value;
+    @(negedge ring_clk);
+    #(1.7);
+    ring_rst_n = 0;
+    ring_reset_cycle = ring_cycle;
+    repeat (3) @(negedge ring_clk);
+    #(2.3);
+    ring_rst_n = 1;
+    release_ring_cycle = ring_cycle;
+    ring_frames.delete();
+    repeat (4) @(negedge ring_clk);
+    if (odd) begin
+      ring_write(1, 8'h01, 8'h01);
+    end
+    timed_write(1, 8'h02, 8'(INJECT_PARITY), offset, phase);
+    wait_restarted(2000);
+    value = 0;
+    while (!value[0] && ring_cycle < window_release + 70) begin
+      ring_read(1, 8'h02, value);
+    end
+    taken = value[0];
+    if (taken) begin
+      model.inject_pending[0] |= INJECT_PARITY;
+    end
+  endtask
+
+  // The latest lost and the earliest taken offset of the samples so far
+  function automatic void window_bounds(output real latest_lost, output real earliest_taken);
+    latest_lost = -100.0;
+    earliest_taken = 100.0;
+    foreach (window_offsets[i]) begin
+      if (!window_taken[i] && window_offsets[i] > latest_lost) begin
+        latest_lost = window_offsets[i];
+      end
+      if (window_taken[i] && window_offsets[i] < earliest_taken) begin
+        earliest_taken = window_offsets[i];
+      end
+    end
+  endfunction
+
+  // Sweep the offset in steps of one ring cycle, then in 24 steps across the step
+  // that changed the outcome, then in 24 steps across the samples that may go either
+  // way, with 0.1 ring cycles on each side. Each sample falls at its own phase of
+  // the core clock, so the last pass finds where the outcome depends on the phase.
+  task automatic window_series(input int kind, input string what);
+    real offset;
+    real phase;
+    bit taken;
+    real latest_lost;
+    real earliest_taken;
+    real low;
+    real high;
+    window_offsets.delete();
+    window_taken.delete();
+    for (int pass = 0; pass < 3; pass++) begin
+      window_bounds(latest_lost, earliest_taken);
+      if (pass > 0 && (latest_lost < -50.0 || earliest_taken > 50.0)) begin
+        fail($sformatf("%s: every write of the sweep was %s", what, latest_lost < -50.0 ? "taken" : "lost"));
+        break;
+      end
+      low = latest_lost < earliest_taken ? latest_lost : earliest_taken;
+      high = latest_lost < earliest_taken ? earliest_taken : latest_lost;
+      if (pass == 0) begin
+        low = -4.0;
+        high = 5.0;
+      end else if (pass == 2) begin
+        low -= 0.1;
+        high += 0.1;
+      end
+      for (int i = 0; i <= (pass == 0 ? 9 : 24); i++) begin
+        offset = pass == 0 ? low + i : low + (high - low) * i / 24.0;
+        case (kind)
+          0: top_window_sample(offset, taken, phase);
+          1: bank_window_sample(0, offset, taken, phase);
+          default: bank_window_sample(1, offset, taken, phase);
+        endcase
+        window_offsets.push_back(offset);
+        window_taken.push_back(taken);
+        $display("cycle %0d: %s: byte 2 at %6.3f ring cycles from the rise, core phase %4.2f, %s", cycle, what, offset,
+                 phase, taken ? "taken" : "lost");
+      end
+    end
+    window_bounds(latest_lost, earliest_taken);
+    $display("WINDOW %s: latest write lost %0.3f ring cycles, earliest taken %0.3f ring cycles from the rise of core_rst_n",
+             what, latest_lost, earliest_taken);
+  endtask
+
+  task automatic test_write_window();
+    start_hub();
+    window_series(0, "top node SEED_LOW");
+    window_series(1, "bank 0 INJECT, even write count");
+    window_series(2, "bank 0 INJECT, odd write count");
   endtask
 
   // The set of each group of four that takes its parity error last, at a place that
@@ -5013,6 +5489,12 @@ module hub_tb;
   event copies_done;
   event status_start;
   event status_done;
+  event generations_start;
+  event generations_done;
+  event reset_writes_start;
+  event reset_writes_done;
+  event write_window_start;
+  event write_window_done;
 
   initial begin
     forever begin
@@ -5086,6 +5568,30 @@ module hub_tb;
     end
   end
 
+  initial begin
+    forever begin
+      @(generations_start);
+      test_generations();
+      -> generations_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(reset_writes_start);
+      test_reset_writes();
+      -> reset_writes_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(write_window_start);
+      test_write_window();
+      -> write_window_done;
+    end
+  end
+
   // Reset both domains between two tests of one run, and start again from fresh models
   task automatic power_cycle();
     @(step_done);
@@ -5133,6 +5639,9 @@ module hub_tb;
       "poison": ring_cycle_limit = 13600;
       "copies": ring_cycle_limit = 3000;
       "status": ring_cycle_limit = 2000;
+      "generations": ring_cycle_limit = 410;
+      "reset_writes": ring_cycle_limit = 770;
+      "write_window": ring_cycle_limit = 20100;
       "hang_credits": cycle_limit = 10000;
       "hang_idle": cycle_limit = 10000;
       "hang_ring": ring_cycle_limit = 2000;
@@ -5205,6 +5714,18 @@ module hub_tb;
       "status": begin
         -> status_start;
         @(status_done);
+      end
+      "generations": begin
+        -> generations_start;
+        @(generations_done);
+      end
+      "reset_writes": begin
+        -> reset_writes_start;
+        @(reset_writes_done);
+      end
+      "write_window": begin
+        -> write_window_start;
+        @(write_window_done);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
