@@ -51,12 +51,18 @@ Each run is one line of ``tests/cases/runs.txt``. ``sh tb/run_bench.sh`` (or
 ``make bench``) builds the bench with Verilator and runs them all. A line can
 hold several tests separated by commas (``+test=bypass,aliases``). The bench runs
 them in order, and between two tests it asserts both resets and starts fresh
-models, so each test begins from power-on. The sign-off command's bench check
-ran the twelve lines in 17.8 s together on a loaded machine
-(``build/so-bench-hub``), against the 40 s that it allows. The longest lines were
-``ring_reset,poison`` (4.0 s), ``errors`` (3.1 s), ``registers`` (2.7 s),
-``latency,inject_any`` (2.6 s) and ``race,flush`` (2.2 s). Every run has a
-watchdog and ends with ``BENCH PASS``. You can give the
+models, so each test begins from power-on. Only the restart generation carries
+over to the new models, because no reset clears it in the hub.
+
+On a machine shared with other work, ``tb/run_bench.sh`` ran the twelve lines
+in 57.1 s at 909 ps and in 58.1 s at 833 ps, more than the 40 s that the
+sign-off command allows on a quiet machine. The longest lines were
+``ring_reset,poison`` (10.5 s and 11.2 s), ``errors`` (8.3 s and 8.5 s),
+``latency,inject_any`` (7.1 s at both periods), ``race,flush`` (6.0 s and
+6.1 s) and ``registers`` (5.6 s at both), and
+``core_reset,generations,reset_writes`` took 2.2 s. The sign-off command's
+bench check was not run on this bench. Every run has a watchdog and ends with
+``BENCH PASS``. You can give the
 script another list in ``BENCH_RUNS``. A list that is missing or holds no run
 fails, and so does a line that names an unknown test. The sign-off command's
 bench check takes the same runs, which ``make designs`` copies from the list
@@ -91,13 +97,15 @@ into ``designs/bank.json`` and ``designs/hub.json``.
        invalidate-all, its sync and a ring write, a seed change, and a flush under a
        stream of lookups to bank 0, so that lookups reach the bank one, two and
        three cycles behind the flush; then ``replacement``
-   * - ``test=core_reset``
+   * - ``test=core_reset,generations,reset_writes``
      - a core reset alone in mid-traffic, the restart and its generation, two resets
        in a row, messages held in the mesh across the reset, an access in the first
        cycle after the reset ends, CONTROL after the reset, ring copies of core
        state during a long core reset; a fill report right behind a restart
        acknowledgment of the previous generation; on one more reset, the restart
-       rules of section Restart rules below
+       rules of section Restart rules below; then ``generations``, two restarts
+       with a ring reset beside or under them, and ``reset_writes``, SEED_LOW
+       written during and just after a core reset (same section)
    * - ``test=ring_reset,poison``
      - a ring reset alone in mid-traffic, ring registers to their defaults with the
        core copies kept, short frames, node-15 writes, an access in the first ring
@@ -173,7 +181,8 @@ read, as in the other tests.
      - After each flush, a lookup of every context of the two streamed banks
        finds nothing. PARITY counts only the error of set 1, although the
        memories still hold set 1's data when the flush passes set 0. The
-       restart generation after the ring reset is 1. A single error injected
+       restart generation after the ring reset and the next core reset is one
+       above the generation before the ring reset. A single error injected
        after power-on and after the last core reset lands on bitmap bit 0, and
        the stored words are compared as in section Stored words.
    * - ``ports``
@@ -235,9 +244,6 @@ are in ``build/mut-LEVEL-sN/mutants/runs`` and, rebuilt one by one, in
    * - ``flush``, PARITY
      - bank 1/16, a flush decoded as a lookup by page at stage 6
      - PARITY reads 2, not 1
-   * - ``flush``, generation
-     - top 2/26, the ring reset's clear of the generation lost
-     - generation 4 after the ring reset, not 1
    * - ``flush``, default position
      - top 4/7, reset value of the core copy of INJECT_BIT in bank 0 set to 2
      - the stored word has bit 2 flipped instead of bit 0
@@ -469,7 +475,7 @@ grades, and each mutant gives the same outcome at both.
 Restart rules
 ~~~~~~~~~~~~~
 
-The ``core_reset`` run ends with one more core reset in broadcast mode, on which
+The ``core_reset`` test ends with one more core reset in broadcast mode, on which
 each restart rule of the interface document is tried by its own agent. Ports 0 to 3
 hold agents 0 to 13, 14 to 27, 28 to 41 and 42 to 55.
 
@@ -510,6 +516,130 @@ acknowledgment of the first one is held in the mesh. After the second reset that
 acknowledgment, a sync acknowledgment and a fill report of agent 23 reach the hub
 ahead of its current answer. The hub must drop the report and leave the sync
 waiting.
+
+The test ``generations`` follows on the same line. It takes three routes to a
+restart that comes right after another one, with a ring reset beside them or
+under them. In each route agent 33 answers the first restart, and its answer
+stays in the mesh with a sync acknowledgment and a fill report behind it until
+after the second restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Resets
+   * - A
+     - From power-on the core reset is released first. Both resets are then
+       asserted together, the core reset is released 4 to 12 core cycles later
+       and the ring reset 30 to 60 core cycles after that.
+   * - B
+     - From power-on, with every answer in, a core reset alone. Both resets are
+       then asserted together, the ring reset is released 4 to 12 core cycles
+       later and the core reset 30 to 60 core cycles after that.
+   * - C
+     - With STATUS bit 2 clear, the ring reset is asserted alone and held over
+       two core resets.
+
+The gaps are drawn from the run's seed. After the second restart every other
+agent answers, and agent 5 sends a sync, which waits for agent 33 in broadcast
+mode. The three old messages then reach agent 33's home port in order, the
+acknowledgment with the identifier of agent 5's sync. The second restart must
+carry another generation than the first, and the reference model expects the
+first plus one. Agent 5's sync must complete only after agent 33's new answer
+and acknowledgment. The hub must drop the old fill report, so only the report
+that agent 33 repeats after its answer is acknowledged.
+
+The test ``reset_writes`` writes SEED_LOW to the top node during a core reset,
+10 core cycles after the reset is asserted, and the reset ends 60 core cycles
+after the frame has left the ring. This is done once after an odd and once
+after an even number of top-node writes since the ring reset, and each time
+agent 20 reports a fill right behind its restart acknowledgment. A third core
+reset is followed by a write of SEED_LOW whose frame starts in the first ring
+cycle after the release, and that write must take effect. The seed that the core
+uses is seen at the ports once the hub has left broadcast mode:
+
+- A lookup by page of agent 20's context targets agent 20.
+- A lookup of the context whose ASID bits 9:0 differ from it by the written
+  value sends nothing.
+- Agent 21 fills the context that the expected seed places in bank 6, where a
+  double error was injected, and its lookup is a broadcast. A seed with other
+  low bits places it in another bank, where the lookup targets agent 21 alone.
+
+Ring writes around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test ``write_window`` measures which ring writes made around the end of a
+core reset reach the core. It takes about 10 s at each period, so it is not in
+the run list. You run it by hand on a built bench, at each grade's period:
+
+.. code-block:: sh
+
+   build/bench/hub_tb +test=write_window +period_ns=0.909
+
+Each sample asserts the core reset, sends one write frame, and releases the
+reset at a chosen offset from the ring edge at which the node takes byte 2 of
+the frame. The offset is counted in ring cycles, negative when that edge comes
+before ``core_rst_n`` rises. The bench sweeps the offset from -4 to +5 ring
+cycles in steps of one, then in 24 steps across the step where the outcome
+changed, then in 24 steps across the samples that went either way, widened by
+0.1 ring cycles on each side. Each sample falls at its own phase of the core
+clock against the ring clock, and the log prints it with the outcome.
+
+- At the top node the write is SEED_LOW = 0x05, seen at the ports as in
+  ``reset_writes``. A double error waits in bank 6, and agent 21's context lies
+  in bank 6 under seed 0x05 and in bank 3 under seed 0. After the hub has left
+  broadcast mode, the lookup of that context is a broadcast when the write took
+  effect and targets agent 21 alone when it was lost. The reference model keeps
+  seed 0 and takes either outcome of that one lookup. The next sample's core
+  reset clears the state on which the model and the hub may differ.
+- At bank 0 the write is INJECT with the parity bit. A read of INJECT after the
+  reset shows whether the bit waits in the core. A ring reset before each sample
+  brings the bank's write crossing to rest, with an even number of writes since
+  the ring reset. For the odd series one write of the bank's CONTROL follows
+  that ring reset.
+
+The table gives the latest offset at which a write was lost and the earliest
+at which one took effect. Where the latest loss comes after the earliest
+success, writes between the two went either way, depending on the phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Writes since the ring reset
+     - Lost until, taken from, at 909 ps
+     - Lost until, taken from, at 833 ps
+   * - top
+     - even
+     - -2.127, -2.198
+     - -2.156, -2.176
+   * - bank 0
+     - even
+     - -0.499, -0.489
+     - -0.511, -0.521
+   * - bank 0
+     - odd
+     - +1.761, +1.700
+     - +1.677, +1.657
+
+At the top node a write whose byte 2 passes the node up to 2.2 ring cycles
+before ``core_rst_n`` rises can take effect. The top's write crossing is reset
+by the ring reset alone, and the core copies leave their reset two core cycles
+after the rise, so a write that crosses in the last core cycles of the reset is
+kept. Each top sample makes two top-node writes, so the top was measured with an
+even number of writes only. At bank 0, with an even number of writes since the
+ring reset, the change from lost to taken lies about half a ring cycle before
+the rise.
+
+With an odd number of writes bank 0 loses writes made after the reset has
+ended. The core reset clears the acknowledgment on the core side of the bank's
+write crossing while the request stands at 1. The ring side then sees the
+crossing busy until the acknowledgment has come back after the reset, and it
+drops every write made meanwhile. A write whose byte 2 passes bank 0 up to 1.76
+ring cycles after the rise is lost. The interface document states that the core
+copies take the first ring write after the reset ends, so this is an open
+difference between the banks and the interface document. No run in the run
+list checks it.
 
 Bad inputs of the bench
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,6 +690,23 @@ copies of the RTL or of the bench that were broken on purpose.
    * - no lookups in the stream around the flush
      - ``broadcast``
      - the run reports that no lookup reached the hub around the flush
+   * - the top's register node of the previous RTL, whose ring reset clears
+       the restart generation and whose core reset resets the core side of the
+       write crossing
+     - ``core_reset,generations,reset_writes``
+     - each test starts with generation 0 after the reset of both domains;
+       in ``generations`` routes A, B and C repeat generations 0, 1 and 0,
+       agent 5's sync completes on agent 33's old acknowledgment, and agent
+       33's old fill report is acknowledged (15 errors); in ``reset_writes``
+       the write made during the reset after one top-node write reaches the
+       core after it, so agent 20's lookup sends nothing and the context of
+       bank 6 is looked up as agent 21's alone (7 errors), and the test then
+       stops on its watchdog
+   * - the same copy
+     - ``race,flush``
+     - the generation is 0 after the reset of both domains between the two
+       tests, not 1, and 1 after the ring reset and the core reset, not 2
+       (3 errors)
 
 Figures
 -------
@@ -772,7 +919,15 @@ low while their reset is asserted.
      - 2.5 s
 
 The traffic must also complete, so a netlist that stalls fails the level even
-when its outputs stay known. Data outputs are not judged. The bank's
+when its outputs stay known.
+
+The RTL of the top now holds the restart generation in flops that no reset
+clears. This testbench, run on the RTL in four states (``hub_x_tb`` with
+``+level=hub``), fails the top level: the generation starts unknown and stays
+unknown, no restart acknowledgment matches it, and no port completes its
+traffic. The same run passes with the top's register node of the previous RTL.
+The final netlists were not rebuilt from this RTL, and ``make netlist-x`` was
+not run. Data outputs are not judged. The bank's
 responses carried known kinds throughout, although its register files start
 unknown.
 
@@ -1234,7 +1389,8 @@ so that it holds the same bound at both grades. Each limit is about 1.5 times
 the test's longest measured length in its own unit, rounded up. The lengths
 were measured on the RTL with the bench of release 1.5, at 909 and 833 ps
 (``tb/run_bench.sh`` with ``BENCH_PERIOD_NS``; each run's log prints
-``took N core cycles and M ring cycles``). The margin column divides the
+``took N core cycles and M ring cycles``), and those of ``generations``,
+``reset_writes`` and ``write_window`` with the bench that added them. The margin column divides the
 limit by the larger of the two lengths in the limit's unit.
 
 .. list-table::
@@ -1345,6 +1501,21 @@ limit by the larger of the two lengths in the limit's unit.
      - 10,827 / 1,231
      - 11,757 / 1,226
      - 1.62
+   * - ``generations``
+     - 410 ring cycles
+     - 2,388 / 272
+     - 2,521 / 263
+     - 1.51
+   * - ``reset_writes``
+     - 770 ring cycles
+     - 4,463 / 508
+     - 4,798 / 500
+     - 1.52
+   * - ``write_window``, by hand
+     - 20,100 ring cycles
+     - 117,227 / 13,334
+     - 128,476 / 13,393
+     - 1.50
 
 A core-paced test still takes a few more core cycles at 833 ps (up to 3%),
 from its register writes over the ring; a ring-paced test takes a few fewer
@@ -1403,22 +1574,49 @@ No check was removed or loosened, and none is behind a plusarg.
 
    * - Change
      - Reason
+     - Commit
    * - ``cdc_handshake``: assertion ``held_word_stable``, every instance
      - a held word must not change while the ring side captures it; it found
        the two crossing faults of release 1.5
+     - 12d2023
    * - tests ``copies`` and ``status``, in the runs ``evict,copies`` and
        ``random,status``
      - the register map's bounds on the age of the ring copies and on STATUS
        bits 1 and 3 (section Ring copies and STATUS timing)
+     - 216e9a5
    * - a limit per test in core or ring cycles, in place of 60,000 core cycles
        or a test's own larger limit; the bank bench's limits per test in place
        of 200 us
      - a limit that holds at both grades (section Watchdogs)
+     - 216e9a5
    * - hung runs and ``make bench-hang``
      - each watchdog seen to fire
+     - 216e9a5
    * - each run prints its length in core and ring cycles and its longest
        wait for a message
      - the figures of section Watchdogs
+     - 216e9a5
+   * - the reference model expects each restart's generation to be the one
+       before plus one, over ring resets and between the tests of a run, and
+       takes the first after power-on as it comes; ``flush`` expects the
+       generation before its ring reset plus one, where it expected 1
+     - the top keeps the generation through both resets, and its flops start
+       at any value
+     - c32eefa
+   * - test ``generations`` in the run ``core_reset,generations,reset_writes``
+     - two restarts with a ring reset beside or under them carried one
+       generation, so an agent's old answer and acknowledgment counted for the
+       second restart and a new sync (section Restart rules)
+     - e95121b
+   * - test ``reset_writes`` in the same run
+     - a top-node write made during a core reset reached the core after it
+       when an odd number of top-node writes preceded it (section Restart
+       rules)
+     - e95121b
+   * - test ``write_window``, run by hand
+     - which ring writes around the end of a core reset reach the core, at the
+       top and at a bank (section Ring writes around a core reset)
+     - e95121b
 
 Tests of INJECT_BIT
 -------------------
