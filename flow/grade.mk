@@ -6,10 +6,10 @@
 # environment, which both levels' constraints read in every mode.
 GRADE ?= 1100
 
-# At 1.2 GHz the top's tree stage moves buffers out of the HUB_BUFFER_FREE_ROWS
-# spine rows next to each bank edge. The placement's slew buffers in those
-# station rows left the grade's first global route 4 M2 edges a track short.
-# The 1.1 GHz grade leaves them where placement put them.
+# The top's tree stage moves buffers out of the HUB_BUFFER_FREE_ROWS spine
+# rows next to each bank edge. The placement's slew buffers in those station
+# rows left the global route 4 M2 edges a track short at 1.2 GHz, and 8 at
+# 1.1 GHz once the bank's write crossing changed.
 
 # Each grade's hold buffer budget of a level stays below 5% of its placed
 # cells, with room above the first layout's count for later repairs.
@@ -20,7 +20,7 @@ GRADE_BUILD    := build
 GRADE_SUFFIX   :=
 HOLD_BUFFER_BUDGET_BANK := 450
 HOLD_BUFFER_BUDGET_HUB  := 2400
-HUB_BUFFER_FREE_ROWS    := 0
+HUB_BUFFER_FREE_ROWS    := 5
 else ifeq ($(GRADE),1200)
 CORE_PERIOD_PS := 833
 BANK_BUS_PS    := 620
