@@ -445,7 +445,7 @@ Open items
   not judged at that grade. Every other check of sign-off and
   every measurement of the project passes there.
 - Global routing of the top leaves 2 overflowing gcell edges against none at
-  1.1 GHz and 6 at 1.2 GHz (release 1.5's layouts). The spine's M2 over
-  columns 0 and 1 is used to capacity, and the station rows' scan flops hold
-  most of the M2 tracks of their gcells. The flow allows 6, and the detailed
-  router clears the edges with no violation.
+  1.1 GHz and 1 at 1.2 GHz. The spine's M2 over columns 0 and 1 is used to
+  capacity, and the station rows' scan flops hold most of the M2 tracks of
+  their gcells. The flow allows 4, and the detailed router clears the edges
+  with no violation.

@@ -395,12 +395,9 @@ do-cts-hub:
 # The detailed router clears them with no violation. Other station rows, a
 # smaller M2 reserve, other strap offsets and stacks, and repeaters kept off
 # the straps or out of the station rows left 0 to 8 (runs hub-route-5 and
-# hub-route-17), so the limit stays above the rule's 0. With the bank's
-# copy-back settle count of 32 (release 1.5) the 1.2 GHz top left 6 edges, all
-# in and beside the station rows of the second column, and the detailed router
-# cleared them with no violation, so the limit is 6; the rule's 0 stays open.
+# hub-route-17), so the limit stays above the rule's 0, which stays open.
 HUB_ROUTE_INPUTS = flow/hub/config.mk tools/tools.mk
-HUB_OVERFLOW_LIMIT ?= 6
+HUB_OVERFLOW_LIMIT ?= 4
 
 route-hub: cts-hub
 	@$(STAGE) $(HUB_BUILD)/route.hash $(HUB_BUILD)/cts.odb $(HUB_ROUTE_INPUTS) \
