@@ -51,9 +51,8 @@ reason = "scan flops are swapped and stitched after placement"
 # Ring reset seen in the core domain
 [[crossing]]
 scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_registers.u_ring_reset_core.stage1", "u_registers.u_ring_reset_core.stage2"]
-reason = "the ring reset passes through a synchronizer of its own into the core domain, where it resets the core side of the ring write crossing"
+from = ["u_registers.ring_reset_held_n"]
+reason = "the ring reset, registered on the ring clock, passes through a synchronizer of its own into the core domain, where it resets the core side of the ring write crossing"
 
 # Handshake toggles and the core-running flag, each into a two-stage synchronizer
 [[crossing]]

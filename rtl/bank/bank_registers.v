@@ -38,6 +38,7 @@ module bank_registers (
   reg         count_register;
   reg  [5:0]  inject_bit_register;
 
+  reg         ring_reset_held_n;
   wire        ring_reset_core_n;
   wire        write_launch;
   wire        unused_write_busy;
@@ -118,12 +119,18 @@ module bank_registers (
   end
 
   // Bring the ring reset into the core domain
+  // It is registered on the ring clock first, so that the crossing starts at a
+  // flop of the partition and the port keeps the ring input budget.
+  always @(posedge ring_clk) begin
+    ring_reset_held_n <= ring_rst_n;
+  end
+
   sync_2ff #(
     .RESET_VALUE (1'b0)
   ) u_ring_reset_core (
     .clk      (core_clk),
     .rst_n    (1'b1),
-    .data_in  (ring_rst_n),
+    .data_in  (ring_reset_held_n),
     .data_out (ring_reset_core_n)
   );
 
