@@ -108,7 +108,7 @@ alone.
        the sync tracker, the order queues, the credits and the error counters
        are cleared. The core's copies of the ring registers return to their
        defaults, and a ring write is lost, except that one within three ring
-       cycles of the release may take effect. The ring registers keep their
+       cycles before the release may take effect. The ring registers keep their
        values.
      - The hub returns its initial credits one per cycle on each credit output.
        It sends a restart message as the first message of every port, with a
@@ -265,9 +265,9 @@ register map lists the registers of each node.
 
 After power-on or a core reset, bring the hub into filtering mode as follows:
 
-1. After a core reset, wait until ``core_rst_n`` has been high for more than
-   three ring cycles, then write SEED_LOW, SEED_HIGH and the CONTROL register
-   of every bank node again wherever they differ from their defaults.
+1. After a core reset, write SEED_LOW, SEED_HIGH and the CONTROL register of
+   every bank node again wherever they differ from their defaults, with frames
+   that leave after ``core_rst_n`` has risen.
 2. Have an agent send an invalidate-all and a sync, and wait for its sync done.
 3. Write CONTROL of node 0 with FILTER set. CONTROL bit 0 reads the core's mode,
    so you can read it back to see that the write has taken effect.

@@ -558,9 +558,9 @@ and valid outputs are low. The reset clears the table, the shadow, the tracker, 
 order queues and all credits, sets broadcast mode, and resets the error counters.
 The ring registers keep their values, but the core's copies of them return to their
 defaults until the first ring write of each register after the reset ends. A ring
-write whose frame passes its node during the core reset, more than three ring cycles
-before ``core_rst_n`` rises, is lost. One that passes its node more than three ring
-cycles after ``core_rst_n`` rises takes effect, and one in between may do either.
+write whose frame passes its node more than three ring cycles before ``core_rst_n``
+rises is lost, one that passes it after ``core_rst_n`` rises takes effect, and one in
+between may do either.
 
 Some messages of the agents are lost in the reset, and others are still in the mesh.
 An invalidation that a requester sent before the reset may be lost, so a restart
