@@ -25,7 +25,7 @@
         "top"      : "hub_tb",
         "files"    : ["tb/hub_ref.sv","tb/hub_mesh.sv","tb/hub_tb.sv"],
         "inc"      : ["rtl/common","rtl/bank","rtl/hub"],
-        "plusargs" : ["+test=workload +period_ns=0.833","+test=latency,inject_any +period_ns=0.833","+test=syncs,ports +period_ns=0.833","+test=evict,copies +period_ns=0.833","+test=broadcast,replacement +period_ns=0.833","+test=core_reset,generations,reset_writes +period_ns=0.833","+test=ring_reset,poison +period_ns=0.833","+test=errors +period_ns=0.833","+test=race,flush +period_ns=0.833","+test=bypass,aliases +period_ns=0.833","+test=random,status +period_ns=0.833","+test=registers +period_ns=0.833"],
+        "plusargs" : ["+test=workload +period_ns=0.833","+test=latency,inject_any +period_ns=0.833","+test=syncs,ports +period_ns=0.833","+test=evict,copies,eviction_rate +period_ns=0.833","+test=broadcast,replacement +period_ns=0.833","+test=core_reset,generations,reset_writes,copy_reset +period_ns=0.833","+test=ring_reset,poison +period_ns=0.833","+test=errors +period_ns=0.833","+test=race,flush +period_ns=0.833","+test=bypass,aliases +period_ns=0.833","+test=random,status +period_ns=0.833","+test=registers +period_ns=0.833"],
         "seconds"  : 40
     },
     "spec"        : "doc/specification.rst",

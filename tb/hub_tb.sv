@@ -5468,6 +5468,188 @@ module hub_tb;
              ring_cycle - start_ring);
   endtask
 
+  // Fills that evict, one per credit on each streaming port
+  localparam int RATE_WARMUP = 100;
+  localparam int RATE_WINDOW = 600;
+
+  int rate_serial;
+
+  // Contexts that no set holds yet, a round over every set of a port's two banks
+  // after another, each filled by an agent of the given ports in turn
+  function automatic void plan_new_contexts(int pair, int first_port, int port_count, int rounds);
+    int count;
+    count = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int b = 2 * pair; b < 2 * pair + 2; b++) begin
+          int p;
+          p = first_port + count % port_count;
+          plan(OP_FILL, 14 * p + (count / port_count) % 14, context_of(b, s, {6'h2a, 16'(rate_serial)}), 0);
+          rate_serial++;
+          count++;
+        end
+      end
+    end
+  endfunction
+
+  // Stream evicting fills from the given ports into their own banks and count the
+  // fill acknowledgments of each port over a window
+  task automatic evicting_stream(input bit [3:0] ports, input string what, output int acknowledged [PORTS]);
+    longint start_acks;
+    longint start_evictions;
+    $display("cycle %0d: evicting fills, %s", cycle, what);
+    for (int p = 0; p < PORTS; p++) begin
+      acknowledged[p] = 0;
+      if (ports[p]) begin
+        plan_new_contexts(p, p, 1, WAYS);
+      end
+    end
+    start_acks = mesh.fill_acks;
+    start_evictions = mesh.evictions;
+    traffic_kind = TRAFFIC_PLANNED;
+    wait_cycles(RATE_WARMUP);
+    for (int c = 0; c < RATE_WINDOW; c++) begin
+      @(step_done);
+      for (int p = 0; p < PORTS; p++) begin
+        if (cpl_valid[p] === 1'b1 && cpl_data[p][15:14] == KIND_FILL_ACK) begin
+          acknowledged[p]++;
+        end
+      end
+    end
+
+    // Drop the fills that the window did not need
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && planned[p].size() == 0) begin
+        fail($sformatf("%s: port %0d ran out of planned fills before the window ended", what, p));
+      end
+      planned[p].delete();
+    end
+    traffic_kind = TRAFFIC_NONE;
+    wait_quiet(20, 8000);
+    settle_shadow();
+    if (mesh.evictions - start_evictions != mesh.fill_acks - start_acks) begin
+      fail($sformatf("%s: %0d evictions for %0d fills, not one each", what, mesh.evictions - start_evictions,
+                     mesh.fill_acks - start_acks));
+    end
+    $display("cycle %0d: %s: %0d, %0d, %0d and %0d fills acknowledged on ports 0 to 3 in %0d cycles, each evicting",
+             cycle, what, acknowledged[0], acknowledged[1], acknowledged[2], acknowledged[3], RATE_WINDOW);
+  endtask
+
+  task automatic test_eviction_rate();
+    int alone [PORTS];
+    int together [PORTS];
+    int remote [PORTS];
+    real port_rate;
+    real all_rate;
+    real remote_rate;
+    start_hub();
+    leave_broadcast(0);
+    rate_serial = 0;
+
+    // Every way of each port's two banks holds a context of one of that port's agents
+    $display("cycle %0d: a context with an agent in every way of every bank", cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      plan_new_contexts(p, p, 1, WAYS);
+    end
+    send_planned("contexts in every way");
+
+    // Port 0 alone, then every port at once, each evicting its own agents' contexts
+    evicting_stream(4'b0001, "port 0 alone", alone);
+    evicting_stream(4'b1111, "every port", together);
+
+    // The other ports' agents take every way of banks 0 and 1, then port 0 evicts them
+    $display("cycle %0d: contexts of the agents of ports 1 to 3 in every way of banks 0 and 1", cycle);
+    plan_new_contexts(0, 1, 3, WAYS);
+    send_planned("contexts of other ports in banks 0 and 1");
+    settle_shadow();
+    evicting_stream(4'b0001, "port 0 alone, victims on other ports", remote);
+
+    port_rate = real'(alone[0]) / real'(RATE_WINDOW);
+    all_rate = real'(together[0] + together[1] + together[2] + together[3]) / real'(RATE_WINDOW);
+    remote_rate = real'(remote[0]) / real'(RATE_WINDOW);
+    $display("FIGURE evicting_fills_per_cycle_port %0.3f", port_rate);
+    $display("FIGURE evicting_fills_per_cycle_all %0.3f", all_rate);
+    $display("FIGURE evicting_fills_per_cycle_remote %0.3f", remote_rate);
+    $display("cycle %0d: evicting fills run at %0.3f per cycle on one port and %0.3f on four, below the one per port of the interface document",
+             cycle, port_rate, all_rate);
+
+    // Fail only well below the figures measured at both grades (0.622, 2.483 and 0.805)
+    if (port_rate < 0.50 || all_rate < 2.00 || remote_rate < 0.64) begin
+      fail($sformatf("evicting fills at %0.3f, %0.3f and %0.3f per cycle, below the bounds of 0.50, 2.00 and 0.64",
+                     port_rate, all_rate, remote_rate));
+    end
+  endtask
+
+  // Core resets shorter than a core cycle, with the copy-back in flight
+  localparam int PULSES = 12;
+  localparam int PULSE_SPACING = 60;
+
+  // Pulse the core reset between two core edges. No edge samples the pin low, and the
+  // top's synchronizer holds its reset for the two edges after the pulse.
+  task automatic pulse_core_reset();
+    #(period_ns * 0.1);
+    core_rst_n = 0;
+    reset_assert_cycle = cycle;
+    model.core_reset();
+    mesh.core_reset();
+    pool.core_reset();
+    #(period_ns * 0.2);
+    core_rst_n = 1;
+    mesh.reset_released(cycle);
+  endtask
+
+  task automatic test_copy_reset();
+    int pulse_ring;
+    int bank;
+    start_hub();
+    measure_core_clock();
+    pulse_ring = ring_cycle + 10;
+    for (int i = 0; i < PULSES; i++) begin
+      real edge_time;
+      real first_edge;
+      bank = i % BANKS;
+
+      // Every bank holds INJECT pending, so that the copied word changes at the reset
+      while (ring_cycle < pulse_ring + 22) begin
+        @(negedge ring_clk);
+      end
+      ring_write(15, 8'h02, 8'(INJECT_SINGLE | INJECT_DOUBLE));
+      for (int b = 0; b < BANKS; b++) begin
+        model.inject_pending[b] |= INJECT_SINGLE | INJECT_DOUBLE;
+      end
+      while (ring_cycle < pulse_ring + 44) begin
+        @(negedge ring_clk);
+      end
+      ring_expect(1 + bank, 8'h02, 8'(INJECT_SINGLE | INJECT_DOUBLE), 8'h07, "INJECT before a short core reset");
+
+      // The banks' first reset edge is the third core edge after the pulse, behind the
+      // register in front of each bank and the bank's input register. Place it in the core
+      // cycle from 0.2 ns after a ring edge, one ring cycle later for each pulse, so that
+      // the pulses meet the copy-back in every step of its handshake.
+      pulse_ring += PULSE_SPACING + i;
+      while (ring_cycle < pulse_ring - 1) begin
+        @(negedge ring_clk);
+      end
+      @(posedge ring_clk);
+      edge_time = $realtime + RING_NS;
+      first_edge = edge_at_or_after(edge_time + 0.2);
+      while ($realtime < first_edge - 2.5 * core_period - 0.01) begin
+        @(step_done);
+      end
+      $display("cycle %0d: core reset pulse %0d, the banks' first reset edge %0.3f ns after a ring edge", cycle, i,
+               first_edge - edge_time);
+      pulse_core_reset();
+
+      // The reset cleared INJECT in every bank
+      while (ring_cycle < pulse_ring + 8) begin
+        @(negedge ring_clk);
+      end
+      ring_expect(1 + bank, 8'h02, 8'h00, 8'h07, "INJECT after a short core reset");
+      wait_restarted(2000);
+    end
+    wait_quiet(20, 4000);
+  endtask
+
   // The INJECT_BIT tests run in processes of their own. Verilator compiles each process
   // into one function, and that of the main process, with every other test inlined,
   // already takes the compiler many minutes.
@@ -5592,6 +5774,28 @@ module hub_tb;
     end
   end
 
+  event eviction_rate_start;
+  event eviction_rate_done;
+
+  initial begin
+    forever begin
+      @(eviction_rate_start);
+      test_eviction_rate();
+      -> eviction_rate_done;
+    end
+  end
+
+  event copy_reset_start;
+  event copy_reset_done;
+
+  initial begin
+    forever begin
+      @(copy_reset_start);
+      test_copy_reset();
+      -> copy_reset_done;
+    end
+  end
+
   // Reset both domains between two tests of one run, and start again from fresh models
   task automatic power_cycle();
     @(step_done);
@@ -5642,6 +5846,8 @@ module hub_tb;
       "generations": ring_cycle_limit = 410;
       "reset_writes": ring_cycle_limit = 770;
       "write_window": ring_cycle_limit = 20100;
+      "eviction_rate": cycle_limit = 9500;
+      "copy_reset": ring_cycle_limit = 1400;
       "hang_credits": cycle_limit = 10000;
       "hang_idle": cycle_limit = 10000;
       "hang_ring": ring_cycle_limit = 2000;
@@ -5726,6 +5932,14 @@ module hub_tb;
       "write_window": begin
         -> write_window_start;
         @(write_window_done);
+      end
+      "eviction_rate": begin
+        -> eviction_rate_start;
+        @(eviction_rate_done);
+      end
+      "copy_reset": begin
+        -> copy_reset_start;
+        @(copy_reset_done);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
