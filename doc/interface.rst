@@ -628,6 +628,15 @@ and one message slot on each port concerned. In the testbench's workload run at
 such a stream runs at 0.94 invalidations per cycle. A fill that evicts sends an
 eviction on its port's invalidation channel, which it shares with invalidations.
 
+Fills that evict do not reach the requirement's one fill per cycle on each port.
+A port's nine eviction entries are each held from the fill's issue until its
+eviction leaves, and every eviction of a context with agents enters the shadow,
+whose epoch closes take two bank cycles each and send hub syncs, whose
+acknowledgments share the port's ingress channel. In the testbench's
+``eviction_rate`` run, where every fill evicts a context with agents, a port
+sustains 0.622 fills per cycle alone and the four ports 2.483 together, against
+1 and 4; with the evicted contexts' agents on other ports, a port sustains 0.805.
+
 
 Register ring
 -------------

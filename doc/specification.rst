@@ -373,7 +373,10 @@ slots per port sustain one fill per cycle on a port; the acknowledgment itself i
 loaded into the egress register one cycle later than an invalidation. An
 eviction reservation is given back when the bank's response is captured at edge 10
 without an eviction, and the steering counts it free in that same cycle, so nine
-entries sustain one fill per cycle on a port.
+entries sustain one fill per cycle on a port. A reservation that takes an eviction
+is held until the eviction leaves the egress stage, 10 to 12 cycles after the
+fill's issue, so fills that all evict run below one per cycle on a port (the
+interface document, section Latency and throughput, gives the measured rates).
 
 The eviction buffer is split by port because each port's responses are captured
 and each port's egress reads in the same cycle. One shared buffer would need four

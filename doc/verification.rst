@@ -86,18 +86,18 @@ into ``designs/bank.json`` and ``designs/hub.json``.
        acknowledgment class with the tracker full, in-flight store full, a port's
        order queue filled to 24 with INFLIGHT and TRACKER read back exactly;
        then ``ports`` (section Tests of the table and the port limits)
-   * - ``test=evict,copies``
+   * - ``test=evict,copies,eviction_rate``
      - evicting fills, epochs closed and cleared, hub syncs, shadow targets, an
        eviction during an unacknowledged fill with completions held back, and nine
        contexts in every set of every bank so that each pseudo-LRU victim walks
        through all four ways; then ``copies`` (section Ring copies and STATUS
-       timing)
+       timing) and ``eviction_rate`` (section Evicting fills at full rate)
    * - ``test=broadcast,replacement``
      - broadcast mode after reset, syncs in broadcast mode, leaving it through an
        invalidate-all, its sync and a ring write, a seed change, and a flush under a
        stream of lookups to bank 0, so that lookups reach the bank one, two and
        three cycles behind the flush; then ``replacement``
-   * - ``test=core_reset,generations,reset_writes``
+   * - ``test=core_reset,generations,reset_writes,copy_reset``
      - a core reset alone in mid-traffic, the restart and its generation, two resets
        in a row, messages held in the mesh across the reset, an access in the first
        cycle after the reset ends, CONTROL after the reset, ring copies of core
@@ -105,7 +105,8 @@ into ``designs/bank.json`` and ``designs/hub.json``.
        acknowledgment of the previous generation; on one more reset, the restart
        rules of section Restart rules below; then ``generations``, two restarts
        with a ring reset beside or under them, and ``reset_writes``, SEED_LOW
-       written during and just after a core reset (same section)
+       written during and just after a core reset (same section), and
+       ``copy_reset`` (section Core resets with the copy-back in flight)
    * - ``test=ring_reset,poison``
      - a ring reset alone in mid-traffic, ring registers to their defaults with the
        core copies kept, short frames, node-15 writes, an access in the first ring
@@ -376,20 +377,20 @@ with ``+test=status`` and with ``+period_ns=0.833``):
      - 1.2 GHz
      - Register map
    * - ``copy_bank_new_min_rc``, smallest age at which a bank read showed the new value
-     - 3.78
-     - 3.82
+     - 3.98
+     - 3.80
      - at least 3; the design's 3.77 and 3.79
    * - ``copy_bank_old_max_rc``, largest age at which a bank read showed the old value
-     - 5.61
-     - 5.63
+     - 5.43
+     - 5.72
      - less than 7
    * - ``copy_top_new_min_rc``
-     - 4.90
-     - 4.79
+     - 5.41
+     - 4.81
      - at least 4; the design's 4.77 and 4.79
    * - ``copy_top_old_max_rc``
-     - 6.75
-     - 6.75
+     - 6.76
+     - 6.74
      - less than 8
    * - changes checked (banks, top)
      - 64, 48
@@ -615,31 +616,202 @@ success, writes between the two went either way, depending on the phase.
      - -2.156, -2.176
    * - bank 0
      - even
-     - -0.499, -0.489
-     - -0.511, -0.521
+     - -0.958, -0.958
+     - -0.939, -0.969
    * - bank 0
      - odd
-     - +1.761, +1.700
-     - +1.677, +1.657
+     - -0.929, -0.969
+     - -0.916, -0.956
 
 At the top node a write whose byte 2 passes the node up to 2.2 ring cycles
 before ``core_rst_n`` rises can take effect. The top's write crossing is reset
 by the ring reset alone, and the core copies leave their reset two core cycles
 after the rise, so a write that crosses in the last core cycles of the reset is
 kept. Each top sample makes two top-node writes, so the top was measured with an
-even number of writes only. At bank 0, with an even number of writes since the
-ring reset, the change from lost to taken lies about half a ring cycle before
-the rise.
+even number of writes only. At bank 0 the change from lost to taken lies about
+one ring cycle before the rise, with an even or an odd number of writes since
+the ring reset, since the bank's write crossing is reset by the ring reset alone
+as the top's. Every write whose byte 2 passes its node after the rise took
+effect, at both nodes and both periods.
 
-With an odd number of writes bank 0 loses writes made after the reset has
-ended. The core reset clears the acknowledgment on the core side of the bank's
-write crossing while the request stands at 1. The ring side then sees the
-crossing busy until the acknowledgment has come back after the reset, and it
-drops every write made meanwhile. A write whose byte 2 passes bank 0 up to 1.76
-ring cycles after the rise is lost. The interface document states that the core
-copies take the first ring write after the reset ends, so this is an open
-difference between the banks and the interface document. No run in the run
-list checks it.
+The figures come from the bench of the commit that added ``eviction_rate``,
+built without C++ optimization, on the RTL whose bank write crossing is reset by
+the ring reset alone.
+
+Evicting fills at full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document gives four fill reports per cycle when their contexts lie
+in different banks, and it makes no exception for fills that evict. The test
+``eviction_rate`` measures fills that all evict. The hub does not reach the rate,
+which is listed as a miss, so the test reports the figures and fails only on a
+regression well below them or on an error that the reference model finds.
+
+The test first fills every way of every bank with a context of one agent. The
+two banks of port ``p`` (``2p`` and ``2p + 1``) take their contexts from that
+port's agents. Each step then streams fill reports of new contexts, one per
+credit, into the streaming port's own two banks, a round over every set of both
+banks after another, so that every fill evicts a context with agents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Agents of the evicted contexts
+     - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - port 0 alone
+     - port 0
+     - ``evicting_fills_per_cycle_port``
+     - 0.622
+     - 0.622
+   * - all four ports, each into its own two banks
+     - each streaming port
+     - ``evicting_fills_per_cycle_all``
+     - 2.483
+     - 2.483
+   * - port 0 alone, after the agents of ports 1 to 3 have taken every way of
+       banks 0 and 1
+     - ports 1 to 3
+     - ``evicting_fills_per_cycle_remote``
+     - 0.805
+     - 0.805
+
+Each figure counts the fill acknowledgments on the streaming ports in a window of
+600 cycles, which starts 100 cycles after the stream. A stream holds more fills
+than the window takes, and the test fails if one runs dry. The test also fails
+unless every fill of a step sent exactly one eviction. The figures are counted
+in core cycles, so they are the same at both grades. With all four ports
+streaming, the ports took 356, 389, 378 and 367 fills.
+
+The cause was read from the RTL (``hub_evict``, ``hub_steer``, ``hub_egress`` and
+``hub_epoch``) and measured with a copy of the bench in the build folder that
+samples the top's eviction buffer and steering in every cycle. That copy reaches
+inside the design, so it is not part of the bench. It ran on the RTL before each
+bank's write crossing was reset by the ring reset alone, where the three figures
+were 0.623, 2.487 and 0.803, and the cycle counts in the table below come from
+that RTL; they were not taken again.
+
+- Each port owns nine entries of the eviction buffer (``EVICT_DEPTH`` 36 in four
+  groups). An evicting fill holds its entry from its issue at edge 2 until its
+  eviction leaves the egress stage, 10 cycles in each step (up to 12 with all
+  ports streaming, 10.6 on average). The buffer alone would allow 0.9 evicting
+  fills per cycle on a port.
+- Every eviction puts agents into the open epoch of the eviction shadow, so the
+  hub closes an epoch about every 50 cycles. Each close takes every bank for two
+  cycles, one for the switch and one for the clear, in which no port request
+  issues.
+- Each close appends a hub sync to the port's order, and every agent that the
+  port evicted since its last sync acknowledges it. Agents of the streaming port
+  send those acknowledgments on that port's ingress channel, which the mesh stop
+  model gives to acknowledgments first, and the port's request buffer runs empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles of the window at port 0
+     - Port 0 alone
+     - All four ports
+     - Port 0, agents on other ports
+   * - a fill issued
+     - 381
+     - 352
+     - 482
+   * - no request at the head of the request buffer
+     - 123
+     - 138
+     - 0
+   * - the port's eviction group full
+     - 72
+     - 88
+     - 95
+   * - the banks taken by an epoch switch or clear
+     - 24
+     - 22
+     - 23
+
+The test fails below 0.50, 2.00 and 0.64 fills per cycle, about four fifths of
+the figures. The figures repeat exactly from run to run and at both grades, so a
+drop of a fifth comes only from a change of the hub's eviction path or of the
+bench's traffic, not from noise. The bounds do not test the requirement, which
+stays a miss.
+
+Core resets with the copy-back in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds the ring side of its copy-back crossing in reset for 32 core
+cycles after a core reset (``core_settle_count``, bit 5), through a two-stage
+synchronizer. The ring side must enter that reset before the core launches its
+first word after the reset. Otherwise a request that the core launched just
+before the reset is still taken, together with the new word in the held
+register. The held-word assertion of ``cdc_handshake`` (``held_word_stable``)
+fails then, and in silicon the ring copy could be a mix of two words, which the
+register map excludes.
+
+The test ``copy_reset`` applies 12 core resets that last less than one core
+cycle. No core edge samples the pin low, and the top's synchronizer and the
+register in front of each bank give the banks the shortest reset that they can
+see, two core edges. Before each pulse the test writes INJECT (single and double
+error) to node 15 and reads it back from one bank, so that every bank copies a
+word that the reset clears. Each pulse is placed so that the banks' first reset
+edge comes 0.2 to 1.1 ns after a ring edge. The pulses are 60 to 71 ring cycles
+apart, one more each time, so that they meet the copy-back handshake in every
+step of its cycle of three ring cycles and in both directions of its toggle.
+After each pulse INJECT must read 0 and every agent must answer the restart.
+
+In a simulation without delays the ring side takes a request at the second ring
+edge after the banks' first reset edge at the latest, and it is in reset from the
+third. The core launches its first word ``N + 2`` core cycles after the first
+reset edge, where ``N`` is the settle count, so a shortened count shows only when
+``N + 2`` core cycles are shorter than two ring cycles (16 ns). That holds for
+``N`` up to 17 at 833 ps and up to 15 at 909 ps. The design's count of 32 gives
+28.3 ns at 833 ps and 30.9 ns at 909 ps, more than three ring cycles, which
+leaves a ring cycle for a synchronizer that resolves late. A simulation without
+delays does not model that cycle.
+
+The test passes on the RTL at both grades. On copies of ``bank_registers.v`` in
+the build folder, built with the bench's Verilator options but without C++
+optimization, it gives the results below. The first two rows were taken on the
+RTL of this commit, the other three on the RTL before each bank's write crossing
+was reset by the ring reset alone, which leaves the settle counter as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Settle count
+     - 909 ps
+     - 833 ps
+   * - count of 16: flag and counter stop at bit 4
+     - 16
+     - passes
+     - fails at pulse 4, 25 core cycles after it: ``held_word_stable`` in
+       ``dut.u_bank0.u_registers.u_mirror_crossing``
+   * - bit 3 of the counter stuck at 1
+     - 16
+     - passes
+     - fails at pulse 4 in the same way
+   * - counter starting at 8
+     - 24
+     - passes
+     - passes
+   * - counter starting at 4
+     - 28
+     - passes
+     - passes
+   * - flag taken from bit 4, the counter still stopping at bit 5
+     - 16, and the flag falls again at 32
+     - fails before the first pulse: ``INJECT before a short core reset: node 1
+       register 02 reads 00, expected 06``, since the copy-back stops
+     - fails in the same way
+
+With the assertions off (``+verilator+noassert``) the two copies with a count
+of 16 pass at 833 ps too. The ring side then takes a whole word, the new one,
+and is reset one ring cycle later, so no read can tell. The runs ``core_reset``,
+``ring_reset,poison`` and ``race,flush`` pass on the count of 16 at both grades.
+The mutation check builds the RTL without assertions, so no bench run catches a
+mutant that only shortens the settle count (section Coverage and mutants).
 
 Bad inputs of the bench
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,14 +905,18 @@ Figures
      - ``test=latency``
      - 12
    * - ``evict_fills_per_cycle``
-     - ``test=evict,copies``
+     - ``test=evict,copies,eviction_rate``
      - 1.901
    * - ``copy_bank_new_min_rc``, ``copy_bank_old_max_rc``
-     - ``test=evict,copies``
-     - 3.78, 5.61
+     - ``test=evict,copies,eviction_rate``
+     - 3.98, 5.43
    * - ``copy_top_new_min_rc``, ``copy_top_old_max_rc``
-     - ``test=evict,copies``
-     - 4.90, 6.75
+     - ``test=evict,copies,eviction_rate``
+     - 5.41, 6.76
+   * - ``evicting_fills_per_cycle_port``, ``evicting_fills_per_cycle_all``,
+       ``evicting_fills_per_cycle_remote``
+     - ``test=evict,copies,eviction_rate``
+     - 0.622, 2.483, 0.805
    * - ``status_flushes_seen``
      - ``test=random,status``
      - 6
@@ -1406,7 +1582,7 @@ the test's longest measured length in its own unit, rounded up. The lengths
 were measured on the RTL with the bench of release 1.5, at 909 and 833 ps
 (``tb/run_bench.sh`` with ``BENCH_PERIOD_NS``; each run's log prints
 ``took N core cycles and M ring cycles``), and those of ``generations``,
-``reset_writes`` and ``write_window`` with the bench that added them. The margin column divides the
+``reset_writes``, ``write_window``, ``eviction_rate`` and ``copy_reset`` with the bench that added them. The margin column divides the
 limit by the larger of the two lengths in the limit's unit.
 
 .. list-table::
@@ -1527,11 +1703,21 @@ limit by the larger of the two lengths in the limit's unit.
      - 4,463 / 508
      - 4,798 / 500
      - 1.52
+   * - ``eviction_rate``
+     - 9,500 core cycles
+     - 6,168 / 701
+     - 6,263 / 653
+     - 1.52
+   * - ``copy_reset``
+     - 1,400 ring cycles
+     - 8,200 / 933
+     - 8,935 / 931
+     - 1.50
    * - ``write_window``, by hand
      - 20,100 ring cycles
-     - 117,227 / 13,334
-     - 128,476 / 13,393
-     - 1.50
+     - 104,920 / 11,934
+     - 112,898 / 11,769
+     - 1.68
 
 A core-paced test still takes a few more core cycles at 833 ps (up to 3%),
 from its register writes over the ring; a ring-paced test takes a few fewer
@@ -1633,6 +1819,16 @@ No check was removed or loosened, and none is behind a plusarg.
      - which ring writes around the end of a core reset reach the core, at the
        top and at a bank (section Ring writes around a core reset)
      - e95121b
+   * - test ``eviction_rate`` in the run ``evict,copies,eviction_rate``
+     - the interface document's fill rate when every fill evicts, measured and
+       listed as a miss (section Evicting fills at full rate)
+     - aa89144
+   * - test ``copy_reset`` in the run ``core_reset,generations,reset_writes,copy_reset``,
+       with core reset pulses shorter than a core cycle
+     - a bank's copy-back must be reset on the ring side before it launches
+       again after the shortest core reset (section Core resets with the
+       copy-back in flight)
+     - aa89144
 
 Tests of INJECT_BIT
 -------------------
