@@ -1,17 +1,27 @@
 name,figure,value
 bank,bench_asid_invals_per_cycle,0.94
+bank,bench_copy_bank_new_min_rc,3.98
+bank,bench_copy_bank_old_max_rc,5.43
+bank,bench_copy_top_new_min_rc,5.41
+bank,bench_copy_top_old_max_rc,6.76
 bank,bench_evict_fills_per_cycle,1.901
+bank,bench_evicting_fills_per_cycle_all,2.483
+bank,bench_evicting_fills_per_cycle_port,0.622
+bank,bench_evicting_fills_per_cycle_remote,0.805
 bank,bench_fill_ack_cycles,12
 bank,bench_fills_per_cycle,4
 bank,bench_holders_per_invalidation,1.14
 bank,bench_invals_per_cycle,1
 bank,bench_latency_far_cycles,11
 bank,bench_latency_near_cycles,11
+bank,bench_status_flushes_seen,6
+bank,bench_status_top_new_min_rc,5.49
+bank,bench_status_top_old_max_rc,6.25
 bank,bench_targets_per_invalidation,9.14
 bank,cell_area_um2,1913.79
 bank,core_area_um2,4546.77
 bank,die_area_um2,7445.69
-bank,excepted_endpoints,180
+bank,excepted_endpoints,184
 bank,exceptions,8
 bank,hold_slack_ns,0.00978
 bank,max_delays_ns,10.909
@@ -22,18 +32,28 @@ bank,synth_cells,10879
 bank,timed_endpoints,11780
 bank,wire_length_um,97214.2
 bank-1200,bench_asid_invals_per_cycle,0.94
+bank-1200,bench_copy_bank_new_min_rc,3.8
+bank-1200,bench_copy_bank_old_max_rc,5.72
+bank-1200,bench_copy_top_new_min_rc,4.81
+bank-1200,bench_copy_top_old_max_rc,6.74
 bank-1200,bench_evict_fills_per_cycle,1.901
+bank-1200,bench_evicting_fills_per_cycle_all,2.483
+bank-1200,bench_evicting_fills_per_cycle_port,0.622
+bank-1200,bench_evicting_fills_per_cycle_remote,0.805
 bank-1200,bench_fill_ack_cycles,12
 bank-1200,bench_fills_per_cycle,4
 bank-1200,bench_holders_per_invalidation,1.14
 bank-1200,bench_invals_per_cycle,1
 bank-1200,bench_latency_far_cycles,11
 bank-1200,bench_latency_near_cycles,11
+bank-1200,bench_status_flushes_seen,6
+bank-1200,bench_status_top_new_min_rc,5.49
+bank-1200,bench_status_top_old_max_rc,6.4
 bank-1200,bench_targets_per_invalidation,9.14
 bank-1200,cell_area_um2,1936.25
 bank-1200,core_area_um2,4546.77
 bank-1200,die_area_um2,7445.69
-bank-1200,excepted_endpoints,180
+bank-1200,excepted_endpoints,184
 bank-1200,exceptions,8
 bank-1200,hold_slack_ns,0.007639
 bank-1200,max_delays_ns,10.833
@@ -66,28 +86,38 @@ bank-eco,synth_cells,10879
 bank-eco,timed_endpoints,11780
 bank-eco,wire_length_um,110183
 hub,bench_asid_invals_per_cycle,0.94
+hub,bench_copy_bank_new_min_rc,3.98
+hub,bench_copy_bank_old_max_rc,5.43
+hub,bench_copy_top_new_min_rc,5.41
+hub,bench_copy_top_old_max_rc,6.76
 hub,bench_evict_fills_per_cycle,1.901
+hub,bench_evicting_fills_per_cycle_all,2.483
+hub,bench_evicting_fills_per_cycle_port,0.622
+hub,bench_evicting_fills_per_cycle_remote,0.805
 hub,bench_fill_ack_cycles,12
 hub,bench_fills_per_cycle,4
 hub,bench_holders_per_invalidation,1.14
 hub,bench_invals_per_cycle,1
 hub,bench_latency_far_cycles,11
 hub,bench_latency_near_cycles,11
+hub,bench_status_flushes_seen,6
+hub,bench_status_top_new_min_rc,5.49
+hub,bench_status_top_old_max_rc,6.25
 hub,bench_targets_per_invalidation,9.14
-hub,cell_area_um2,8380.41
+hub,cell_area_um2,8314.7
 hub,core_area_um2,88957.8
 hub,die_area_um2,90310
-hub,excepted_endpoints,4470
+hub,excepted_endpoints,4438
 hub,exceptions,12
-hub,hold_slack_ns,0.009529
+hub,hold_slack_ns,0.009402
 hub,latency_spread_cycles,0
 hub,max_delays_ns,18.909
 hub,period_ns,0.909
-hub,power_mw,201.664
+hub,power_mw,201.623
 hub,setup_slack_ns,0
-hub,synth_cells,39341
+hub,synth_cells,39342
 hub,timed_endpoints,57578
-hub,wire_length_um,675939
+hub,wire_length_um,669578
 hub-1200,bench_asid_invals_per_cycle,0.94
 hub-1200,bench_evict_fills_per_cycle,1.901
 hub-1200,bench_fill_ack_cycles,12
