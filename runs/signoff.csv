@@ -119,18 +119,28 @@ hub,synth_cells,39342
 hub,timed_endpoints,57578
 hub,wire_length_um,669578
 hub-1200,bench_asid_invals_per_cycle,0.94
+hub-1200,bench_copy_bank_new_min_rc,3.8
+hub-1200,bench_copy_bank_old_max_rc,5.72
+hub-1200,bench_copy_top_new_min_rc,4.81
+hub-1200,bench_copy_top_old_max_rc,6.74
 hub-1200,bench_evict_fills_per_cycle,1.901
+hub-1200,bench_evicting_fills_per_cycle_all,2.483
+hub-1200,bench_evicting_fills_per_cycle_port,0.622
+hub-1200,bench_evicting_fills_per_cycle_remote,0.805
 hub-1200,bench_fill_ack_cycles,12
 hub-1200,bench_fills_per_cycle,4
 hub-1200,bench_holders_per_invalidation,1.14
 hub-1200,bench_invals_per_cycle,1
 hub-1200,bench_latency_far_cycles,11
 hub-1200,bench_latency_near_cycles,11
+hub-1200,bench_status_flushes_seen,6
+hub-1200,bench_status_top_new_min_rc,5.49
+hub-1200,bench_status_top_old_max_rc,6.4
 hub-1200,bench_targets_per_invalidation,9.14
 hub-1200,cell_area_um2,8279.11
 hub-1200,core_area_um2,88957.8
 hub-1200,die_area_um2,90310
-hub-1200,excepted_endpoints,4470
+hub-1200,excepted_endpoints,4438
 hub-1200,exceptions,12
 hub-1200,hold_slack_ns,0.007622
 hub-1200,latency_spread_cycles,0
