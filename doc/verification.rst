@@ -922,7 +922,7 @@ Figures
      - 6
    * - ``status_top_new_min_rc``, ``status_top_old_max_rc``
      - ``test=random,status``
-     - 5.50, 6.22
+     - 5.49, 6.25
 
 Latency counts core clock edges from the edge that loads the ingress port register
 to the edge that loads the egress port register. The ages (``_rc``, in ring cycles)
@@ -1286,10 +1286,9 @@ Coverage and mutants
 The sign-off command measures coverage and draws mutants. Over all twelve runs
 the bench reaches 99.7% of the RTL's lines and 98.6% of its branches,
 against 90% for each, in a coverage check of the top that counts the banks' RTL
-too (``signoff run signoff/hub.toml --only coverage``, in
-``build/so-cov-hub``). The bank's own check, which takes the same runs through
-the eight bank instances, gives 99.4% and 97.8%
-(``build/so-cov-bank``). The merge of a flush two cycles ahead into a
+too (the coverage check of the top's sign-off at 1.1 GHz, run release-1.5).
+The bank's own check, which takes the same runs through the eight bank
+instances, gives 99.4% and 97.8% in the same run. The merge of a flush two cycles ahead into a
 lookup's set state is reached by the flush under a stream of lookups in the
 ``broadcast`` run. The points left are the saturation of a bank's parity error
 counter, the ring node's byte count after a third byte, which only a frame
@@ -1298,178 +1297,164 @@ an epoch closes, the default arm of the epoch unit's state case, and else arms
 of registers that a clock gate loads only when one of their conditions holds.
 CI runs the coverage check of both levels on every landing.
 
-On the default draw at the top, the bench of release 1.1 caught 26 of 30
-mutants over all modules, the least that the check accepts, and all 20 in
-control logic (``signoff run signoff/hub.toml --only mutants``). The command proved two mutants to change no
-output and drew others in their place: the enable of bank 4's record clock gate
-stuck at 1, and bank 3's uncorrectable event stuck at 1 in the load enable of
-its counters. It also set the mutant of bank 4's launch data aside as an unused
-read and drew another, an AND of bank 7's match of a flush ahead stuck at 1,
-which the ``latency`` run catches. That step is not repeatable: an earlier run
-of the same bench and RTL kept the launch data mutant as a survivor and gave
-25. None of the first four mutants below changes what the ports and the ring
-show against the interface document and the register map. The fifth did until
-the register map gave the age of the ring copies, and ``copies`` now catches it
-(section Ring copies and STATUS timing):
+On the default draw at the top, the bench catches 29 of 30 mutants over all
+modules and all 20 in control logic, against 26 and 14 (the top's sign-off at
+1.1 GHz, run release-1.5). The command
+proved two mutants to change no output and drew others in their place: the
+enable of bank 4's record clock gate stuck at 1, and bank 3's uncorrectable
+event stuck at 1 in the load enable of its counters. It set bit 7 of bank 4's
+launch data in the steering (``u_steer.g_launch[4].bank_data[7]``) aside as an
+unused read and drew another. Since the tests ``copies`` and ``inject_any``,
+the draw also catches two mutants that once survived: the second stage of the
+request synchronizer of bank 3's copy-back crossing inverted (``copies``), and
+bit 1 of the syndrome constant of data bit 27 in the correction of way 3 of
+bank 7 (``inject_any``). The one survivor changes nothing that the ports and
+the ring show against the interface document and the register map:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
-   * - bit 7 of bank 4's launch data in the steering stuck at 1
-       (``u_steer.g_launch[4].bank_data[7]``)
-     - the bit is ``ASID[0]``. The bank keeps only ``ASID[15:10]`` in its tags
-       and returns the request's ASID only in a response that is not an
-       eviction, and the top writes a response's ASID into the eviction buffer
-       only for an eviction.
    * - read enable pin of bank 5's tag register file 1 (``u_bank5.u_tag1``)
        stuck at 1
      - the macro's read clock is gated by the same enable, so the pin is
        sampled only when it is high anyway. Only test mode, which forces the
        gate on, would clock the macro in other cycles.
-   * - bit 1 of the syndrome constant of data bit 27 in the correction of way 3
-       of bank 7, so that 34 becomes 32
-     - a single error in data bit 27 would stay in the bitmap, and one in check
-       bit 5 would flip data bit 27. INJECT flips only bitmap bits 0 and 1, so
-       no port can place either error.
-   * - bit 3 of bank 0's settle counter stuck at 1, so that the count goes from
-       0 to 9
-     - in release 1.4's RTL, whose count was 16 (it is 32 since the copy-back
-       fix of release 1.5), the core-running flag stays low for 8 core cycles
-       after the bank's reset instead of 16, nine or more with the reset itself, which is longer than
-       one ring cycle. Every core reset still resets the ring side of the
-       copy-back crossing, for one ring cycle instead of two, and the bank's
-       ring copies read 0 after a core reset in any case, because the reset
-       clears the counters and INJECT.
-   * - second stage of the request synchronizer of bank 3's copy-back crossing
-       inverted
-     - the acknowledgment comes back as the inverse of the request, so the core
-       side starts the next copy as soon as it has started one, without waiting
-       for the handshake. The ring copies are refreshed more often and show a
-       change sooner than the smallest age, which ``copies`` reads.
 
-The mutant of the correction needs a bitmap word with one flipped bit at a
-chosen position. The bench could only place it by writing the register file
-model's array directly, and the sign-off command refuses that: its design check
-fails a bench that reaches inside the design (``bench/inside``), and its
-mutation check builds the bench against a flattened copy of the top, in which
-the register file's instance path does not exist. A copy of the bench that
-flipped a bit of ``u_bank0.u_bitmap0`` in this way failed the design check and
-did not build against the flattened top, so the bench keeps to the ports and
-the ring, and this mutant survives.
+The launch data bit, when the command keeps it, survives too: the bit is
+``ASID[0]``. The bank keeps only ``ASID[15:10]`` in its tags and returns the
+request's ASID only in a response that is not an eviction, and the top writes a
+response's ASID into the eviction buffer only for an eviction.
 
-In the bank's default draw the bench of release 1.1 caught 29 of 30 and 18 of
-20, against 26 and 14. Its survivors are of the same kind: ``ASID`` bit 1 of the bank's stage 5,
-which reaches only the ASID field of a response that is not an eviction; the
-response valid stuck at 1, because the top times lookup results by the
-requests that it sent and the bank holds its last response, so a held answer
-can only end the flush bit of STATUS a few cycles early; and the ring node's
-first-byte decode while the ring is idle, whose capture the real first byte
-overwrites. With the bank testbench the default draw catches 30 of 30 and 19 of
-20 (``build/so-ci-bank``). Its ``test=errors`` catches the ASID bit of stage 5
-(mutant 31) and the response valid stuck at 1 (mutant 104), and the one survivor
-is the ring node's first-byte decode with its valid stuck at 1 (mutant 102). CI
-runs the mutation check of both levels.
+In the bank's default draw the bench catches 29 of 30 and 18 of 20, against 26
+and 14 (the bank's sign-off at 1.1 GHz, run release-1.5). Its survivors are
+``ASID`` bit 1 of the bank's stage 5 (mutant 31), which reaches only the ASID
+field of a response that is not an eviction; the response valid stuck at 1
+(mutant 104), because the top times lookup results by the requests that it sent
+and the bank holds its last response, so a held answer can only end the flush
+bit of STATUS a few cycles early; and the ring node's first-byte decode while
+the ring is idle (mutant 102), whose capture the real first byte overwrites.
+The bank testbench's ``test=errors`` catches mutants 31 and 104, so with it the
+draw catches 30 of 30 and 19 of 20. CI runs the mutation check of both levels.
+
+Mutants that only the held-word assertion shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mutant that lets a bank's copy-back launch again before the ring side of the
+crossing is in reset reopens the fault that raised the bank's settle count from
+16 to 32: the core can change the held word while the ring side still captures
+the request that was in flight at the core reset. The held-word assertion of
+``cdc_handshake`` fails then, and ``copy_reset`` meets that case (section Core
+resets with the copy-back in flight). In a simulation without delays the ring
+side takes the whole new word and is reset a ring cycle later, so no read at the
+ports or the ring differs. The mutation check reads the RTL without assertions,
+so it cannot catch these mutants, and they stay survivors wherever a draw holds
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - With the assertion
+   * - the source valid of bank 3's copy-back crossing stuck at 1, so that the
+       core launches without waiting for its core-running flag (bank, seed 3,
+       mutant 108)
+     - ``copy_reset`` fails at 909 and 833 ps, and so does ``core_reset``, on a
+       copy of ``bank_registers.v`` with this change
+   * - bit 3 of a bank's settle counter stuck at 1, so that the count runs 16
+       steps instead of 32 (drawn at the top when the count was 16; no draw of
+       this RTL holds it)
+     - ``copy_reset`` fails at 833 ps, 25 core cycles after its fourth pulse, on
+       a copy with this change; it passes at 909 ps, where 18 core cycles reach
+       past two ring cycles
+   * - the settle count started at 4 or at 8 (drawn at bank seeds 1 and 4 when
+       the count was 16; no draw of this RTL holds it)
+     - counts of 28 and 24 pass ``copy_reset`` at both periods (copies of the
+       earlier RTL of the bank's register node): in a simulation without delays
+       a count of 18 or more at 833 ps, and of 16 or more at 909 ps, lets the
+       ring side enter its reset before the first launch
 
 Draws at seeds 1 to 4
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each level was also checked on four more draws (``signoff run
 signoff/LEVEL.toml --only mutants --seed N``). The table gives the mutants
-caught of 30 over all modules and of 20 in control logic, with the bench of
-release 1.2 and with that of release 1.3, which adds the tests of section Tests
-of the table and the port limits and takes every bank through every position in
-``inject_any``. For the bank it also gives the counts with the bank testbench
-beside the bench of release 1.3. The bars are 26 and 14.
+caught of 30 over all modules and of 20 in control logic, by the design's own
+bench, which is what binds at a release, and for the bank also with the bank
+testbench beside it. The bars are 26 and 14. The bank's draws were run with the
+bench and RTL of release 1.5 (runs mut-bank-1.5-s1 to s4, in
+``build/so-mut-bank-N``). The top's draws were not run again after release 1.3,
+whose bench and RTL their counts come from; the tests added since then are not
+in them.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Seed
-     - All modules, release 1.2
-     - All modules, release 1.3
+     - All modules
      - All modules, with the bank testbench
-     - Control logic, release 1.2
-     - Control logic, release 1.3
+     - Control logic
      - Control logic, with the bank testbench
    * - bank
      - 1
-     - 23
-     - 25
-     - 26
-     - 18
-     - 18
-     - 18
+     - 28
+     - 29
+     - 19
+     - 19
    * - bank
      - 2
-     - 23
      - 26
      - 27
-     - 19
-     - 19
-     - 19
+     - 20
+     - 20
    * - bank
      - 3
-     - 29
      - 30
      - 30
      - 18
-     - 20
-     - 20
+     - 18
    * - bank
      - 4
      - 29
      - 29
-     - 29
-     - 16
-     - 17
-     - 18
-   * - top
+     - 19
+     - 20
+   * - top (release 1.3)
      - 1
-     - 24
      - 27
      -
      - 19
-     - 19
      -
-   * - top
+   * - top (release 1.3)
      - 2
-     - 26
      - 29
      -
      - 19
-     - 19
      -
-   * - top
+   * - top (release 1.3)
      - 3
-     - 24
      - 26
      -
      - 19
-     - 19
      -
-   * - top
+   * - top (release 1.3)
      - 4
-     - 24
      - 26
      -
-     - 19
      - 20
      -
 
-The draws of the bench of release 1.2 are in ``build/mut-fold-LEVEL-sN``, those
-of the bench of release 1.3 in ``build/mut-LEVEL-sN``, and those with the bank
-testbench in ``build/mut2-bank-sN``, all on the same RTL. With the bank testbench
-all eight draws pass both bars, and the bank's draw at seed 1 reaches 26 of 30.
-The bank testbench catches three survivors of the bench of release 1.3, each in
-``test=errors``: the kind's bit 2 kept in cycles without a response (seed 1,
-mutant 6), the hit flag of the response fields stuck at 0 (seed 2, mutant 19)
-and the hit flag of stage 7 stuck at 1 (seed 4, mutant 91). The other counts
-are those of release 1.3. The sign-off command notes that a release binds only the counts
-of the design's own bench, which are those of release 1.3, so the bank's draw at
-seed 1 stays one short of the bar there.
+Every draw passes both bars with the design's own bench. The bank testbench's
+``test=errors`` catches three of the bank's survivors: the kind's bit 2 kept in
+cycles without a response (seed 1, mutant 6), the hit of a lookup or fill
+stuck at 0 in the write-back (seed 2, mutant 19) and the hit flag of stage 7
+stuck at 1 (seed 4, mutant 91). The settle count mutants that the bank's draws
+at seeds 1 and 4 held while the count was 16 are no longer drawn, since the
+counter's text changed with its width. Seed 3 holds a mutant that only the
+held-word assertion shows (mutant 108, section Mutants that only the held-word
+assertion shows).
 
 These survivors of the draws change nothing that any port of the level shows,
 in any cycle, in a simulation without delays:
@@ -1480,7 +1465,7 @@ in any cycle, in a simulation without delays:
    * - Mutant (draws)
      - Why no port shows it
    * - reset value of one set group's pseudo-LRU bits, or their reset lost
-       (bank 1 and 2, top 3 and 4)
+       (bank 2, top 3 and 4)
      - a victim is chosen only when all four ways are valid, and each way
        became valid through a fill since the last core reset or flush. Each
        fill writes the root bit and the bit of its own pair, so all three bits
@@ -1518,13 +1503,15 @@ in any cycle, in a simulation without delays:
        clear or flush answer can count only for an operation of the same kind,
        and every bank answers that operation in the same cycle, so the close or
        flush still ends when the real answers arrive.
-   * - settle count of the bank's core-running flag started at 4, or counting
-       12 steps instead of 16 (bank 1 and 4)
-     - in release 1.4's RTL, whose count was 16, the flag rises after 12 core
-       cycles instead of 16, still longer than a ring cycle, so the ring side
-       sees every core reset as before. Release 1.5 counts to 32, since the
-       copy-back must also wait for the ring side to take the request in flight
-       at the reset.
+   * - the core side of bank 3's write crossing never reset by the ring
+       reset (``ring_reset_held_n`` stuck at 1; bank 3, mutant 91)
+     - a ring reset clears the source side's hold flag with its request, so
+       after it the core side only follows the request's return to zero and
+       delivers nothing, whether it was reset or not. Only a write that is
+       still crossing when the ring reset falls can end otherwise, taken where
+       the design drops it, and no test places a write there. The core side's
+       own reset also sets its state after power-on, which the simulations
+       start from zeros.
    * - the ASID field of a result that is not an eviction (top 1, 3 and 4)
      - the top reads a result's VMID and ASID only for an eviction, whose ASID
        comes from the victim's tag, the set and the bank number.
@@ -1547,14 +1534,14 @@ cycle:
      - it changes which port's message leaves first when several ports wait
        after an idle cycle. The interface leaves that order free.
 
-Three more kinds survived these draws while the register map gave no time for
-the ring copies: the acknowledgment test of the copy-back crossing inverted, the
-second stage of its request synchronizer inverted and its settle count shortened
-(bank 1, 2 and 4), STATUS bit 1 held only while the flush request waits (top 1),
-and the epoch close that keeps its switch answers (top 3). The map now gives
-those times, and ``copies`` and ``status`` fail on hand-made copies of each of
-them (section Ring copies and STATUS timing). The draws themselves were not run
-again with these tests.
+Three more kinds survived the top's draws of release 1.3, while the register map
+gave no time for the ring copies: the second stage of the copy-back crossing's
+request synchronizer inverted, STATUS bit 1 held only while the flush request
+waits (top 1), and the epoch close that keeps its switch answers (top 3). The
+map now gives those times, and ``copies`` and ``status`` fail on hand-made copies
+of each of them (section Ring copies and STATUS timing). The top's draws were
+not run again with these tests; the bank's draws of release 1.5 catch every
+mutant of the copy-back crossing that they hold but mutant 108.
 
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as
