@@ -439,13 +439,11 @@ netlists (``make scan-shift``).
 Open items
 ----------
 
-- The 1.2 GHz grade is not signed off. Its bench run ``errors`` stops at the
-  bench's own watchdog of 60,000 core cycles, since its ring accesses take
-  about 6% more core cycles at 833 ps, so coverage and the mutant draw are
-  not judged at that grade. Every other check of sign-off and
-  every measurement of the project passes there.
-- Global routing of the top leaves 2 overflowing gcell edges against none at
-  1.1 GHz and 1 at 1.2 GHz. The spine's M2 over columns 0 and 1 is used to
-  capacity, and the station rows' scan flops hold most of the M2 tracks of
-  their gcells. The flow allows 4, and the detailed router clears the edges
-  with no violation.
+- Fills that all evict a context with agents run below the requirement's one
+  fill per cycle on each port: 0.622 per cycle on one port and 2.483 on four
+  in the testbench's ``eviction_rate`` run. The interface document, section
+  Latency and throughput, gives the cause.
+- Global routing of the top leaves 4 overflowing gcell edges against none at
+  each grade. The spine's M2 over columns 0 and 1 is used to capacity, and the
+  station rows' scan flops hold most of the M2 tracks of their gcells. The
+  flow allows 4, and the detailed router clears the edges with no violation.
