@@ -78,12 +78,11 @@ budget at SS, and a minimum at or above it at FF.
 
 .. begin generated segment table
 
-The tables below are written by ``make segment-table`` from flat timing of
-layouts fold-1d (bank) and hub-route-17a (top), as run release-1.3 judged them
-(commit ef319d2), with the top's SPEF of 00:58:00 Tuesday December 22, 2026
-and the bank's of 00:48:21 Tuesday December 22, 2026. Paths through the
-register files rest on their typical-only timing view, so their figures are
-estimates.
+The tables below are written by ``make segment-table`` from flat timing of the
+layouts that run release-1.5 signed off, with the top's SPEF of 08:16:27
+Wednesday December 23, 2026 and the bank's of 07:56:27 Wednesday December 23,
+2026. Paths through the register files rest on their typical-only timing view,
+so their figures are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -94,45 +93,45 @@ estimates.
      - 3, response
      - 4, response
    * - 0
-     - 464.3
-     - 569.7
-     - 397.5
-     - 432.5
+     - 418.7
+     - 560.8
+     - 388.5
+     - 489.6
    * - 1
-     - 389.1
-     - 534.9
-     - 393.2
-     - 324.0
+     - 230.9
+     - 558.8
+     - 394.5
+     - 252.6
    * - 2
-     - 325.3
-     - 587.5
-     - 412.0
-     - 233.9
+     - 174.3
+     - 620.5
+     - 394.9
+     - 246.7
    * - 3
-     - 212.7
-     - 581.8
-     - 427.8
-     - 170.1
+     - 204.7
+     - 576.8
+     - 419.4
+     - 149.7
    * - 4
-     - 466.6
-     - 577.5
-     - 405.1
-     - 495.3
+     - 397.0
+     - 591.1
+     - 380.5
+     - 367.1
    * - 5
-     - 376.9
-     - 516.1
-     - 375.4
-     - 269.0
+     - 260.6
+     - 556.3
+     - 377.4
+     - 300.0
    * - 6
-     - 300.8
-     - 631.1
-     - 417.2
-     - 180.6
+     - 219.9
+     - 598.6
+     - 404.9
+     - 181.3
    * - 7
-     - 216.9
-     - 593.2
-     - 425.1
-     - 155.1
+     - 204.0
+     - 576.1
+     - 420.1
+     - 192.7
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -143,45 +142,45 @@ estimates.
      - 3, response
      - 4, response
    * - 0
-     - 17.8
-     - 33.8
-     - 20.6
-     - 41.9
-   * - 1
-     - 61.9
+     - 28.0
+     - 24.9
      - 39.4
-     - 11.5
-     - 81.9
+     - 40.6
+   * - 1
+     - 65.8
+     - 17.4
+     - 46.8
+     - 65.3
    * - 2
-     - 119.3
-     - 17.8
-     - 45.8
-     - 10.6
+     - 127.6
+     - 25.6
+     - 41.8
+     - 13.6
    * - 3
-     - 144.3
-     - 30.8
-     - 57.0
-     - 14.0
+     - 148.6
+     - 37.4
+     - 57.5
+     - 25.3
    * - 4
-     - 18.9
-     - 33.9
-     - 18.6
-     - 39.7
+     - 29.4
+     - 24.5
+     - 38.1
+     - 41.6
    * - 5
-     - 48.0
-     - 39.0
-     - 9.7
-     - 63.7
+     - 70.6
+     - 18.2
+     - 42.2
+     - 69.3
    * - 6
-     - 119.8
-     - 16.9
-     - 39.5
-     - 9.6
+     - 139.4
+     - 26.7
+     - 41.3
+     - 9.5
    * - 7
-     - 158.4
-     - 34.2
-     - 57.7
-     - 11.0
+     - 133.3
+     - 36.2
+     - 55.9
+     - 12.8
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -194,123 +193,123 @@ estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 186.0
+     - 354.2
      - 700.0
-     - 4
+     - 1
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 34.9
+     - 16.5
      - 0.0
-     - 6
+     - 7
      - kept
    * - ``req_data``
      - max, SS
-     - 177.2
+     - 152.7
      - 700.0
      - 5
      - kept
    * - ``req_data``
      - min, FF
-     - 9.4
+     - 2.7
      - 0.0
-     - 6
-     - kept
-   * - ``req_valid``
-     - max, SS
-     - 172.0
-     - 700.0
      - 1
      - kept
    * - ``req_valid``
+     - max, SS
+     - 140.5
+     - 700.0
+     - 0
+     - kept
+   * - ``req_valid``
      - min, FF
-     - 20.2
+     - 26.5
      - 0.0
-     - 6
+     - 2
      - kept
    * - ``ring_in_data``
      - max, SS
-     - 1074.0
+     - 1013.6
      - 4000.0
      - 4
      - kept
    * - ``ring_in_data``
      - min, FF
-     - 90.2
+     - 80.1
      - 0.0
      - 0
      - kept
    * - ``ring_in_valid``
      - max, SS
-     - 485.5
+     - 506.7
      - 4000.0
      - 4
      - kept
    * - ``ring_in_valid``
      - min, FF
-     - 82.0
+     - 78.7
      - 0.0
      - 0
      - kept
    * - ``ring_out_data``
      - max, SS
-     - 4622.8
+     - 4622.9
      - 5500.0
      - 7
      - kept
    * - ``ring_out_data``
      - min, FF
-     - 85.5
+     - 78.5
      - 0.0
      - 2
      - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4381.8
+     - 4633.9
      - 5500.0
      - 7
      - kept
    * - ``ring_out_valid``
      - min, FF
-     - 85.1
+     - 73.9
      - 0.0
-     - 6
+     - 1
      - kept
    * - ``ring_rst_n``
      - max, SS
-     - 675.7
+     - 437.2
      - 4000.0
      - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 140.9
+     - 107.2
      - 0.0
      - 4
      - kept
    * - ``rsp_data``
      - max, SS
-     - 332.1
+     - 327.8
      - 700.0
      - 5
      - kept
    * - ``rsp_data``
      - min, FF
-     - 12.4
+     - 46.4
      - 0.0
-     - 5
+     - 4
      - kept
    * - ``rsp_valid``
      - max, SS
-     - 160.6
+     - 160.1
      - 700.0
      - 3
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 18.2
+     - 54.4
      - 0.0
-     - 5
+     - 6
      - kept
 
 Every segment meets setup and hold in this run. Every bank port keeps its
