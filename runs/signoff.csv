@@ -62,7 +62,7 @@ bank-1200,power_mw,24.2141
 bank-1200,setup_slack_ns,0.027194
 bank-1200,synth_cells,11129
 bank-1200,timed_endpoints,11780
-bank-1200,wire_length_um,96747.1
+bank-1200,wire_length_um,99077.5
 bank-eco,bench_asid_invals_per_cycle,0.94
 bank-eco,bench_evict_fills_per_cycle,1.901
 bank-eco,bench_fill_ack_cycles,12
@@ -148,9 +148,9 @@ hub-1200,max_delays_ns,18.833
 hub-1200,period_ns,0.833
 hub-1200,power_mw,204.758
 hub-1200,setup_slack_ns,0
-hub-1200,synth_cells,39136
+hub-1200,synth_cells,39307
 hub-1200,timed_endpoints,57578
-hub-1200,wire_length_um,665083
+hub-1200,wire_length_um,669503
 hub-eco,bench_asid_invals_per_cycle,0.94
 hub-eco,bench_evict_fills_per_cycle,1.901
 hub-eco,bench_fill_ack_cycles,12
