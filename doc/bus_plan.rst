@@ -333,11 +333,10 @@ and then ``make segment-table GRADE=1200``.
 .. begin generated segment table-1200
 
 The tables below are written by ``make segment-table GRADE=1200`` from flat
-timing of layouts speed-1 (bank) and speed-2a (top), as run release-1.4 judged
-them (commit d88fe4a), with the top's SPEF of 04:56:02 Tuesday December 22,
-2026 and the bank's of 04:48:09 Tuesday December 22, 2026. Paths through the
-register files rest on their typical-only timing view, so their figures are
-estimates.
+timing of the layouts that run release-1.5 signed off, with the top's SPEF of
+10:25:49 Wednesday December 23, 2026 and the bank's of 10:09:30 Wednesday
+December 23, 2026. Paths through the register files rest on their typical-only
+timing view, so their figures are estimates.
 
 .. list-table:: Setup slack at SS (ps)
    :header-rows: 1
@@ -348,45 +347,45 @@ estimates.
      - 3, response
      - 4, response
    * - 0
-     - 362.9
-     - 512.3
-     - 310.5
-     - 383.3
+     - 313.5
+     - 488.0
+     - 321.2
+     - 275.8
    * - 1
-     - 282.2
-     - 458.7
-     - 306.6
-     - 230.7
+     - 310.6
+     - 496.1
+     - 356.8
+     - 276.7
    * - 2
-     - 226.6
-     - 525.8
-     - 351.5
-     - 166.0
+     - 256.4
+     - 488.9
+     - 340.2
+     - 187.9
    * - 3
-     - 187.5
-     - 435.2
-     - 338.6
-     - 147.1
+     - 173.8
+     - 454.3
+     - 352.5
+     - 163.0
    * - 4
-     - 300.7
-     - 532.0
-     - 323.9
-     - 376.8
+     - 449.2
+     - 473.2
+     - 304.8
+     - 346.8
    * - 5
-     - 162.2
-     - 456.9
-     - 282.5
-     - 178.9
+     - 318.9
+     - 483.9
+     - 355.2
+     - 218.7
    * - 6
-     - 222.2
-     - 534.2
-     - 359.4
-     - 210.6
+     - 196.1
+     - 515.7
+     - 349.7
+     - 209.1
    * - 7
-     - 159.4
-     - 467.9
-     - 364.5
-     - 217.5
+     - 235.5
+     - 456.9
+     - 343.4
+     - 177.9
 
 .. list-table:: Hold slack at FF (ps)
    :header-rows: 1
@@ -397,45 +396,45 @@ estimates.
      - 3, response
      - 4, response
    * - 0
-     - 27.6
-     - 37.1
-     - 18.6
-     - 47.3
+     - 22.7
+     - 32.0
+     - 21.6
+     - 39.5
    * - 1
-     - 75.3
-     - 26.8
-     - 29.1
-     - 74.7
+     - 71.0
+     - 27.8
+     - 26.7
+     - 52.2
    * - 2
-     - 110.3
-     - 34.8
-     - 24.7
-     - 21.0
+     - 120.8
+     - 48.8
+     - 4.6
+     - 36.8
    * - 3
-     - 144.4
-     - 52.7
-     - 32.8
-     - 18.4
+     - 142.7
+     - 67.2
+     - 12.4
+     - 12.5
    * - 4
-     - 23.8
-     - 37.2
-     - 20.1
-     - 49.1
+     - 42.5
+     - 22.8
+     - 21.4
+     - 40.2
    * - 5
-     - 60.0
-     - 27.2
-     - 35.6
-     - 45.9
+     - 74.3
+     - 28.7
+     - 26.1
+     - 75.1
    * - 6
-     - 111.6
-     - 34.6
-     - 20.2
-     - 17.0
+     - 116.1
+     - 47.9
+     - 20.3
+     - 17.7
    * - 7
-     - 149.9
-     - 52.4
-     - 33.7
-     - 15.4
+     - 145.1
+     - 66.2
+     - 12.2
+     - 15.8
 
 .. list-table:: Outside share of each bank port, worst bank (ps)
    :header-rows: 1
@@ -448,121 +447,121 @@ estimates.
      - Result
    * - ``core_rst_n``
      - max, SS
-     - 254.0
+     - 287.8
      - 620.0
      - 5
      - kept
    * - ``core_rst_n``
      - min, FF
-     - 27.4
+     - 41.6
      - 0.0
-     - 7
+     - 4
      - kept
    * - ``req_data``
      - max, SS
-     - 194.2
+     - 172.2
      - 620.0
      - 3
      - kept
    * - ``req_data``
      - min, FF
-     - 19.4
-     - 0.0
-     - 1
-     - kept
-   * - ``req_valid``
-     - max, SS
-     - 174.0
-     - 620.0
-     - 1
-     - kept
-   * - ``req_valid``
-     - min, FF
-     - 31.8
+     - 14.2
      - 0.0
      - 4
      - kept
+   * - ``req_valid``
+     - max, SS
+     - 151.6
+     - 620.0
+     - 7
+     - kept
+   * - ``req_valid``
+     - min, FF
+     - 59.5
+     - 0.0
+     - 6
+     - kept
    * - ``ring_in_data``
      - max, SS
-     - 931.6
+     - 1073.5
      - 4000.0
      - 4
      - kept
    * - ``ring_in_data``
      - min, FF
-     - 66.3
+     - 81.3
      - 0.0
      - 0
      - kept
    * - ``ring_in_valid``
      - max, SS
-     - 500.8
+     - 361.6
      - 4000.0
      - 4
      - kept
    * - ``ring_in_valid``
      - min, FF
-     - 79.9
+     - 72.9
      - 0.0
      - 0
      - kept
    * - ``ring_out_data``
      - max, SS
-     - 4801.1
+     - 4616.0
      - 5500.0
      - 7
      - kept
    * - ``ring_out_data``
      - min, FF
-     - 77.0
+     - 75.9
      - 0.0
-     - 6
+     - 2
      - kept
    * - ``ring_out_valid``
      - max, SS
-     - 4632.9
+     - 4589.5
      - 5500.0
      - 7
      - kept
    * - ``ring_out_valid``
      - min, FF
-     - 79.5
+     - 72.2
      - 0.0
-     - 6
+     - 2
      - kept
    * - ``ring_rst_n``
      - max, SS
-     - 686.1
+     - 494.4
      - 4000.0
-     - 7
+     - 3
      - kept
    * - ``ring_rst_n``
      - min, FF
-     - 169.5
+     - 93.2
      - 0.0
+     - 0
+     - kept
+   * - ``rsp_data``
+     - max, SS
+     - 325.2
+     - 620.0
      - 4
      - kept
    * - ``rsp_data``
-     - max, SS
-     - 347.2
-     - 620.0
-     - 5
-     - kept
-   * - ``rsp_data``
      - min, FF
-     - 22.1
+     - 6.3
      - 0.0
-     - 0
+     - 2
      - kept
    * - ``rsp_valid``
      - max, SS
-     - 142.9
+     - 145.8
      - 620.0
-     - 5
+     - 7
      - kept
    * - ``rsp_valid``
      - min, FF
-     - 42.3
+     - 23.4
      - 0.0
      - 6
      - kept
