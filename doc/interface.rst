@@ -621,12 +621,15 @@ Each bank takes one lookup per cycle. The four ports together sustain four fill
 reports per cycle when their contexts lie in different banks, and one invalidation
 per cycle, given the credits of the ingress and invalidation channels. These rates
 assume that a mesh stop can send a message in the cycle after a credit pulse, so
-that four credits cover the loop. A stream of invalidations by ASID of entries with
-agents closes an epoch every few dozen cycles, and each close takes two bank cycles
-and one message slot on each port concerned. In the testbench's workload run at
-909 ps, with agents that acknowledge a sync 1 to 4 core cycles after it arrives,
-such a stream runs at 0.94 invalidations per cycle. A fill that evicts sends an
-eviction on its port's invalidation channel, which it shares with invalidations.
+that four credits cover the loop. An invalidation by ASID that clears an entry with
+agents adds them to the shadow, so a stream of such invalidations closes an epoch as
+soon as the other epoch is free, and each close takes two bank cycles and one
+message slot on each port concerned. With agents that acknowledge a sync 1 to 4
+core cycles after it arrives, such a stream ran at 0.85 to 0.88 invalidations per
+cycle on eight seeds (run asid-stream-1). The testbench's workload run reaches 0.94
+because most of its invalidations by ASID find an entry that an earlier one has
+already cleared. A fill that evicts sends an eviction on its port's invalidation
+channel, which it shares with invalidations.
 
 Fills that evict do not reach the requirement's one fill per cycle on each port.
 A port's nine eviction entries are each held from the fill's issue until its
@@ -635,7 +638,8 @@ whose epoch closes take two bank cycles each and send hub syncs, whose
 acknowledgments share the port's ingress channel. In the testbench's
 ``eviction_rate`` run, where every fill evicts a context with agents, a port
 sustains 0.622 fills per cycle alone and the four ports 2.483 together, against
-1 and 4; with the evicted contexts' agents on other ports, a port sustains 0.805.
+1 and 4. When the evicted contexts belong to agents of the other three ports in
+turn, a port sustains 0.805.
 
 
 Register ring

@@ -71,3 +71,4 @@ record-1.5,2026-12-23,both,sign-off record,0.0,0.0,0.0094,4,0,90310,0dfed85,"run
 mut-bank-1.5,2026-12-23,bank,mutant draws,,,,,,,0dfed85,"bank draws at the default seed and seeds 1 to 4 with the bench and RTL of release 1.5: own bench 29, 28, 26, 30 and 29 of 30 over all modules, 18, 19, 20, 18 and 19 of 20 in control logic; survivor 108 of seed 3 is caught only by the held-word assertion"
 release-1.5-1100,2026-12-23,both,make signoff --release,0.0,0.0,0.0090,4,0,90310,0dfed85,"1.1 GHz grade in the project's checkout from an empty build folder (not a fresh clone): SIGNOFF PASS on bank and hub with the release bars, every measurement passes, make handoff passes; bank setup +22.8 ps, top hold +9.4 ps, flat hold at FF +3.7 ps, flat insertion 590.2 ps at SS"
 release-1.5-1200,2026-12-23,both,make signoff --release,0.0,0.0,0.0062,4,0,90310,da69d56,"1.2 GHz grade in the project's checkout from an empty build folder (not a fresh clone): SIGNOFF PASS on bank-1200 and hub-1200 with the release bars after the bank's wire length was recorded; every measurement passes but the top's hold buffers, 2,261 against the grade's budget of 1,900 (4.58%, under 5%); make handoff passes"
+asid-stream-1,2026-12-23,hub,bench copy,,,,,,,a9c306d,"a stream of invalidations by ASID in which each clears an entry that lists one agent, from a copy of the bench with one more test: 854 to 880 invalidations in 1000 cycles on seeds 1 to 8, the same at 909 and 833 ps, against the workload run's 0.94 per cycle"
