@@ -139,7 +139,12 @@ Open:
   not timed with the current bench.
 - The 1.2 GHz top's ECO round adds 1,486 hold buffers (2,261 in all, 4.58%
   of the placed cells) against the grade's budget of 1,900; the 1.1 GHz top
-  has 1,543 against 2,400. The cause was not looked for.
+  has 1,543 against 2,400. The grade's tree reaches the banks' clock pins
+  about 33 ps earlier against their response stations, so 280 response bits
+  of banks 2, 3, 6 and 7 stand just above the round's margin and take 839 of
+  the buffers. A repair that pads only the ends under the margin failed
+  sign-off's hold at 1.1 GHz by 3.5 ps, and one with a 15 ps margin took
+  more buffers (run hold-trim-1).
 - The flat insertion at SS is 590.2 ps at 1.1 GHz, 4.8 ps under its limit
   of 595 ps, and the flat hold at FF +3.7 ps, on the top's ring input into its
   ring node.
