@@ -36,10 +36,22 @@ step() {
   verdict "$name" $? "$start"
 }
 
+# Share the cores between the top's function checks and the other steps
+# The top's mutants take longest, so they run beside the bank's checks and
+# the flow steps, with about half the cores each.
+cores=$(nproc)
+if [ "$cores" -ge 18 ]; then
+  jobs=8
+else
+  jobs=$(( (cores - 2) / 2 ))
+  [ "$jobs" -lt 2 ] && jobs=2
+fi
+echo "ci: $cores cores, $jobs threads for each of the two function checks"
+
 # Start the hung runs of the bench in the background
 # Their own build of the bench takes longer than any other step, and mostly
-# one core, so it runs beside the steps below (at most four threads beside
-# the eight of the sign-off command) and is counted at the end.
+# one core, so it runs beside the steps below (at most four threads) and is
+# counted at the end.
 echo "ci: starting bench-hang in the background"
 hang_start=$SECONDS
 make bench-hang > build/ci/bench-hang.log 2>&1 &
@@ -48,8 +60,12 @@ hang_pid=$!
 # Function and coverage of both levels
 checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 step designs make designs
-step function-bank signoff run signoff/bank.toml --only "$checks" -j 8 --out "$out/ci-bank-function"
-step function-hub signoff run signoff/hub.toml --only "$checks" -j 8 --out "$out/ci-hub-function"
+echo "ci: starting function-hub in the background"
+hub_start=$SECONDS
+signoff run signoff/hub.toml --only "$checks" -j "$jobs" --out "$out/ci-hub-function" \
+  > build/ci/function-hub.log 2>&1 &
+hub_pid=$!
+step function-bank signoff run signoff/bank.toml --only "$checks" -j "$jobs" --out "$out/ci-bank-function"
 
 # Flow of the bank through placement, its checks and the equivalence proof
 step place-bank make place-bank check-place-bank check-floorplan-bank
@@ -58,20 +74,23 @@ step equiv-bank make equiv-bank
 # Top outline and the constraints of both levels before routing
 step synth-hub make synth-hub
 step outline-hub make check-outline-hub
-step early-bank signoff run signoff/bank.toml --early "$bank_build/place.def" -j 8 --out "$out/ci-bank-early"
-step early-hub signoff run signoff/hub.toml --early "$hub_build/synth/synth.v" -j 8 --out "$out/ci-hub-early"
+step early-bank signoff run signoff/bank.toml --early "$bank_build/place.def" -j "$jobs" --out "$out/ci-bank-early"
+step early-hub signoff run signoff/hub.toml --early "$hub_build/synth/synth.v" -j "$jobs" --out "$out/ci-hub-early"
 
 # Constraints of the 1.2 GHz grade before routing, on its placed bank and
 # its top's netlist
 grade_build=build/grade-1200
 step place-bank-1200 make place-bank GRADE=1200
-step early-bank-1200 signoff run signoff/bank-1200.toml --early "$grade_build/bank/place.def" -j 8 \
+step early-bank-1200 signoff run signoff/bank-1200.toml --early "$grade_build/bank/place.def" -j "$jobs" \
   --out "$grade_build/signoff/ci-bank-early"
 step synth-hub-1200 make synth-hub GRADE=1200
-step early-hub-1200 signoff run signoff/hub-1200.toml --early "$grade_build/hub/synth/synth.v" -j 8 \
+step early-hub-1200 signoff run signoff/hub-1200.toml --early "$grade_build/hub/synth/synth.v" -j "$jobs" \
   --out "$grade_build/signoff/ci-hub-early"
 
-# Wait for the hung runs
+# Wait for the top's function checks and the hung runs
+echo "ci: waiting for function-hub"
+wait "$hub_pid"
+verdict function-hub $? "$hub_start"
 echo "ci: waiting for bench-hang"
 wait "$hang_pid"
 verdict bench-hang $? "$hang_start"
