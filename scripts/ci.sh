@@ -49,9 +49,8 @@ fi
 echo "ci: $cores cores, $jobs threads for each of the two function checks"
 
 # Start the hung runs of the bench in the background
-# Their own build of the bench takes longer than any other step, and mostly
-# one core, so it runs beside the steps below (at most four threads) and is
-# counted at the end.
+# Their own build of the bench takes a few minutes on up to four threads, so
+# it runs beside the steps below and is counted at the end.
 echo "ci: starting bench-hang in the background"
 hang_start=$SECONDS
 make bench-hang > build/ci/bench-hang.log 2>&1 &

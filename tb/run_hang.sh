@@ -15,10 +15,13 @@ if ! grep -q '^+' "$runs" 2>/dev/null; then
   exit 1
 fi
 
-# Build with four threads at most
+# Build with four threads at most, without C++ optimization
+# The runs take about a second each, and the optimized build took 20 minutes
+# beside CI's other steps.
 echo "building the testbench in $build"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
-    --top-module hub_tb -Mdir "$build" -f tb/hub_tb.f -o hub_tb > "$build/build.log" 2>&1; then
+    --top-module hub_tb -Mdir "$build" -f tb/hub_tb.f -o hub_tb \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "0 passed, 1 failed"
   exit 1
