@@ -135,8 +135,7 @@ Open:
 - The top's mutant draws at seeds 1 to 4 were not run again after release
   1.3, and the bank bench's limits are not derived from measured lengths.
 - The bench's runs take 54 s in all in the sign-off's bench check, over the
-  40 s that the command gives for its gate simulations and mutants. CI was
-  not timed with the current bench.
+  40 s that the command gives for its gate simulations and mutants.
 - The 1.2 GHz top's ECO round adds 1,486 hold buffers (2,261 in all, 4.58%
   of the placed cells) against the grade's budget of 1,900; the 1.1 GHz top
   has 1,543 against 2,400. The grade's tree reaches the banks' clock pins
@@ -224,8 +223,10 @@ both levels, the flow through placement of the bank with its checks and the
 equivalence proof, and the sign-off command's early checks of the constraints
 of both levels in both grades (the 1.2 GHz bank placed, its top synthesized).
 It closes with a count of passed and failed steps (14 steps with the hung
-runs). CI took 1,893 s at the last landing before the tests `eviction_rate` and
-`copy_reset` were added, and it was not timed since. The top's whole sign-off
+runs). The top's function checks run beside the bank's and the flow steps,
+with about half the cores each. CI took 946 s in a fresh clone with an empty
+HOME on this machine's 15 cores, 886 s of them in the top's mutation check.
+The top's whole sign-off
 took 4,212 s in run release-1.5, its mutation check ending at 3,870 s. Every target takes `GRADE=1200` for the
 1.2 GHz grade. Other targets:
 
