@@ -1384,9 +1384,8 @@ caught of 30 over all modules and of 20 in control logic, by the design's own
 bench, which is what binds at a release, and for the bank also with the bank
 testbench beside it. The bars are 26 and 14. The bank's draws were run with the
 bench and RTL of release 1.5 (runs mut-bank-1.5-s1 to s4, in
-``build/so-mut-bank-N``). The top's draws were not run again after release 1.3,
-whose bench and RTL their counts come from; the tests added since then are not
-in them.
+``build/so-mut-bank-N``), and the top's draws with those of release 1.5 too
+(run mut-hub-1.5, in ``build/so-mut-hub-N``).
 
 .. list-table::
    :header-rows: 1
@@ -1421,32 +1420,40 @@ in them.
      - 29
      - 19
      - 20
-   * - top (release 1.3)
+   * - top
      - 1
      - 27
      -
-     - 19
+     - 20
      -
-   * - top (release 1.3)
+   * - top
      - 2
      - 29
      -
      - 19
      -
-   * - top (release 1.3)
+   * - top
      - 3
      - 26
      -
      - 19
      -
-   * - top (release 1.3)
+   * - top
      - 4
-     - 26
+     - 25 (fails the bar)
      -
      - 20
      -
 
-Every draw passes both bars with the design's own bench. The bank testbench's
+Every draw passes both bars with the design's own bench but the top's draw at
+seed 4, which catches 25 of 30 (83.3%) against the sign-off command's 85%.
+Each of its five survivors stands in the tables below: the reset value of
+a pseudo-LRU group (mutant 5), the reset of port 3's restart register
+(mutant 12), the ASID field of a result that is not an eviction (mutant 13),
+a bitmap register file's write clock gate always open (mutant 27), and bank
+7's ring reset synchronizer stuck released (mutant 2), which differs from the
+design only for a write still crossing when the ring reset falls. The miss
+stays open, since no test places such a write. The bank testbench's
 ``test=errors`` catches three of the bank's survivors: the kind's bit 2 kept in
 cycles without a response (seed 1, mutant 6), the hit of a lookup or fill
 stuck at 0 in the write-back (seed 2, mutant 19) and the hit flag of stage 7
@@ -1503,8 +1510,17 @@ in any cycle, in a simulation without delays:
        clear or flush answer can count only for an operation of the same kind,
        and every bank answers that operation in the same cycle, so the close or
        flush still ends when the real answers arrive.
-   * - the core side of bank 3's write crossing never reset by the ring
-       reset (``ring_reset_held_n`` stuck at 1; bank 3, mutant 91)
+   * - the epoch close's bank answers cleared in every cycle of the wait for
+       the hub syncs but the last, instead of in the last alone (top 3,
+       mutant 21)
+     - the answers are read only while the banks answer the switch and the
+       clear, not during the wait. A hub sync enters its port's order queue
+       at least two cycles before it can complete, so the wait lasts at least
+       one cycle with a sync outstanding, and the answers are 0 when the clear
+       starts either way.
+   * - the core side of a bank's write crossing never reset by the ring
+       reset (``ring_reset_held_n`` stuck at 1, bank 3, mutant 91; the first
+       stage of bank 7's ring reset synchronizer stuck at 1, top 4, mutant 2)
      - a ring reset clears the source side's hold flag with its request, so
        after it the core side only follows the request's return to zero and
        delivers nothing, whether it was reset or not. Only a write that is
@@ -1537,11 +1553,15 @@ cycle:
 Three more kinds survived the top's draws of release 1.3, while the register map
 gave no time for the ring copies: the second stage of the copy-back crossing's
 request synchronizer inverted, STATUS bit 1 held only while the flush request
-waits (top 1), and the epoch close that keeps its switch answers (top 3). The
+waits (top 1), and an epoch close that keeps its switch answers (top 3). The
 map now gives those times, and ``copies`` and ``status`` fail on hand-made copies
-of each of them (section Ring copies and STATUS timing). The top's draws were
-not run again with these tests; the bank's draws of release 1.5 catch every
-mutant of the copy-back crossing that they hold but mutant 108.
+of each of them (section Ring copies and STATUS timing). Release 1.5's draws
+of the top hold neither of the first two. The drawn mutant of the third (top
+3, mutant 21) keeps the switch answers only when no hub sync is outstanding
+in the wait, which never happens, so it survives, and the table above gives
+the reason.
+The bank's draws of release 1.5 catch every mutant of the copy-back crossing
+that they hold but mutant 108.
 
 The bench was run in the four-state simulator on the RTL, where it gives the same
 results as in Verilator after the crossings were made to treat an unknown reset as

@@ -54,7 +54,7 @@ typical-only timing view and are estimates; so are power and drop, which add
 | Power on the workload | none given | 201.6 mW: each bank 23.93 mW (estimate) | 205.1 mW: each bank 24.22 mW (estimate) | release-1.5 |
 | In-flight store depth | 16 planned, 8 to 32 accepted | 9 | 9 | bench `test=workload` |
 | Coverage, lines and branches | 90% each | bank 99.40%, 97.77%; top 99.66%, 98.58% | bank 99.40%, 97.77%; top 99.66%, 98.58% | release-1.5 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 29 of 30, 18 of 20 | top 29 of 30, 20 of 20; bank 29 of 30, 18 of 20 | release-1.5; the bank's draws at seeds 1 to 4 in `doc/verification.rst` |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; bank 29 of 30, 18 of 20 | top 29 of 30, 20 of 20; bank 29 of 30, 18 of 20 | release-1.5; both levels' draws at seeds 1 to 4 in `doc/verification.rst`, where the top's at seed 4 catches 25 of 30 (open) |
 | Bench runs | every run passes | 12 of 12 | 12 of 12 | release-1.5 |
 | Outline | about 2:1, long east-west, at most 91,000 um2 | 405.4 x 222.8 um (1.82:1), 90,310 um2 | the same | `make check-outline-hub` |
 | Scan chains | every flop but the synchronizers' first stages | 4 chains of 11,264, 11,264, 11,263 and 696 flops, banks included, the top's flops in order of clock branch, all shift | the same chains, all shift | `make scan-shift`, release-1.5 |
@@ -132,8 +132,12 @@ Open:
   in a simulation without delays no port shows them. Bank draw seed 3 holds
   one such survivor. No test places a ring write in flight at the fall of a
   ring reset.
-- The top's mutant draws at seeds 1 to 4 were not run again after release
-  1.3, and the bank bench's limits are not derived from measured lengths.
+- The top's mutant draw at seed 4 catches 25 of 30, under the bar of 26 (run
+  mut-hub-1.5). Four of its five survivors change nothing that a port shows,
+  and the fifth, bank 7's ring reset synchronizer stuck released, differs only
+  for a write still crossing when the ring reset falls. The draws at seeds 1
+  to 3 catch 27, 29 and 26 of 30.
+- The bank bench's limits are not derived from measured lengths.
 - The bench's runs take 54 s in all in the sign-off's bench check, over the
   40 s that the command gives for its gate simulations and mutants.
 - The 1.2 GHz top's ECO round adds 1,486 hold buffers (2,261 in all, 4.58%
