@@ -74,3 +74,4 @@ release-1.5-1200,2026-12-23,both,make signoff --release,0.0,0.0,0.0062,4,0,90310
 asid-stream-1,2026-12-23,hub,bench copy,,,,,,,a9c306d,"a stream of invalidations by ASID in which each clears an entry that lists one agent, from a copy of the bench with one more test: 854 to 880 invalidations in 1000 cycles on seeds 1 to 8, the same at 909 and 833 ps, against the workload run's 0.94 per cycle"
 hold-trim-1,2026-12-23,hub,ECO round trials (both grades),0.0,0.0,-0.0035,4,,,a0185ad,"the ECO round's repair limited to the ends under its margin, not committed: 31 and 41 ECO hold buffers (703 and 1,486 in release 1.5), but sign-off hold at FF -3.5 ps at 1.1 GHz on a station-to-capture path that the flow read at +5.6 ps; at a 15 ps margin 1,536 and 1,424; both taken back and the release layouts rebuilt equal; the 1.2 GHz overrun comes from its tree clocking the banks about 33 ps earlier against their stations"
 mut-hub-1.5,2026-12-23,hub,mutant draws,,,,,,,6567198,"top draws at seeds 1 to 4 with the bench and RTL of release 1.5: 27, 29, 26 and 25 of 30 over all modules (seed 4 under the bar of 26), 20, 19, 19 and 20 of 20 in control logic; seed 4's survivors 2, 5, 12, 13 and 27, seed 3's mutant 21 argued equivalent"
+release-1.5-clone,2026-12-23,both,make signoff --release (fresh clone),0.0,0.0,0.0094,4,0,90310,6567198,"1.1 GHz grade from a fresh clone with an empty build folder: SIGNOFF PASS on bank and hub with the release bars (lock not applicable outside the checkout), every measurement passes with release 1.5's figures, final DEFs equal the release build's; 6,307 s"

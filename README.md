@@ -65,7 +65,9 @@ typical-only timing view and are estimates; so are power and drop, which add
 
 Each release up to 1.4 was rebuilt by `make signoff` on a fresh clone of its
 commit, with an empty build folder. Release 1.5 was built in the project's
-checkout, from an empty build folder, and not from a fresh clone.
+checkout from an empty build folder, and its 1.1 GHz grade was then rebuilt
+and signed off again from a fresh clone of commit 6567198, which holds the
+same design (run release-1.5-clone); its 1.2 GHz grade was not.
 
 | Release | Commit | What it changed | Run record |
 | --- | --- | --- | --- |
@@ -85,9 +87,9 @@ release bars gave SIGNOFF PASS on the bank and the top at 1.1 GHz
 passed in both grades. Every measurement of the project passed at 1.1 GHz. At
 1.2 GHz all passed but one: the top holds 2,261 hold buffers against the
 grade's own budget of 1,900, so `make signoff GRADE=1200` exits with an error;
-they are 4.58% of its placed cells, under the 5% limit. The runs were made in the project's
-checkout from an empty build folder, not from a fresh clone
-(`runs/release-1.5.rst`).
+they are 4.58% of its placed cells, under the 5% limit. The runs were made
+in the project's checkout from an empty build folder, and the 1.1 GHz grade
+passed again from a fresh clone (`runs/release-1.5.rst`).
 
 Closed:
 
