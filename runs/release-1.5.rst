@@ -1,5 +1,5 @@
 Release 1.5: both grades after the reset and crossing mends
-==========================================================
+===========================================================
 
 Release 1.5 holds the RTL changes since release 1.4: the held-word assertion
 of the clock-domain handshake, the copy-back of the top and of each bank held
